@@ -1,0 +1,55 @@
+{
+ "top": "sailor_rxv",
+ "files": [
+  "rtl/rxv_pkg.sv",
+  "rtl/rxv_sram_256x128.sv",
+  "rtl/rxv_clock_gate.sv",
+  "rtl/rxv_sync.sv",
+  "rtl/rxv_ingress.sv",
+  "rtl/rxv_digest.sv",
+  "rtl/rxv_admit.sv",
+  "rtl/rxv_stage.sv",
+  "rtl/rxv_tracker.sv",
+  "rtl/rxv_regs.sv",
+  "rtl/rxv_sweep.sv",
+  "rtl/sailor_rxv.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "apb_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "apb_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": null,
+ "spec": "doc/plan.rst",
+ "model": null,
+ "macros": [
+  "fakeram_256x128"
+ ],
+ "platform": "asap7",
+ "flow": null,
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,288 @@
+sailor-rxv plan
+===============
+
+sailor-rxv is the NVMe/TCP receive validator of one 400GbE port. It parses the
+host-to-controller PDUs of up to 256 connections from the reassembled TCP
+stream, checks both CRC32C digests and the R2T credit of every H2C data PDU,
+keeps payload in staging until its data digest has passed, and hands it to host
+write DMA. Command capsules go to the command processor. Failed PDUs are
+dropped and reported. The block is one flat design in ASAP7 at 1.0 GHz, with
+about 50,000 standard cells and 22 single-port 256 x 128 SRAM macros.
+
+What is seen at the ports and registers is specified in the interface note
+(sailor-rxv interface). This plan gives the structure that implements it.
+
+Units
+-----
+
+=================  ===============  ==========================================
+unit               module           job
+=================  ===============  ==========================================
+ingress            ``rxv_ingress``  west skid buffer, connection-state fetch,
+                                    bypass and write-back, PDU boundaries,
+                                    header capture, staging write requests,
+                                    page requests, completion records,
+                                    connection commands in stream order
+digest             ``rxv_digest``   one header and two data CRC32C engines,
+                                    512 bits a cycle, lane masked, residues
+                                    kept in the connection state
+admission          ``rxv_admit``    credit table, one-cycle credit update
+                                    with forwarding, R2T issue, checks and
+                                    decisions, credit sweep, reset walk
+staging            ``rxv_stage``    16 macros in 4 banks, page allocator and
+                                    link table, bank write queues, read side
+                                    and realignment to ``dma_`` and ``cap_``
+tracker            ``rxv_tracker``  ``PENDING_ENTRIES`` complete PDUs, release
+                                    order, decisions, epoch compare and cut
+registers          ``rxv_regs``     APB, crossing, per-connection flags and
+                                    epochs, counters, event queue
+sweep              ``rxv_sweep``    teardown sequence
+=================  ===============  ==========================================
+
+Wrappers: ``rxv_sram_256x128`` (one ``fakeram_256x128``), ``rxv_clock_gate``
+(integrated clock gate whose test enable is ``scan_en``), ``rxv_sync``
+(two-flop synchronizer). Every flip-flop has a synchronous reset or none.
+``rst_n`` and ``apb_rst_n`` are each synchronized into their own domain by
+``rxv_sync`` and used as synchronous resets. Register banks of 64 bits or more
+that load under an enable sit behind a ``rxv_clock_gate``.
+
+Core pipeline
+-------------
+
+Cycle numbers count from the west input register of a beat (cycle 1).
+
+======  =====================================================================
+cycle   step
+======  =====================================================================
+1       west input register, skid buffer behind it
+2-3     connection-state read at a segment's first beat (address from the
+        input register, macro, output register), or bypass from the live
+        state of an earlier segment still in flight
+4       header rotate and field capture, PDU boundaries, lane masks,
+        staging write request, page request
+5-6     credit read (macro, output register), header digest compare
+7       offset compare against the forwarded expected offset, length
+        subtract, decision
+8       decision register
+======  =====================================================================
+
+The connection state is read in odd slots and written back in even slots of
+its macros, so with two-beat segments both macros are busy every cycle. A
+segment of the same connection as one still in flight takes its state from the
+live parse registers or from the write-back register, until the write has
+landed. A connection command or teardown that has waited 8 cycles for a free
+slot holds the west port for one cycle.
+
+Connection-state word
+~~~~~~~~~~~~~~~~~~~~~
+
+Each connection has 256 bits across the two connection-state macros: the parse
+position, the open PDU's header fields as captured so far, the digest residue,
+the open PDU's pages, and the configuration. The residue serves the header
+digest and then the data digest, which never overlap in time. Once the covered
+bytes are done, the received digest bytes are folded into it, so a digest that
+is split across segments needs no further storage. The exact packing is kept in
+``rxv_conn_state_pkg`` in the RTL and listed here.
+
+.. list-table:: connection-state fields
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - pos
+     - 15
+     - bytes of the open PDU taken so far, 0 at a PDU boundary
+   * - type, flags, hlen, pdo
+     - 32
+     - common header bytes 0 to 3
+   * - plen
+     - 18
+     - PLEN bits 16:0 and a flag for any higher bit set
+   * - cid
+     - 16
+     - CCCID, command identifier or FES
+   * - ttag
+     - 11
+     - TTAG bits 9:0 and a flag for any higher bit set
+   * - datao
+     - 32
+     - DATAO
+   * - datal
+     - 18
+     - DATAL bits 16:0 and a flag for any higher bit set
+   * - residue
+     - 32
+     - CRC32C residue, then the remainder against the received digest
+   * - first_page, cur_page
+     - 16
+     - the open PDU's first and current page
+   * - words
+     - 9
+     - the open PDU's stream words so far
+   * - start_bank
+     - 2
+     - bank of the PDU's first word
+   * - partial
+     - 1
+     - the last word taken ended below lane 63
+   * - hdr_sent, discard, fault
+     - 3
+     - header record sent to admission; PDU being discarded; framing fault
+   * - icd_limit, maxh2c
+     - 32
+     - configuration
+   * - hdgst_en, ddgst_en
+     - 2
+     - configuration
+
+Digest
+~~~~~~
+
+The digest unit computes CRC32C over any run of lanes of a 64-byte word. For a
+word with no end inside it, the new residue is the previous one advanced by the
+word's length plus the data term, which is computed from the masked word ahead
+of the residue loop. The first word of a run folds in the initial value by a
+64-entry constant table indexed by its start lane. The last word of a run is
+right-aligned and its residue advanced by a variable length. Only the 32 x 32
+matrix update of the residue sits in the one-cycle loop. A beat can hold the end
+of one PDU's data and the start of the next, so there are two data engines; the
+first data run of a beat goes to engine 0 and a second one to engine 1.
+
+Admission
+---------
+
+The credit table has 1,024 entries of 128 bits in four macros. ``ttag[1:0]``
+selects the macro and ``ttag[9:2]`` the address, so each macro is a lane of
+its own.
+
+=========  =====  ===========================================================
+field      bits   meaning
+=========  =====  ===========================================================
+valid      1      the entry holds credit
+conn       8      connection
+epoch      4      the connection's epoch when the R2T was taken
+cccid      16     command identifier
+expected   32     next expected data offset
+remaining  32     bytes of credit left
+=========  =====  ===========================================================
+
+Each lane is an in-order pipeline of operations, one a cycle: S0 selects the
+operation (a header first, then a sweep step in its reserved slots, then an R2T
+or a reset-walk step), S1 reads the macro, S2 registers the read data, S3
+compares and updates, S4 registers the decision. S3 sees the newest value of an
+entry, taken from the forwarding register (the entry last produced at S3), then
+the write-back queue, then a history of the last three entries written to the
+macro, then the macro's read data. The history closes the window in which a
+read was issued before a write to the same address landed. A header on the tag
+of the forwarding register needs no read. Write-backs go to the macro in free
+slots.
+
+A sweep step is one operation in all four lanes: it reads address ``i`` and
+clears the entry at S3 if it is valid, belongs to the torn-down connection and
+has an older epoch. Because it passes S3 in order with R2T writes and header
+updates of the same lane, the read and the clear act as one, and an R2T taken
+in between is never erased. During a sweep, every second slot of each macro is
+reserved for it. The 256 reads and up to 256 writes of each lane then take
+about 1,050 cycles.
+
+Decisions leave in header order: every header goes to the lane of its tag, and
+every lane has the same latency. The header digest result arrives with the
+header record.
+
+Staging
+-------
+
+Sixteen macros form four banks of four, one 512-bit word per bank address. A
+page is one address across the four banks, so 256 pages hold 1,024 words
+(64 KB). A PDU's word ``k`` lies in bank ``(b + k) mod 4``, where ``b`` is the
+bank after the last bank written when the PDU's first word arrived; its page
+changes each time the bank wraps to 0. Pages are linked by a 256 x 8 table in
+flip-flops, and free pages form a linked list of their own, so a released
+PDU's chain is returned in one step. The allocator keeps the next free pages
+ready in a small buffer, so that two pages can be taken in one cycle.
+
+Even cycles are write slots and odd cycles read slots, and each bank takes at
+most one word in a slot. Words wait in a shared write buffer with a queue for
+each bank, because two connections that resume long PDUs alternately can ask
+for the same bank in every slot. A PDU counts as complete only when all its
+words have been written. The read side reads a released PDU's words two slots
+ahead and rotates them so that the payload starts in lane 0.
+
+Tracker and release
+-------------------
+
+The ingress sends one completion record for every PDU that it started, when
+its last byte is taken or when it ends it early (NOSPACE, framing fault,
+teardown). The tracker keeps ``PENDING_ENTRIES`` records in completion order.
+Decisions arrive in header order. A decision for a connection goes to the
+oldest entry of that connection that still waits for one, or else into a
+per-connection decision register, which the connection's next completion
+record takes. A record whose header never reached admission expects no
+decision.
+
+The head entry retires when its decision is in and its words are written. It is
+released if it passed every check and its epoch equals the connection's current
+epoch, else dropped with an event. Retiring returns the entry's page chain to
+the free list. While a release is active the tracker compares its epoch with
+the connection's current epoch in every cycle and cuts it as the interface note
+describes.
+
+Teardown
+--------
+
+``rxv_sweep`` runs one teardown at a time. It takes the request from the
+registers, advances the epoch and clears state-valid when the ingress takes the
+teardown into its pipeline, in order with the west stream. The ingress ends the
+open PDU on the live state, so its pages have one owner, the tracker entry.
+The sweep then starts the credit sweep and waits for it, for the ingress, and
+for the release side to hold no old-epoch beat, and raises the event.
+
+Resets
+------
+
+A core reset clears every core register. After it, the admission unit walks the
+256 addresses of its four macros and writes invalid entries, and the core
+reports ready. The connection-state macros are not cleared: state-valid flags
+cover them. Staging macros need no clearing.
+
+Clocks
+------
+
+``clk`` enters at the northeast corner, far from the ingress logic and the
+staging banks, which hold most of its sinks. The tree is rooted at the pin, with
+a buffered trunk on M6 and M7 toward the southwest and matched taps for the
+regions nearer the pin. The SRAM clock pins hang on the register tree and are
+balanced with the flip-flops. The targets are insertion delay at most 350 ps
+from the pin and skew at most 80 ps over flip-flops and SRAM clock pins
+together. ``apb_clk`` enters on the south edge and has its own small tree.
+
+Floorplan
+---------
+
+The core is about 350 x 220 um, long east-west, at 52% starting utilization
+counted as standard cells plus macros over the core. The macros stand in two
+rows, flush with the north and south core edges, with a band of about 52 um
+between them for the datapath. Each facing pair has one macro mirrored, so the
+pin edges share a channel of about 16 um that holds the macros' input and output
+registers.
+
+===================  ==========================================================
+region               contents
+===================  ==========================================================
+west band            west input registers and skid buffer
+south row            connection-state pair, then staging banks 0 and 1
+north row            staging banks 2 and 3, then the credit table under the
+                     ``r2t_`` pins
+middle band          ingress and digest, staging slots, admission near the
+                     credit pairs, tracker, release, east output registers
+southeast corner     APB registers, crossing, flags and epochs, sweep
+===================  ==========================================================
+
+Test
+----
+
+Full scan with 16 chains, each of one clock domain, stitched by location after
+the first placement. ``scan_in`` and ``scan_out`` are declared in the RTL, with
+the outputs tied low until stitching. In mode ``shift`` both clocks run at
+100 MHz and the clock gates are held open by ``scan_en``.

@@ -1,0 +1,2 @@
+include = "signoff/sailor_rxv.limits.toml"
+design = "design.json"
