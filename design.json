@@ -7,6 +7,7 @@
   "rtl/rxv_sync.sv",
   "rtl/rxv_ingress.sv",
   "rtl/rxv_digest.sv",
+  "rtl/rxv_credit_lane.sv",
   "rtl/rxv_admit.sv",
   "rtl/rxv_stage.sv",
   "rtl/rxv_tracker.sv",

@@ -244,8 +244,8 @@ reason  name        the check that failed
 ======  ==========  =========================================================
 1       HDGST       header digest (when HDGSTF is set)
 2       TYPE        the type is one of the three above
-3       FORMAT      HLEN as in the table; HDGSTF equal to the connection's
-                    header digest enable; for a capsule or H2C data with
+3       FORMAT      HLEN as in the table; for a capsule or H2C data, HDGSTF
+                    equal to the connection's header digest enable, and with
                     data, DDGSTF equal to the data digest enable and PDO at
                     least HLEN plus the header digest and at most PLEN minus
                     the data digest; a capsule without data has PDO 0 and

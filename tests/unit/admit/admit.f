@@ -1,0 +1,6 @@
+rtl/rxv_pkg.sv
+rtl/rxv_sram_256x128.sv
+rtl/rxv_clock_gate.sv
+rtl/rxv_credit_lane.sv
+rtl/rxv_admit.sv
+tests/unit/admit/rxv_admit_tb.sv
