@@ -9,7 +9,14 @@
   "rtl/rxv_digest.sv",
   "rtl/rxv_credit_lane.sv",
   "rtl/rxv_admit.sv",
+  "rtl/rxv_stage_pages.sv",
+  "rtl/rxv_stage_write.sv",
+  "rtl/rxv_stage_banks.sv",
+  "rtl/rxv_stage_plan.sv",
+  "rtl/rxv_stage_seq.sv",
+  "rtl/rxv_stage_out.sv",
   "rtl/rxv_stage.sv",
+  "rtl/rxv_tracker_decisions.sv",
   "rtl/rxv_tracker.sv",
   "rtl/rxv_regs.sv",
   "rtl/rxv_sweep.sv",

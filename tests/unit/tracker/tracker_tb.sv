@@ -1,0 +1,547 @@
+// Unit testbench of the pending-PDU tracker.
+`timescale 1ns/1ps
+module tracker_tb;
+  import rxv_pkg::*;
+
+  localparam int ENTRIES = 16;
+
+  logic clk = 1'b0;
+  always #0.5 clk = ~clk;
+
+  logic              rst;
+  logic              cpl_valid;
+  logic              cpl_ready;
+  cpl_rec_t          cpl;
+  logic              dec_valid;
+  decision_t         dec;
+  logic [255:0][3:0] conn_epoch;
+  logic [5:0]        wr_seq_after;
+  logic [5:0]        wr_seq_done;
+  logic              rls_valid;
+  logic              rls_ready;
+  logic [1:0]        rls_mode;
+  cpl_rec_t          rls_pdu;
+  logic              rls_done;
+  logic              pg_wait_helps;
+  logic              ev_pdu_valid;
+  logic              ev_pdu_ready;
+  logic [63:0]       ev_pdu_data;
+  logic              cnt_released;
+  logic              cnt_dropped;
+
+  rxv_tracker #(
+    .PENDING_ENTRIES (ENTRIES)
+  ) dut (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (1'b0),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl           (cpl),
+    .dec_valid     (dec_valid),
+    .dec           (dec),
+    .conn_epoch    (conn_epoch),
+    .wr_seq_after  (wr_seq_after),
+    .wr_seq_done   (wr_seq_done),
+    .rls_valid     (rls_valid),
+    .rls_ready     (rls_ready),
+    .rls_mode      (rls_mode),
+    .rls_pdu       (rls_pdu),
+    .rls_done      (rls_done),
+    .pg_wait_helps (pg_wait_helps),
+    .ev_pdu_valid  (ev_pdu_valid),
+    .ev_pdu_ready  (ev_pdu_ready),
+    .ev_pdu_data   (ev_pdu_data),
+    .cnt_released  (cnt_released),
+    .cnt_dropped   (cnt_dropped)
+  );
+
+  // MODEL
+  class Pdu;
+    int        number;
+    cpl_rec_t  rec;
+    logic [3:0] reason;         // the admission decision
+    int        after;
+    bit        accepted;
+    bit        handed;
+    bit        done;
+    bit [1:0]  mode;
+    bit        has_event;
+    bit [63:0] event_data;
+  endclass
+
+  class Event;
+    bit is_record;
+    Pdu pdu;
+  endclass
+
+  Event events[$];
+  Pdu   in_order[$];            // accepted, not yet handed
+  Pdu   out_order[$];           // handed, pages not yet back
+  Pdu   all[$];
+  bit [63:0] events_expected[$];
+  int   done_due[$];
+  int   cycle = 0;
+  int   errors = 0;
+  int   count_seq = 0;
+  int   done_seq = 0;
+  bit   seq_hold = 0;
+  int   rls_percent = 80;
+  int   ev_percent = 80;
+  int   same_cycle = 0;
+  int   released_expected = 0;
+  int   dropped_expected = 0;
+  int   released_seen = 0;
+  int   dropped_seen = 0;
+  int   handed_total = 0;
+  int   events_seen = 0;
+  int   number = 0;
+  int   second_used = 0;
+  int   direct_used = 0;
+
+  function automatic void fail(string what);
+    errors++;
+    $error("cycle %0d: %s", cycle, what);
+  endfunction
+
+  function automatic Pdu make(int conn, logic [7:0] ptype, logic [3:0] reason, logic [3:0] early, bit wants, bit ddgst_ok, int words, bit stale);
+    Pdu p = new;
+    p.number = number++;
+    p.rec = '0;
+    p.rec.conn = 8'(conn);
+    p.rec.epoch = stale ? conn_epoch[conn] + 4'd1 : conn_epoch[conn];
+    p.rec.ptype = ptype;
+    p.rec.last_pdu = 1'($urandom);
+    p.rec.cid = 16'($urandom);
+    p.rec.ttag = 10'($urandom);
+    p.rec.datao = $urandom;
+    p.rec.start_lane = 6'($urandom);
+    p.rec.pdo = 8'($urandom);
+    p.rec.pay_len = 16'($urandom);
+    p.rec.first_page = 8'($urandom);
+    p.rec.last_page = 8'($urandom);
+    p.rec.start_bank = 2'($urandom);
+    p.rec.words = 9'(words);
+    p.rec.expect_decision = wants;
+    p.rec.ddgst_ok = ddgst_ok;
+    p.rec.early = early;
+    p.reason = reason;
+    all.push_back(p);
+    return p;
+  endfunction
+
+  // Outcome as the release rules give it; epochs do not change while a test runs.
+  function automatic void outcome(Pdu p);
+    logic [3:0] why;
+    bit         framing;
+    bit         pass;
+    logic [15:0] cid;
+    logic [9:0]  ttag;
+    framing = p.rec.early == RSN_FRAMING;
+    if (p.rec.expect_decision && p.reason != RSN_PASS)
+      why = p.reason;
+    else if (p.rec.early == RSN_PASS && !p.rec.ddgst_ok)
+      why = RSN_DDGST;
+    else if (p.rec.early == RSN_FENCED || p.rec.epoch != conn_epoch[p.rec.conn])
+      why = RSN_FENCED;
+    else if (p.rec.early == RSN_NOSPACE)
+      why = RSN_NOSPACE;
+    else
+      why = RSN_PASS;
+    pass = !framing && why == RSN_PASS;
+    p.mode = pass ? 2'd1 : 2'd0;
+    cid = (p.rec.ptype == TYPE_H2CDATA || p.rec.ptype == TYPE_CAPSULE || p.rec.ptype == TYPE_TERM) ? p.rec.cid : 16'd0;
+    ttag = p.rec.ptype == TYPE_H2CDATA ? p.rec.ttag : 10'd0;
+    p.has_event = 1'b0;
+    if (pass) begin
+      released_expected++;
+      if (p.rec.ptype == TYPE_TERM) begin
+        p.has_event = 1'b1;
+        p.event_data = {EVT_TERM, 4'd0, p.rec.conn, p.rec.epoch, p.rec.ptype, cid, ttag, 10'd0};
+      end
+    end else if (!framing) begin
+      dropped_expected++;
+      p.has_event = 1'b1;
+      p.event_data = {EVT_DROP, why, p.rec.conn, p.rec.epoch, p.rec.ptype, cid, ttag, 10'd0};
+    end
+    if (p.has_event)
+      events_expected.push_back(p.event_data);
+  endfunction
+
+  function automatic void add_record(Pdu p);
+    Event e = new;
+    e.is_record = 1'b1;
+    e.pdu = p;
+    events.push_back(e);
+  endfunction
+
+  function automatic void add_decision(Pdu p);
+    Event e = new;
+    e.is_record = 1'b0;
+    e.pdu = p;
+    events.push_back(e);
+  endfunction
+
+  // DRIVE
+  bit pair_record;
+  bit pair_decision;
+  Pdu record_pdu;
+
+  function automatic void drive();
+    cpl_valid = 1'b0;
+    dec_valid = 1'b0;
+    cpl = '0;
+    dec = '0;
+    if (!seq_hold) begin
+      count_seq++;
+      if (count_seq - done_seq > 2 + $urandom % 10)
+        done_seq = done_seq + 1 + $urandom % 2;
+    end
+    wr_seq_after = 6'(count_seq);
+    wr_seq_done = 6'(done_seq);
+    if (events.size() != 0 && $urandom % 4 != 0) begin
+      Event e;
+      e = events[0];
+      if (!e.is_record) begin
+        dec_valid = 1'b1;
+        dec.conn = e.pdu.rec.conn;
+        dec.reason = e.pdu.reason;
+        void'(events.pop_front());
+        if (events.size() != 0 && events[0].is_record && cpl_ready && pair_record) begin
+          cpl_valid = 1'b1;
+          cpl = events[0].pdu.rec;
+          record_pdu = events[0].pdu;
+          void'(events.pop_front());
+          same_cycle++;
+        end
+      end else if (cpl_ready) begin
+        cpl_valid = 1'b1;
+        cpl = e.pdu.rec;
+        record_pdu = e.pdu;
+        void'(events.pop_front());
+        if (events.size() != 0 && !events[0].is_record && pair_decision) begin
+          dec_valid = 1'b1;
+          dec.conn = events[0].pdu.rec.conn;
+          dec.reason = events[0].pdu.reason;
+          void'(events.pop_front());
+          same_cycle++;
+        end
+      end
+    end
+    rls_ready = ($urandom % 100) < rls_percent;
+    ev_pdu_ready = ($urandom % 100) < ev_percent;
+    rls_done = done_due.size() != 0 && done_due[0] <= cycle;
+    if (rls_done)
+      void'(done_due.pop_front());
+  endfunction
+
+  // SAMPLE BEFORE THE EDGE
+  function automatic void sample();
+    bit helps;
+    helps = 1'b0;
+    foreach (in_order[n])
+      helps = helps | (in_order[n].rec.words != 0);
+    helps = helps | (out_order.size() != 0);
+    if (pg_wait_helps !== helps)
+      fail($sformatf("pg_wait_helps %b, expected %b", pg_wait_helps, helps));
+    if (cpl_valid && cpl_ready) begin
+      Pdu p;
+      p = record_pdu;
+      p.accepted = 1'b1;
+      p.after = count_seq;
+      outcome(p);
+      in_order.push_back(p);
+    end
+    if (rls_valid && rls_ready) begin
+      Pdu p;
+      if (in_order.size() == 0) begin
+        fail("release of nothing");
+      end else begin
+        p = in_order.pop_front();
+        if (rls_pdu !== p.rec)
+          fail($sformatf("released PDU %0d out of order or changed", p.number));
+        if (rls_mode !== p.mode)
+          fail($sformatf("PDU %0d mode %0d, expected %0d", p.number, rls_mode, p.mode));
+        if (done_seq < p.after)
+          fail($sformatf("PDU %0d handed before its words landed", p.number));
+        p.handed = 1'b1;
+        handed_total++;
+        out_order.push_back(p);
+        done_due.push_back(cycle + 1 + $urandom % 5);
+      end
+    end
+    if (rls_done)
+      void'(out_order.pop_front());
+    if (ev_pdu_valid && ev_pdu_ready) begin
+      events_seen++;
+      if (events_expected.size() == 0)
+        fail("unexpected event");
+      else if (ev_pdu_data !== events_expected.pop_front())
+        fail($sformatf("event %h differs", ev_pdu_data));
+    end
+    second_used += dut.u_decisions.store_second;
+    direct_used += dut.u_decisions.direct & dut.u_decisions.take;
+    released_seen += cnt_released;
+    dropped_seen += cnt_dropped;
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      cycle++;
+      drive();
+      #0.2;
+      sample();
+    end
+  end
+
+  task automatic step();
+    @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic settle(int limit);
+    int start;
+    start = cycle;
+    while ((events.size() != 0 || in_order.size() != 0 || out_order.size() != 0 || events_expected.size() != 0)
+           && cycle - start < limit)
+      step();
+    repeat (3)
+      step();
+    if (cycle - start >= limit)
+      fail($sformatf("not settled: events %0d waiting %0d handed %0d", events.size(), in_order.size(), out_order.size()));
+  endtask
+
+  // Decisions before and after their records, in one cycle with them, and two ahead.
+  task automatic decision_order();
+    Pdu a;
+    Pdu b;
+    Pdu c;
+    Pdu d1;
+    Pdu d2;
+    Pdu e1;
+    Pdu e2;
+    Pdu f;
+    a = make(1, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+    b = make(1, TYPE_H2CDATA, RSN_OFFSET, RSN_PASS, 3, 1, 3, 0);
+    c = make(1, TYPE_CAPSULE, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+    d1 = make(2, TYPE_H2CDATA, RSN_TAG, RSN_PASS, 1, 1, 2, 0);
+    d2 = make(2, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+    e1 = make(3, TYPE_H2CDATA, RSN_CCCID, RSN_PASS, 1, 1, 2, 0);
+    e2 = make(3, TYPE_H2CDATA, RSN_LENGTH, RSN_PASS, 1, 1, 2, 0);
+    f = make(4, TYPE_TERM, RSN_PASS, RSN_PASS, 1, 1, 1, 0);
+    pair_record = 1'b0;
+    pair_decision = 1'b1;
+    add_decision(a);
+    add_record(a);
+    add_record(b);
+    add_decision(b);
+    add_decision(c);
+    add_record(c);
+    add_decision(d1);
+    add_decision(d2);
+    add_record(d1);
+    add_record(d2);
+    add_record(e1);
+    add_record(e2);
+    add_decision(e1);
+    add_decision(e2);
+    add_record(f);
+    add_decision(f);
+    settle(500);
+  endtask
+
+  // Random traffic over eight connections.
+  // A late decision follows its record within a few events, as admission answers within a
+  // bounded time, and always comes before anything later of its connection.
+  Pdu late[$];
+  int late_wait[$];
+
+  function automatic void age_late(int conn);
+    for (int n = 0; n < late.size(); n++) begin
+      late_wait[n]--;
+      if (late_wait[n] <= 0 || int'(late[n].rec.conn) == conn) begin
+        add_decision(late[n]);
+        late.delete(n);
+        late_wait.delete(n);
+        n--;
+      end
+    end
+  endfunction
+
+  task automatic random_traffic(int count);
+    int made;
+    made = 0;
+    pair_record = 1'b1;
+    pair_decision = 1'b1;
+    while (made < count) begin
+      int conn;
+      Pdu p;
+      logic [7:0] ptype;
+      logic [3:0] reason;
+      logic [3:0] early;
+      int pick;
+      conn = 8 + $urandom % 8;
+      pick = $urandom % 10;
+      ptype = pick < 6 ? TYPE_H2CDATA : pick < 8 ? TYPE_CAPSULE : pick < 9 ? TYPE_TERM : 8'h33;
+      reason = ($urandom % 4 == 0) ? 4'(1 + $urandom % 8) : RSN_PASS;
+      pick = $urandom % 20;
+      early = pick == 0 ? RSN_NOSPACE : pick == 1 ? RSN_FENCED : pick == 2 ? RSN_FRAMING : RSN_PASS;
+      p = make(conn, ptype, reason, early, $urandom % 10 != 0, $urandom % 8 != 0, $urandom % 5, $urandom % 12 == 0);
+      age_late(conn);
+      if (p.rec.expect_decision && $urandom % 2) begin
+        add_decision(p);
+        add_record(p);
+      end else begin
+        add_record(p);
+        if (p.rec.expect_decision) begin
+          late.push_back(p);
+          late_wait.push_back(1 + $urandom % 4);
+        end
+      end
+      made++;
+    end
+    age_late(-1);
+    while (late.size() != 0)
+      age_late(-1);
+    settle(20000);
+  endtask
+
+  // Sixteen records fill the tracker while no word lands.
+  task automatic fill();
+    int got;
+    seq_hold = 1'b1;
+    for (int i = 0; i < ENTRIES + 4; i++) begin
+      Pdu p;
+      p = make(5, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+      add_decision(p);
+      add_record(p);
+    end
+    repeat (200)
+      step();
+    got = in_order.size();
+    $display("records taken while no word lands: %0d", got);
+    if (got != ENTRIES)
+      fail($sformatf("tracker took %0d records, expected %0d", got, ENTRIES));
+    if (cpl_ready)
+      fail("cpl_ready high with the tracker full");
+    seq_hold = 1'b0;
+    settle(2000);
+  endtask
+
+  // The write counts wrap many times while the head is held by the release port.
+  task automatic long_hold();
+    Pdu lone;
+    rls_percent = 0;
+    lone = make(6, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+    add_decision(lone);
+    add_record(lone);
+    repeat (60)
+      step();
+    for (int i = 0; i < 10; i++) begin
+      Pdu p;
+      p = make(6, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+      add_decision(p);
+      add_record(p);
+    end
+    repeat (400)
+      step();
+    rls_percent = 80;
+    settle(2000);
+  endtask
+
+  // Reset in the middle of random traffic, then the directed cases again.
+  function automatic void check_known();
+    if ($isunknown({cpl_ready, rls_valid, ev_pdu_valid, pg_wait_helps, cnt_released, cnt_dropped}))
+      fail("a control output is unknown after reset");
+  endfunction
+
+  function automatic void check_totals(int records);
+    if (released_seen != released_expected || dropped_seen != dropped_expected)
+      fail($sformatf("counts released %0d dropped %0d, expected %0d and %0d",
+                     released_seen, dropped_seen, released_expected, dropped_expected));
+    if (handed_total != records)
+      fail($sformatf("%0d of %0d records handed on", handed_total, records));
+  endfunction
+
+  task automatic reset_in_traffic();
+    check_totals(number);
+    for (int i = 0; i < 40; i++) begin
+      Pdu p;
+      p = make(20 + $urandom % 4, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 1 + $urandom % 3, 0);
+      add_decision(p);
+      add_record(p);
+    end
+    repeat (30)
+      step();
+    rst = 1'b1;
+    repeat (4)
+      step();
+    events.delete();
+    in_order.delete();
+    out_order.delete();
+    events_expected.delete();
+    done_due.delete();
+    late.delete();
+    late_wait.delete();
+    check_known();
+    if (cpl_ready)
+      fail("records are taken in reset");
+    rst = 1'b0;
+    released_expected = 0;
+    dropped_expected = 0;
+    released_seen = 0;
+    dropped_seen = 0;
+    handed_total = 0;
+    decision_order();
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    for (int c = 0; c < 256; c++)
+      conn_epoch[c] = 4'($urandom);
+    rst = 1'b1;
+    cpl_valid = 1'b0;
+    cpl = '0;
+    dec_valid = 1'b0;
+    dec = '0;
+    rls_ready = 1'b0;
+    rls_done = 1'b0;
+    ev_pdu_ready = 1'b0;
+    wr_seq_after = '0;
+    wr_seq_done = '0;
+    repeat (5)
+      @(posedge clk);
+    #0.1;
+    check_known();
+    rst = 1'b0;
+    repeat (4)
+      step();
+
+    decision_order();
+    random_traffic(600);
+    fill();
+    long_hold();
+    reset_in_traffic();
+
+    check_totals(8);
+    $display("records %0d, events %0d, record and decision in one cycle %0d", number, events_seen, same_cycle);
+    $display("decisions two ahead %0d, decisions straight into their record %0d", second_used, direct_used);
+    if (second_used == 0 || direct_used == 0)
+      fail("the decision cases were not all reached");
+    if (errors == 0)
+      $display("UNIT PASS");
+    else
+      $error("UNIT FAIL");
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
