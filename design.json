@@ -18,6 +18,11 @@
   "rtl/rxv_stage.sv",
   "rtl/rxv_tracker_decisions.sv",
   "rtl/rxv_tracker.sv",
+  "rtl/rxv_regs_pkg.sv",
+  "rtl/rxv_apb_slave.sv",
+  "rtl/rxv_core_regs.sv",
+  "rtl/rxv_conn_flags.sv",
+  "rtl/rxv_event_queue.sv",
   "rtl/rxv_regs.sv",
   "rtl/rxv_sweep.sv",
   "rtl/sailor_rxv.sv"
