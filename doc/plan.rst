@@ -76,65 +76,53 @@ slot holds the west port for one cycle.
 Connection-state word
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each connection has 256 bits across the two connection-state macros: the parse
-position, the open PDU's header fields as captured so far, the digest residue,
-the open PDU's pages, and the configuration. The residue serves the header
-digest and then the data digest, which never overlap in time. Once the covered
-bytes are done, the received digest bytes are folded into it, so a digest that
-is split across segments needs no further storage. The exact packing is kept in
-``rxv_conn_state_pkg`` in the RTL and listed here.
+Each connection has 256 bits across the two connection-state macros: macro 0
+holds bits 127 to 0 and macro 1 bits 255 to 128. The word holds the
+configuration, the open PDU's framing and header fields as captured so far,
+its digest residue and its pages. The packing is ``conn_state_t`` in
+``rxv_conn_state_pkg``, and bits 255 to 251 are written as 0.
 
-.. list-table:: connection-state fields
-   :header-rows: 1
+Positions are byte offsets from lane 0 of the PDU's first word, so bits 5:0
+give the lane and the bits above give the word. Until PLEN is complete the
+fields of bytes 8 to 15 hold the bytes 2 to 7 taken so far, and HLEN, PDO and
+PLEN are later taken from the positions. The residue serves the header digest
+and then the data digest, which never overlap in time, and always stands as if
+the word were zero after the last byte taken, so a resumed word continues it
+without a shift.
 
-   * - field
-     - bits
-     - meaning
-   * - pos
-     - 15
-     - bytes of the open PDU taken so far, 0 at a PDU boundary
-   * - type, flags, hlen, pdo
-     - 32
-     - common header bytes 0 to 3
-   * - plen
-     - 18
-     - PLEN bits 16:0 and a flag for any higher bit set
-   * - cid
-     - 16
-     - CCCID, command identifier or FES
-   * - ttag
-     - 11
-     - TTAG bits 9:0 and a flag for any higher bit set
-   * - datao
-     - 32
-     - DATAO
-   * - datal
-     - 18
-     - DATAL bits 16:0 and a flag for any higher bit set
-   * - residue
-     - 32
-     - CRC32C residue, then the remainder against the received digest
-   * - first_page, cur_page
-     - 16
-     - the open PDU's first and current page
-   * - words
-     - 9
-     - the open PDU's stream words so far
-   * - start_bank
-     - 2
-     - bank of the PDU's first word
-   * - partial
-     - 1
-     - the last word taken ended below lane 63
-   * - hdr_sent, discard, fault
-     - 3
-     - header record sent to admission; PDU being discarded; framing fault
-   * - icd_limit, maxh2c
-     - 32
-     - configuration
-   * - hdgst_en, ddgst_en
-     - 2
-     - configuration
+=============  =======  =====================================================
+field          bits     meaning
+=============  =======  =====================================================
+cfg            250:217  configuration (``conn_cfg_t``)
+pdu            216      a PDU is open
+live           215      its completion record is still to come
+framed         214      PLEN is in and the positions are valid
+fault          213      framing fault; bytes are discarded until open
+partial        212      the last word taken ended below lane 63
+paged          211      the PDU holds its first page
+hrun_begun     210      the header digest run has started
+hrun_ok        209      HDGSTF, HLEN of 8 or more, and the digest within PLEN
+hcheck_done    208      the header digest has been compared
+hdgst_ok       207      result of that comparison
+hdr_sent       206      the header record has been sent
+drun_ok        205      DDGSTF, and PDO past the header digest and byte 7,
+                        with room for the data digest
+start_lane     204:199  lane of the PDU's first byte
+word           198:190  word of the PDU taken last
+last_at        189:175  position of the last byte (PLEN - 1)
+hend_at        174:166  position of the last header digest byte (HLEN + 3)
+rec_at         165:157  position that completes the header record
+data_at        156:148  position of PDO
+residue        147:116  CRC32C register of the open run
+first_page     115:108  first page of the PDU
+cur_page       107:100  page of its last word
+start_bank     99:98    bank of its first word
+ptype          97:90    header byte 0
+flags          89:82    header byte 1
+id_bytes       81:50    header bytes 8 to 11
+datao          49:18    header bytes 12 to 15
+datal          17:0     DATAL bits 16:0, and bit 17 set for any higher bit
+=============  =======  =====================================================
 
 Digest
 ~~~~~~

@@ -1,6 +1,205 @@
 // CRC32C engines over lane-masked 512-bit words.
 module rxv_digest (
-  input  logic clk
+  input  logic         clk,
+  input  logic         scan_en,
+
+  // WORD AHEAD OF THE PARSE
+  input  logic         load,          // the parse takes a new word
+  input  logic [511:0] word,
+  input  logic [63:0]  keep,          // lanes of the run, registered with the word
+
+  // RESIDUE OF THE CONTINUING RUN
+  input  logic [31:0]  r_in,
+  input  logic         fresh,         // the word's lanes are not yet in r_in
+  input  logic         advance,       // r_in ends at the previous word
+
+  // HEADER ENGINE
+  input  logic [63:0]  h_end,         // lane of the last digest byte, one-hot
+  input  logic         h_start_here,  // run starts in this word at s_lane
+  input  logic [63:0]  s_lane,
+  output logic         h_match,
+
+  // DATA ENGINES
+  input  logic [63:0]  d_end,
+  input  logic         d_start_here,  // run starts in this word at v_lane
+  input  logic [63:0]  v_lane,
+  input  logic         d_hold,        // keep the data run's values for the check
+  output logic         d_match,       // check of the values kept in the cycle before
+  input  logic [1:0]   r_pick,        // 0 continuing run, 1 run from s_lane, 2 run from v_lane
+  output logic [31:0]  r_out
 );
+
+  // CRC32C, REFLECTED
+  localparam logic [31:0] POLY = 32'h82F63B78;
+  localparam logic [31:0] INIT = 32'hFFFFFFFF;
+  localparam logic [31:0] RESIDUE = 32'hB798B438;  // register after a run and its own digest
+
+  function automatic logic [31:0] crc_byte(input logic [31:0] r, input logic [7:0] d);
+    logic [31:0] c;
+    c = r ^ {24'h0, d};
+    for (int b = 0; b < 8; b++) begin
+      c = c[0] ? ((c >> 1) ^ POLY) : (c >> 1);
+    end
+    return c;
+  endfunction
+
+  function automatic logic [31:0] crc_zeros(input logic [31:0] r, input int bytes);
+    logic [31:0] c;
+    c = r;
+    for (int n = 0; n < bytes; n++) begin
+      c = crc_byte(c, 8'h00);
+    end
+    return c;
+  endfunction
+
+  // LANE TERMS
+  // Every run is taken as if the word were zero after its last lane, so a
+  // residue always ends at lane 63 and a resumed word needs no shift.
+  logic [63:0][31:0] term;
+
+  for (genvar lane = 0; lane < 64; lane++) begin : g_lane
+    logic [7:0]       byte_in;
+    logic [7:0][31:0] part;
+
+    assign byte_in = keep[lane] ? word[8*lane +: 8] : 8'h00;
+
+    for (genvar b = 0; b < 8; b++) begin : g_bit
+      localparam logic [31:0] COLUMN = crc_zeros(crc_byte(32'h0, 8'(1 << b)), 63 - lane);
+      assign part[b] = byte_in[b] ? COLUMN : 32'h0;
+    end
+
+    always_comb begin
+      term[lane] = '0;
+      for (int b = 0; b < 8; b++) begin
+        term[lane] = term[lane] ^ part[b];
+      end
+    end
+  end
+
+  // SUFFIX SCAN
+  // Brent-Kung over the reversed lane order, so suffix[k] covers lanes k to 63.
+  logic [63:0][31:0] scan;
+  logic [63:0][31:0] suffix;
+
+  always_comb begin
+    for (int r = 0; r < 64; r++) begin
+      scan[r] = term[63 - r];
+    end
+    for (int d = 1; d < 64; d = d * 2) begin
+      for (int r = 2 * d - 1; r < 64; r = r + 2 * d) begin
+        scan[r] = scan[r] ^ scan[r - d];
+      end
+    end
+    for (int d = 16; d >= 1; d = d / 2) begin
+      for (int r = 3 * d - 1; r < 64; r = r + 2 * d) begin
+        scan[r] = scan[r] ^ scan[r - d];
+      end
+    end
+    for (int k = 0; k < 64; k++) begin
+      suffix[k] = scan[63 - k];
+    end
+  end
+
+  // SUFFIX REGISTER
+  logic              gclk;
+  logic [63:0][31:0] held;
+
+  rxv_clock_gate u_suffix_gate (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
+    held <= suffix;
+  end
+
+  // RUN STARTS AND ENDS
+  // start_val[a] is a run from lane a to the last kept lane, end_val[e] the
+  // value a run ending at lane e must reach.
+  logic [63:0][31:0] start_val;
+  logic [63:0][31:0] end_val;
+
+  for (genvar lane = 0; lane < 64; lane++) begin : g_edge
+    localparam logic [31:0] START = crc_zeros(INIT, 64 - lane);
+    localparam logic [31:0] CHECK = crc_zeros(RESIDUE, 63 - lane);
+
+    assign start_val[lane] = held[lane] ^ START;
+    if (lane == 63) begin : g_last
+      assign end_val[lane] = CHECK;
+    end else begin : g_inner
+      assign end_val[lane] = held[lane + 1] ^ CHECK;
+    end
+  end
+
+  // CONTINUING RUN
+  logic [31:0][31:0] adv_part;
+  logic [31:0]       shifted;
+  logic [31:0]       cont;
+
+  for (genvar j = 0; j < 32; j++) begin : g_adv
+    localparam logic [31:0] COLUMN = crc_zeros(32'h1 << j, 64);
+    assign adv_part[j] = r_in[j] ? COLUMN : 32'h0;
+  end
+
+  always_comb begin
+    shifted = '0;
+    for (int j = 0; j < 32; j++) begin
+      shifted = shifted ^ adv_part[j];
+    end
+  end
+
+  always_comb begin
+    cont = r_in;
+    if (fresh) begin
+      cont = (advance ? shifted : r_in) ^ held[0];
+    end
+  end
+
+  // SELECTS
+  // The lanes come one-hot, so each select is an AND-OR without a decoder.
+  logic [31:0] from_s;
+  logic [31:0] from_v;
+  logic [31:0] h_target;
+  logic [31:0] d_target;
+
+  always_comb begin
+    from_s = '0;
+    from_v = '0;
+    h_target = '0;
+    d_target = '0;
+    for (int k = 0; k < 64; k++) begin
+      from_s = from_s | (s_lane[k] ? start_val[k] : 32'h0);
+      from_v = from_v | (v_lane[k] ? start_val[k] : 32'h0);
+      h_target = h_target | (h_end[k] ? end_val[k] : 32'h0);
+      d_target = d_target | (d_end[k] ? end_val[k] : 32'h0);
+    end
+  end
+
+  // ENGINES
+  assign h_match = (h_start_here ? from_s : cont) == h_target;
+
+  // The data digest is compared a cycle later: its record waits for its own
+  // write request anyway.
+  logic [31:0] d_value_q;
+  logic [31:0] d_target_q;
+
+  always_ff @(posedge clk) begin
+    if (d_hold) begin
+      d_value_q <= d_start_here ? from_v : cont;
+      d_target_q <= d_target;
+    end
+  end
+
+  assign d_match = (d_value_q == d_target_q);
+
+  always_comb begin
+    case (r_pick)
+      2'd1:    r_out = from_s;
+      2'd2:    r_out = from_v;
+      default: r_out = cont;
+    endcase
+  end
 
 endmodule

@@ -1,6 +1,7 @@
 // West stream parse: connection state, PDU boundaries, headers and staging requests.
 module rxv_ingress
   import rxv_pkg::*;
+  import rxv_conn_state_pkg::*;
 (
   input  logic              clk,
   input  logic              rst,
@@ -62,5 +63,513 @@ module rxv_ingress
   output logic [63:0]       ev_fault_data,
   output logic              cnt_discarded
 );
+
+  // FRONT
+  logic       rq_push;
+  logic [7:0] rq_conn;
+  logic       head_valid;
+  item_t      head;
+  logic       p_load;
+
+  rxv_west_in u_west_in (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .core_ready  (core_ready),
+    .tcp_valid   (tcp_valid),
+    .tcp_ready   (tcp_ready),
+    .tcp_data    (tcp_data),
+    .tcp_keep    (tcp_keep),
+    .tcp_conn    (tcp_conn),
+    .tcp_sos     (tcp_sos),
+    .tcp_eos     (tcp_eos),
+    .conn_enable (conn_enable),
+    .conn_valid  (conn_valid),
+    .conn_epoch  (conn_epoch),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_kind    (cmd_kind),
+    .cmd_conn    (cmd_conn),
+    .cmd_cfg     (cmd_cfg),
+    .td_valid    (td_valid),
+    .td_ready    (td_ready),
+    .td_conn     (td_conn),
+    .rq_push     (rq_push),
+    .rq_conn     (rq_conn),
+    .head_valid  (head_valid),
+    .head        (head),
+    .head_take   (p_load)
+  );
+
+  // PIPELINE
+  // Two stages cover the connection-state read; all stages move together
+  // whenever the parse takes a new item.
+  logic  s2_valid;
+  logic  s3_valid;
+  logic  pin_valid;
+  item_t s2;
+  item_t s3;
+  item_t pin;
+  logic  s2_gclk;
+  logic  s3_gclk;
+  logic  pin_gclk;
+  logic  done;
+
+  assign p_load = !pin_valid || done;
+
+  rxv_clock_gate u_s2_gate (
+    .clk     (clk),
+    .enable  (p_load),
+    .scan_en (scan_en),
+    .gclk    (s2_gclk)
+  );
+
+  rxv_clock_gate u_s3_gate (
+    .clk     (clk),
+    .enable  (p_load),
+    .scan_en (scan_en),
+    .gclk    (s3_gclk)
+  );
+
+  rxv_clock_gate u_pin_gate (
+    .clk     (clk),
+    .enable  (p_load),
+    .scan_en (scan_en),
+    .gclk    (pin_gclk)
+  );
+
+  always_ff @(posedge s2_gclk) begin
+    s2 <= head;
+  end
+
+  // Lanes of the word that the digest takes, decoded ahead of its stage.
+  logic [63:0] s3_keep;
+
+  always_ff @(posedge s3_gclk) begin
+    s3 <= s2;
+    s3_keep <= (s2.none || (s2.kind != ITEM_BEAT)) ? 64'h0 : ((~64'h0 << s2.lo) & (~64'h0 >> (6'd63 - s2.hi)));
+  end
+
+  always_ff @(posedge pin_gclk) begin
+    pin <= s3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      pin_valid <= 1'b0;
+    end else if (p_load) begin
+      s2_valid <= head_valid;
+      s3_valid <= s2_valid;
+      pin_valid <= s3_valid;
+    end
+  end
+
+  // CONNECTION STATE
+  logic              res_avail;
+  conn_state_t       res_state;
+  logic              res_pop;
+  logic              wb_push;
+  logic [7:0]        wb_push_conn;
+  conn_state_t       wb_push_state;
+  logic              wb_push_td;
+  logic [1:0]        wb_count;
+  logic              wb_writing;
+  logic [1:0][7:0]   wb_conn;
+  conn_state_t [1:0] wb_state;
+  logic              td_landed;
+
+  rxv_conn_store u_conn_store (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .rq_push       (rq_push),
+    .rq_conn       (rq_conn),
+    .res_pop       (res_pop),
+    .res_avail     (res_avail),
+    .res_state     (res_state),
+    .wb_push       (wb_push),
+    .wb_push_conn  (wb_push_conn),
+    .wb_push_state (wb_push_state),
+    .wb_push_td    (wb_push_td),
+    .wb_count      (wb_count),
+    .wb_writing    (wb_writing),
+    .wb_conn       (wb_conn),
+    .wb_state      (wb_state),
+    .td_landed     (td_landed)
+  );
+
+  // LANE FACTS AND DIGEST
+  logic [63:0] odd_plen;
+  logic [63:0] odd_head;
+  logic [63:0] hlen24;
+  logic [63:0] pdo24;
+  logic [63:0] pdo28;
+
+  rxv_lane_scan u_lane_scan (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .load      (p_load),
+    .word      (s3.data),
+    .keep_hi   (s3.hi),
+    .odd_plen  (odd_plen),
+    .odd_head  (odd_head),
+    .hlen24    (hlen24),
+    .pdo24     (pdo24),
+    .pdo28     (pdo28)
+  );
+
+  logic [31:0] dg_r_in;
+  logic        dg_fresh;
+  logic        dg_advance;
+  logic [63:0] dg_h_end;
+  logic        dg_h_start;
+  logic [63:0] dg_s_lane;
+  logic        dg_h_match;
+  logic [63:0] dg_d_end;
+  logic        dg_d_start;
+  logic [63:0] dg_v_lane;
+  logic        dg_d_match;
+  logic        dg_d_hold;
+  logic [1:0]  dg_r_pick;
+  logic [31:0] dg_r_out;
+
+  rxv_digest u_digest (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .load         (p_load),
+    .word         (s3.data),
+    .keep         (s3_keep),
+    .r_in         (dg_r_in),
+    .fresh        (dg_fresh),
+    .advance      (dg_advance),
+    .h_end        (dg_h_end),
+    .h_start_here (dg_h_start),
+    .s_lane       (dg_s_lane),
+    .h_match      (dg_h_match),
+    .d_end        (dg_d_end),
+    .d_start_here (dg_d_start),
+    .v_lane       (dg_v_lane),
+    .d_hold       (dg_d_hold),
+    .d_match      (dg_d_match),
+    .r_pick       (dg_r_pick),
+    .r_out        (dg_r_out)
+  );
+
+  // PARSE
+  // Pages also drain from completed PDUs whose records are still queued here,
+  // which the tracker does not see yet.
+  logic             wait_helps;
+  logic             queued_pages;
+  logic             out_space;
+  logic             hdr_space;
+  logic             hdr_push;
+  hdr_rec_t         hdr_d;
+  logic             cpl_space;
+  logic             cpl_push;
+  cpl_rec_t         cpl_d;
+  logic             cpl_td;
+  logic             cpl_check;
+  logic             ev_space;
+  logic             ev_push;
+  logic [63:0]      ev_d;
+  logic             wr_space;
+  logic             wr_push;
+  wr_target_t [1:0] wr_d;
+  logic             td_commit;
+  logic             td_has_cpl;
+  logic             discard;
+
+  rxv_parse u_parse (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .pin_valid     (pin_valid),
+    .pin           (pin),
+    .s3_due        (s3_valid && (s3.sos || (s3.kind != ITEM_BEAT))),
+    .s3_open       ((s3.kind != ITEM_BEAT) || s3.open),
+    .s3_conn       (s3.conn),
+    .s3_lo         (s3.lo),
+    .p_load        (p_load),
+    .done          (done),
+    .odd_plen      (odd_plen),
+    .odd_head      (odd_head),
+    .hlen24        (hlen24),
+    .pdo24         (pdo24),
+    .pdo28         (pdo28),
+    .dg_r_in       (dg_r_in),
+    .dg_fresh      (dg_fresh),
+    .dg_advance    (dg_advance),
+    .dg_h_end      (dg_h_end),
+    .dg_h_start    (dg_h_start),
+    .dg_s_lane     (dg_s_lane),
+    .dg_h_match    (dg_h_match),
+    .dg_d_end      (dg_d_end),
+    .dg_d_start    (dg_d_start),
+    .dg_v_lane     (dg_v_lane),
+    .dg_d_hold     (dg_d_hold),
+    .dg_r_pick     (dg_r_pick),
+    .dg_r_out      (dg_r_out),
+    .res_avail     (res_avail),
+    .res_state     (res_state),
+    .res_pop       (res_pop),
+    .wb_count      (wb_count),
+    .wb_conn       (wb_conn),
+    .wb_state      (wb_state),
+    .wb_push       (wb_push),
+    .wb_push_conn  (wb_push_conn),
+    .wb_push_state (wb_push_state),
+    .wb_push_td    (wb_push_td),
+    .out_space     (out_space),
+    .hdr_push      (hdr_push),
+    .hdr_out       (hdr_d),
+    .cpl_push      (cpl_push),
+    .cpl_out       (cpl_d),
+    .cpl_td        (cpl_td),
+    .cpl_check     (cpl_check),
+    .ev_push       (ev_push),
+    .ev_out        (ev_d),
+    .wr_push       (wr_push),
+    .wr_out        (wr_d),
+    .pg_avail      (pg_avail),
+    .pg_page       (pg_page),
+    .pg_take       (pg_take),
+    .pg_link_valid (pg_link_valid),
+    .pg_link_from  (pg_link_from),
+    .pg_wait_helps (wait_helps),
+    .td_commit     (td_commit),
+    .td_has_cpl    (td_has_cpl),
+    .cnt_discarded (discard)
+  );
+
+  // A pass goes ahead only when every output it might use has room, so the
+  // decision does not wait for the pass's own outcome.
+  assign out_space = hdr_space && cpl_space && ev_space && wr_space
+                  && ((wb_count - 2'(wb_writing)) != 2'd2);
+
+  // HEADER RECORD REGISTER
+  logic hdr_gclk;
+
+  assign hdr_space = !hdr_valid || hdr_ready;
+
+  rxv_clock_gate u_hdr_gate (
+    .clk     (clk),
+    .enable  (hdr_push),
+    .scan_en (scan_en),
+    .gclk    (hdr_gclk)
+  );
+
+  always_ff @(posedge hdr_gclk) begin
+    hdr <= hdr_d;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_valid <= 1'b0;
+    end else begin
+      hdr_valid <= hdr_push || (hdr_valid && !hdr_ready);
+    end
+  end
+
+  // STAGING WRITE REGISTER
+  logic wr_gclk;
+
+  assign wr_space = !wr_valid || wr_ready;
+
+  rxv_clock_gate u_wr_gate (
+    .clk     (clk),
+    .enable  (wr_push),
+    .scan_en (scan_en),
+    .gclk    (wr_gclk)
+  );
+
+  always_ff @(posedge wr_gclk) begin
+    wr_data <= pin.data;
+    wr_target <= wr_d;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= wr_push || (wr_valid && !wr_ready);
+    end
+  end
+
+  // FRAMING FAULT EVENT REGISTER
+  // Only the connection, epoch and type vary; the rest of the event is fixed.
+  logic [19:0] ev_fields;
+
+  assign ev_space = !ev_fault_valid || ev_fault_ready;
+  assign ev_fault_data = {ev_d[63:56], ev_fields, ev_d[35:0]};
+
+  always_ff @(posedge clk) begin
+    if (ev_push) begin
+      ev_fields <= ev_d[55:36];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_fault_valid <= 1'b0;
+    end else begin
+      ev_fault_valid <= ev_push || (ev_fault_valid && !ev_fault_ready);
+    end
+  end
+
+  // COMPLETION RECORD QUEUE
+  // A record leaves only after its last write request has been taken, so the
+  // tracker's write count covers it. Its data digest result comes from the
+  // digest a cycle after it enters, while it still waits for that request.
+  logic [1:0]       cq_count;
+  logic [1:0]       cq_wait;
+  logic [1:0]       cq_td;
+  logic [1:0]       cq_ok;
+  cpl_rec_t         cq0;
+  cpl_rec_t         cq1;
+  logic             cq_pop;
+  logic [1:0]       cq_pos;
+  logic             cq_load0;
+  logic             cq_load1;
+  logic             cq_gclk0;
+  logic             cq_gclk1;
+  logic             wr_taken;
+  logic             new_wait;
+  logic             check_q;
+  logic             check_pos_q;
+  logic [1:0]       ok_next;
+
+  assign queued_pages = ((cq_count != 2'd0) && (cq0.words != '0)) || ((cq_count == 2'd2) && (cq1.words != '0));
+  assign wait_helps = pg_wait_helps || queued_pages;
+  assign wr_taken = wr_valid && wr_ready;
+  assign new_wait = wr_push || (wr_valid && !wr_ready);
+  assign cpl_valid = (cq_count != 2'd0) && !cq_wait[0];
+  assign cq_pop = cpl_valid && cpl_ready;
+  assign cq_pos = cq_count - 2'(cq_pop);
+  assign cpl_space = (cq_count != 2'd2);
+  assign cq_load0 = (cq_pop && (cq_count == 2'd2)) || (cpl_push && (cq_pos == 2'd0));
+  assign cq_load1 = cpl_push && (cq_pos == 2'd1);
+
+  always_comb begin
+    cpl = cq0;
+    cpl.ddgst_ok = cq_ok[0];
+  end
+
+  rxv_clock_gate u_cq0_gate (
+    .clk     (clk),
+    .enable  (cq_load0),
+    .scan_en (scan_en),
+    .gclk    (cq_gclk0)
+  );
+
+  rxv_clock_gate u_cq1_gate (
+    .clk     (clk),
+    .enable  (cq_load1),
+    .scan_en (scan_en),
+    .gclk    (cq_gclk1)
+  );
+
+  always_ff @(posedge cq_gclk0) begin
+    cq0 <= (cq_pop && (cq_count == 2'd2)) ? cq1 : cpl_d;
+  end
+
+  always_ff @(posedge cq_gclk1) begin
+    cq1 <= cpl_d;
+  end
+
+  // Digest results land in the entry that holds their record now.
+  always_comb begin
+    ok_next = cq_ok;
+    if (check_q) begin
+      ok_next[check_pos_q] = dg_d_match;
+    end
+    if (cq_pop && (cq_count == 2'd2)) begin
+      ok_next[0] = ok_next[1];
+    end
+    if (cpl_push) begin
+      ok_next[cq_pos[0]] = cpl_d.ddgst_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cq_count <= '0;
+      cq_wait <= '0;
+      cq_td <= '0;
+      cq_ok <= '0;
+      check_q <= 1'b0;
+      check_pos_q <= 1'b0;
+    end else begin
+      cq_count <= cq_pos + 2'(cpl_push);
+      cq_ok <= ok_next;
+      check_q <= cpl_push && cpl_check;
+      check_pos_q <= cq_pos[0];
+      if (cq_pop && (cq_count == 2'd2)) begin
+        cq_wait[0] <= cq_wait[1] && !wr_taken;
+        cq_td[0] <= cq_td[1];
+      end else if (cpl_push && (cq_pos == 2'd0)) begin
+        cq_wait[0] <= new_wait;
+        cq_td[0] <= cpl_td;
+      end else begin
+        cq_wait[0] <= cq_wait[0] && !wr_taken;
+      end
+      if (cpl_push && (cq_pos == 2'd1)) begin
+        cq_wait[1] <= new_wait;
+        cq_td[1] <= cpl_td;
+      end else begin
+        cq_wait[1] <= cq_wait[1] && !wr_taken;
+      end
+    end
+  end
+
+  // TEARDOWN DONE
+  // Pulsed once the teardown's record has been taken and its state write has
+  // landed.
+  logic td_active;
+  logic td_wait_cpl;
+  logic td_wait_wb;
+
+  assign td_done = td_active && !td_wait_cpl && !td_wait_wb;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      td_active <= 1'b0;
+      td_wait_cpl <= 1'b0;
+      td_wait_wb <= 1'b0;
+    end else if (td_commit) begin
+      td_active <= 1'b1;
+      td_wait_cpl <= td_has_cpl;
+      td_wait_wb <= 1'b1;
+    end else begin
+      if (td_done) begin
+        td_active <= 1'b0;
+      end
+      if (cq_pop && cq_td[0]) begin
+        td_wait_cpl <= 1'b0;
+      end
+      if (td_landed) begin
+        td_wait_wb <= 1'b0;
+      end
+    end
+  end
+
+  // COUNTS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnt_discarded <= 1'b0;
+    end else begin
+      cnt_discarded <= discard;
+    end
+  end
+
+  // CHECKS
+  // A record whose data digest is being compared waits for its write request.
+  assert property (@(posedge clk) disable iff (rst)
+    check_q |-> cq_wait[check_pos_q] && !(cq_pop && !check_pos_q));
+
+  // One teardown at a time.
+  assert property (@(posedge clk) disable iff (rst)
+    td_commit |-> !td_active);
 
 endmodule

@@ -1,0 +1,1020 @@
+// Parse of one pass over a word: PDU boundaries, header capture, records and staging targets.
+module rxv_parse
+  import rxv_pkg::*;
+  import rxv_conn_state_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+
+  // ITEM AT THE PARSE AND THE ONE BEHIND IT
+  input  logic              pin_valid,
+  input  item_t             pin,
+  input  logic              s3_due,         // the item behind opens a segment or is a command
+  input  logic              s3_open,        // and will own the live state
+  input  logic [7:0]        s3_conn,
+  input  logic [5:0]        s3_lo,
+  input  logic              p_load,         // the item behind enters now
+  output logic              done,           // the item leaves after this pass
+
+  // LANE FACTS
+  input  logic [63:0]       odd_plen,
+  input  logic [63:0]       odd_head,
+  input  logic [63:0]       hlen24,
+  input  logic [63:0]       pdo24,
+  input  logic [63:0]       pdo28,
+
+  // DIGEST
+  output logic [31:0]       dg_r_in,
+  output logic              dg_fresh,
+  output logic              dg_advance,
+  output logic [63:0]       dg_h_end,
+  output logic              dg_h_start,
+  output logic [63:0]       dg_s_lane,
+  input  logic              dg_h_match,
+  output logic [63:0]       dg_d_end,
+  output logic              dg_d_start,
+  output logic [63:0]       dg_v_lane,
+  output logic              dg_d_hold,
+  output logic [1:0]        dg_r_pick,
+  input  logic [31:0]       dg_r_out,
+
+  // CONNECTION STATE
+  input  logic              res_avail,      // the next read result is in, or arrives now
+  input  conn_state_t       res_state,
+  output logic              res_pop,
+  input  logic [1:0]        wb_count,
+  input  logic [1:0][7:0]   wb_conn,
+  input  conn_state_t [1:0] wb_state,
+  output logic              wb_push,
+  output logic [7:0]        wb_push_conn,
+  output conn_state_t       wb_push_state,
+  output logic              wb_push_td,
+
+  // RECORDS AND EVENTS
+  input  logic              out_space,      // every output register can take a push
+  output logic              hdr_push,
+  output hdr_rec_t          hdr_out,
+  output logic              cpl_push,
+  output cpl_rec_t          cpl_out,
+  output logic              cpl_td,
+  output logic              cpl_check,      // ddgst_ok follows a cycle later from the digest
+  output logic              ev_push,
+  output logic [63:0]       ev_out,
+
+  // STAGING WRITES AND PAGES
+  output logic              wr_push,
+  output wr_target_t [1:0]  wr_out,
+  input  logic [1:0]        pg_avail,
+  input  logic [1:0][7:0]   pg_page,
+  output logic [1:0]        pg_take,
+  output logic [1:0]        pg_link_valid,
+  output logic [1:0][7:0]   pg_link_from,
+  input  logic              pg_wait_helps,
+
+  // TEARDOWN AND COUNTS
+  output logic              td_commit,      // a teardown item passed
+  output logic              td_has_cpl,
+  output logic              cnt_discarded
+);
+
+  logic       ls_valid;
+  logic [7:0] ls_conn;
+
+  // WORDS TO EACH POSITION
+  // The live state also counts the words left to each position of the open
+  // PDU, so that a position in this word is a compare with 0 or 1. The small
+  // counts stop at 7 once their word has passed.
+  typedef struct packed {
+    logic [6:0] next_lane;    // lane after the last byte, 64 when it is the word's last lane
+    logic [8:0] last;
+    logic [2:0] hend;
+    logic [2:0] rec;
+    logic [2:0] data;
+  } rems_t;
+
+  function automatic logic [2:0] rem3(input logic [2:0] at_word, input logic [8:0] word);
+    return (word > 9'(at_word)) ? 3'd7 : (at_word - word[2:0]);
+  endfunction
+
+  function automatic rems_t rems_of(input logic [8:0] word, input logic [14:0] last_at,
+                                    input logic [2:0] hend_word, input logic [2:0] rec_word,
+                                    input logic [2:0] data_word);
+    rems_t r;
+    r.next_lane = 7'(last_at[5:0]) + 7'd1;
+    r.last = last_at[14:6] - word;
+    r.hend = rem3(hend_word, word);
+    r.rec = rem3(rec_word, word);
+    r.data = rem3(data_word, word);
+    return r;
+  endfunction
+
+  function automatic logic [2:0] step3(input logic [2:0] r, input logic advance);
+    return (r == 3'd7) ? 3'd7 : (r - 3'(advance));
+  endfunction
+
+  // PASS REGISTERS
+  logic       normal_q;       // a full pass over the lanes has been taken
+  logic       created_q;      // a decode pass opened the PDU in this word
+  logic [5:0] lo_q;           // lane the pass starts at
+  logic       loaded_q;       // the item's state is in the live state
+  logic       commit;
+  logic       final_pass;
+  logic [5:0] next_lo;
+  logic       pass_normal;
+  logic       pass_dec_b;
+
+  always_ff @(posedge clk) begin
+    if (rst || p_load) begin
+      normal_q <= 1'b0;
+      created_q <= 1'b0;
+    end else if (commit) begin
+      normal_q <= normal_q || pass_normal;
+      created_q <= created_q || pass_dec_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p_load) begin
+      lo_q <= s3_lo;
+    end else if (commit) begin
+      lo_q <= next_lo;
+    end
+  end
+
+  // LIVE STATE
+  // The parse reads its state from this register alone. The state of an item
+  // that opens a segment is loaded into it once the item's read result is in,
+  // from the newest copy: the live state itself, a queued write-back, or the
+  // read result.
+  logic        is_beat;
+  logic        ls_gclk;
+  logic        ls_load;
+  logic        ls_fill;
+  conn_state_t ls_q;
+  rems_t       rem_q;
+  conn_state_t st_next;
+  rems_t       rem_next;
+  conn_state_t st;
+  logic        ls_updates;
+
+  assign is_beat = (pin.kind == ITEM_BEAT);
+  assign st = ls_q;
+  assign ls_updates = !is_beat || pin.open;
+
+  // Item whose state is due: the one entering now, or the one waiting here.
+  logic        due_enter;
+  logic        due_wait;
+  logic        due;
+  logic [7:0]  due_conn;
+  logic        due_open;
+  logic        after_valid;
+  logic [7:0]  after_conn;
+  conn_state_t fill_state;
+  rems_t       fill_rems;
+
+  assign due_enter = p_load && s3_due;
+  assign due_wait = pin_valid && !loaded_q && !p_load;
+  assign due = (due_enter || due_wait) && res_avail;
+  assign due_conn = due_enter ? s3_conn : pin.conn;
+  assign due_open = due_enter ? s3_open : ls_updates;
+  assign after_valid = ls_valid || (commit && ls_updates);
+  assign after_conn = (commit && ls_updates) ? pin.conn : ls_conn;
+
+  always_comb begin
+    fill_state = res_state;
+    fill_rems = rems_of(res_state.word, res_state.last_at, res_state.hend_at[8:6], res_state.rec_at[8:6], res_state.data_at[8:6]);
+    if (after_valid && (after_conn == due_conn)) begin
+      fill_state = (commit && ls_updates) ? st_next : ls_q;
+      fill_rems = (commit && ls_updates) ? rem_next : rem_q;
+    end else if ((wb_count == 2'd2) && (wb_conn[1] == due_conn)) begin
+      fill_state = wb_state[1];
+      fill_rems = rems_of(wb_state[1].word, wb_state[1].last_at, wb_state[1].hend_at[8:6], wb_state[1].rec_at[8:6], wb_state[1].data_at[8:6]);
+    end else if ((wb_count != 2'd0) && (wb_conn[0] == due_conn)) begin
+      fill_state = wb_state[0];
+      fill_rems = rems_of(wb_state[0].word, wb_state[0].last_at, wb_state[0].hend_at[8:6], wb_state[0].rec_at[8:6], wb_state[0].data_at[8:6]);
+    end
+  end
+
+  assign ls_fill = due && due_open;
+  assign ls_load = ls_fill || (commit && ls_updates);
+  assign res_pop = due;
+
+  rxv_clock_gate u_ls_gate (
+    .clk     (clk),
+    .enable  (ls_load),
+    .scan_en (scan_en),
+    .gclk    (ls_gclk)
+  );
+
+  always_ff @(posedge ls_gclk) begin
+    if (ls_fill) begin
+      ls_q <= fill_state;
+      rem_q <= fill_rems;
+    end else begin
+      ls_q <= st_next;
+      rem_q <= rem_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ls_valid <= 1'b0;
+      ls_conn <= '0;
+      loaded_q <= 1'b0;
+    end else begin
+      if (ls_fill) begin
+        ls_valid <= 1'b1;
+        ls_conn <= due_conn;
+      end else if (commit && ls_updates) begin
+        ls_valid <= 1'b1;
+        ls_conn <= pin.conn;
+      end
+      if (p_load) begin
+        loaded_q <= !due_enter || res_avail;
+      end else if (due_wait && res_avail) begin
+        loaded_q <= 1'b1;
+      end
+    end
+  end
+
+  // POSITIONS OF THE OPEN PDU
+  logic [5:0] lo_p;
+  logic [5:0] hi;
+  logic       fresh;
+  logic       advance;
+  logic [8:0] word_c;
+  logic [6:0] at_word;        // {word bit, lane} of the pass start within the PDU's first two words
+  logic [5:0] sl;
+  logic       pdu;
+  logic       live;
+  logic       framed;
+  logic       near;
+
+  assign lo_p = lo_q;
+  assign hi = pin.hi;
+  assign fresh = !normal_q;
+  assign advance = fresh && !st.partial && !created_q;
+  assign word_c = st.word + 9'(advance);
+  assign sl = st.start_lane;
+  assign pdu = st.pdu;
+  assign live = st.live;
+  assign framed = st.framed;
+  assign near = (st.word == 9'd0) || ((st.word == 9'd1) && !advance);
+  assign at_word = {st.word[0] ^ advance, lo_p};
+
+  // EVENTS OF THE OPEN PDU IN THIS PASS
+  logic       a_end;
+  logic [5:0] end_lane;
+  logic       a_hend;
+  logic       a_hend_word;
+  logic       a_rec;
+  logic       a_dstart;
+  logic       a_hstart;
+  logic       a_cap;
+  logic       dec_a;
+
+  assign end_lane = st.last_at[5:0];
+  assign a_end = pdu && framed && (rem_q.last == 9'(advance)) && (end_lane <= hi);
+  // The open PDU's header digest ends in this word. A new PDU whose digest
+  // would be checked in the same pass goes to a later pass, so this alone
+  // picks what the header engine compares.
+  assign a_hend_word = pdu && framed && st.hrun_ok && !st.hcheck_done && (rem_q.hend == 3'(advance));
+  assign a_hend = a_hend_word && (st.hend_at[5:0] <= hi);
+  assign a_rec = pdu && framed && live && !st.hdr_sent
+              && (((rem_q.rec == 3'(advance)) && (st.rec_at[5:0] <= hi)) || a_end);
+  assign a_dstart = pdu && framed && live && st.drun_ok && (rem_q.data == 3'(advance))
+                 && (st.data_at[5:0] >= lo_p) && (st.data_at[5:0] <= hi);
+  assign a_hstart = pdu && framed && live && !st.hrun_begun;
+  // Byte positions are kept as lanes: the pass starts before byte 20 of the
+  // PDU, and takes its byte 7, by compares against the start lane.
+  assign a_cap = pdu && near && (at_word < (7'(sl) + 7'd20));
+  assign dec_a = pdu && !framed && near && ({st.word[0] ^ advance, hi} >= (7'(sl) + 7'd7));
+
+  // NEXT PDU
+  logic [63:0] hflag_at;
+  logic [63:0] dflag_at;
+
+  always_comb begin
+    hflag_at = '0;
+    dflag_at = '0;
+    for (int k = 0; k < 63; k++) begin
+      hflag_at[k] = pin.data[8 * (k + 1)];
+      dflag_at[k] = pin.data[8 * (k + 1) + 1];
+    end
+  end
+
+  logic [6:0] s7;
+  logic [5:0] s;
+  logic       b_exists;
+  logic       b_plen_in;
+  logic       b_hflag;
+  logic       b_dflag;
+  logic       b_pdo28;
+  logic       b_odd;
+  logic       b_rec;
+  logic       b_hchk;
+  logic       b_dhere;
+  logic       b_simple;
+
+  assign s7 = pdu ? rem_q.next_lane : 7'(lo_p);
+  assign s = s7[5:0];
+
+  // The boundary lane drives many selects, so they are AND-ORs of its
+  // one-hot form, decoded from each of the two registers it comes from.
+  logic [63:0] s_hot;
+  logic [63:0] sl_hot;
+  logic [63:0] next_hot;
+  logic [63:0] lo_hot;
+
+  assign next_hot = (64'h1 << rem_q.next_lane[5:0]) & {64{!rem_q.next_lane[6]}};
+  assign lo_hot = 64'h1 << lo_p;
+  assign s_hot = pdu ? next_hot : lo_hot;
+  assign sl_hot = 64'h1 << sl;
+
+  // Lane facts at both possible boundaries, taken apart from the choice
+  // between them, which comes later.
+  function automatic logic pick(input logic [63:0] facts, input logic open_pdu,
+                                input logic [63:0] at_next, input logic [63:0] at_lo);
+    return open_pdu ? ((facts & at_next) != '0) : ((facts & at_lo) != '0);
+  endfunction
+
+  function automatic logic [63:0] turn(input logic [63:0] hot, input int by);
+    return (hot << by) | (hot >> (64 - by));
+  endfunction
+
+  assign b_exists = (!pdu || a_end) && (s7 <= 7'(hi));
+  assign b_plen_in = (7'(s) + 7'd7) <= 7'(hi);
+  assign b_hflag = ((7'(s) + 7'd1) <= 7'(hi)) && pick(hflag_at, pdu, next_hot, lo_hot);
+  assign b_dflag = ((7'(s) + 7'd1) <= 7'(hi)) && pick(dflag_at, pdu, next_hot, lo_hot);
+  assign b_odd = b_plen_in && pick(odd_plen | odd_head, pdu, next_hot, lo_hot);
+  assign b_pdo28 = pick(pdo28, pdu, next_hot, lo_hot);
+  assign b_rec = pick(hlen24, pdu, next_hot, lo_hot) && ((7'(s) + 7'd23 + (b_hflag ? 7'd4 : 7'd0)) <= 7'(hi));
+  assign b_hchk = b_rec && b_hflag;
+  assign b_dhere = b_dflag && pick(pdo24 | pdo28, pdu, next_hot, lo_hot)
+                && ((7'(s) + (b_pdo28 ? 7'd28 : 7'd24)) <= 7'(hi));
+  assign b_simple = b_exists && !b_odd && !a_cap && !(b_rec && a_rec)
+                 && !(b_hchk && a_hend) && !(b_dhere && a_dstart);
+
+  // PASS KIND
+  // A decode pass only learns a PDU's positions; the lanes are taken by the
+  // full pass that follows it.
+  logic active;
+  logic dec_b;
+
+  assign active = is_beat && pin.open && !pin.none && !st.fault;
+  assign dec_b = !pdu && b_exists && !b_simple;
+  assign pass_dec_b = active && !dec_a && dec_b;
+  assign pass_normal = active && !dec_a && !dec_b;
+
+  // With a PDU open no new PDU is decoded, so the open PDU's outputs need not
+  // wait for that choice.
+  logic a_pass;
+
+  assign a_pass = active && !dec_a && pdu;
+
+  // HEADER ROTATE
+  // The open PDU's bytes line up from its start lane, a new PDU's from the
+  // boundary, each by a rotator of its own so neither waits for the other.
+  logic [19:0][7:0] rot_a;
+  logic [19:0][7:0] rot_b;
+
+  // The new PDU's bytes 0 to 7 feed its position adders and are taken by an
+  // AND-OR on the one-hot boundary; the rest go through shifters.
+  always_comb begin
+    rot_b = '0;
+    for (int k = 0; k < 20; k++) begin
+      rot_a[k] = pin.data[8 * 32'(6'(sl + 6'(k))) +: 8];
+      if (k >= 8) begin
+        rot_b[k] = pin.data[8 * 32'(6'(s + 6'(k))) +: 8];
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < 64; j++) begin
+        rot_b[k] = rot_b[k] | (s_hot[j] ? pin.data[8 * ((j + k) % 64) +: 8] : 8'h00);
+      end
+    end
+  end
+
+  // HEADER CAPTURE
+  // The open PDU takes the bytes from its position on, a new PDU the bytes
+  // from its start. Until PLEN is in, bytes 2 to 7 wait in the fields of
+  // bytes 8 to 15.
+  logic [6:0]       a_last;
+  logic [19:0][6:0] at_k;           // {word bit, lane} of the open PDU's byte k
+  logic [19:0]      a_take;
+  logic [19:0]      b_take;
+  logic [19:0][7:0] a_bytes;
+  logic [19:0][7:0] b_bytes;
+
+  assign a_last = {st.word[0] ^ advance, a_end ? end_lane : hi};
+
+  always_comb begin
+    for (int k = 0; k < 20; k++) begin
+      at_k[k] = 7'(sl) + 7'(k);
+      a_take[k] = a_cap && (at_k[k] >= at_word) && (at_k[k] <= a_last);
+      b_take[k] = 7'(k) <= (7'(hi) - 7'(s));
+    end
+  end
+
+  // Header bytes of the open PDU as held in its state.
+  logic [19:0][7:0] held;
+
+  always_comb begin
+    held = '0;
+    held[0] = st.ptype;
+    held[1] = st.flags;
+    if (framed) begin
+      for (int k = 0; k < 4; k++) begin
+        held[8 + k] = st.id_bytes[8*k +: 8];
+        held[12 + k] = st.datao[8*k +: 8];
+      end
+      held[16] = st.datal[7:0];
+      held[17] = st.datal[15:8];
+      held[18] = {7'h0, st.datal[16]};
+      held[19] = {7'h0, st.datal[17]};
+    end else begin
+      held[2] = st.datao[7:0];
+      held[3] = st.datao[15:8];
+      for (int k = 0; k < 4; k++) begin
+        held[4 + k] = st.id_bytes[8*k +: 8];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 20; k++) begin
+      a_bytes[k] = a_take[k] ? rot_a[k] : held[k];
+      b_bytes[k] = b_take[k] ? rot_b[k] : 8'h00;
+    end
+  end
+
+  // POSITIONS FROM THE COMMON HEADER
+  // One unit for the open PDU once its PLEN is in, one for a new PDU.
+  logic [14:0] ma_last_at;
+  logic [8:0]  ma_hend_at;
+  logic [8:0]  ma_rec_at;
+  logic [8:0]  ma_data_at;
+  logic        ma_hrun_ok;
+  logic        ma_drun_ok;
+  logic        ma_bad;
+  logic [14:0] mb_last_at;
+  logic [8:0]  mb_hend_at;
+  logic [8:0]  mb_rec_at;
+  logic [8:0]  mb_data_at;
+  logic        mb_hrun_ok;
+  logic        mb_drun_ok;
+  logic        mb_bad;
+  logic        mk_bad;
+
+  rxv_pdu_marks u_marks_open (
+    .start_lane (sl),
+    .hdgstf     (a_bytes[1][0]),
+    .ddgstf     (a_bytes[1][1]),
+    .hlen       (a_bytes[2]),
+    .pdo        (a_bytes[3]),
+    .plen       ({a_bytes[7], a_bytes[6], a_bytes[5], a_bytes[4]}),
+    .last_at    (ma_last_at),
+    .hend_at    (ma_hend_at),
+    .rec_at     (ma_rec_at),
+    .data_at    (ma_data_at),
+    .hrun_ok    (ma_hrun_ok),
+    .drun_ok    (ma_drun_ok),
+    .bad_plen   (ma_bad)
+  );
+
+  rxv_pdu_marks u_marks_new (
+    .start_lane (s),
+    .hdgstf     (b_bytes[1][0]),
+    .ddgstf     (b_bytes[1][1]),
+    .hlen       (b_bytes[2]),
+    .pdo        (b_bytes[3]),
+    .plen       ({b_bytes[7], b_bytes[6], b_bytes[5], b_bytes[4]}),
+    .last_at    (mb_last_at),
+    .hend_at    (mb_hend_at),
+    .rec_at     (mb_rec_at),
+    .data_at    (mb_data_at),
+    .hrun_ok    (mb_hrun_ok),
+    .drun_ok    (mb_drun_ok),
+    .bad_plen   (mb_bad)
+  );
+
+  assign mk_bad = dec_a ? ma_bad : mb_bad;
+
+  // HEADER FIELDS
+  // Fields of a PDU whose bytes 0 to 19 are all in, from its state and this
+  // pass.
+  function automatic logic [15:0] cid_of(input logic [7:0] ptype, input logic [11:8][7:0] b);
+    return (ptype == TYPE_CAPSULE) ? {b[11], b[10]} : {b[9], b[8]};
+  endfunction
+
+  function automatic logic [10:0] ttag_of(input logic [7:0] ptype, input logic [11:10][7:0] b);
+    return (ptype == TYPE_H2CDATA) ? {(b[11][7:2] != '0), b[11][1:0], b[10]} : 11'h0;
+  endfunction
+
+  function automatic logic [17:0] datal_of(input logic [19:16][7:0] b);
+    return {(b[19] != '0) || (b[18][7:1] != '0), b[18][0], b[17], b[16]};
+  endfunction
+
+  // Fields of the open PDU once framed.
+  logic [7:0]  a_hlen;
+  logic [7:0]  a_pdo;
+  logic [16:0] a_plen;
+  logic [15:0] a_icd;           // in-capsule bytes
+
+  assign a_hlen = 8'(st.hend_at - 9'(sl) - 9'd3);
+  assign a_pdo = 8'(st.data_at - 9'(sl));
+  assign a_plen = 17'(st.last_at) - 17'(sl) + 17'd1;
+  assign a_icd = 16'(st.last_at - 15'(st.data_at) + 15'd1) - (a_bytes[1][1] ? 16'd4 : 16'd0);
+
+  // PAGES
+  logic [1:0] last_bank_q;
+  logic [1:0] a_bank;
+  logic [1:0] b_bank;
+  logic       a_writes;
+  logic       a_newpage;
+  logic       b_newpage;
+  logic [1:0] avail;
+  logic       a_gets;
+  logic       a_drop;
+  logic       b_gets;
+  logic       b_drop_need;
+  logic       a_has_cpl;
+  logic       b_go;
+  logic       b_drop;
+  logic       b_staged;
+  logic       a_staged;
+  logic       page_wait;
+  logic       b_short;
+
+  assign avail = pg_avail[0] ? (pg_avail[1] ? 2'd2 : 2'd1) : 2'd0;
+  assign a_bank = st.paged ? (st.start_bank + word_c[1:0]) : (last_bank_q + 2'd1);
+  assign a_writes = a_pass && live && (fresh || !st.paged);
+  assign a_newpage = a_writes && (!st.paged || (advance && (a_bank == 2'd0)));
+  assign b_newpage = pass_normal && b_simple;
+  // While pages are on their way back the pass waits for as many as it may
+  // take, decided early from the boundary alone.
+  assign page_wait = pg_wait_helps && ((2'(a_newpage) + 2'(active && !dec_a && b_exists)) > avail);
+  assign a_gets = a_newpage && (avail != 2'd0);
+  assign a_drop = a_newpage && !a_gets;
+  assign b_gets = b_newpage && (avail > 2'(a_gets));
+  assign b_drop_need = b_newpage && !b_gets;
+  assign a_has_cpl = (a_end && live && !a_drop) || a_drop;
+  // A new PDU that may find no page waits for the next pass when the open
+  // PDU ends in this one, so a pass never has two completion records.
+  assign b_short = avail < (2'(a_newpage) + 2'd1);
+  assign b_go = b_newpage && !(a_end && b_short);
+  assign b_drop = b_go && b_drop_need;
+  assign b_staged = b_go && b_gets;
+  assign a_staged = a_writes && !a_drop;
+  assign b_bank = (a_staged ? a_bank : last_bank_q) + 2'd1;
+
+  logic [7:0] a_page;
+  logic [7:0] b_page;
+
+  assign a_page = a_gets ? pg_page[0] : st.cur_page;
+  assign b_page = a_gets ? pg_page[1] : pg_page[0];
+
+  // DIGEST CONTROLS
+  logic b_drun;
+
+  // With a 24-byte header and PDO 24 or 28 in the first word, and PLEN of 64
+  // or more, the data run is valid unless a header digest sits under PDO 24.
+  assign b_drun = b_dhere && (b_pdo28 || !b_hflag);
+  assign dg_r_in = st.residue;
+  assign dg_fresh = fresh;
+  assign dg_advance = advance;
+  assign dg_h_start = a_hend_word ? a_hstart : 1'b1;
+  assign dg_s_lane = a_hstart ? sl_hot : s_hot;
+  assign dg_h_end = a_hend_word ? (64'h1 << st.hend_at[5:0]) : turn(s_hot, 27);
+  assign dg_d_start = a_dstart;
+  assign dg_v_lane = a_dstart ? (64'h1 << st.data_at[5:0]) : (b_pdo28 ? turn(s_hot, 28) : turn(s_hot, 24));
+  assign dg_d_end = 64'h1 << end_lane;
+
+  always_comb begin
+    dg_r_pick = 2'd0;
+    if (b_go) begin
+      dg_r_pick = b_drun ? 2'd2 : 2'd1;
+    end else if (a_dstart) begin
+      dg_r_pick = 2'd2;
+    end else if (a_hstart) begin
+      dg_r_pick = 2'd1;
+    end
+  end
+
+  // DIGEST RESULTS
+  logic a_hdgst_ok;
+  logic a_ddgst_ok;
+  logic b_hdgst_ok;
+
+  always_comb begin
+    a_hdgst_ok = 1'b1;
+    if (a_bytes[1][0]) begin
+      a_hdgst_ok = 1'b0;
+      if (st.hrun_ok && st.hcheck_done) begin
+        a_hdgst_ok = st.hdgst_ok;
+      end else if (a_hend) begin
+        a_hdgst_ok = dg_h_match;
+      end
+    end
+  end
+
+  assign a_ddgst_ok = !a_bytes[1][1];
+  assign dg_d_hold = commit && a_cpl && !a_drop && a_bytes[1][1] && st.drun_ok;
+  assign b_hdgst_ok = !b_hflag || dg_h_match;
+
+  // HEADER RECORD
+  logic     a_hdr_push;
+  logic     b_hdr_push;
+  hdr_rec_t hdr_d;
+
+  assign a_hdr_push = a_pass && a_rec && !a_drop;
+  assign b_hdr_push = b_go && b_rec && !b_drop;
+
+  always_comb begin
+    hdr_d.conn = pin.conn;
+    hdr_d.epoch = pin.epoch;
+    hdr_d.cfg = st.cfg;
+    if (b_hdr_push) begin
+      hdr_d.ptype = b_bytes[0];
+      hdr_d.flags = b_bytes[1];
+      hdr_d.hlen = b_bytes[2];
+      hdr_d.pdo = b_bytes[3];
+      hdr_d.plen = {1'b0, b_bytes[6][0], b_bytes[5], b_bytes[4]};
+      hdr_d.cid = cid_of(b_bytes[0], b_bytes[11:8]);
+      hdr_d.ttag = ttag_of(b_bytes[0], b_bytes[11:10]);
+      hdr_d.datao = {b_bytes[15], b_bytes[14], b_bytes[13], b_bytes[12]};
+      hdr_d.datal = datal_of(b_bytes[19:16]);
+      hdr_d.hdgst_ok = b_hdgst_ok;
+    end else begin
+      hdr_d.ptype = a_bytes[0];
+      hdr_d.flags = a_bytes[1];
+      hdr_d.hlen = a_hlen;
+      hdr_d.pdo = a_pdo;
+      hdr_d.plen = {1'b0, a_plen};
+      hdr_d.cid = cid_of(a_bytes[0], a_bytes[11:8]);
+      hdr_d.ttag = ttag_of(a_bytes[0], a_bytes[11:10]);
+      hdr_d.datao = {a_bytes[15], a_bytes[14], a_bytes[13], a_bytes[12]};
+      hdr_d.datal = datal_of(a_bytes[19:16]);
+      hdr_d.hdgst_ok = a_hdgst_ok;
+    end
+  end
+
+  // COMPLETION RECORD
+  // One record at most in a pass: the open PDU's end or drop, a new PDU's
+  // drop, a framing fault, or a PDU ended by a command.
+  logic       is_cmd;
+  logic       cmd_ends_pdu;
+  logic       dec_fault;
+  logic       a_cpl;
+  logic       b_cpl;
+  logic       f_cpl;
+  logic       c_cpl;
+  cpl_rec_t   cpl_d;
+  logic [8:0] words_before;
+
+  assign is_cmd = !is_beat;
+  assign cmd_ends_pdu = is_cmd && (pin.kind != ITEM_CONFIGURE) && pin.was_valid && pdu && live;
+  assign dec_fault = active && (dec_a || dec_b) && mk_bad;
+  assign a_cpl = a_pass && a_has_cpl;
+  assign b_cpl = b_drop;
+  assign f_cpl = dec_fault && (dec_a ? live : 1'b1);
+  assign c_cpl = cmd_ends_pdu;
+  assign words_before = st.paged ? (st.word + 9'd1) : 9'd0;
+
+  function automatic logic [15:0] pay_len_of(input logic [7:0] ptype, input logic [7:0] pdo,
+                                             input logic [15:0] icd, input logic [15:0] datal);
+    if (ptype == TYPE_H2CDATA) begin
+      return datal;
+    end
+    if ((ptype == TYPE_CAPSULE) && (pdo != '0)) begin
+      return icd;
+    end
+    return 16'h0;
+  endfunction
+
+  always_comb begin
+    cpl_d.conn = pin.conn;
+    cpl_d.epoch = pin.epoch;
+    cpl_d.ptype = a_bytes[0];
+    cpl_d.last_pdu = a_bytes[1][2];
+    cpl_d.cid = cid_of(a_bytes[0], a_bytes[11:8]);
+    cpl_d.ttag = ttag_of(a_bytes[0], a_bytes[11:10])[9:0];
+    cpl_d.datao = {a_bytes[15], a_bytes[14], a_bytes[13], a_bytes[12]};
+    cpl_d.start_lane = sl;
+    cpl_d.pdo = a_pdo;
+    cpl_d.pay_len = pay_len_of(a_bytes[0], a_pdo, a_icd, {a_bytes[17], a_bytes[16]});
+    cpl_d.first_page = st.first_page;
+    cpl_d.last_page = st.cur_page;
+    cpl_d.start_bank = st.start_bank;
+    cpl_d.words = words_before;
+    cpl_d.expect_decision = st.hdr_sent;
+    cpl_d.ddgst_ok = 1'b0;
+    cpl_d.early = RSN_FENCED;
+    if (a_cpl && !a_drop) begin
+      cpl_d.first_page = st.paged ? st.first_page : a_page;
+      cpl_d.last_page = a_page;
+      cpl_d.start_bank = st.paged ? st.start_bank : a_bank;
+      cpl_d.words = word_c + 9'd1;
+      cpl_d.expect_decision = st.hdr_sent || a_hdr_push;
+      cpl_d.ddgst_ok = a_ddgst_ok;
+      cpl_d.early = RSN_PASS;
+    end else if (a_cpl) begin
+      cpl_d.words = st.paged ? word_c : 9'd0;
+      cpl_d.early = RSN_NOSPACE;
+    end else if (b_cpl || (dec_fault && dec_b)) begin
+      cpl_d.ptype = b_bytes[0];
+      cpl_d.last_pdu = b_bytes[1][2];
+      cpl_d.cid = cid_of(b_bytes[0], b_bytes[11:8]);
+      cpl_d.ttag = ttag_of(b_bytes[0], b_bytes[11:10])[9:0];
+      cpl_d.datao = {b_bytes[15], b_bytes[14], b_bytes[13], b_bytes[12]};
+      cpl_d.start_lane = s;
+      cpl_d.pdo = b_bytes[3];
+      cpl_d.pay_len = '0;
+      cpl_d.first_page = '0;
+      cpl_d.last_page = '0;
+      cpl_d.start_bank = b_bank;
+      cpl_d.words = '0;
+      cpl_d.expect_decision = 1'b0;
+      cpl_d.early = b_cpl ? RSN_NOSPACE : RSN_FRAMING;
+    end else if (dec_fault) begin
+      cpl_d.early = RSN_FRAMING;
+    end
+  end
+
+  // FRAMING FAULT EVENT
+  always_comb begin
+    ev_out = '0;
+    ev_out[63:60] = EVT_FAULT;
+    ev_out[55:48] = pin.conn;
+    ev_out[47:44] = pin.epoch;
+    ev_out[43:36] = dec_a ? a_bytes[0] : b_bytes[0];
+  end
+
+  // STAGING TARGETS
+  wr_target_t a_target;
+  wr_target_t b_target;
+
+  assign a_target = '{valid: a_staged, page: a_page, bank: a_bank};
+  assign b_target = '{valid: b_staged, page: b_page, bank: b_bank};
+
+  always_comb begin
+    wr_out[0] = a_staged ? a_target : b_target;
+    wr_out[1] = a_staged ? b_target : '0;
+  end
+
+  assign pg_take[0] = commit && (a_gets || b_staged);
+  assign pg_take[1] = commit && a_gets && b_staged;
+  assign pg_link_valid[0] = commit && a_gets && st.paged;
+  assign pg_link_valid[1] = 1'b0;
+  assign pg_link_from[0] = st.cur_page;
+  assign pg_link_from[1] = '0;
+
+  // NEXT STATE
+  // After a pass the live state holds the PDU that is open at its end.
+  conn_state_t a_next;
+  conn_state_t b_next;
+  conn_state_t idle_next;
+  conn_state_t d_next;
+  conn_state_t c_next;
+
+  function automatic conn_state_t with_header(input conn_state_t base, input logic [19:0][7:0] b,
+                                              input logic is_framed);
+    conn_state_t r;
+    r = base;
+    r.ptype = b[0];
+    r.flags = b[1];
+    if (is_framed) begin
+      r.id_bytes = {b[11], b[10], b[9], b[8]};
+      r.datao = {b[15], b[14], b[13], b[12]};
+      r.datal = datal_of(b[19:16]);
+    end else begin
+      r.id_bytes = {b[7], b[6], b[5], b[4]};
+      r.datao = {16'h0, b[3], b[2]};
+      r.datal = '0;
+    end
+    return r;
+  endfunction
+
+  always_comb begin
+    idle_next = st;
+    idle_next.pdu = 1'b0;
+    idle_next.live = 1'b0;
+    idle_next.framed = 1'b0;
+    idle_next.paged = 1'b0;
+    idle_next.hrun_begun = 1'b0;
+    idle_next.hcheck_done = 1'b0;
+    idle_next.hdr_sent = 1'b0;
+
+    a_next = with_header(st, a_bytes, framed);
+    a_next.word = word_c;
+    a_next.live = live && !a_drop;
+    a_next.paged = st.paged || a_gets;
+    a_next.cur_page = a_page;
+    if (!st.paged) begin
+      a_next.first_page = a_page;
+      a_next.start_bank = a_bank;
+    end
+    a_next.hrun_begun = st.hrun_begun || a_hstart;
+    a_next.hcheck_done = st.hcheck_done || a_hend;
+    a_next.hdgst_ok = a_hend ? dg_h_match : st.hdgst_ok;
+    a_next.hdr_sent = st.hdr_sent || a_hdr_push;
+    a_next.residue = dg_r_out;
+
+    b_next = with_header(st, b_bytes, b_plen_in);
+    b_next.pdu = 1'b1;
+    b_next.live = !b_drop;
+    b_next.framed = b_plen_in;
+    b_next.paged = b_staged;
+    b_next.hrun_begun = 1'b1;
+    b_next.hrun_ok = mb_hrun_ok;
+    b_next.hcheck_done = b_hchk;
+    b_next.hdgst_ok = dg_h_match;
+    b_next.hdr_sent = b_hdr_push;
+    b_next.drun_ok = mb_drun_ok;
+    b_next.start_lane = s;
+    b_next.word = '0;
+    b_next.last_at = mb_last_at;
+    b_next.hend_at = mb_hend_at;
+    b_next.rec_at = mb_rec_at;
+    b_next.data_at = mb_data_at;
+    b_next.residue = dg_r_out;
+    b_next.first_page = b_page;
+    b_next.cur_page = b_page;
+    b_next.start_bank = b_bank;
+
+    // Decode pass: positions only, or the fault.
+    if (dec_a) begin
+      d_next = with_header(st, a_bytes, 1'b1);
+    end else begin
+      d_next = with_header(idle_next, b_bytes, 1'b1);
+      d_next.start_lane = s;
+      d_next.word = '0;
+      d_next.live = 1'b1;
+    end
+    d_next.pdu = 1'b1;
+    d_next.framed = 1'b1;
+    d_next.last_at = dec_a ? ma_last_at : mb_last_at;
+    d_next.hend_at = dec_a ? ma_hend_at : mb_hend_at;
+    d_next.rec_at = dec_a ? ma_rec_at : mb_rec_at;
+    d_next.data_at = dec_a ? ma_data_at : mb_data_at;
+    d_next.hrun_ok = dec_a ? ma_hrun_ok : mb_hrun_ok;
+    d_next.drun_ok = dec_a ? ma_drun_ok : mb_drun_ok;
+    if (mk_bad) begin
+      d_next = idle_next;
+      d_next.fault = 1'b1;
+    end
+
+    // Commands.
+    c_next = st;
+    if (pin.kind != ITEM_CONFIGURE) begin
+      c_next = idle_next;
+      c_next.fault = 1'b0;
+      c_next.partial = 1'b0;
+    end
+    if (pin.kind != ITEM_TEARDOWN) begin
+      c_next.cfg = conn_cfg_t'(pin.data[$bits(conn_cfg_t)-1:0]);
+    end
+  end
+
+  logic pass_ends_at_s;
+
+  assign pass_ends_at_s = a_pass && a_end && b_exists && !b_go;
+
+  // Word counts of a PDU whose positions are new: it opens in this word, or
+  // its positions count from a first word that is at most one word back.
+  rems_t a_rems;
+  rems_t b_rems;
+  rems_t d_rems;
+
+  always_comb begin
+    a_rems.next_lane = rem_q.next_lane;
+    a_rems.last = rem_q.last - 9'(advance);
+    a_rems.hend = step3(rem_q.hend, advance);
+    a_rems.rec = step3(rem_q.rec, advance);
+    a_rems.data = step3(rem_q.data, advance);
+    b_rems.next_lane = 7'(mb_last_at[5:0]) + 7'd1;
+    b_rems.last = mb_last_at[14:6];
+    b_rems.hend = mb_hend_at[8:6];
+    b_rems.rec = mb_rec_at[8:6];
+    b_rems.data = mb_data_at[8:6];
+    d_rems = b_rems;
+    if (dec_a) begin
+      d_rems.next_lane = 7'(ma_last_at[5:0]) + 7'd1;
+      d_rems.last = ma_last_at[14:6] - st.word;
+      d_rems.hend = rem3(ma_hend_at[8:6], st.word);
+      d_rems.rec = rem3(ma_rec_at[8:6], st.word);
+      d_rems.data = rem3(ma_data_at[8:6], st.word);
+    end
+  end
+
+  // The cases known early are merged first; the new PDU and the decode pass,
+  // which wait for the boundary checks, choose last.
+  conn_state_t base_next;
+  rems_t       base_rems;
+  logic        take_b;
+  logic        take_d;
+
+  assign take_b = b_go;
+  assign take_d = active && (dec_a || dec_b);
+
+  always_comb begin
+    base_next = st;
+    base_rems = rem_q;
+    if (is_cmd) begin
+      base_next = c_next;
+    end else if (active && pdu && !a_end) begin
+      base_next = a_next;
+      base_rems = a_rems;
+    end else if (active) begin
+      base_next = idle_next;
+    end
+    if (final_pass && is_beat) begin
+      base_next.partial = pin.none ? st.partial : (hi != 6'd63);
+    end
+  end
+
+  always_comb begin
+    st_next = base_next;
+    rem_next = base_rems;
+    if (take_d) begin
+      st_next = d_next;
+      rem_next = d_rems;
+    end
+    if (take_b) begin
+      st_next = b_next;
+      st_next.partial = base_next.partial;
+      rem_next = b_rems;
+    end
+  end
+
+  // PASS OUTCOME
+  logic stall;
+
+  // A decode pass never ends the beat, also when it finds a framing fault;
+  // the beat is then taken by a pass of the faulted connection.
+  assign final_pass = !(active && (dec_a || dec_b)) && !pass_ends_at_s;
+  assign next_lo = pass_ends_at_s ? s : lo_p;
+
+  logic raw_hdr;
+  logic raw_cpl;
+  logic raw_wr;
+  logic raw_wb;
+
+  assign raw_hdr = a_hdr_push || b_hdr_push;
+  assign raw_cpl = a_cpl || b_cpl || f_cpl || c_cpl;
+  assign raw_wr = a_staged || b_staged;
+  assign raw_wb = is_cmd || (is_beat && pin.open && pin.eos && final_pass);
+  assign hdr_push = commit && raw_hdr;
+  assign cpl_push = commit && raw_cpl;
+  assign ev_push = commit && dec_fault;
+  assign wr_push = commit && raw_wr;
+  assign wb_push = commit && raw_wb;
+  assign wb_push_conn = pin.conn;
+  assign wb_push_state = st_next;
+  assign wb_push_td = (pin.kind == ITEM_TEARDOWN);
+  assign hdr_out = hdr_d;
+  assign cpl_out = cpl_d;
+  assign cpl_td = (pin.kind == ITEM_TEARDOWN);
+  assign cpl_check = a_cpl && !a_drop && a_bytes[1][1] && st.drun_ok;
+
+  assign stall = !loaded_q || page_wait || !out_space;
+  assign commit = pin_valid && !stall;
+  assign done = commit && final_pass;
+  assign td_commit = commit && (pin.kind == ITEM_TEARDOWN);
+  assign td_has_cpl = cmd_ends_pdu;
+  assign cnt_discarded = commit && is_beat && !pin.open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_bank_q <= 2'd3;
+    end else if (wr_push) begin
+      last_bank_q <= b_staged ? b_bank : a_bank;
+    end
+  end
+
+  // CHECKS
+  // A beat inside a segment continues the live state of its own connection.
+  assert property (@(posedge clk) disable iff (rst)
+    pin_valid && is_beat && pin.open && !pin.sos |-> ls_valid && (ls_conn == pin.conn));
+
+  // The first pass of a beat starts at its first kept lane.
+  assert property (@(posedge clk) disable iff (rst)
+    $past(p_load) && pin_valid && is_beat && !pin.none |-> (lo_q == pin.lo));
+
+  // A new PDU is decoded only with its PLEN in the word.
+  assert property (@(posedge clk) disable iff (rst)
+    commit && pass_dec_b |-> b_plen_in);
+
+  // Pages are taken in order.
+  assert property (@(posedge clk) disable iff (rst)
+    pg_take[1] |-> pg_take[0]);
+
+  // At most one record of each kind leaves a pass.
+  assert property (@(posedge clk) disable iff (rst)
+    commit |-> $onehot0({a_cpl, b_cpl, f_cpl, c_cpl}));
+
+  assert property (@(posedge clk) disable iff (rst)
+    commit |-> !(a_hdr_push && b_hdr_push));
+
+endmodule
