@@ -1,0 +1,139 @@
+THREADS := 8
+BUILD := build
+DESIGN_JSON ?= design.json
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS PLATFORM_DIR
+
+DESIGN_TOP := $(shell jq -r .top $(DESIGN_JSON))
+DESIGN_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+FUNC_SDC := constraints/func.sdc constraints/all_modes.sdc
+SHIFT_SDC := constraints/shift.sdc constraints/all_modes.sdc
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+
+STAMPS := $(BUILD)/stamps
+SYNTH := $(BUILD)/synth
+FLOW := $(BUILD)/flow
+EQ := $(shell readlink -f $(BUILD))/equivalence
+NETLIST := $(SYNTH)/$(DESIGN_TOP).v
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place ci-flow equivalence check-floorplan check-floorplan-fails check-flow-fails clean FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+# Steps run one at a time, so that no more than THREADS threads run at once.
+.NOTPARALLEL:
+
+synth: $(NETLIST)
+floorplan: $(FLOW)/pdn.odb
+place: $(FLOW)/timing_func.txt $(FLOW)/timing_shift.txt
+ci-flow: $(FLOW)/check_func.txt $(FLOW)/check_shift.txt check-floorplan
+equivalence: $(EQ)/verdict.txt
+
+# CONTENT STAMPS
+# A stamp lists the hashes of a step's inputs and is rewritten only when one of them changes,
+# so steps follow content, not file dates.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# On failure the tail of the step's log is shown.
+define run
+	@mkdir -p $(@D)
+	@echo "== $(1)"
+	@start=$$(date +%s); $(2) || { tail -30 $(3); exit 1; }; echo "   $$(( $$(date +%s) - start )) s"
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth: $(DESIGN_JSON) $(DESIGN_FILES) tools/synth.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(NETLIST): $(STAMPS)/synth
+	@rm -rf $(SYNTH)
+	$(call run,synthesis,mkdir -p $(SYNTH) && $(call synthesize,$(SYNTH)),$(SYNTH)/synth.log)
+
+# LAYOUT STAGES
+# $(call stage,NAME,INPUT)
+define stage
+$(STAMPS)/$(1): $(2) flow/$(1).tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+
+$(FLOW)/$(1).odb: $(STAMPS)/$(1)
+	$$(call run,$(1),$$(call layout,flow/$(1).tcl,$(2),$(FLOW)/$(1)),$(FLOW)/$(1).log)
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST)))
+$(eval $(call stage,pdn,$(FLOW)/floorplan.odb))
+$(eval $(call stage,scan_swap,$(FLOW)/pdn.odb))
+$(eval $(call stage,global_place,$(FLOW)/scan_swap.odb))
+$(eval $(call stage,scan_stitch,$(FLOW)/global_place.odb))
+$(eval $(call stage,detail_place,$(FLOW)/scan_stitch.odb))
+
+# TIMING AFTER PLACEMENT
+$(STAMPS)/timing_%: $(FLOW)/detail_place.odb flow/report_timing.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/timing_%.txt: $(STAMPS)/timing_%
+	$(call run,timing $*,$(call layout,flow/report_timing.tcl,$(FLOW)/detail_place.odb,$(FLOW)/timing_$*,$*),$(FLOW)/timing_$*.log)
+	@cat $@
+
+# FLOW CHECKS
+# Each mode must have no unconstrained endpoint and no constraint that matches nothing, and every
+# macro must be legal and every supply pin connected.
+$(STAMPS)/check_%: $(FLOW)/detail_place.odb flow/check.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/check_%.txt: $(STAMPS)/check_%
+	$(call run,flow check $*,$(call layout,flow/check.tcl,$(FLOW)/detail_place.odb,$(FLOW)/check_$*,$*),$(FLOW)/check_$*.log)
+	@grep -h "^Flow check" $(FLOW)/check_$*.log | tee $@
+
+# The planted faults must each be caught.
+FLOW_FAULTS := "matches nothing" "unconstrained endpoints" "overlap" "supply pin"
+check-flow-fails: $(FLOW)/detail_place.odb
+	@$(call layout,flow/check.tcl,$<,$(FLOW)/check_faults,func,FLOW_EDIT=tests/cases/flow_faults.tcl); \
+	  status=$$?; grep "^FAIL" $(FLOW)/check_faults.log; \
+	  if [ $$status -eq 0 ]; then echo "The flow check passed the faulty case."; exit 1; fi; \
+	  for fault in $(FLOW_FAULTS); do \
+	    grep -q "^FAIL.*$$fault" $(FLOW)/check_faults.log || { echo "The flow check missed: $$fault"; exit 1; }; \
+	  done; echo "The flow check caught every planted fault."
+
+# EQUIVALENCE
+# The netlist of the last flow stage is proved against the RTL in functional mode.
+$(STAMPS)/equivalence: $(FLOW)/detail_place.odb flow/export_netlist.tcl $(DESIGN_FILES) $(NETLIST) tools/tools.mk FORCE
+	$(stamp)
+
+$(EQ)/verdict.txt: $(STAMPS)/equivalence
+	@rm -rf $(EQ)
+	@mkdir -p $(EQ)/in
+	$(call run,netlist for equivalence,$(call layout,flow/export_netlist.tcl,$(FLOW)/detail_place.odb,$(EQ)/in/net),$(EQ)/in/net.log)
+	$(call run,reference,$(call equivalence_reference,$(EQ)),$(EQ)/ref.log)
+	@cp -r $(SYNTH)/stages $(EQ)/in/stages
+	@$(call equivalence_job,$(EQ))
+	$(call run,equivalence,$(call equivalence,$(EQ)),$(EQ)/check.log)
+	@echo "netlist proved equal to the RTL" | tee $@
+
+# FLOORPLAN AND SCAN CHECK
+PLACED_DEF ?= $(FLOW)/detail_place.def
+check-floorplan: $(FLOW)/detail_place.odb
+	@PLACED_DEF=$(PLACED_DEF) openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|Floorplan check)|Error" $(FLOW)/check_floorplan.log; exit $$status
+
+# The planted faults must each be caught.
+FLOORPLAN_FAULTS := pairs halos pins chains
+check-floorplan-fails: $(FLOW)/detail_place.odb
+	@PLACED_DEF=$(FLOW)/detail_place.def PLACED_EDIT=tests/cases/floorplan_faults.tcl \
+	  openroad -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(FLOW)/check_floorplan_faults.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|Floorplan check)|Error" $(FLOW)/check_floorplan_faults.log; \
+	  if [ $$status -eq 0 ]; then echo "The floorplan check passed the faulty case."; exit 1; fi; \
+	  for check in $(FLOORPLAN_FAULTS); do \
+	    grep -q "^FAIL $$check:" $(FLOW)/check_floorplan_faults.log || { echo "The floorplan check missed the fault in $$check."; exit 1; }; \
+	  done; echo "The floorplan check caught every planted fault."
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQ)
+
+FORCE:

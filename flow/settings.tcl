@@ -1,0 +1,87 @@
+# DESIGN
+set design_top sailor_rxv
+set platform_dir $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set power_net VDD
+set ground_net VSS
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/fakeram_256x128.lef]
+set slow_libs {}
+foreach vt {LVT SLVT RVT} {
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
+  }
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x128.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# MODES
+set main_mode func
+set mode_sdc(func) {constraints/func.sdc constraints/all_modes.sdc}
+set mode_sdc(shift) {constraints/shift.sdc constraints/all_modes.sdc}
+
+# FLOORPLAN
+set core_utilization 0.52          ;# standard cells and macros over the core
+set utilization_growth 0.10        ;# scan, taps and repair allowed on top until routing
+set core_aspect 1.6                ;# width over height
+set core_margin 1.08               ;# die edge to core, four rows
+set west_band 40.0                 ;# west input registers ahead of the first macro pair
+set pair_channel 16.0              ;# between the pin edges of a facing pair
+set macro_halo 1.0                 ;# free of rows around every macro
+set channel_density 50             ;# placement limit in the pair channels, percent
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# Macros are classed by instance name. The staging bank comes from the first number after "bank".
+set macro_master fakeram_256x128
+set macro_classes {
+  connection_state {^u_ingress[./]}
+  credit           {^u_admit[./]}
+  staging          {^u_stage[./]}
+}
+set bank_pattern {bank[^0-9]*([0-9]+)}
+
+# Each row lists its groups from the west. A group of staging macros is named by its bank.
+set south_row {connection_state bank0 bank1}
+set north_row {bank2 bank3 credit}
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set clock_pin_corner 6.0           ;# clk sits this far from the northeast corner
+set south_east_share 0.5           ;# apb_, rst_n and scan_en use the east part of the south edge
+
+# POWER GRID
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap {0.12 0.072 0.300}    ;# width, spacing, offset
+set m6_strap {0.288 0.096 0.513}
+set mesh_pitch 21.6
+set m8_mesh {1.6 2.0 2.0}
+set m9_mesh {1.6 2.0 12.8}
+set m6_m9_cut_pitch {0.34 0.114}   ;# V6 cuts 45 nm apart, V8 cuts at 0.114
+set m8_m9_cut_pitch {0.114 0.114}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains {clk 15 apb_clk 1}  ;# chains by clock, numbered in this order
+set scan_enable_port scan_en
+set scan_buffer BUFx4_ASAP7_75t_R     ;# scan enable tree and scan output drivers
+set scan_enable_fanout 24
+set sync_first_stage {[.]stage1[$]}  ;# first flop of rxv_sync, never a chain end
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
