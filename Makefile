@@ -133,6 +133,23 @@ check-floorplan-fails: $(FLOW)/detail_place.odb
 	    grep -q "^FAIL $$check:" $(FLOW)/check_floorplan_faults.log || { echo "The floorplan check missed the fault in $$check."; exit 1; }; \
 	  done; echo "The floorplan check caught every planted fault."
 
+
+# CONTINUOUS INTEGRATION
+# The sign-off command judges the lock, the design description and the testbench, then the placed
+# design's constraints and taps; the flow's own checks and the equivalence proof run between.
+SIGNOFF_CONFIG := signoff/sailor_rxv.toml
+.PHONY: ci ci-signoff ci-early model
+ci: ci-signoff ci-flow equivalence check-floorplan-fails check-flow-fails ci-early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+
+ci-early: $(FLOW)/detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place.def --out $(BUILD)/signoff/early
+
+# PROTOCOL MODELS, OUTSIDE CI
+-include model/model.mk
+
 clean:
 	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQ)
 

@@ -1,0 +1,158 @@
+sailor-rxv design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it by hand.
+A second reading of the plan added six cases (S1 to S6). Every case below held
+against the plan as first written, and each fix is now part of the plan and the
+interface note. The last column names the testbench run (``+test=NAME`` of
+``tb/sailor_rxv_tb.sv``), model or flow run that covers the case. Its state is
+given in the status table of the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two-beat segments over three or more connections keep both
+       connection-state macros busy every cycle, so R2T epoch reads, teardown
+       and configuration writes never get a slot; ``r2t_ready`` stays low and a
+       teardown never ends.
+     - high
+     - Epoch, enable and state-valid are flip-flops. A command or teardown that
+       has waited 8 cycles holds the west port for one cycle to take a slot.
+     - ``config`` and ``teardown`` runs; pipeline model
+   * - R2
+     - With segments offset by one beat every connection keeps an open PDU
+       between segments. Tracker entries taken at the header run out from 17
+       connections, and 4 KB PDUs on 13 connections reserve more pages than
+       exist.
+     - high
+     - The open PDU lives in the connection state; a tracker entry is taken
+       at the PDU's last word; pages of four words are taken as words arrive.
+     - ``workload`` run (offset part, no drop allowed); ``overflow`` run
+   * - R3
+     - A 128-byte PDU at lane 12 spans three stream words and shares one with
+       its neighbour. Raw staging then needs three writes and three reads per
+       two cycles, and the east port three beats per 96-byte payload.
+     - high
+     - One word per bank per slot; a shared word is written into both PDUs'
+       pages; payload is rotated to lane 0 at release; two data digest engines.
+     - ``workload`` run (lane-12 part, east rate checked); ``resume`` run
+   * - R4
+     - Pages aligned to 16 words put the first two words of every PDU into
+       banks 0 and 1, so three-beat segments of two-beat PDUs reach 750 beats
+       per 1,000 cycles.
+     - high
+     - A page is one address across the four banks, and each PDU starts in the
+       bank after the last one written.
+     - ``banks`` run
+   * - R5
+     - PDUs alternating between two tags of one credit macro read and write it
+       every cycle, so R2T issue and the sweep of that macro starve.
+     - medium
+     - The forwarding register skips the read for the last tag; the sweep has
+       a reserved share of each macro's slots.
+     - ``teardown`` run (same-tag and two-tag transfers); pipeline model
+   * - R6
+     - A header that waits for space at a teardown carries the old epoch and
+       its payload reaches DMA; open PDUs of the connection never complete,
+       and their entries and pages leak.
+     - high
+     - Every tracker entry carries its epoch, compared when its release
+       starts; the teardown ends the open PDU and its pages are freed once.
+     - ``teardown`` run (20 teardowns, no leak); credit model
+   * - R7
+     - Without a write mask, the write-back of a connection-state word copied
+       at segment start undoes an epoch advance or configuration write made
+       while the segment was in flight.
+     - high
+     - Epoch and enable are flip-flops; commands enter the stream in order as
+       pseudo-segments, so later write-backs carry the new value.
+     - ``config`` run
+   * - R8
+     - After a core reset alone the connection-state words and credit entries
+       are stale, and an R2T taken in the first cycle after reset is erased by
+       the clearing walk.
+     - high
+     - Reset clears enable and state-valid; ``tcp_ready`` and ``r2t_ready``
+       stay low through the 256-cycle credit walk; firmware reopens
+       connections.
+     - ``core_reset`` run
+   * - R9
+     - A registered copy of ``dma_ready`` makes the output stage send a beat
+       twice or lose one, so it can only run at half rate.
+     - high
+     - Ready inputs enable the output registers directly; ready outputs come
+       from flip-flops with a skid buffer.
+     - ``backpressure`` run; ``workload`` east rate; placed timing of the
+       ready paths
+   * - R10
+     - A 20 to 40 ps SRAM clock lead at SS shrinks at FF below the 29 ps that
+       the macros' 50 ps hold needs, which costs about 15,000 hold buffers.
+     - high
+     - SRAM clock pins are balanced with the flip-flops on the register tree;
+       SRAM inputs are launched from flip-flops in the macro channels.
+     - clock report (SRAM and flop groups, hold-buffer area); hold at FF in
+       sign-off; not run yet
+   * - R11
+     - Most sinks are in the west half, about 650 um of trunk and tree from
+       the northeast clock pin, which is about 345 ps at SS before derate.
+     - medium
+     - The tree is rooted at the pin with a trunk toward the southwest and
+       matched taps; SLVT clock buffers are allowed.
+     - clock trunk trial on the placed design; not run yet
+   * - S1
+     - Two-beat PDUs on tags A, B, A back to back: the third PDU reads A from
+       the macro before A's update has been written back, or finds B in the
+       forwarding register, and is wrongly rejected or admitted.
+     - high
+     - The compare stage takes the newest value of its entry from the
+       forwarding register, the write-back queue and a history of the last
+       three writes before the macro's read data.
+     - ``errors`` run (A, B, A at the shortest spacing); pipeline model
+   * - S2
+     - A teardown while the segment that completes an open PDU is in flight
+       frees the PDU's pages from the stale stored state, and the completed
+       PDU frees them again, so two connections share a page.
+     - high
+     - The teardown enters the stream in order and ends the open PDU on the
+       live state; the PDU's tracker entry is the pages' only owner.
+     - ``teardown`` run (teardown during a segment); pipeline model
+   * - S3
+     - A release that started one cycle before the epoch advance, with
+       ``dma_ready`` then low for 3,000 cycles, writes old payload after the
+       teardown event.
+     - high
+     - An active release of an older epoch is cut after the beat on offer,
+       with an aborted last beat; the event waits for the cut.
+     - ``teardown`` run (held release)
+   * - S4
+     - When every page is held by open PDUs, a beat that continues one of
+       them needs a page that no drain will free, and the rule that drops only
+       new PDUs stops the west port.
+     - high
+     - The open PDU that needs a page is dropped (NOSPACE), its pages are
+       freed and its remaining bytes discarded while framing continues.
+     - ``overflow`` run
+   * - S5
+     - Two connections resuming long PDUs alternately can ask for the same
+       bank with both words of every write slot, halving the rate or losing a
+       word.
+     - medium
+     - A shared write buffer with a queue per bank lets a colliding word use
+       a later slot; a PDU is complete only when all its words are written.
+     - ``banks`` run
+   * - S6
+     - A sweep reads entry 40 of the torn-down connection, an R2T of another
+       connection writes entry 40 in the next slot, and the sweep's clear then
+       erases the new credit.
+     - high
+     - A sweep step is one read-modify-write at the compare stage, in order
+       with R2T writes; it clears only entries of an older epoch.
+     - ``teardown`` run (reissued tag); credit model

@@ -1,0 +1,95 @@
+sailor-rxv integration notes
+============================
+
+The chip carries two copies of sailor-rxv, one for each 400GbE port. Each copy
+sits between the TCP offload engine (west), host write DMA (east), the
+transmit path and the command processor (north), and the firmware's APB bus
+(south). The ports and registers are specified in the interface note
+(sailor-rxv interface). These notes cover what the neighbours and firmware must
+do for the block to work at its rated throughput.
+
+West stream rules
+-----------------
+
+The offload engine must keep to these rules. They let the block keep every
+connection's resume state in its connection-state word, and the block does not
+check them.
+
+* A connection's bytes arrive in order, and the byte at stream offset ``s``
+  travels in lane ``s mod 64``.
+* A segment carries one connection from ``tcp_sos`` to ``tcp_eos``. The
+  connection changes only between segments.
+* ``tcp_keep`` marks contiguous lanes, and every beat inside a segment is full.
+* A segment that ends inside a stream word is resumed by a segment that starts
+  with that same word again, with its earlier bytes unchanged and unmarked.
+* A connection's first byte after it is opened is the first byte of a PDU.
+
+Full rate, one beat per cycle, holds for PDUs of 128 bytes or more at any lane
+alignment, with segments of two beats or more and a connection switch at most
+every second beat. Shorter PDUs and one-beat segments work but may cost a cycle
+each.
+
+Capacity and what the offload engine should do
+----------------------------------------------
+
+Payload waits in staging until its data digest has passed, and staging holds
+256 pages of four words. An open PDU, one whose first byte has arrived and
+whose last has not, holds its pages until it completes. Complete PDUs hold
+theirs until they are released, and up to 16 of them wait in the tracker, so
+about 16 to 32 pages are taken by complete PDUs at full rate. That leaves about
+240 pages for open PDUs, so about 240 connections can each hold an open PDU of
+up to one page (at most 256 bytes of stream words) at once.
+
+A PDU larger than a page holds one more page for every four stream words. 64
+connections sending 4 KB PDUs in 1 KB segments take all 256 pages before any
+PDU completes. When that happens the block drops the open PDU that needs a new
+page (reason NOSPACE), so the west port never stops, but the host command
+then fails. The offload engine should therefore:
+
+* prefer to end segments at PDU boundaries, so that no PDU stays open between
+  segments;
+* when many connections are active, finish a connection's large PDU before
+  switching to another connection, or bound the number of connections with a
+  large PDU open at once so that their pages stay under about 240;
+* watch for events of kind 1 with reason NOSPACE, which mean that this budget
+  was exceeded.
+
+A consumer that stops taking events will in time stop the west port, because no
+event is ever discarded.
+
+Firmware
+--------
+
+Bring-up
+~~~~~~~~
+
+After either reset, firmware waits for ``STATUS.core_ready``, then for each
+connection writes ``CONN_SEL``, ``CONN_ICD``, ``CONN_MAXH2C`` and
+``CONN_FLAGS`` and writes 1 (open) to ``CONN_CMD``. A core reset alone clears
+every connection's enable and state-valid flag, so every connection must be
+opened again after it. An APB reset alone keeps the core's connections.
+
+Teardown
+~~~~~~~~
+
+1. Quiesce the connection's transmit path, so that no further R2T of the
+   connection is issued. An R2T taken after the teardown starts belongs to the
+   new epoch and is not cleared.
+2. Write the connection's number to ``TEARDOWN``. An ``apb_pslverr`` means a
+   teardown is still running: wait for it and write again.
+3. Wait for the event of kind 3 for the connection, or for ``STATUS.td_done``
+   (cleared by writing 1 to bit 3 of ``STATUS_CLR``). The block raises it at
+   most 2,000 cycles after the write under full load.
+4. Only then reuse the connection's host buffers. From the event on, no
+   payload of the old epoch leaves the block. A DMA transfer that was cut ends
+   with a beat whose descriptor has the abort bit set, and the DMA must discard
+   that PDU's data.
+5. Open the connection again with new settings when it is reused.
+
+Clocks and resets
+-----------------
+
+``clk`` comes from the NIC's clock spine at the northeast corner of the block.
+``apb_clk`` runs at 100 MHz and is asynchronous to it. Both resets are
+asynchronous at the pins and are synchronized inside the block, so each clock
+must run for at least three of its cycles while its reset is low.

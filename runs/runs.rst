@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Timing is at SS with 5% OCV and
+30 ps setup uncertainty; before the clock tree, clocks are ideal and wires are estimated from
+placement. Area is standard-cell area from synthesis, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - func WNS (ps)
+     - func TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - 001
+     - d2c4788
+     - detailed placement
+     - -171.0
+     - -190,981
+     - -4.3
+     - not routed
+     - not routed
+     - 132,962
+     - 19,845
+     - ``001-first-synthesis.rst``
