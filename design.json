@@ -58,7 +58,33 @@
    "sync": false
   }
  ],
- "bench": null,
+ "bench": {
+  "top": "sailor_rxv_tb",
+  "files": [
+   "tb/rxv_pdu_pkg.sv",
+   "tb/rxv_stream_pkg.sv",
+   "tb/rxv_ref_model.sv",
+   "tb/sailor_rxv_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 30,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=teardown",
+   "+test=errors",
+   "+test=backpressure",
+   "+test=core_reset",
+   "+test=apb_reset",
+   "+test=resume",
+   "+test=banks",
+   "+test=overflow",
+   "+test=config",
+   "+test=capsule",
+   "+test=random +seed=1"
+  ]
+ },
  "spec": "doc/plan.rst",
  "model": null,
  "macros": [

@@ -1,0 +1,2483 @@
+module sailor_rxv_tb;
+
+  import rxv_pdu_pkg::*;
+  import rxv_stream_pkg::*;
+  import rxv_ref_model::*;
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID              = 12'h000;
+  localparam bit [11:0] REG_STATUS          = 12'h004;
+  localparam bit [11:0] REG_STATUS_CLR      = 12'h008;
+  localparam bit [11:0] REG_CONN_SEL        = 12'h010;
+  localparam bit [11:0] REG_CONN_ICD        = 12'h014;
+  localparam bit [11:0] REG_CONN_MAXH2C     = 12'h018;
+  localparam bit [11:0] REG_CONN_FLAGS      = 12'h01C;
+  localparam bit [11:0] REG_CONN_CMD        = 12'h020;
+  localparam bit [11:0] REG_TEARDOWN        = 12'h024;
+  localparam bit [11:0] REG_CONN_STATE      = 12'h028;
+  localparam bit [11:0] REG_PDUS_RELEASED   = 12'h040;
+  localparam bit [11:0] REG_PDUS_DROPPED    = 12'h044;
+  localparam bit [11:0] REG_BEATS_DISCARDED = 12'h048;
+  localparam bit [11:0] REG_R2T_OVERWRITES  = 12'h04C;
+  localparam bit [31:0] ID_VALUE            = 32'h5258_0001;
+
+  localparam int CLEAR_CYCLES = 256;
+  localparam int TEARDOWN_LIMIT = 2000;
+
+  // READY PATTERNS
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALLS = 2;
+
+  // CLOCKS AND RESETS
+  real    period_ns;
+  real    skew_ns;
+  logic   clk;
+  logic   rst_n;
+  logic   apb_clk;
+  logic   apb_rst_n;
+  longint cycle = 0;
+
+  // DUT PORTS
+  logic         tcp_valid;
+  logic         tcp_ready;
+  logic [511:0] tcp_data;
+  logic [63:0]  tcp_keep;
+  logic [7:0]   tcp_conn;
+  logic         tcp_sos;
+  logic         tcp_eos;
+  logic         dma_valid;
+  logic         dma_ready;
+  logic [511:0] dma_data;
+  logic [63:0]  dma_keep;
+  logic [95:0]  dma_desc;
+  logic         dma_last;
+  logic         r2t_valid;
+  logic         r2t_ready;
+  logic [7:0]   r2t_conn;
+  logic [9:0]   r2t_ttag;
+  logic [15:0]  r2t_cccid;
+  logic [31:0]  r2t_offset;
+  logic [31:0]  r2t_length;
+  logic         cap_valid;
+  logic         cap_ready;
+  logic [255:0] cap_data;
+  logic [7:0]   cap_conn;
+  logic         cap_last;
+  logic         evt_valid;
+  logic         evt_ready;
+  logic [63:0]  evt_data;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  sailor_rxv dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .tcp_valid   (tcp_valid),
+    .tcp_ready   (tcp_ready),
+    .tcp_data    (tcp_data),
+    .tcp_keep    (tcp_keep),
+    .tcp_conn    (tcp_conn),
+    .tcp_sos     (tcp_sos),
+    .tcp_eos     (tcp_eos),
+    .dma_valid   (dma_valid),
+    .dma_ready   (dma_ready),
+    .dma_data    (dma_data),
+    .dma_keep    (dma_keep),
+    .dma_desc    (dma_desc),
+    .dma_last    (dma_last),
+    .r2t_valid   (r2t_valid),
+    .r2t_ready   (r2t_ready),
+    .r2t_conn    (r2t_conn),
+    .r2t_ttag    (r2t_ttag),
+    .r2t_cccid   (r2t_cccid),
+    .r2t_offset  (r2t_offset),
+    .r2t_length  (r2t_length),
+    .cap_valid   (cap_valid),
+    .cap_ready   (cap_ready),
+    .cap_data    (cap_data),
+    .cap_conn    (cap_conn),
+    .cap_last    (cap_last),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .evt_data    (evt_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH STATE
+  rxv_scoreboard model;
+  stream_mux     mux;
+  rxv_random     rng;
+  rxv_random     ready_rng;
+  string         test_name;
+  int            seed = 0;
+  int            bench_errors = 0;
+  bit            finished = 0;
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    if (bench_errors <= 30)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // PLUSARGS AND CLOCKS
+  initial begin
+    period_ns = 1.0;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    skew_ns = period_ns * 0.2;
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The APB clock starts off the core clock grid, so that no two edges meet.
+  initial begin
+    apb_clk = 0;
+    #3.3;
+    forever begin
+      #5.0;
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // READY GENERATORS
+  int  dma_mode = 0;
+  int  cap_mode = 0;
+  int  evt_mode = 0;
+  int  ready_percent = 0;
+  bit  dma_force_low = 0;
+  bit  cap_force_low = 0;
+  bit  evt_force_low = 0;
+  int  dma_stall_left = 0;
+  int  cap_stall_left = 0;
+  int  evt_stall_left = 0;
+
+  function automatic bit next_ready(int mode, ref int stall_left);
+    case (mode)
+      READY_RANDOM:
+        return ready_rng.chance(ready_percent);
+      READY_STALLS: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          return 0;
+        end
+        if (ready_rng.chance(1))
+          stall_left = ready_rng.range(50, 400);
+        return ready_rng.chance(80);
+      end
+      default:
+        return 1;
+    endcase
+  endfunction
+
+  initial begin
+    dma_ready = 0;
+    cap_ready = 0;
+    evt_ready = 0;
+    forever begin
+      @(posedge clk);
+      #(skew_ns);
+      dma_ready = !dma_force_low && next_ready(dma_mode, dma_stall_left);
+      cap_ready = !cap_force_low && next_ready(cap_mode, cap_stall_left);
+      evt_ready = !evt_force_low && next_ready(evt_mode, evt_stall_left);
+    end
+  end
+
+  // WEST DRIVER
+  // Beats come from the interleaver one segment at a time. A beat on offer is
+  // held until it is taken, and a core reset flushes the driver only once the
+  // reset has reached the block.
+  tcp_beats_t seg_beats;
+  int         seg_conn = 0;
+  bit         seg_first_taken = 0;
+  int         seg_phase = 0;
+  int         west_phase = 0;
+  bit         west_run = 0;
+  bit         west_flush = 0;
+  bit         pause_after_plans = 0;   // stop once every planned segment is cut
+  int         hold_count[256] = '{default: 0};
+  longint     phase_first[8] = '{default: 0};
+  longint     phase_last[8] = '{default: 0};
+  longint     phase_beats[8] = '{default: 0};
+  longint     phase_idle[8] = '{default: 0};    // bench offered nothing
+  longint     phase_stall[8] = '{default: 0};   // offered, tcp_ready low
+  longint     phase_first_stall[8] = '{default: 0};
+  longint     west_beats = 0;
+
+  function automatic bit steady_segment(tcp_beats_t beats);
+    if (beats.size() < 2)
+      return 0;
+    foreach (beats[i])
+      if (beats[i].keep != '1)
+        return 0;
+    return 1;
+  endfunction
+
+  initial begin
+    tcp_valid = 0;
+    tcp_data = 0;
+    tcp_keep = 0;
+    tcp_conn = 0;
+    tcp_sos = 0;
+    tcp_eos = 0;
+    seg_conn = -1;
+    forever begin
+      @(posedge clk);
+      if (tcp_valid === 1'b1 && tcp_ready === 1'b1) begin
+        seg_first_taken = 1;
+        if (seg_beats.pop_front().eos)
+          seg_conn = -1;
+      end
+      #(skew_ns);
+      if (west_flush) begin
+        seg_beats.delete();
+        seg_conn = -1;
+        west_flush = 0;
+      end
+      if (seg_beats.size() == 0 && west_run && pause_after_plans && !mux.plans_left()) begin
+        west_run = 0;
+        pause_after_plans = 0;
+      end
+      if (seg_beats.size() == 0 && west_run) begin
+        int chosen;
+        if (mux.next_segment(rng, seg_beats, chosen)) begin
+          seg_conn = chosen;
+          seg_first_taken = 0;
+          seg_phase = steady_segment(seg_beats) ? west_phase : 0;
+        end
+      end
+      if (seg_beats.size() != 0) begin
+        tcp_valid = 1;
+        tcp_data = seg_beats[0].data;
+        tcp_keep = seg_beats[0].keep;
+        tcp_conn = seg_beats[0].conn;
+        tcp_sos = seg_beats[0].sos;
+        tcp_eos = seg_beats[0].eos;
+      end else begin
+        tcp_valid = 0;
+        tcp_data = {16{32'hDEAD_BEEF}};
+        tcp_keep = {2{32'(cycle)}};
+        tcp_sos = 0;
+        tcp_eos = 0;
+      end
+    end
+  end
+
+  function automatic bit west_idle();
+    return seg_beats.size() == 0 && mux.total_pending() == 0;
+  endfunction
+
+  task automatic hold_conn(int conn);
+    hold_count[conn]++;
+    mux.hold[conn] = 1;
+  endtask
+
+  task automatic release_conn(int conn);
+    hold_count[conn]--;
+    mux.hold[conn] = hold_count[conn] > 0;
+  endtask
+
+  // Waits until no segment of the connection is on offer without its first
+  // beat taken, and with whole set, until none is in flight at all.
+  task automatic wait_segment_clear(int conn, bit whole);
+    while (seg_conn == conn && (whole || !seg_first_taken))
+      @(posedge clk);
+  endtask
+
+  // R2T DRIVER
+  typedef struct {
+    int        conn;
+    int        ttag;
+    bit [15:0] cccid;
+    bit [31:0] offset;
+    bit [31:0] length;
+  } r2t_req_t;
+
+  r2t_req_t r2t_q[$];
+  bit       r2t_flush = 0;
+  int       r2t_wait = 0;
+  int       r2t_max_wait = 0;
+  bit       r2t_measure = 0;
+  longint   credit_taken[1024] = '{default: 0};
+
+  initial begin
+    r2t_valid = 0;
+    r2t_conn = 0;
+    r2t_ttag = 0;
+    r2t_cccid = 0;
+    r2t_offset = 0;
+    r2t_length = 0;
+    forever begin
+      @(posedge clk);
+      if (r2t_valid === 1'b1) begin
+        if (r2t_ready === 1'b1) begin
+          void'(r2t_q.pop_front());
+          r2t_wait = 0;
+        end else begin
+          r2t_wait++;
+          if (r2t_measure && r2t_wait > r2t_max_wait)
+            r2t_max_wait = r2t_wait;
+        end
+      end
+      #(skew_ns);
+      if (r2t_flush) begin
+        r2t_q.delete();
+        r2t_flush = 0;
+        r2t_wait = 0;
+      end
+      if (r2t_q.size() != 0) begin
+        r2t_valid = 1;
+        r2t_conn = 8'(r2t_q[0].conn);
+        r2t_ttag = 10'(r2t_q[0].ttag);
+        r2t_cccid = r2t_q[0].cccid;
+        r2t_offset = r2t_q[0].offset;
+        r2t_length = r2t_q[0].length;
+      end else begin
+        r2t_valid = 0;
+        r2t_ttag = 10'(cycle);
+      end
+    end
+  end
+
+  task automatic issue_r2t(int conn, int ttag, bit [15:0] cccid, bit [31:0] offset, bit [31:0] length);
+    r2t_req_t request;
+    request.conn = conn;
+    request.ttag = ttag;
+    request.cccid = cccid;
+    request.offset = offset;
+    request.length = length;
+    credit_taken[ttag] = -1;
+    r2t_q.push_back(request);
+  endtask
+
+  task automatic wait_r2t_idle();
+    while (r2t_q.size() != 0)
+      @(posedge clk);
+  endtask
+
+  // Firmware quiesces a connection's transmit path before its teardown, so
+  // no R2T of it may still be queued.
+  task automatic wait_r2t_clear(int conn);
+    bit queued;
+    do begin
+      queued = 0;
+      foreach (r2t_q[i])
+        if (r2t_q[i].conn == conn)
+          queued = 1;
+      if (queued)
+        @(posedge clk);
+    end while (queued);
+  endtask
+
+  // APB DRIVER
+  bit        apb_busy = 0;
+  bit [7:0]  shadow_sel = 0;
+  bit [15:0] shadow_icd = 0;
+  bit [15:0] shadow_maxh2c = 0;
+  bit [1:0]  shadow_flags = 0;
+  longint    td_start[256] = '{default: 0};   // cycle of each TEARDOWN write
+
+  initial begin
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+  end
+
+  // One process drives every access, so callers only queue a request and
+  // wait for its result. An access ends early, with aborted set, when the
+  // APB reset comes.
+  typedef struct {
+    bit        write;
+    bit [11:0] addr;
+    bit [31:0] wdata;
+    bit        at_once;
+  } apb_req_t;
+
+  apb_req_t  apb_requests[$];
+  int        apb_posted = 0;
+  int        apb_served = 0;
+  bit [31:0] apb_result_data = 0;
+  bit        apb_result_error = 0;
+  bit        apb_result_aborted = 0;
+
+  initial begin
+    apb_req_t request;
+    int waited;
+    forever begin
+      wait (apb_requests.size() != 0);
+      request = apb_requests[0];
+      if (!request.at_once) begin
+        @(posedge apb_clk);
+        #1.0;
+      end
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = request.write;
+      apb_paddr = request.addr;
+      apb_pwdata = request.wdata;
+      if (request.write && request.addr == REG_TEARDOWN)
+        td_start[request.wdata[7:0]] = cycle;
+      @(posedge apb_clk);
+      #1.0;
+      apb_penable = 1;
+      waited = 0;
+      apb_result_aborted = 0;
+      forever begin
+        @(posedge apb_clk);
+        if (apb_rst_n !== 1'b1) begin
+          apb_result_aborted = 1;
+          break;
+        end
+        if (apb_pready === 1'b1)
+          break;
+        waited++;
+        if (waited > 200) begin
+          bench_fail($sformatf("APB access to %03h never completed", request.addr));
+          apb_result_aborted = 1;
+          break;
+        end
+      end
+      apb_result_data = apb_prdata;
+      apb_result_error = apb_pslverr;
+      if (!apb_result_aborted && ($isunknown(apb_prdata) && !request.write || $isunknown(apb_pslverr)))
+        bench_fail($sformatf("APB access to %03h ends with unknown prdata or pslverr", request.addr));
+      if (!apb_result_aborted && !apb_result_error && request.write) begin
+        case (request.addr)
+          REG_CONN_SEL:    shadow_sel = request.wdata[7:0];
+          REG_CONN_ICD:    shadow_icd = request.wdata[15:0];
+          REG_CONN_MAXH2C: shadow_maxh2c = request.wdata[15:0];
+          REG_CONN_FLAGS:  shadow_flags = request.wdata[1:0];
+          default: ;
+        endcase
+      end
+      #1.0;
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+      void'(apb_requests.pop_front());
+      apb_served++;
+    end
+  end
+
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit aborted,
+                            input bit at_once = 0);
+    apb_req_t request;
+    int ticket;
+    while (apb_busy)
+      @(posedge apb_clk);
+    apb_busy = 1;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.at_once = at_once;
+    ticket = ++apb_posted;
+    apb_requests.push_back(request);
+    wait (apb_served == ticket);
+    rdata = apb_result_data;
+    error = apb_result_error;
+    aborted = apb_result_aborted;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write(bit [11:0] addr, bit [31:0] wdata, bit expect_error = 0);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    apb_access(1, addr, wdata, rdata, error, aborted);
+    if (!aborted && error != expect_error)
+      bench_fail($sformatf("APB write of %08h to %03h: pslverr %0d, expected %0d", wdata, addr, error, expect_error));
+  endtask
+
+  task automatic apb_read(bit [11:0] addr, output bit [31:0] rdata, input bit expect_error = 0);
+    bit error;
+    bit aborted;
+    apb_access(0, addr, 0, rdata, error, aborted);
+    if (!aborted && error != expect_error)
+      bench_fail($sformatf("APB read of %03h: pslverr %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic apb_check(bit [11:0] addr, bit [31:0] want, bit [31:0] mask = '1);
+    bit [31:0] rdata;
+    apb_read(addr, rdata);
+    if ((rdata & mask) != (want & mask))
+      bench_fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", addr, rdata, want, mask));
+  endtask
+
+  function automatic conn_cfg_t shadow_cfg();
+    conn_cfg_t cfg;
+    cfg.icd_limit = shadow_icd;
+    cfg.maxh2c = shadow_maxh2c;
+    cfg.hdgst_en = shadow_flags[0];
+    cfg.ddgst_en = shadow_flags[1];
+    return cfg;
+  endfunction
+
+  task automatic set_config(int icd_limit, int maxh2c, bit hdgst_en, bit ddgst_en);
+    if (shadow_icd != 16'(icd_limit))
+      apb_write(REG_CONN_ICD, 32'(icd_limit));
+    if (shadow_maxh2c != 16'(maxh2c))
+      apb_write(REG_CONN_MAXH2C, 32'(maxh2c));
+    if (shadow_flags != {ddgst_en, hdgst_en})
+      apb_write(REG_CONN_FLAGS, {30'h0, ddgst_en, hdgst_en});
+  endtask
+
+  // A connection command. New segments of the connection wait until the core
+  // has taken it, so the model can apply it at the end of the access.
+  task automatic conn_command(int conn, int kind);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    hold_conn(conn);
+    wait_segment_clear(conn, kind != CMD_CONFIGURE);
+    if (shadow_sel != 8'(conn))
+      apb_write(REG_CONN_SEL, 32'(conn));
+    apb_access(1, REG_CONN_CMD, 32'(kind), rdata, error, aborted);
+    if (error)
+      bench_fail($sformatf("command %0d on connection %0d ends with pslverr", kind, conn));
+    if (!error && !aborted)
+      model.command(conn, kind, shadow_cfg());
+    release_conn(conn);
+  endtask
+
+  // TEARDOWN
+  bit     td_full_load[256] = '{default: 0};
+  longint td_max_cycles = 0;
+  int     td_full_count = 0;
+  bit     td_pending[256] = '{default: 0};
+
+  task automatic teardown(int conn, bit full_load = 1);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    while (apb_busy)
+      @(posedge apb_clk);
+    wait_r2t_clear(conn);
+    td_pending[conn] = 1;
+    td_full_load[conn] = full_load;
+    model.teardown_begin(conn);
+    model.td_q.push_back(conn);
+    apb_access(1, REG_TEARDOWN, 32'(conn), rdata, error, aborted);
+    if (error)
+      bench_fail($sformatf("teardown of connection %0d ends with pslverr", conn));
+  endtask
+
+  task automatic wait_teardown(int conn, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (td_pending[conn] && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (td_pending[conn])
+      bench_fail($sformatf("teardown of connection %0d gave no event in %0d cycles", conn, limit));
+  endtask
+
+  // OUTPUT MONITORS AND PROTOCOL CHECKS
+  bit           checks_on = 0;        // reset has acted, outputs are judged
+  bit           quiet_outputs = 0;    // core in reset or clearing: no valid may rise
+  bit           hold_checks_off = 0;  // a core reset may withdraw an offer
+  bit           dma_held = 0;
+  bit [511:0]   dma_data_held = 0;
+  bit [63:0]    dma_keep_held = 0;
+  bit [95:0]    dma_desc_held = 0;
+  bit           dma_last_held = 0;
+  bit           cap_held = 0;
+  bit [255:0]   cap_data_held = 0;
+  bit [7:0]     cap_conn_held = 0;
+  bit           cap_last_held = 0;
+  bit           evt_held = 0;
+  bit [63:0]    evt_data_held = 0;
+  longint       data_first[4] = '{default: -1};   // east H2C data beats by ttag[1:0]
+  longint       data_last[4] = '{default: 0};
+  longint       data_beats[4] = '{default: 0};
+  longint       last_dma_cycle = 0;
+  longint       last_activity = 0;
+
+  function automatic bit keep_contiguous(bit [63:0] keep);
+    return (keep & (keep + 64'h1)) == 0;
+  endfunction
+
+  always @(posedge clk) begin
+    model.cycle = cycle;
+
+    // a run that has already failed many times ends at once
+    if (!finished && model.errors + bench_errors > 200) begin
+      finished = 1;
+      $display("BENCH FAIL more than 200 errors in test %s", test_name);
+      $finish;
+    end
+
+    // inputs taken this cycle
+    if (tcp_valid === 1'b1 && tcp_ready === 1'b1) begin
+      tcp_beat_t beat;
+      beat.data = tcp_data;
+      beat.keep = tcp_keep;
+      beat.conn = tcp_conn;
+      beat.sos = tcp_sos;
+      beat.eos = tcp_eos;
+      model.take_beat(beat);
+      west_beats++;
+      last_activity = cycle;
+      if (seg_phase > 0) begin
+        if (phase_beats[seg_phase] == 0)
+          phase_first[seg_phase] = cycle;
+        phase_last[seg_phase] = cycle;
+        phase_beats[seg_phase]++;
+      end
+    end
+    if (west_phase > 0 && phase_beats[west_phase] > 0) begin
+      if (tcp_valid !== 1'b1)
+        phase_idle[west_phase]++;
+      else if (tcp_ready !== 1'b1) begin
+        if (phase_stall[west_phase] == 0)
+          phase_first_stall[west_phase] = cycle;
+        phase_stall[west_phase]++;
+      end
+    end
+    if (r2t_valid === 1'b1 && r2t_ready === 1'b1) begin
+      model.take_r2t(r2t_conn, r2t_ttag, r2t_cccid, r2t_offset, r2t_length);
+      credit_taken[r2t_ttag] = cycle;
+    end
+
+    if (checks_on) begin
+      // unknown control outputs
+      if ($isunknown({tcp_ready, r2t_ready, dma_valid, cap_valid, evt_valid}))
+        bench_fail($sformatf("unknown ready or valid: tcp_ready %b r2t_ready %b dma_valid %b cap_valid %b evt_valid %b",
+                             tcp_ready, r2t_ready, dma_valid, cap_valid, evt_valid));
+      if (dma_valid === 1'b1 && $isunknown({dma_keep, dma_desc, dma_last}))
+        bench_fail("unknown dma_keep, dma_desc or dma_last while dma_valid");
+      if (cap_valid === 1'b1 && $isunknown({cap_conn, cap_last, cap_data}))
+        bench_fail("unknown capsule output while cap_valid");
+      if (evt_valid === 1'b1 && $isunknown(evt_data))
+        bench_fail("unknown evt_data while evt_valid");
+      if ($isunknown({dma_ready, cap_ready, evt_ready}))
+        bench_fail("bench drives an unknown ready");
+
+      // nothing leaves while the core is in reset or clearing
+      if (quiet_outputs && (dma_valid === 1'b1 || cap_valid === 1'b1 || evt_valid === 1'b1 ||
+                            tcp_ready === 1'b1 || r2t_ready === 1'b1))
+        bench_fail($sformatf("valid or ready high during core reset or clearing: dma %b cap %b evt %b tcp_ready %b r2t_ready %b",
+                             dma_valid, cap_valid, evt_valid, tcp_ready, r2t_ready));
+
+      // held offers
+      if (!hold_checks_off && dma_held && !(dma_valid === 1'b1 && dma_data === dma_data_held && dma_keep === dma_keep_held &&
+                                          dma_desc === dma_desc_held && dma_last === dma_last_held))
+        bench_fail("east beat changed or withdrawn before it was taken");
+      if (!hold_checks_off && cap_held && !(cap_valid === 1'b1 && cap_data === cap_data_held && cap_conn === cap_conn_held &&
+                                          cap_last === cap_last_held))
+        bench_fail("capsule beat changed or withdrawn before it was taken");
+      if (!hold_checks_off && evt_held && !(evt_valid === 1'b1 && evt_data === evt_data_held))
+        bench_fail("event changed or withdrawn before it was taken");
+
+      // east keep rules
+      if (dma_valid === 1'b1) begin
+        if (dma_last !== 1'b1 && dma_keep !== '1)
+          bench_fail($sformatf("east beat before the last with keep %h", dma_keep));
+        if (!keep_contiguous(dma_keep))
+          bench_fail($sformatf("east keep %h not contiguous from lane 0", dma_keep));
+        if (dma_keep == 0 && dma_desc[85] !== 1'b1)
+          bench_fail("east beat with no lane and no abort bit");
+        if (dma_desc[95:90] != 0)
+          bench_fail($sformatf("east descriptor %h has reserved bits set", dma_desc));
+      end
+      if (evt_valid === 1'b1 && evt_data[9:0] != 0)
+        bench_fail($sformatf("event %h has reserved bits set", evt_data));
+    end
+
+    // transfers out: events first, so a beat in the cycle of a teardown
+    // event counts as coming after it
+    if (checks_on) begin
+      if (evt_valid === 1'b1 && evt_ready === 1'b1) begin
+        model.see_event(evt_data);
+        last_activity = cycle;
+        if (evt_data[63:60] == EVT_TEARDOWN)
+          teardown_seen(evt_data[55:48]);
+      end
+      if (dma_valid === 1'b1 && dma_ready === 1'b1) begin
+        model.see_dma(dma_data, dma_keep, dma_desc, dma_last);
+        if (dma_desc[9:8] == 0) begin
+          if (data_first[dma_desc[27:26]] < 0)
+            data_first[dma_desc[27:26]] = cycle;
+          data_last[dma_desc[27:26]] = cycle;
+          data_beats[dma_desc[27:26]]++;
+        end
+        last_dma_cycle = cycle;
+        last_activity = cycle;
+      end
+      if (cap_valid === 1'b1 && cap_ready === 1'b1) begin
+        model.see_cap(cap_data, cap_conn, cap_last);
+        last_activity = cycle;
+      end
+    end
+
+    dma_held = dma_valid === 1'b1 && dma_ready !== 1'b1;
+    dma_data_held = dma_data;
+    dma_keep_held = dma_keep;
+    dma_desc_held = dma_desc;
+    dma_last_held = dma_last;
+    cap_held = cap_valid === 1'b1 && cap_ready !== 1'b1;
+    cap_data_held = cap_data;
+    cap_conn_held = cap_conn;
+    cap_last_held = cap_last;
+    evt_held = evt_valid === 1'b1 && evt_ready !== 1'b1;
+    evt_data_held = evt_data;
+  end
+
+  function automatic void teardown_seen(int conn);
+    longint spent;
+    if (!td_pending[conn])
+      return;
+    td_pending[conn] = 0;
+    spent = cycle - td_start[conn];
+    if (td_full_load[conn]) begin
+      td_full_count++;
+      if (spent > td_max_cycles)
+        td_max_cycles = spent;
+      if (spent > TEARDOWN_LIMIT)
+        bench_fail($sformatf("teardown of connection %0d took %0d cycles under full load", conn, spent));
+    end
+  endfunction
+
+  // Ready outputs come from flip-flops, so they must not move when the bench
+  // changes tcp_valid or r2t_valid inside the cycle.
+  initial begin
+    logic tcp_ready_early;
+    logic r2t_ready_early;
+    forever begin
+      @(posedge clk);
+      #(period_ns * 0.05);
+      tcp_ready_early = tcp_ready;
+      r2t_ready_early = r2t_ready;
+      #(period_ns * 0.6);
+      if (checks_on && (tcp_ready !== tcp_ready_early || r2t_ready !== r2t_ready_early))
+        bench_fail("tcp_ready or r2t_ready changed inside a cycle");
+    end
+  end
+
+  // RESET SEQUENCES
+  // Outputs are judged once a reset has had time to pass the synchronizers.
+  task automatic power_on_reset();
+    longint released;
+    rst_n = 0;
+    apb_rst_n = 0;
+    checks_on = 0;
+    quiet_outputs = 0;
+    scan_en = 0;
+    scan_in = 0;
+    repeat (8) @(posedge clk);
+    checks_on = 1;
+    quiet_outputs = 1;
+    hold_checks_off = 1;
+    repeat (12) @(posedge clk);
+    #(skew_ns);
+    rst_n = 1;
+    apb_rst_n = 1;
+    released = cycle;
+    wait_core_ready(released);
+  endtask
+
+  task automatic wait_core_ready(longint released);
+    bit [31:0] status;
+    while (cycle < released + CLEAR_CYCLES)
+      @(posedge clk);
+    quiet_outputs = 0;
+    hold_checks_off = 0;
+    status = 0;
+    for (int tries = 0; tries < 200 && !status[0]; tries++)
+      apb_read(REG_STATUS, status);
+    if (!status[0])
+      bench_fail("STATUS.core_ready never set after reset");
+  endtask
+
+  // CONNECTION SET-UP
+  task automatic open_conns(int conns[$], int icd_limit, int maxh2c, bit hdgst_en, bit ddgst_en);
+    set_config(icd_limit, maxh2c, hdgst_en, ddgst_en);
+    foreach (conns[i])
+      conn_command(conns[i], CMD_OPEN);
+  endtask
+
+  function automatic void range_list(ref int conns[$], input int first, input int count);
+    conns.delete();
+    for (int i = 0; i < count; i++)
+      conns.push_back(first + i);
+  endfunction
+
+  // TRANSFERS
+  // Each transfer is one R2T and the H2C data PDUs that use its credit, in
+  // offset order. Tags are reused only once the model has used up the old
+  // credit, and the PDUs of a transfer enter the stream only after its R2T
+  // has been taken.
+  int        xfer_tag[256] = '{default: 0};
+  bit [31:0] xfer_offset[256] = '{default: 0};
+  bit [31:0] xfer_left[256] = '{default: 0};
+  bit [15:0] xfer_cid[256] = '{default: 0};
+  int        xfer_next_tag[256] = '{default: 0};
+  bit [15:0] next_cid = 0;
+
+  task automatic start_transfer(int conn, int ttag, bit [31:0] length, bit wait_taken = 1);
+    xfer_tag[conn] = ttag;
+    xfer_cid[conn] = next_cid++;
+    xfer_offset[conn] = 32'(rng.range(0, 1000)) * 64;
+    xfer_left[conn] = length;
+    issue_r2t(conn, ttag, xfer_cid[conn], xfer_offset[conn], length);
+    if (wait_taken)
+      while (credit_taken[ttag] < 0)
+        @(posedge clk);
+  endtask
+
+  function automatic void append(int conn, octets_t pdu);
+    mux.streams[conn].append(pdu);
+  endfunction
+
+  function automatic void append_h2c(int conn, int data_len, bit hdgst = 1, bit ddgst = 1, int pad = 0);
+    octets_t pdu;
+    pdu = build_h2c(rng, xfer_cid[conn], 16'(xfer_tag[conn]), xfer_offset[conn], data_len, hdgst, ddgst, pad,
+                    xfer_left[conn] == 32'(data_len));
+    xfer_offset[conn] += data_len;
+    xfer_left[conn] -= data_len;
+    append(conn, pdu);
+  endfunction
+
+  // BACKGROUND TRAFFIC
+  // Keeps each listed connection's stream topped up with 128-byte H2C data
+  // PDUs (96 data bytes, both digests) over four tags per connection.
+  bit bg_on = 0;
+  bit bg_stop[256] = '{default: 0};
+  int bg_conns[$];
+  int bg_pdus_per_xfer = 0;
+
+  task automatic background();
+    while (bg_on) begin
+      foreach (bg_conns[i]) begin
+        int conn;
+        conn = bg_conns[i];
+        if (bg_stop[conn] || mux.streams[conn].pending() >= 256)
+          continue;
+        if (xfer_left[conn] == 0) begin
+          int ttag;
+          ttag = 4 * conn + xfer_next_tag[conn];
+          xfer_next_tag[conn] = (xfer_next_tag[conn] + 1) % 4;
+          if (model.credit[ttag].valid)
+            continue;
+          start_transfer(conn, ttag, 96 * bg_pdus_per_xfer, 0);
+        end
+        if (credit_taken[xfer_tag[conn]] < 0)
+          continue;
+        append_h2c(conn, 96);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_background(int conns[$], int pdus_per_xfer = 16);
+    bg_conns = conns;
+    bg_pdus_per_xfer = pdus_per_xfer;
+    bg_on = 1;
+    fork
+      background();
+    join_none
+  endtask
+
+  // After a teardown the bytes still queued for the connection are dropped,
+  // since the stream restarts at a PDU boundary when it is opened again.
+  task automatic discard_stream(int conn);
+    conn_stream stream;
+    hold_conn(conn);
+    wait_segment_clear(conn, 1);
+    stream = mux.streams[conn];
+    while (stream.base + stream.bytes.size() > stream.sent)
+      void'(stream.bytes.pop_back());
+    stream.plan.delete();
+    xfer_left[conn] = 0;
+    release_conn(conn);
+  endtask
+
+  // DRAIN AND END OF RUN
+  task automatic drain(int limit = 30000);
+    longint start;
+    start = cycle;
+    while (!(west_idle() && r2t_q.size() == 0 && model.outstanding() == 0 && cycle - last_activity > 200 &&
+             dma_valid !== 1'b1 && cap_valid !== 1'b1 && evt_valid !== 1'b1)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("outputs did not drain in %0d cycles: %0d expected items outstanding, west %0d bytes queued",
+                             limit, model.outstanding(), mux.total_pending()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    apb_read(REG_PDUS_RELEASED, value);
+    model.check_count("PDUS_RELEASED", value, model.cnt_released, model.cnt_released_maybe);
+    apb_read(REG_PDUS_DROPPED, value);
+    model.check_count("PDUS_DROPPED", value, model.cnt_dropped, model.cnt_dropped_maybe);
+    apb_read(REG_BEATS_DISCARDED, value);
+    model.check_count("BEATS_DISCARDED", value, model.cnt_discarded, model.cnt_discarded_maybe);
+    apb_read(REG_R2T_OVERWRITES, value);
+    model.check_count("R2T_OVERWRITES", value, model.cnt_overwrites, model.cnt_overwrites_maybe);
+  endtask
+
+  task automatic check_conn_state(int conn);
+    bit [31:0] value;
+    bit [31:0] want;
+    apb_write(REG_CONN_SEL, 32'(conn));
+    apb_read(REG_CONN_STATE, value);
+    want = {24'h0, model.conns[conn].epoch, 2'b00, model.conns[conn].valid, model.conns[conn].enable};
+    if (value[7:0] != want[7:0])
+      bench_fail($sformatf("CONN_STATE of connection %0d reads %02h, expected %02h", conn, value[7:0], want[7:0]));
+  endtask
+
+  function automatic int phase_rate(int phase);
+    longint span;
+    span = phase_last[phase] - phase_first[phase] + 1;
+    if (phase_beats[phase] == 0)
+      return 0;
+    return int'(phase_beats[phase] * 1000 / span);
+  endfunction
+
+  task automatic end_run();
+    int total;
+    bg_on = 0;
+    if (test_name != "selftest") begin
+      drain();
+      model.finish();
+      check_counters();
+      model.report();
+    end
+    if (td_full_count > 0)
+      $display("FIGURE teardown_cycles %0d", td_max_cycles);
+    total = model.errors + bench_errors;
+    finished = 1;
+    if (total != 0) begin
+      $display("BENCH FAIL %0d errors in test %s", total, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // TESTS
+  // MIXED TRAFFIC
+  // Per connection digest settings as opened, so the generator builds PDUs
+  // that pass FORMAT unless it means to break one.
+  bit conn_hd[256] = '{default: 0};
+  bit conn_dd[256] = '{default: 0};
+  int conn_icd[256] = '{default: 0};
+  int conn_maxh2c[256] = '{default: 0};
+  int mix_error_pct = 0;
+  int mix_capsule_pct = 0;
+  int mix_term_pct = 0;
+  int mix_max_data = 0;
+
+  task automatic open_mixed(int conns[$], int icd_limit, int maxh2c, bit hdgst_en, bit ddgst_en);
+    open_conns(conns, icd_limit, maxh2c, hdgst_en, ddgst_en);
+    foreach (conns[i]) begin
+      conn_hd[conns[i]] = hdgst_en;
+      conn_dd[conns[i]] = ddgst_en;
+      conn_icd[conns[i]] = icd_limit;
+      conn_maxh2c[conns[i]] = maxh2c;
+    end
+  endtask
+
+  function automatic void append_mixed(int conn);
+    pdu_spec_t spec;
+    octets_t pdu;
+    int pick;
+    int data_len;
+
+    pick = rng.range(0, 99);
+    spec = pdu_spec_default();
+    spec.hdgst = conn_hd[conn];
+    spec.ddgst = conn_dd[conn];
+    spec.pad = rng.chance(20) ? rng.range(1, 8) : 0;
+
+    // command capsule, sometimes over the in-capsule limit
+    if (pick < mix_capsule_pct) begin
+      spec.ptype = PDU_CAPSULE;
+      spec.cccid = next_cid++;
+      spec.data_len = rng.chance(40) ? 0 : rng.range(1, conn_icd[conn] + 64);
+      if (spec.data_len == 0)
+        spec.pad = 0;
+      append(conn, build_pdu(spec, rng));
+      return;
+    end
+
+    // termination request, only where the header digest is off
+    if (pick < mix_capsule_pct + mix_term_pct && !conn_hd[conn]) begin
+      append(conn, build_term(rng, 16'(rng.range(0, 65535)), rng.range(0, 40)));
+      return;
+    end
+
+    // H2C data within the open transfer
+    if (xfer_left[conn] == 0 || credit_taken[xfer_tag[conn]] < 0)
+      return;
+    data_len = rng.range(1, mix_max_data < conn_maxh2c[conn] ? mix_max_data : conn_maxh2c[conn]);
+    if (32'(data_len) > xfer_left[conn])
+      data_len = int'(xfer_left[conn]);
+    spec.ptype = PDU_H2CDATA;
+    spec.cccid = xfer_cid[conn];
+    spec.ttag = 16'(xfer_tag[conn]);
+    spec.datao = xfer_offset[conn];
+    spec.data_len = data_len;
+    spec.last_pdu = 32'(data_len) == xfer_left[conn];
+    if (rng.range(0, 99) < mix_error_pct) begin
+      case (rng.range(0, 5))
+        0: spec.bad_hdgst = spec.hdgst;
+        1: spec.datao = xfer_offset[conn] + 4;
+        2: spec.cccid = xfer_cid[conn] ^ 16'h0100;
+        3: spec.ttag = 16'(xfer_tag[conn] ^ 2);
+        4: spec.bad_ddgst = spec.ddgst;
+        default: spec.datal_field = data_len + 1;
+      endcase
+    end
+    append(conn, build_pdu(spec, rng));
+
+    // the credit moves on unless a check before the data digest fails
+    if (!(spec.bad_hdgst || spec.datao != xfer_offset[conn] || spec.cccid != xfer_cid[conn] ||
+          spec.ttag != 16'(xfer_tag[conn]) || spec.datal_field >= 0)) begin
+      xfer_offset[conn] += data_len;
+      xfer_left[conn] -= data_len;
+    end
+  endfunction
+
+  task automatic mixed_traffic();
+    while (bg_on) begin
+      foreach (bg_conns[i]) begin
+        int conn;
+        conn = bg_conns[i];
+        if (bg_stop[conn] || mux.streams[conn].pending() >= 512)
+          continue;
+        if (xfer_left[conn] == 0) begin
+          int ttag;
+          ttag = 4 * conn + xfer_next_tag[conn];
+          if (r2t_q.size() < 4) begin
+            xfer_next_tag[conn] = (xfer_next_tag[conn] + 1) % 4;
+            if (!model.credit[ttag].valid)
+              start_transfer(conn, ttag, 32'(rng.range(1, 16)) * 512, 0);
+          end
+        end
+        append_mixed(conn);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_mixed(int conns[$]);
+    bg_conns = conns;
+    bg_on = 1;
+    fork
+      mixed_traffic();
+    join_none
+  endtask
+
+  task automatic wait_west_idle(int limit = 30000);
+    longint start;
+    start = cycle;
+    while (!west_idle() && cycle - start < limit)
+      @(posedge clk);
+    if (!west_idle())
+      bench_fail("west stream did not drain");
+  endtask
+
+  task automatic stop_traffic();
+    bg_on = 0;
+    @(posedge clk);
+    wait_west_idle();
+  endtask
+
+  // SELF TEST
+  // Checks the bench's own parts without the design: digests against known
+  // values, the cutter against its input, and the scoreboard against beats
+  // it must accept and beats it must refuse.
+  function automatic octets_t octets_of(string text);
+    octets_t bytes;
+    for (int i = 0; i < text.len(); i++)
+      bytes.push_back(text[i]);
+    return bytes;
+  endfunction
+
+  function automatic void selftest_check(bit ok, string what);
+    if (!ok)
+      bench_fail($sformatf("self test: %s", what));
+  endfunction
+
+  task automatic test_selftest();
+    octets_t bytes;
+    octets_t pdu;
+    octets_t rebuilt;
+    octets_t stream_copy;
+    tcp_beats_t beats;
+    conn_stream stream;
+    rxv_scoreboard sb;
+    pdu_rec p;
+    conn_cfg_t cfg;
+    int errors_before;
+    rxv_random self_rng;
+
+    self_rng = new(64'd12345);
+
+    // CRC32C check values
+    bytes = octets_of("123456789");
+    selftest_check(crc32c(bytes, 0, bytes.size()) == 32'hE306_9283, "CRC32C of 123456789");
+    bytes.delete();
+    for (int i = 0; i < 32; i++)
+      bytes.push_back(8'h00);
+    selftest_check(crc32c(bytes, 0, 32) == 32'h8A91_36AA, "CRC32C of 32 zero bytes");
+    bytes.delete();
+    for (int i = 0; i < 32; i++)
+      bytes.push_back(8'hFF);
+    selftest_check(crc32c(bytes, 0, 32) == 32'h62A8_AB43, "CRC32C of 32 bytes of ones");
+    bytes.delete();
+    for (int i = 0; i < 32; i++)
+      bytes.push_back(8'(i));
+    selftest_check(crc32c(bytes, 0, 32) == 32'h46DD_794E, "CRC32C of 32 incrementing bytes");
+
+    // PDU layout
+    pdu = build_h2c(self_rng, 16'h1234, 16'h0155, 32'h0000_4000, 96, 1, 1, 0, 1);
+    selftest_check(pdu.size() == 128, "H2C data PDU of 96 bytes is 128 bytes long");
+    selftest_check(get_le(pdu, 4, 4) == 128 && pdu[2] == 24 && pdu[3] == 28 && pdu[1] == 8'h07, "H2C data header fields");
+    selftest_check(get_le(pdu, 24, 4) == crc32c(pdu, 0, 24), "header digest placed after the header");
+    selftest_check(get_le(pdu, 124, 4) == crc32c(pdu, 28, 96), "data digest placed at the end");
+    pdu = build_capsule(self_rng, 16'hBEEF, 0, 1, 1);
+    selftest_check(pdu.size() == 76 && pdu[3] == 0 && pdu[1] == 8'h01 && get_le(pdu, 10, 2) == 16'hBEEF,
+                   "capsule without data");
+    pdu = build_term(self_rng, 16'h0003, 10);
+    selftest_check(pdu.size() == 34 && pdu[1] == 0 && get_le(pdu, 8, 2) == 3, "termination request");
+
+    // cutter: reassemble what it cut, and check the lane and resume rules
+    stream = new(7);
+    for (int i = 0; i < 40; i++) begin
+      pdu = build_h2c(self_rng, 16'(i), 16'(i), 32'(i * 64), self_rng.range(1, 300), self_rng.range(0, 1), self_rng.range(0, 1),
+                      self_rng.range(0, 3));
+      foreach (pdu[k])
+        stream_copy.push_back(pdu[k]);
+      stream.append(pdu);
+    end
+    begin
+      longint offset;
+      longint count;
+      offset = 0;
+      while (stream.pending() > 0) begin
+        beats.delete();
+        count = self_rng.chance(50) ? self_rng.range(1, 200) : stream.bytes_for_beats(self_rng.range(1, 4));
+        if (count > stream.pending())
+          count = stream.pending();
+        beats = stream.cut(count, self_rng);
+        foreach (beats[b]) begin
+          int first;
+          int last;
+          first = -1;
+          last = -1;
+          for (int lane = 0; lane < 64; lane++)
+            if (beats[b].keep[lane]) begin
+              if (first < 0)
+                first = lane;
+              selftest_check(last < 0 || last == lane - 1, "keep contiguous");
+              last = lane;
+              rebuilt.push_back(beats[b].data[8*lane +: 8]);
+            end
+          selftest_check(first == offset % 64, "byte lane equals stream offset modulo 64");
+          selftest_check(beats[b].sos == (b == 0) && beats[b].eos == (b == beats.size() - 1), "segment markers");
+          if (b > 0)
+            selftest_check(first == 0, "inner beat starts at lane 0");
+          if (b < beats.size() - 1)
+            selftest_check(last == 63, "inner beat ends at lane 63");
+          for (int lane = 0; lane < first; lane++) begin
+            int at;
+            at = int'(offset) - first + lane;
+            selftest_check(beats[b].data[8*lane +: 8] == stream_copy[at], "resumed word repeats its earlier bytes");
+          end
+          offset += last - first + 1;
+        end
+      end
+    end
+    selftest_check(rebuilt == stream_copy, "cutter output reassembles to its input");
+
+    // scoreboard: one good PDU, then a wrong beat that it must refuse
+    sb = new();
+    sb.quiet = 1;
+    cfg.icd_limit = 1024;
+    cfg.maxh2c = 1024;
+    cfg.hdgst_en = 1;
+    cfg.ddgst_en = 1;
+    sb.command(3, CMD_OPEN, cfg);
+    sb.take_r2t(3, 12, 16'h0042, 32'h100, 32'h200);
+    stream = new(3);
+    pdu = build_h2c(self_rng, 16'h0042, 12, 32'h100, 96);
+    stream.append(pdu);
+    pdu = build_h2c(self_rng, 16'h0042, 12, 32'h160, 96);
+    pdu[40] ^= 8'h01;
+    stream.append(pdu);
+    pdu = build_h2c(self_rng, 16'h0042, 12, 32'h100, 96);
+    stream.append(pdu);
+    beats.delete();
+    beats = stream.cut(stream.pending(), self_rng);
+    foreach (beats[b])
+      sb.take_beat(beats[b]);
+    selftest_check(sb.dma_q.size() == 1 && sb.evt_q.size() == 2, "scoreboard predicts one release and two drops");
+    selftest_check(sb.evt_q.size() == 2 && sb.evt_q[0].drop_reason == RSN_DDGST && sb.evt_q[1].drop_reason == RSN_OFFSET,
+                   "data digest failure keeps the credit used, so the repeat offset fails");
+    p = sb.dma_q[0];
+    selftest_check(p.desc == make_desc(3, 0, 16'h0042, 12, 32'h100, 96, 0, 0, 0), "descriptor of the release");
+    errors_before = sb.errors;
+    sb.see_dma(p.beat_data(0), p.beat_keep(0), p.desc, 0);
+    sb.see_dma(p.beat_data(1), p.beat_keep(1), p.desc, 1);
+    selftest_check(sb.errors == errors_before, "scoreboard accepts the expected release");
+    sb.see_dma(p.beat_data(1) ^ 512'h1, p.beat_keep(1), p.desc, 1);
+    selftest_check(sb.errors == errors_before + 1, "scoreboard refuses a beat that no PDU expects");
+    errors_before = sb.errors;
+    sb.see_event(make_event(EVT_DROP, RSN_OFFSET, 3, 0, PDU_H2CDATA, 16'h0042, 12));
+    selftest_check(sb.errors == errors_before + 1, "scoreboard refuses events out of completion order");
+    errors_before = sb.errors;
+    sb.see_event(make_event(EVT_DROP, RSN_DDGST, 3, 0, PDU_H2CDATA, 16'h0042, 12));
+    sb.see_event(make_event(EVT_DROP, RSN_OFFSET, 3, 0, PDU_H2CDATA, 16'h0042, 12));
+    sb.finish();
+    selftest_check(sb.errors == errors_before, "scoreboard accepts the expected events");
+
+    // scoreboard: a teardown cuts a release, and the old epoch stops there
+    sb = new();
+    sb.quiet = 1;
+    sb.command(5, CMD_OPEN, cfg);
+    sb.take_r2t(5, 20, 16'h0007, 0, 32'h1000);
+    stream = new(5);
+    pdu = build_h2c(self_rng, 16'h0007, 20, 0, 256);
+    stream.append(pdu);
+    pdu = build_h2c(self_rng, 16'h0007, 20, 256, 256);
+    stream.append(pdu);
+    beats.delete();
+    beats = stream.cut(stream.pending(), self_rng);
+    foreach (beats[b])
+      sb.take_beat(beats[b]);
+    p = sb.dma_q[0];
+    sb.see_dma(p.beat_data(0), p.beat_keep(0), p.desc, 0);
+    sb.teardown_begin(5);
+    sb.td_q.push_back(5);
+    begin
+      bit [95:0] abort_desc;
+      abort_desc = p.desc;
+      abort_desc[85] = 1;
+      errors_before = sb.errors;
+      sb.see_dma(0, 0, abort_desc, 1);
+      sb.see_event(make_event(EVT_TEARDOWN, 0, 5, 1, 0, 0, 0));
+      sb.see_event(make_event(EVT_DROP, RSN_FENCED, 5, 0, PDU_H2CDATA, 16'h0007, 20));
+      selftest_check(sb.errors == errors_before, "scoreboard accepts a cut release and a fenced PDU");
+      sb.see_dma(p.beat_data(0), p.beat_keep(0), p.desc, 0);
+      selftest_check(sb.errors == errors_before + 2, "scoreboard refuses an old-epoch beat after the teardown event");
+    end
+
+    // scoreboard: a PDU of a connection that is not open is discarded
+    sb = new();
+    sb.quiet = 1;
+    stream = new(9);
+    pdu = build_capsule(self_rng, 16'h0001, 0);
+    stream.append(pdu);
+    beats.delete();
+    beats = stream.cut(stream.pending(), self_rng);
+    foreach (beats[b])
+      sb.take_beat(beats[b]);
+    selftest_check(sb.cnt_discarded == beats.size() && sb.cap_q.size() == 0, "beats of a closed connection are discarded");
+
+    if (bench_errors == 0)
+      $display("self test passed");
+  endtask
+
+  // WORKLOAD
+  // Review R2: the offset part over 64 connections, where no PDU may be
+  // dropped. R3: the lane-12 part at 1000 beats per 1,000 cycles, with the
+  // east rate checked. R9: the workload east rate.
+  task automatic test_workload();
+    int conns[$];
+    int per_part;
+    longint beats;
+    longint span;
+    longint rate;
+    longint east_rate;
+    longint lag;
+
+    per_part = 30;
+    range_list(conns, 0, 64);
+    power_on_reset();
+    open_mixed(conns, 8192, 8192, 1, 1);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+
+    // write commands ahead of the data, each with in-capsule data, 320
+    // bytes long so that every stream stays on a word boundary
+    foreach (conns[i])
+      append(conns[i], build_capsule(rng, next_cid++, 240));
+    wait_west_idle();
+
+    // credit for all three parts, issued ahead
+    foreach (conns[i])
+      for (int part = 1; part <= 3; part++)
+        issue_r2t(conns[i], 4 * conns[i] + part, 16'(conns[i] * 4 + part), 0,
+                  32'(96 * per_part + (part == 3 ? 108 : 0)));
+    wait_r2t_idle();
+    repeat (20) @(posedge clk);
+
+    // part 1: PDUs aligned with two-beat segments
+    west_phase = 1;
+    foreach (conns[i])
+      for (int k = 0; k < per_part; k++)
+        append(conns[i], build_h2c(rng, 16'(conns[i] * 4 + 1), 16'(4 * conns[i] + 1), 32'(96 * k), 96, 1, 1, 0,
+                                   k == per_part - 1));
+    wait_west_idle();
+
+    // part 2: segments offset by one beat, after one-beat lead-in segments
+    // that the design may take at less than full rate
+    repeat (300) @(posedge clk);
+    pause_after_plans = 1;
+    foreach (conns[i]) begin
+      mux.streams[conns[i]].plan.push_back(64);
+      for (int k = 0; k < per_part; k++)
+        append(conns[i], build_h2c(rng, 16'(conns[i] * 4 + 2), 16'(4 * conns[i] + 2), 32'(96 * k), 96, 1, 1, 0,
+                                   k == per_part - 1));
+    end
+    while (west_run)
+      @(posedge clk);
+    repeat (300) @(posedge clk);
+    west_phase = 2;
+    west_run = 1;
+    wait_west_idle();
+
+    // part 3: a 140-byte PDU moves every connection to lane 12
+    repeat (300) @(posedge clk);
+    west_phase = 3;
+    foreach (conns[i]) begin
+      append(conns[i], build_h2c(rng, 16'(conns[i] * 4 + 3), 16'(4 * conns[i] + 3), 0, 108));
+      for (int k = 0; k < per_part; k++)
+        append(conns[i], build_h2c(rng, 16'(conns[i] * 4 + 3), 16'(4 * conns[i] + 3), 32'(108 + 96 * k), 96, 1, 1,
+                                   0, k == per_part - 1));
+    end
+    wait_west_idle();
+    west_phase = 0;
+    drain();
+
+    // figures
+    beats = 0;
+    span = 0;
+    for (int part = 1; part <= 3; part++) begin
+      $display("workload part %0d: %0d beats in %0d cycles from cycle %0d, %0d cycles stalled by tcp_ready (first at %0d), %0d idle",
+               part, phase_beats[part], phase_last[part] - phase_first[part] + 1, phase_first[part], phase_stall[part],
+               phase_first_stall[part], phase_idle[part]);
+      beats += phase_beats[part];
+      span += phase_last[part] - phase_first[part] + 1;
+    end
+    rate = span > 0 ? beats * 1000 / span : 0;
+    lag = last_dma_cycle - phase_last[3];
+    $display("FIGURE beats_per_kcycle %0d", rate);
+    east_rate = 1000;
+    for (int part = 1; part <= 3; part++) begin
+      longint part_rate;
+      part_rate = data_beats[part] * 1000 / (data_last[part] - data_first[part] + 1);
+      $display("workload part %0d: %0d east beats in %0d cycles", part, data_beats[part],
+               data_last[part] - data_first[part] + 1);
+      if (part_rate < east_rate)
+        east_rate = part_rate;
+    end
+    $display("FIGURE east_beats_per_kcycle %0d", east_rate);
+    $display("FIGURE east_lag_cycles %0d", lag);
+    if (rate < 1000)
+      bench_fail($sformatf("sustained west rate %0d beats per 1,000 cycles, below full rate", rate));
+    if (lag > 300)
+      bench_fail($sformatf("east output ends %0d cycles after the last west beat, so it fell behind", lag));
+    for (int part = 1; part <= 3; part++)
+      if (phase_beats[part] != 64 * (part == 3 ? 2 * per_part + 2 : part == 2 ? 2 * per_part - 2 : 2 * per_part))
+        bench_fail($sformatf("part %0d counted %0d steady beats", part, phase_beats[part]));
+  endtask
+
+  // TEARDOWN
+  task automatic td_status_check(int conn);
+    bit [31:0] status;
+    repeat (8) @(posedge apb_clk);
+    apb_read(REG_STATUS, status);
+    if (!status[3] || status[2] || status[15:8] != 8'(conn))
+      bench_fail($sformatf("STATUS after teardown of %0d reads %08h: td_done %0d td_busy %0d td_conn %0d",
+                           conn, status, status[3], status[2], status[15:8]));
+    apb_write(REG_STATUS_CLR, 32'h8);
+    apb_read(REG_STATUS, status);
+    if (status[3])
+      bench_fail("STATUS.td_done still set after STATUS_CLR");
+  endtask
+
+  task automatic wait_sent(int conn, longint bytes);
+    while (mux.streams[conn].sent < bytes)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_conn_quiet(int conn);
+    while (mux.streams[conn].pending() != 0 || seg_conn == conn)
+      @(posedge clk);
+  endtask
+
+  // Review R5: teardown during same-tag and two-tag transfers under full load.
+  // R6: a waiting header, an open PDU and a complete PDU held by dma_ready low,
+  // then 20 teardowns with no leak. S2: teardown during a segment. S3: a held
+  // release cut after the beat on offer. S6: a reissued tag survives the sweep.
+  task automatic test_teardown();
+    int conns[$];
+    int load[$];
+    int cut_before;
+    longint start;
+
+    range_list(conns, 0, 64);
+    power_on_reset();
+    open_mixed(conns, 8192, 16'hFFFF, 1, 1);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    range_list(load, 8, 56);
+    start_background(load);
+    repeat (600) @(posedge clk);
+
+    // Review R5: teardown during a same-tag transfer under full load
+    start_transfer(0, 0, 96 * 400);
+    for (int k = 0; k < 80; k++)
+      append_h2c(0, 96);
+    wait_sent(0, 20 * 128);
+    teardown(0);
+    wait_teardown(0);
+    discard_stream(0);
+    td_status_check(0);
+
+    // Review R5: teardown during a two-tag transfer, both tags in one credit macro
+    issue_r2t(1, 4, 16'h0A04, 0, 96 * 100);
+    issue_r2t(1, 8, 16'h0A08, 0, 96 * 100);
+    wait_r2t_idle();
+    repeat (4) @(posedge clk);
+    for (int k = 0; k < 40; k++) begin
+      append(1, build_h2c(rng, 16'h0A04, 4, 32'(96 * k), 96));
+      append(1, build_h2c(rng, 16'h0A08, 8, 32'(96 * k), 96));
+    end
+    wait_sent(1, 20 * 128);
+    teardown(1);
+    apb_write(REG_TEARDOWN, 2, 1);
+    wait_teardown(1);
+    discard_stream(1);
+
+    // Review S6: a tag reissued to another connection while the sweep runs
+    issue_r2t(2, 1023, 16'h0B00, 0, 96 * 10);
+    wait_r2t_idle();
+    repeat (4) @(posedge clk);
+    for (int k = 0; k < 3; k++)
+      append(2, build_h2c(rng, 16'h0B00, 1023, 32'(96 * k), 96));
+    wait_conn_quiet(2);
+    repeat (50) @(posedge clk);
+    teardown(2);
+    issue_r2t(3, 1023, 16'h0C00, 32'h1000, 96 * 4);
+    wait_teardown(2);
+    wait_r2t_idle();
+    repeat (4) @(posedge clk);
+    for (int k = 0; k < 4; k++)
+      append(3, build_h2c(rng, 16'h0C00, 1023, 32'h1000 + 32'(96 * k), 96, 1, 1, 0, k == 3));
+    discard_stream(2);
+
+    // Review S2: teardown during a segment of the connection. Later traffic
+    // of the other connections shows that no page was freed twice.
+    conn_command(0, CMD_OPEN);
+    start_transfer(0, 1, 96 * 40);
+    for (int k = 0; k < 40; k++)
+      append_h2c(0, 96);
+    mux.streams[0].plan.push_back(40 * 128);
+    while (!(seg_conn == 0 && seg_first_taken))
+      @(posedge clk);
+    repeat (10) @(posedge clk);
+    teardown(0);
+    wait_teardown(0);
+    discard_stream(0);
+    repeat (1000) @(posedge clk);
+
+    // Review S3: a release started before the teardown, then dma_ready low
+    // for 3,000 cycles. The beat on offer completes and the abort beat ends it.
+    conn_command(2, CMD_OPEN);
+    start_transfer(2, 9, 1024);
+    append_h2c(2, 1024);
+    cut_before = model.stat_cut;
+    forever begin
+      @(posedge clk);
+      if (dma_valid === 1'b1 && dma_ready === 1'b1 && dma_desc[7:0] == 2)
+        break;
+    end
+    dma_force_low = 1;
+    teardown(2, 0);
+    start = cycle;
+    while (cycle - start < 3000) begin
+      @(posedge clk);
+      if (!td_pending[2]) begin
+        bench_fail("teardown event came while an old-epoch east beat was still on offer");
+        break;
+      end
+    end
+    dma_force_low = 0;
+    wait_teardown(2);
+    repeat (50) @(posedge clk);
+    if (model.stat_cut != cut_before + 1)
+      bench_fail($sformatf("release cut by the teardown: %0d cut releases seen, expected 1", model.stat_cut - cut_before));
+    discard_stream(2);
+
+    // Review R6: 20 teardowns of connections with an open PDU, then staging
+    // must still take three 16 KB PDUs at once
+    stop_traffic();
+    drain();
+    for (int i = 0; i < 20; i++) begin
+      int c;
+      c = 32 + i;
+      start_transfer(c, 512 + i, 4000);
+      append_h2c(c, 4000);
+      mux.streams[c].plan.push_back(2048);
+      while (mux.streams[c].plan.size() != 0)
+        @(posedge clk);
+      hold_conn(c);
+      while (seg_conn == c)
+        @(posedge clk);
+      repeat (20) @(posedge clk);
+      teardown(c, 0);
+      wait_teardown(c);
+      discard_stream(c);
+      release_conn(c);
+    end
+    for (int c = 4; c < 7; c++) begin
+      start_transfer(c, 600 + c, 16600);
+      append_h2c(c, 16600);
+    end
+    wait_west_idle();
+    drain();
+
+    // Review R6: a header waiting, an open PDU and a complete PDU held by
+    // dma_ready low when the teardown comes
+    conn_command(1, CMD_OPEN);
+    dma_force_low = 1;
+    start_transfer(1, 12, 96 * 2 + 4010);
+    append_h2c(1, 96);
+    append_h2c(1, 4010);
+    append_h2c(1, 96);
+    mux.streams[1].plan.push_back(128);
+    mux.streams[1].plan.push_back(1024);
+    wait_sent(1, 128 + 1024);
+    hold_conn(1);
+    for (int c = 8; c < 32; c++) begin
+      start_transfer(c, 700 + c, 96);
+      append_h2c(c, 96);
+    end
+    repeat (300) @(posedge clk);
+    release_conn(1);
+    repeat (200) @(posedge clk);
+    $display("teardown of connection 1 with its beat waiting at the west port: %0d",
+             tcp_valid === 1'b1 && tcp_ready !== 1'b1 && tcp_conn == 1);
+    teardown(1, 0);
+    repeat (500) @(posedge clk);
+    dma_force_low = 0;
+    wait_teardown(1);
+    discard_stream(1);
+    if (td_full_count < 4)
+      bench_fail($sformatf("only %0d teardowns under full load", td_full_count));
+  endtask
+
+  // ERRORS
+  // Review S1: A, B, A at the shortest spacing, where the third PDU sees A as
+  // the first left it, and back-to-back PDUs on one tag. Every drop reason
+  // that the west stream can cause comes with its event. EPOCH cannot be
+  // reached from the ports: a credit entry takes the epoch of the moment its
+  // R2T is taken, the sweep clears every older entry of the connection before
+  // the teardown event, and a PDU that started before step 1 ends there.
+  function automatic pdu_spec_t h2c_spec(int conn, bit [15:0] cid, int ttag, bit [31:0] offset, int data_len);
+    pdu_spec_t spec;
+    spec = pdu_spec_default();
+    spec.ptype = PDU_H2CDATA;
+    spec.hdgst = conn_hd[conn];
+    spec.ddgst = conn_dd[conn];
+    spec.cccid = cid;
+    spec.ttag = 16'(ttag);
+    spec.datao = offset;
+    spec.data_len = data_len;
+    return spec;
+  endfunction
+
+  function automatic void add(int conn, pdu_spec_t spec);
+    append(conn, build_pdu(spec, rng));
+  endfunction
+
+  task automatic test_errors();
+    int conns[$];
+    int plain[$];
+    int others[$];
+    pdu_spec_t spec;
+    bit [31:0] offset;
+    bit [15:0] cid;
+
+    range_list(conns, 0, 4);
+    range_list(plain, 4, 2);
+    power_on_reset();
+    open_mixed(conns, 1024, 512, 1, 1);
+    open_mixed(plain, 1024, 512, 0, 0);
+    range_list(others, 1, 3);
+    conns.push_back(4);
+    conns.push_back(5);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 1;
+    mux.seg_max = 4;
+    mix_error_pct = 0;
+    mix_capsule_pct = 10;
+    mix_term_pct = 0;
+    mix_max_data = 300;
+
+    // credit
+    cid = 16'h0010;
+    issue_r2t(0, 512, cid, 0, 96 * 60);
+    issue_r2t(1, 400, 16'h0400, 0, 96 * 4);
+    issue_r2t(0, 520, 16'h0020, 0, 100);
+    issue_r2t(0, 524, 16'h0030, 0, 192);
+    issue_r2t(0, 528, 16'h0040, 0, 96 * 4);
+    issue_r2t(0, 528, 16'h0040, 0, 0);
+    issue_r2t(0, 532, 16'h0050, 0, 960);
+    issue_r2t(0, 532, 16'h0050, 5000, 960);
+    issue_r2t(0, 536, 16'h0060, 0, 8 * 16);
+    issue_r2t(0, 540, 16'h0070, 0, 4096);
+    issue_r2t(0, 544, 16'h0080, 0, 4096);
+    issue_r2t(0, 548, 16'h0090, 0, 4096);
+    issue_r2t(0, 556, 16'h00A0, 0, 4096);
+    wait_r2t_idle();
+    repeat (8) @(posedge clk);
+    start_mixed(others);
+
+    // HDGST, then the same offset again passes
+    offset = 0;
+    add(0, h2c_spec(0, cid, 512, offset, 96));
+    offset += 96;
+    spec = h2c_spec(0, cid, 512, offset, 96);
+    spec.bad_hdgst = 1;
+    add(0, spec);
+    add(0, h2c_spec(0, cid, 512, offset, 96));
+    offset += 96;
+
+    // TYPE
+    spec = h2c_spec(0, cid, 512, offset, 40);
+    spec.ptype = 8'h05;
+    add(0, spec);
+
+    // FORMAT, each followed by a PDU that must still pass
+    for (int variant = 0; variant < 7; variant++) begin
+      spec = h2c_spec(0, cid, 512, offset, 96);
+      case (variant)
+        0: spec.hdgst = 0;
+        1: spec.ddgst = 0;
+        2: spec.pdo_field = 24;
+        3: spec.pdo_field = 130;
+        4: spec.ttag = 16'h0600;
+        5: spec.datal_field = 95;
+        default: spec.data_len = 0;
+      endcase
+      add(0, spec);
+      add(0, h2c_spec(0, cid, 512, offset, 96));
+      offset += 96;
+    end
+    spec = pdu_spec_default();
+    spec.ptype = PDU_CAPSULE;
+    spec.cccid = 16'h0F01;
+    spec.data_len = 0;
+    spec.pdo_field = 76;
+    add(0, spec);
+    spec.pdo_field = -1;
+    spec.flags_xor = FLAG_DDGST;
+    add(0, spec);
+    spec = h2c_spec(4, cid, 0, 0, 16);
+    spec.ptype = PDU_TERM;
+    spec.flags_xor = FLAG_LAST;
+    add(4, spec);
+    append(4, build_term(rng, 16'h0002, 140));
+    spec = h2c_spec(4, 16'h0001, 400, 0, 8);
+    spec.hlen_field = 28;
+    add(4, spec);
+    append(4, build_term(rng, 16'h0001, 128));
+
+    // TAG: no credit, and another connection's credit
+    add(0, h2c_spec(0, cid, 100, 0, 96));
+    add(0, h2c_spec(0, 16'h0400, 400, 0, 96));
+
+    // CCCID and OFFSET
+    add(0, h2c_spec(0, cid ^ 16'h0001, 512, offset, 96));
+    add(0, h2c_spec(0, cid, 512, offset + 96, 96));
+
+    // LENGTH: over MAXH2CDATA, over the remaining credit, over the in-capsule limit
+    add(0, h2c_spec(0, cid, 512, offset, 600));
+    add(0, h2c_spec(0, 16'h0020, 520, 0, 96));
+    add(0, h2c_spec(0, 16'h0020, 520, 96, 96));
+    append(0, build_capsule(rng, 16'h0F02, 1025));
+    append(0, build_capsule(rng, 16'h0F03, 1024));
+
+    // DDGST uses up the credit, so the repeat of its offset fails OFFSET
+    spec = h2c_spec(0, cid, 512, offset, 96);
+    spec.bad_ddgst = 1;
+    add(0, spec);
+    add(0, h2c_spec(0, cid, 512, offset, 96));
+    offset += 96;
+    add(0, h2c_spec(0, cid, 512, offset, 96));
+    offset += 96;
+
+    // credit used up, R2T of length 0, R2T overwrite
+    add(0, h2c_spec(0, 16'h0030, 524, 0, 96));
+    add(0, h2c_spec(0, 16'h0030, 524, 96, 96));
+    add(0, h2c_spec(0, 16'h0030, 524, 192, 96));
+    add(0, h2c_spec(0, 16'h0040, 528, 0, 96));
+    add(0, h2c_spec(0, 16'h0050, 532, 0, 96));
+    add(0, h2c_spec(0, 16'h0050, 532, 5000, 96));
+
+    // back-to-back PDUs on one tag, several to a beat
+    for (int k = 0; k < 16; k++)
+      add(0, h2c_spec(0, 16'h0060, 536, 32'(8 * k), 8));
+
+    // tags A, B, A at the shortest spacing, in one credit macro
+    for (int round = 0; round < 4; round++) begin
+      int size;
+      bit [31:0] a_offset;
+      bit [31:0] b_offset;
+      size = round < 2 ? 8 : 32;
+      a_offset = 32'(round * 200);
+      b_offset = 32'(round * 200);
+      add(0, h2c_spec(0, 16'h0070, 540, a_offset, size));
+      add(0, h2c_spec(0, 16'h0080, 544, b_offset, size));
+      add(0, h2c_spec(0, 16'h0070, 540, a_offset + 32'(size), size));
+      add(0, h2c_spec(0, 16'h0070, 540, a_offset + 32'(2 * size), 200 - 2 * size));
+      add(0, h2c_spec(0, 16'h0080, 544, b_offset + 32'(size), 200 - size));
+    end
+
+    // A failing, B, then A at the first offset passes
+    add(0, h2c_spec(0, 16'h0091, 548, 0, 8));
+    add(0, h2c_spec(0, 16'h00A0, 556, 0, 8));
+    add(0, h2c_spec(0, 16'h0090, 548, 0, 8));
+    add(0, h2c_spec(0, 16'h0090, 548, 99, 8));
+    add(0, h2c_spec(0, 16'h00A0, 556, 8, 8));
+    add(0, h2c_spec(0, 16'h0090, 548, 8, 8));
+
+    wait_conn_quiet(0);
+    wait_conn_quiet(4);
+    repeat (500) @(posedge clk);
+    stop_traffic();
+    drain();
+    for (int reason = RSN_HDGST; reason <= RSN_DDGST; reason++)
+      if (reason != RSN_EPOCH && model.stat_dropped[reason] == 0)
+        bench_fail($sformatf("no %s drop was reported", reason_name(reason)));
+  endtask
+
+  // BACKPRESSURE
+  // Review R9: east and north ports with random ready and long stalls. Every
+  // offer must hold until it is taken.
+  task automatic test_backpressure();
+    int conns[$];
+    int plain[$];
+    range_list(conns, 0, 12);
+    range_list(plain, 12, 4);
+    power_on_reset();
+    open_mixed(conns, 2048, 4096, 1, 1);
+    open_mixed(plain, 2048, 4096, 0, 0);
+    foreach (plain[i])
+      conns.push_back(plain[i]);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 6;
+    mux.shuffle = 1;
+    mix_error_pct = 6;
+    mix_capsule_pct = 20;
+    mix_term_pct = 8;
+    mix_max_data = 1024;
+    start_mixed(conns);
+
+    ready_percent = 60;
+    dma_mode = READY_RANDOM;
+    cap_mode = READY_RANDOM;
+    evt_mode = READY_RANDOM;
+    repeat (4000) @(posedge clk);
+    dma_mode = READY_STALLS;
+    cap_mode = READY_STALLS;
+    evt_mode = READY_STALLS;
+    repeat (6000) @(posedge clk);
+    dma_mode = READY_ALWAYS;
+    ready_percent = 20;
+    cap_mode = READY_RANDOM;
+    evt_mode = READY_RANDOM;
+    repeat (2000) @(posedge clk);
+    evt_force_low = 1;
+    repeat (1500) @(posedge clk);
+    evt_force_low = 0;
+    stop_traffic();
+    dma_mode = READY_ALWAYS;
+    cap_mode = READY_ALWAYS;
+    evt_mode = READY_ALWAYS;
+  endtask
+
+  // CORE RESET
+  // Review R8: a core reset alone in mid-traffic, with an R2T and a beat
+  // offered in the first cycle after reset. Both wait for the credit walk,
+  // and the R2T survives it.
+  task automatic test_core_reset();
+    int conns[$];
+    bit [31:0] value;
+    longint released;
+    longint west_before;
+    octets_t pdu;
+
+    range_list(conns, 0, 32);
+    power_on_reset();
+    open_mixed(conns, 2048, 4096, 1, 1);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 4;
+    mix_error_pct = 3;
+    mix_capsule_pct = 10;
+    mix_term_pct = 0;
+    mix_max_data = 512;
+    start_mixed(conns);
+    repeat (1500) @(posedge clk);
+    bg_stop[7] = 1;
+    wait_conn_quiet(7);
+    teardown(7);
+    wait_teardown(7);
+    discard_stream(7);
+    repeat (500) @(posedge clk);
+
+    // Reset in mid-traffic. The bench holds its offers until the reset has
+    // passed the synchronizer, as an offload engine in the same reset would.
+    apb_write(REG_CONN_SEL, 7);
+    @(posedge clk);
+    #(skew_ns);
+    rst_n = 0;
+    hold_checks_off = 1;
+    bg_on = 0;
+    repeat (4) @(posedge clk);
+    quiet_outputs = 1;
+    west_flush = 1;
+    r2t_flush = 1;
+    for (int c = 0; c < 256; c++) begin
+      discard_queue(c);
+      xfer_left[c] = 0;
+    end
+    for (int i = 0; i < 1024; i++)
+      credit_taken[i] = -1;
+    model.core_reset();
+    repeat (2) @(posedge clk);
+
+    // core registers answer with pslverr during the reset, APB ones do not
+    apb_read(REG_PDUS_RELEASED, value, 1);
+    apb_check(REG_ID, ID_VALUE);
+    apb_read(REG_STATUS, value);
+    if (value[0])
+      bench_fail("STATUS.core_ready set during core reset");
+    repeat (300) @(posedge clk);
+
+    // end of reset, with a beat and an R2T offered in the first cycle after
+    @(posedge clk);
+    #(skew_ns * 0.5);
+    rst_n = 1;
+    released = cycle;
+    pdu = build_h2c(rng, 16'h0E00, 40, 0, 32);
+    append(5, pdu);
+    issue_r2t(6, 40, 16'h0E06, 0, 960);
+    west_before = west_beats;
+    repeat (10) @(posedge clk);
+    apb_read(REG_CONN_STATE, value, 1);
+    while (cycle < released + CLEAR_CYCLES)
+      @(posedge clk);
+    quiet_outputs = 0;
+    hold_checks_off = 0;
+    while (credit_taken[40] < 0 || west_beats == west_before)
+      @(posedge clk);
+    if (credit_taken[40] - released < CLEAR_CYCLES)
+      bench_fail($sformatf("R2T taken %0d cycles after the core reset ended", credit_taken[40] - released));
+
+    // an access in the first APB cycle after the clearing
+    @(posedge apb_clk);
+    #1.0;
+    begin
+      bit error;
+      bit aborted;
+      apb_access(0, REG_CONN_STATE, 0, value, error, aborted, 1);
+      if (error || value[7:0] != 0)
+        bench_fail($sformatf("CONN_STATE right after the clearing: pslverr %0d value %08h, expected 0", error, value));
+    end
+    apb_check(REG_STATUS, 1, 1);
+    apb_check(REG_BEATS_DISCARDED, 1);
+
+    // firmware opens the connections again and traffic resumes
+    open_mixed(conns, 2048, 4096, 1, 1);
+    xfer_tag[6] = 40;
+    xfer_cid[6] = 16'h0E06;
+    xfer_offset[6] = 0;
+    xfer_left[6] = 960;
+    bg_stop[7] = 0;
+    for (int k = 0; k < 10; k++)
+      append_h2c(6, 96);
+    start_mixed(conns);
+    repeat (2500) @(posedge clk);
+    stop_traffic();
+  endtask
+
+  function automatic void discard_queue(int conn);
+    conn_stream stream;
+    stream = mux.streams[conn];
+    while (stream.base + stream.bytes.size() > stream.sent)
+      void'(stream.bytes.pop_back());
+    stream.plan.delete();
+  endfunction
+
+  // APB RESET
+  // An APB reset alone in mid-traffic and in the middle of a core access,
+  // then an access in the first APB cycle after it ends. Traffic goes on
+  // with the configuration it had.
+  task automatic test_apb_reset();
+    int conns[$];
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+
+    range_list(conns, 0, 16);
+    power_on_reset();
+    open_mixed(conns, 2048, 4096, 1, 1);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 4;
+    mix_error_pct = 3;
+    mix_capsule_pct = 10;
+    mix_term_pct = 0;
+    mix_max_data = 512;
+    start_mixed(conns);
+    repeat (1500) @(posedge clk);
+
+    // reset with no access in flight
+    apb_reset_pulse(0);
+    apb_check(REG_ID, ID_VALUE);
+    apb_check(REG_CONN_SEL, 0);
+    apb_check(REG_CONN_ICD, 0);
+    apb_check(REG_CONN_MAXH2C, 0);
+    apb_check(REG_CONN_FLAGS, 0);
+    apb_check(REG_STATUS, 1, 32'h0000_000F);
+    repeat (1000) @(posedge clk);
+
+    // reset in the middle of a core access, then a core access at once
+    fork
+      apb_access(0, REG_PDUS_RELEASED, 0, value, error, aborted);
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #2.0;
+        apb_reset_pulse(1);
+      end
+    join
+    if (!aborted && apb_rst_n === 1'b1)
+      $display("note: the core access completed before the APB reset reached it");
+    repeat (1000) @(posedge clk);
+    apb_write(REG_CONN_SEL, 3);
+    apb_read(REG_CONN_STATE, value);
+    if (value[1:0] != 2'b11)
+      bench_fail($sformatf("connection 3 lost its state over the APB reset: CONN_STATE %08h", value));
+    repeat (1000) @(posedge clk);
+    stop_traffic();
+  endtask
+
+  // Pulses apb_rst_n for five APB cycles. With access_after set, an access to
+  // a core register starts in the first APB cycle after the reset ends.
+  task automatic apb_reset_pulse(bit access_after);
+    bit [31:0] value;
+    bit error;
+    bit aborted;
+    @(posedge apb_clk);
+    #1.0;
+    apb_rst_n = 0;
+    repeat (5) @(posedge apb_clk);
+    shadow_sel = 0;
+    shadow_icd = 0;
+    shadow_maxh2c = 0;
+    shadow_flags = 0;
+    while (apb_busy)
+      @(posedge apb_clk);
+    #1.0;
+    apb_rst_n = 1;
+    if (access_after) begin
+      apb_access(0, REG_CONN_STATE, 0, value, error, aborted, 1);
+      if (error || aborted || value[1:0] != 2'b11 || value[7:4] != 0)
+        bench_fail($sformatf("first access after the APB reset: pslverr %0d value %08h, expected connection 0 open",
+                             error, value));
+    end
+  endtask
+
+  // RESUME
+  // Review R3: words shared by two PDUs. Segments are cut at any byte, so they
+  // end inside words and resume, and PDUs start at every lane.
+  task automatic test_resume();
+    int conns[$];
+    int group[$];
+    range_list(conns, 0, 8);
+    power_on_reset();
+    for (int g = 0; g < 4; g++) begin
+      range_list(group, 2 * g, 2);
+      open_mixed(group, 2048, 4096, g[0], g[1]);
+    end
+    mux.set_active(conns);
+    mux.mode = CUT_BYTES;
+    mux.byte_min = 1;
+    mux.byte_max = 300;
+    mux.shuffle = 1;
+    mix_error_pct = 4;
+    mix_capsule_pct = 15;
+    mix_term_pct = 5;
+    mix_max_data = 700;
+    start_mixed(conns);
+    repeat (3000) @(posedge clk);
+    mux.byte_max = 70;
+    repeat (3000) @(posedge clk);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 1;
+    mux.seg_max = 3;
+    repeat (2000) @(posedge clk);
+    stop_traffic();
+  endtask
+
+  // BANKS
+  // Review R4: three-beat segments of two-beat PDUs and five-beat PDUs, at
+  // full rate. S5: two connections resuming long PDUs alternately.
+  task automatic test_banks();
+    int conns[$];
+    int pair[$];
+    int per_conn;
+    int worst;
+
+    per_conn = 24;
+    range_list(conns, 0, 16);
+    power_on_reset();
+    open_mixed(conns, 2048, 16'hFFFF, 1, 1);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+
+    // credit for every part, issued ahead
+    foreach (conns[i]) begin
+      issue_r2t(conns[i], 4 * conns[i] + 1, 16'(4 * conns[i] + 1), 0, 96 * per_conn);
+      issue_r2t(conns[i], 4 * conns[i] + 2, 16'(4 * conns[i] + 2), 0, 288 * per_conn);
+    end
+    issue_r2t(0, 3, 16'h0003, 0, 3 * 16000 + 96);
+    issue_r2t(1, 7, 16'h0007, 0, 3 * 16000 + 128);
+    wait_r2t_idle();
+    repeat (20) @(posedge clk);
+
+    // part 1: 128-byte PDUs in three-beat segments
+    mux.seg_min = 3;
+    mux.seg_max = 3;
+    west_phase = 1;
+    foreach (conns[i])
+      for (int k = 0; k < per_conn; k++)
+        append(conns[i], build_h2c(rng, 16'(4 * conns[i] + 1), 16'(4 * conns[i] + 1), 32'(96 * k), 96));
+    wait_west_idle();
+
+    // part 2: 320-byte PDUs in two-beat segments
+    repeat (300) @(posedge clk);
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    west_phase = 2;
+    foreach (conns[i])
+      for (int k = 0; k < per_conn; k++)
+        append(conns[i], build_h2c(rng, 16'(4 * conns[i] + 2), 16'(4 * conns[i] + 2), 32'(288 * k), 288));
+    wait_west_idle();
+
+    // part 3: two connections resume long PDUs in turn, and a 128-byte PDU moves
+    // the second connection's long PDUs one bank pair along
+    range_list(pair, 0, 2);
+    mux.set_active(pair);
+    repeat (300) @(posedge clk);
+    west_phase = 3;
+    append(1, build_h2c(rng, 16'h0007, 7, 0, 96));
+    for (int k = 0; k < 3; k++) begin
+      append(0, build_h2c(rng, 16'h0003, 3, 32'(16000 * k), 16000));
+      append(1, build_h2c(rng, 16'h0007, 7, 32'(96 + 16000 * k), 16000));
+    end
+    append(0, build_h2c(rng, 16'h0003, 3, 32'(3 * 16000), 96));
+    wait_west_idle();
+    west_phase = 0;
+    mux.set_active(conns);
+    drain();
+
+    worst = 1000;
+    for (int part = 1; part <= 3; part++) begin
+      $display("banks part %0d: %0d beats in %0d cycles from cycle %0d, %0d per 1,000, %0d cycles stalled by tcp_ready (first at %0d), %0d idle",
+               part, phase_beats[part], phase_last[part] - phase_first[part] + 1, phase_first[part], phase_rate(part),
+               phase_stall[part], phase_first_stall[part], phase_idle[part]);
+      if (phase_rate(part) < worst)
+        worst = phase_rate(part);
+      if (phase_rate(part) < 1000)
+        bench_fail($sformatf("banks part %0d runs at %0d beats per 1,000 cycles, below full rate", part, phase_rate(part)));
+    end
+    $display("FIGURE bank_beats_per_kcycle %0d", worst);
+  endtask
+
+  // OVERFLOW
+  // Review R2: more connections with open PDUs than pages allow, with the
+  // overflow drop and its event. S4: an open PDU needs a page when only open
+  // PDUs hold pages, so it is dropped NOSPACE and the west port goes on.
+  task automatic test_overflow();
+    int conns[$];
+    int nospace_before;
+    range_list(conns, 0, 24);
+    power_on_reset();
+    open_mixed(conns, 2048, 16'hFFFF, 1, 1);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+
+    for (int c = 0; c < 4; c++)
+      start_transfer(c, 4 * c, 16608 + 96);
+    for (int c = 0; c < 3; c++) begin
+      append_h2c(c, 16608);
+      mux.streams[c].plan.push_back(256 * 64);
+      while (mux.streams[c].plan.size() != 0)
+        @(posedge clk);
+      hold_conn(c);
+    end
+    while (seg_conn >= 0)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    nospace_before = model.stat_dropped[RSN_NOSPACE];
+    append_h2c(3, 16608);
+    append_h2c(3, 96);
+    wait_conn_quiet(3);
+    repeat (200) @(posedge clk);
+    for (int c = 0; c < 3; c++) begin
+      release_conn(c);
+      append_h2c(c, 96);
+    end
+    wait_west_idle();
+    drain();
+    if (model.stat_dropped[RSN_NOSPACE] != nospace_before + 1)
+      bench_fail($sformatf("%0d NOSPACE drops when the fourth 16 KB PDU overran staging, expected 1",
+                           model.stat_dropped[RSN_NOSPACE] - nospace_before));
+
+    // 24 connections each hold half of a 4 KB PDU, then all go on together
+    nospace_before = model.stat_dropped[RSN_NOSPACE];
+    foreach (conns[i]) begin
+      start_transfer(conns[i], 4 * conns[i] + 1, 2 * 4032);
+      append_h2c(conns[i], 4032);
+      append_h2c(conns[i], 4032);
+      mux.streams[conns[i]].plan.push_back(2048);
+    end
+    wait_west_idle();
+    drain();
+    if (model.stat_dropped[RSN_NOSPACE] == nospace_before)
+      bench_fail("no NOSPACE drop when 24 open 4 KB PDUs overran staging");
+  endtask
+
+  // CONFIG
+  // Review R1: R2T issue, configuration writes and a teardown during two-beat
+  // segments over 64 connections, with bounded r2t_ready stalls and the
+  // teardown within 2,000 cycles. R7: a configuration write while a segment
+  // of the connection is in flight, and the new value holds afterwards.
+  task automatic test_config();
+    int conns[$];
+    int load[$];
+    bit [31:0] offset;
+    bit [31:0] value;
+
+    range_list(conns, 0, 64);
+    power_on_reset();
+    open_mixed(conns, 4096, 4096, 1, 1);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    for (int c = 0; c < 64; c++)
+      if (c != 10)
+        load.push_back(c);
+    start_background(load, 4);
+    repeat (800) @(posedge clk);
+    r2t_measure = 1;
+
+    // a burst of R2Ts on tags no PDU uses yet
+    for (int i = 0; i < 48; i++)
+      issue_r2t(i, 700 + i, 16'(i), 0, 4096);
+    wait_r2t_idle();
+
+    // configuration writes and state reads on busy connections
+    for (int c = 30; c < 36; c++) begin
+      conn_command(c, CMD_CONFIGURE);
+      check_conn_state(c);
+    end
+
+    // teardown under the same load
+    bg_stop[20] = 1;
+    wait_conn_quiet(20);
+    teardown(20);
+    for (int i = 0; i < 16; i++)
+      issue_r2t(40 + i, 800 + i, 16'(i), 0, 4096);
+    wait_teardown(20);
+    discard_stream(20);
+
+    // configure while a 200-beat segment of connection 10 is in flight
+    start_transfer(10, 40, 96 * 200);
+    for (int k = 0; k < 100; k++)
+      append_h2c(10, 96);
+    mux.streams[10].plan.push_back(100 * 128);
+    while (!(seg_conn == 10 && seg_first_taken))
+      @(posedge clk);
+    set_config(4096, 64, 1, 1);
+    conn_command(10, CMD_CONFIGURE);
+    if (seg_conn != 10)
+      bench_fail("segment of connection 10 ended before the configure command completed");
+    offset = xfer_offset[10];
+    for (int k = 0; k < 4; k++)
+      append(10, build_h2c(rng, xfer_cid[10], 40, offset, 96));
+    repeat (2000) @(posedge clk);
+    append(10, build_h2c(rng, xfer_cid[10], 40, offset, 96));
+    append(10, build_h2c(rng, xfer_cid[10], 40, offset, 64));
+    offset += 64;
+    wait_conn_quiet(10);
+    set_config(4096, 4096, 1, 1);
+    conn_command(10, CMD_CONFIGURE);
+    append(10, build_h2c(rng, xfer_cid[10], 40, offset, 96));
+    repeat (1000) @(posedge clk);
+    r2t_measure = 0;
+    stop_traffic();
+
+    $display("FIGURE r2t_max_wait %0d", r2t_max_wait);
+    if (r2t_max_wait > 64)
+      bench_fail($sformatf("an R2T waited %0d cycles for r2t_ready under load", r2t_max_wait));
+    apb_read(REG_STATUS, value);
+    if (value[2])
+      bench_fail("STATUS.td_busy still set after the teardown event");
+  endtask
+
+  // CAPSULE
+  // Command capsules with and without in-capsule data, at and over the limit,
+  // termination requests, and framing faults from a PLEN out of range. A
+  // faulted connection discards its bytes until it is opened again.
+  task automatic test_capsule();
+    int conns[$];
+    int plain[$];
+    pdu_spec_t spec;
+
+    range_list(conns, 0, 4);
+    range_list(plain, 4, 2);
+    power_on_reset();
+    open_mixed(conns, 512, 4096, 1, 1);
+    open_mixed(plain, 512, 4096, 0, 0);
+    conns.push_back(4);
+    conns.push_back(5);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 1;
+    mux.seg_max = 3;
+    cap_mode = READY_RANDOM;
+    ready_percent = 50;
+
+    for (int k = 0; k < 12; k++) begin
+      add(0, h2c_capsule(0, 0, 0));
+      add(1, h2c_capsule(1, k * 37 + 1, k % 3));
+      add(4, h2c_capsule(4, k == 0 ? 512 : rng.range(1, 600), 0));
+      add(5, h2c_capsule(5, 0, 0));
+      append(5, build_term(rng, 16'(k), k * 10));
+    end
+    add(0, h2c_capsule(0, 512, 0));
+    add(0, h2c_capsule(0, 513, 0));
+    wait_west_idle();
+
+    // framing faults: PLEN below 24 and above 16,640
+    spec = h2c_capsule(2, 64, 0);
+    spec.plen_field = 16;
+    add(2, h2c_capsule(2, 100, 0));
+    add(2, spec);
+    add(2, h2c_capsule(2, 100, 0));
+    add(2, h2c_capsule(2, 0, 0));
+    spec = h2c_capsule(3, 0, 0);
+    spec.plen_field = 20000;
+    add(3, spec);
+    add(3, h2c_capsule(3, 0, 0));
+    wait_west_idle();
+    repeat (200) @(posedge clk);
+    for (int c = 2; c < 4; c++) begin
+      conn_command(c, CMD_OPEN);
+      add(c, h2c_capsule(c, 200, 0));
+      add(c, h2c_capsule(c, 0, 0));
+    end
+    wait_west_idle();
+    drain();
+    if (model.stat_faults != 2)
+      bench_fail($sformatf("%0d framing faults in the model, expected 2", model.stat_faults));
+  endtask
+
+  function automatic pdu_spec_t h2c_capsule(int conn, int icd_len, int pad);
+    pdu_spec_t spec;
+    spec = pdu_spec_default();
+    spec.ptype = PDU_CAPSULE;
+    spec.hdgst = conn_hd[conn];
+    spec.ddgst = conn_dd[conn];
+    spec.cccid = next_cid++;
+    spec.data_len = icd_len;
+    spec.pad = icd_len > 0 ? pad : 0;
+    return spec;
+  endfunction
+
+  // RANDOM
+  // Mixed traffic with random cuts, readies, errors, commands and a teardown.
+  task automatic test_random();
+    int conns[$];
+    int group[$];
+    int victim;
+    range_list(conns, 0, 24);
+    power_on_reset();
+    for (int g = 0; g < 4; g++) begin
+      range_list(group, 6 * g, 6);
+      open_mixed(group, 64 * rng.range(1, 32), 4096, g[0], g[1]);
+    end
+    foreach (conns[i])
+      check_conn_state(conns[i]);
+    mux.set_active(conns);
+    mux.shuffle = 1;
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 1;
+    mux.seg_max = 6;
+    mix_error_pct = 8;
+    mix_capsule_pct = 15;
+    mix_term_pct = 6;
+    mix_max_data = 1500;
+    dma_mode = READY_RANDOM;
+    cap_mode = READY_RANDOM;
+    evt_mode = READY_RANDOM;
+    ready_percent = 85;
+    start_mixed(conns);
+    for (int step = 0; step < 8; step++) begin
+      repeat (1200) @(posedge clk);
+      case (rng.range(0, 3))
+        0: begin
+          mux.mode = CUT_BYTES;
+          mux.byte_min = 1;
+          mux.byte_max = rng.range(64, 512);
+        end
+        1: begin
+          mux.mode = CUT_BEATS;
+          mux.seg_max = rng.range(1, 8);
+        end
+        2: begin
+          int conn;
+          conn = conns[rng.range(0, conns.size() - 1)];
+          conn_maxh2c[conn] = rng.range(256, 4096);
+          set_config(conn_icd[conn], conn_maxh2c[conn], conn_hd[conn], conn_dd[conn]);
+          conn_command(conn, CMD_CONFIGURE);
+        end
+        default:
+          ready_percent = rng.range(30, 100);
+      endcase
+    end
+    victim = conns[rng.range(0, conns.size() - 1)];
+    bg_stop[victim] = 1;
+    teardown(victim, 0);
+    wait_teardown(victim);
+    discard_stream(victim);
+    conn_command(victim, CMD_OPEN);
+    xfer_left[victim] = 0;
+    bg_stop[victim] = 0;
+    repeat (2000) @(posedge clk);
+    stop_traffic();
+    dma_mode = READY_ALWAYS;
+    cap_mode = READY_ALWAYS;
+    evt_mode = READY_ALWAYS;
+  endtask
+
+  // MAIN
+  initial begin
+    longint budget;
+    model = new();
+    void'($value$plusargs("trace=%d", model.trace_conn));
+    mux = new();
+    rng = new(64'(seed) * 64'd7919 + 64'd17);
+    ready_rng = new(64'(seed) * 64'd104729 + 64'd3);
+    ready_percent = 70;
+    for (int i = 0; i < 1024; i++)
+      credit_taken[i] = -1;
+    west_run = 1;
+    crc_init();
+    #0;
+
+    // cycles each run may take before the watchdog ends it
+    case (test_name)
+      "workload":     budget = 60000;
+      "teardown":     budget = 90000;
+      "backpressure": budget = 60000;
+      "overflow":     budget = 80000;
+      "random":       budget = 60000;
+      "config":       budget = 50000;
+      default:        budget = 40000;
+    endcase
+    fork
+      begin
+        #(budget * period_ns);
+        if (!finished) begin
+          $display("ERROR watchdog: test %s still running after %0d cycles", test_name, budget);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+    join_none
+
+    // the bench checks its own parts first in every run
+    test_selftest();
+    case (test_name)
+      "selftest":      ;
+      "workload":      test_workload();
+      "teardown":      test_teardown();
+      "errors":        test_errors();
+      "backpressure":  test_backpressure();
+      "core_reset":    test_core_reset();
+      "apb_reset":     test_apb_reset();
+      "resume":        test_resume();
+      "banks":         test_banks();
+      "overflow":      test_overflow();
+      "config":        test_config();
+      "capsule":       test_capsule();
+      "random":        test_random();
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    end_run();
+  end
+
+endmodule
