@@ -267,7 +267,8 @@ reason  name        the check that failed
                     to an open PDU
 ======  ==========  =========================================================
 
-When an H2C data PDU passes checks 1 to 8, its credit entry is updated at once:
+Offsets are compared modulo 2^32. When an H2C data PDU passes checks 1 to 8, its credit entry
+is updated at once:
 the expected offset grows by DATAL and the remaining length shrinks by DATAL.
 An entry whose remaining length reaches 0 becomes invalid. A later data digest
 failure does not restore the credit. A PDU that fails checks 1 to 8 leaves the
@@ -353,7 +354,8 @@ bit set, ``dma_keep`` 0 and ``dma_data`` 0. A capsule whose first SQE beat has
 been taken completes its second beat and loses its in-capsule data. Under full
 load the event comes at most 2,000 cycles after the ``TEARDOWN`` write.
 
-An R2T taken after step 1 carries the new epoch. An R2T on a tag being swept
+A PDU that completed before step 1 is decided against its credit as it stood before step 3,
+so it is dropped as FENCED, not TAG. An R2T taken after step 1 carries the new epoch. An R2T on a tag being swept
 is ordered with the sweep: the sweep clears only an entry of the old epoch, so
 an R2T taken after step 1 is never cleared by it.
 

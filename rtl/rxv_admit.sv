@@ -28,6 +28,7 @@ module rxv_admit
   input  logic              sw_start,
   input  logic [7:0]        sw_conn,
   input  logic [3:0]        sw_epoch,
+  input  logic              td_done,        // the ingress has passed the teardown
   output logic              sw_done,
 
   output logic              cnt_r2t_overwrite
@@ -42,7 +43,7 @@ module rxv_admit
     EARLY_LENGTH
   } early_t;
 
-  // Header fields carried from S1 to S3
+  // Header fields that the credit lanes compare
   typedef struct packed {
     logic        lane_op;      // H2C data, decided in its credit lane
     logic [1:0]  lane;
@@ -51,14 +52,52 @@ module rxv_admit
     logic [15:0] cid;
     logic [31:0] datao;
     logic [17:0] datal;
-    early_t      early;
-    logic        maxh2c_ok;
-  } stage_t;
+  } fields_t;
+
+  // Header format, checked at S1
+  typedef struct packed {
+    logic        hdgst_ok;
+    logic        known;        // one of the three types
+    logic        is_term;
+    logic        is_capsule;
+    logic        hlen_ok;
+    logic        flags_zero;
+    logic [1:0]  digests;      // FLAGS bits 1:0
+    logic        ttag_high;
+    logic [7:0]  pdo;
+    logic [17:0] plen;
+    conn_cfg_t   cfg;
+  } form_t;
+
+  typedef struct packed {
+    fields_t fields;
+    form_t   form;
+  } s1_t;
 
   typedef struct packed {
     logic [7:0] addr;
-    stage_t     stage;
+    s1_t        stage;
   } queued_t;
+
+  typedef struct packed {
+    logic        lane_op;
+    logic [1:0]  lane;
+    logic [7:0]  conn;
+    logic [3:0]  epoch;
+    logic [15:0] cid;
+    logic [31:0] datao;
+    logic [16:0] end_low;      // DATAO plus DATAL, bits 16:0
+    early_t      early;
+    logic        maxh2c_ok;
+  } s2_t;
+
+  typedef struct packed {
+    logic        lane_op;
+    logic [1:0]  lane;
+    logic [7:0]  conn;
+    logic [32:0] data_end;
+    early_t      early;
+  } s3_t;
 
   typedef struct packed {
     logic [7:0]  conn;
@@ -71,6 +110,8 @@ module rxv_admit
   // LANE SIGNALS
   logic [3:0]        lane_hdr_req;
   logic [3:0]        lane_hdr_grant;
+  logic [3:0]        lane_queued_req;
+  logic [3:0]        lane_queued_grant;
   logic [3:0]        lane_r2t_req;
   logic [3:0]        lane_r2t_grant;
   logic [3:0]        lane_walk_ok;
@@ -86,59 +127,30 @@ module rxv_admit
   logic [3:0][127:0] mem_wdata;
   logic [3:0][127:0] mem_rdata;
 
-  // CHECKS WITHOUT THE CREDIT ENTRY
-  logic        is_term;
-  logic        is_capsule;
-  logic        is_data;
-  logic [8:0]  header_end;     // HLEN plus the header digest
-  logic [17:0] data_end;       // PLEN less the data digest
-  logic [17:0] data_bytes;
-  logic        data_rules;
-  logic        capsule_ok;
-  logic        data_ok;
-  logic        term_ok;
-  logic        hlen_ok;
-  logic        format_ok;
-  logic        icd_ok;
-  queued_t     incoming;
-
-  assign is_term = hdr.ptype == TYPE_TERM;
-  assign is_capsule = hdr.ptype == TYPE_CAPSULE;
-  assign is_data = hdr.ptype == TYPE_H2CDATA;
-
-  assign header_end = {1'b0, hdr.hlen} + (hdr.flags[0] ? 9'd4 : 9'd0);
-  assign data_end = hdr.plen - (hdr.flags[1] ? 18'd4 : 18'd0);
-  assign data_bytes = data_end - {10'd0, hdr.pdo};
-
-  assign data_rules = hdr.flags[1] == hdr.cfg.ddgst_en && {1'b0, hdr.pdo} >= header_end && {10'd0, hdr.pdo} <= data_end;
-  assign capsule_ok = hdr.pdo != 8'd0 ? data_rules : !hdr.flags[1] && hdr.plen == {9'd0, header_end};
-  assign data_ok = data_rules && !hdr.ttag[10] && hdr.datal == data_bytes && hdr.datal != 18'd0;
-  assign term_ok = hdr.flags == 8'd0 && hdr.plen <= 18'd152;
-  assign hlen_ok = hdr.hlen == (is_capsule ? 8'd72 : 8'd24);
-  assign format_ok = hlen_ok && (is_term ? term_ok : hdr.flags[0] == hdr.cfg.hdgst_en && (is_capsule ? capsule_ok : data_ok));
-  assign icd_ok = hdr.pdo == 8'd0 || data_bytes <= {2'd0, hdr.cfg.icd_limit};
+  // INCOMING HEADER
+  // Only shallow compares sit between the header port and the queue. The rest waits for S1.
+  queued_t incoming;
 
   always_comb begin
     incoming.addr = hdr.ttag[9:2];
-    incoming.stage.lane_op = is_data;
-    incoming.stage.lane = hdr.ttag[1:0];
-    incoming.stage.conn = hdr.conn;
-    incoming.stage.epoch = hdr.epoch;
-    incoming.stage.cid = hdr.cid;
-    incoming.stage.datao = hdr.datao;
-    incoming.stage.datal = hdr.datal;
-    incoming.stage.maxh2c_ok = hdr.datal <= {2'd0, hdr.cfg.maxh2c};
-    if (!hdr.hdgst_ok) begin
-      incoming.stage.early = EARLY_HDGST;
-    end else if (!(is_term || is_capsule || is_data)) begin
-      incoming.stage.early = EARLY_TYPE;
-    end else if (!format_ok) begin
-      incoming.stage.early = EARLY_FORMAT;
-    end else if (is_capsule && !icd_ok) begin
-      incoming.stage.early = EARLY_LENGTH;
-    end else begin
-      incoming.stage.early = EARLY_PASS;
-    end
+    incoming.stage.fields.lane_op = hdr.ptype == TYPE_H2CDATA;
+    incoming.stage.fields.lane = hdr.ttag[1:0];
+    incoming.stage.fields.conn = hdr.conn;
+    incoming.stage.fields.epoch = hdr.epoch;
+    incoming.stage.fields.cid = hdr.cid;
+    incoming.stage.fields.datao = hdr.datao;
+    incoming.stage.fields.datal = hdr.datal;
+    incoming.stage.form.hdgst_ok = hdr.hdgst_ok;
+    incoming.stage.form.known = hdr.ptype == TYPE_TERM || hdr.ptype == TYPE_CAPSULE || hdr.ptype == TYPE_H2CDATA;
+    incoming.stage.form.is_term = hdr.ptype == TYPE_TERM;
+    incoming.stage.form.is_capsule = hdr.ptype == TYPE_CAPSULE;
+    incoming.stage.form.hlen_ok = hdr.hlen == (hdr.ptype == TYPE_CAPSULE ? 8'd72 : 8'd24);
+    incoming.stage.form.flags_zero = hdr.flags == 8'd0;
+    incoming.stage.form.digests = hdr.flags[1:0];
+    incoming.stage.form.ttag_high = hdr.ttag[10];
+    incoming.stage.form.pdo = hdr.pdo;
+    incoming.stage.form.plen = hdr.plen;
+    incoming.stage.form.cfg = hdr.cfg;
   end
 
   // HEADER QUEUE
@@ -151,6 +163,8 @@ module rxv_admit
   logic       hdr_take;
   logic       head_valid;
   logic       hdr_go;
+  logic       queued_go;
+  logic       queue_full_next;
   logic       queue0_load;
   logic       queue1_load;
 
@@ -159,13 +173,19 @@ module rxv_admit
   assign head = queue_count != 2'd0 ? queue0 : incoming;
 
   for (genvar l = 0; l < 4; l++) begin : gen_hdr_req
-    assign lane_hdr_req[l] = head_valid && head.stage.lane_op && head.stage.lane == 2'(l);
+    assign lane_hdr_req[l] = head_valid && head.stage.fields.lane_op && head.stage.fields.lane == 2'(l);
+    assign lane_queued_req[l] = queue0.stage.fields.lane_op && queue0.stage.fields.lane == 2'(l);
   end
 
-  assign hdr_go = head_valid && (!head.stage.lane_op || lane_hdr_grant != 4'd0);
+  assign hdr_go = head_valid && (!head.stage.fields.lane_op || lane_hdr_grant != 4'd0);
   assign queue_count_next = queue_count + {1'b0, hdr_take} - {1'b0, hdr_go};
   assign queue0_load = queue_count == 2'd0 ? hdr_take && !hdr_go : hdr_go && (hdr_take || queue_count == 2'd2);
   assign queue1_load = queue_count == 2'd1 && hdr_take && !hdr_go;
+
+  // The queue fills only when the queued head stays, so ready follows from queue0 and the lanes
+  // alone, never from the header port.
+  assign queued_go = !queue0.stage.fields.lane_op || lane_queued_grant != 4'd0;
+  assign queue_full_next = !queued_go && (queue_count == 2'd2 || (queue_count == 2'd1 && hdr_take));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -173,7 +193,7 @@ module rxv_admit
       hdr_ready <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
-      hdr_ready <= core_ready && queue_count_next != 2'd2;
+      hdr_ready <= core_ready && !queue_full_next;
     end
   end
 
@@ -203,15 +223,14 @@ module rxv_admit
   end
 
   // HEADER STAGES
-  logic   s1_valid;
-  logic   s2_valid;
-  logic   s3_valid;
-  stage_t s1_stage;
-  stage_t s2_stage;
-  stage_t s3_stage;
-  logic   s1_clk;
-  logic   s2_clk;
-  logic   s3_clk;
+  logic s1_valid;
+  logic s2_valid;
+  logic s3_valid;
+  s1_t  s1_stage;
+  s2_t  s2_stage;
+  s3_t  s3_stage;
+  logic s1_clk;
+  logic s2_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,24 +258,82 @@ module rxv_admit
     .gclk    (s2_clk)
   );
 
-  rxv_clock_gate u_s3_gate (
-    .clk     (clk),
-    .enable  (s2_valid),
-    .scan_en (scan_en),
-    .gclk    (s3_clk)
-  );
-
   always_ff @(posedge s1_clk) begin
     s1_stage <= head.stage;
   end
 
-  always_ff @(posedge s2_clk) begin
-    s2_stage <= s1_stage;
+  // S1 FORMAT CHECKS
+  form_t       form;
+  logic [8:0]  header_end;     // HLEN plus the header digest
+  logic [17:0] data_end;       // PLEN less the data digest
+  logic [17:0] data_bytes;
+  logic        data_rules;
+  logic        capsule_ok;
+  logic        data_ok;
+  logic        term_ok;
+  logic        format_ok;
+  logic        icd_ok;
+  early_t      early;
+
+  assign form = s1_stage.form;
+  assign header_end = (form.is_capsule ? 9'd72 : 9'd24) + (form.digests[0] ? 9'd4 : 9'd0);
+  assign data_end = form.plen - (form.digests[1] ? 18'd4 : 18'd0);
+  assign data_bytes = data_end - {10'd0, form.pdo};
+
+  assign data_rules = form.digests[1] == form.cfg.ddgst_en && {1'b0, form.pdo} >= header_end && {10'd0, form.pdo} <= data_end;
+  assign capsule_ok = form.pdo != 8'd0 ? data_rules : !form.digests[1] && form.plen == {9'd0, header_end};
+  assign data_ok = data_rules && !form.ttag_high && s1_stage.fields.datal == data_bytes && s1_stage.fields.datal != 18'd0;
+  assign term_ok = form.flags_zero && form.plen <= 18'd152;
+  assign format_ok = form.hlen_ok && (form.is_term ? term_ok : form.digests[0] == form.cfg.hdgst_en && (form.is_capsule ? capsule_ok : data_ok));
+  assign icd_ok = form.pdo == 8'd0 || data_bytes <= {2'd0, form.cfg.icd_limit};
+
+  always_comb begin
+    if (!form.hdgst_ok) begin
+      early = EARLY_HDGST;
+    end else if (!form.known) begin
+      early = EARLY_TYPE;
+    end else if (!format_ok) begin
+      early = EARLY_FORMAT;
+    end else if (form.is_capsule && !icd_ok) begin
+      early = EARLY_LENGTH;
+    end else begin
+      early = EARLY_PASS;
+    end
   end
 
-  always_ff @(posedge s3_clk) begin
-    s3_stage <= s2_stage;
+  always_ff @(posedge s2_clk) begin
+    s2_stage.lane_op <= s1_stage.fields.lane_op;
+    s2_stage.lane <= s1_stage.fields.lane;
+    s2_stage.conn <= s1_stage.fields.conn;
+    s2_stage.epoch <= s1_stage.fields.epoch;
+    s2_stage.cid <= s1_stage.fields.cid;
+    s2_stage.datao <= s1_stage.fields.datao;
+    s2_stage.end_low <= {1'b0, s1_stage.fields.datao[15:0]} + {1'b0, s1_stage.fields.datal[15:0]};
+    s2_stage.early <= early;
+    s2_stage.maxh2c_ok <= s1_stage.fields.datal <= {2'd0, form.cfg.maxh2c};
   end
+
+  // END OF THE DATA
+  // An admitted header has DATAL below 2^16, since MAXH2CDATA is 16 bits, so the sum is split at
+  // bit 16 over S1 and S2. For a longer DATAL it is not used.
+  logic [32:0] s2_end;
+
+  assign s2_end = {{1'b0, s2_stage.datao[31:16]} + {16'd0, s2_stage.end_low[16]}, s2_stage.end_low[15:0]};
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      s3_stage.lane_op <= s2_stage.lane_op;
+      s3_stage.lane <= s2_stage.lane;
+      s3_stage.conn <= s2_stage.conn;
+      s3_stage.data_end <= s2_end;
+      s3_stage.early <= s2_stage.early;
+    end
+  end
+
+  // A header that starts where the header ahead of it ends, for a lane whose entry that one moves
+  logic s2_follows;
+
+  assign s2_follows = s2_stage.datao == s3_stage.data_end[31:0];
 
   // DECISION
   logic [3:0] reason;
@@ -286,7 +363,8 @@ module rxv_admit
   // R2T BUFFER
   // An R2T waits four cycles before it may enter S0, so that a header completing at the west port
   // in the cycle the R2T is taken reaches S0 first. From the fifth cycle it goes ahead of headers,
-  // which completed after it was taken. Entries leave when their R2T passes S3.
+  // which completed after it was taken. The lanes take its fields at S2, and its slot is freed
+  // when it passes S3.
   r2t_t [1:0]      r2t_slot;
   logic [1:0][3:0] r2t_epoch;
   logic [1:0][2:0] r2t_age;
@@ -295,8 +373,12 @@ module rxv_admit
   logic            r2t_write;     // slot for the next R2T taken
   logic            r2t_next;      // slot for the next R2T to enter S0
   logic            r2t_retire;    // slot of the oldest R2T
+  logic            r2t_s1_slot;
+  logic            r2t_s2_slot;
   logic            stamp_valid;
   logic            stamp_slot;
+  logic            group_valid;
+  logic            group_slot;
   logic            r2t_take;
   logic            r2t_pending;
   logic            r2t_older;
@@ -326,6 +408,7 @@ module rxv_admit
       r2t_next <= 1'b0;
       r2t_retire <= 1'b0;
       stamp_valid <= 1'b0;
+      group_valid <= 1'b0;
       r2t_ready <= 1'b0;
       r2t_age <= '0;
       cnt_r2t_overwrite <= 1'b0;
@@ -351,18 +434,57 @@ module rxv_admit
         end
       end
       stamp_valid <= r2t_take;
+      group_valid <= stamp_valid;
       r2t_ready <= core_ready && r2t_count_next != 2'd2;
       cnt_r2t_overwrite <= lane_s3_overwrite != 4'd0;
     end
     if (r2t_take) begin
       stamp_slot <= r2t_write;
     end
+    group_slot <= stamp_slot;
+    r2t_s1_slot <= r2t_next;
+    r2t_s2_slot <= r2t_s1_slot;
   end
 
-  // The epoch is read in the cycle after the take, from the registered connection.
+  // EPOCH STAMP
+  // The epoch is sampled in the cycle after the take, from the registered connection. The 256-way
+  // select takes two stages, sixteen groups by the low connection bits and then the group.
+  logic [15:0][3:0] stamp_group;
+  logic [3:0]       stamp_low;
+  logic [3:0]       group_pick;
+  logic             group_clk;
+
+  assign stamp_low = r2t_slot[stamp_slot].conn[3:0];
+  assign group_pick = r2t_slot[group_slot].conn[7:4];
+
+  rxv_clock_gate u_group_gate (
+    .clk     (clk),
+    .enable  (stamp_valid),
+    .scan_en (scan_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    for (int g = 0; g < 16; g++) begin
+      stamp_group[g] <= conn_epoch[16 * g + int'(stamp_low)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_valid) begin
+      r2t_epoch[group_slot] <= stamp_group[group_pick];
+    end
+  end
+
+  // CREDIT LIMIT
+  // The entry keeps R2TO plus R2TL, worked out in the cycle after the take.
+  logic [1:0][32:0] r2t_limit;
+  logic [1:0]       r2t_live;
+
   always_ff @(posedge clk) begin
     if (stamp_valid) begin
-      r2t_epoch[stamp_slot] <= conn_epoch[r2t_slot[stamp_slot].conn];
+      r2t_limit[stamp_slot] <= {1'b0, r2t_slot[stamp_slot].offset} + {1'b0, r2t_slot[stamp_slot].length};
+      r2t_live[stamp_slot] <= r2t_slot[stamp_slot].length != 32'd0;
     end
   end
 
@@ -410,27 +532,66 @@ module rxv_admit
   end
 
   // CREDIT SWEEP
-  logic       sweeping;
-  logic       sweep_slot;
-  logic [7:0] sweep_conn;
-  logic [3:0] sweep_epoch;
+  // The lanes start clearing only once every header that came before the teardown has entered
+  // them, so those headers are decided against their credit as it stood. At td_done the ingress
+  // holds no older header, and the ones still ahead are in the queue or at the port. The sweep
+  // waits until that many headers have gone.
+  typedef enum logic [1:0] {
+    SWEEP_IDLE,
+    SWEEP_FENCE,
+    SWEEP_RUN
+  } sweep_phase_t;
+
+  sweep_phase_t sweep_phase;
+  logic         fence_seen;
+  logic [1:0]   fence_left;    // headers still ahead of the sweep
+  logic [1:0]   fence_ahead;
+  logic         fence_take;
+  logic         sweep_go;
+  logic         sweep_slot;
+  logic [7:0]   sweep_conn;
+  logic [3:0]   sweep_epoch;
+
+  assign fence_take = td_done && (sweep_phase == SWEEP_FENCE || sw_start);
+  assign fence_ahead = queue_count + {1'b0, hdr_valid} - {1'b0, hdr_go};
+  assign sweep_go = sweep_phase == SWEEP_FENCE && fence_seen && fence_left == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweeping <= 1'b0;
+      sweep_phase <= SWEEP_IDLE;
+      fence_seen <= 1'b0;
+      fence_left <= 2'd0;
       sweep_slot <= 1'b0;
       sw_done <= 1'b0;
     end else begin
-      sw_done <= sweeping && lane_sweep_busy == 4'd0;
-      if (sw_start) begin
-        sweeping <= 1'b1;
-        sweep_slot <= 1'b1;
-      end else if (sweeping) begin
-        sweep_slot <= !sweep_slot;
-        if (lane_sweep_busy == 4'd0) begin
-          sweeping <= 1'b0;
-        end
+      sw_done <= sweep_phase == SWEEP_RUN && lane_sweep_busy == 4'd0;
+      if (fence_take) begin
+        fence_seen <= 1'b1;
+        fence_left <= fence_ahead;
+      end else if (sw_start) begin
+        fence_seen <= 1'b0;
+      end else if (hdr_go && fence_left != 2'd0) begin
+        fence_left <= fence_left - 2'd1;
       end
+      case (sweep_phase)
+        SWEEP_IDLE: begin
+          if (sw_start) begin
+            sweep_phase <= SWEEP_FENCE;
+          end
+        end
+        SWEEP_FENCE: begin
+          if (sweep_go) begin
+            sweep_phase <= SWEEP_RUN;
+            sweep_slot <= 1'b1;
+          end
+        end
+        default: begin
+          sweep_slot <= !sweep_slot;
+          if (lane_sweep_busy == 4'd0) begin
+            sweep_phase <= SWEEP_IDLE;
+          end
+        end
+      endcase
     end
     if (sw_start) begin
       sweep_conn <= sw_conn;
@@ -441,46 +602,51 @@ module rxv_admit
   // CREDIT LANES
   for (genvar l = 0; l < 4; l++) begin : gen_lane
     rxv_credit_lane u_lane (
-      .clk           (clk),
-      .rst           (rst),
-      .scan_en       (scan_en),
-      .hdr_req       (lane_hdr_req[l]),
-      .hdr_addr      (head.addr),
-      .hdr_grant     (lane_hdr_grant[l]),
-      .r2t_req       (lane_r2t_req[l]),
-      .r2t_older     (r2t_older),
-      .r2t_addr      (r2t_offer_tag[9:2]),
-      .r2t_grant     (lane_r2t_grant[l]),
-      .walk_go       (walk_go),
-      .walk_addr     (walk_addr),
-      .walk_ok       (lane_walk_ok[l]),
-      .sweep_start   (sw_start),
-      .sweep_slot    (sweep_slot),
-      .sweep_conn    (sweep_conn),
-      .sweep_epoch   (sweep_epoch),
-      .sweep_busy    (lane_sweep_busy[l]),
-      .hdr_conn      (s3_stage.conn),
-      .hdr_epoch     (s3_stage.epoch),
-      .hdr_cid       (s3_stage.cid),
-      .hdr_datao     (s3_stage.datao),
-      .hdr_datal     (s3_stage.datal),
-      .hdr_checked   (s3_stage.early == EARLY_PASS),
-      .hdr_maxh2c_ok (s3_stage.maxh2c_ok),
-      .s3_header     (lane_s3_header[l]),
-      .s3_reason     (lane_s3_reason[l]),
-      .r2t_conn      (r2t_slot[r2t_retire].conn),
-      .r2t_epoch     (r2t_epoch[r2t_retire]),
-      .r2t_cccid     (r2t_slot[r2t_retire].cccid),
-      .r2t_offset    (r2t_slot[r2t_retire].offset),
-      .r2t_length    (r2t_slot[r2t_retire].length),
-      .s3_r2t        (lane_s3_r2t[l]),
-      .s3_overwrite  (lane_s3_overwrite[l]),
-      .idle          (lane_idle[l]),
-      .mem_ce        (mem_ce[l]),
-      .mem_we        (mem_we[l]),
-      .mem_addr      (mem_addr[l]),
-      .mem_wdata     (mem_wdata[l]),
-      .mem_rdata     (mem_rdata[l])
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .hdr_req      (lane_hdr_req[l]),
+      .hdr_addr     (head.addr),
+      .hdr_grant    (lane_hdr_grant[l]),
+      .queued_req   (lane_queued_req[l]),
+      .queued_addr  (queue0.addr),
+      .queued_grant (lane_queued_grant[l]),
+      .r2t_req      (lane_r2t_req[l]),
+      .r2t_older    (r2t_older),
+      .r2t_addr     (r2t_offer_tag[9:2]),
+      .r2t_grant    (lane_r2t_grant[l]),
+      .walk_go      (walk_go),
+      .walk_addr    (walk_addr),
+      .walk_ok      (lane_walk_ok[l]),
+      .sweep_start  (sweep_go),
+      .sweep_slot   (sweep_slot),
+      .sweep_conn   (sweep_conn),
+      .sweep_epoch  (sweep_epoch),
+      .sweep_busy   (lane_sweep_busy[l]),
+      .s2_conn      (s2_stage.conn),
+      .s2_epoch     (s2_stage.epoch),
+      .s2_cid       (s2_stage.cid),
+      .s2_datao     (s2_stage.datao),
+      .s2_end       (s2_end),
+      .s2_follows   (s2_follows),
+      .s2_checked   (s2_stage.early == EARLY_PASS),
+      .s2_maxh2c_ok (s2_stage.maxh2c_ok),
+      .s3_header    (lane_s3_header[l]),
+      .s3_reason    (lane_s3_reason[l]),
+      .r2t_live     (r2t_live[r2t_s2_slot]),
+      .r2t_conn     (r2t_slot[r2t_s2_slot].conn),
+      .r2t_epoch    (r2t_epoch[r2t_s2_slot]),
+      .r2t_cccid    (r2t_slot[r2t_s2_slot].cccid),
+      .r2t_offset   (r2t_slot[r2t_s2_slot].offset),
+      .r2t_limit    (r2t_limit[r2t_s2_slot]),
+      .s3_r2t       (lane_s3_r2t[l]),
+      .s3_overwrite (lane_s3_overwrite[l]),
+      .idle         (lane_idle[l]),
+      .mem_ce       (mem_ce[l]),
+      .mem_we       (mem_we[l]),
+      .mem_addr     (mem_addr[l]),
+      .mem_wdata    (mem_wdata[l]),
+      .mem_rdata    (mem_rdata[l])
     );
   end
 
@@ -525,8 +691,10 @@ module rxv_admit
   a_hdr_hold: assert property (@(posedge clk) disable iff (rst) hdr_valid && !hdr_ready |=> hdr_valid && $stable(hdr));
   a_ready_after_walk: assert property (@(posedge clk) disable iff (rst) hdr_ready || r2t_ready |-> core_ready);
   a_core_ready_holds: assert property (@(posedge clk) disable iff (rst) core_ready |=> core_ready);
-  a_sweep_single: assert property (@(posedge clk) disable iff (rst) sw_start |-> core_ready && !sweeping);
+  a_sweep_single: assert property (@(posedge clk) disable iff (rst) sw_start |-> core_ready && sweep_phase == SWEEP_IDLE);
+  a_fence_in_sweep: assert property (@(posedge clk) disable iff (rst) td_done |-> sweep_phase == SWEEP_FENCE || sw_start);
   a_queue_room: assert property (@(posedge clk) disable iff (rst) hdr_take |-> queue_count != 2'd2);
+  a_queued_go: assert property (@(posedge clk) disable iff (rst) queue_count != 2'd0 |-> queued_go == hdr_go);
   a_r2t_order: assert property (@(posedge clk) disable iff (rst) r2t_done |-> r2t_full[r2t_retire] && r2t_sent[r2t_retire]);
   a_r2t_single: assert property (@(posedge clk) disable iff (rst) $onehot0(lane_s3_r2t));
   a_header_lane: assert property (@(posedge clk) disable iff (rst) lane_s3_header == (s3_valid && s3_stage.lane_op ? 4'd1 << s3_stage.lane : 4'd0));

@@ -10,6 +10,9 @@ module rxv_credit_lane
   input  logic         hdr_req,
   input  logic [7:0]   hdr_addr,
   output logic         hdr_grant,
+  input  logic         queued_req,     // the header waiting at the head of the queue
+  input  logic [7:0]   queued_addr,
+  output logic         queued_grant,
   input  logic         r2t_req,
   input  logic         r2t_older,      // taken before the offered header completed
   input  logic [7:0]   r2t_addr,
@@ -25,23 +28,27 @@ module rxv_credit_lane
   input  logic [3:0]   sweep_epoch,
   output logic         sweep_busy,
 
-  // HEADER AT S3
-  input  logic [7:0]   hdr_conn,
-  input  logic [3:0]   hdr_epoch,
-  input  logic [15:0]  hdr_cid,
-  input  logic [31:0]  hdr_datao,
-  input  logic [17:0]  hdr_datal,
-  input  logic         hdr_checked,    // passed every check that needs no entry
-  input  logic         hdr_maxh2c_ok,
+  // HEADER AT S2
+  input  logic [7:0]   s2_conn,
+  input  logic [3:0]   s2_epoch,
+  input  logic [15:0]  s2_cid,
+  input  logic [31:0]  s2_datao,
+  input  logic [32:0]  s2_end,         // DATAO plus DATAL
+  input  logic         s2_follows,     // DATAO equals the end of the header at S3
+  input  logic         s2_checked,     // passed every check that needs no entry
+  input  logic         s2_maxh2c_ok,
+
+  // DECISION AT S3
   output logic         s3_header,
   output logic [3:0]   s3_reason,
 
-  // R2T AT S3
+  // R2T AT S2, RETIRED AT S3
+  input  logic         r2t_live,       // R2TL is not 0
   input  logic [7:0]   r2t_conn,
   input  logic [3:0]   r2t_epoch,
   input  logic [15:0]  r2t_cccid,
   input  logic [31:0]  r2t_offset,
-  input  logic [31:0]  r2t_length,
+  input  logic [32:0]  r2t_limit,      // R2TO plus R2TL
   output logic         s3_r2t,
   output logic         s3_overwrite,
 
@@ -57,19 +64,48 @@ module rxv_credit_lane
 
   localparam int WB_DEPTH = 4;
 
+  // The entry keeps the expected offset and its limit (R2TO plus R2TL) without the wrap at 2^32,
+  // so an admitted header moves the offset to its own end and no adder sits in the credit loop.
+  // The remaining length is the limit less the offset, and the offset is compared modulo 2^32.
   typedef struct packed {
     logic        valid;
     logic [7:0]  conn;
     logic [3:0]  epoch;
     logic [15:0] cccid;
-    logic [31:0] expected;
-    logic [31:0] remaining;
+    logic [32:0] expected;
+    logic [32:0] limit;
   } credit_t;
 
   typedef struct packed {
     logic [7:0] addr;
     credit_t    entry;
   } wb_entry_t;
+
+  // Room for DATAL, compared at S2 in bytes and joined at S3
+  typedef struct packed {
+    logic [3:1] below;     // byte of the header end below the limit's
+    logic [3:1] equal;
+    logic       low_byte;  // byte 0 of the header end at most the limit's
+    logic       low_in;    // room if the low 32 bits are within the limit
+    logic       low_out;   // room if they are not
+  } room_t;
+
+  // Entry checks, worked out at S2 for the operation that reaches S3 next
+  typedef struct packed {
+    logic  entry_valid;
+    logic  conn_ok;
+    logic  epoch_ok;
+    logic  cccid_ok;
+    logic  offset_ok;
+    room_t room;
+    logic  stale;          // valid, of the swept connection and an older epoch
+  } checks_t;
+
+  function automatic logic room_join(input room_t r);
+    logic low_ok;
+    low_ok = r.below[3] || r.equal[3] && (r.below[2] || r.equal[2] && (r.below[1] || r.equal[1] && r.low_byte));
+    return low_ok ? r.low_in : r.low_out;
+  endfunction
 
   typedef enum logic [1:0] {
     OP_HEADER,
@@ -97,12 +133,10 @@ module rxv_credit_lane
   logic [7:0]   s3_addr;
   logic         s1_same;       // same entry as the operation before it
   logic         s2_same;
-  logic         s3_same;
   logic         last_valid;
   logic [7:0]   last_addr;
   credit_t      merged;
-  credit_t      s3_merged;
-  credit_t      forward;
+  checks_t      s3_checks;
 
   // WRITE-BACK QUEUE, NEWEST AT 0
   wb_entry_t [WB_DEPTH-1:0] wb;
@@ -126,6 +160,7 @@ module rxv_credit_lane
   logic [7:0]   sweep_addr;
   logic [2:0]   flush_left;
   logic [2:0]   sweep_owed;    // clears not yet paid for by a reserved write
+  logic [2:0]   owed;          // the same, bounded by the queue
   logic         stepping;
   logic         reserved;
 
@@ -138,11 +173,13 @@ module rxv_credit_lane
   logic         fits_read_sweep;
   logic         fits_other_sweep;
   logic         hdr_same;
+  logic         queued_same;
   logic         r2t_same;
   logic         sweep_same;
   logic         hdr_fit;
   logic         r2t_fit;
   logic         sweep_fit;
+  logic         header_turn;   // no reserved slot and no older R2T ahead of a header
   logic         pick_header;
   logic         pick_r2t;
   logic         pick_sweep;
@@ -167,6 +204,7 @@ module rxv_credit_lane
   assign fits_other_sweep = drainable ? held <= 3'(WB_DEPTH) : held < 3'(WB_DEPTH);
 
   assign hdr_same = last_valid && hdr_addr == last_addr;
+  assign queued_same = last_valid && queued_addr == last_addr;
   assign r2t_same = last_valid && r2t_addr == last_addr;
   assign sweep_same = last_valid && sweep_addr == last_addr;
   assign hdr_fit = hdr_same ? fits_other : fits_read;
@@ -177,13 +215,15 @@ module rxv_credit_lane
   // Priority
   // A reserved slot serves the sweep's reads and, while a clear is owed, its writes.
   // A waiting header or R2T that does not fit leaves the slot to a write-back, never to a sweep step.
+  assign header_turn = !reserved && !(r2t_req && r2t_older);
+
   always_comb begin
     pick_header = 1'b0;
     pick_r2t = 1'b0;
     pick_sweep = 1'b0;
     pick_walk = 1'b0;
     if (reserved) begin
-      pick_sweep = sweep_owed == 3'd0 && sweep_fit;
+      pick_sweep = owed == 3'd0 && sweep_fit;
     end else if (r2t_req && r2t_older) begin
       pick_r2t = r2t_fit;
     end else if (hdr_req) begin
@@ -200,6 +240,9 @@ module rxv_credit_lane
   assign hdr_grant = pick_header;
   assign r2t_grant = pick_r2t;
   assign issue = pick_header || pick_r2t || pick_sweep || pick_walk;
+
+  // The grant the queued header gets, from registers alone, for the ready path.
+  assign queued_grant = header_turn && queued_req && (queued_same ? fits_other : fits_read);
 
   always_comb begin
     op = OP_WALK;
@@ -264,7 +307,7 @@ module rxv_credit_lane
   assign mem_ce = ce_q;
   assign mem_we = we_q;
   assign mem_addr = addr_q;
-  assign mem_wdata = {35'd0, write_entry};
+  assign mem_wdata = {33'd0, write_entry};
 
   // PIPELINE STAGES
   always_ff @(posedge clk) begin
@@ -287,76 +330,103 @@ module rxv_credit_lane
     s2_same <= s1_same;
     s3_op <= s2_op;
     s3_addr <= s2_addr;
-    s3_same <= s2_same;
     if (issue) begin
       last_addr <= op_addr;
     end
   end
 
-  // S2 MERGE
-  // The read saw the macro before the write now at its pins, so that write and the queue override it.
-  for (genvar k = 0; k < WB_DEPTH; k++) begin : gen_live
+  // S1 LOOKUP
+  // The read at S2 saw the macro before the write then at its pins, so that write and the queue
+  // override it. Their addresses are searched at S1, for the queue as it will stand at S2: shifted
+  // by a push, and with its oldest entry at the pins after a drain.
+  logic [WB_DEPTH-1:0] wb_match;
+  logic                oldest_match;
+  logic [WB_DEPTH-1:0] wb_hit;
+  logic                pins_hit;
+
+  for (genvar k = 0; k < WB_DEPTH; k++) begin : gen_match
+    assign wb_match[k] = wb[k].addr == s1_addr;
     assign wb_live[k] = wb_count > 3'(k);
   end
 
   always_comb begin
-    merged = mem_rdata[92:0];
-    if (write_valid && write_addr == s2_addr) begin
+    oldest_match = wb_match[0];
+    for (int k = 1; k < WB_DEPTH; k++) begin
+      if (wb_count == 3'(k + 1)) begin
+        oldest_match = wb_match[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_hit[0] <= push ? s3_addr == s1_addr : wb_match[0];
+    for (int k = 1; k < WB_DEPTH; k++) begin
+      wb_hit[k] <= push ? wb_match[k-1] : wb_match[k];
+    end
+    pins_hit <= drain ? oldest_match : write_valid && write_addr == s1_addr;
+  end
+
+  for (genvar k = 0; k < WB_DEPTH; k++) begin : gen_lookup_check
+    a_lookup_queue: assert property (@(posedge clk) disable iff (rst) s2_valid && wb_live[k] |-> wb_hit[k] == (wb[k].addr == s2_addr));
+  end
+
+  // S2 MERGE
+  always_comb begin
+    merged = mem_rdata[94:0];
+    if (pins_hit) begin
       merged = write_entry;
     end
     for (int k = WB_DEPTH - 1; k >= 0; k--) begin
-      if (wb_live[k] && wb[k].addr == s2_addr) begin
+      if (wb_live[k] && wb_hit[k]) begin
         merged = wb[k].entry;
       end
     end
   end
 
-  logic merge_clk;
+  // S3 HEADER
+  // Each lane keeps its own copy, since these feed the credit loop and the lanes sit apart.
+  logic [32:0] s3_end;
+  logic        s3_checked;
+  logic        s3_maxh2c_ok;
 
-  rxv_clock_gate u_merge_gate (
-    .clk     (clk),
-    .enable  (s2_valid && !s2_same),
-    .scan_en (scan_en),
-    .gclk    (merge_clk)
-  );
-
-  always_ff @(posedge merge_clk) begin
-    s3_merged <= merged;
+  always_ff @(posedge clk) begin
+    if (s2_valid && s2_op == OP_HEADER) begin
+      s3_end <= s2_end;
+      s3_checked <= s2_checked;
+      s3_maxh2c_ok <= s2_maxh2c_ok;
+    end
   end
 
-  // S3 COMPARE AND UPDATE
-  credit_t     view;
+  // S3 UPDATE
+  // The entry register holds the entry as the operation at S3 leaves it before a header update:
+  // the new entry of an R2T, a swept entry already cleared, a blank one for a walk step. With no
+  // operation at S3 it holds the last result, so it also serves as the forwarding register.
+  credit_t     entry;
   credit_t     result;
-  logic        changed;
+  logic [32:0] moved;          // the expected offset after the header at S3
+  logic        moved_live;     // credit is left after it
   logic        tag_ok;
-  logic        epoch_ok;
-  logic        cccid_ok;
-  logic        offset_ok;
   logic        room_ok;
   logic        admit;
-  logic        stale;
-  logic [31:0] datal;
+  logic        update;
+  logic        changed;
 
-  // The credit update is a one-cycle loop through the forwarding register.
-  assign view = s3_same ? forward : s3_merged;
-  assign datal = {14'd0, hdr_datal};
+  assign moved = {entry.expected[32] | s3_end[32], s3_end[31:0]};
+  assign moved_live = moved != entry.limit;
 
-  assign tag_ok = view.valid && view.conn == hdr_conn;
-  assign epoch_ok = view.epoch == hdr_epoch;
-  assign cccid_ok = view.cccid == hdr_cid;
-  assign offset_ok = view.expected == hdr_datao;
-  assign room_ok = datal <= view.remaining && hdr_maxh2c_ok;
-  assign admit = hdr_checked && tag_ok && epoch_ok && cccid_ok && offset_ok && room_ok;
-  assign stale = view.valid && view.conn == sweep_conn && view.epoch != sweep_epoch;
+  assign tag_ok = s3_checks.entry_valid && s3_checks.conn_ok;
+  assign room_ok = room_join(s3_checks.room) && s3_maxh2c_ok;
+  assign admit = s3_checked && tag_ok && s3_checks.epoch_ok && s3_checks.cccid_ok && s3_checks.offset_ok && room_ok;
+  assign update = s3_valid && s3_op == OP_HEADER && admit;
 
   always_comb begin
     if (!tag_ok) begin
       s3_reason = RSN_TAG;
-    end else if (!epoch_ok) begin
+    end else if (!s3_checks.epoch_ok) begin
       s3_reason = RSN_EPOCH;
-    end else if (!cccid_ok) begin
+    end else if (!s3_checks.cccid_ok) begin
       s3_reason = RSN_CCCID;
-    end else if (!offset_ok) begin
+    end else if (!s3_checks.offset_ok) begin
       s3_reason = RSN_OFFSET;
     end else if (!room_ok) begin
       s3_reason = RSN_LENGTH;
@@ -366,55 +436,140 @@ module rxv_credit_lane
   end
 
   always_comb begin
-    result = view;
-    changed = 1'b0;
+    result = entry;
+    if (update) begin
+      result.valid = moved_live;
+      result.expected = moved;
+    end
+  end
+
+  always_comb begin
     case (s3_op)
-      OP_HEADER: begin
-        if (admit) begin
-          result.valid = datal != view.remaining;
-          result.expected = view.expected + datal;
-          result.remaining = view.remaining - datal;
-          changed = 1'b1;
-        end
-      end
-      OP_R2T: begin
-        result.valid = r2t_length != 32'd0;
-        result.conn = r2t_conn;
-        result.epoch = r2t_epoch;
-        result.cccid = r2t_cccid;
-        result.expected = r2t_offset;
-        result.remaining = r2t_length;
-        changed = 1'b1;
-      end
-      OP_SWEEP: begin
-        if (stale) begin
-          result.valid = 1'b0;
-          changed = 1'b1;
-        end
-      end
-      default: begin
-        result = '0;
-        changed = 1'b1;
-      end
+      OP_HEADER: changed = admit;
+      OP_SWEEP: changed = s3_checks.stale;
+      default: changed = 1'b1;
     endcase
   end
 
   assign s3_header = s3_valid && s3_op == OP_HEADER;
   assign s3_r2t = s3_valid && s3_op == OP_R2T;
-  assign s3_overwrite = s3_r2t && view.valid;
+  assign s3_overwrite = s3_r2t && s3_checks.entry_valid;
   assign push = s3_valid && changed;
 
-  logic forward_clk;
+  // S2 CHECKS
+  // The operation at S2 sees the result of the one at S3 when both are on one entry, else the read.
+  // Both outcomes of the header at S3 are compared here from registers, and its update picks one,
+  // so the one-cycle credit loop is the update select alone.
+  checks_t     read_checks;
+  checks_t     kept_checks;    // against the entry register, the header at S3 not admitted
+  checks_t     moved_checks;   // the same, the header at S3 admitted
+  checks_t     checks;
+  credit_t     found;          // the entry as the operation at S2 finds it
+  credit_t     entry_next;
+  logic        from_read;
 
-  rxv_clock_gate u_forward_gate (
+  // Room for DATAL: the offset plus DATAL within the limit, the offset being equal to DATAO here.
+  // An offset at or above 2^32 adds 2^32 to the end of the header.
+  function automatic room_t room(input logic [32:0] header_end, input logic [32:0] bound, input logic high);
+    room_t r;
+    for (int b = 1; b < 4; b++) begin
+      r.below[b] = header_end[8*b +: 8] < bound[8*b +: 8];
+      r.equal[b] = header_end[8*b +: 8] == bound[8*b +: 8];
+    end
+    r.low_byte = header_end[7:0] <= bound[7:0];
+    if (high) begin
+      r.low_in = bound[32] && !header_end[32];
+      r.low_out = 1'b0;
+    end else if (header_end[32]) begin
+      r.low_in = bound[32];
+      r.low_out = 1'b0;
+    end else begin
+      r.low_in = 1'b1;
+      r.low_out = bound[32];
+    end
+    return r;
+  endfunction
+
+  function automatic logic stale(input logic valid, input logic [7:0] conn, input logic [3:0] epoch);
+    return valid && conn == sweep_conn && epoch != sweep_epoch;
+  endfunction
+
+  always_comb begin
+    read_checks.entry_valid = merged.valid;
+    read_checks.conn_ok = merged.conn == s2_conn;
+    read_checks.epoch_ok = merged.epoch == s2_epoch;
+    read_checks.cccid_ok = merged.cccid == s2_cid;
+    read_checks.offset_ok = merged.expected[31:0] == s2_datao;
+    read_checks.room = room(s2_end, merged.limit, merged.expected[32]);
+    read_checks.stale = stale(merged.valid, merged.conn, merged.epoch);
+
+    kept_checks.entry_valid = entry.valid;
+    kept_checks.conn_ok = entry.conn == s2_conn;
+    kept_checks.epoch_ok = entry.epoch == s2_epoch;
+    kept_checks.cccid_ok = entry.cccid == s2_cid;
+    kept_checks.offset_ok = entry.expected[31:0] == s2_datao;
+    kept_checks.room = room(s2_end, entry.limit, entry.expected[32]);
+    kept_checks.stale = stale(entry.valid, entry.conn, entry.epoch);
+
+    moved_checks = kept_checks;
+    moved_checks.entry_valid = moved_live;
+    moved_checks.offset_ok = s2_follows;
+    moved_checks.room = room(s2_end, entry.limit, moved[32]);
+    moved_checks.stale = stale(moved_live, entry.conn, entry.epoch);
+  end
+
+  assign from_read = s2_valid && !s2_same;
+  assign found = from_read ? merged : result;
+
+  always_comb begin
+    if (from_read) begin
+      checks = read_checks;
+    end else if (update) begin
+      checks = moved_checks;
+    end else begin
+      checks = kept_checks;
+    end
+  end
+
+  always_comb begin
+    entry_next = found;
+    if (s2_valid) begin
+      case (s2_op)
+        OP_R2T: begin
+          entry_next.valid = r2t_live;
+          entry_next.conn = r2t_conn;
+          entry_next.epoch = r2t_epoch;
+          entry_next.cccid = r2t_cccid;
+          entry_next.expected = {1'b0, r2t_offset};
+          entry_next.limit = r2t_limit;
+        end
+        OP_SWEEP: begin
+          entry_next.valid = found.valid && !checks.stale;
+        end
+        OP_WALK: begin
+          entry_next = '0;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_checks <= checks;
+  end
+
+  logic entry_clk;
+
+  rxv_clock_gate u_entry_gate (
     .clk     (clk),
-    .enable  (s3_valid),
+    .enable  (s2_valid || s3_valid),
     .scan_en (scan_en),
-    .gclk    (forward_clk)
+    .gclk    (entry_clk)
   );
 
-  always_ff @(posedge forward_clk) begin
-    forward <= result;
+  always_ff @(posedge entry_clk) begin
+    entry <= entry_next;
   end
 
   // WRITE-BACK QUEUE
@@ -445,18 +600,27 @@ module rxv_credit_lane
   end
 
   // SWEEP STEPS AND FLUSH
+  // In a reserved slot only a sweep step can issue, so its write-back is known without the header.
+  // The owed count is bounded by the queue before this cycle's drain and again where it is used,
+  // which gives the bound after the drain without waiting for it.
   logic [2:0] owed_next;
+  logic [2:0] flush_count;
+  logic       reserved_drain;
+  logic       flush_late;      // a drain in the cycle the flush count was taken
+
+  assign owed = sweep_owed > wb_count ? wb_count : sweep_owed;
+  assign reserved_drain = reserved && drainable && !(pick_sweep && !sweep_same);
 
   always_comb begin
-    owed_next = sweep_owed;
+    owed_next = owed;
     if (push && s3_op == OP_SWEEP) begin
       owed_next = owed_next + 3'd1;
     end
-    if (reserved && drain && owed_next != 3'd0) begin
+    if (reserved_drain && owed_next != 3'd0) begin
       owed_next = owed_next - 3'd1;
     end
-    if (owed_next > wb_count_next) begin
-      owed_next = wb_count_next;
+    if (owed_next > wb_count + {2'd0, push}) begin
+      owed_next = wb_count + {2'd0, push};
     end
   end
 
@@ -468,12 +632,16 @@ module rxv_credit_lane
     end
   end
 
+  assign flush_count = flush_left - {2'd0, flush_late};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_state <= SW_IDLE;
       sweep_addr <= 8'd0;
       flush_left <= 3'd0;
+      flush_late <= 1'b0;
     end else begin
+      flush_late <= 1'b0;
       case (sweep_state)
         SW_IDLE: begin
           if (sweep_start) begin
@@ -492,14 +660,17 @@ module rxv_credit_lane
         SW_TAIL: begin
           if (s3_valid && s3_op == OP_SWEEP && s3_addr == 8'hFF) begin
             sweep_state <= SW_FLUSH;
-            flush_left <= wb_count_next;
+            flush_left <= wb_count + {2'd0, push};
+            flush_late <= drain;
           end
         end
         default: begin
-          if (flush_left == 3'd0) begin
+          if (flush_count == 3'd0) begin
             sweep_state <= SW_IDLE;
           end else if (drain) begin
-            flush_left <= flush_left - 3'd1;
+            flush_left <= flush_count - 3'd1;
+          end else begin
+            flush_left <= flush_count;
           end
         end
       endcase
@@ -512,8 +683,15 @@ module rxv_credit_lane
   // ASSERTIONS
   a_wb_room: assert property (@(posedge clk) disable iff (rst) held <= 3'(WB_DEPTH));
   a_wb_overflow: assert property (@(posedge clk) disable iff (rst) push && !drain |-> wb_count < 3'(WB_DEPTH));
-  a_padding: assert property (@(posedge clk) disable iff (rst) s2_valid && !s2_same && s2_op != OP_WALK |-> mem_rdata[127:93] == '0);
+  a_lookup_pins: assert property (@(posedge clk) disable iff (rst) s2_valid |-> pins_hit == (write_valid && write_addr == s2_addr));
+  a_padding: assert property (@(posedge clk) disable iff (rst) s2_valid && !s2_same && s2_op != OP_WALK |-> mem_rdata[127:95] == '0);
   a_sweep_start: assert property (@(posedge clk) disable iff (rst) sweep_start |-> sweep_state == SW_IDLE);
   a_one_pick: assert property (@(posedge clk) disable iff (rst) $onehot0({pick_header, pick_r2t, pick_sweep, pick_walk}));
+  a_reserved_drain: assert property (@(posedge clk) disable iff (rst) reserved |-> reserved_drain == drain);
+  a_queued_grant: assert property (@(posedge clk) disable iff (rst) queued_req && queued_addr == hdr_addr && hdr_req |-> queued_grant == hdr_grant);
+  a_header_entry: assert property (@(posedge clk) disable iff (rst) s3_valid && s3_op == OP_HEADER |-> s3_checks.entry_valid == entry.valid);
+  a_sweep_entry: assert property (@(posedge clk) disable iff (rst) s3_valid && s3_op == OP_SWEEP |->
+    entry.valid == (s3_checks.entry_valid && !s3_checks.stale) && (!s3_checks.stale || entry.conn == sweep_conn));
+  a_walk_entry: assert property (@(posedge clk) disable iff (rst) s3_valid && s3_op == OP_WALK |-> entry == '0);
 
 endmodule

@@ -233,6 +233,7 @@ module sailor_rxv #(
     .sw_start          (sw_start),
     .sw_conn           (sw_conn),
     .sw_epoch          (sw_epoch),
+    .td_done           (td_done),
     .sw_done           (sw_done),
     .cnt_r2t_overwrite (cnt_r2t_overwrite)
   );

@@ -12,6 +12,16 @@ module rxv_admit_tb;
     logic [31:0] remaining;
   } credit_t;
 
+  // A credit word as the macro holds it: the offset and its limit, both without the wrap
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  conn;
+    logic [3:0]  epoch;
+    logic [15:0] cccid;
+    logic [32:0] expected;
+    logic [32:0] limit;
+  } stored_t;
+
   typedef struct {
     logic        valid;
     logic [7:0]  conn;
@@ -53,6 +63,7 @@ module rxv_admit_tb;
   logic              sw_start;
   logic [7:0]        sw_conn;
   logic [3:0]        sw_epoch;
+  logic              td_done;
   logic              sw_done;
   logic              cnt_r2t_overwrite;
 
@@ -79,6 +90,7 @@ module rxv_admit_tb;
     .sw_start          (sw_start),
     .sw_conn           (sw_conn),
     .sw_epoch          (sw_epoch),
+    .td_done           (td_done),
     .sw_done           (sw_done),
     .cnt_r2t_overwrite (cnt_r2t_overwrite)
   );
@@ -112,6 +124,9 @@ module rxv_admit_tb;
   logic      r2t_taken;
   logic      rst_seen;
   logic      swept [1024];     // cleared by the running sweep and not written since
+  logic      fence_wait;       // the header on offer at td_done is decided before the sweep
+  logic [7:0] fence_conn;
+  logic [3:0] fence_epoch;
 
   // REFERENCE DECISION
   function automatic logic [3:0] decide(input hdr_rec_t h, ref credit_t entries [1024]);
@@ -325,6 +340,7 @@ module rxv_admit_tb;
       end
       rst_seen = 1'b1;
       expect_q.delete();
+      fence_wait = 1'b0;
       for (int k = 0; k < 5; k++) begin
         r2t_line[k].valid = 1'b0;
       end
@@ -343,6 +359,27 @@ module rxv_admit_tb;
         e.dec.reason = decide(hdr, model);
         e.taken = now;
         expect_q.push_back(e);
+      end
+
+      // The sweep acts after every header taken or on offer when the ingress reports td_done.
+      if (sw_start) begin
+        fence_conn = sw_conn;
+        fence_epoch = sw_epoch;
+        sweep_started = now;
+      end
+      if (td_done && hdr_valid && !hdr_taken) begin
+        fence_wait = 1'b1;
+      end else if (td_done || (fence_wait && hdr_taken)) begin
+        fence_wait = 1'b0;
+        for (int t = 0; t < 1024; t++) begin
+          swept[t] = model[t].valid && model[t].conn == fence_conn && model[t].epoch != fence_epoch;
+        end
+        for (int k = 0; k < 5; k++) begin
+          if (r2t_line[k].valid) begin
+            swept[r2t_line[k].ttag] = 1'b0;
+          end
+        end
+        sweep(model, fence_conn, fence_epoch);
       end
 
       if (r2t_taken) begin
@@ -366,19 +403,12 @@ module rxv_admit_tb;
       r2t_line[0].length = r2t_length;
       r2t_line[0].epoch = conn_epoch[r2t_conn];
 
-      if (sw_start) begin
-        for (int t = 0; t < 1024; t++) begin
-          swept[t] = model[t].valid && model[t].conn == sw_conn && model[t].epoch != sw_epoch;
-        end
-        sweep(model, sw_conn, sw_epoch);
-        sweep_started = now;
-      end
       // The clears must be in the macros when the sweep reports done.
       if (sw_done) begin
         sweep_cycles = now - sweep_started;
         sweep_count++;
         for (int t = 0; t < 1024; t++) begin
-          if (swept[t] && macro_word(t)[92]) begin
+          if (swept[t] && macro_word(t)[94]) begin
             fail($sformatf("clear of tag %0d not written at sw_done", t));
           end
         end
@@ -465,13 +495,18 @@ module rxv_admit_tb;
   // Every word must hold its padding at zero, and a valid entry must match in every field.
   task automatic check_table(string when);
     logic [127:0] word;
-    credit_t      entry;
+    stored_t      entry;
+    logic [32:0]  left;
     int           bad;
     bad = 0;
     for (int t = 0; t < 1024; t++) begin
       word = macro_word(t);
-      entry = word[92:0];
-      if ($isunknown(word) || word[127:93] != '0 || entry.valid != model[t].valid || (model[t].valid && entry != model[t])) begin
+      entry = word[94:0];
+      left = entry.limit - entry.expected;
+      if ($isunknown(word) || word[127:95] != '0 || entry.valid != model[t].valid
+          || (model[t].valid && (entry.conn != model[t].conn || entry.epoch != model[t].epoch
+                                 || entry.cccid != model[t].cccid || entry.expected[31:0] != model[t].expected
+                                 || entry.expected > entry.limit || left != {1'b0, model[t].remaining}))) begin
         if (bad < 5) begin
           $error("%s: tag %0d holds %h, model %h", when, t, word, model[t]);
         end
@@ -518,7 +553,8 @@ module rxv_admit_tb;
     check_table("after the reset walk");
   endtask
 
-  task automatic teardown(int conn);
+  // The ingress reports td_done a few cycles after the sweep starts, once it has passed the teardown.
+  task automatic teardown(int conn, int fence_delay = 4);
     @(negedge clk);
     conn_epoch[conn] = conn_epoch[conn] + 4'd1;
     cycles(2);
@@ -529,6 +565,21 @@ module rxv_admit_tb;
     sweep(shadow, 8'(conn), conn_epoch[conn]);
     @(negedge clk);
     sw_start = 1'b0;
+    if (fence_delay > 0) begin
+      fork
+        begin
+          cycles(fence_delay - 1);
+          fence();
+        end
+      join_none
+    end
+  endtask
+
+  task automatic fence();
+    @(negedge clk);
+    td_done = 1'b1;
+    @(negedge clk);
+    td_done = 1'b0;
   endtask
 
   task automatic wait_sweep(int bound, string what);
@@ -750,6 +801,29 @@ module rxv_admit_tb;
     quiet();
   endtask
 
+  // Offsets wrap at 2^32 while the credit left does not, back to back and after a read.
+  task automatic test_wrap();
+    longint base;
+    $display("test: credit across the 4 GiB offset");
+    base = 64'h1_0000_0000 - 640;
+    put_r2t(3, 102, 16'h3333, base, 1280);
+    put_r2t(3, 106, 16'h4444, 64'hFFFF_FFC0, 64'hFFFF_FFFF);
+    quiet();
+    for (int k = 0; k < 9; k++) begin
+      put_hdr(data_hdr(3, 102, 16'h3333, (base + 128 * k) % 64'h1_0000_0000, 128));
+    end
+    put_hdr(data_hdr(3, 102, 16'h3333, (base + 1152) % 64'h1_0000_0000, 129));
+    put_hdr(data_hdr(3, 102, 16'h3333, (base + 1152) % 64'h1_0000_0000, 128));
+    put_hdr(data_hdr(3, 102, 16'h3333, (base + 1280) % 64'h1_0000_0000, 1));
+    quiet();
+    put_hdr(data_hdr(3, 106, 16'h4444, 64'hFFFF_FFC0, 64));
+    put_hdr(data_hdr(3, 102, 16'h3333, 0, 64));
+    put_hdr(data_hdr(3, 106, 16'h4444, 0, 8192));
+    put_hdr(data_hdr(3, 106, 16'h4444, 8192, 8192));
+    quiet();
+    check_table("after the wrap");
+  endtask
+
   task automatic test_alternating();
     int a;
     int b;
@@ -821,7 +895,8 @@ module rxv_admit_tb;
     put_r2t(7, 902, 16'h7778, 0, 4096);
     put_r2t(6, 903, 16'h6666, 0, 4096);
     quiet();
-    teardown(7);
+    teardown(7, 1);
+    cycles(2);
     // R2Ts of connection 2 on the swept tags, landing around the sweep's own position
     for (int k = 0; k < 40; k++) begin
       put_r2t(2, 4 * (3 + 9 * k / 4) + 1, 16'h2000 + 16'(k), 64 * k, 2048);
@@ -840,6 +915,77 @@ module rxv_admit_tb;
     put_hdr(data_hdr(7, 5, 16'h7002, 0, 64));
     put_hdr(data_hdr(7, 902, 16'h7999, 0, 64));
     quiet();
+  endtask
+
+  // Headers of the torn-down connection that reach admission before td_done are decided against
+  // the credit as it stood before the teardown, also when they wait in the queue or at the port.
+  task automatic test_sweep_fence();
+    longint offset [1024];
+    int     tags [3];
+    int     start;
+    int     waited;
+    int     queued_at_fence;
+    int     offered_at_fence;
+    $display("test: headers ahead of the teardown keep their credit");
+    tags = '{1, 5, 13};
+    for (int round = 0; round < 4; round++) begin
+      foreach (tags[i]) begin
+        put_r2t(9, tags[i], 16'h0900 + 16'(tags[i]), 0, 1000000);
+        offset[tags[i]] = 0;
+      end
+      put_r2t(2, 9, 16'h0209, 0, 1000000);
+      offset[9] = 0;
+      quiet();
+
+      // rounds 0 and 1 alternate three tags of lane 1, so every header reads and the queue fills,
+      // and end on the first address that the sweep clears; rounds 2 and 3 send one tag back to
+      // back, which needs no read
+      for (int k = 0; k < 14; k++) begin
+        int ttag;
+        ttag = round < 2 && k % 2 == 0 ? tags[1 + k / 2 % 2] : 1;
+        put_hdr(data_hdr(9, ttag, 16'h0900 + 16'(ttag), offset[ttag], 64));
+        offset[ttag] += 64;
+      end
+      cycles(2 + round);
+      teardown(9, 0);
+
+      // The ingress reports td_done once the last old header has left it. Rounds 0 and 1 wait for
+      // a full queue with the last header held at the port.
+      waited = 0;
+      @(negedge clk);
+      #0.1;
+      while ((hdr_q.size() != 0 || (round < 2 && !(hdr_valid && !hdr_ready))) && waited < 100) begin
+        @(negedge clk);
+        #0.1;
+        waited++;
+      end
+      queued_at_fence = dut.queue_count;
+      offered_at_fence = hdr_valid;
+      td_done = 1'b1;
+      @(negedge clk);
+      td_done = 1'b0;
+      $display("round %0d: %0d headers queued and %0d on offer at td_done", round, queued_at_fence, offered_at_fence);
+      if (round < 2 && queued_at_fence + offered_at_fence != 3) begin
+        fail($sformatf("round %0d: only %0d headers waiting at td_done", round, queued_at_fence + offered_at_fence));
+      end
+
+      // headers of another connection on lane 1 keep it busy while the sweep runs
+      for (int k = 0; k < 30; k++) begin
+        put_hdr(data_hdr(2, 9, 16'h0209, offset[9], 32));
+        offset[9] += 32;
+      end
+      wait_sweep(700, $sformatf("fenced sweep, round %0d", round));
+      quiet();
+      check_table($sformatf("after the fenced sweep, round %0d", round));
+
+      // the cleared entries now refuse the connection's new epoch
+      start = reason_seen[RSN_TAG];
+      put_hdr(data_hdr(9, 1, 16'h0901, offset[1], 64));
+      quiet();
+      if (reason_seen[RSN_TAG] != start + 1) begin
+        fail("swept entry still admits");
+      end
+    end
   endtask
 
   task automatic test_sweep_load();
@@ -917,6 +1063,8 @@ module rxv_admit_tb;
     hdr_valid = 1'b0;
     r2t_valid = 1'b0;
     sw_start = 1'b0;
+    td_done = 1'b0;
+    fence_wait = 1'b0;
     hdr_taken = 1'b0;
     r2t_taken = 1'b0;
     conn_epoch = '0;
@@ -937,10 +1085,12 @@ module rxv_admit_tb;
     walk_check();
     test_reasons();
     test_same_tag();
+    test_wrap();
     test_alternating();
     test_same_cycle();
     check_overwrites();
     test_sweep_race();
+    test_sweep_fence();
     // An R2T that passes S3 before the sweep step of its address counts an overwrite, so the
     // count in the race depends on the order while the table does not.
     overwrites_model = 0;
