@@ -397,8 +397,10 @@ is 1 once the core is out of reset and has cleared the credit table.
 An access to a core register completes once the core has taken it. It ends with
 ``apb_pslverr`` when the core is not ready (in reset, or clearing the credit
 table after reset), and a ``TEARDOWN`` write ends with ``apb_pslverr`` when a
-teardown is already in progress. One core access is in flight at a time, so
-APB orders them. A ``CONN_CMD`` write and a ``TEARDOWN`` write for one
+teardown is already in progress. The core decides the error when it takes the access, so an access that reaches the core after the
+clearing is served even while ``STATUS.core_ready`` still reads 0; during a core reset the APB side
+ends a core access with ``apb_pslverr`` without waiting for the core. One core access is in flight
+at a time, so APB orders them. A ``CONN_CMD`` write and a ``TEARDOWN`` write for one
 connection take effect in the order of the APB writes.
 
 Resets

@@ -28,6 +28,7 @@ module rxv_apb_slave
   input  logic        ack,
   input  logic [31:0] ans_data,
   input  logic        ans_error,
+  input  logic        core_running,
   input  logic        core_ready,
   input  logic        cmd_busy,
   input  logic        td_busy,
@@ -44,6 +45,7 @@ module rxv_apb_slave
   state_t state;
   state_t next_state;
   logic ack_seen;
+  logic running_seen;
   logic ready_seen;
   logic cmd_busy_seen;
   logic td_busy_seen;
@@ -58,7 +60,6 @@ module rxv_apb_slave
   logic [15:0] conn_icd;
   logic [15:0] conn_maxh2c;
   logic [1:0] conn_flags;
-  logic setup;
   logic is_core;
   logic [31:0] read_value;
   logic answer_error;
@@ -69,6 +70,12 @@ module rxv_apb_slave
     .clk (apb_clk),
     .d   (ack),
     .q   (ack_seen)
+  );
+
+  rxv_sync u_running_sync (
+    .clk (apb_clk),
+    .d   (core_running),
+    .q   (running_seen)
   );
 
   rxv_sync u_ready_sync (
@@ -96,8 +103,6 @@ module rxv_apb_slave
   );
 
   // DECODE
-  assign setup = apb_psel && !apb_penable;
-
   always_comb begin
     case (apb_paddr)
       ADDR_CONN_CMD,
@@ -124,27 +129,30 @@ module rxv_apb_slave
   end
 
   // TRANSFER SEQUENCE
-  // A new request waits for the answer of the last one to fall. An answer to a
-  // request abandoned by an APB reset is already in the synchronizer when the
-  // next access is set up, because the core answers within one APB period.
+  // An access may start in its access phase, because the reset synchronizer can
+  // hide the setup phase of an access made just after apb_rst_n rises. A new
+  // request waits for the last answer to fall, and the answer to a request
+  // abandoned by an APB reset falls within one APB period. Core accesses cross
+  // whenever the core is out of reset, and the core itself gives the error while
+  // it is not ready.
   always_comb begin
     next_state = state;
     case (state)
       IDLE: begin
-        if (setup && is_core && ready_seen) begin
+        if (apb_psel && is_core && running_seen) begin
           next_state = QUIET;
-        end else if (setup) begin
+        end else if (apb_psel) begin
           next_state = DONE;
         end
       end
       QUIET: begin
-        if (!ready_seen) begin
+        if (!running_seen) begin
           next_state = DONE;
         end else if (!ack_seen) begin
           next_state = WAIT;
         end
       end
-      WAIT:    if (ack_seen || !ready_seen) next_state = DONE;
+      WAIT:    if (ack_seen || !running_seen) next_state = DONE;
       DONE:    next_state = IDLE;
       default: next_state = IDLE;
     endcase
@@ -170,7 +178,7 @@ module rxv_apb_slave
   end
 
   always_ff @(posedge apb_clk) begin
-    if (state == IDLE && setup) begin
+    if (state == IDLE && apb_psel) begin
       req_addr <= apb_paddr[6:2];
       req_write <= apb_pwrite;
       req_wdata <= apb_pwdata[7:0];
@@ -181,8 +189,7 @@ module rxv_apb_slave
   assign req_cfg = '{icd_limit: conn_icd, maxh2c: conn_maxh2c, hdgst_en: conn_flags[0], ddgst_en: conn_flags[1]};
 
   // RESPONSE
-  // An access to a core register fails while the core is not ready, also when the
-  // core falls out of ready while the access waits for its answer.
+  // A core access that meets a core reset fails without an answer.
   assign answer_error = (state == WAIT && ack_seen) ? ans_error : is_core;
 
   always_ff @(posedge apb_clk) begin
@@ -266,17 +273,24 @@ module rxv_apb_slave
   assign td_busy_status = td_busy_seen || busy_hold;
 
   // ASSERTIONS
-  assert property (@(posedge apb_clk) disable iff (apb_rst) apb_pslverr |-> apb_pready)
+  assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0) apb_pslverr |-> apb_pready)
     else $error("pslverr without pready");
 
-  assert property (@(posedge apb_clk) disable iff (apb_rst) apb_pready |-> apb_psel && apb_penable)
+  assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0) apb_pready |-> apb_psel && apb_penable)
     else $error("pready outside an access phase");
 
-  assert property (@(posedge apb_clk) disable iff (apb_rst)
-                   !apb_rst && apb_psel && apb_penable && !apb_pready |=> apb_rst || (apb_psel && apb_penable && $stable(apb_paddr) && $stable(apb_pwrite)))
+  assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0)
+                   apb_psel && apb_penable && !apb_pready |=> !(apb_psel && apb_penable) || ($stable(apb_paddr) && $stable(apb_pwrite)))
     else $error("APB access changed while waiting");
 
-  assert property (@(posedge apb_clk) disable iff (apb_rst) req && !$past(req) |-> $past(!ack_seen && ready_seen && !apb_rst))
+  // The master may drop a waiting access when apb_rst_n falls, which reaches
+  // apb_rst up to two cycles later through the reset synchronizer.
+  assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0)
+                   $past(!apb_rst && apb_psel && apb_penable && !apb_pready, 3) && !$past(apb_psel && apb_penable, 2)
+                   |-> apb_rst || $past(apb_rst) || $past(apb_rst, 2))
+    else $error("APB access dropped while waiting");
+
+  assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0) req && !$past(req) |-> $past(!ack_seen && running_seen && !apb_rst))
     else $error("request raised before the answer of the last one fell");
 
 endmodule

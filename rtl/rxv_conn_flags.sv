@@ -80,7 +80,7 @@ module rxv_conn_flags
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) !(cmd_take && td_flag && cmd_conn == td_flag_conn))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cmd_take && td_flag && cmd_conn == td_flag_conn))
     else $error("command and teardown flag on one connection in one cycle");
 
 endmodule

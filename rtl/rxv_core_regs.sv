@@ -19,6 +19,7 @@ module rxv_core_regs
   output logic [31:0]       ans_data,
   output logic              ans_error,
   output logic              finish_toggle,
+  output logic              running,
 
   // CORE STATE
   input  logic              core_ready,
@@ -48,7 +49,6 @@ module rxv_core_regs
 );
 
   typedef enum logic [2:0] {
-    ARM,
     IDLE,
     EXEC,
     STATE_READ,
@@ -115,12 +115,11 @@ module rxv_core_regs
   assign teardown_issue = go && is_teardown && !td_busy;
 
   // SEQUENCE
-  // After a core reset the request must be seen low once before one is served,
-  // so that a request left up across the reset is never acted on.
+  // A request left up across a core reset is answered with an error and never
+  // acted on, because core_ready stays low through the credit walk.
   always_comb begin
     next_state = state;
     case (state)
-      ARM:        if (!request) next_state = IDLE;
       IDLE:       if (request) next_state = EXEC;
       EXEC: begin
         if (!request) begin
@@ -140,13 +139,13 @@ module rxv_core_regs
       STATE_READ: next_state = ANSWER;
       TD_HOLD:    next_state = ANSWER;
       ANSWER:     if (!request) next_state = IDLE;
-      default:    next_state = ARM;
+      default:    next_state = IDLE;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= ARM;
+      state <= IDLE;
     end else begin
       state <= next_state;
     end
@@ -154,10 +153,10 @@ module rxv_core_regs
 
   // ANSWER
   // A TEARDOWN answer leaves on the edge that raises td_busy, so a STATUS read
-  // that follows the write already sees td_busy. The answer word follows the
-  // request in every other state and is frozen while ack is up, which is all
-  // that the APB side samples.
-  assign answer_load = state != ANSWER;
+  // that follows the write already sees td_busy. The answer word loads only
+  // while a request is served, so it holds from the rise of ack until the next
+  // request, also across a core reset.
+  assign answer_load = state == EXEC || state == STATE_READ || state == TD_HOLD;
   assign answer_error = !core_ready || (is_teardown && td_busy && state == EXEC);
 
   always_comb begin
@@ -182,6 +181,15 @@ module rxv_core_regs
       ack <= 1'b0;
     end else begin
       ack <= next_state == ANSWER;
+    end
+  end
+
+  // OUT OF RESET
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
     end
   end
 
@@ -262,22 +270,25 @@ module rxv_core_regs
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) td_flag |-> td_wait)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) td_flag |-> td_wait)
     else $error("teardown flag without a waiting request");
 
-  assert property (@(posedge clk) disable iff (rst) !rst && td_req |=> td_busy)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !rst && td_req |=> td_busy)
     else $error("teardown request not taken by the sequence");
 
-  assert property (@(posedge clk) disable iff (rst) !(cmd_valid && td_wait))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cmd_valid && td_wait))
     else $error("command and teardown wait for the ingress together");
 
-  assert property (@(posedge clk) disable iff (rst) !rst && cmd_valid && !cmd_ready |=> cmd_valid && $stable({cmd_kind, cmd_conn, cmd_cfg}))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !rst && cmd_valid && !cmd_ready |=> cmd_valid && $stable({cmd_kind, cmd_conn, cmd_cfg}))
     else $error("command dropped or changed before it was taken");
 
-  assert property (@(posedge clk) disable iff (rst) ack && !$past(ack) |-> $past(request))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ack && !$past(ack) |-> $past(request))
     else $error("answer raised without a request");
 
-  assert property (@(posedge clk) disable iff (rst) ack && $past(ack) |-> $stable({ans_data, ans_error}))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ack && $past(ack) |-> $stable({ans_data, ans_error}))
     else $error("answer changed while ack was up");
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $past(rst) |-> !core_ready)
+    else $error("core ready in the first cycle after a core reset");
 
 endmodule

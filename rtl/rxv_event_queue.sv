@@ -127,19 +127,19 @@ module rxv_event_queue (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) fill <= 3'(ENTRIES))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fill <= 3'(ENTRIES))
     else $error("event queue overfilled");
 
-  assert property (@(posedge clk) disable iff (rst) !rst && evt_valid && !evt_ready |=> evt_valid && $stable(evt_data))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !rst && evt_valid && !evt_ready |=> evt_valid && $stable(evt_data))
     else $error("event dropped or changed before it was taken");
 
-  assert property (@(posedge clk) disable iff (rst) !rst && ev_td_valid && !ev_td_ready |=> ev_td_valid && $stable(ev_td_data))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !rst && ev_td_valid && !ev_td_ready |=> ev_td_valid && $stable(ev_td_data))
     else $error("teardown event source did not hold");
 
-  assert property (@(posedge clk) disable iff (rst) !rst && ev_fault_valid && !ev_fault_ready |=> ev_fault_valid && $stable(ev_fault_data))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !rst && ev_fault_valid && !ev_fault_ready |=> ev_fault_valid && $stable(ev_fault_data))
     else $error("fault event source did not hold");
 
-  assert property (@(posedge clk) disable iff (rst) !rst && ev_pdu_valid && !ev_pdu_ready |=> ev_pdu_valid && $stable(ev_pdu_data))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !rst && ev_pdu_valid && !ev_pdu_ready |=> ev_pdu_valid && $stable(ev_pdu_data))
     else $error("PDU event source did not hold");
 
 endmodule

@@ -69,6 +69,7 @@ module rxv_regs
   logic [31:0] ans_data;
   logic        ans_error;
   logic        finish_toggle;
+  logic        core_running;
 
   // APB DOMAIN
   rxv_apb_slave u_apb (
@@ -91,6 +92,7 @@ module rxv_regs
     .ack           (ack),
     .ans_data      (ans_data),
     .ans_error     (ans_error),
+    .core_running  (core_running),
     .core_ready    (core_ready),
     .cmd_busy      (cmd_valid),
     .td_busy       (td_busy),
@@ -111,6 +113,7 @@ module rxv_regs
     .ans_data          (ans_data),
     .ans_error         (ans_error),
     .finish_toggle     (finish_toggle),
+    .running           (core_running),
     .core_ready        (core_ready),
     .conn_enable       (conn_enable),
     .conn_valid        (conn_valid),

@@ -188,22 +188,22 @@ module rxv_sweep
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) td_req |-> state == IDLE && !td_busy)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) td_req |-> state == IDLE && !td_busy)
     else $error("teardown requested while one is in progress");
 
-  assert property (@(posedge clk) disable iff (rst) !rst && td_valid && !td_ready |=> td_valid && $stable(td_conn))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !rst && td_valid && !td_ready |=> td_valid && $stable(td_conn))
     else $error("teardown offer dropped or changed before it was taken");
 
-  assert property (@(posedge clk) disable iff (rst) !rst && ev_td_valid && !ev_td_ready |=> ev_td_valid && $stable(ev_td_data))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !rst && ev_td_valid && !ev_td_ready |=> ev_td_valid && $stable(ev_td_data))
     else $error("teardown event dropped or changed before it was taken");
 
-  assert property (@(posedge clk) disable iff (rst) td_done |-> state == DRAIN || (state == OFFER && taken))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) td_done |-> state == DRAIN || (state == OFFER && taken))
     else $error("td_done outside a teardown");
 
-  assert property (@(posedge clk) disable iff (rst) sw_done |-> state == DRAIN)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) sw_done |-> state == DRAIN)
     else $error("sw_done outside a teardown");
 
-  assert property (@(posedge clk) disable iff (rst) ev_td_valid |-> state == EVENT)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ev_td_valid |-> state == EVENT)
     else $error("teardown event outside its state");
 
 endmodule

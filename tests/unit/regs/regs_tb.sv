@@ -1100,7 +1100,7 @@ module regs_tb;
     check(conn_enable == '0 && conn_valid == '0 && conn_epoch == '0, "core reset left connection flags");
     expect_conn_state(8'h44);
 
-    // a request up across a core reset is never acted on
+    // a request up across a core reset ends with an error and is never acted on
     cmd_accept = 1'b0;
     command(8'd9, CMD_OPEN);
     commands_before = cmd_count;
@@ -1109,12 +1109,12 @@ module regs_tb;
         expect_write(ADDR_CONN_CMD, {30'd0, CMD_DISABLE}, 1'b1);
       end
       begin
-        wait (u_regs.u_core.state == 3'd2);   // EXEC
+        wait (u_regs.u_core.state == 3'd1);   // EXEC
         wait_cycles(30);
         core_reset(3);
         while (u_regs.u_apb.req) begin
           core_step();
-          check(!u_regs.u_core.ack, "core answered a request that was up when its reset ended");
+          if (u_regs.u_core.ack) check(u_regs.u_core.ans_error, "core answered a request left up across its reset without an error");
         end
       end
     join
@@ -1128,9 +1128,79 @@ module regs_tb;
     wait_commands_taken();
     expect_conn_state(8'd9);
     expect_read(ADDR_CONN_STATE, 32'h0000_0003, 1'b0);
+
+    // An access in the first APB cycle after the walk ends is served, although
+    // STATUS.core_ready cannot read 1 yet.
+    for (int kind = 0; kind < 3; kind++) begin
+      core_reset(5);
+      wait (core_ready === 1'b1);
+      @(negedge apb_clk);
+      check(!u_regs.u_apb.ready_seen, "STATUS.core_ready already 1 in the first APB cycle after the walk");
+      apb_start_now = 1'b1;
+      case (kind)
+        0: expect_read(ADDR_CONN_STATE, 32'h0, 1'b0);
+        1: expect_read(ADDR_PDUS_RELEASED, 32'h0, 1'b0);
+        default: expect_write(ADDR_CONN_CMD, {30'd0, CMD_OPEN}, 1'b0);
+      endcase
+      read_status(status);
+      check(status[0], "STATUS.core_ready still 0 after a served core access");
+    end
+    wait_commands_taken();
+    expect_read(ADDR_CONN_STATE, 32'h0000_0003, 1'b0);
   endtask
 
   // TEST: APB RESET
+  // The top synchronizes apb_rst_n, so an access started in the first APB cycle
+  // after the pin rises has its setup phase, and possibly its first access
+  // cycle, inside the reset that the APB side sees. Overlap counts those cycles.
+  task automatic access_at_reset_end(input int overlap, input bit write, input logic [11:0] addr,
+                                     input logic [31:0] wdata, input logic [31:0] value,
+                                     input logic error_expected);
+    int waited;
+    @(negedge apb_clk);
+    apb_rst = 1'b1;
+    for (int step = 1; step <= 4; step++) begin
+      @(negedge apb_clk);
+      if (step == 4 - overlap) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = addr;
+        apb_pwdata = wdata;
+      end
+      if (step == 5 - overlap) apb_penable = 1'b1;
+      if (step == 4) apb_rst = 1'b0;
+    end
+    #0.05;
+    waited = 0;
+    while (!apb_pready && waited < 100) begin
+      apb_step();
+      waited++;
+    end
+    check(apb_pready === 1'b1, $sformatf("access to %h %0d cycles into the APB reset never ended", addr, overlap));
+    check(apb_pslverr === error_expected, $sformatf("access to %h %0d cycles into the APB reset: pslverr %b",
+                                                   addr, overlap, apb_pslverr));
+    if (!write) check(apb_prdata === value, $sformatf("read of %h %0d cycles into the APB reset gave %h, expected %h",
+                                                      addr, overlap, apb_prdata, value));
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic test_apb_reset_end();
+    $display("test: access at the end of an APB reset");
+    for (int overlap = 1; overlap <= 2; overlap++) begin
+      access_at_reset_end(overlap, 1'b0, ADDR_ID, '0, ID_VALUE, 1'b0);
+      access_at_reset_end(overlap, 1'b1, ADDR_CONN_SEL, 32'h0000_00A5, '0, 1'b0);
+      expect_read(ADDR_CONN_SEL, 32'h0000_00A5, 1'b0);
+      access_at_reset_end(overlap, 1'b0, ADDR_CONN_SEL, '0, '0, 1'b0);
+      access_at_reset_end(overlap, 1'b0, ADDR_PDUS_DROPPED, '0, 32'(expected_count[1]), 1'b0);
+      command(8'd0, overlap == 1 ? CMD_OPEN : CMD_DISABLE);
+      wait_commands_taken();
+      access_at_reset_end(overlap, 1'b0, ADDR_CONN_STATE, '0, {24'd0, model_epoch[0], 2'd0, model_valid[0], model_enable[0]}, 1'b0);
+    end
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] rdata;
     logic [31:0] status;
@@ -1284,6 +1354,7 @@ module regs_tb;
     test_events_random();
     test_core_reset();
     test_apb_reset();
+    test_apb_reset_end();
     test_latency();
 
     wait_cycles(20);
