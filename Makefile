@@ -20,7 +20,8 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place ci-flow equivalence check-floorplan check-floorplan-fails check-flow-fails clean FORCE
+.PHONY: synth floorplan place cts ci-flow equivalence check-floorplan check-floorplan-fails check-flow-fails \
+  clock-report clock-report-fails clock-picture clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 # Steps run one at a time, so that no more than THREADS threads run at once.
@@ -29,6 +30,7 @@ include tools/tools.mk
 synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
 place: $(FLOW)/timing_func.txt $(FLOW)/timing_shift.txt
+cts: $(FLOW)/cts.odb
 ci-flow: $(FLOW)/check_func.txt $(FLOW)/check_shift.txt check-floorplan
 equivalence: $(EQ)/verdict.txt
 
@@ -72,6 +74,7 @@ $(eval $(call stage,scan_swap,$(FLOW)/pdn.odb))
 $(eval $(call stage,global_place,$(FLOW)/scan_swap.odb))
 $(eval $(call stage,scan_stitch,$(FLOW)/global_place.odb))
 $(eval $(call stage,detail_place,$(FLOW)/scan_stitch.odb))
+$(eval $(call stage,cts,$(FLOW)/detail_place.odb))
 
 # TIMING AFTER PLACEMENT
 $(STAMPS)/timing_%: $(FLOW)/detail_place.odb flow/report_timing.tcl $(FLOW_COMMON) FORCE
@@ -149,6 +152,27 @@ ci-early: $(FLOW)/detail_place.odb
 
 # PROTOCOL MODELS, OUTSIDE CI
 -include model/model.mk
+
+# CLOCK REPORT
+# Insertion delay and skew over the flops and the SRAM clock pins, hold buffer area and clock cells
+# of the tree stage. The report fails on a missed target or a figure that it cannot compute.
+clock-report: $(FLOW)/cts.odb
+	@$(call layout,scripts/clock_report.tcl,$<,$(FLOW)/clock_report); \
+	  status=$$?; grep -E "^(FAIL|Clock report)|Error" $(FLOW)/clock_report.log; cat $(FLOW)/clock_report.txt; exit $$status
+
+# With the SRAM clock pins taken off the tree, the report must fail on skew.
+clock-report-fails: $(FLOW)/cts.odb
+	@$(call layout,scripts/clock_report.tcl,$<,$(FLOW)/clock_report_faults,,CLOCK_EDIT=tests/cases/clock_faults.tcl); \
+	  status=$$?; grep -E "^(FAIL|Clock report)|Error" $(FLOW)/clock_report_faults.log; \
+	  if [ $$status -eq 0 ]; then echo "The clock report passed the faulty case."; exit 1; fi; \
+	  grep -q "^FAIL clk_all_skew_ps" $(FLOW)/clock_report_faults.log || { echo "The clock report missed the SRAM skew."; exit 1; }; \
+	  echo "The clock report caught the SRAM clock pins off the tree."
+
+# The tree stage's macros and clock cells, drawn by OpenROAD without a display.
+clock-picture: $(FLOW)/cts.png
+$(FLOW)/cts.png: $(FLOW)/cts.odb scripts/clock_picture.tcl
+	@PICTURE_DEF=$(FLOW)/cts.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/clock_picture.tcl \
+	  > $(FLOW)/cts_picture.log 2>&1 || { tail -20 $(FLOW)/cts_picture.log; exit 1; }
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQ)

@@ -85,3 +85,32 @@ set sync_first_stage {[.]stage1[$]}  ;# first flop of rxv_sync, never a chain en
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
+
+# CLOCK TREE
+set core_clock clk
+set clock_wire_layer M5            ;# clock wires below the trunk are estimated as M5
+set clock_trunk_layers M6-M7
+set clock_trunk_rule {2 2}         ;# trunk width and spacing, times the layer's own
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+set clock_macro_buffer BUFx6f_ASAP7_75t_SL
+set clock_tap_pitch 100.0          ;# width of the core strip that one pair of taps serves
+set clock_trunk_step 200.0         ;# longest trunk wire between two buffers
+set clock_max_slew 55              ;# at SS, inside the sign-off limit at typical
+set clock_max_skew 30
+set clock_tap_tolerance 6          ;# taps are matched to within this
+set clock_cell_delay 20.0          ;# first guess of one clock cell's delay, corrected as measured
+set clock_gate_share 4             ;# least registers for which a clock gate is copied into a region
+set clock_gate_fanout 400          ;# most registers behind one clock gate
+set macro_clock_reach 80.0         ;# an SRAM clock pin is fed from tree nets this close
+set macro_wire_delay 0.2           ;# ps per um of wire to an SRAM clock buffer, first guess
+set clock_insertion_limit 350      ;# from the pin, over flops and SRAM clock pins
+set clock_skew_limit 80
+
+# TIMING REPAIR
+set hold_margin 0
+set hold_cell_pattern {^hold}      ;# names that repair gives its hold cells
+set hold_area_limit 10.0           ;# percent of standard cell area

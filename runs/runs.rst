@@ -30,3 +30,14 @@ placement. Area is standard-cell area from synthesis, macros excluded.
      - 132,962
      - 19,845
      - ``001-first-synthesis.rst``
+   * - cts-trial
+     - e33a45f and repipelining in progress
+     - clock tree, setup and hold repair at SS
+     - +23.4
+     - 0
+     - +10.6
+     - not routed
+     - not routed
+     - 136,608
+     - not recorded
+     - ``cts-trial.rst``
