@@ -151,7 +151,7 @@ ci-early: $(FLOW)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place.def --out $(BUILD)/signoff/early
 
 # PROTOCOL MODELS, OUTSIDE CI
--include model/model.mk
+include model/model.mk
 
 # CLOCK REPORT
 # Insertion delay and skew over the flops and the SRAM clock pins, hold buffer area and clock cells

@@ -1,0 +1,384 @@
+sailor-rxv protocol models
+==========================
+
+The credit table is the one place in sailor-rxv where a protocol is kept in
+state that several requesters read and write: R2T issue, H2C data headers, the
+teardown sweep and the reset walk. We checked it with two small Murphi models.
+The credit model follows the protocol by messages and asks whether the rules
+are right. The pipeline model follows the admission pipeline and the
+connection-state pipeline cycle by cycle and asks whether the stalls and
+bypasses of the plan deliver those rules. Both use the
+smallest size at which requests collide: two connections, two tags, two
+tracker entries and, in the pipeline model, two entries in each table.
+
+``make model`` runs three checks with rumur, each with four threads and a
+limit of five minutes. ``make model-broken`` runs three broken variants, each
+of which must end in a counterexample. Neither runs in CI.
+
+Credit model
+------------
+
+``model/credit.m`` has these agents, each with its own messages:
+
+* The transmit path issues an R2T (connection, tag, CCCID, offset, length)
+  through an issue queue of one entry. It is stamped with the connection's
+  epoch when it is taken.
+* The host may send any H2C data PDU at any time, with any connection, tag,
+  CCCID, offset and length, so late, duplicate and foreign data are all
+  included.
+* Firmware tears a connection down and enables it again, one teardown at a
+  time.
+* The core advances the epoch (2 bits, so it wraps after four teardowns),
+  sweeps the credit entries one tag at a time, and raises the teardown event.
+* The tracker and release sequencer take admitted PDUs and release them in
+  beats, or drop them.
+
+A message that the receiving state does not expect is an error: a teardown
+request for a connection that is not enabled or while a teardown runs, an
+enable for an enabled connection, or a teardown event that firmware did not
+ask for.
+
+Each tag carries a reference record: the R2T as the transmit path issued it,
+and how much of it has been admitted. The checks are:
+
+* A PDU is admitted exactly when the reference says it may be. That needs a
+  live R2T of the same connection whose credit has been written, the current
+  epoch, a matching CCCID, exactly the expected offset, and a length within
+  the remaining credit.
+* Admitted offsets of a tag are contiguous and in order.
+* No PDU of an old epoch starts its release after the epoch advance, and no
+  beat writes host memory after its teardown event.
+* A written credit is always held in its tag's entry for its own connection,
+  so no sweep erases the credit of another connection.
+* The system can always return to quiet (no teardown, no queued R2T, no
+  release and an empty tracker), which rules out deadlock.
+
+Five covers must each be reached in the run, among them a tag reissued to
+another connection before the sweep reaches it, and a release cut by the epoch
+advance.
+
+Pipeline model
+--------------
+
+``model/pipeline.m`` is a synchronous model: one rule is one clock cycle, and
+R2T offers, teardown requests and configuration writes arrive between cycles.
+The stages are:
+
+=====  =================================================================
+stage  what happens
+=====  =================================================================
+IN     west input register. A segment's first beat reads the
+       connection-state macro.
+RD     macro access
+PS     the segment's state is selected (live parse state, write-back
+       register, history of landed writes, or the read word) and the beat is
+       parsed. A header goes to S0, a PDU end takes a tracker entry.
+S0     credit operation selected: a header, else the walk, else the older of
+       a sweep step and an R2T
+S1     credit macro read
+S2     read data registered
+S3     coherent view (forwarding register, write-back queue, history of
+       written entries, read data), compare, update, decision
+=====  =================================================================
+
+S4 only registers the decision, so the order of decisions is checked at S3.
+Both ports give reads priority, and write-backs use free cycles. The tracker
+releases in order, two beats per PDU, with ``dma_ready`` free in every cycle.
+
+The full product of both tables did not fit the time limit, so the model runs
+twice:
+
+* The credit run replaces the west stages and the connection state by a source
+  that puts headers into S0, at most two in consecutive cycles, as two-beat
+  segments and two-beat PDUs allow. It has R2T issue, one teardown with its
+  sweep, and the reset walk from every stale table content.
+* The state run has the west stages, the connection state, the teardown op,
+  the tracker, the release and configuration access. R2T issue is off, header
+  operations leave at S0, and S0 may be stalled in any cycle that holds a
+  header, which stands in for write-back pressure.
+
+The checks are:
+
+* Ownership. The newest copy of every credit entry and every
+  connection-state word (live registers, write-back queue, memory) equals the
+  reference, which applies every update once, in order.
+* Data. The compare at S3 and the state selected at PS equal the reference.
+* Order. Decisions come out in header order.
+* Pages. Free pages, tracker entries and open PDUs add up to the four pages.
+* Fencing. No PDU is admitted against a credit of another epoch, and no beat
+  writes host memory after the teardown event.
+* No write-back queue or register overflows, and the walk never erases an
+  issued credit.
+* Bounded waits. An R2T or a sweep step waits at most 12 cycles for S0, and a
+  configuration access at most 11 cycles for the connection-state port. Both
+  bounds are the smallest that pass. A sweep step never waited more than 11.
+
+Thirteen covers must each be reached in their run, among them a header that
+takes its entry from the history, a sweep that keeps a credit of another
+connection, a teardown op that ends an open PDU, a release cut by the epoch
+advance, and a segment that takes its state from the history.
+
+Results
+-------
+
+Runs with four threads. The times moved by about 10% between runs with the
+load on the machine.
+
+================  ==========  ===========  ========
+run               states      rules fired  time (s)
+================  ==========  ===========  ========
+credit model       1,011,146   10,840,108        44
+pipeline, credit   6,730,263   23,096,593        90
+pipeline, state    7,531,275   50,858,381       178
+================  ==========  ===========  ========
+
+================================  ==========================================
+broken variant                    result
+================================  ==========================================
+sweep read and clear split        an R2T of connection 1 written between
+                                  the read and the clear of its tag is
+                                  erased
+credit history removed            stale entry compared at the first header
+                                  after the reset walk
+connection-state history removed  stale state selected (P3 below)
+================================  ==========================================
+
+What we had to decide
+---------------------
+
+Where the plan was silent we chose as follows.
+
+* The host learns of an R2T only once its credit is written. The write follows
+  the take within the bounded wait, far inside a network round trip.
+* Every R2T starts at offset 0 and credits two units, and PDUs carry one or
+  two. Offsets 0 and 1 both occur as expected offsets, which separates a
+  duplicate from the next PDU. A variable first offset took four times the
+  states and 247 s, too close to the limit.
+* The transmit path reuses a tag only when its transfer has ended or its
+  connection has been torn down. Without this rule the credit run grew past
+  69 million states in 11 minutes, and real transmit paths do not overwrite a
+  live transfer.
+* In the pipeline model, offset and CCCID are folded into a remaining count of
+  1 or 2. The message model checks the compare itself, and the pipeline model
+  only needs to tell versions of an entry apart.
+* The credit write-back queue has four entries. The plan gives no depth.
+* The history of written credit entries is a shift register of the writes of
+  the last three cycles. A history that shifts only on writes holds the same
+  entries or older ones, so it is no less safe. In this timing only the write
+  of the cycle before the compare is ever needed, and the model drops older
+  entries to save states. The other two entries are margin, for example for a
+  register in front of the macro.
+* The forwarding register holds the entry produced at S3 in the previous
+  cycle. Older products are in the write-back queue.
+* The teardown advances the epoch when the request reaches the core. Its op
+  enters the west stream at the next segment boundary, or holds the port after
+  8 cycles. In the pipeline model connection 0 is torn down once and not
+  enabled again. Repeated teardowns and the wrap are the credit model's part.
+* The R2T epoch is sampled at S0. With the fix to the issue queue below, the
+  sample point makes no difference.
+
+What the models leave out
+-------------------------
+
+* the digests, capsules, in-capsule data and MAXH2CDATA
+* staging banks and the page allocator beyond a page count, and the NOSPACE
+  drop
+* how a decision reaches its tracker entry (the pipeline model releases on the
+  epoch alone)
+* the patching of in-flight copies by a configuration write, which is modelled
+  only as a user of the connection-state port
+* the reserved sweep slots of the plan, and sweeps longer than two tags
+* core reset in mid-traffic (only the walk after reset is modelled), APB reset
+  and the clock crossing
+* the 2,000-cycle teardown target
+* in the credit run, the three west stages, so the wait bounds are counted at
+  S0 and the RTL adds up to three cycles
+* in the state run, credit admission, and the depth of credit write-backs
+  behind an S0 stall
+
+Counterexamples and fixes
+-------------------------
+
+Each of these was found while the models were built. The fix is part of the
+model as it stands.
+
+M1, R2T taken before the teardown and written after the sweep
+    An R2T for connection 1, tag 1 sat in the issue queue while connection 1
+    was torn down. It was written with the old epoch after the sweep had
+    passed tag 1, and it survived. After the epoch wrapped, a data PDU of the
+    new connection matched it and was admitted. In the RTL the queue drains
+    within a few cycles, so this needs the R2T to wait until the sweep has
+    passed its tag, but nothing in the rules forbids it. Fix: the sweep starts
+    only after every R2T taken before the epoch advance has been written (the
+    model makes the advance wait, which has the same effect). A variant that
+    stamps the epoch at the write instead of the take, without this fix,
+    admits the old R2T in the new epoch at once.
+
+M2, tracker entry held through an epoch wrap
+    An admitted PDU of connection 1 waited in the tracker while the
+    connection was torn down and enabled four times. The epoch came back to
+    the PDU's value, and the release compare let it out after its teardown
+    event. Fix: the epoch advance marks every tracker entry of the connection
+    for drop, which is a compare over the 16 entries in flops.
+
+P1, credit write-back overflow
+    After the reset walk, an R2T and two sweep steps followed back to back.
+    The sweep steps read the macro in every S1 slot, no write-back drained,
+    and the queue filled while operations already past S0 still had entries
+    to add. A stall of S0 at a full queue comes too late. Fix: S0 stalls when
+    the queued entries plus the operations in S1 to S3 reach the depth.
+    Whether four entries keep full rate is for the workload run to show.
+
+P2, connection-state write-back overflow
+    A teardown op of one beat came right after a two-beat segment, and a new
+    segment started right after the op. The segment's write-back was held by
+    the new segment's read, and the op's own write-back came before it could
+    drain, so the single write-back register overflowed. An idle cycle after
+    the op does not help, because the free slot comes before the earlier
+    segment's write-back is ready. Fix: the
+    teardown op takes two beats, like the shortest segment, so the port still
+    sees one read and one write in every two cycles.
+
+P3, stale connection state (X, Y, X)
+    Connection 0 sent a three-beat segment ending with a header, connection 1
+    a two-beat segment, and connection 0 resumed at once. Connection 0's
+    write-back was blocked by the resumed segment's own read and landed in
+    the next cycle, after that read and before the state was selected. By
+    then the live registers and the write-back register held connection 1, so
+    the stale word was selected and the open PDU's payload was parsed as a
+    header. Fix: a history of landed connection-state writes, searched after
+    the write-back register, with two entries. With one entry the shortest
+    counterexample has a first beat waiting at PS for a tracker entry while
+    two writes land. In no run did a segment take its state from the
+    write-back register itself.
+
+P4, configuration access starved
+    With two-beat segments back to back, every cycle of the connection-state
+    port is a read or a write-back. Holding the west port for one cycle frees
+    one slot, and the write-back register, which has priority, takes it. The
+    teardown op could also take the held cycle. Giving the configuration
+    access priority instead overflows the write-back register. Fix: a request
+    that has waited 8 cycles holds the west port until it is served, and the
+    teardown op waits while the port is held.
+
+P5, R2T starved behind the sweep
+    With sweep steps ahead of R2Ts at S0, an R2T offered at the start of a
+    teardown waited for both sweep steps and the headers between them. In the
+    RTL the sweep has 1,024 steps. Fix: of a waiting sweep step and a waiting
+    R2T, the one that has waited longer goes first.
+
+Review cases
+------------
+
+The four cases of the second reading of the plan that touch these tables hold
+in the models as fixed above.
+
+* S1, tags A, B, A on back-to-back two-beat PDUs: the third PDU finds A's
+  update in the forwarding register, the write-back queue or the history.
+  With the history removed, the compare sees a stale entry.
+* S2, teardown during a segment of the same connection: the teardown op
+  passes the connection-state pipeline in order with the segments, takes the
+  newest state by the same bypass, and ends the open PDU. Its tracker entry
+  carries the old epoch and is dropped, which returns the page once.
+* S3, release under way at the epoch advance: the release is cut at the next
+  beat, and the event waits for the cut. No beat of the old epoch writes host
+  memory after the event.
+* S6, sweep against an R2T of another connection: the sweep step reads and
+  clears at S3 as one operation. In the credit model, splitting the read from
+  the clear erases the new credit.
+
+Testbench cases
+---------------
+
+Each case names the connections, tags and order of events, and the outcome
+that the testbench must check. "Full rate" means one beat per cycle with no
+idle cycles.
+
+1. Issue queue across a teardown (M1). Connection 1, tag 1, CCCID 0. Offer an
+   R2T for tag 1 in the cycle that the ``TEARDOWN`` write for connection 1
+   reaches the core, and in separate runs in each of the four cycles before
+   and after it. Tear connection 1 down and enable it 15 more times with no
+   R2T on tag 1, so that the epoch returns to its first value. Send one
+   128-byte H2C data PDU on connection 1, tag 1, CCCID 0, offset 0. Expected:
+   the PDU is refused for its credit, nothing of it reaches ``dma_``, and every
+   teardown event arrives.
+2. Tracker entry through an epoch wrap (M2). Hold ``dma_ready`` low while a
+   PDU of connection 0 is on offer at the east port. Send one complete,
+   admitted 128-byte PDU on connection 1, tag 5, which waits behind it. Tear
+   connection 1 down and enable it 16 times with ``dma_ready`` still low. Then
+   raise ``dma_ready``. Expected: connection 0's PDU goes out, connection 1's
+   PDU is dropped as FENCED with no beat on ``dma_``, and all 16 events
+   arrive while ``dma_ready`` is low.
+3. Write-back pressure after the walk (P1). In the first cycle after the reset
+   walk ends, offer an R2T for connection 0 on tag 8 and write ``TEARDOWN``
+   for connection 1, which holds credits on tags 0, 4 and 12. Keep two-beat
+   PDUs of connection 0 coming at full rate, alternating tags 8 and 16 (one
+   macro lane). Expected: no write-back overflow assertion fires, every
+   decision matches the reference model, and the PDUs on tag 8 are admitted
+   in order.
+4. Teardown op after a short segment (P2). Connections 0 and 1 send two-beat
+   segments alternately at full rate. Write ``TEARDOWN`` for connection 0 so
+   that the request reaches the core in each of four phases relative to a
+   segment end (four runs). Expected: ``tcp_ready`` is low for two cycles when
+   the op enters, connection 1's PDUs are all parsed and admitted, and the
+   teardown event arrives.
+5. X, Y, X (P3). At full rate, connection 0 sends a three-beat segment (header,
+   payload, header), which leaves its second PDU open. Connection 1 then sends
+   a two-beat segment (header, payload), and connection 0 a segment that starts
+   with the payload of its open PDU. Credits are in place for every PDU.
+   Expected: connection 0's second PDU is admitted with its own header and
+   released with its payload, and no framing fault is reported. Repeat with the
+   tracker full (16 complete PDUs, ``dma_ready`` low) when connection 0's last
+   segment starts, and ``dma_ready`` low for four more cycles. Expected: the
+   same.
+6. Configuration access at full rate (P4). Two-beat segments on connections 0
+   and 1 alternate at full rate. Write connection 1's configuration, lowering
+   its in-capsule limit. Expected: ``tcp_ready`` goes low 8 cycles after the
+   request reaches the core and stays low for at most 4 cycles, the value
+   reads back, and connection 1's next capsule is checked against the new
+   limit.
+7. R2T during a sweep (P5). Connection 0 holds credits on 64 tags. Send
+   two-beat PDUs of connection 1 at full rate, write ``TEARDOWN`` for
+   connection 0, and offer an R2T for connection 1 on tag 100 as the sweep
+   starts. Expected: the R2T takes an operation slot within about 15 cycles
+   (12 at S0 in the model, plus the west stages), long before the teardown
+   event, and a PDU on tag 100 sent 20 cycles after the offer is admitted.
+8. Tags A, B, A (S1). Connection 0 holds a 256-byte R2T on tag 8 and one on
+   tag 12, both in lane 0. At full rate, send 128-byte PDUs on tag 8 offset 0,
+   tag 12 offset 0, tag 8 offset 128. Expected: all three admitted. A fourth
+   PDU on tag 8 at offset 128 is refused for its offset. Repeat while a
+   teardown of connection 1 sweeps, so that write-backs are delayed.
+   Expected: the same.
+9. Teardown during a segment (S2). Connection 0 sends a segment whose last beat
+   holds a PDU header, and ``TEARDOWN`` for connection 0 reaches the core
+   while that segment is in the west stages. Expected: the open PDU is ended,
+   dropped as FENCED with no beat on ``dma_``, and its pages return once.
+   After 20 such teardowns (with enables between) the free page count is back
+   to 256.
+10. Release cut (S3). A 256-byte PDU of connection 0 is being released and its
+    first beat is taken. Write ``TEARDOWN`` for connection 0 and drop
+    ``dma_ready`` for 50 cycles. Expected: the beat on offer at the advance
+    completes, then one beat with ``dma_last`` and the abort bit set and
+    ``dma_keep`` 0, and no further beat of that PDU. The teardown event comes
+    only after the aborted beat has been taken.
+11. Tag reissued during a sweep (S6). Connection 0 holds credits on tags 0 to
+    63. Write ``TEARDOWN`` for connection 0, and as ``r2t_ready`` allows, offer
+    an R2T for connection 1 on each of tags 0 to 63 in turn. Expected: after
+    the event, a PDU of connection 1 on each of those tags is admitted, and no
+    PDU of connection 0 is.
+
+Open points for the specification
+---------------------------------
+
+* The plan now reads the connection state in odd slots and writes it back in
+  even slots. We modelled reads with priority and write-backs in free slots,
+  as decided before. P3 and P4 should be checked again against the slot
+  scheme once it is final.
+* The plan compares at S2 and updates at S3, with the entry taken from the
+  write at the macro's pins and the write-back queue. We modelled the compare
+  and the update both at S3 with a history. The result that one cycle of
+  history is enough holds for our timing only.
+* The plan lets a waiting request hold the west port for one cycle. P4 shows
+  that this is not enough with a single write-back register.
+* The plan gives sweep steps reserved slots ahead of R2Ts. P5 applies to any
+  order in which a sweep step always wins.
