@@ -536,6 +536,8 @@ module rxv_admit
   // them, so those headers are decided against their credit as it stood. At td_done the ingress
   // holds no older header, and the ones still ahead are in the queue or at the port. The sweep
   // waits until that many headers have gone.
+  // It also waits for every R2T buffered at sw_start to pass S3. Such an R2T may carry the old
+  // epoch, and written behind the sweep's step on its address it would outlive the teardown.
   typedef enum logic [1:0] {
     SWEEP_IDLE,
     SWEEP_FENCE,
@@ -547,6 +549,8 @@ module rxv_admit
   logic [1:0]   fence_left;    // headers still ahead of the sweep
   logic [1:0]   fence_ahead;
   logic         fence_take;
+  logic [1:0]   r2t_ahead;     // buffered R2Ts still ahead of the sweep
+  logic [1:0]   r2t_buffered;
   logic         sweep_go;
   logic         sweep_slot;
   logic [7:0]   sweep_conn;
@@ -554,13 +558,15 @@ module rxv_admit
 
   assign fence_take = td_done && (sweep_phase == SWEEP_FENCE || sw_start);
   assign fence_ahead = queue_count + {1'b0, hdr_valid} - {1'b0, hdr_go};
-  assign sweep_go = sweep_phase == SWEEP_FENCE && fence_seen && fence_left == 2'd0;
+  assign r2t_buffered = {1'b0, r2t_full[0]} + {1'b0, r2t_full[1]};
+  assign sweep_go = sweep_phase == SWEEP_FENCE && fence_seen && fence_left == 2'd0 && r2t_ahead == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_phase <= SWEEP_IDLE;
       fence_seen <= 1'b0;
       fence_left <= 2'd0;
+      r2t_ahead <= 2'd0;
       sweep_slot <= 1'b0;
       sw_done <= 1'b0;
     end else begin
@@ -572,6 +578,11 @@ module rxv_admit
         fence_seen <= 1'b0;
       end else if (hdr_go && fence_left != 2'd0) begin
         fence_left <= fence_left - 2'd1;
+      end
+      if (sw_start) begin
+        r2t_ahead <= r2t_buffered - {1'b0, r2t_done};
+      end else if (r2t_done && r2t_ahead != 2'd0) begin
+        r2t_ahead <= r2t_ahead - 2'd1;
       end
       case (sweep_phase)
         SWEEP_IDLE: begin
@@ -688,15 +699,16 @@ module rxv_admit
   );
 
   // ASSERTIONS
-  a_hdr_hold: assert property (@(posedge clk) disable iff (rst) hdr_valid && !hdr_ready |=> hdr_valid && $stable(hdr));
-  a_ready_after_walk: assert property (@(posedge clk) disable iff (rst) hdr_ready || r2t_ready |-> core_ready);
-  a_core_ready_holds: assert property (@(posedge clk) disable iff (rst) core_ready |=> core_ready);
-  a_sweep_single: assert property (@(posedge clk) disable iff (rst) sw_start |-> core_ready && sweep_phase == SWEEP_IDLE);
-  a_fence_in_sweep: assert property (@(posedge clk) disable iff (rst) td_done |-> sweep_phase == SWEEP_FENCE || sw_start);
-  a_queue_room: assert property (@(posedge clk) disable iff (rst) hdr_take |-> queue_count != 2'd2);
-  a_queued_go: assert property (@(posedge clk) disable iff (rst) queue_count != 2'd0 |-> queued_go == hdr_go);
-  a_r2t_order: assert property (@(posedge clk) disable iff (rst) r2t_done |-> r2t_full[r2t_retire] && r2t_sent[r2t_retire]);
-  a_r2t_single: assert property (@(posedge clk) disable iff (rst) $onehot0(lane_s3_r2t));
-  a_header_lane: assert property (@(posedge clk) disable iff (rst) lane_s3_header == (s3_valid && s3_stage.lane_op ? 4'd1 << s3_stage.lane : 4'd0));
+  a_hdr_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0) hdr_valid && !hdr_ready |=> hdr_valid && $stable(hdr));
+  a_ready_after_walk: assert property (@(posedge clk) disable iff (rst !== 1'b0) hdr_ready || r2t_ready |-> core_ready);
+  a_core_ready_holds: assert property (@(posedge clk) disable iff (rst !== 1'b0) core_ready |=> core_ready);
+  a_sweep_single: assert property (@(posedge clk) disable iff (rst !== 1'b0) sw_start |-> core_ready && sweep_phase == SWEEP_IDLE);
+  a_fence_in_sweep: assert property (@(posedge clk) disable iff (rst !== 1'b0) td_done |-> sweep_phase == SWEEP_FENCE || sw_start);
+  a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) hdr_take |-> queue_count != 2'd2);
+  a_queued_go: assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count != 2'd0 |-> queued_go == hdr_go);
+  a_r2t_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) r2t_done |-> r2t_full[r2t_retire] && r2t_sent[r2t_retire]);
+  a_r2t_single: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(lane_s3_r2t));
+  a_r2t_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0) r2t_ahead <= r2t_buffered);
+  a_header_lane: assert property (@(posedge clk) disable iff (rst !== 1'b0) lane_s3_header == (s3_valid && s3_stage.lane_op ? 4'd1 << s3_stage.lane : 4'd0));
 
 endmodule

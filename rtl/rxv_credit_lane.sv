@@ -367,7 +367,7 @@ module rxv_credit_lane
   end
 
   for (genvar k = 0; k < WB_DEPTH; k++) begin : gen_lookup_check
-    a_lookup_queue: assert property (@(posedge clk) disable iff (rst) s2_valid && wb_live[k] |-> wb_hit[k] == (wb[k].addr == s2_addr));
+    a_lookup_queue: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid && wb_live[k] |-> wb_hit[k] == (wb[k].addr == s2_addr));
   end
 
   // S2 MERGE
@@ -681,17 +681,17 @@ module rxv_credit_lane
   assign idle = !s1_valid && !s2_valid && !s3_valid && !drainable;
 
   // ASSERTIONS
-  a_wb_room: assert property (@(posedge clk) disable iff (rst) held <= 3'(WB_DEPTH));
-  a_wb_overflow: assert property (@(posedge clk) disable iff (rst) push && !drain |-> wb_count < 3'(WB_DEPTH));
-  a_lookup_pins: assert property (@(posedge clk) disable iff (rst) s2_valid |-> pins_hit == (write_valid && write_addr == s2_addr));
-  a_padding: assert property (@(posedge clk) disable iff (rst) s2_valid && !s2_same && s2_op != OP_WALK |-> mem_rdata[127:95] == '0);
-  a_sweep_start: assert property (@(posedge clk) disable iff (rst) sweep_start |-> sweep_state == SW_IDLE);
-  a_one_pick: assert property (@(posedge clk) disable iff (rst) $onehot0({pick_header, pick_r2t, pick_sweep, pick_walk}));
-  a_reserved_drain: assert property (@(posedge clk) disable iff (rst) reserved |-> reserved_drain == drain);
-  a_queued_grant: assert property (@(posedge clk) disable iff (rst) queued_req && queued_addr == hdr_addr && hdr_req |-> queued_grant == hdr_grant);
-  a_header_entry: assert property (@(posedge clk) disable iff (rst) s3_valid && s3_op == OP_HEADER |-> s3_checks.entry_valid == entry.valid);
-  a_sweep_entry: assert property (@(posedge clk) disable iff (rst) s3_valid && s3_op == OP_SWEEP |->
+  a_wb_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) held <= 3'(WB_DEPTH));
+  a_wb_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) push && !drain |-> wb_count < 3'(WB_DEPTH));
+  a_lookup_pins: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid |-> pins_hit == (write_valid && write_addr == s2_addr));
+  a_padding: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid && !s2_same && s2_op != OP_WALK |-> mem_rdata[127:95] == '0);
+  a_sweep_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_start |-> sweep_state == SW_IDLE);
+  a_one_pick: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({pick_header, pick_r2t, pick_sweep, pick_walk}));
+  a_reserved_drain: assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved |-> reserved_drain == drain);
+  a_queued_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) queued_req && queued_addr == hdr_addr && hdr_req |-> queued_grant == hdr_grant);
+  a_header_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s3_valid && s3_op == OP_HEADER |-> s3_checks.entry_valid == entry.valid);
+  a_sweep_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s3_valid && s3_op == OP_SWEEP |->
     entry.valid == (s3_checks.entry_valid && !s3_checks.stale) && (!s3_checks.stale || entry.conn == sweep_conn));
-  a_walk_entry: assert property (@(posedge clk) disable iff (rst) s3_valid && s3_op == OP_WALK |-> entry == '0);
+  a_walk_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s3_valid && s3_op == OP_WALK |-> entry == '0);
 
 endmodule

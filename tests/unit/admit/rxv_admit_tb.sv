@@ -374,12 +374,17 @@ module rxv_admit_tb;
         for (int t = 0; t < 1024; t++) begin
           swept[t] = model[t].valid && model[t].conn == fence_conn && model[t].epoch != fence_epoch;
         end
+        sweep(model, fence_conn, fence_epoch);
+        // An R2T still in flight lands before the sweep reaches it, and one of the old epoch is
+        // then cleared as well.
         for (int k = 0; k < 5; k++) begin
           if (r2t_line[k].valid) begin
-            swept[r2t_line[k].ttag] = 1'b0;
+            swept[r2t_line[k].ttag] = r2t_line[k].conn == fence_conn && r2t_line[k].epoch != fence_epoch;
+            if (swept[r2t_line[k].ttag]) begin
+              r2t_line[k].length = 32'd0;
+            end
           end
         end
-        sweep(model, fence_conn, fence_epoch);
       end
 
       if (r2t_taken) begin
@@ -988,6 +993,49 @@ module rxv_admit_tb;
     end
   endtask
 
+  // An R2T of the old epoch that is still in the R2T buffer when the sweep is started must not
+  // land behind the sweep's step on its address, or it would admit the old epoch once it wraps.
+  task automatic test_sweep_r2t();
+    int         start;
+    logic [3:0] old_epoch;
+    hdr_rec_t   h;
+    $display("test: R2T buffered across the epoch advance");
+    quiet();
+    old_epoch = conn_epoch[1];
+    put_r2t(1, 1, 16'h0111, 0, 4096);
+    while (dut.r2t_full == 2'b00) begin
+      @(negedge clk);
+    end
+
+    // The epoch advances after the R2T has sampled it, and the sweep and td_done follow at once.
+    @(negedge clk);
+    conn_epoch[1] = conn_epoch[1] + 4'd1;
+    sw_start = 1'b1;
+    sw_conn = 8'd1;
+    sw_epoch = conn_epoch[1];
+    td_done = 1'b1;
+    sweep(shadow, 8'd1, conn_epoch[1]);
+    @(negedge clk);
+    sw_start = 1'b0;
+    td_done = 1'b0;
+    if (dut.r2t_full == 2'b00) begin
+      fail("R2T left the buffer before the sweep started");
+    end
+    wait_sweep(700, "sweep behind a buffered R2T");
+    quiet();
+    check_table("after the sweep behind a buffered R2T");
+
+    // a PDU carrying the old epoch, as after 16 teardowns, finds no credit
+    start = reason_seen[RSN_TAG];
+    h = data_hdr(1, 1, 16'h0111, 0, 64);
+    h.epoch = old_epoch;
+    put_hdr(h);
+    quiet();
+    if (reason_seen[RSN_TAG] != start + 1) begin
+      fail("R2T of the old epoch survived the sweep");
+    end
+  endtask
+
   task automatic test_sweep_load();
     $display("test: sweep under full header load");
     // lane 0: addresses 0 to 199 and from 250 belong to connection 5, the rest to connection 3 and stay busy
@@ -1091,6 +1139,7 @@ module rxv_admit_tb;
     check_overwrites();
     test_sweep_race();
     test_sweep_fence();
+    test_sweep_r2t();
     // An R2T that passes S3 before the sweep step of its address counts an overwrite, so the
     // count in the race depends on the order while the table does not.
     overwrites_model = 0;
