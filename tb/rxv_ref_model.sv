@@ -726,7 +726,7 @@ package rxv_ref_model;
       plen = p.plen;
       if (p.bytes[2] != hlen)
         return RSN_FORMAT;
-      if (flags[0] != p.cfg.hdgst_en)
+      if (p.ptype() != PDU_TERM && flags[0] != p.cfg.hdgst_en)
         return RSN_FORMAT;
       case (p.ptype())
         PDU_H2CDATA: begin
