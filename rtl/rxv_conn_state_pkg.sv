@@ -13,7 +13,6 @@ package rxv_conn_state_pkg;
     logic        fault;        // framing fault, bytes discarded
     logic        partial;      // last word taken ended below lane 63
     logic        paged;        // the PDU holds its first page
-    logic        hrun_begun;   // header digest run started
     logic        hrun_ok;      // header digest present and checkable
     logic        hcheck_done;  // header digest compared
     logic        hdgst_ok;     // header digest result
@@ -37,6 +36,19 @@ package rxv_conn_state_pkg;
   } conn_state_t;
 
   localparam int STATE_BITS = $bits(conn_state_t);
+
+  // Facts of a new PDU at each lane of a word, each already tested against
+  // the word's last kept lane.
+  typedef struct packed {
+    logic [63:0] plen_in;      // bytes 0 to 7 are in the word
+    logic [63:0] hflag;        // FLAGS is in the word with HDGSTF set
+    logic [63:0] odd;          // PLEN or the header needs a decode pass
+    logic [63:0] pdo28;        // PDO is in the word and 28
+    logic [63:0] rec;          // HLEN 24, and the header and its digest are in the word
+    logic [63:0] hchk;         // as rec, with a header digest to check
+    logic [63:0] dhere;        // DDGSTF with PDO 24 or 28, and the data starts in the word
+    logic [63:0] drun;         // as dhere, with the data run starting clear of a header digest
+  } lane_facts_t;
 
   // ITEMS OF THE INGRESS PIPELINE
   // A command or teardown travels as an item of its own between the beats.

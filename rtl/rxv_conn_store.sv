@@ -44,30 +44,38 @@ module rxv_conn_store
 
   logic read_next;
   logic write_next;
+  logic slot_free;
 
   // READ QUEUE
   // A request that finds the queue empty in a read slot goes straight to the
-  // macro.
+  // macro. The request arrives late in the cycle from the west port, so the
+  // connection is written into the first free entry whether or not there is
+  // one, and only the count waits for the request.
   logic [RQ_DEPTH-1:0][7:0] rq;
   logic [2:0]               rq_count;
   logic                     rq_pop;
   logic                     rq_store;
   logic [2:0]               rq_pos;
+  logic                     read_slot;
 
-  assign rq_store = rq_push && !(read_next && (rq_count == '0));
+  assign read_slot = !phase_q && slot_free;
+  assign rq_pop = read_slot && (rq_count != '0);
+  assign rq_store = rq_push && !(read_slot && (rq_count == '0));
   assign rq_pos = rq_count - 3'(rq_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rq_count <= '0;
+    end else if (rq_store) begin
+      rq_count <= rq_pos + 3'd1;
     end else begin
-      rq_count <= rq_pos + 3'(rq_store);
+      rq_count <= rq_pos;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < RQ_DEPTH; k++) begin
-      if (rq_store && (rq_pos == 3'(k))) begin
+      if (rq_pos == 3'(k)) begin
         rq[k] <= rq_conn;
       end else if (rq_pop && (k < RQ_DEPTH - 1)) begin
         rq[k] <= rq[k + 1];
@@ -81,7 +89,6 @@ module rxv_conn_store
   conn_state_t [1:0]       res_data;
   logic                    res_wptr;
   logic                    res_rptr;
-  logic                    slot_free;
 
   assign slot_free = !res_full[res_wptr] && !res_reading[res_wptr];
 
@@ -93,9 +100,8 @@ module rxv_conn_store
   logic        rd_slot_q;
   logic [7:0]  rd_conn_q;
 
-  assign read_next = !phase_q && ((rq_count != '0) || rq_push) && slot_free;
+  assign read_next = read_slot && ((rq_count != '0) || rq_push);
   assign write_next = phase_q && ((wb_count - 2'(we_q)) != '0);
-  assign rq_pop = read_next && (rq_count != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -219,6 +225,8 @@ module rxv_conn_store
   assign res_state = res_full[res_rptr] ? res_data[res_rptr] : conn_state_t'(rdata[STATE_BITS-1:0]);
 
   // WRITE-BACK QUEUE
+  // A free entry loads the pushed state in every cycle, so its enable does
+  // not wait for the push; the count says which entries hold a write.
   logic [1:0] wb_pos;
   logic [1:0] wb_td;
   logic       wb_load0;
@@ -228,8 +236,8 @@ module rxv_conn_store
 
   assign wb_writing = we_q;
   assign wb_pos = wb_count - 2'(we_q);
-  assign wb_load0 = (we_q && (wb_count == 2'd2)) || (wb_push && (wb_pos == 2'd0));
-  assign wb_load1 = wb_push && (wb_pos == 2'd1);
+  assign wb_load0 = (we_q && (wb_count == 2'd2)) || (wb_pos == 2'd0);
+  assign wb_load1 = (wb_pos == 2'd1);
   assign td_landed = we_q && wb_td[0];
 
   rxv_clock_gate u_wb0_gate (

@@ -3,21 +3,21 @@ module rxv_digest (
   input  logic         clk,
   input  logic         scan_en,
 
-  // WORD AHEAD OF THE PARSE
+  // WORD TWO STAGES AHEAD OF THE PARSE
   input  logic         load,          // the parse takes a new word
   input  logic [511:0] word,
-  input  logic [63:0]  keep,          // lanes of the run, registered with the word
+  input  logic [63:0]  keep,          // lanes of the run
 
   // RESIDUE OF THE CONTINUING RUN
   input  logic [31:0]  r_in,
   input  logic         fresh,         // the word's lanes are not yet in r_in
   input  logic         advance,       // r_in ends at the previous word
 
-  // HEADER ENGINE
-  input  logic [63:0]  h_end,         // lane of the last digest byte, one-hot
-  input  logic         h_start_here,  // run starts in this word at s_lane
-  input  logic [63:0]  s_lane,
-  output logic         h_match,
+  // HEADER ENGINES
+  input  logic [63:0]  h_end,         // lane of the open PDU's last digest byte, one-hot
+  output logic         h_match,       // the open PDU's run matched its digest there, in the cycle before
+  output logic [63:0]  h_fits,        // a 24-byte header from this lane matches its digest
+  input  logic [63:0]  s_lane,        // start of a run that begins in this word
 
   // DATA ENGINES
   input  logic [63:0]  d_end,
@@ -77,31 +77,14 @@ module rxv_digest (
   end
 
   // SUFFIX SCAN
-  // Brent-Kung over the reversed lane order, so suffix[k] covers lanes k to 63.
-  logic [63:0][31:0] scan;
-  logic [63:0][31:0] suffix;
-
-  always_comb begin
-    for (int r = 0; r < 64; r++) begin
-      scan[r] = term[63 - r];
-    end
-    for (int d = 1; d < 64; d = d * 2) begin
-      for (int r = 2 * d - 1; r < 64; r = r + 2 * d) begin
-        scan[r] = scan[r] ^ scan[r - d];
-      end
-    end
-    for (int d = 16; d >= 1; d = d / 2) begin
-      for (int r = 3 * d - 1; r < 64; r = r + 2 * d) begin
-        scan[r] = scan[r] ^ scan[r - d];
-      end
-    end
-    for (int k = 0; k < 64; k++) begin
-      suffix[k] = scan[63 - k];
-    end
-  end
-
-  // SUFFIX REGISTER
+  // suffix[k] covers lanes k to 63. The scan takes two stages: the first
+  // forms the suffixes inside each group of eight lanes, the second adds the
+  // groups above. Both stages load with the word they belong to.
   logic              gclk;
+  logic [63:0][31:0] local_d;
+  logic [63:0][31:0] local_q;
+  logic [7:0][31:0]  above;
+  logic [63:0][31:0] suffix;
   logic [63:0][31:0] held;
 
   rxv_clock_gate u_suffix_gate (
@@ -111,6 +94,48 @@ module rxv_digest (
     .gclk    (gclk)
   );
 
+  // Kogge-Stone inside each group, highest lane first.
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      logic [7:0][31:0] x;
+      for (int i = 0; i < 8; i++) begin
+        x[i] = term[8 * g + 7 - i];
+      end
+      for (int d = 1; d < 8; d = d * 2) begin
+        for (int i = 7; i >= d; i--) begin
+          x[i] = x[i] ^ x[i - d];
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        local_d[8 * g + 7 - i] = x[i];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    local_q <= local_d;
+  end
+
+  // Groups above each group, as a Kogge-Stone over the group totals.
+  always_comb begin
+    logic [7:0][31:0] y;
+    for (int i = 0; i < 8; i++) begin
+      y[i] = (i == 0) ? 32'h0 : local_q[8 * (8 - i)];
+    end
+    for (int d = 1; d < 8; d = d * 2) begin
+      for (int i = 7; i >= d; i--) begin
+        y[i] = y[i] ^ y[i - d];
+      end
+    end
+    for (int g = 0; g < 8; g++) begin
+      above[g] = y[7 - g];
+    end
+    for (int k = 0; k < 64; k++) begin
+      suffix[k] = local_q[k] ^ above[k / 8];
+    end
+  end
+
+  // SUFFIX REGISTER
   always_ff @(posedge gclk) begin
     held <= suffix;
   end
@@ -178,7 +203,27 @@ module rxv_digest (
   end
 
   // ENGINES
-  assign h_match = (h_start_here ? from_s : cont) == h_target;
+  // The open PDU's header run always began in an earlier pass; its check is
+  // compared a cycle later. A new PDU's 24-byte header and its digest lie in
+  // one word, so its check is made for every lane ahead of the choice of its
+  // start lane.
+  logic [31:0] h_value_q;
+  logic [31:0] h_target_q;
+
+  always_ff @(posedge clk) begin
+    h_value_q <= cont;
+    h_target_q <= h_target;
+  end
+
+  assign h_match = (h_value_q == h_target_q);
+
+  for (genvar lane = 0; lane < 64; lane++) begin : g_fits
+    if (lane + 27 < 64) begin : g_in
+      assign h_fits[lane] = ((start_val[lane] ^ end_val[lane + 27]) == '0);
+    end else begin : g_out
+      assign h_fits[lane] = 1'b0;
+    end
+  end
 
   // The data digest is compared a cycle later: its record waits for its own
   // write request anyway.

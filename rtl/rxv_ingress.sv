@@ -142,12 +142,13 @@ module rxv_ingress
     s2 <= head;
   end
 
-  // Lanes of the word that the digest takes, decoded ahead of its stage.
-  logic [63:0] s3_keep;
+  // Lanes of the word that the digest takes, two stages ahead of the parse.
+  logic [63:0] s2_keep;
+
+  assign s2_keep = (s2.none || (s2.kind != ITEM_BEAT)) ? 64'h0 : ((~64'h0 << s2.lo) & (~64'h0 >> (6'd63 - s2.hi)));
 
   always_ff @(posedge s3_gclk) begin
     s3 <= s2;
-    s3_keep <= (s2.none || (s2.kind != ITEM_BEAT)) ? 64'h0 : ((~64'h0 << s2.lo) & (~64'h0 >> (6'd63 - s2.hi)));
   end
 
   always_ff @(posedge pin_gclk) begin
@@ -164,6 +165,29 @@ module rxv_ingress
       s3_valid <= s2_valid;
       pin_valid <= s3_valid;
     end
+  end
+
+  // What the parse needs to know of the item behind it, decoded a stage
+  // early into registers of their own, which sit by the parse.
+  logic s3_due;
+  logic s3_more;
+  logic s3_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_due <= 1'b0;
+      s3_more <= 1'b0;
+    end else if (p_load) begin
+      s3_due <= s2_valid && (s2.sos || (s2.kind != ITEM_BEAT));
+      s3_more <= s2_valid && (s2.kind == ITEM_BEAT) && !s2.sos && !s2.none;
+    end
+  end
+
+  logic [63:0] s3_lo_hot;
+
+  always_ff @(posedge s3_gclk) begin
+    s3_open <= (s2.kind != ITEM_BEAT) || s2.open;
+    s3_lo_hot <= 64'h1 << s2.lo;
   end
 
   // CONNECTION STATE
@@ -201,11 +225,7 @@ module rxv_ingress
   );
 
   // LANE FACTS AND DIGEST
-  logic [63:0] odd_plen;
-  logic [63:0] odd_head;
-  logic [63:0] hlen24;
-  logic [63:0] pdo24;
-  logic [63:0] pdo28;
+  lane_facts_t lane_facts;
 
   rxv_lane_scan u_lane_scan (
     .clk       (clk),
@@ -213,20 +233,16 @@ module rxv_ingress
     .load      (p_load),
     .word      (s3.data),
     .keep_hi   (s3.hi),
-    .odd_plen  (odd_plen),
-    .odd_head  (odd_head),
-    .hlen24    (hlen24),
-    .pdo24     (pdo24),
-    .pdo28     (pdo28)
+    .facts     (lane_facts)
   );
 
   logic [31:0] dg_r_in;
   logic        dg_fresh;
   logic        dg_advance;
   logic [63:0] dg_h_end;
-  logic        dg_h_start;
-  logic [63:0] dg_s_lane;
   logic        dg_h_match;
+  logic [63:0] dg_h_fits;
+  logic [63:0] dg_s_lane;
   logic [63:0] dg_d_end;
   logic        dg_d_start;
   logic [63:0] dg_v_lane;
@@ -239,15 +255,15 @@ module rxv_ingress
     .clk          (clk),
     .scan_en      (scan_en),
     .load         (p_load),
-    .word         (s3.data),
-    .keep         (s3_keep),
+    .word         (s2.data),
+    .keep         (s2_keep),
     .r_in         (dg_r_in),
     .fresh        (dg_fresh),
     .advance      (dg_advance),
     .h_end        (dg_h_end),
-    .h_start_here (dg_h_start),
-    .s_lane       (dg_s_lane),
     .h_match      (dg_h_match),
+    .h_fits       (dg_h_fits),
+    .s_lane       (dg_s_lane),
     .d_end        (dg_d_end),
     .d_start_here (dg_d_start),
     .v_lane       (dg_v_lane),
@@ -265,6 +281,8 @@ module rxv_ingress
   logic             out_space;
   logic             hdr_space;
   logic             hdr_push;
+  logic             hdr_new;
+  logic             hdr_late;
   hdr_rec_t         hdr_d;
   logic             cpl_space;
   logic             cpl_push;
@@ -287,24 +305,22 @@ module rxv_ingress
     .scan_en       (scan_en),
     .pin_valid     (pin_valid),
     .pin           (pin),
-    .s3_due        (s3_valid && (s3.sos || (s3.kind != ITEM_BEAT))),
-    .s3_open       ((s3.kind != ITEM_BEAT) || s3.open),
+    .s3_due        (s3_due),
+    .s3_open       (s3_open),
+    .s3_more       (s3_more),
     .s3_conn       (s3.conn),
     .s3_lo         (s3.lo),
+    .s3_lo_hot     (s3_lo_hot),
     .p_load        (p_load),
     .done          (done),
-    .odd_plen      (odd_plen),
-    .odd_head      (odd_head),
-    .hlen24        (hlen24),
-    .pdo24         (pdo24),
-    .pdo28         (pdo28),
+    .facts         (lane_facts),
     .dg_r_in       (dg_r_in),
     .dg_fresh      (dg_fresh),
     .dg_advance    (dg_advance),
     .dg_h_end      (dg_h_end),
-    .dg_h_start    (dg_h_start),
-    .dg_s_lane     (dg_s_lane),
     .dg_h_match    (dg_h_match),
+    .dg_h_fits     (dg_h_fits),
+    .dg_s_lane     (dg_s_lane),
     .dg_d_end      (dg_d_end),
     .dg_d_start    (dg_d_start),
     .dg_v_lane     (dg_v_lane),
@@ -322,7 +338,10 @@ module rxv_ingress
     .wb_push_state (wb_push_state),
     .wb_push_td    (wb_push_td),
     .out_space     (out_space),
+    .hdr_space     (hdr_space),
     .hdr_push      (hdr_push),
+    .hdr_new       (hdr_new),
+    .hdr_late      (hdr_late),
     .hdr_out       (hdr_d),
     .cpl_push      (cpl_push),
     .cpl_out       (cpl_d),
@@ -345,41 +364,20 @@ module rxv_ingress
 
   // A pass goes ahead only when every output it might use has room, so the
   // decision does not wait for the pass's own outcome.
-  assign out_space = hdr_space && cpl_space && ev_space && wr_space
+  assign out_space = cpl_space && ev_space && wr_space
                   && ((wb_count - 2'(wb_writing)) != 2'd2);
 
-  // HEADER RECORD REGISTER
-  logic hdr_gclk;
-
-  assign hdr_space = !hdr_valid || hdr_ready;
-
-  rxv_clock_gate u_hdr_gate (
-    .clk     (clk),
-    .enable  (hdr_push),
-    .scan_en (scan_en),
-    .gclk    (hdr_gclk)
-  );
-
-  always_ff @(posedge hdr_gclk) begin
-    hdr <= hdr_d;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hdr_valid <= 1'b0;
-    end else begin
-      hdr_valid <= hdr_push || (hdr_valid && !hdr_ready);
-    end
-  end
-
   // STAGING WRITE REGISTER
+  // This register and the other output registers load whenever they have
+  // room, so their enables do not wait for the outcome of the pass. Valid
+  // alone says whether one holds a request.
   logic wr_gclk;
 
   assign wr_space = !wr_valid || wr_ready;
 
   rxv_clock_gate u_wr_gate (
     .clk     (clk),
-    .enable  (wr_push),
+    .enable  (wr_space),
     .scan_en (scan_en),
     .gclk    (wr_gclk)
   );
@@ -399,29 +397,35 @@ module rxv_ingress
 
   // FRAMING FAULT EVENT REGISTER
   // Only the connection, epoch and type vary; the rest of the event is fixed.
+  // A fault is found late in its pass, so the event is raised a cycle after
+  // it, and the parse waits in that cycle.
   logic [19:0] ev_fields;
+  logic        ev_req;
 
-  assign ev_space = !ev_fault_valid || ev_fault_ready;
+  assign ev_space = !ev_req && (!ev_fault_valid || ev_fault_ready);
   assign ev_fault_data = {ev_d[63:56], ev_fields, ev_d[35:0]};
 
   always_ff @(posedge clk) begin
-    if (ev_push) begin
+    if (ev_space) begin
       ev_fields <= ev_d[55:36];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      ev_req <= 1'b0;
       ev_fault_valid <= 1'b0;
     end else begin
-      ev_fault_valid <= ev_push || (ev_fault_valid && !ev_fault_ready);
+      ev_req <= ev_push;
+      ev_fault_valid <= ev_req || (ev_fault_valid && !ev_fault_ready);
     end
   end
 
   // COMPLETION RECORD QUEUE
-  // A record leaves only after its last write request has been taken, so the
-  // tracker's write count covers it. Its data digest result comes from the
-  // digest a cycle after it enters, while it still waits for that request.
+  // A record leaves no earlier than the cycle its last write request is
+  // taken, when the tracker's write count already covers it. Its data digest
+  // result comes from the digest a cycle after it enters, which is also the
+  // first cycle it can leave, so the result is passed straight through then.
   logic [1:0]       cq_count;
   logic [1:0]       cq_wait;
   logic [1:0]       cq_td;
@@ -444,16 +448,16 @@ module rxv_ingress
   assign wait_helps = pg_wait_helps || queued_pages;
   assign wr_taken = wr_valid && wr_ready;
   assign new_wait = wr_push || (wr_valid && !wr_ready);
-  assign cpl_valid = (cq_count != 2'd0) && !cq_wait[0];
+  assign cpl_valid = (cq_count != 2'd0) && (!cq_wait[0] || wr_taken);
   assign cq_pop = cpl_valid && cpl_ready;
   assign cq_pos = cq_count - 2'(cq_pop);
   assign cpl_space = (cq_count != 2'd2);
-  assign cq_load0 = (cq_pop && (cq_count == 2'd2)) || (cpl_push && (cq_pos == 2'd0));
-  assign cq_load1 = cpl_push && (cq_pos == 2'd1);
+  assign cq_load0 = (cq_count == 2'd0) || cq_pop;
+  assign cq_load1 = (cq_pos == 2'd1);
 
   always_comb begin
     cpl = cq0;
-    cpl.ddgst_ok = cq_ok[0];
+    cpl.ddgst_ok = (check_q && !check_pos_q) ? dg_d_match : cq_ok[0];
   end
 
   rxv_clock_gate u_cq0_gate (
@@ -523,24 +527,90 @@ module rxv_ingress
     end
   end
 
+  // HEADER RECORD REGISTER
+  // The tracker keeps one early decision per connection, so a header record
+  // is held until every completion record queued ahead of it has been taken.
+  // A record of the same pass counts only when the header is a new PDU's,
+  // since the open PDU's own record may follow its header.
+  logic       hdr_gclk;
+  logic       hdr_full;
+  logic [1:0] hdr_block;
+  logic [1:0] hdr_ahead;
+  logic       hdr_taken;
+  hdr_rec_t   hdr_q;
+  logic       hdr_hdgst;
+  logic       hdr_late_q;
+
+  assign hdr_valid = hdr_full && (hdr_block == 2'd0) && !hdr_late_q;
+  assign hdr_taken = hdr_valid && hdr_ready;
+  assign hdr_space = !hdr_full || hdr_taken;
+  assign hdr_ahead = cq_pos + 2'(cpl_push && hdr_new);
+
+  rxv_clock_gate u_hdr_gate (
+    .clk     (clk),
+    .enable  (hdr_space),
+    .scan_en (scan_en),
+    .gclk    (hdr_gclk)
+  );
+
+  // A header digest that ends in a word after the header's start is compared
+  // a cycle later, so its result is written into the held record then, and
+  // the record waits for it.
+  always_ff @(posedge hdr_gclk) begin
+    hdr_q <= hdr_d;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hdr_space) begin
+      hdr_hdgst <= hdr_d.hdgst_ok;
+    end else if (hdr_late_q) begin
+      hdr_hdgst <= dg_h_match;
+    end
+  end
+
+  always_comb begin
+    hdr = hdr_q;
+    hdr.hdgst_ok = hdr_hdgst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hdr_full <= 1'b0;
+      hdr_block <= '0;
+      hdr_late_q <= 1'b0;
+    end else begin
+      hdr_full <= hdr_push || (hdr_full && !hdr_taken);
+      hdr_late_q <= hdr_push && hdr_late;
+      if (hdr_push) begin
+        hdr_block <= hdr_ahead;
+      end else if (cq_pop && (hdr_block != 2'd0)) begin
+        hdr_block <= hdr_block - 2'd1;
+      end
+    end
+  end
+
   // TEARDOWN DONE
-  // Pulsed once the teardown's record has been taken and its state write has
-  // landed.
+  // Pulsed once the teardown's record has been taken, its state write has
+  // landed and every header record ahead of it has gone to admission, which
+  // starts the credit sweep only after those headers.
   logic td_active;
   logic td_wait_cpl;
   logic td_wait_wb;
+  logic td_wait_hdr;
 
-  assign td_done = td_active && !td_wait_cpl && !td_wait_wb;
+  assign td_done = td_active && !td_wait_cpl && !td_wait_wb && !td_wait_hdr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       td_active <= 1'b0;
       td_wait_cpl <= 1'b0;
       td_wait_wb <= 1'b0;
+      td_wait_hdr <= 1'b0;
     end else if (td_commit) begin
       td_active <= 1'b1;
       td_wait_cpl <= td_has_cpl;
       td_wait_wb <= 1'b1;
+      td_wait_hdr <= hdr_full && !hdr_taken;
     end else begin
       if (td_done) begin
         td_active <= 1'b0;
@@ -550,6 +620,9 @@ module rxv_ingress
       end
       if (td_landed) begin
         td_wait_wb <= 1'b0;
+      end
+      if (hdr_taken) begin
+        td_wait_hdr <= 1'b0;
       end
     end
   end
@@ -566,10 +639,18 @@ module rxv_ingress
   // CHECKS
   // A record whose data digest is being compared waits for its write request.
   assert property (@(posedge clk) disable iff (rst)
-    check_q |-> cq_wait[check_pos_q] && !(cq_pop && !check_pos_q));
+    check_q |-> cq_wait[check_pos_q]);
 
   // One teardown at a time.
   assert property (@(posedge clk) disable iff (rst)
     td_commit |-> !td_active);
+
+  // Completion records held ahead of the header record are all still queued,
+  // so none of them can be on its way to the tracker when the header leaves.
+  assert property (@(posedge clk) disable iff (rst)
+    hdr_full |-> (hdr_block <= cq_count));
+
+  assert property (@(posedge clk) disable iff (rst)
+    hdr_valid && !hdr_ready |=> hdr_valid && $stable(hdr));
 
 endmodule

@@ -12,26 +12,24 @@ module rxv_parse
   input  item_t             pin,
   input  logic              s3_due,         // the item behind opens a segment or is a command
   input  logic              s3_open,        // and will own the live state
+  input  logic              s3_more,        // the item behind goes on with this segment, with lanes
   input  logic [7:0]        s3_conn,
   input  logic [5:0]        s3_lo,
+  input  logic [63:0]       s3_lo_hot,      // the same lane, one-hot
   input  logic              p_load,         // the item behind enters now
   output logic              done,           // the item leaves after this pass
 
   // LANE FACTS
-  input  logic [63:0]       odd_plen,
-  input  logic [63:0]       odd_head,
-  input  logic [63:0]       hlen24,
-  input  logic [63:0]       pdo24,
-  input  logic [63:0]       pdo28,
+  input  lane_facts_t       facts,
 
   // DIGEST
   output logic [31:0]       dg_r_in,
   output logic              dg_fresh,
   output logic              dg_advance,
   output logic [63:0]       dg_h_end,
-  output logic              dg_h_start,
+  input  logic              dg_h_match,     // check of the open PDU's header run in the cycle before
+  input  logic [63:0]       dg_h_fits,
   output logic [63:0]       dg_s_lane,
-  input  logic              dg_h_match,
   output logic [63:0]       dg_d_end,
   output logic              dg_d_start,
   output logic [63:0]       dg_v_lane,
@@ -52,8 +50,11 @@ module rxv_parse
   output logic              wb_push_td,
 
   // RECORDS AND EVENTS
-  input  logic              out_space,      // every output register can take a push
+  input  logic              out_space,      // every other output register can take a push
+  input  logic              hdr_space,      // the header record register can take a push
   output logic              hdr_push,
+  output logic              hdr_new,        // the header is of a PDU that starts in this pass
+  output logic              hdr_late,       // its digest result follows a cycle later
   output hdr_rec_t          hdr_out,
   output logic              cpl_push,
   output cpl_rec_t          cpl_out,
@@ -121,6 +122,7 @@ module rxv_parse
   logic       commit;
   logic       final_pass;
   logic [5:0] next_lo;
+  logic [63:0] next_lo_hot;
   logic       pass_normal;
   logic       pass_dec_b;
 
@@ -134,11 +136,17 @@ module rxv_parse
     end
   end
 
+  // The start lane is also kept one-hot, since it selects among the lanes of
+  // the word at once.
+  logic [63:0] lo_hot_q;
+
   always_ff @(posedge clk) begin
     if (p_load) begin
       lo_q <= s3_lo;
+      lo_hot_q <= s3_lo_hot;
     end else if (commit) begin
       lo_q <= next_lo;
+      lo_hot_q <= next_lo_hot;
     end
   end
 
@@ -163,30 +171,35 @@ module rxv_parse
   assign ls_updates = !is_beat || pin.open;
 
   // Item whose state is due: the one entering now, or the one waiting here.
+  // One waits here only for a late read result, and no pass commits then.
   logic        due_enter;
   logic        due_wait;
   logic        due;
   logic [7:0]  due_conn;
   logic        due_open;
-  logic        after_valid;
-  logic [7:0]  after_conn;
+  logic        live_match;
   conn_state_t fill_state;
   rems_t       fill_rems;
+  logic        enter_fill;
+  logic        use_fill;
 
   assign due_enter = p_load && s3_due;
-  assign due_wait = pin_valid && !loaded_q && !p_load;
+  assign due_wait = pin_valid && !loaded_q;
   assign due = (due_enter || due_wait) && res_avail;
-  assign due_conn = due_enter ? s3_conn : pin.conn;
-  assign due_open = due_enter ? s3_open : ls_updates;
-  assign after_valid = ls_valid || (commit && ls_updates);
-  assign after_conn = (commit && ls_updates) ? pin.conn : ls_conn;
+  assign due_conn = due_wait ? pin.conn : s3_conn;
+  assign due_open = due_wait ? ls_updates : s3_open;
+  assign live_match = ls_valid && (ls_conn == due_conn);
 
+  // The newest copy of the due connection's state: the live state, a queued
+  // write-back, or the read result. A pass that updates the live state of
+  // that same connection hands over its own next state instead, which the
+  // register takes as it would after any pass.
   always_comb begin
     fill_state = res_state;
     fill_rems = rems_of(res_state.word, res_state.last_at, res_state.hend_at[8:6], res_state.rec_at[8:6], res_state.data_at[8:6]);
-    if (after_valid && (after_conn == due_conn)) begin
-      fill_state = (commit && ls_updates) ? st_next : ls_q;
-      fill_rems = (commit && ls_updates) ? rem_next : rem_q;
+    if (live_match) begin
+      fill_state = ls_q;
+      fill_rems = rem_q;
     end else if ((wb_count == 2'd2) && (wb_conn[1] == due_conn)) begin
       fill_state = wb_state[1];
       fill_rems = rems_of(wb_state[1].word, wb_state[1].last_at, wb_state[1].hend_at[8:6], wb_state[1].rec_at[8:6], wb_state[1].data_at[8:6]);
@@ -196,8 +209,21 @@ module rxv_parse
     end
   end
 
+  // Only the pass outcome arrives late, so it enters the select last.
+  assign enter_fill = s3_due && res_avail && s3_open;
   assign ls_fill = due && due_open;
-  assign ls_load = ls_fill || (commit && ls_updates);
+
+  always_comb begin
+    if (due_wait) begin
+      use_fill = res_avail && ls_updates;
+    end else if (!pin_valid) begin
+      use_fill = enter_fill;
+    end else begin
+      use_fill = commit && final_pass && enter_fill && !(live_match && ls_updates);
+    end
+  end
+
+  assign ls_load = use_fill || (commit && ls_updates);
   assign res_pop = due;
 
   rxv_clock_gate u_ls_gate (
@@ -207,13 +233,27 @@ module rxv_parse
     .gclk    (ls_gclk)
   );
 
+  // The open PDU's lanes again: the header digest and data lanes for the
+  // digest's selects only, so that these registers sit by the digest, and
+  // its last lane one-hot, which every boundary select needs at once.
+  logic [5:0]  dg_hend_lane;
+  logic [5:0]  dg_data_lane;
+  logic [63:0] end_hot_q;
+  logic [63:0] end_hot_next;
+
   always_ff @(posedge ls_gclk) begin
-    if (ls_fill) begin
+    if (use_fill) begin
       ls_q <= fill_state;
       rem_q <= fill_rems;
+      dg_hend_lane <= fill_state.hend_at[5:0];
+      dg_data_lane <= fill_state.data_at[5:0];
+      end_hot_q <= 64'h1 << fill_state.last_at[5:0];
     end else begin
       ls_q <= st_next;
       rem_q <= rem_next;
+      dg_hend_lane <= st_next.hend_at[5:0];
+      dg_data_lane <= st_next.data_at[5:0];
+      end_hot_q <= end_hot_next;
     end
   end
 
@@ -270,7 +310,6 @@ module rxv_parse
   logic       a_hend_word;
   logic       a_rec;
   logic       a_dstart;
-  logic       a_hstart;
   logic       a_cap;
   logic       dec_a;
 
@@ -285,74 +324,56 @@ module rxv_parse
               && (((rem_q.rec == 3'(advance)) && (st.rec_at[5:0] <= hi)) || a_end);
   assign a_dstart = pdu && framed && live && st.drun_ok && (rem_q.data == 3'(advance))
                  && (st.data_at[5:0] >= lo_p) && (st.data_at[5:0] <= hi);
-  assign a_hstart = pdu && framed && live && !st.hrun_begun;
   // Byte positions are kept as lanes: the pass starts before byte 20 of the
   // PDU, and takes its byte 7, by compares against the start lane.
   assign a_cap = pdu && near && (at_word < (7'(sl) + 7'd20));
   assign dec_a = pdu && !framed && near && ({st.word[0] ^ advance, hi} >= (7'(sl) + 7'd7));
 
   // NEXT PDU
-  logic [63:0] hflag_at;
-  logic [63:0] dflag_at;
-
-  always_comb begin
-    hflag_at = '0;
-    dflag_at = '0;
-    for (int k = 0; k < 63; k++) begin
-      hflag_at[k] = pin.data[8 * (k + 1)];
-      dflag_at[k] = pin.data[8 * (k + 1) + 1];
-    end
-  end
-
-  logic [6:0] s7;
   logic [5:0] s;
   logic       b_exists;
   logic       b_plen_in;
   logic       b_hflag;
-  logic       b_dflag;
   logic       b_pdo28;
   logic       b_odd;
   logic       b_rec;
   logic       b_hchk;
   logic       b_dhere;
+  logic       b_drun;
   logic       b_simple;
 
-  assign s7 = pdu ? rem_q.next_lane : 7'(lo_p);
-  assign s = s7[5:0];
+  assign s = pdu ? rem_q.next_lane[5:0] : lo_p;
 
   // The boundary lane drives many selects, so they are AND-ORs of its
   // one-hot form, decoded from each of the two registers it comes from.
   logic [63:0] s_hot;
-  logic [63:0] sl_hot;
   logic [63:0] next_hot;
   logic [63:0] lo_hot;
 
-  assign next_hot = (64'h1 << rem_q.next_lane[5:0]) & {64{!rem_q.next_lane[6]}};
-  assign lo_hot = 64'h1 << lo_p;
+  assign next_hot = end_hot_q << 1;
+  assign lo_hot = lo_hot_q;
   assign s_hot = pdu ? next_hot : lo_hot;
-  assign sl_hot = 64'h1 << sl;
 
   // Lane facts at both possible boundaries, taken apart from the choice
   // between them, which comes later.
-  function automatic logic pick(input logic [63:0] facts, input logic open_pdu,
+  function automatic logic pick(input logic [63:0] at_lane, input logic open_pdu,
                                 input logic [63:0] at_next, input logic [63:0] at_lo);
-    return open_pdu ? ((facts & at_next) != '0) : ((facts & at_lo) != '0);
+    return open_pdu ? ((at_lane & at_next) != '0) : ((at_lane & at_lo) != '0);
   endfunction
 
   function automatic logic [63:0] turn(input logic [63:0] hot, input int by);
     return (hot << by) | (hot >> (64 - by));
   endfunction
 
-  assign b_exists = (!pdu || a_end) && (s7 <= 7'(hi));
-  assign b_plen_in = (7'(s) + 7'd7) <= 7'(hi);
-  assign b_hflag = ((7'(s) + 7'd1) <= 7'(hi)) && pick(hflag_at, pdu, next_hot, lo_hot);
-  assign b_dflag = ((7'(s) + 7'd1) <= 7'(hi)) && pick(dflag_at, pdu, next_hot, lo_hot);
-  assign b_odd = b_plen_in && pick(odd_plen | odd_head, pdu, next_hot, lo_hot);
-  assign b_pdo28 = pick(pdo28, pdu, next_hot, lo_hot);
-  assign b_rec = pick(hlen24, pdu, next_hot, lo_hot) && ((7'(s) + 7'd23 + (b_hflag ? 7'd4 : 7'd0)) <= 7'(hi));
-  assign b_hchk = b_rec && b_hflag;
-  assign b_dhere = b_dflag && pick(pdo24 | pdo28, pdu, next_hot, lo_hot)
-                && ((7'(s) + (b_pdo28 ? 7'd28 : 7'd24)) <= 7'(hi));
+  assign b_exists = (!pdu || a_end) && ((pdu ? rem_q.next_lane : 7'(lo_p)) <= 7'(hi));
+  assign b_plen_in = pick(facts.plen_in, pdu, next_hot, lo_hot);
+  assign b_hflag = pick(facts.hflag, pdu, next_hot, lo_hot);
+  assign b_odd = pick(facts.odd, pdu, next_hot, lo_hot);
+  assign b_pdo28 = pick(facts.pdo28, pdu, next_hot, lo_hot);
+  assign b_rec = pick(facts.rec, pdu, next_hot, lo_hot);
+  assign b_hchk = pick(facts.hchk, pdu, next_hot, lo_hot);
+  assign b_dhere = pick(facts.dhere, pdu, next_hot, lo_hot);
+  assign b_drun = pick(facts.drun, pdu, next_hot, lo_hot);
   assign b_simple = b_exists && !b_odd && !a_cap && !(b_rec && a_rec)
                  && !(b_hchk && a_hend) && !(b_dhere && a_dstart);
 
@@ -467,13 +488,59 @@ module rxv_parse
   logic        mb_bad;
   logic        mk_bad;
 
+  // DECODE OF THE OPEN PDU
+  // Its bytes 1 to 7 lie at the end of the word before, already held, and in
+  // the first lanes of this word, so a small select takes them. When they
+  // all lie in one resumed word instead, the pass waits a cycle and takes
+  // them from a register.
+  logic [7:1][7:0] dec_bytes;
+  logic [7:1][7:0] dec_bytes_q;
+  logic            dec_wrap;
+  logic            dec_retry;
+  logic            dec_waited;
+  logic [2:0]      sl_low;
+
+  assign dec_wrap = at_word[6];
+  assign sl_low = sl[2:0];
+  assign dec_retry = active && dec_a && !dec_wrap && !dec_waited;
+
+  always_comb begin
+    for (int k = 1; k < 8; k++) begin
+      dec_bytes[k] = held[k];
+      for (int j = 1; j < 8; j++) begin
+        if ((j + k >= 8) && (sl_low == 3'(j))) begin
+          dec_bytes[k] = pin.data[8 * (j + k - 8) +: 8];
+        end
+      end
+      if (dec_waited) begin
+        dec_bytes[k] = dec_bytes_q[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < 8; k++) begin
+      dec_bytes_q[k] <= a_bytes[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_waited <= 1'b0;
+    end else if (commit) begin
+      dec_waited <= 1'b0;
+    end else if (dec_retry && pin_valid && loaded_q) begin
+      dec_waited <= 1'b1;
+    end
+  end
+
   rxv_pdu_marks u_marks_open (
     .start_lane (sl),
-    .hdgstf     (a_bytes[1][0]),
-    .ddgstf     (a_bytes[1][1]),
-    .hlen       (a_bytes[2]),
-    .pdo        (a_bytes[3]),
-    .plen       ({a_bytes[7], a_bytes[6], a_bytes[5], a_bytes[4]}),
+    .hdgstf     (dec_bytes[1][0]),
+    .ddgstf     (dec_bytes[1][1]),
+    .hlen       (dec_bytes[2]),
+    .pdo        (dec_bytes[3]),
+    .plen       ({dec_bytes[7], dec_bytes[6], dec_bytes[5], dec_bytes[4]}),
     .last_at    (ma_last_at),
     .hend_at    (ma_hend_at),
     .rec_at     (ma_rec_at),
@@ -547,22 +614,63 @@ module rxv_parse
   logic       page_wait;
   logic       b_short;
 
-  assign avail = pg_avail[0] ? (pg_avail[1] ? 2'd2 : 2'd1) : 2'd0;
+  // PAGES ON OFFER
+  // Takes leave from a register, so the allocator shows a take of this pass
+  // only in the next cycle. The pages behind it are all that is known then,
+  // and a pass that needs more waits for that cycle rather than drop.
+  logic [1:0] take_q;
+  logic       take_hides;
+  logic [7:0] offer0;
+  logic [7:0] offer1;
+
+  assign take_hides = take_q[0];
+  assign offer0 = take_q[0] ? pg_page[1] : pg_page[0];
+  assign offer1 = pg_page[1];
+
+  always_comb begin
+    if (take_q[1]) begin
+      avail = 2'd0;
+    end else if (take_q[0]) begin
+      avail = pg_avail[1] ? 2'd1 : 2'd0;
+    end else begin
+      avail = pg_avail[0] ? (pg_avail[1] ? 2'd2 : 2'd1) : 2'd0;
+    end
+  end
+
+  // PAGE TAKEN AHEAD
+  // Inside a segment the PDU that is open after the pass has its next word in
+  // the next beat, so the page that word wraps onto is taken and linked one
+  // pass early. The last beat of a segment then takes no page for a PDU that
+  // goes on, and its take does not hide the pages that the first beat of the
+  // next segment may need.
+  logic       pre_q;
+  logic [7:0] pre_page;
+  logic       a_need;
+  logic       a_uses;
+  logic       a_from_pre;
+  logic       pre_take;
+  logic       pre_a;
+  logic       pre_b;
+  logic [1:0] next_bank;
+
   assign a_bank = st.paged ? (st.start_bank + word_c[1:0]) : (last_bank_q + 2'd1);
   assign a_writes = a_pass && live && (fresh || !st.paged);
   assign a_newpage = a_writes && (!st.paged || (advance && (a_bank == 2'd0)));
+  assign a_from_pre = a_newpage && pre_q;
+  assign a_need = a_newpage && !pre_q;
   assign b_newpage = pass_normal && b_simple;
   // While pages are on their way back the pass waits for as many as it may
   // take, decided early from the boundary alone.
-  assign page_wait = pg_wait_helps && ((2'(a_newpage) + 2'(active && !dec_a && b_exists)) > avail);
-  assign a_gets = a_newpage && (avail != 2'd0);
-  assign a_drop = a_newpage && !a_gets;
-  assign b_gets = b_newpage && (avail > 2'(a_gets));
+  assign page_wait = (pg_wait_helps || take_hides) && ((2'(a_need) + 2'(active && !dec_a && b_exists)) > avail);
+  assign a_uses = a_need && (avail != 2'd0);
+  assign a_gets = a_from_pre || a_uses;
+  assign a_drop = a_need && (avail == 2'd0);
+  assign b_gets = b_newpage && (avail > 2'(a_uses));
   assign b_drop_need = b_newpage && !b_gets;
   assign a_has_cpl = (a_end && live && !a_drop) || a_drop;
   // A new PDU that may find no page waits for the next pass when the open
   // PDU ends in this one, so a pass never has two completion records.
-  assign b_short = avail < (2'(a_newpage) + 2'd1);
+  assign b_short = avail < (2'(a_need) + 2'd1);
   assign b_go = b_newpage && !(a_end && b_short);
   assign b_drop = b_go && b_drop_need;
   assign b_staged = b_go && b_gets;
@@ -571,57 +679,103 @@ module rxv_parse
 
   logic [7:0] a_page;
   logic [7:0] b_page;
-
-  assign a_page = a_gets ? pg_page[0] : st.cur_page;
-  assign b_page = a_gets ? pg_page[1] : pg_page[0];
-
-  // DIGEST CONTROLS
-  logic b_drun;
-
-  // With a 24-byte header and PDO 24 or 28 in the first word, and PLEN of 64
-  // or more, the data run is valid unless a header digest sits under PDO 24.
-  assign b_drun = b_dhere && (b_pdo28 || !b_hflag);
-  assign dg_r_in = st.residue;
-  assign dg_fresh = fresh;
-  assign dg_advance = advance;
-  assign dg_h_start = a_hend_word ? a_hstart : 1'b1;
-  assign dg_s_lane = a_hstart ? sl_hot : s_hot;
-  assign dg_h_end = a_hend_word ? (64'h1 << st.hend_at[5:0]) : turn(s_hot, 27);
-  assign dg_d_start = a_dstart;
-  assign dg_v_lane = a_dstart ? (64'h1 << st.data_at[5:0]) : (b_pdo28 ? turn(s_hot, 28) : turn(s_hot, 24));
-  assign dg_d_end = 64'h1 << end_lane;
+  logic [7:0] a_first_page;
+  logic [1:0] a_start_bank;
 
   always_comb begin
+    a_page = st.cur_page;
+    if (a_from_pre) begin
+      a_page = pre_page;
+    end else if (a_uses) begin
+      a_page = offer0;
+    end
+  end
+
+  assign b_page = a_uses ? offer1 : offer0;
+  assign a_first_page = st.paged ? st.first_page : a_page;
+  assign a_start_bank = st.paged ? st.start_bank : a_bank;
+
+  // Either the open PDU or the new one goes on into the next beat of the
+  // segment, onto bank 0. A new PDU that starts simple with its PLEN in the
+  // word is 64 bytes or more, so it reaches the next word. A pass with no
+  // boundary takes at most one page of its own, and a new PDU that starts in
+  // bank 3 comes after an open PDU that stays on its page, so no pass takes
+  // more than two.
+  assign next_bank = a_start_bank + word_c[1:0] + 2'd1;
+  assign pre_a = s3_more && a_pass && live && framed && !a_end && a_staged
+              && (st.paged || a_gets) && (rem_q.last > 9'(advance)) && (next_bank == 2'd0);
+  assign pre_b = s3_more && b_staged && b_plen_in && (b_bank == 2'd3);
+  assign pre_take = (pre_a || pre_b) && (avail > (2'(a_uses) + 2'(b_staged)));
+
+  // DIGEST CONTROLS
+  // With a 24-byte header and PDO 24 or 28 in the first word, and PLEN of 64
+  // or more, the data run is valid unless a header digest sits under PDO 24.
+  // A decode pass already folds its word into the new PDU's run, so the word
+  // is not fresh for the digest in the full pass that follows.
+  assign dg_r_in = st.residue;
+  assign dg_fresh = fresh && !created_q;
+  assign dg_advance = advance;
+  assign dg_s_lane = s_hot;
+  assign dg_h_end = 64'h1 << dg_hend_lane;
+  assign dg_d_start = a_dstart;
+  assign dg_v_lane = a_dstart ? (64'h1 << dg_data_lane) : (b_pdo28 ? turn(s_hot, 28) : turn(s_hot, 24));
+  assign dg_d_end = end_hot_q;
+
+  // The residue is kept only by a pass that opens or decodes a PDU, or goes
+  // on with one, and a boundary in the pass rules out the last, so it picks
+  // the run. A decode pass keeps the header run for the check that follows.
+  always_comb begin
     dg_r_pick = 2'd0;
-    if (b_go) begin
-      dg_r_pick = b_drun ? 2'd2 : 2'd1;
+    if (b_exists) begin
+      dg_r_pick = (b_drun && b_simple) ? 2'd2 : 2'd1;
     end else if (a_dstart) begin
       dg_r_pick = 2'd2;
-    end else if (a_hstart) begin
-      dg_r_pick = 2'd1;
     end
   end
 
   // DIGEST RESULTS
   logic a_hdgst_ok;
   logic a_ddgst_ok;
+  logic b_hmatch;
   logic b_hdgst_ok;
+
+  // The open PDU's header check is compared a cycle after its pass. A
+  // header record sent in that pass takes the result then. A check whose
+  // record comes in a later pass (a header shorter than 16 bytes) holds its
+  // pass for a cycle, so the state keeps the result.
+  logic a_hlate;
+  logic h_retry;
+  logic h_waited;
 
   always_comb begin
     a_hdgst_ok = 1'b1;
+    a_hlate = 1'b0;
     if (a_bytes[1][0]) begin
       a_hdgst_ok = 1'b0;
       if (st.hrun_ok && st.hcheck_done) begin
         a_hdgst_ok = st.hdgst_ok;
       end else if (a_hend) begin
-        a_hdgst_ok = dg_h_match;
+        a_hlate = 1'b1;
       end
+    end
+  end
+
+  assign h_retry = a_pass && a_hend && live && !a_rec && !h_waited;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h_waited <= 1'b0;
+    end else if (commit) begin
+      h_waited <= 1'b0;
+    end else if (h_retry && pin_valid && loaded_q) begin
+      h_waited <= 1'b1;
     end
   end
 
   assign a_ddgst_ok = !a_bytes[1][1];
   assign dg_d_hold = commit && a_cpl && !a_drop && a_bytes[1][1] && st.drun_ok;
-  assign b_hdgst_ok = !b_hflag || dg_h_match;
+  assign b_hmatch = pick(dg_h_fits, pdu, next_hot, lo_hot);
+  assign b_hdgst_ok = !b_hflag || b_hmatch;
 
   // HEADER RECORD
   logic     a_hdr_push;
@@ -631,11 +785,13 @@ module rxv_parse
   assign a_hdr_push = a_pass && a_rec && !a_drop;
   assign b_hdr_push = b_go && b_rec && !b_drop;
 
+  // The open PDU's header is known to go out well before the new PDU's, so
+  // it picks the fields.
   always_comb begin
     hdr_d.conn = pin.conn;
     hdr_d.epoch = pin.epoch;
     hdr_d.cfg = st.cfg;
-    if (b_hdr_push) begin
+    if (!a_hdr_push) begin
       hdr_d.ptype = b_bytes[0];
       hdr_d.flags = b_bytes[1];
       hdr_d.hlen = b_bytes[2];
@@ -693,36 +849,40 @@ module rxv_parse
     return 16'h0;
   endfunction
 
+  // A pass with a PDU open has records of that PDU only, and one without
+  // has records of the new PDU only, so the open state picks the header bytes
+  // ahead of the record's kind.
   always_comb begin
     cpl_d.conn = pin.conn;
     cpl_d.epoch = pin.epoch;
-    cpl_d.ptype = a_bytes[0];
-    cpl_d.last_pdu = a_bytes[1][2];
-    cpl_d.cid = cid_of(a_bytes[0], a_bytes[11:8]);
-    cpl_d.ttag = ttag_of(a_bytes[0], a_bytes[11:10])[9:0];
-    cpl_d.datao = {a_bytes[15], a_bytes[14], a_bytes[13], a_bytes[12]};
-    cpl_d.start_lane = sl;
-    cpl_d.pdo = a_pdo;
-    cpl_d.pay_len = pay_len_of(a_bytes[0], a_pdo, a_icd, {a_bytes[17], a_bytes[16]});
-    cpl_d.first_page = st.first_page;
-    cpl_d.last_page = st.cur_page;
-    cpl_d.start_bank = st.start_bank;
-    cpl_d.words = words_before;
-    cpl_d.expect_decision = st.hdr_sent;
     cpl_d.ddgst_ok = 1'b0;
-    cpl_d.early = RSN_FENCED;
-    if (a_cpl && !a_drop) begin
-      cpl_d.first_page = st.paged ? st.first_page : a_page;
+    if (pdu) begin
+      cpl_d.ptype = a_bytes[0];
+      cpl_d.last_pdu = a_bytes[1][2];
+      cpl_d.cid = cid_of(a_bytes[0], a_bytes[11:8]);
+      cpl_d.ttag = ttag_of(a_bytes[0], a_bytes[11:10])[9:0];
+      cpl_d.datao = {a_bytes[15], a_bytes[14], a_bytes[13], a_bytes[12]};
+      cpl_d.start_lane = sl;
+      cpl_d.pdo = a_pdo;
+      cpl_d.pay_len = pay_len_of(a_bytes[0], a_pdo, a_icd, {a_bytes[17], a_bytes[16]});
+      // Without a page taken in the pass these are the state's own, and with
+      // no page at all the record stages no word.
+      cpl_d.first_page = a_first_page;
       cpl_d.last_page = a_page;
-      cpl_d.start_bank = st.paged ? st.start_bank : a_bank;
-      cpl_d.words = word_c + 9'd1;
-      cpl_d.expect_decision = st.hdr_sent || a_hdr_push;
-      cpl_d.ddgst_ok = a_ddgst_ok;
-      cpl_d.early = RSN_PASS;
-    end else if (a_cpl) begin
-      cpl_d.words = st.paged ? word_c : 9'd0;
-      cpl_d.early = RSN_NOSPACE;
-    end else if (b_cpl || (dec_fault && dec_b)) begin
+      cpl_d.start_bank = a_start_bank;
+      cpl_d.words = words_before;
+      cpl_d.expect_decision = st.hdr_sent;
+      cpl_d.early = dec_fault ? RSN_FRAMING : RSN_FENCED;
+      if (a_cpl && !a_drop) begin
+        cpl_d.words = word_c + 9'd1;
+        cpl_d.expect_decision = st.hdr_sent || a_hdr_push;
+        cpl_d.ddgst_ok = a_ddgst_ok;
+        cpl_d.early = RSN_PASS;
+      end else if (a_cpl) begin
+        cpl_d.words = st.paged ? word_c : 9'd0;
+        cpl_d.early = RSN_NOSPACE;
+      end
+    end else begin
       cpl_d.ptype = b_bytes[0];
       cpl_d.last_pdu = b_bytes[1][2];
       cpl_d.cid = cid_of(b_bytes[0], b_bytes[11:8]);
@@ -737,8 +897,6 @@ module rxv_parse
       cpl_d.words = '0;
       cpl_d.expect_decision = 1'b0;
       cpl_d.early = b_cpl ? RSN_NOSPACE : RSN_FRAMING;
-    end else if (dec_fault) begin
-      cpl_d.early = RSN_FRAMING;
     end
   end
 
@@ -763,12 +921,65 @@ module rxv_parse
     wr_out[1] = a_staged ? b_target : '0;
   end
 
-  assign pg_take[0] = commit && (a_gets || b_staged);
-  assign pg_take[1] = commit && a_gets && b_staged;
-  assign pg_link_valid[0] = commit && a_gets && st.paged;
-  assign pg_link_valid[1] = 1'b0;
-  assign pg_link_from[0] = st.cur_page;
-  assign pg_link_from[1] = '0;
+  // Takes and links of a pass go out from registers. The page taken ahead
+  // follows the pass's own pages and links from the page of the word before
+  // it. The pages are registered as they are and chosen behind the
+  // registers, away from the late pass outcome.
+  logic       pre_now;
+  logic [1:0] link_q;
+  logic       link_a_q;
+  logic       link_b_q;
+  logic [7:0] cur_page_q;
+  logic [7:0] a_page_q;
+  logic [7:0] b_page_q;
+  logic [7:0] pre_from;
+
+  assign pre_now = commit && pre_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_q <= '0;
+      link_q <= '0;
+      pre_q <= 1'b0;
+    end else begin
+      take_q[0] <= commit && (a_uses || b_staged || pre_take);
+      take_q[1] <= commit && ((a_uses && b_staged) || ((a_uses || b_staged) && pre_take));
+      link_q[0] <= commit && ((a_uses && st.paged) || (!a_uses && !b_staged && pre_take));
+      link_q[1] <= commit && (a_uses || b_staged) && pre_take;
+      if (commit) begin
+        pre_q <= pre_now;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_a_q <= a_uses;
+    link_b_q <= pre_b;
+    cur_page_q <= st.cur_page;
+    a_page_q <= a_page;
+    b_page_q <= b_page;
+  end
+
+  assign pre_from = link_b_q ? b_page_q : a_page_q;
+  assign pg_take = take_q;
+  assign pg_link_valid = link_q;
+  assign pg_link_from = {pre_from, link_a_q ? cur_page_q : pre_from};
+
+  // The page taken ahead is the first one past the pass's own. It is used by
+  // the next pass that commits, so the offer is kept from every commit.
+  logic       pre_second_q;
+  logic [7:0] offer0_q;
+  logic [7:0] offer1_q;
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      pre_second_q <= a_uses || b_staged;
+      offer0_q <= offer0;
+      offer1_q <= offer1;
+    end
+  end
+
+  assign pre_page = pre_second_q ? offer1_q : offer0_q;
 
   // NEXT STATE
   // After a pass the live state holds the PDU that is open at its end.
@@ -778,10 +989,18 @@ module rxv_parse
   conn_state_t d_next;
   conn_state_t c_next;
 
-  function automatic conn_state_t with_header(input conn_state_t base, input logic [19:0][7:0] b,
-                                              input logic is_framed);
-    conn_state_t r;
-    r = base;
+  // Header fields as the state holds them: bytes 2 to 7 stand in the fields
+  // of bytes 8 to 15 until PLEN is in.
+  typedef struct packed {
+    logic [7:0]  ptype;
+    logic [7:0]  flags;
+    logic [31:0] id_bytes;
+    logic [31:0] datao;
+    logic [17:0] datal;
+  } hdr_fields_t;
+
+  function automatic hdr_fields_t header_fields(input logic [19:0][7:0] b, input logic is_framed);
+    hdr_fields_t r;
     r.ptype = b[0];
     r.flags = b[1];
     if (is_framed) begin
@@ -796,13 +1015,20 @@ module rxv_parse
     return r;
   endfunction
 
+  function automatic conn_state_t with_header(input conn_state_t base, input logic [19:0][7:0] b,
+                                              input logic is_framed);
+    conn_state_t r;
+    r = base;
+    {r.ptype, r.flags, r.id_bytes, r.datao, r.datal} = header_fields(b, is_framed);
+    return r;
+  endfunction
+
   always_comb begin
     idle_next = st;
     idle_next.pdu = 1'b0;
     idle_next.live = 1'b0;
     idle_next.framed = 1'b0;
     idle_next.paged = 1'b0;
-    idle_next.hrun_begun = 1'b0;
     idle_next.hcheck_done = 1'b0;
     idle_next.hdr_sent = 1'b0;
 
@@ -815,7 +1041,6 @@ module rxv_parse
       a_next.first_page = a_page;
       a_next.start_bank = a_bank;
     end
-    a_next.hrun_begun = st.hrun_begun || a_hstart;
     a_next.hcheck_done = st.hcheck_done || a_hend;
     a_next.hdgst_ok = a_hend ? dg_h_match : st.hdgst_ok;
     a_next.hdr_sent = st.hdr_sent || a_hdr_push;
@@ -826,10 +1051,9 @@ module rxv_parse
     b_next.live = !b_drop;
     b_next.framed = b_plen_in;
     b_next.paged = b_staged;
-    b_next.hrun_begun = 1'b1;
     b_next.hrun_ok = mb_hrun_ok;
     b_next.hcheck_done = b_hchk;
-    b_next.hdgst_ok = dg_h_match;
+    b_next.hdgst_ok = b_hmatch;
     b_next.hdr_sent = b_hdr_push;
     b_next.drun_ok = mb_drun_ok;
     b_next.start_lane = s;
@@ -911,7 +1135,6 @@ module rxv_parse
   // The cases known early are merged first; the new PDU and the decode pass,
   // which wait for the boundary checks, choose last.
   conn_state_t base_next;
-  rems_t       base_rems;
   logic        take_b;
   logic        take_d;
 
@@ -920,12 +1143,10 @@ module rxv_parse
 
   always_comb begin
     base_next = st;
-    base_rems = rem_q;
     if (is_cmd) begin
       base_next = c_next;
     end else if (active && pdu && !a_end) begin
       base_next = a_next;
-      base_rems = a_rems;
     end else if (active) begin
       base_next = idle_next;
     end
@@ -934,17 +1155,89 @@ module rxv_parse
     end
   end
 
+  conn_state_t kind_next;
+
   always_comb begin
-    st_next = base_next;
-    rem_next = base_rems;
+    kind_next = base_next;
     if (take_d) begin
-      st_next = d_next;
-      rem_next = d_rems;
+      kind_next = d_next;
     end
     if (take_b) begin
-      st_next = b_next;
-      st_next.partial = base_next.partial;
+      kind_next = b_next;
+      kind_next.partial = base_next.partial;
+    end
+  end
+
+  // WIDE FIELDS
+  // The header fields, positions, residue and pages matter only while a PDU
+  // is open. They take the new PDU's values whenever the pass holds a
+  // boundary and the open PDU's otherwise, which the boundary alone decides,
+  // so the late choice of the pass kind steers only the flags. A command or
+  // an inactive pass keeps them, and a decode of the open PDU keeps its word,
+  // residue and pages.
+  logic        keep_wide;
+  hdr_fields_t a_fields;
+  hdr_fields_t b_fields;
+
+  assign keep_wide = is_cmd || !active;
+  assign a_fields = header_fields(a_bytes, framed || dec_a);
+  assign b_fields = header_fields(b_bytes, b_plen_in);
+
+  always_comb begin
+    st_next = kind_next;
+    st_next.cfg = st.cfg;
+    if (is_cmd && (pin.kind != ITEM_TEARDOWN)) begin
+      st_next.cfg = conn_cfg_t'(pin.data[$bits(conn_cfg_t)-1:0]);
+    end
+    if (keep_wide) begin
+      {st_next.ptype, st_next.flags, st_next.id_bytes, st_next.datao, st_next.datal}
+        = {st.ptype, st.flags, st.id_bytes, st.datao, st.datal};
+    end else if (b_exists) begin
+      {st_next.ptype, st_next.flags, st_next.id_bytes, st_next.datao, st_next.datal} = b_fields;
+    end else begin
+      {st_next.ptype, st_next.flags, st_next.id_bytes, st_next.datao, st_next.datal} = a_fields;
+    end
+    st_next.residue = (keep_wide || dec_a) ? st.residue : dg_r_out;
+    if (keep_wide || dec_a) begin
+      st_next.word = st.word;
+      st_next.first_page = st.first_page;
+      st_next.cur_page = st.cur_page;
+      st_next.start_bank = st.start_bank;
+    end else if (b_exists) begin
+      st_next.word = '0;
+      st_next.first_page = b_page;
+      st_next.cur_page = b_page;
+      st_next.start_bank = b_bank;
+    end else begin
+      st_next.word = word_c;
+      st_next.first_page = a_first_page;
+      st_next.cur_page = a_page;
+      st_next.start_bank = a_start_bank;
+    end
+    st_next.start_lane = st.start_lane;
+    st_next.last_at = st.last_at;
+    st_next.hend_at = st.hend_at;
+    st_next.rec_at = st.rec_at;
+    st_next.data_at = st.data_at;
+    rem_next = rem_q;
+    end_hot_next = end_hot_q;
+    if (!keep_wide && dec_a) begin
+      st_next.last_at = ma_last_at;
+      st_next.hend_at = ma_hend_at;
+      st_next.rec_at = ma_rec_at;
+      st_next.data_at = ma_data_at;
+      rem_next = d_rems;
+      end_hot_next = 64'h1 << ma_last_at[5:0];
+    end else if (!keep_wide && b_exists) begin
+      st_next.start_lane = s;
+      st_next.last_at = mb_last_at;
+      st_next.hend_at = mb_hend_at;
+      st_next.rec_at = mb_rec_at;
+      st_next.data_at = mb_data_at;
       rem_next = b_rems;
+      end_hot_next = 64'h1 << mb_last_at[5:0];
+    end else if (!keep_wide) begin
+      rem_next = a_rems;
     end
   end
 
@@ -955,6 +1248,7 @@ module rxv_parse
   // the beat is then taken by a pass of the faulted connection.
   assign final_pass = !(active && (dec_a || dec_b)) && !pass_ends_at_s;
   assign next_lo = pass_ends_at_s ? s : lo_p;
+  assign next_lo_hot = pass_ends_at_s ? s_hot : lo_hot_q;
 
   logic raw_hdr;
   logic raw_cpl;
@@ -966,6 +1260,8 @@ module rxv_parse
   assign raw_wr = a_staged || b_staged;
   assign raw_wb = is_cmd || (is_beat && pin.open && pin.eos && final_pass);
   assign hdr_push = commit && raw_hdr;
+  assign hdr_new = b_hdr_push;
+  assign hdr_late = a_hdr_push && a_hlate;
   assign cpl_push = commit && raw_cpl;
   assign ev_push = commit && dec_fault;
   assign wr_push = commit && raw_wr;
@@ -978,7 +1274,13 @@ module rxv_parse
   assign cpl_td = (pin.kind == ITEM_TEARDOWN);
   assign cpl_check = a_cpl && !a_drop && a_bytes[1][1] && st.drun_ok;
 
-  assign stall = !loaded_q || page_wait || !out_space;
+  // The header register is needed only by a pass that can send a header: a
+  // new PDU, or an open one whose header is still due or which ends in or
+  // next to this word. A held header then costs no pass of a long PDU.
+  logic hdr_may;
+
+  assign hdr_may = active && (!pdu || !st.hdr_sent || (rem_q.last <= 9'd1));
+  assign stall = !loaded_q || page_wait || !out_space || (hdr_may && !hdr_space) || h_retry || dec_retry;
   assign commit = pin_valid && !stall;
   assign done = commit && final_pass;
   assign td_commit = commit && (pin.kind == ITEM_TEARDOWN);
@@ -1002,13 +1304,38 @@ module rxv_parse
   assert property (@(posedge clk) disable iff (rst)
     $past(p_load) && pin_valid && is_beat && !pin.none |-> (lo_q == pin.lo));
 
+  assert property (@(posedge clk) disable iff (rst)
+    pin_valid |-> (lo_hot_q == (64'h1 << lo_q)));
+
+  // The last lane one-hot matches the open PDU's position.
+  assert property (@(posedge clk) disable iff (rst)
+    pin_valid && loaded_q && active && pdu && framed |-> (next_hot == ((64'h1 << rem_q.next_lane[5:0]) & {64{!rem_q.next_lane[6]}})));
+
   // A new PDU is decoded only with its PLEN in the word.
   assert property (@(posedge clk) disable iff (rst)
     commit && pass_dec_b |-> b_plen_in);
 
-  // Pages are taken in order.
+  // A pass that sends a header found the register free.
+  assert property (@(posedge clk) disable iff (rst)
+    hdr_push |-> hdr_space);
+
+  // Pages are taken in order, and only pages on offer.
   assert property (@(posedge clk) disable iff (rst)
     pg_take[1] |-> pg_take[0]);
+
+  assert property (@(posedge clk) disable iff (rst)
+    commit && (a_uses || b_staged || pre_take) |-> (avail != 2'd0));
+
+  // The open PDU is decoded in its second word only past lane 56.
+  assert property (@(posedge clk) disable iff (rst)
+    commit && active && dec_a && dec_wrap |-> (sl[5:3] == 3'd7) && (sl_low != 3'd0));
+
+  // A page taken ahead is used by the very next pass, which is its PDU's.
+  assert property (@(posedge clk) disable iff (rst)
+    pre_take |-> final_pass && !(a_uses && b_staged));
+
+  assert property (@(posedge clk) disable iff (rst)
+    commit && pre_q |-> a_from_pre);
 
   // At most one record of each kind leaves a pass.
   assert property (@(posedge clk) disable iff (rst)
@@ -1016,5 +1343,12 @@ module rxv_parse
 
   assert property (@(posedge clk) disable iff (rst)
     commit |-> !(a_hdr_push && b_hdr_push));
+
+  // Records of a pass belong to the PDU that is open, or else to the new one.
+  assert property (@(posedge clk) disable iff (rst)
+    commit && pdu |-> !b_cpl && !(dec_fault && dec_b));
+
+  assert property (@(posedge clk) disable iff (rst)
+    commit && !pdu |-> !a_cpl && !c_cpl);
 
 endmodule

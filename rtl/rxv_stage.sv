@@ -26,6 +26,7 @@ module rxv_stage
   input  logic              rls_valid,
   output logic              rls_ready,
   input  logic [1:0]        rls_mode,
+  input  logic [3:0]        rls_reason,
   input  cpl_rec_t          rls_pdu,
   output logic              rls_done,
   input  logic [255:0][3:0] conn_epoch,
@@ -46,7 +47,14 @@ module rxv_stage
   input  logic              cap_ready,
   output logic [255:0]      cap_data,
   output logic [7:0]        cap_conn,
-  output logic              cap_last
+  output logic              cap_last,
+
+  // PDU EVENTS AND COUNTS
+  output logic              ev_pdu_valid,
+  input  logic              ev_pdu_ready,
+  output logic [63:0]       ev_pdu_data,
+  output logic              cnt_released,
+  output logic              cnt_dropped
 );
 
   // SLOT PHASE
@@ -167,34 +175,31 @@ module rxv_stage
   logic [3:0] read_space;
 
   rxv_stage_seq u_seq (
-    .clk         (clk),
-    .rst         (rst),
-    .core_ready  (core_ready),
-    .write_slot  (write_slot),
-    .rls_valid   (rls_valid),
-    .rls_ready   (rls_ready),
+    .clk            (clk),
+    .rst            (rst),
+    .core_ready     (core_ready),
+    .write_slot     (write_slot),
+    .rls_valid      (rls_valid),
+    .rls_ready      (rls_ready),
     .rls_first_page (rls_pdu.first_page),
     .rls_last_page  (rls_pdu.last_page),
-    .rls_pages      (rls_pdu.words != 9'd0),
-    .rls_done    (rls_done),
-    .table_space (table_space),
-    .rls_take    (rls_take),
-    .plan_cap    (plan_cap),
-    .plan_data   (plan_data),
-    .cap_bank    (cap_bank),
-    .cap_hop     (cap_hop),
-    .cap_words   (cap_words),
-    .data_bank   (data_bank),
-    .data_hop    (data_hop),
-    .data_words  (data_words),
-    .walk_page   (walk_page),
-    .walk_next   (walk_next),
-    .ret_valid   (ret_valid),
-    .ret_first   (ret_first),
-    .ret_last    (ret_last),
-    .read_space  (read_space),
-    .read_issue  (read_issue),
-    .read_page   (read_page)
+    .rls_start_bank (rls_pdu.start_bank),
+    .rls_words      (rls_pdu.words),
+    .table_space    (table_space),
+    .rls_take       (rls_take),
+    .plan_cap       (plan_cap),
+    .plan_data      (plan_data),
+    .cap_bank       (cap_bank),
+    .cap_hop        (cap_hop),
+    .cap_words      (cap_words),
+    .data_bank      (data_bank),
+    .data_hop       (data_hop),
+    .data_words     (data_words),
+    .walk_page      (walk_page),
+    .walk_next      (walk_next),
+    .read_space     (read_space),
+    .read_issue     (read_issue),
+    .read_page      (read_page)
   );
 
   // OUTPUT
@@ -203,7 +208,10 @@ module rxv_stage
     .rst              (rst),
     .scan_en          (scan_en),
     .conn_epoch       (conn_epoch),
-    .alloc_valid      (rls_take & (plan_cap | plan_data)),
+    .alloc_valid      (rls_take),
+    .alloc_kind       (rls_mode),
+    .alloc_reason     (rls_reason),
+    .alloc_ptype      (rls_pdu.ptype),
     .alloc_conn       (rls_pdu.conn),
     .alloc_epoch      (rls_pdu.epoch),
     .alloc_cid        (rls_pdu.cid),
@@ -221,11 +229,18 @@ module rxv_stage
     .alloc_data_words (data_words),
     .alloc_data_beats (data_beats),
     .alloc_data_last  (data_last),
+    .alloc_pages      (rls_pdu.words != 9'd0),
+    .alloc_first_page (rls_pdu.first_page),
+    .alloc_last_page  (rls_pdu.last_page),
     .table_space      (table_space),
     .read_issue       (read_issue),
     .read_space       (read_space),
     .read_arrive      (read_arrive),
     .read_data        (read_data),
+    .ret_valid        (ret_valid),
+    .ret_first        (ret_first),
+    .ret_last         (ret_last),
+    .rls_done         (rls_done),
     .rel_active       (rel_active),
     .rel_conn         (rel_conn),
     .rel_epoch        (rel_epoch),
@@ -239,7 +254,12 @@ module rxv_stage
     .cap_ready        (cap_ready),
     .cap_data         (cap_data),
     .cap_conn         (cap_conn),
-    .cap_last         (cap_last)
+    .cap_last         (cap_last),
+    .ev_pdu_valid     (ev_pdu_valid),
+    .ev_pdu_ready     (ev_pdu_ready),
+    .ev_pdu_data      (ev_pdu_data),
+    .cnt_released     (cnt_released),
+    .cnt_dropped      (cnt_dropped)
   );
 
   // CHECKS

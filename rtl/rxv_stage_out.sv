@@ -1,4 +1,4 @@
-// Release output: read word queues, realignment to lane 0, east and capsule registers, and the cut.
+// Release output: read word queues, realignment to lane 0, the east, capsule and event registers, and the cut.
 module rxv_stage_out
   import rxv_pkg::*;
 (
@@ -9,6 +9,9 @@ module rxv_stage_out
 
   // TABLE ENTRY
   input  logic              alloc_valid,
+  input  logic [1:0]        alloc_kind,         // 0 dropped, 1 released, 2 termination, 3 silent drop
+  input  logic [3:0]        alloc_reason,
+  input  logic [7:0]        alloc_ptype,
   input  logic [7:0]        alloc_conn,
   input  logic [3:0]        alloc_epoch,
   input  logic [15:0]       alloc_cid,
@@ -26,6 +29,9 @@ module rxv_stage_out
   input  logic [8:0]        alloc_data_words,
   input  logic [10:0]       alloc_data_beats,
   input  logic [6:0]        alloc_data_last,
+  input  logic              alloc_pages,
+  input  logic [7:0]        alloc_first_page,
+  input  logic [7:0]        alloc_last_page,
   output logic              table_space,
 
   // READ DATA
@@ -33,6 +39,12 @@ module rxv_stage_out
   output logic [3:0]        read_space,
   input  logic [3:0]        read_arrive,
   input  logic [3:0][511:0] read_data,
+
+  // FINISHED RELEASES
+  output logic              ret_valid,
+  output logic [7:0]        ret_first,
+  output logic [7:0]        ret_last,
+  output logic              rls_done,
 
   // RELEASE ON OFFER
   output logic              rel_active,
@@ -52,23 +64,23 @@ module rxv_stage_out
   input  logic              cap_ready,
   output logic [255:0]      cap_data,
   output logic [7:0]        cap_conn,
-  output logic              cap_last
+  output logic              cap_last,
+
+  // PDU EVENTS AND COUNTS
+  output logic              ev_pdu_valid,
+  input  logic              ev_pdu_ready,
+  output logic [63:0]       ev_pdu_data,
+  output logic              cnt_released,
+  output logic              cnt_dropped
 );
 
   localparam int SLOTS = 8;
   localparam int SLOT_BITS = 3;
 
   // RELEASE TABLE
+  // Every release taken from the tracker holds a slot until its last beat leaves the beat stage.
   typedef struct packed {
-    logic [7:0]  conn;
-    logic [3:0]  epoch;
     logic        capsule;
-    logic [15:0] cid;
-    logic [9:0]  ttag;
-    logic [31:0] offset;
-    logic [15:0] length;
-    logic        last_pdu;
-    logic        has_cap;
     logic        has_data;
     logic [5:0]  cap_shift;
     logic [1:0]  cap_bank;
@@ -78,20 +90,46 @@ module rxv_stage_out
     logic [8:0]  data_words;
     logic [10:0] data_beats;
     logic [6:0]  data_last;
+    logic        pages;
+    logic [7:0]  first_page;
+    logic [7:0]  last_page;
+    logic [7:0]  conn;
+    logic [3:0]  epoch;
+  } walk_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [3:0]  reason;
+    logic [7:0]  ptype;
+    logic [15:0] cid;
+    logic [9:0]  ttag;
+    logic [31:0] offset;
+    logic [15:0] length;
+    logic        last_pdu;
+    walk_t       walk;
   } slot_t;
 
-  slot_t [SLOTS-1:0]      slot;
-  logic [SLOTS-1:0]       slot_cut;
-  logic [SLOT_BITS-1:0]   alloc_ptr;
-  logic [SLOT_BITS-1:0]   free_ptr;
-  logic [SLOT_BITS-1:0]   beat_ptr;         // release whose beats are being made
-  logic [SLOT_BITS:0]     slot_count;       // releases held
-  logic [SLOT_BITS:0]     wait_count;       // releases not yet fully read
+  slot_t [SLOTS-1:0]    slot;
+  logic [SLOTS-1:0]     slot_cut;
+  logic [SLOT_BITS-1:0] alloc_ptr;
+  logic [SLOT_BITS-1:0] fetch_ptr;
+  logic [SLOT_BITS-1:0] free_ptr;
+  logic [SLOT_BITS:0]   held;             // slots in use
+  logic [SLOT_BITS:0]   unfetched;        // slots not yet in the prefetch register
 
-  assign table_space = slot_count != (SLOT_BITS + 1)'(SLOTS);
+  assign table_space = held != (SLOT_BITS + 1)'(SLOTS);
+
+  // A capsule's descriptor carries no tag, offset or LAST_PDU, and an event carries the
+  // identifiers only of the PDU types that have them.
+  logic alloc_h2c;
+  logic alloc_ids;
+
+  assign alloc_h2c = alloc_ptype == TYPE_H2CDATA;
+  assign alloc_ids = alloc_h2c | (alloc_ptype == TYPE_CAPSULE) | (alloc_ptype == TYPE_TERM);
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic gclk;
+    logic  gclk;
+    slot_t stored;
 
     rxv_clock_gate u_gate (
       .clk     (clk),
@@ -100,214 +138,318 @@ module rxv_stage_out
       .gclk    (gclk)
     );
 
-    // A capsule's descriptor carries no tag, offset or LAST_PDU.
-    slot_t stored;
-
     always_ff @(posedge gclk) begin
-      stored.conn <= alloc_conn;
-      stored.epoch <= alloc_epoch;
-      stored.capsule <= alloc_cap;
-      stored.cid <= alloc_cid;
-      stored.ttag <= alloc_cap ? 10'd0 : alloc_ttag;
+      stored.kind <= alloc_kind;
+      stored.reason <= alloc_reason;
+      stored.ptype <= alloc_ptype;
+      stored.cid <= alloc_ids ? alloc_cid : 16'd0;
+      stored.ttag <= alloc_h2c ? alloc_ttag : 10'd0;
       stored.offset <= alloc_cap ? 32'd0 : alloc_datao;
       stored.length <= alloc_length;
       stored.last_pdu <= ~alloc_cap & alloc_last_pdu;
-      stored.has_cap <= alloc_cap;
-      stored.has_data <= alloc_data;
-      stored.cap_shift <= alloc_cap_shift;
-      stored.cap_bank <= alloc_cap_bank;
-      stored.cap_words <= alloc_cap_words;
-      stored.data_shift <= alloc_data_shift;
-      stored.data_bank <= alloc_data_bank;
-      stored.data_words <= alloc_data_words;
-      stored.data_beats <= alloc_data_beats;
-      stored.data_last <= alloc_data_last;
+      stored.walk.capsule <= alloc_cap;
+      stored.walk.has_data <= alloc_data;
+      stored.walk.cap_shift <= alloc_cap_shift;
+      stored.walk.cap_bank <= alloc_cap_bank;
+      stored.walk.cap_words <= alloc_cap_words;
+      stored.walk.data_shift <= alloc_data_shift;
+      stored.walk.data_bank <= alloc_data_bank;
+      stored.walk.data_words <= alloc_data_words;
+      stored.walk.data_beats <= alloc_data_beats;
+      stored.walk.data_last <= alloc_data_last;
+      stored.walk.pages <= alloc_pages;
+      stored.walk.first_page <= alloc_first_page;
+      stored.walk.last_page <= alloc_last_page;
+      stored.walk.conn <= alloc_conn;
+      stored.walk.epoch <= alloc_epoch;
     end
 
     assign slot[i] = stored;
   end
 
-  // READ WORD QUEUES, TWO WORDS PER BANK
-  logic [3:0][511:0] queue_head;
-  logic [3:0][1:0]   queue_count;
-  logic [3:0][1:0]   queue_claim;     // words held or on their way
-  logic [3:0]        pop;
-  logic [3:0]        head_load;
-  logic [3:0]        head_from_next;
-  logic [3:0]        next_load;
+  // READ WORD QUEUES, THREE WORDS PER BANK
+  // Arriving words go straight into a free entry, so the macro output meets no select on its way.
+  // A word holds its entry for at least two read slots, and a PDU at lane 12 reads one bank in
+  // every slot, so a third entry per bank is what lets the reads run ahead of the consumer.
+  localparam int DEPTH = 3;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      head_from_next[b] = pop[b] & (queue_count[b] == 2'd2);
-      head_load[b] = head_from_next[b] | (read_arrive[b] & ((queue_count[b] == 2'd0) | ((queue_count[b] == 2'd1) & pop[b])));
-      next_load[b] = read_arrive[b] & (queue_count[b] == 2'd1) & ~pop[b];
-      read_space[b] = queue_claim[b] != 2'd2;
+  logic [3:0][511:0]     head;
+  logic [3:0][DEPTH-1:0] queue_write;   // entry that the next word fills, one-hot
+  logic [3:0][DEPTH-1:0] queue_read;    // entry at the head, one-hot
+  logic [3:0][DEPTH-1:0] queue_count;   // words held, thermometer coded
+  logic [3:0][DEPTH-1:0] queue_claim;   // words held or on their way, thermometer coded
+  logic [3:0]            pop;
+
+  for (genvar b = 0; b < 4; b++) begin : g_queue
+    logic [DEPTH-1:0][511:0] entry;
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic         gclk;
+      logic [511:0] word;
+
+      rxv_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (read_arrive[b] & queue_write[b][e]),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk)
+        word <= read_data[b];
+
+      assign entry[e] = word;
+    end
+
+    always_comb begin
+      head[b] = '0;
+      for (int e = 0; e < DEPTH; e++)
+        head[b] = head[b] | (entry[e] & {512{queue_read[b][e]}});
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_queue
-    logic         head_clk;
-    logic         next_clk;
-    logic [511:0] head_word;
-    logic [511:0] next_word;
+  // A pop depends on the port ready inputs, which come late, so the counts are thermometer coded
+  // and both outcomes are worked out before the pop selects one.
+  logic [3:0][DEPTH-1:0] count_if_pop;
+  logic [3:0][DEPTH-1:0] count_no_pop;
+  logic [3:0][DEPTH-1:0] claim_if_pop;
+  logic [3:0][DEPTH-1:0] claim_no_pop;
 
-    rxv_clock_gate u_head_gate (
-      .clk     (clk),
-      .enable  (head_load[b]),
-      .scan_en (scan_en),
-      .gclk    (head_clk)
-    );
-
-    rxv_clock_gate u_next_gate (
-      .clk     (clk),
-      .enable  (next_load[b]),
-      .scan_en (scan_en),
-      .gclk    (next_clk)
-    );
-
-    always_ff @(posedge head_clk) begin
-      if (head_from_next[b])
-        head_word <= next_word;
-      else
-        head_word <= read_data[b];
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_space[b] = ~queue_claim[b][DEPTH-1];
+      count_if_pop[b] = read_arrive[b] ? queue_count[b] : {1'b0, queue_count[b][DEPTH-1:1]};
+      count_no_pop[b] = read_arrive[b] ? {queue_count[b][DEPTH-2:0], 1'b1} : queue_count[b];
+      claim_if_pop[b] = read_issue[b] ? queue_claim[b] : {1'b0, queue_claim[b][DEPTH-1:1]};
+      claim_no_pop[b] = read_issue[b] ? {queue_claim[b][DEPTH-2:0], 1'b1} : queue_claim[b];
     end
-
-    always_ff @(posedge next_clk)
-      next_word <= read_data[b];
-
-    assign queue_head[b] = head_word;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      for (int b = 0; b < 4; b++) begin
+        queue_write[b] <= DEPTH'(1);
+        queue_read[b] <= DEPTH'(1);
+      end
       queue_count <= '0;
       queue_claim <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        queue_count[b] <= queue_count[b] + {1'b0, read_arrive[b]} - {1'b0, pop[b]};
-        queue_claim[b] <= queue_claim[b] + {1'b0, read_issue[b]} - {1'b0, pop[b]};
+        if (read_arrive[b])
+          queue_write[b] <= {queue_write[b][DEPTH-2:0], queue_write[b][DEPTH-1]};
+        if (pop[b])
+          queue_read[b] <= {queue_read[b][DEPTH-2:0], queue_read[b][DEPTH-1]};
+        queue_count[b] <= pop[b] ? count_if_pop[b] : count_no_pop[b];
+        queue_claim[b] <= pop[b] ? claim_if_pop[b] : claim_no_pop[b];
       end
     end
+  end
+
+  // PREFETCH
+  // The next release waits in registers, so the consumer never selects from the table.
+  logic                 next_valid;
+  logic                 next_load;
+  logic                 next_take;
+  logic [SLOT_BITS-1:0] next_id;
+  walk_t                next_rel;
+  logic                 next_clk;
+
+  assign next_load = ~next_valid & (unfetched != '0);
+
+  rxv_clock_gate u_next_gate (
+    .clk     (clk),
+    .enable  (next_load),
+    .scan_en (scan_en),
+    .gclk    (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_rel <= slot[fetch_ptr].walk;
+    next_id <= fetch_ptr;
   end
 
   // CONSUMER
-  // It turns the words of each segment into beats, taking the second word of a beat as the next beat's first.
-  logic        seg_open;          // a segment is part done
-  logic        seg_cap;
-  logic [1:0]  seg_bank;
-  logic [8:0]  seg_left;          // words not yet taken
-  logic [10:0] seg_beats;         // beats not yet made
-  logic        seg_first;
+  // It turns each segment's words into beats, taking the second word of a beat as the next
+  // beat's first. A capsule's SQE is one beat from its own segment, then its data follows.
+  logic                 cur_valid;
+  logic [SLOT_BITS-1:0] cur_id;
+  logic [7:0]           cur_conn;
+  logic [3:0]           cur_epoch;
+  logic                 cur_capsule;
+  logic                 cur_pages;
+  logic [7:0]           cur_first_page;
+  logic [7:0]           cur_last_page;
+  logic [5:0]           cur_data_shift;
+  logic [1:0]           cur_data_bank;
+  logic [8:0]           cur_data_words;
+  logic [10:0]          cur_data_beats;
+  logic [6:0]           cur_data_last;
+  logic                 cur_clk;
 
-  logic        cur_live;
-  logic        cur_cap;
-  logic [1:0]  cur_bank;
-  logic [8:0]  cur_left;
-  logic [10:0] cur_beats;
-  logic        cur_first;
-  logic [1:0]  bank_a;
-  logic [1:0]  bank_b;
-  logic        need_a;
-  logic        need_b;
-  logic        have;
-  logic        produce;
-  logic [1:0]  used;
+  typedef struct packed {
+    logic        more;          // the data segment follows the SQE
+    logic        first_rel;     // no beat of the release made yet
+    logic        cap;
+    logic        null_rel;      // the release has nothing to read
+    logic        first;
+    logic [1:0]  bank;
+    logic [8:0]  left;          // words not yet taken
+    logic [10:0] beats;         // beats not yet made
+    logic [5:0]  shift;
+    logic [6:0]  last;          // bytes in the segment's last beat
+  } seg_t;
 
-  logic        beat_valid;
-  logic        beat_open;
-  logic        beat_leave;
+  seg_t                 seg;
 
-  logic        next_last_seg;
-  logic        next_more;
-  logic        next_last_rel;
-  logic        next_first_rel;
-  logic [6:0]  next_len;
-  logic [5:0]  next_shift;
+  logic [1:0]           bank_a;
+  logic [1:0]           bank_b;
+  logic                 need_a;
+  logic                 need_b;
+  logic                 have;
+  logic                 produce;
+  logic [1:0]           used;
+  logic                 rel_end;
+  logic                 b_valid;
+  logic                 b_leave;
+  logic                 make_ok;          // a beat can be made once the beat stage is free
+  logic                 make_now;
+  logic                 make_east;        // a beat is made if dma_ready
 
-  assign cur_live = wait_count != '0;
-  assign cur_cap = seg_open ? seg_cap : slot[beat_ptr].has_cap;
-  assign cur_first = seg_open ? seg_first : 1'b1;
+  assign bank_a = seg.bank;
+  assign bank_b = seg.bank + 2'd1;
+  assign need_a = ~seg.null_rel & (seg.first | (seg.left != 9'd0));
+  assign need_b = ~seg.null_rel & seg.first & (seg.left >= 9'd2);
+  assign have = (~need_a | queue_count[bank_a][0]) & (~need_b | queue_count[bank_b][0]);
+  assign make_ok = cur_valid & have;
+  assign make_now = make_ok & (~b_valid | leave_now);
+  assign make_east = make_ok & leave_east;
+  assign produce = make_now | (make_east & dma_ready);
+  assign used = {1'b0, need_a} + {1'b0, need_b};
+  assign rel_end = seg.null_rel | ((seg.beats == 11'd1) & ~(seg.cap & seg.more));
+  assign next_take = next_valid & (~cur_valid | (produce & rel_end));
+
+  logic [3:0] pop_want;
 
   always_comb begin
-    if (seg_open) begin
-      cur_bank = seg_bank;
-      cur_left = seg_left;
-      cur_beats = seg_beats;
-    end else if (slot[beat_ptr].has_cap) begin
-      cur_bank = slot[beat_ptr].cap_bank;
-      cur_left = {7'b0, slot[beat_ptr].cap_words};
-      cur_beats = 11'd1;
-    end else begin
-      cur_bank = slot[beat_ptr].data_bank;
-      cur_left = slot[beat_ptr].data_words;
-      cur_beats = slot[beat_ptr].data_beats;
+    for (int b = 0; b < 4; b++) begin
+      pop_want[b] = (need_a & (bank_a == 2'(b))) | (need_b & (bank_b == 2'(b)));
+      pop[b] = (make_now & pop_want[b]) | (make_east & pop_want[b] & dma_ready);
     end
   end
 
-  assign bank_a = cur_bank;
-  assign bank_b = cur_bank + 2'd1;
-  assign need_a = cur_first | (cur_left != 9'd0);
-  assign need_b = cur_first & (cur_left >= 9'd2);
-  assign have = (~need_a | (queue_count[bank_a] != 2'd0)) & (~need_b | (queue_count[bank_b] != 2'd0));
-  assign beat_open = ~beat_valid | beat_leave;
-  assign produce = beat_open & cur_live & have;
-  assign used = {1'b0, need_a} + {1'b0, need_b};
+  rxv_clock_gate u_cur_gate (
+    .clk     (clk),
+    .enable  (next_take),
+    .scan_en (scan_en),
+    .gclk    (cur_clk)
+  );
 
-  always_comb begin
-    for (int b = 0; b < 4; b++)
-      pop[b] = produce & ((need_a & (bank_a == 2'(b))) | (need_b & (bank_b == 2'(b))));
+  always_ff @(posedge cur_clk) begin
+    cur_id <= next_id;
+    cur_conn <= next_rel.conn;
+    cur_epoch <= next_rel.epoch;
+    cur_capsule <= next_rel.capsule;
+    cur_pages <= next_rel.pages;
+    cur_first_page <= next_rel.first_page;
+    cur_last_page <= next_rel.last_page;
+    cur_data_shift <= next_rel.data_shift;
+    cur_data_bank <= next_rel.data_bank;
+    cur_data_words <= next_rel.data_words;
+    cur_data_beats <= next_rel.data_beats;
+    cur_data_last <= next_rel.data_last;
   end
-
-  assign next_last_seg = cur_beats == 11'd1;
-  assign next_more = cur_cap & slot[beat_ptr].has_data;
-  assign next_last_rel = next_last_seg & ~next_more;
-  assign next_first_rel = cur_first & (cur_cap | ~slot[beat_ptr].has_cap);
-  assign next_len = (cur_cap | ~next_last_seg) ? 7'd64 : slot[beat_ptr].data_last;
-  assign next_shift = cur_cap ? slot[beat_ptr].cap_shift : slot[beat_ptr].data_shift;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      seg_open <= 1'b0;
-      beat_ptr <= '0;
-    end else if (produce) begin
-      if (next_last_rel) begin
-        seg_open <= 1'b0;
-        beat_ptr <= beat_ptr + 1'b1;
-      end else begin
-        seg_open <= 1'b1;
-      end
+      next_valid <= 1'b0;
+      cur_valid <= 1'b0;
+    end else begin
+      next_valid <= next_load | (next_valid & ~next_take);
+      cur_valid <= next_take | (cur_valid & ~(produce & rel_end));
     end
   end
 
+  // The next segment state is worked out for both outcomes, and produce, which follows the late
+  // ready inputs, only selects.
+
+  seg_t seg_loaded;
+  seg_t seg_switched;
+  seg_t seg_stepped;
+  seg_t seg_if_made;
+  seg_t seg_if_not;
+
+  always_comb begin
+    seg_loaded.more = next_rel.capsule & next_rel.has_data;
+    seg_loaded.first_rel = 1'b1;
+    seg_loaded.cap = next_rel.capsule;
+    seg_loaded.null_rel = ~next_rel.capsule & ~next_rel.has_data;
+    seg_loaded.first = next_rel.capsule | next_rel.has_data;
+    seg_loaded.bank = next_rel.capsule ? next_rel.cap_bank : next_rel.data_bank;
+    seg_loaded.left = next_rel.capsule ? {7'b0, next_rel.cap_words} : next_rel.data_words;
+    seg_loaded.beats = next_rel.capsule ? 11'd1 : next_rel.data_beats;
+    seg_loaded.shift = next_rel.capsule ? next_rel.cap_shift : next_rel.data_shift;
+    seg_loaded.last = next_rel.data_last;
+
+    seg_switched = seg;
+    seg_switched.more = 1'b0;
+    seg_switched.first_rel = 1'b0;
+    seg_switched.cap = 1'b0;
+    seg_switched.first = 1'b1;
+    seg_switched.bank = cur_data_bank;
+    seg_switched.left = cur_data_words;
+    seg_switched.beats = cur_data_beats;
+    seg_switched.shift = cur_data_shift;
+    seg_switched.last = cur_data_last;
+
+    seg_stepped = seg;
+    seg_stepped.first_rel = 1'b0;
+    seg_stepped.first = 1'b0;
+    seg_stepped.bank = seg.bank + used;
+    seg_stepped.left = seg.left - {7'b0, used};
+    seg_stepped.beats = seg.beats - 11'd1;
+
+    if (rel_end)
+      seg_if_made = seg_loaded;
+    else if (seg.cap)
+      seg_if_made = seg_switched;
+    else
+      seg_if_made = seg_stepped;
+    seg_if_not = cur_valid ? seg : seg_loaded;
+  end
+
+  always_ff @(posedge clk)
+    seg <= produce ? seg_if_made : seg_if_not;
+
+
+  // PAGE RETURN
+  // Once its last word is taken a release needs its pages no more, so they go back here.
   always_ff @(posedge clk) begin
-    if (produce) begin
-      if (next_last_seg) begin
-        seg_cap <= 1'b0;
-        seg_bank <= slot[beat_ptr].data_bank;
-        seg_left <= slot[beat_ptr].data_words;
-        seg_beats <= slot[beat_ptr].data_beats;
-        seg_first <= 1'b1;
-      end else begin
-        seg_cap <= cur_cap;
-        seg_bank <= cur_bank + used;
-        seg_left <= cur_left - {7'b0, used};
-        seg_beats <= cur_beats - 11'd1;
-        seg_first <= 1'b0;
-      end
+    if (rst)
+      ret_valid <= 1'b0;
+    else
+      ret_valid <= produce & rel_end & cur_pages;
+  end
+
+  always_ff @(posedge clk) begin
+    if (produce && rel_end) begin
+      ret_first <= cur_first_page;
+      ret_last <= cur_last_page;
     end
   end
 
   // BEAT STAGE
-  logic [511:0] low_word;
-  logic [511:0] high_word;
-  logic         beat_cap;
-  logic         beat_last_seg;
-  logic         beat_last_rel;
-  logic         beat_first_rel;
-  logic [6:0]   beat_len;
-  logic [5:0]   beat_shift;
-  logic [SLOT_BITS-1:0] beat_id;
-  logic         beat_clk;
+  logic [511:0]         low_word;
+  logic [511:0]         high_word;
+  logic                 b_cap;
+  logic                 b_null;
+  logic                 b_capsule;
+  logic                 b_first_rel;
+  logic                 b_last_rel;
+  logic [6:0]           b_len;
+  logic [5:0]           b_shift;
+  logic [SLOT_BITS-1:0] b_id;
+  logic [7:0]           b_conn;
+  logic [3:0]           b_epoch;
+  logic                 beat_clk;
 
   rxv_clock_gate u_beat_gate (
     .clk     (clk),
@@ -317,32 +459,30 @@ module rxv_stage_out
   );
 
   always_ff @(posedge beat_clk) begin
-    if (cur_first) begin
-      low_word <= queue_head[bank_a];
-      high_word <= queue_head[bank_b];
+    if (seg.first) begin
+      low_word <= head[bank_a];
+      high_word <= head[bank_b];
     end else begin
       low_word <= high_word;
-      high_word <= queue_head[bank_a];
+      high_word <= head[bank_a];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (produce) begin
-      beat_cap <= cur_cap;
-      beat_last_seg <= next_last_seg;
-      beat_last_rel <= next_last_rel;
-      beat_first_rel <= next_first_rel;
-      beat_len <= next_len;
-      beat_shift <= next_shift;
-      beat_id <= beat_ptr;
-    end
+    b_cap <= seg.cap;
+    b_null <= seg.null_rel;
+    b_capsule <= cur_capsule;
+    b_first_rel <= seg.first_rel;
+    b_last_rel <= rel_end;
+    b_len <= (seg.cap | (seg.beats != 11'd1)) ? 7'd64 : seg.last;
+    b_shift <= seg.shift;
+    b_id <= cur_id;
+    b_conn <= cur_conn;
+    b_epoch <= cur_epoch;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
-      beat_valid <= 1'b0;
+      b_valid <= 1'b0;
     else
-      beat_valid <= produce | (beat_valid & ~beat_leave);
+      b_valid <= produce | (b_valid & ~b_leave);
   end
 
   // REALIGN
@@ -351,12 +491,12 @@ module rxv_stage_out
   logic [63:0]   keep_full;
 
   assign pair = {high_word, low_word};
-  assign aligned = pair[{1'b0, beat_shift, 3'b000} +: 512];
-  assign keep_full = beat_len[6] ? 64'hFFFF_FFFF_FFFF_FFFF : ~(64'hFFFF_FFFF_FFFF_FFFF << beat_len[5:0]);
+  assign aligned = pair[{1'b0, b_shift, 3'b000} +: 512];
+  assign keep_full = b_len[6] ? 64'hFFFF_FFFF_FFFF_FFFF : ~(64'hFFFF_FFFF_FFFF_FFFF << b_len[5:0]);
 
   // CUT
-  // Two lookups cover the release in the beat stage and the one being read, so a release
-  // is checked from before its first beat can reach the port.
+  // The epochs of the release in the beat stage and of the one being consumed are looked up from
+  // registers, and a hit marks the slot, so a release is checked before its first beat leaves.
   logic                 hit_a;
   logic [SLOT_BITS-1:0] target_a;
   logic                 hit_b;
@@ -368,11 +508,11 @@ module rxv_stage_out
       hit_a <= 1'b0;
       hit_b <= 1'b0;
     end else begin
-      hit_a <= beat_valid & (conn_epoch[slot[beat_id].conn] != slot[beat_id].epoch);
-      hit_b <= cur_live & (conn_epoch[slot[beat_ptr].conn] != slot[beat_ptr].epoch);
+      hit_a <= b_valid & (conn_epoch[b_conn] != b_epoch);
+      hit_b <= cur_valid & (conn_epoch[cur_conn] != cur_epoch);
     end
-    target_a <= beat_id;
-    target_b <= beat_ptr;
+    target_a <= b_id;
+    target_b <= cur_id;
   end
 
   always_ff @(posedge clk) begin
@@ -384,44 +524,89 @@ module rxv_stage_out
     end
   end
 
-  assign cut = slot_cut[beat_id] | (hit_a & (target_a == beat_id)) | (hit_b & (target_b == beat_id));
+  assign cut = slot_cut[b_id] | (hit_a & (target_a == b_id)) | (hit_b & (target_b == b_id));
 
   // HANDOVER TO THE PORTS
-  // A beat goes out only when the other port holds nothing, which keeps both ports in release order.
-  logic out_started;        // the release has offered an east beat
-  logic out_dead;           // the release was cut, the rest of it is dropped
-  logic out_half;           // the first SQE half is out
-  logic started;
-  logic dead;
-  logic east_drop;
-  logic east_abort;
-  logic east_load;
-  logic sqe_drop;
-  logic cap_load;
-  logic handover;
+  // A beat goes out only when the other ports hold nothing, which keeps beats and events in
+  // release order. A release whose epoch changed before its first beat left is dropped whole and
+  // reported as fenced. One that has started is cut: an abort beat ends it, or for a capsule whose
+  // SQE has left, its data is dropped. Every release without a beat ends with its event, if it
+  // has one, once the east and capsule ports are empty.
+  logic       b_east;
+  logic       out_dead;         // the rest of the release is dropped
+  logic       out_killed;       // the release was dropped before it started
+  logic       dead;
+  logic       killed;
+  logic       quiet;            // the beat ends a release without a beat on a port
+  logic       ev_has;
+  logic       ev_free;
+  logic       ev_load;
+  logic       east_drop;
+  logic       east_abort;
+  logic       east_go;
+  logic       east_load;
+  logic       cap_load;
+  logic       leave_now;        // the beat leaves whatever the ready inputs are
+  logic       leave_east;       // the beat leaves if dma_ready
+  logic [3:0] ev_kind;
+  logic [3:0] ev_reason;
 
-  assign started = ~beat_first_rel & out_started;
-  assign dead = ~beat_first_rel & out_dead;
-  assign east_drop = beat_valid & ~beat_cap & (dead | (cut & ~started));
-  assign east_abort = ~dead & cut & started;
-  assign east_load = beat_valid & ~beat_cap & ~(dead | (cut & ~started)) & (~dma_valid | dma_ready) & ~cap_valid;
-  assign sqe_drop = beat_valid & beat_cap & ~out_half & cut;
-  assign cap_load = beat_valid & beat_cap & (~cap_valid | cap_ready) & (out_half | (~cut & ~dma_valid));
-  assign beat_leave = east_drop | east_load | sqe_drop | (cap_load & out_half);
-  assign handover = east_drop | east_load | sqe_drop | cap_load;
+  assign dead = ~b_first_rel & out_dead;
+  assign killed = b_first_rel ? (cut & ~b_null) : out_killed;
+  assign b_east = b_valid & ~b_cap & ~b_null & ~killed;
+  assign quiet = b_valid & b_last_rel & (b_null | killed);
+  assign ev_has = killed | (slot[b_id].kind == 2'd0) | (slot[b_id].kind == 2'd2);
+  assign ev_free = ~ev_pdu_valid | ev_pdu_ready;
+  assign ev_load = quiet & ev_has & ~dma_valid & ~cap_valid & ev_free;
+  assign east_drop = b_east & (dead | (cut & b_capsule));
+  assign east_abort = ~dead & cut & ~b_capsule;
+  assign east_go = b_east & ~east_drop & ~cap_valid;
+  assign east_load = east_go & (~dma_valid | dma_ready);
+  assign cap_load = b_valid & b_cap & ~killed & ~dma_valid & ~cap_valid;
+
+  // The ready inputs arrive late in the cycle, so they only pick among terms made from registers.
+  assign leave_now = east_drop | (east_go & ~dma_valid) | cap_load |
+                     (b_valid & killed & ~b_last_rel) | ev_load | (quiet & ~ev_has & ~dma_valid & ~cap_valid);
+  assign leave_east = east_go & dma_valid;
+  assign b_leave = leave_now | (leave_east & dma_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_started <= 1'b0;
       out_dead <= 1'b0;
-      out_half <= 1'b0;
+      out_killed <= 1'b0;
     end else begin
-      if (handover) begin
-        out_started <= started | (east_load & ~east_abort);
-        out_dead <= dead | east_drop | sqe_drop | (east_load & east_abort);
+      if (b_leave) begin
+        out_dead <= dead | east_drop | (east_load & east_abort) | killed;
+        out_killed <= killed;
       end
-      if (cap_load)
-        out_half <= ~out_half;
+    end
+  end
+
+  // EVENT REGISTER
+  logic ev_clk;
+
+  assign ev_kind = (~killed & (slot[b_id].kind == 2'd2)) ? EVT_TERM : EVT_DROP;
+  assign ev_reason = killed ? RSN_FENCED : slot[b_id].reason;
+
+  rxv_clock_gate u_ev_gate (
+    .clk     (clk),
+    .enable  (ev_load),
+    .scan_en (scan_en),
+    .gclk    (ev_clk)
+  );
+
+  always_ff @(posedge ev_clk)
+    ev_pdu_data <= {ev_kind, ev_reason, b_conn, b_epoch, slot[b_id].ptype, slot[b_id].cid, slot[b_id].ttag, 10'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_pdu_valid <= 1'b0;
+      cnt_released <= 1'b0;
+      cnt_dropped <= 1'b0;
+    end else begin
+      ev_pdu_valid <= ev_load | (ev_pdu_valid & ~ev_pdu_ready);
+      cnt_released <= (ev_load & (ev_kind == EVT_TERM)) | (b_first_rel & (east_load | cap_load));
+      cnt_dropped <= ev_load & (ev_kind == EVT_DROP);
     end
   end
 
@@ -447,67 +632,96 @@ module rxv_stage_out
 
   always_ff @(posedge east_clk) begin
     dma_data <= aligned & east_mask;
-    dma_desc <= {6'd0, slot[beat_id].epoch, east_abort, slot[beat_id].last_pdu, slot[beat_id].length,
-                 slot[beat_id].offset, slot[beat_id].ttag, slot[beat_id].cid, 1'b0, slot[beat_id].capsule,
-                 slot[beat_id].conn};
+    dma_desc <= {6'd0, b_epoch, east_abort, slot[b_id].last_pdu, slot[b_id].length, slot[b_id].offset,
+                 slot[b_id].ttag, slot[b_id].cid, 1'b0, b_capsule, b_conn};
     if (rst) begin
       dma_keep <= '0;
       dma_last <= 1'b0;
     end else begin
       dma_keep <= east_keep;
-      dma_last <= east_abort | beat_last_seg;
+      dma_last <= east_abort | b_last_rel;
     end
   end
 
   // CAPSULE REGISTERS
-  logic cap_clk;
+  // The SQE leaves the beat stage whole into an empty port, its second half waiting behind the
+  // first, so the beat stage never waits on cap_ready.
+  logic         cap_clk;
+  logic         cap_step;
+  logic         cap_rest_valid;
+  logic [255:0] cap_rest;
+
+  assign cap_step = cap_valid & cap_ready & cap_rest_valid;
 
   rxv_clock_gate u_cap_gate (
     .clk     (clk),
-    .enable  (cap_load | rst),
+    .enable  (cap_load | cap_step | rst),
     .scan_en (scan_en),
     .gclk    (cap_clk)
   );
 
   always_ff @(posedge cap_clk) begin
-    cap_data <= out_half ? aligned[511:256] : aligned[255:0];
-    cap_conn <= slot[beat_id].conn;
+    cap_data <= cap_rest_valid ? cap_rest : aligned[255:0];
+    cap_rest <= aligned[511:256];
     if (rst)
       cap_last <= 1'b0;
     else
-      cap_last <= out_half;
+      cap_last <= cap_rest_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cap_load)
+      cap_conn <= b_conn;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dma_valid <= 1'b0;
       cap_valid <= 1'b0;
+      cap_rest_valid <= 1'b0;
     end else begin
-      if (east_load)
-        dma_valid <= 1'b1;
-      else if (dma_ready)
-        dma_valid <= 1'b0;
-      if (cap_load)
-        cap_valid <= 1'b1;
-      else if (cap_ready)
-        cap_valid <= 1'b0;
+      dma_valid <= east_load | (dma_valid & ~dma_ready);
+      cap_valid <= cap_load | (cap_valid & ~(cap_ready & ~cap_rest_valid));
+      cap_rest_valid <= cap_load | (cap_rest_valid & ~cap_step);
     end
   end
 
   // TABLE POINTERS
+  logic slot_free;
+
+  assign slot_free = b_leave & b_last_rel;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      rls_done <= 1'b0;
+    else
+      rls_done <= slot_free;
+  end
+
+  logic [SLOT_BITS:0]   held_if_free;
+  logic [SLOT_BITS:0]   held_no_free;
+  logic [SLOT_BITS-1:0] free_next;
+
+  assign held_no_free = held + (SLOT_BITS + 1)'(alloc_valid);
+  assign held_if_free = held_no_free - 1'b1;
+  assign free_next = free_ptr + 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_ptr <= '0;
+      fetch_ptr <= '0;
       free_ptr <= '0;
-      slot_count <= '0;
-      wait_count <= '0;
+      held <= '0;
+      unfetched <= '0;
     end else begin
       if (alloc_valid)
         alloc_ptr <= alloc_ptr + 1'b1;
-      if (beat_leave && beat_last_rel)
-        free_ptr <= free_ptr + 1'b1;
-      slot_count <= slot_count + (SLOT_BITS + 1)'(alloc_valid) - (SLOT_BITS + 1)'(beat_leave & beat_last_rel);
-      wait_count <= wait_count + (SLOT_BITS + 1)'(alloc_valid) - (SLOT_BITS + 1)'(produce & next_last_rel);
+      if (next_load)
+        fetch_ptr <= fetch_ptr + 1'b1;
+      if (slot_free)
+        free_ptr <= free_next;
+      held <= slot_free ? held_if_free : held_no_free;
+      unfetched <= unfetched + (SLOT_BITS + 1)'(alloc_valid) - (SLOT_BITS + 1)'(next_load);
     end
   end
 
@@ -517,23 +731,27 @@ module rxv_stage_out
 
   always_ff @(posedge clk) begin
     if (east_load || cap_load) begin
-      out_conn <= slot[beat_id].conn;
-      out_epoch <= slot[beat_id].epoch;
+      out_conn <= b_conn;
+      out_epoch <= b_epoch;
     end
   end
 
-  assign rel_active = dma_valid | cap_valid | (slot_count != '0);
-  assign rel_conn = (dma_valid | cap_valid) ? out_conn : slot[free_ptr].conn;
-  assign rel_epoch = (dma_valid | cap_valid) ? out_epoch : slot[free_ptr].epoch;
+  assign rel_active = dma_valid | cap_valid | (held != '0);
+  assign rel_conn = (dma_valid | cap_valid) ? out_conn : slot[free_ptr].walk.conn;
+  assign rel_epoch = (dma_valid | cap_valid) ? out_epoch : slot[free_ptr].walk.epoch;
 
   // CHECKS
   table_room    : assert property (@(posedge clk) disable iff (rst) alloc_valid |-> table_space);
   claim_room    : assert property (@(posedge clk) disable iff (rst) (read_issue & ~read_space) == 4'h0);
-  queue_room    : assert property (@(posedge clk) disable iff (rst) (read_arrive & {queue_count[3] == 2'd2, queue_count[2] == 2'd2, queue_count[1] == 2'd2, queue_count[0] == 2'd2}) == 4'h0);
+  queue_room    : assert property (@(posedge clk) disable iff (rst) (read_arrive & {queue_count[3][DEPTH-1], queue_count[2][DEPTH-1], queue_count[1][DEPTH-1], queue_count[0][DEPTH-1]}) == 4'h0);
+  pop_held      : assert property (@(posedge clk) disable iff (rst) (pop & ~{queue_count[3][0], queue_count[2][0], queue_count[1][0], queue_count[0][0]}) == 4'h0);
   east_holds    : assert property (@(posedge clk) disable iff (rst) dma_valid && !dma_ready |=> dma_valid && $stable(dma_data) && $stable(dma_keep) && $stable(dma_desc) && $stable(dma_last));
   cap_holds     : assert property (@(posedge clk) disable iff (rst) cap_valid && !cap_ready |=> cap_valid && $stable(cap_data) && $stable(cap_conn) && $stable(cap_last));
   keep_from_0   : assert property (@(posedge clk) disable iff (rst) dma_valid |-> ((dma_keep + 64'd1) & dma_keep) == 64'd0);
   keep_full_mid : assert property (@(posedge clk) disable iff (rst) dma_valid && !dma_last |-> &dma_keep);
   one_port      : assert property (@(posedge clk) disable iff (rst) !(dma_valid && cap_valid));
+  ev_holds      : assert property (@(posedge clk) disable iff (rst) ev_pdu_valid && !ev_pdu_ready |=> ev_pdu_valid && $stable(ev_pdu_data));
+  ev_after_data : assert property (@(posedge clk) disable iff (rst) ev_load |-> !dma_valid && !cap_valid);
+  words_used    : assert property (@(posedge clk) disable iff (rst) produce && !seg.null_rel && seg.beats == 11'd1 |-> seg.left == 9'(used));
 
 endmodule

@@ -116,13 +116,32 @@ module rxv_stage_pages
   end
 
   // LINK TABLE
-  // The three writes never meet on one page: the ingress links pages it owns, the return links the free tail.
+  // The ingress's links are written a cycle late from local registers, to keep its page numbers
+  // off the 256-way write select. Nothing reads a link that young: the linked page belongs to a
+  // PDU that is still open. The three writes never meet on one page: the ingress links pages it
+  // owns, the return links the free tail.
+  logic [1:0]      link_valid;
+  logic [1:0][7:0] link_from;
+  logic [1:0][7:0] link_to;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      link_valid <= '0;
+    else
+      link_valid <= pg_link_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    link_from <= pg_link_from;
+    link_to <= ready_page[1:0];
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAGES; p++) begin
-      if (pg_link_valid[0] && pg_link_from[0] == 8'(p))
-        link[p] <= ready_page[0];
-      else if (pg_link_valid[1] && pg_link_from[1] == 8'(p))
-        link[p] <= ready_page[1];
+      if (link_valid[0] && link_from[0] == 8'(p))
+        link[p] <= link_to[0];
+      else if (link_valid[1] && link_from[1] == 8'(p))
+        link[p] <= link_to[1];
       else if (append && tail == 8'(p))
         link[p] <= ret_first;
     end

@@ -67,6 +67,5 @@ module rxv_stage_plan
   // Every planned word must have been staged.
   cap_staged  : assert property (@(posedge clk) disable iff (rst) check && plan_cap |-> {8'b0, cap_end_word} < {1'b0, words});
   data_staged : assert property (@(posedge clk) disable iff (rst) check && plan_data |-> data_end_word < {2'b0, words});
-  mode_known  : assert property (@(posedge clk) disable iff (rst) check |-> mode <= 2'd1);
 
 endmodule

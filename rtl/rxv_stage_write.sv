@@ -247,30 +247,32 @@ module rxv_stage_write
   end
 
   // REQUEST RING AND LANDING COUNT
-  logic [3:0] landed;
-  logic [5:0] outstanding;
-  logic [4:0] advance;
+  // The landing count moves over at most two finished requests a cycle. A slot lands at most
+  // four words, so two a cycle keep up, and the count never waits on a long priority chain.
+  logic [15:0]      ring_valid;
+  logic [15:0]      ring_done;
+  logic [3:0]       landed;
+  logic [3:0]       done_at;
+  logic [3:0]       done_next;
+  logic             advance_one;
+  logic             advance_two;
 
   assign landed = hold & {4{write_slot}};
-  assign outstanding = seq_count - seq_done;
+  assign done_at = seq_done[3:0];
+  assign done_next = done_at + 4'd1;
 
   always_comb begin
-    logic stop;
-    stop = 1'b0;
-    advance = 5'd0;
-    for (int i = 0; i < 16; i++) begin
-      logic [3:0] index;
-      index = seq_done[3:0] + 4'(i);
-      if (!stop && 6'(i) < outstanding && pending[index] == 2'b00)
-        advance = advance + 5'd1;
-      else
-        stop = 1'b1;
-    end
+    for (int i = 0; i < 16; i++)
+      ring_done[i] = ring_valid[i] & (pending[i] == 2'b00);
   end
+
+  assign advance_one = ring_done[done_at];
+  assign advance_two = advance_one & ring_done[done_next];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
+      ring_valid <= '0;
       seq_count <= '0;
       seq_done <= '0;
     end else begin
@@ -278,11 +280,16 @@ module rxv_stage_write
         if (landed[b])
           pending[hold_tag[b]][hold_second[b]] <= 1'b0;
       end
+      if (advance_one)
+        ring_valid[done_at] <= 1'b0;
+      if (advance_two)
+        ring_valid[done_next] <= 1'b0;
       if (accept) begin
         pending[seq_count[3:0]] <= {wr_target[1].valid, wr_target[0].valid};
+        ring_valid[seq_count[3:0]] <= 1'b1;
         seq_count <= seq_count + 6'd1;
       end
-      seq_done <= seq_done + {1'b0, advance};
+      seq_done <= seq_done + {4'd0, advance_two} + {5'd0, advance_one};
     end
   end
 
@@ -291,7 +298,7 @@ module rxv_stage_write
 
   // CHECKS
   two_banks     : assert property (@(posedge clk) disable iff (rst) accept && wr_target[0].valid && wr_target[1].valid |-> wr_target[0].bank != wr_target[1].bank);
-  ring_room     : assert property (@(posedge clk) disable iff (rst) accept |-> outstanding < 6'd15);
+  ring_room     : assert property (@(posedge clk) disable iff (rst) accept |-> !ring_valid[seq_count[3:0]]);
   spill_room    : assert property (@(posedge clk) disable iff (rst) (spilled[0] || spilled[1]) |-> free_count >= 3'(spilled[0]) + 3'(spilled[1]));
 
 endmodule

@@ -22,16 +22,10 @@ module rxv_tracker
   output logic              rls_valid,
   input  logic              rls_ready,
   output logic [1:0]        rls_mode,
+  output logic [3:0]        rls_reason,
   output cpl_rec_t          rls_pdu,
   input  logic              rls_done,
-  output logic              pg_wait_helps,
-
-  // EVENTS AND COUNTS
-  output logic              ev_pdu_valid,
-  input  logic              ev_pdu_ready,
-  output logic [63:0]       ev_pdu_data,
-  output logic              cnt_released,
-  output logic              cnt_dropped
+  output logic              pg_wait_helps
 );
 
   localparam int N = PENDING_ENTRIES;
@@ -192,44 +186,22 @@ module rxv_tracker
     end
   end
 
-  // OUTCOME OF THE HEAD
+  // RETIREMENT
+  // The head moves into the release register once its decision is in and its words are written.
+  // Only the epoch lookup is taken there, so the outcome is worked out from registers.
   cpl_rec_t   head;
   logic       head_ready;
-  logic       framing;
-  logic       fenced;
-  logic [3:0] reason;
-  logic       pass;
-  logic       term_event;
-  logic       drop_event;
+  logic       out_full;         // the release register holds a retired PDU
+  logic       handoff;
 
   assign head = entry[0];
   assign head_ready = entry_valid[0] & (~head.expect_decision | entry_decided[0]) & entry_written[0];
-  assign framing = head.early == RSN_FRAMING;
-  assign fenced = (head.early == RSN_FENCED) | (conn_epoch[head.conn] != head.epoch);
+  assign retire = head_ready & (~out_full | handoff);
 
-  always_comb begin
-    if (head.expect_decision && entry_reason[0] != RSN_PASS)
-      reason = entry_reason[0];
-    else if (head.early == RSN_PASS && !head.ddgst_ok)
-      reason = RSN_DDGST;
-    else if (fenced)
-      reason = RSN_FENCED;
-    else if (head.early == RSN_NOSPACE)
-      reason = RSN_NOSPACE;
-    else
-      reason = RSN_PASS;
-  end
-
-  assign pass = ~framing & (reason == RSN_PASS);
-  assign term_event = pass & (head.ptype == TYPE_TERM);
-  assign drop_event = ~framing & ~pass;
-
-  // Retirement also waits for the event register, even when the head turns out to raise none,
-  // to keep the epoch lookup off the queue's shift enable.
-  assign retire = head_ready & (~rls_valid | rls_ready) & (~ev_pdu_valid | ev_pdu_ready);
-
-  // RELEASE REQUEST
-  logic rls_clk;
+  logic       rls_clk;
+  logic [3:0] out_reason;       // admission decision, or pass when none is expected
+  logic [3:0] out_epoch;        // the connection's epoch at retirement
+  logic       out_stale;
 
   rxv_clock_gate u_rls_gate (
     .clk     (clk),
@@ -239,54 +211,67 @@ module rxv_tracker
   );
 
   always_ff @(posedge rls_clk) begin
-    rls_mode <= {1'b0, pass};
     rls_pdu <= head;
+    out_reason <= head.expect_decision ? entry_reason[0] : RSN_PASS;
+    out_epoch <= conn_epoch[head.conn];
   end
 
-  // EVENT
-  logic        ev_clk;
-  logic [15:0] ev_cid;
-  logic [9:0]  ev_ttag;
+  assign out_stale = out_epoch != rls_pdu.epoch;
 
-  assign ev_cid = (head.ptype == TYPE_H2CDATA || head.ptype == TYPE_CAPSULE || head.ptype == TYPE_TERM) ? head.cid : 16'd0;
-  assign ev_ttag = (head.ptype == TYPE_H2CDATA) ? head.ttag : 10'd0;
+  // OUTCOME
+  logic       framing;
+  logic       fenced;
+  logic [3:0] reason;
+  logic       pass;
+  logic       term_event;
 
-  rxv_clock_gate u_ev_gate (
-    .clk     (clk),
-    .enable  (retire & (term_event | drop_event)),
-    .scan_en (scan_en),
-    .gclk    (ev_clk)
-  );
+  assign framing = rls_pdu.early == RSN_FRAMING;
+  assign fenced = (rls_pdu.early == RSN_FENCED) | out_stale;
 
-  always_ff @(posedge ev_clk) begin
-    if (term_event)
-      ev_pdu_data <= {EVT_TERM, 4'd0, head.conn, head.epoch, head.ptype, ev_cid, ev_ttag, 10'd0};
+  always_comb begin
+    if (out_reason != RSN_PASS)
+      reason = out_reason;
+    else if (rls_pdu.early == RSN_PASS && !rls_pdu.ddgst_ok)
+      reason = RSN_DDGST;
+    else if (fenced)
+      reason = RSN_FENCED;
+    else if (rls_pdu.early == RSN_NOSPACE)
+      reason = RSN_NOSPACE;
     else
-      ev_pdu_data <= {EVT_DROP, reason, head.conn, head.epoch, head.ptype, ev_cid, ev_ttag, 10'd0};
+      reason = RSN_PASS;
   end
 
-  // HANDSHAKES AND COUNTS
-  logic [2:0] handed;           // released or dropped, pages not yet back
+  assign pass = ~framing & (reason == RSN_PASS);
+  assign term_event = pass & (rls_pdu.ptype == TYPE_TERM);
+
+  // RELEASE REQUEST
+  // Every retired PDU goes to staging, which raises its event in order with the east and capsule
+  // beats: 0 dropped with an event, 1 released, 2 termination request, 3 dropped without one.
+  assign rls_valid = out_full;
+  assign handoff = rls_valid & rls_ready;
+  assign rls_reason = reason;
+
+  always_comb begin
+    if (framing)
+      rls_mode = 2'd3;
+    else if (term_event)
+      rls_mode = 2'd2;
+    else if (pass)
+      rls_mode = 2'd1;
+    else
+      rls_mode = 2'd0;
+  end
+
+  // HANDSHAKES
+  logic [4:0] handed;           // taken by staging, not yet reported back
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rls_valid <= 1'b0;
-      ev_pdu_valid <= 1'b0;
-      cnt_released <= 1'b0;
-      cnt_dropped <= 1'b0;
+      out_full <= 1'b0;
       handed <= '0;
     end else begin
-      if (retire)
-        rls_valid <= 1'b1;
-      else if (rls_ready)
-        rls_valid <= 1'b0;
-      if (retire && (term_event || drop_event))
-        ev_pdu_valid <= 1'b1;
-      else if (ev_pdu_ready)
-        ev_pdu_valid <= 1'b0;
-      cnt_released <= retire & pass;
-      cnt_dropped <= retire & drop_event;
-      handed <= handed + 3'(rls_valid & rls_ready) - 3'(rls_done);
+      out_full <= retire | (out_full & ~handoff);
+      handed <= handed + 5'(handoff) - 5'(rls_done);
     end
   end
 
@@ -298,13 +283,12 @@ module rxv_tracker
       holds_pages[i] = entry_valid[i] & (entry[i].words != 9'd0);
   end
 
-  assign pg_wait_helps = (|holds_pages) | (rls_valid & (rls_pdu.words != 9'd0)) | (handed != 3'd0);
+  assign pg_wait_helps = (|holds_pages) | (out_full & (rls_pdu.words != 9'd0)) | (handed != 5'd0);
 
   // CHECKS
   record_room  : assert property (@(posedge clk) disable iff (rst) cpl_valid |-> count <= COUNT_BITS'(N));
-  done_matches : assert property (@(posedge clk) disable iff (rst) rls_done |-> handed != 3'd0);
-  handed_room  : assert property (@(posedge clk) disable iff (rst) handed != 3'd7);
-  rls_holds    : assert property (@(posedge clk) disable iff (rst) rls_valid && !rls_ready |=> rls_valid && $stable(rls_pdu) && $stable(rls_mode));
-  ev_holds     : assert property (@(posedge clk) disable iff (rst) ev_pdu_valid && !ev_pdu_ready |=> ev_pdu_valid && $stable(ev_pdu_data));
+  done_matches : assert property (@(posedge clk) disable iff (rst) rls_done |-> handed != 5'd0);
+  handed_room  : assert property (@(posedge clk) disable iff (rst) handed != 5'd31);
+  rls_holds    : assert property (@(posedge clk) disable iff (rst) rls_valid && !rls_ready |=> rls_valid && $stable(rls_pdu) && $stable(rls_mode) && $stable(rls_reason));
 
 endmodule

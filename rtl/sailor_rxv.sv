@@ -128,6 +128,7 @@ module sailor_rxv #(
   logic              rls_valid;
   logic              rls_ready;
   logic [1:0]        rls_mode;
+  logic [3:0]        rls_reason;
   cpl_rec_t          rls_pdu;
   logic              rls_done;
   logic [5:0]        wr_seq_after;
@@ -257,6 +258,7 @@ module sailor_rxv #(
     .rls_valid     (rls_valid),
     .rls_ready     (rls_ready),
     .rls_mode      (rls_mode),
+    .rls_reason    (rls_reason),
     .rls_pdu       (rls_pdu),
     .rls_done      (rls_done),
     .conn_epoch    (conn_epoch),
@@ -273,7 +275,12 @@ module sailor_rxv #(
     .cap_ready     (cap_ready),
     .cap_data      (cap_data),
     .cap_conn      (cap_conn),
-    .cap_last      (cap_last)
+    .cap_last      (cap_last),
+    .ev_pdu_valid  (ev_pdu_valid),
+    .ev_pdu_ready  (ev_pdu_ready),
+    .ev_pdu_data   (ev_pdu_data),
+    .cnt_released  (cnt_released),
+    .cnt_dropped   (cnt_dropped)
   );
 
   rxv_tracker #(
@@ -293,14 +300,10 @@ module sailor_rxv #(
     .rls_valid     (rls_valid),
     .rls_ready     (rls_ready),
     .rls_mode      (rls_mode),
+    .rls_reason    (rls_reason),
     .rls_pdu       (rls_pdu),
     .rls_done      (rls_done),
-    .pg_wait_helps (pg_wait_helps),
-    .ev_pdu_valid  (ev_pdu_valid),
-    .ev_pdu_ready  (ev_pdu_ready),
-    .ev_pdu_data   (ev_pdu_data),
-    .cnt_released  (cnt_released),
-    .cnt_dropped   (cnt_dropped)
+    .pg_wait_helps (pg_wait_helps)
   );
 
   rxv_regs u_regs (

@@ -482,26 +482,8 @@ module ingress_tb;
   pdu_c     exp_faults[$];
 
   always @(posedge clk) begin
-    // Staging writes first, so a record of the same cycle sees them.
-    if (wr_valid && wr_ready && !rst) begin
-      wr_count++;
-      for (int t = 0; t < 2; t++) begin
-        if (wr_target[t].valid) begin
-          staged[wr_target[t].page][wr_target[t].bank] = wr_data;
-          if (page_first[wr_target[t].page] && (wr_target[t].bank != 2'((tb_last_bank + 1) % 4))) begin
-            fail($sformatf("first word of a PDU in bank %0d after bank %0d", wr_target[t].bank, tb_last_bank));
-          end
-          if (page_linked[wr_target[t].page] && (wr_target[t].bank != 2'd0)) begin
-            fail($sformatf("linked page %0d first written in bank %0d", wr_target[t].page, wr_target[t].bank));
-          end
-          page_first[wr_target[t].page] = 1'b0;
-          page_linked[wr_target[t].page] = 1'b0;
-          tb_last_bank = wr_target[t].bank;
-        end
-      end
-    end
-
-    // Pages taken and linked.
+    // Pages taken and linked. Takes come from a register, in the cycle of
+    // the write that uses the page, so they count first.
     for (int t = 0; t < 2; t++) begin
       if (pg_take[t] && !rst) begin
         if (!pg_avail[t]) begin
@@ -522,6 +504,25 @@ module ingress_tb;
     end
     if (pg_take[1] && !rst) begin
       void'(free_pages.pop_front());
+    end
+
+    // Staging writes next, so a record of the same cycle sees them.
+    if (wr_valid && wr_ready && !rst) begin
+      wr_count++;
+      for (int t = 0; t < 2; t++) begin
+        if (wr_target[t].valid) begin
+          staged[wr_target[t].page][wr_target[t].bank] = wr_data;
+          if (page_first[wr_target[t].page] && (wr_target[t].bank != 2'((tb_last_bank + 1) % 4))) begin
+            fail($sformatf("first word of a PDU in bank %0d after bank %0d", wr_target[t].bank, tb_last_bank));
+          end
+          if (page_linked[wr_target[t].page] && (wr_target[t].bank != 2'd0)) begin
+            fail($sformatf("linked page %0d first written in bank %0d", wr_target[t].page, wr_target[t].bank));
+          end
+          page_first[wr_target[t].page] = 1'b0;
+          page_linked[wr_target[t].page] = 1'b0;
+          tb_last_bank = wr_target[t].bank;
+        end
+      end
     end
 
     // Header records.
@@ -719,8 +720,8 @@ module ingress_tb;
     if (stall_cycles != 0) begin
       fail($sformatf("pattern %0d: %0d cycles without a beat taken in the sustained phase", pattern, stall_cycles));
     end
-    if (max_hdr_latency > 5) begin
-      fail($sformatf("header record %0d cycles after its last header beat, budget 5", max_hdr_latency));
+    if (max_hdr_latency > 6) begin
+      fail($sformatf("header record %0d cycles after its last header beat, budget 6", max_hdr_latency));
     end
     $display("sustained phase: %0d beats, %0d stall cycles, header record at most %0d cycles after its last header beat",
              6 * 64 * 2, stall_cycles, max_hdr_latency);
@@ -1087,6 +1088,14 @@ module ingress_tb;
     add_pdu(50, p);
     add_pdu(50, build(TYPE_H2CDATA, 200, 1'b1, 1'b1, 0, 1'b0, 1'b0));
     send_all(50, 150);
+    settle();
+
+    // PDUs of exactly 64 bytes from lane 0 end in their own first word.
+    open_conn(51, 0, 1'b0, 1'b0);
+    add_pdu(51, build(TYPE_TERM, 40, 1'b0, 1'b0, 0, 1'b0, 1'b0));
+    add_pdu(51, build(TYPE_H2CDATA, 40, 1'b0, 1'b0, 0, 1'b0, 1'b0));
+    add_pdu(51, build(TYPE_H2CDATA, 100, 1'b0, 1'b0, 0, 1'b0, 1'b0));
+    send_all(51, 300);
     settle();
 
     // Disable: beats are discarded until the connection is opened again.

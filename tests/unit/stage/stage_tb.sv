@@ -22,6 +22,7 @@ module stage_tb;
   logic              rls_valid;
   logic              rls_ready;
   logic [1:0]        rls_mode;
+  logic [3:0]        rls_reason;
   cpl_rec_t          rls_pdu;
   logic              rls_done;
   logic [255:0][3:0] conn_epoch;
@@ -39,6 +40,11 @@ module stage_tb;
   logic [255:0]      cap_data;
   logic [7:0]        cap_conn;
   logic              cap_last;
+  logic              ev_pdu_valid;
+  logic              ev_pdu_ready;
+  logic [63:0]       ev_pdu_data;
+  logic              cnt_released;
+  logic              cnt_dropped;
 
   rxv_stage dut (
     .clk           (clk),
@@ -59,6 +65,7 @@ module stage_tb;
     .rls_valid     (rls_valid),
     .rls_ready     (rls_ready),
     .rls_mode      (rls_mode),
+    .rls_reason    (rls_reason),
     .rls_pdu       (rls_pdu),
     .rls_done      (rls_done),
     .conn_epoch    (conn_epoch),
@@ -75,7 +82,12 @@ module stage_tb;
     .cap_ready     (cap_ready),
     .cap_data      (cap_data),
     .cap_conn      (cap_conn),
-    .cap_last      (cap_last)
+    .cap_last      (cap_last),
+    .ev_pdu_valid  (ev_pdu_valid),
+    .ev_pdu_ready  (ev_pdu_ready),
+    .ev_pdu_data   (ev_pdu_data),
+    .cnt_released  (cnt_released),
+    .cnt_dropped   (cnt_dropped)
   );
 
   // MODEL OF THE STREAMS
@@ -91,7 +103,8 @@ module stage_tb;
     int           cur_page;
     int           pages[$];
     int           after;
-    bit [1:0]     mode;
+    bit [1:0]     mode;         // 0 dropped, 1 released, 2 termination, 3 dropped silently
+    bit [3:0]     reason;
     bit           written;
     bit           complete;
     int           east_taken;
@@ -121,6 +134,12 @@ module stage_tb;
     bit           last;
     bit [95:0]    desc;
     bit [255:0]   cdata;
+  endclass
+
+  class Event;
+    Pdu           pdu;
+    bit [63:0]    data;
+    bit           killed;
   endclass
 
   Beat  beats[$];
@@ -173,6 +192,7 @@ module stage_tb;
   Pdu   presented;
   Item  east_q[$];
   Item  cap_q[$];
+  Event ev_q[$];
   Conn  conns[int];
   int   last_bank = 3;
   int   release_count = 0;
@@ -193,6 +213,12 @@ module stage_tb;
   int   east_checked = 0;
   int   cap_checked = 0;
   int   aborts_checked = 0;
+  int   events_checked = 0;
+  int   fenced_checked = 0;
+  int   released_expected = 0;
+  int   dropped_expected = 0;
+  int   released_seen = 0;
+  int   dropped_seen = 0;
   int   two_target_writes = 0;
   int   slot_first_bank = -1;
 
@@ -224,7 +250,8 @@ module stage_tb;
     end
     p.first_word = p.offset / 64;
     p.last_word = (p.offset + plen - 1) / 64;
-    p.mode = mode;
+    p.mode = (mode == 2'd1 && ptype == TYPE_TERM) ? 2'd2 : mode;
+    p.reason = (mode == 2'd0) ? 4'(1 + $urandom % 11) : 4'd0;
     p.rec = '0;
     p.rec.conn = 8'(c.number);
     p.rec.epoch = conn_epoch[c.number];
@@ -271,13 +298,49 @@ module stage_tb;
             1'b0, capsule, p.rec.conn};
   endfunction
 
+  function automatic bit [63:0] event_of(Pdu p, bit [3:0] kind, bit [3:0] reason);
+    bit ids;
+    bit h2c;
+    h2c = p.rec.ptype == TYPE_H2CDATA;
+    ids = h2c || p.rec.ptype == TYPE_CAPSULE || p.rec.ptype == TYPE_TERM;
+    return {kind, reason, p.rec.conn, p.rec.epoch, p.rec.ptype, ids ? p.rec.cid : 16'd0, h2c ? p.rec.ttag : 10'd0, 10'd0};
+  endfunction
+
+  // Events are kept in release order, so a late one goes in its place. An event may leave only
+  // after every beat of the releases before it, while later beats need not wait for it.
+  function automatic void expect_event(Pdu p, bit [3:0] kind, bit [3:0] reason);
+    Event e = new;
+    int at;
+    e.pdu = p;
+    e.data = event_of(p, kind, reason);
+    e.killed = kind == EVT_DROP && reason == RSN_FENCED && p.mode == 2'd1;
+    at = ev_q.size();
+    while (at > 0 && ev_q[at - 1].pdu.order > p.order)
+      at--;
+    ev_q.insert(at, e);
+    if (kind == EVT_TERM)
+      released_expected++;
+    else
+      dropped_expected++;
+  endfunction
+
   function automatic void expect_output(Pdu p);
     bit capsule;
     bit data;
     capsule = p.rec.ptype == TYPE_CAPSULE;
     data = (capsule || p.rec.ptype == TYPE_H2CDATA) && p.rec.pay_len != 0;
+    if (p.mode == 2'd0)
+      expect_event(p, EVT_DROP, p.reason);
+    if (p.mode == 2'd2)
+      expect_event(p, EVT_TERM, 4'd0);
     if (p.mode != 2'd1)
       return;
+    // A release whose epoch moved on before it reached staging never starts.
+    if (p.rec.epoch != conn_epoch[p.rec.conn]) begin
+      expect_event(p, EVT_DROP, RSN_FENCED);
+      return;
+    end
+    released_expected++;
     if (capsule) begin
       for (int h = 0; h < 2; h++) begin
         Item it = new;
@@ -317,26 +380,43 @@ module stage_tb;
     end
   endfunction
 
-  // A cut while the ports are held: the beat on offer stays, then an abort beat if it was not the last.
+  // A cut while the ports are held. A release that has offered a beat keeps the beat on offer,
+  // then an abort beat if that was not its last, and a capsule whose SQE has begun completes it
+  // and loses its data. A release that has offered nothing is dropped as fenced.
   function automatic void apply_cut(int conn, logic [3:0] old_epoch);
     Item kept_east[$];
     Item kept_cap[$];
     Pdu  seen[$];
+    Pdu  started[$];
+    Pdu  killed[$];
     for (int n = 0; n < cap_q.size(); n++) begin
       Item it = cap_q[n];
       bit hit;
       bit sqe_out;
       hit = it.pdu.rec.conn == 8'(conn) && it.pdu.rec.epoch == old_epoch;
       sqe_out = it.pdu.cap_taken > 0 || (n == 0 && cap_valid) || (n == 1 && cap_valid && cap_q[0].pdu == it.pdu);
-      if (!hit || sqe_out)
+      if (!hit || sqe_out) begin
         kept_cap.push_back(it);
+        if (hit)
+          started.push_back(it.pdu);
+      end else if (it.last) begin
+        killed.push_back(it.pdu);
+      end
     end
     for (int n = 0; n < east_q.size(); n++) begin
       Item it = east_q[n];
       bit hit;
       bit offered;
+      bit begun;
+      bit gone;
       hit = it.pdu.rec.conn == 8'(conn) && it.pdu.rec.epoch == old_epoch;
       offered = n == 0 && dma_valid;
+      begun = 1'b0;
+      foreach (started[s])
+        begun = begun | (started[s] == it.pdu);
+      gone = 1'b0;
+      foreach (killed[k])
+        gone = gone | (killed[k] == it.pdu);
       if (!hit || offered) begin
         kept_east.push_back(it);
         if (hit && !it.last) begin
@@ -367,11 +447,17 @@ module stage_tb;
           ab.desc = descriptor(it.pdu, 1'b1);
           kept_east.push_back(ab);
           seen.push_back(it.pdu);
+        end else if (!done && !begun && !gone && it.pdu.east_taken == 0 && it.last) begin
+          killed.push_back(it.pdu);
         end
       end
     end
     east_q = kept_east;
     cap_q = kept_cap;
+    foreach (killed[k]) begin
+      released_expected--;
+      expect_event(killed[k], EVT_DROP, RSN_FENCED);
+    end
   endfunction
 
   // WRITER
@@ -469,6 +555,7 @@ module stage_tb;
       presented = completed.pop_front();
     rls_valid = presented != null;
     rls_mode = presented != null ? presented.mode : 2'd0;
+    rls_reason = presented != null ? presented.reason : 4'd0;
     rls_pdu = presented != null ? presented.rec : '0;
   endfunction
 
@@ -488,6 +575,7 @@ module stage_tb;
         cap_ready = 1'b0;
       end
     endcase
+    ev_pdu_ready = ready_mode == 0 || ($urandom % 100) < ready_percent;
   endfunction
 
   // SAMPLE BEFORE THE EDGE
@@ -540,6 +628,10 @@ module stage_tb;
       check_east();
     if (cap_valid && cap_ready)
       check_cap();
+    if (ev_pdu_valid && ev_pdu_ready)
+      check_event();
+    released_seen += cnt_released;
+    dropped_seen += cnt_dropped;
     if (dma_valid && !(rel_active && rel_conn == dma_desc[7:0] && rel_epoch == dma_desc[89:86]))
       fail("release state does not show the beat on offer");
   endfunction
@@ -570,6 +662,22 @@ module stage_tb;
       fail("east last differs");
     if (dma_desc !== it.desc)
       fail($sformatf("east descriptor %h, expected %h", dma_desc, it.desc));
+  endfunction
+
+  function automatic void check_event();
+    Event e;
+    if (ev_q.size() == 0) begin
+      fail($sformatf("unexpected event %h", ev_pdu_data));
+      return;
+    end
+    e = ev_q.pop_front();
+    if ((east_q.size() != 0 && east_q[0].pdu.order < e.pdu.order) || (cap_q.size() != 0 && cap_q[0].pdu.order < e.pdu.order))
+      fail($sformatf("event of pdu %0d before the last beat of an earlier release", e.pdu.order));
+    events_checked++;
+    if (e.killed)
+      fenced_checked++;
+    if (ev_pdu_data !== e.data)
+      fail($sformatf("event %h, expected %h (pdu %0d)", ev_pdu_data, e.data, e.pdu.order));
   endfunction
 
   function automatic void check_cap();
@@ -615,11 +723,17 @@ module stage_tb;
     int start;
     start = cycle;
     while ((beats.size() != 0 || completed.size() != 0 || presented != null || east_q.size() != 0 ||
-            cap_q.size() != 0 || done_count != handed_count || rel_active) && cycle - start < limit)
+            cap_q.size() != 0 || ev_q.size() != 0 || done_count != handed_count || rel_active) && cycle - start < limit)
       step();
     if (cycle - start >= limit)
-      fail($sformatf("not idle after %0d cycles: beats %0d completed %0d east %0d cap %0d done %0d of %0d",
-                     limit, beats.size(), completed.size(), east_q.size(), cap_q.size(), done_count, handed_count));
+      fail($sformatf("not idle after %0d cycles: beats %0d completed %0d east %0d cap %0d events %0d done %0d of %0d",
+                     limit, beats.size(), completed.size(), east_q.size(), cap_q.size(), ev_q.size(), done_count,
+                     handed_count));
+    repeat (2)
+      step();
+    if (released_seen != released_expected || dropped_seen != dropped_expected)
+      fail($sformatf("counts released %0d dropped %0d, expected %0d and %0d", released_seen, dropped_seen,
+                     released_expected, dropped_expected));
   endtask
 
   function automatic void rate_reset();
@@ -655,6 +769,29 @@ module stage_tb;
     rate_reset();
     wait_idle(2000);
     rate_check($sformatf("128-byte PDUs at lane %0d", lane), 0.95, 1'b1);
+  endtask
+
+  // 128-byte PDUs at lane 12 on sixteen connections in turn, in two-word segments, as in the
+  // sustained phase with PDUs at lane 12. Every PDU spans three words, and two of every four
+  // banks are read twice as often as the others, so the reads must run ahead of the beats.
+  task automatic interleaved(int count);
+    int list[$];
+    for (int n = 40; n < 56; n++)
+      list.push_back(n);
+    foreach (list[n]) begin
+      Conn c;
+      c = get_conn(list[n]);
+      add_filler(c, 12);
+      for (int i = 0; i < count; i++)
+        void'(add_pdu(c, TYPE_H2CDATA, 128, 28, 96, 2'd1));
+      c.next_word = 0;
+    end
+    for (int r = 0; r < count + 1; r++)
+      foreach (list[n])
+        queue_segment(get_conn(list[n]), 2, 64);
+    rate_reset();
+    wait_idle(4000);
+    rate_check("interleaved 128-byte PDUs at lane 12", 0.99, 1'b1);
   endtask
 
   // Two connections resume long PDUs in turn, and both words of every slot want one bank.
@@ -805,7 +942,7 @@ module stage_tb;
     wait_idle(2000);
   endtask
 
-  // A release whose epoch changed before it offered anything offers nothing.
+  // A release whose epoch changed before it offered anything is dropped as fenced.
   task automatic cut_before_offer();
     Conn c;
     logic [3:0] old;
@@ -832,7 +969,7 @@ module stage_tb;
   // Reset in the middle of mixed traffic, then full-rate traffic from the first cycle after it.
   function automatic void check_known();
     if ($isunknown({wr_ready, wr_seq_after, wr_seq_done, pg_avail, rls_ready, rls_done, rel_active,
-                    dma_valid, dma_keep, dma_last, cap_valid, cap_last}))
+                    dma_valid, dma_keep, dma_last, cap_valid, cap_last, ev_pdu_valid, cnt_released, cnt_dropped}))
       fail("a control output is unknown after reset");
   endfunction
 
@@ -867,6 +1004,11 @@ module stage_tb;
     presented = null;
     east_q.delete();
     cap_q.delete();
+    ev_q.delete();
+    released_expected = 0;
+    dropped_expected = 0;
+    released_seen = 0;
+    dropped_seen = 0;
     requests.delete();
     latest_writer.delete();
     now_done.delete();
@@ -932,6 +1074,7 @@ module stage_tb;
     pg_link_from = '0;
     rls_valid = 1'b0;
     rls_mode = '0;
+    rls_reason = '0;
     rls_pdu = '0;
     dma_ready = 1'b0;
     cap_ready = 1'b0;
@@ -946,6 +1089,7 @@ module stage_tb;
 
     full_rate(1, 12, 64);
     full_rate(2, 0, 64);
+    interleaved(16);
     collisions();
     mixed(150);
     cut_east();
@@ -954,10 +1098,13 @@ module stage_tb;
     reset_in_traffic();
     drain_pages();
 
-    $display("releases %0d, page returns %0d, east beats %0d, capsule beats %0d, abort beats %0d, two-target writes %0d, landed words checked %0d",
-             release_count, done_count, east_checked, cap_checked, aborts_checked, two_target_writes, landed_checked);
+    $display("releases %0d, reported %0d, east beats %0d, capsule beats %0d, abort beats %0d, events %0d (%0d fenced), two-target writes %0d, landed words checked %0d",
+             release_count, done_count, east_checked, cap_checked, aborts_checked, events_checked, fenced_checked,
+             two_target_writes, landed_checked);
     if (aborts_checked != 2)
       fail("the cut tests did not end in exactly two abort beats");
+    if (fenced_checked != 2)
+      fail("the cut tests did not drop exactly two releases as fenced");
     if (errors != 0)
       $display("errors %0d", errors);
     if (errors == 0)

@@ -20,14 +20,10 @@ module tracker_tb;
   logic              rls_valid;
   logic              rls_ready;
   logic [1:0]        rls_mode;
+  logic [3:0]        rls_reason;
   cpl_rec_t          rls_pdu;
   logic              rls_done;
   logic              pg_wait_helps;
-  logic              ev_pdu_valid;
-  logic              ev_pdu_ready;
-  logic [63:0]       ev_pdu_data;
-  logic              cnt_released;
-  logic              cnt_dropped;
 
   rxv_tracker #(
     .PENDING_ENTRIES (ENTRIES)
@@ -46,14 +42,10 @@ module tracker_tb;
     .rls_valid     (rls_valid),
     .rls_ready     (rls_ready),
     .rls_mode      (rls_mode),
+    .rls_reason    (rls_reason),
     .rls_pdu       (rls_pdu),
     .rls_done      (rls_done),
-    .pg_wait_helps (pg_wait_helps),
-    .ev_pdu_valid  (ev_pdu_valid),
-    .ev_pdu_ready  (ev_pdu_ready),
-    .ev_pdu_data   (ev_pdu_data),
-    .cnt_released  (cnt_released),
-    .cnt_dropped   (cnt_dropped)
+    .pg_wait_helps (pg_wait_helps)
   );
 
   // MODEL
@@ -66,8 +58,7 @@ module tracker_tb;
     bit        handed;
     bit        done;
     bit [1:0]  mode;
-    bit        has_event;
-    bit [63:0] event_data;
+    bit [3:0]  why;
   endclass
 
   class Event;
@@ -79,7 +70,6 @@ module tracker_tb;
   Pdu   in_order[$];            // accepted, not yet handed
   Pdu   out_order[$];           // handed, pages not yet back
   Pdu   all[$];
-  bit [63:0] events_expected[$];
   int   done_due[$];
   int   cycle = 0;
   int   errors = 0;
@@ -87,16 +77,11 @@ module tracker_tb;
   int   done_seq = 0;
   bit   seq_hold = 0;
   int   rls_percent = 80;
-  int   ev_percent = 80;
   int   same_cycle = 0;
-  int   released_expected = 0;
-  int   dropped_expected = 0;
-  int   released_seen = 0;
-  int   dropped_seen = 0;
+  int   mode_count[4] = '{default: 0};
   int   handed_total = 0;
-  int   events_seen = 0;
   int   number = 0;
-  int   second_used = 0;
+  int   later_used = 0;
   int   direct_used = 0;
 
   function automatic void fail(string what);
@@ -131,41 +116,30 @@ module tracker_tb;
   endfunction
 
   // Outcome as the release rules give it; epochs do not change while a test runs.
+  // Modes: 0 dropped with an event, 1 released, 2 termination request, 3 dropped without one.
   function automatic void outcome(Pdu p);
-    logic [3:0] why;
-    bit         framing;
-    bit         pass;
-    logic [15:0] cid;
-    logic [9:0]  ttag;
+    bit framing;
+    bit pass;
     framing = p.rec.early == RSN_FRAMING;
     if (p.rec.expect_decision && p.reason != RSN_PASS)
-      why = p.reason;
+      p.why = p.reason;
     else if (p.rec.early == RSN_PASS && !p.rec.ddgst_ok)
-      why = RSN_DDGST;
+      p.why = RSN_DDGST;
     else if (p.rec.early == RSN_FENCED || p.rec.epoch != conn_epoch[p.rec.conn])
-      why = RSN_FENCED;
+      p.why = RSN_FENCED;
     else if (p.rec.early == RSN_NOSPACE)
-      why = RSN_NOSPACE;
+      p.why = RSN_NOSPACE;
     else
-      why = RSN_PASS;
-    pass = !framing && why == RSN_PASS;
-    p.mode = pass ? 2'd1 : 2'd0;
-    cid = (p.rec.ptype == TYPE_H2CDATA || p.rec.ptype == TYPE_CAPSULE || p.rec.ptype == TYPE_TERM) ? p.rec.cid : 16'd0;
-    ttag = p.rec.ptype == TYPE_H2CDATA ? p.rec.ttag : 10'd0;
-    p.has_event = 1'b0;
-    if (pass) begin
-      released_expected++;
-      if (p.rec.ptype == TYPE_TERM) begin
-        p.has_event = 1'b1;
-        p.event_data = {EVT_TERM, 4'd0, p.rec.conn, p.rec.epoch, p.rec.ptype, cid, ttag, 10'd0};
-      end
-    end else if (!framing) begin
-      dropped_expected++;
-      p.has_event = 1'b1;
-      p.event_data = {EVT_DROP, why, p.rec.conn, p.rec.epoch, p.rec.ptype, cid, ttag, 10'd0};
-    end
-    if (p.has_event)
-      events_expected.push_back(p.event_data);
+      p.why = RSN_PASS;
+    pass = !framing && p.why == RSN_PASS;
+    if (framing)
+      p.mode = 2'd3;
+    else if (pass && p.rec.ptype == TYPE_TERM)
+      p.mode = 2'd2;
+    else if (pass)
+      p.mode = 2'd1;
+    else
+      p.mode = 2'd0;
   endfunction
 
   function automatic void add_record(Pdu p);
@@ -229,7 +203,6 @@ module tracker_tb;
       end
     end
     rls_ready = ($urandom % 100) < rls_percent;
-    ev_pdu_ready = ($urandom % 100) < ev_percent;
     rls_done = done_due.size() != 0 && done_due[0] <= cycle;
     if (rls_done)
       void'(done_due.pop_front());
@@ -262,6 +235,9 @@ module tracker_tb;
           fail($sformatf("released PDU %0d out of order or changed", p.number));
         if (rls_mode !== p.mode)
           fail($sformatf("PDU %0d mode %0d, expected %0d", p.number, rls_mode, p.mode));
+        if (p.mode == 2'd0 && rls_reason !== p.why)
+          fail($sformatf("PDU %0d reason %0d, expected %0d", p.number, rls_reason, p.why));
+        mode_count[p.mode]++;
         if (done_seq < p.after)
           fail($sformatf("PDU %0d handed before its words landed", p.number));
         p.handed = 1'b1;
@@ -272,17 +248,8 @@ module tracker_tb;
     end
     if (rls_done)
       void'(out_order.pop_front());
-    if (ev_pdu_valid && ev_pdu_ready) begin
-      events_seen++;
-      if (events_expected.size() == 0)
-        fail("unexpected event");
-      else if (ev_pdu_data !== events_expected.pop_front())
-        fail($sformatf("event %h differs", ev_pdu_data));
-    end
-    second_used += dut.u_decisions.store_second;
+    later_used += dut.u_decisions.store_later;
     direct_used += dut.u_decisions.direct & dut.u_decisions.take;
-    released_seen += cnt_released;
-    dropped_seen += cnt_dropped;
   endfunction
 
   always @(negedge clk) begin
@@ -302,8 +269,7 @@ module tracker_tb;
   task automatic settle(int limit);
     int start;
     start = cycle;
-    while ((events.size() != 0 || in_order.size() != 0 || out_order.size() != 0 || events_expected.size() != 0)
-           && cycle - start < limit)
+    while ((events.size() != 0 || in_order.size() != 0 || out_order.size() != 0) && cycle - start < limit)
       step();
     repeat (3)
       step();
@@ -348,6 +314,51 @@ module tracker_tb;
     add_record(f);
     add_decision(f);
     settle(500);
+  endtask
+
+  // Records held back by a full tracker while the next decisions of two connections arrive, so
+  // both connections are two decisions ahead at once. With +later_overflow a third connection
+  // joins them, which the later-decision check must stop.
+  task automatic two_ahead();
+    Pdu filler[$];
+    Pdu a[2];
+    Pdu b[2];
+    Pdu c[2];
+    bit overflow;
+    overflow = $test$plusargs("later_overflow");
+    seq_hold = 1'b1;
+    pair_record = 1'b0;
+    pair_decision = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      Pdu p;
+      p = make(7, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 1, 0);
+      add_decision(p);
+      add_record(p);
+    end
+    for (int k = 0; k < 2; k++) begin
+      a[k] = make(30, TYPE_H2CDATA, k == 0 ? RSN_OFFSET : RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+      b[k] = make(31, TYPE_H2CDATA, k == 0 ? RSN_PASS : RSN_LENGTH, RSN_PASS, 1, 1, 2, 0);
+      if (overflow)
+        c[k] = make(32, TYPE_CAPSULE, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+    end
+    for (int k = 0; k < 2; k++) begin
+      add_decision(a[k]);
+      add_decision(b[k]);
+      if (overflow)
+        add_decision(c[k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      add_record(a[k]);
+      add_record(b[k]);
+      if (overflow)
+        add_record(c[k]);
+    end
+    repeat (100)
+      step();
+    if (dut.u_decisions.later_valid !== 2'b11)
+      fail("two connections did not both wait two decisions ahead");
+    seq_hold = 1'b0;
+    settle(2000);
   endtask
 
   // Random traffic over eight connections.
@@ -451,14 +462,11 @@ module tracker_tb;
 
   // Reset in the middle of random traffic, then the directed cases again.
   function automatic void check_known();
-    if ($isunknown({cpl_ready, rls_valid, ev_pdu_valid, pg_wait_helps, cnt_released, cnt_dropped}))
+    if ($isunknown({cpl_ready, rls_valid, pg_wait_helps}))
       fail("a control output is unknown after reset");
   endfunction
 
   function automatic void check_totals(int records);
-    if (released_seen != released_expected || dropped_seen != dropped_expected)
-      fail($sformatf("counts released %0d dropped %0d, expected %0d and %0d",
-                     released_seen, dropped_seen, released_expected, dropped_expected));
     if (handed_total != records)
       fail($sformatf("%0d of %0d records handed on", handed_total, records));
   endfunction
@@ -479,7 +487,6 @@ module tracker_tb;
     events.delete();
     in_order.delete();
     out_order.delete();
-    events_expected.delete();
     done_due.delete();
     late.delete();
     late_wait.delete();
@@ -487,10 +494,6 @@ module tracker_tb;
     if (cpl_ready)
       fail("records are taken in reset");
     rst = 1'b0;
-    released_expected = 0;
-    dropped_expected = 0;
-    released_seen = 0;
-    dropped_seen = 0;
     handed_total = 0;
     decision_order();
   endtask
@@ -509,7 +512,6 @@ module tracker_tb;
     dec = '0;
     rls_ready = 1'b0;
     rls_done = 1'b0;
-    ev_pdu_ready = 1'b0;
     wr_seq_after = '0;
     wr_seq_done = '0;
     repeat (5)
@@ -521,16 +523,21 @@ module tracker_tb;
       step();
 
     decision_order();
+    two_ahead();
     random_traffic(600);
     fill();
     long_hold();
     reset_in_traffic();
 
     check_totals(8);
-    $display("records %0d, events %0d, record and decision in one cycle %0d", number, events_seen, same_cycle);
-    $display("decisions two ahead %0d, decisions straight into their record %0d", second_used, direct_used);
-    if (second_used == 0 || direct_used == 0)
+    $display("records %0d, record and decision in one cycle %0d", number, same_cycle);
+    $display("handed by mode: dropped %0d, released %0d, terminations %0d, silent %0d",
+             mode_count[0], mode_count[1], mode_count[2], mode_count[3]);
+    $display("decisions two ahead %0d, decisions straight into their record %0d", later_used, direct_used);
+    if (later_used == 0 || direct_used == 0)
       fail("the decision cases were not all reached");
+    if (mode_count[0] == 0 || mode_count[1] == 0 || mode_count[2] == 0 || mode_count[3] == 0)
+      fail("not every release mode was seen");
     if (errors == 0)
       $display("UNIT PASS");
     else
