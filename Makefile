@@ -170,6 +170,11 @@ clock-report-fails: $(FLOW)/cts.odb
 
 # The tree stage's macros and clock cells, drawn by OpenROAD without a display.
 clock-picture: $(FLOW)/cts.png
+
+# The small picture of the README, from the same script.
+readme-picture: $(FLOW)/cts.odb scripts/clock_picture.tcl
+	@PICTURE_DEF=$(FLOW)/cts.def PICTURE=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/clock_picture.tcl > $(FLOW)/readme_picture.log 2>&1 || { tail -20 $(FLOW)/readme_picture.log; exit 1; }
 $(FLOW)/cts.png: $(FLOW)/cts.odb scripts/clock_picture.tcl
 	@PICTURE_DEF=$(FLOW)/cts.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/clock_picture.tcl \
 	  > $(FLOW)/cts_picture.log 2>&1 || { tail -20 $(FLOW)/cts_picture.log; exit 1; }

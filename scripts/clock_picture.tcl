@@ -60,4 +60,5 @@ foreach net [$block getNets] {
 }
 puts "Clock picture: [dict size $clock_cells] clock cells"
 
-save_image -width 1600 $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width $::env(PICTURE)
