@@ -6,8 +6,12 @@ requirements and the plan, and who worked concrete cases through it by hand.
 A second reading of the plan added six cases (S1 to S6). Every case below held
 against the plan as first written, and each fix is now part of the plan and the
 interface note. The last column names the testbench run (``+test=NAME`` of
-``tb/sailor_rxv_tb.sv``), model or flow run that covers the case. Its state is
-given in the status table of the README.
+``tb/sailor_rxv_tb.sv``), model or flow run that covers the case. Every named
+testbench run passes on the RTL of commit 960f7aa, and the models pass as
+``make model`` runs them. R10 is covered only in part: the clock trial placed
+the SRAM clock pins on the register tree, but hold at FF is not repaired yet.
+The ready paths of R9 meet after placement in run 002; no routed timing exists
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -98,15 +102,16 @@ given in the status table of the README.
      - high
      - SRAM clock pins are balanced with the flip-flops on the register tree;
        SRAM inputs are launched from flip-flops in the macro channels.
-     - clock report (SRAM and flop groups, hold-buffer area); hold at FF in
-       sign-off; not run yet
+     - clock report (SRAM and flop groups, hold-buffer area) in the clock
+       trial; hold at FF in sign-off, not run yet
    * - R11
      - Most sinks are in the west half, about 650 um of trunk and tree from
        the northeast clock pin, which is about 345 ps at SS before derate.
      - medium
      - The tree is rooted at the pin with a trunk toward the southwest and
        matched taps; SLVT clock buffers are allowed.
-     - clock trunk trial on the placed design; not run yet
+     - clock trunk trial on the placed design (``runs/cts-trial.rst``):
+       334 ps insertion, 43 ps skew
    * - S1
      - Two-beat PDUs on tags A, B, A back to back: the third PDU reads A from
        the macro before A's update has been written back, or finds B in the

@@ -41,3 +41,25 @@ placement. Area is standard-cell area from synthesis, macros excluded.
      - 136,608
      - not recorded
      - ``cts-trial.rst``
+   * - 002
+     - 960f7aa
+     - detailed placement
+     - +2.9
+     - 0
+     - -2.3
+     - not routed
+     - not routed
+     - 145,165
+     - 22,418
+     - ``002-repipelined.rst``
+   * - 003
+     - 960f7aa
+     - clock tree, setup and hold repair at SS
+     - +27.6
+     - 0
+     - +6.9 (SS)
+     - not routed
+     - not routed
+     - 145,165 before the tree
+     - 27,784 after the tree
+     - ``003-clock-tree.rst``
