@@ -31,9 +31,10 @@ admission          ``rxv_admit``    credit table, one-cycle credit update
                                     decisions, credit sweep, reset walk
 staging            ``rxv_stage``    16 macros in 4 banks, page allocator and
                                     link table, bank write queues, read side
-                                    and realignment to ``dma_`` and ``cap_``
+                                    and realignment to ``dma_`` and ``cap_``,
+                                    cut, PDU events and counts
 tracker            ``rxv_tracker``  ``PENDING_ENTRIES`` complete PDUs, release
-                                    order, decisions, epoch compare and cut
+                                    order, decisions, epoch compare
 registers          ``rxv_regs``     APB, crossing, per-connection flags and
                                     epochs, counters, event queue
 sweep              ``rxv_sweep``    teardown sequence
@@ -60,9 +61,9 @@ cycle   step
         state of an earlier segment still in flight
 4       header rotate and field capture, PDU boundaries, lane masks,
         staging write request, page request
-5-6     credit read (macro, output register), header digest compare
-7       offset compare against the forwarded expected offset, length
-        subtract, decision
+5-6     credit read (address register, macro), entry compared with the
+        header and registered, header format checks
+7       credit update and decision
 8       decision register
 ======  =====================================================================
 
@@ -142,7 +143,7 @@ Admission
 
 The credit table has 1,024 entries of 128 bits in four macros. ``ttag[1:0]``
 selects the macro and ``ttag[9:2]`` the address, so each macro is a lane of
-its own.
+its own. Bits 127 to 95 are written as 0.
 
 =========  =====  ===========================================================
 field      bits   meaning
@@ -151,28 +152,55 @@ valid      1      the entry holds credit
 conn       8      connection
 epoch      4      the connection's epoch when the R2T was taken
 cccid      16     command identifier
-expected   32     next expected data offset
-remaining  32     bytes of credit left
+expected   33     next expected data offset, without the wrap at 2^32
+limit      33     R2TO plus R2TL, without the wrap
 =========  =====  ===========================================================
+
+The credit left is the limit less the expected offset, and DATAO is compared
+with the expected offset modulo 2^32. Keeping the limit instead of the credit
+left means that an admitted header only moves the expected offset to its own
+end (DATAO plus DATAL, added up in the header stages), so no adder sits in the
+one-cycle credit loop. A header has room when its end, plus 2^32 if the
+expected offset has passed 2^32, is at most the limit, and the entry becomes
+invalid when the expected offset reaches the limit.
 
 Each lane is an in-order pipeline of operations, one a cycle: S0 selects the
 operation (a header first, then a sweep step in its reserved slots, then an R2T
-or a reset-walk step), S1 reads the macro, S2 registers the read data, S3
-compares and updates, S4 registers the decision. S3 sees the newest value of an
-entry, taken from the forwarding register (the entry last produced at S3), then
-the write-back queue, then a history of the last three entries written to the
-macro, then the macro's read data. The history closes the window in which a
-read was issued before a write to the same address landed. A header on the tag
-of the forwarding register needs no read. Write-backs go to the macro in free
-slots.
+or a reset-walk step), S1 reads the macro, S2 finds the entry and compares it,
+S3 updates it, S4 registers the decision. S2 takes the entry from the read,
+overridden by the write at the macro's pins and by the write-back queue,
+unless the operation before it is on the same entry, which then needs no read.
+For that case the comparisons are made against the entry register twice, once
+as if the header at S3 were refused and once as if it were admitted, and the
+decision at S3 picks one. The loop that carries credit from one header to the
+next on the same tag, in back-to-back cycles, is therefore a decision and a
+select, from registers to registers. The entry register holds the entry as the
+operation at S3 leaves it, and after that the last result, so it also forwards
+the entry to a later operation on the same tag. Write-backs go to the macro in
+free slots.
+
+The header format checks (reasons 1 to 3, and the in-capsule limit) run at S1
+from fields held in the header queue, so that only shallow compares sit between
+the header port and the queue. ``hdr_ready`` follows from the queued head and
+the lanes alone. The connection's epoch for an R2T is sampled in the cycle
+after the take through a 256-way select split over two registered stages, and
+R2TO plus R2TL is added up in the same cycle.
 
 A sweep step is one operation in all four lanes: it reads address ``i`` and
-clears the entry at S3 if it is valid, belongs to the torn-down connection and
-has an older epoch. Because it passes S3 in order with R2T writes and header
-updates of the same lane, the read and the clear act as one, and an R2T taken
-in between is never erased. During a sweep, every second slot of each macro is
-reserved for it. The 256 reads and up to 256 writes of each lane then take
-about 1,050 cycles.
+clears the entry if it is valid, belongs to the torn-down connection and has an
+older epoch. Because it passes the lane in order with R2T writes and header
+updates, the read and the clear act as one, and an R2T taken in between is
+never erased. The sweep starts clearing only when the ingress reports that it
+has passed the teardown (``td_done``) and every header that was then in the
+header queue or on offer at the port has entered a lane. A header that
+completed before the teardown is thus decided against its credit as it stood,
+and such a PDU is dropped as FENCED at release rather than for its tag. The
+sweep also waits until every R2T held in the R2T buffer at ``sw_start`` has
+passed S3. Such an R2T may carry the old epoch, and written behind the sweep's
+step on its address it would survive the teardown and match a PDU once the
+epoch wraps. During
+a sweep, every second slot of each macro is reserved for it. The 256 reads and
+up to 256 writes of each lane then take about 1,050 cycles.
 
 Decisions leave in header order: every header goes to the lane of its tag, and
 every lane has the same latency. The header digest result arrives with the
@@ -194,8 +222,30 @@ Even cycles are write slots and odd cycles read slots, and each bank takes at
 most one word in a slot. Words wait in a shared write buffer with a queue for
 each bank, because two connections that resume long PDUs alternately can ask
 for the same bank in every slot. A PDU counts as complete only when all its
-words have been written. The read side reads a released PDU's words two slots
-ahead and rotates them so that the payload starts in lane 0.
+words have been written.
+
+Every release taken from the tracker holds one of eight places in a release
+table until its last beat has left. It is read as one or two segments (a
+capsule's SQE, then the payload), each a run of consecutive words. In every
+read slot each bank with room takes the earliest word that it still owes,
+looking at the next four words of the segment being read and of the one behind
+it. A bank in which the first segment still owes a word serves none of the
+second, so every bank gets its words in stream order, and the second segment
+fills the banks that the first leaves free. Two segments a slot let the reads
+run ahead of the east port after a stall.
+
+Read words wait in a queue of three words per bank. A word holds its entry for
+at least two read slots, and PDUs at lane 12 on interleaved connections read
+two of the four banks in every slot. With two entries per bank the east port
+then gives 0.76 beats per cycle; three give full rate. The consumer takes a
+segment's words in order, two for its first beat and one for each later beat,
+and rotates them so that the payload starts in lane 0. A release's pages return
+to the free list once its last word has been taken.
+
+The east port's ready input arrives late in the cycle, so it only selects
+between outcomes worked out from registers. The capsule port takes an SQE whole
+when it is empty and holds the second half behind the first, so its ready
+input moves only the capsule registers.
 
 Tracker and release
 -------------------
@@ -206,15 +256,29 @@ teardown). The tracker keeps ``PENDING_ENTRIES`` records in completion order.
 Decisions arrive in header order. A decision for a connection goes to the
 oldest entry of that connection that still waits for one, or else into a
 per-connection decision register, which the connection's next completion
-record takes. A record whose header never reached admission expects no
-decision.
+record takes. The ingress holds a header record until every completion record
+queued ahead of it has been taken, so a connection is never more than one
+decision ahead and one register per connection is enough. A record whose
+header never reached admission expects no decision.
 
-The head entry retires when its decision is in and its words are written. It is
-released if it passed every check and its epoch equals the connection's current
-epoch, else dropped with an event. Retiring returns the entry's page chain to
-the free list. While a release is active the tracker compares its epoch with
-the connection's current epoch in every cycle and cuts it as the interface note
-describes.
+The head entry retires when its decision is in and its words are written. It
+moves into the release register together with its connection's epoch as looked
+up at that moment, and the outcome is worked out there: released, dropped with
+an event, a termination request, or dropped without an event after a framing
+fault. Every retired PDU goes to staging with its outcome and drop reason.
+
+Staging raises the PDU events and keeps the released and dropped counts, so that
+events and beats leave in one order. A PDU without beats passes the beat stage
+only when the east and capsule ports are empty, so its event follows every beat
+of the PDUs before it. Staging reports each PDU back to the tracker, in order,
+when it leaves the beat stage.
+
+A release whose epoch changes after retirement but before its first beat has
+left is dropped whole as FENCED, with its event. One that has started is cut as
+the interface note describes: the beat on offer completes and an abort beat
+ends it. A capsule whose SQE has gone to the capsule port completes it and
+loses its data. The epochs of the release in the beat stage and of the one
+being consumed are looked up from registers in every cycle.
 
 Teardown
 --------
