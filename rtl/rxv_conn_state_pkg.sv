@@ -37,49 +37,6 @@ package rxv_conn_state_pkg;
 
   localparam int STATE_BITS = $bits(conn_state_t);
 
-  // In-capsule data length of a completion record, worked out from the
-  // capsule's positions behind the record register.
-  typedef struct packed {
-    logic        icd;          // the record is a capsule's with data
-    logic [14:0] last_at;
-    logic [8:0]  data_at;
-    logic        ddgst;
-  } pay_parts_t;
-
-  function automatic logic [15:0] icd_of(input logic [14:0] last_at, input logic [8:0] data_at,
-                                         input logic ddgst);
-    return 16'(last_at) - 16'(data_at) + (ddgst ? 16'hFFFD : 16'd1);
-  endfunction
-
-  // WORDS TO EACH POSITION
-  // Beside a state the parse keeps the words left to each position of the
-  // open PDU, so that a position in the word is a compare with 0 or 1. The
-  // small counts stop at 7 once their word has passed. A state on its way to
-  // the parse carries them too, so they are not worked out again there.
-  typedef struct packed {
-    logic [6:0] next_lane;    // lane after the last byte, 64 when it is the word's last lane
-    logic [8:0] last;
-    logic [2:0] hend;
-    logic [2:0] rec;
-    logic [2:0] data;
-  } rems_t;
-
-  function automatic logic [2:0] rem3(input logic [2:0] at_word, input logic [8:0] word);
-    return (word > 9'(at_word)) ? 3'd7 : (at_word - word[2:0]);
-  endfunction
-
-  function automatic rems_t rems_of(input logic [8:0] word, input logic [14:0] last_at,
-                                    input logic [2:0] hend_word, input logic [2:0] rec_word,
-                                    input logic [2:0] data_word);
-    rems_t r;
-    r.next_lane = 7'(last_at[5:0]) + 7'd1;
-    r.last = last_at[14:6] - word;
-    r.hend = rem3(hend_word, word);
-    r.rec = rem3(rec_word, word);
-    r.data = rem3(data_word, word);
-    return r;
-  endfunction
-
   // Facts of a new PDU at each lane of a word, each already tested against
   // the word's last kept lane.
   typedef struct packed {

@@ -14,19 +14,16 @@ module rxv_conn_store
   input  logic             res_pop,
   output logic             res_avail,      // the next result is held, or arrives this cycle
   output conn_state_t      res_state,
-  output rems_t            res_rems,
 
   // WRITE-BACKS
   input  logic             wb_push,
   input  logic [7:0]       wb_push_conn,
   input  conn_state_t      wb_push_state,
-  input  rems_t            wb_push_rems,
   input  logic             wb_push_td,
   output logic [1:0]       wb_count,
   output logic             wb_writing,     // entry 0 lands this cycle
   output logic [1:0][7:0]  wb_conn,
   output conn_state_t [1:0] wb_state,
-  output rems_t [1:0]      wb_rems,
   output logic             td_landed
 );
 
@@ -90,7 +87,6 @@ module rxv_conn_store
   logic [1:0]              res_full;
   logic [1:0]              res_reading;
   conn_state_t [1:0]       res_data;
-  rems_t [1:0]             res_data_rems;
   logic                    res_wptr;
   logic                    res_rptr;
 
@@ -161,27 +157,19 @@ module rxv_conn_store
   // RESULT CAPTURE AND PATCH
   // A result read before a write-back of the same connection landed is
   // replaced by the written state.
-  logic [1:0]  res_load;
-  logic [1:0]  capture;
-  logic [1:0]  patch;
-  conn_state_t rd_state;
-  rems_t       rd_rems;
-
-  assign rd_state = conn_state_t'(rdata[STATE_BITS-1:0]);
-  assign rd_rems = rems_of(rd_state.word, rd_state.last_at, rd_state.hend_at[8:6], rd_state.rec_at[8:6],
-                           rd_state.data_at[8:6]);
+  logic [1:0] res_load;
+  logic [1:0] capture;
+  logic [1:0] patch;
 
   for (genvar k = 0; k < 2; k++) begin : g_res
     logic        gclk;
     logic [7:0]  conn_q;
     conn_state_t data_q;
-    rems_t       rems_q;
 
     assign capture[k] = rd_q && (rd_slot_q == 1'(k));
     assign patch[k] = we_q && res_full[k] && (conn_q == wb_conn[0]);
     assign res_load[k] = capture[k] || patch[k];
     assign res_data[k] = data_q;
-    assign res_data_rems[k] = rems_q;
 
     rxv_clock_gate u_res_gate (
       .clk     (clk),
@@ -195,14 +183,11 @@ module rxv_conn_store
         conn_q <= rd_conn_q;
         if (we_q && (rd_conn_q == wb_conn[0])) begin
           data_q <= wb_state[0];
-          rems_q <= wb_rems[0];
         end else begin
-          data_q <= rd_state;
-          rems_q <= rd_rems;
+          data_q <= conn_state_t'(rdata[STATE_BITS-1:0]);
         end
       end else begin
         data_q <= wb_state[0];
-        rems_q <= wb_rems[0];
       end
     end
   end
@@ -237,8 +222,7 @@ module rxv_conn_store
 
   // A result can be taken in the cycle it arrives.
   assign res_avail = res_full[res_rptr] || (rd_q && (rd_slot_q == res_rptr));
-  assign res_state = res_full[res_rptr] ? res_data[res_rptr] : rd_state;
-  assign res_rems = res_full[res_rptr] ? res_data_rems[res_rptr] : rd_rems;
+  assign res_state = res_full[res_rptr] ? res_data[res_rptr] : conn_state_t'(rdata[STATE_BITS-1:0]);
 
   // WRITE-BACK QUEUE
   // A free entry loads the pushed state in every cycle, so its enable does
@@ -274,30 +258,24 @@ module rxv_conn_store
   logic [7:0]  wb_conn1;
   conn_state_t wb_state0;
   conn_state_t wb_state1;
-  rems_t       wb_rems0;
-  rems_t       wb_rems1;
 
   always_ff @(posedge wb_gclk0) begin
     if (we_q && (wb_count == 2'd2)) begin
       wb_conn0 <= wb_conn1;
       wb_state0 <= wb_state1;
-      wb_rems0 <= wb_rems1;
     end else begin
       wb_conn0 <= wb_push_conn;
       wb_state0 <= wb_push_state;
-      wb_rems0 <= wb_push_rems;
     end
   end
 
   always_ff @(posedge wb_gclk1) begin
     wb_conn1 <= wb_push_conn;
     wb_state1 <= wb_push_state;
-    wb_rems1 <= wb_push_rems;
   end
 
   assign wb_conn = {wb_conn1, wb_conn0};
   assign wb_state = {wb_state1, wb_state0};
-  assign wb_rems = {wb_rems1, wb_rems0};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -17,17 +17,15 @@ module rxv_digest (
   input  logic [63:0]  h_end,         // lane of the open PDU's last digest byte, one-hot
   output logic         h_match,       // the open PDU's run matched its digest there, in the cycle before
   output logic [63:0]  h_fits,        // a 24-byte header from this lane matches its digest
-  input  logic [63:0]  s_lane,        // start of a new PDU in this word
-  input  logic [39:0]  b_data,        // a PDU from this lane has its data run start in the word
-  input  logic [35:0]  b_pdo28,       // and its PDO is 28, else 24
+  input  logic [63:0]  s_lane,        // start of a run that begins in this word
 
   // DATA ENGINES
   input  logic [63:0]  d_end,
-  input  logic         d_start_here,  // the open PDU's data run starts in this word at v_lane
+  input  logic         d_start_here,  // run starts in this word at v_lane
   input  logic [63:0]  v_lane,
   input  logic         d_hold,        // keep the data run's values for the check
   output logic         d_match,       // check of the values kept in the cycle before
-  input  logic [1:0]   r_pick,        // 0 continuing run, 1 new PDU's run, 2 run from v_lane
+  input  logic [1:0]   r_pick,        // 0 continuing run, 1 run from s_lane, 2 run from v_lane
   output logic [31:0]  r_out
 );
 
@@ -138,27 +136,8 @@ module rxv_digest (
   end
 
   // SUFFIX REGISTER
-  // A new PDU's 24-byte header and its digest lie in one word, so its check
-  // is made for every lane here, ahead of the choice of its start lane.
-  logic [63:0] fits_d;
-
-  for (genvar lane = 0; lane < 64; lane++) begin : g_fits
-    if (lane + 28 < 64) begin : g_in
-      localparam logic [31:0] START = crc_zeros(INIT, 64 - lane);
-      localparam logic [31:0] CHECK = crc_zeros(RESIDUE, 63 - (lane + 27));
-      assign fits_d[lane] = ((suffix[lane] ^ START ^ suffix[lane + 28] ^ CHECK) == '0);
-    end else if (lane + 27 == 63) begin : g_last
-      localparam logic [31:0] START = crc_zeros(INIT, 64 - lane);
-      localparam logic [31:0] CHECK = crc_zeros(RESIDUE, 0);
-      assign fits_d[lane] = ((suffix[lane] ^ START ^ CHECK) == '0);
-    end else begin : g_out
-      assign fits_d[lane] = 1'b0;
-    end
-  end
-
   always_ff @(posedge gclk) begin
     held <= suffix;
-    h_fits <= fits_d;
   end
 
   // RUN STARTS AND ENDS
@@ -203,23 +182,6 @@ module rxv_digest (
     end
   end
 
-  // NEW PDU'S RUN
-  // A new PDU from each lane carries its header run, or its data run when the
-  // data starts in the word, so the run is chosen per lane before the start
-  // lane is known.
-  logic [63:0][31:0] new_run;
-
-  for (genvar lane = 0; lane < 64; lane++) begin : g_new
-    if (lane + 28 < 64) begin : g_both
-      assign new_run[lane] = !b_data[lane] ? start_val[lane]
-                           : (b_pdo28[lane] ? start_val[lane + 28] : start_val[lane + 24]);
-    end else if (lane + 24 < 64) begin : g_short
-      assign new_run[lane] = b_data[lane] ? start_val[lane + 24] : start_val[lane];
-    end else begin : g_header
-      assign new_run[lane] = start_val[lane];
-    end
-  end
-
   // SELECTS
   // The lanes come one-hot, so each select is an AND-OR without a decoder.
   logic [31:0] from_s;
@@ -233,7 +195,7 @@ module rxv_digest (
     h_target = '0;
     d_target = '0;
     for (int k = 0; k < 64; k++) begin
-      from_s = from_s | (s_lane[k] ? new_run[k] : 32'h0);
+      from_s = from_s | (s_lane[k] ? start_val[k] : 32'h0);
       from_v = from_v | (v_lane[k] ? start_val[k] : 32'h0);
       h_target = h_target | (h_end[k] ? end_val[k] : 32'h0);
       d_target = d_target | (d_end[k] ? end_val[k] : 32'h0);
@@ -242,7 +204,9 @@ module rxv_digest (
 
   // ENGINES
   // The open PDU's header run always began in an earlier pass; its check is
-  // compared a cycle later.
+  // compared a cycle later. A new PDU's 24-byte header and its digest lie in
+  // one word, so its check is made for every lane ahead of the choice of its
+  // start lane.
   logic [31:0] h_value_q;
   logic [31:0] h_target_q;
 
@@ -252,6 +216,14 @@ module rxv_digest (
   end
 
   assign h_match = (h_value_q == h_target_q);
+
+  for (genvar lane = 0; lane < 64; lane++) begin : g_fits
+    if (lane + 27 < 64) begin : g_in
+      assign h_fits[lane] = ((start_val[lane] ^ end_val[lane + 27]) == '0);
+    end else begin : g_out
+      assign h_fits[lane] = 1'b0;
+    end
+  end
 
   // The data digest is compared a cycle later: its record waits for its own
   // write request anyway.

@@ -193,18 +193,15 @@ module rxv_ingress
   // CONNECTION STATE
   logic              res_avail;
   conn_state_t       res_state;
-  rems_t             res_rems;
   logic              res_pop;
   logic              wb_push;
   logic [7:0]        wb_push_conn;
   conn_state_t       wb_push_state;
-  rems_t             wb_push_rems;
   logic              wb_push_td;
   logic [1:0]        wb_count;
   logic              wb_writing;
   logic [1:0][7:0]   wb_conn;
   conn_state_t [1:0] wb_state;
-  rems_t [1:0]       wb_rems;
   logic              td_landed;
 
   rxv_conn_store u_conn_store (
@@ -216,17 +213,14 @@ module rxv_ingress
     .res_pop       (res_pop),
     .res_avail     (res_avail),
     .res_state     (res_state),
-    .res_rems      (res_rems),
     .wb_push       (wb_push),
     .wb_push_conn  (wb_push_conn),
     .wb_push_state (wb_push_state),
-    .wb_push_rems  (wb_push_rems),
     .wb_push_td    (wb_push_td),
     .wb_count      (wb_count),
     .wb_writing    (wb_writing),
     .wb_conn       (wb_conn),
     .wb_state      (wb_state),
-    .wb_rems       (wb_rems),
     .td_landed     (td_landed)
   );
 
@@ -249,8 +243,6 @@ module rxv_ingress
   logic        dg_h_match;
   logic [63:0] dg_h_fits;
   logic [63:0] dg_s_lane;
-  logic [39:0] dg_b_data;
-  logic [35:0] dg_b_pdo28;
   logic [63:0] dg_d_end;
   logic        dg_d_start;
   logic [63:0] dg_v_lane;
@@ -272,8 +264,6 @@ module rxv_ingress
     .h_match      (dg_h_match),
     .h_fits       (dg_h_fits),
     .s_lane       (dg_s_lane),
-    .b_data       (dg_b_data),
-    .b_pdo28      (dg_b_pdo28),
     .d_end        (dg_d_end),
     .d_start_here (dg_d_start),
     .v_lane       (dg_v_lane),
@@ -297,7 +287,6 @@ module rxv_ingress
   logic             cpl_space;
   logic             cpl_push;
   cpl_rec_t         cpl_d;
-  pay_parts_t       cpl_pay;
   logic             cpl_td;
   logic             cpl_check;
   logic             ev_space;
@@ -332,8 +321,6 @@ module rxv_ingress
     .dg_h_match    (dg_h_match),
     .dg_h_fits     (dg_h_fits),
     .dg_s_lane     (dg_s_lane),
-    .dg_b_data     (dg_b_data),
-    .dg_b_pdo28    (dg_b_pdo28),
     .dg_d_end      (dg_d_end),
     .dg_d_start    (dg_d_start),
     .dg_v_lane     (dg_v_lane),
@@ -342,16 +329,13 @@ module rxv_ingress
     .dg_r_out      (dg_r_out),
     .res_avail     (res_avail),
     .res_state     (res_state),
-    .res_rems      (res_rems),
     .res_pop       (res_pop),
     .wb_count      (wb_count),
     .wb_conn       (wb_conn),
     .wb_state      (wb_state),
-    .wb_rems       (wb_rems),
     .wb_push       (wb_push),
     .wb_push_conn  (wb_push_conn),
     .wb_push_state (wb_push_state),
-    .wb_push_rems  (wb_push_rems),
     .wb_push_td    (wb_push_td),
     .out_space     (out_space),
     .hdr_space     (hdr_space),
@@ -361,7 +345,6 @@ module rxv_ingress
     .hdr_out       (hdr_d),
     .cpl_push      (cpl_push),
     .cpl_out       (cpl_d),
-    .cpl_pay       (cpl_pay),
     .cpl_td        (cpl_td),
     .cpl_check     (cpl_check),
     .ev_push       (ev_push),
@@ -443,7 +426,6 @@ module rxv_ingress
   // taken, when the tracker's write count already covers it. Its data digest
   // result comes from the digest a cycle after it enters, which is also the
   // first cycle it can leave, so the result is passed straight through then.
-  // A capsule's data length is worked out on the way out, off the parse.
   logic [1:0]       cq_count;
   logic [1:0]       cq_wait;
   logic [1:0]       cq_td;
@@ -462,22 +444,8 @@ module rxv_ingress
   logic             check_pos_q;
   logic [1:0]       ok_next;
 
-  // The tracker's view of held pages arrives late, so it is taken a cycle
-  // old. A record that leaves for the tracker counts here until the tracker
-  // shows it, so a page on its way back is never missed; a return is seen a
-  // cycle late, which costs at most a cycle of waiting.
-  logic helps_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      helps_q <= 1'b0;
-    end else begin
-      helps_q <= pg_wait_helps || (cq_pop && (cq0.words != '0));
-    end
-  end
-
   assign queued_pages = ((cq_count != 2'd0) && (cq0.words != '0)) || ((cq_count == 2'd2) && (cq1.words != '0));
-  assign wait_helps = helps_q || queued_pages;
+  assign wait_helps = pg_wait_helps || queued_pages;
   assign wr_taken = wr_valid && wr_ready;
   assign new_wait = wr_push || (wr_valid && !wr_ready);
   assign cpl_valid = (cq_count != 2'd0) && (!cq_wait[0] || wr_taken);
@@ -487,15 +455,9 @@ module rxv_ingress
   assign cq_load0 = (cq_count == 2'd0) || cq_pop;
   assign cq_load1 = (cq_pos == 2'd1);
 
-  pay_parts_t cq_pay0;
-  pay_parts_t cq_pay1;
-
   always_comb begin
     cpl = cq0;
     cpl.ddgst_ok = (check_q && !check_pos_q) ? dg_d_match : cq_ok[0];
-    if (cq_pay0.icd) begin
-      cpl.pay_len = icd_of(cq_pay0.last_at, cq_pay0.data_at, cq_pay0.ddgst);
-    end
   end
 
   rxv_clock_gate u_cq0_gate (
@@ -514,12 +476,10 @@ module rxv_ingress
 
   always_ff @(posedge cq_gclk0) begin
     cq0 <= (cq_pop && (cq_count == 2'd2)) ? cq1 : cpl_d;
-    cq_pay0 <= (cq_pop && (cq_count == 2'd2)) ? cq_pay1 : cpl_pay;
   end
 
   always_ff @(posedge cq_gclk1) begin
     cq1 <= cpl_d;
-    cq_pay1 <= cpl_pay;
   end
 
   // Digest results land in the entry that holds their record now.

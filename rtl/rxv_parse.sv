@@ -30,8 +30,6 @@ module rxv_parse
   input  logic              dg_h_match,     // check of the open PDU's header run in the cycle before
   input  logic [63:0]       dg_h_fits,
   output logic [63:0]       dg_s_lane,
-  output logic [39:0]       dg_b_data,      // PDO 24 or 28 fits in the word only from these lanes
-  output logic [35:0]       dg_b_pdo28,
   output logic [63:0]       dg_d_end,
   output logic              dg_d_start,
   output logic [63:0]       dg_v_lane,
@@ -42,16 +40,13 @@ module rxv_parse
   // CONNECTION STATE
   input  logic              res_avail,      // the next read result is in, or arrives now
   input  conn_state_t       res_state,
-  input  rems_t             res_rems,
   output logic              res_pop,
   input  logic [1:0]        wb_count,
   input  logic [1:0][7:0]   wb_conn,
   input  conn_state_t [1:0] wb_state,
-  input  rems_t [1:0]       wb_rems,
   output logic              wb_push,
   output logic [7:0]        wb_push_conn,
   output conn_state_t       wb_push_state,
-  output rems_t             wb_push_rems,
   output logic              wb_push_td,
 
   // RECORDS AND EVENTS
@@ -63,7 +58,6 @@ module rxv_parse
   output hdr_rec_t          hdr_out,
   output logic              cpl_push,
   output cpl_rec_t          cpl_out,
-  output pay_parts_t        cpl_pay,        // the capsule's data length follows from these
   output logic              cpl_td,
   output logic              cpl_check,      // ddgst_ok follows a cycle later from the digest
   output logic              ev_push,
@@ -87,6 +81,34 @@ module rxv_parse
 
   logic       ls_valid;
   logic [7:0] ls_conn;
+
+  // WORDS TO EACH POSITION
+  // The live state also counts the words left to each position of the open
+  // PDU, so that a position in this word is a compare with 0 or 1. The small
+  // counts stop at 7 once their word has passed.
+  typedef struct packed {
+    logic [6:0] next_lane;    // lane after the last byte, 64 when it is the word's last lane
+    logic [8:0] last;
+    logic [2:0] hend;
+    logic [2:0] rec;
+    logic [2:0] data;
+  } rems_t;
+
+  function automatic logic [2:0] rem3(input logic [2:0] at_word, input logic [8:0] word);
+    return (word > 9'(at_word)) ? 3'd7 : (at_word - word[2:0]);
+  endfunction
+
+  function automatic rems_t rems_of(input logic [8:0] word, input logic [14:0] last_at,
+                                    input logic [2:0] hend_word, input logic [2:0] rec_word,
+                                    input logic [2:0] data_word);
+    rems_t r;
+    r.next_lane = 7'(last_at[5:0]) + 7'd1;
+    r.last = last_at[14:6] - word;
+    r.hend = rem3(hend_word, word);
+    r.rec = rem3(rec_word, word);
+    r.data = rem3(data_word, word);
+    return r;
+  endfunction
 
   function automatic logic [2:0] step3(input logic [2:0] r, input logic advance);
     return (r == 3'd7) ? 3'd7 : (r - 3'(advance));
@@ -174,16 +196,16 @@ module rxv_parse
   // register takes as it would after any pass.
   always_comb begin
     fill_state = res_state;
-    fill_rems = res_rems;
+    fill_rems = rems_of(res_state.word, res_state.last_at, res_state.hend_at[8:6], res_state.rec_at[8:6], res_state.data_at[8:6]);
     if (live_match) begin
       fill_state = ls_q;
       fill_rems = rem_q;
     end else if ((wb_count == 2'd2) && (wb_conn[1] == due_conn)) begin
       fill_state = wb_state[1];
-      fill_rems = wb_rems[1];
+      fill_rems = rems_of(wb_state[1].word, wb_state[1].last_at, wb_state[1].hend_at[8:6], wb_state[1].rec_at[8:6], wb_state[1].data_at[8:6]);
     end else if ((wb_count != 2'd0) && (wb_conn[0] == due_conn)) begin
       fill_state = wb_state[0];
-      fill_rems = wb_rems[0];
+      fill_rems = rems_of(wb_state[0].word, wb_state[0].last_at, wb_state[0].hend_at[8:6], wb_state[0].rec_at[8:6], wb_state[0].data_at[8:6]);
     end
   end
 
@@ -312,10 +334,12 @@ module rxv_parse
   logic       b_exists;
   logic       b_plen_in;
   logic       b_hflag;
+  logic       b_pdo28;
   logic       b_odd;
   logic       b_rec;
   logic       b_hchk;
   logic       b_dhere;
+  logic       b_drun;
   logic       b_simple;
 
   assign s = pdu ? rem_q.next_lane[5:0] : lo_p;
@@ -337,13 +361,19 @@ module rxv_parse
     return open_pdu ? ((at_lane & at_next) != '0) : ((at_lane & at_lo) != '0);
   endfunction
 
+  function automatic logic [63:0] turn(input logic [63:0] hot, input int by);
+    return (hot << by) | (hot >> (64 - by));
+  endfunction
+
   assign b_exists = (!pdu || a_end) && ((pdu ? rem_q.next_lane : 7'(lo_p)) <= 7'(hi));
   assign b_plen_in = pick(facts.plen_in, pdu, next_hot, lo_hot);
   assign b_hflag = pick(facts.hflag, pdu, next_hot, lo_hot);
   assign b_odd = pick(facts.odd, pdu, next_hot, lo_hot);
+  assign b_pdo28 = pick(facts.pdo28, pdu, next_hot, lo_hot);
   assign b_rec = pick(facts.rec, pdu, next_hot, lo_hot);
   assign b_hchk = pick(facts.hchk, pdu, next_hot, lo_hot);
   assign b_dhere = pick(facts.dhere, pdu, next_hot, lo_hot);
+  assign b_drun = pick(facts.drun, pdu, next_hot, lo_hot);
   assign b_simple = b_exists && !b_odd && !a_cap && !(b_rec && a_rec)
                  && !(b_hchk && a_hend) && !(b_dhere && a_dstart);
 
@@ -557,10 +587,12 @@ module rxv_parse
   logic [7:0]  a_hlen;
   logic [7:0]  a_pdo;
   logic [16:0] a_plen;
+  logic [15:0] a_icd;           // in-capsule bytes
 
   assign a_hlen = 8'(st.hend_at - 9'(sl) - 9'd3);
   assign a_pdo = 8'(st.data_at - 9'(sl));
   assign a_plen = 17'(st.last_at) - 17'(sl) + 17'd1;
+  assign a_icd = 16'(st.last_at - 15'(st.data_at) + 15'd1) - (a_bytes[1][1] ? 16'd4 : 16'd0);
 
   // PAGES
   logic [1:0] last_bank_q;
@@ -683,14 +715,10 @@ module rxv_parse
   assign dg_r_in = st.residue;
   assign dg_fresh = fresh && !created_q;
   assign dg_advance = advance;
-  // A new PDU that needs a decode pass keeps its header run, for the check in
-  // the full pass.
   assign dg_s_lane = s_hot;
-  assign dg_b_data = facts.drun[39:0] & ~facts.odd[39:0];
-  assign dg_b_pdo28 = facts.pdo28[35:0];
   assign dg_h_end = 64'h1 << dg_hend_lane;
   assign dg_d_start = a_dstart;
-  assign dg_v_lane = 64'h1 << dg_data_lane;
+  assign dg_v_lane = a_dstart ? (64'h1 << dg_data_lane) : (b_pdo28 ? turn(s_hot, 28) : turn(s_hot, 24));
   assign dg_d_end = end_hot_q;
 
   // The residue is kept only by a pass that opens or decodes a PDU, or goes
@@ -699,14 +727,13 @@ module rxv_parse
   always_comb begin
     dg_r_pick = 2'd0;
     if (b_exists) begin
-      dg_r_pick = 2'd1;
+      dg_r_pick = (b_drun && b_simple) ? 2'd2 : 2'd1;
     end else if (a_dstart) begin
       dg_r_pick = 2'd2;
     end
   end
 
   // DIGEST RESULTS
-  logic a_cpl;
   logic a_hdgst_ok;
   logic a_ddgst_ok;
   logic b_hmatch;
@@ -720,12 +747,10 @@ module rxv_parse
   logic h_retry;
   logic h_waited;
 
-  // The open PDU's type and flags are in its state once it is framed, which a
-  // header record needs.
   always_comb begin
     a_hdgst_ok = 1'b1;
     a_hlate = 1'b0;
-    if (st.flags[0]) begin
+    if (a_bytes[1][0]) begin
       a_hdgst_ok = 1'b0;
       if (st.hrun_ok && st.hcheck_done) begin
         a_hdgst_ok = st.hdgst_ok;
@@ -778,13 +803,13 @@ module rxv_parse
       hdr_d.datal = datal_of(b_bytes[19:16]);
       hdr_d.hdgst_ok = b_hdgst_ok;
     end else begin
-      hdr_d.ptype = st.ptype;
-      hdr_d.flags = st.flags;
+      hdr_d.ptype = a_bytes[0];
+      hdr_d.flags = a_bytes[1];
       hdr_d.hlen = a_hlen;
       hdr_d.pdo = a_pdo;
       hdr_d.plen = {1'b0, a_plen};
-      hdr_d.cid = cid_of(st.ptype, a_bytes[11:8]);
-      hdr_d.ttag = ttag_of(st.ptype, a_bytes[11:10]);
+      hdr_d.cid = cid_of(a_bytes[0], a_bytes[11:8]);
+      hdr_d.ttag = ttag_of(a_bytes[0], a_bytes[11:10]);
       hdr_d.datao = {a_bytes[15], a_bytes[14], a_bytes[13], a_bytes[12]};
       hdr_d.datal = datal_of(a_bytes[19:16]);
       hdr_d.hdgst_ok = a_hdgst_ok;
@@ -797,6 +822,7 @@ module rxv_parse
   logic       is_cmd;
   logic       cmd_ends_pdu;
   logic       dec_fault;
+  logic       a_cpl;
   logic       b_cpl;
   logic       f_cpl;
   logic       c_cpl;
@@ -812,6 +838,17 @@ module rxv_parse
   assign c_cpl = cmd_ends_pdu;
   assign words_before = st.paged ? (st.word + 9'd1) : 9'd0;
 
+  function automatic logic [15:0] pay_len_of(input logic [7:0] ptype, input logic [7:0] pdo,
+                                             input logic [15:0] icd, input logic [15:0] datal);
+    if (ptype == TYPE_H2CDATA) begin
+      return datal;
+    end
+    if ((ptype == TYPE_CAPSULE) && (pdo != '0)) begin
+      return icd;
+    end
+    return 16'h0;
+  endfunction
+
   // A pass with a PDU open has records of that PDU only, and one without
   // has records of the new PDU only, so the open state picks the header bytes
   // ahead of the record's kind.
@@ -819,10 +856,6 @@ module rxv_parse
     cpl_d.conn = pin.conn;
     cpl_d.epoch = pin.epoch;
     cpl_d.ddgst_ok = 1'b0;
-    cpl_pay.icd = 1'b0;
-    cpl_pay.last_at = st.last_at;
-    cpl_pay.data_at = st.data_at;
-    cpl_pay.ddgst = st.flags[1];
     if (pdu) begin
       cpl_d.ptype = a_bytes[0];
       cpl_d.last_pdu = a_bytes[1][2];
@@ -831,8 +864,7 @@ module rxv_parse
       cpl_d.datao = {a_bytes[15], a_bytes[14], a_bytes[13], a_bytes[12]};
       cpl_d.start_lane = sl;
       cpl_d.pdo = a_pdo;
-      cpl_d.pay_len = (st.ptype == TYPE_H2CDATA) ? {a_bytes[17], a_bytes[16]} : 16'h0;
-      cpl_pay.icd = (st.ptype == TYPE_CAPSULE) && (st.data_at != 9'(sl));
+      cpl_d.pay_len = pay_len_of(a_bytes[0], a_pdo, a_icd, {a_bytes[17], a_bytes[16]});
       // Without a page taken in the pass these are the state's own, and with
       // no page at all the record stages no word.
       cpl_d.first_page = a_first_page;
@@ -1214,13 +1246,7 @@ module rxv_parse
 
   // A decode pass never ends the beat, also when it finds a framing fault;
   // the beat is then taken by a pass of the faulted connection.
-  // The same outcome as the pass kinds give, written flat because the item
-  // behind waits for it: a decode pass, or a boundary whose new PDU does not
-  // go in this pass.
-  logic b_clear;
-
-  assign b_clear = !b_odd && !a_cap && !(b_rec && a_rec) && !(b_hchk && a_hend) && !(b_dhere && a_dstart);
-  assign final_pass = !(active && (dec_a || (b_exists && (!b_clear || (pdu && b_short)))));
+  assign final_pass = !(active && (dec_a || dec_b)) && !pass_ends_at_s;
   assign next_lo = pass_ends_at_s ? s : lo_p;
   assign next_lo_hot = pass_ends_at_s ? s_hot : lo_hot_q;
 
@@ -1242,7 +1268,6 @@ module rxv_parse
   assign wb_push = commit && raw_wb;
   assign wb_push_conn = pin.conn;
   assign wb_push_state = st_next;
-  assign wb_push_rems = rem_next;
   assign wb_push_td = (pin.kind == ITEM_TEARDOWN);
   assign hdr_out = hdr_d;
   assign cpl_out = cpl_d;
@@ -1274,10 +1299,6 @@ module rxv_parse
   // A beat inside a segment continues the live state of its own connection.
   assert property (@(posedge clk) disable iff (rst)
     pin_valid && is_beat && pin.open && !pin.sos |-> ls_valid && (ls_conn == pin.conn));
-
-  // The flat pass outcome agrees with the pass kinds.
-  assert property (@(posedge clk) disable iff (rst)
-    pin_valid && loaded_q |-> final_pass == (!(active && (dec_a || dec_b)) && !pass_ends_at_s));
 
   // The first pass of a beat starts at its first kept lane.
   assert property (@(posedge clk) disable iff (rst)
@@ -1322,9 +1343,6 @@ module rxv_parse
 
   assert property (@(posedge clk) disable iff (rst)
     commit |-> !(a_hdr_push && b_hdr_push));
-
-  assert property (@(posedge clk) disable iff (rst)
-    commit && a_hdr_push |-> (a_bytes[0] == st.ptype) && (a_bytes[1] == st.flags));
 
   // Records of a pass belong to the PDU that is open, or else to the new one.
   assert property (@(posedge clk) disable iff (rst)

@@ -72,9 +72,7 @@ module rxv_west_in
   logic         ir_sos;
   logic         ir_eos;
   logic         ir_was_valid;
-  logic [5:0]   ir_lo;
-  logic [5:0]   ir_hi;
-  logic         ir_none;
+  logic [63:0]  ir_keep;
   logic [511:0] ir_data;
   logic         ir_gclk;
   logic         req_was_valid;
@@ -86,37 +84,12 @@ module rxv_west_in
     .gclk    (ir_gclk)
   );
 
-  // KEPT LANES
-  // The kept lanes are contiguous, so their first and last lanes are the
-  // only lanes that differ from a neighbour, and each is encoded by OR trees.
-  // They are found at the port, ahead of the register.
-  logic [63:0] first_hot;
-  logic [63:0] last_hot;
-  logic [5:0]  keep_lo;
-  logic [5:0]  keep_hi;
-
-  assign first_hot = tcp_keep & ~(tcp_keep << 1);
-  assign last_hot = tcp_keep & ~(tcp_keep >> 1);
-
-  always_comb begin
-    keep_lo = '0;
-    keep_hi = '0;
-    for (int k = 0; k < 64; k++) begin
-      keep_lo = keep_lo | (first_hot[k] ? 6'(k) : 6'd0);
-      keep_hi = keep_hi | (last_hot[k] ? 6'(k) : 6'd0);
-    end
-  end
-
   always_ff @(posedge ir_gclk) begin
     if (ins_item) begin
-      ir_lo <= '0;
-      ir_hi <= '0;
-      ir_none <= 1'b1;
+      ir_keep <= '0;
       ir_data <= {478'h0, cmd_cfg};
     end else begin
-      ir_lo <= keep_lo;
-      ir_hi <= keep_hi;
-      ir_none <= (tcp_keep == '0);
+      ir_keep <= tcp_keep;
       ir_data <= tcp_data;
     end
   end
@@ -145,6 +118,25 @@ module rxv_west_in
     end
   end
 
+  // KEPT LANES
+  logic [5:0] keep_lo;
+  logic [5:0] keep_hi;
+
+  always_comb begin
+    keep_lo = '0;
+    keep_hi = '0;
+    for (int k = 63; k >= 0; k--) begin
+      if (ir_keep[k]) begin
+        keep_lo = 6'(k);
+      end
+    end
+    for (int k = 0; k < 64; k++) begin
+      if (ir_keep[k]) begin
+        keep_hi = 6'(k);
+      end
+    end
+  end
+
   // FLAGS AT THE SEGMENT START
   // A beat taken in the cycle of a command's handshake or later must see the
   // command's flags, which change one cycle after it, so they are read here.
@@ -165,9 +157,9 @@ module rxv_west_in
     ir_item.open = 1'b1;
     ir_item.epoch = conn_epoch[ir_conn] - ((ir_kind == ITEM_TEARDOWN) ? 4'd1 : 4'd0);
     ir_item.was_valid = ir_was_valid;
-    ir_item.none = ir_none;
-    ir_item.lo = ir_lo;
-    ir_item.hi = ir_hi;
+    ir_item.none = (ir_keep == '0);
+    ir_item.lo = keep_lo;
+    ir_item.hi = keep_hi;
     ir_item.data = ir_data;
     if (ir_kind == ITEM_BEAT) begin
       ir_item.open = ir_sos ? flag_open : seg_open_q;

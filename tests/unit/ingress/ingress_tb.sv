@@ -533,13 +533,6 @@ module ingress_tb;
         fail($sformatf("header record of conn %0d not expected: %p", hdr.conn, hdr));
       end else begin
         p = exp_hdr[hdr.conn].pop_front();
-        // The tracker keeps one early decision per connection: no header
-        // record may pass a completion record of its connection's earlier PDU.
-        for (int i = 1; i < exp_cpl[hdr.conn].size(); i++) begin
-          if (exp_cpl[hdr.conn][i] == p) begin
-            fail($sformatf("header record of conn %0d ahead of the completion record of an earlier PDU", hdr.conn));
-          end
-        end
         if (take_cycle.exists(p.conn * 65536 + p.rec_word)
             && (cycle - take_cycle[p.conn * 65536 + p.rec_word] > max_hdr_latency)) begin
           max_hdr_latency = cycle - take_cycle[p.conn * 65536 + p.rec_word];
@@ -1097,25 +1090,6 @@ module ingress_tb;
     send_all(50, 150);
     settle();
 
-    // A 12-byte header with its digest, which ends four bytes before the
-    // header record is complete: the digest ends in the second word, where
-    // the segment stops short of byte 19, so the result waits in the state
-    // over a write-back. Once with a good digest and once with a bad one.
-    for (int bad = 0; bad < 2; bad++) begin
-      byte unsigned part[$];
-      open_conn(52 + bad, 50, 1'b1, 1'b0);
-      p = build(TYPE_H2CDATA, 40, 1'b1, 1'b0, 0, 1'b0, 1'b0);
-      p.b[2] = 8'd12;
-      part = p.b[0:11];
-      put32(p.b, 12, crc32c(part) ^ (bad ? 32'h00000400 : 32'h0));
-      p.good_hdgst = !bad;
-      add_pdu(52 + bad, p);
-      add_pdu(52 + bad, build(TYPE_H2CDATA, 100, 1'b1, 1'b0, 0, 1'b0, 1'b0));
-      send_segment(52 + bad, 17);
-      send_all(52 + bad, 300);
-      settle();
-    end
-
     // PDUs of exactly 64 bytes from lane 0 end in their own first word.
     open_conn(51, 0, 1'b0, 1'b0);
     add_pdu(51, build(TYPE_TERM, 40, 1'b0, 1'b0, 0, 1'b0, 1'b0));
@@ -1221,11 +1195,6 @@ module ingress_tb;
   int resumed_words = 0;
   int waits = 0;
   int two_targets = 0;
-  int pages_ahead = 0;
-  int held_headers = 0;
-  int late_digests = 0;
-  int check_waits = 0;
-  int decode_waits = 0;
 
   always @(posedge clk) begin
     if (u_ingress.u_parse.commit && u_ingress.u_parse.pass_normal == 1'b0 && u_ingress.u_parse.dec_a
@@ -1248,28 +1217,11 @@ module ingress_tb;
     if (wr_valid && wr_ready && wr_target[1].valid) begin
       two_targets++;
     end
-    if (u_ingress.u_parse.commit && u_ingress.u_parse.pre_take) begin
-      pages_ahead++;
-    end
-    if (u_ingress.hdr_push && (u_ingress.hdr_ahead != 2'd0)) begin
-      held_headers++;
-    end
-    if (u_ingress.hdr_push && u_ingress.hdr_late) begin
-      late_digests++;
-    end
-    if (u_ingress.u_parse.pin_valid && u_ingress.u_parse.h_retry) begin
-      check_waits++;
-    end
-    if (u_ingress.u_parse.pin_valid && u_ingress.u_parse.dec_retry) begin
-      decode_waits++;
-    end
   end
 
   final begin
     $display("passes: %0d decode of an open PDU, %0d decode of a new PDU, %0d split at a boundary, %0d resumed words, %0d page waits, %0d writes with two targets",
              dec_a_passes, dec_b_passes, split_passes, resumed_words, waits, two_targets);
-    $display("also: %0d pages taken ahead, %0d headers held for a completion record, %0d header digests compared late, %0d waits for a short header's check, %0d waits to decode a resumed word",
-             pages_ahead, held_headers, late_digests, check_waits, decode_waits);
   end
 
   // WATCHDOG

@@ -81,8 +81,7 @@ module tracker_tb;
   int   mode_count[4] = '{default: 0};
   int   handed_total = 0;
   int   number = 0;
-  int   early_used = 0;
-  int   refill_used = 0;
+  int   later_used = 0;
   int   direct_used = 0;
 
   function automatic void fail(string what);
@@ -249,9 +248,7 @@ module tracker_tb;
     end
     if (rls_done)
       void'(out_order.pop_front());
-    early_used += dut.u_decisions.store_register;
-    refill_used += dut.u_decisions.store_register & dut.u_decisions.take & dut.u_decisions.front &
-                   (dut.u_decisions.take_conn == dut.u_decisions.store_conn);
+    later_used += dut.u_decisions.store_later;
     direct_used += dut.u_decisions.direct & dut.u_decisions.take;
   endfunction
 
@@ -280,8 +277,7 @@ module tracker_tb;
       fail($sformatf("not settled: events %0d waiting %0d handed %0d", events.size(), in_order.size(), out_order.size()));
   endtask
 
-  // Decisions before and after their records, in one cycle with them, and a record taking its
-  // early decision in the cycle that the next decision of its connection arrives.
+  // Decisions before and after their records, in one cycle with them, and two ahead.
   task automatic decision_order();
     Pdu a;
     Pdu b;
@@ -308,8 +304,8 @@ module tracker_tb;
     add_decision(c);
     add_record(c);
     add_decision(d1);
-    add_record(d1);
     add_decision(d2);
+    add_record(d1);
     add_record(d2);
     add_record(e1);
     add_record(e2);
@@ -320,11 +316,16 @@ module tracker_tb;
     settle(500);
   endtask
 
-  // With +two_ahead, records held back by a full tracker while the next decisions of their
-  // connections arrive, which the ingress never sends: the check on the early decisions must stop
-  // the run.
+  // Records held back by a full tracker while the next decisions of two connections arrive, so
+  // both connections are two decisions ahead at once. With +later_overflow a third connection
+  // joins them, which the later-decision check must stop.
   task automatic two_ahead();
+    Pdu filler[$];
     Pdu a[2];
+    Pdu b[2];
+    Pdu c[2];
+    bit overflow;
+    overflow = $test$plusargs("later_overflow");
     seq_hold = 1'b1;
     pair_record = 1'b0;
     pair_decision = 1'b0;
@@ -334,15 +335,30 @@ module tracker_tb;
       add_decision(p);
       add_record(p);
     end
-    for (int k = 0; k < 2; k++)
-      a[k] = make(30, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
-    add_decision(a[0]);
-    add_decision(a[1]);
-    add_record(a[0]);
-    add_record(a[1]);
+    for (int k = 0; k < 2; k++) begin
+      a[k] = make(30, TYPE_H2CDATA, k == 0 ? RSN_OFFSET : RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+      b[k] = make(31, TYPE_H2CDATA, k == 0 ? RSN_PASS : RSN_LENGTH, RSN_PASS, 1, 1, 2, 0);
+      if (overflow)
+        c[k] = make(32, TYPE_CAPSULE, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+    end
+    for (int k = 0; k < 2; k++) begin
+      add_decision(a[k]);
+      add_decision(b[k]);
+      if (overflow)
+        add_decision(c[k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      add_record(a[k]);
+      add_record(b[k]);
+      if (overflow)
+        add_record(c[k]);
+    end
     repeat (100)
       step();
-    fail("a second early decision of one connection was not caught");
+    if (dut.u_decisions.later_valid !== 2'b11)
+      fail("two connections did not both wait two decisions ahead");
+    seq_hold = 1'b0;
+    settle(2000);
   endtask
 
   // Random traffic over eight connections.
@@ -506,9 +522,8 @@ module tracker_tb;
     repeat (4)
       step();
 
-    if ($test$plusargs("two_ahead"))
-      two_ahead();
     decision_order();
+    two_ahead();
     random_traffic(600);
     fill();
     long_hold();
@@ -518,9 +533,8 @@ module tracker_tb;
     $display("records %0d, record and decision in one cycle %0d", number, same_cycle);
     $display("handed by mode: dropped %0d, released %0d, terminations %0d, silent %0d",
              mode_count[0], mode_count[1], mode_count[2], mode_count[3]);
-    $display("early decisions %0d, refilled in the cycle of their take %0d, straight into their record %0d",
-             early_used, refill_used, direct_used);
-    if (early_used == 0 || refill_used == 0 || direct_used == 0)
+    $display("decisions two ahead %0d, decisions straight into their record %0d", later_used, direct_used);
+    if (later_used == 0 || direct_used == 0)
       fail("the decision cases were not all reached");
     if (mode_count[0] == 0 || mode_count[1] == 0 || mode_count[2] == 0 || mode_count[3] == 0)
       fail("not every release mode was seen");
