@@ -128,15 +128,22 @@ datal          17:0     DATAL bits 16:0, and bit 17 set for any higher bit
 Digest
 ~~~~~~
 
-The digest unit computes CRC32C over any run of lanes of a 64-byte word. For a
-word with no end inside it, the new residue is the previous one advanced by the
-word's length plus the data term, which is computed from the masked word ahead
-of the residue loop. The first word of a run folds in the initial value by a
-64-entry constant table indexed by its start lane. The last word of a run is
-right-aligned and its residue advanced by a variable length. Only the 32 x 32
-matrix update of the residue sits in the one-cycle loop. A beat can hold the end
-of one PDU's data and the start of the next, so there are two data engines; the
-first data run of a beat goes to engine 0 and a second one to engine 1.
+The digest works on the word ahead of the parse. Every kept byte adds a 32-bit
+term to the CRC32C register, a fixed linear function of the byte and its lane,
+taken as if the word were zero after lane 63, so a residue always ends at the
+end of the word and a resumed word continues it without a shift. The residue of
+an open run is kept in the connection state.
+
+The suffix of lane ``k`` is the sum of the terms of lanes ``k`` to 63, and a
+2,048-bit register holds the 64 suffixes of the word as it enters the parse. A
+run that starts at lane ``a`` is ``suffix(a)`` plus a constant for the initial
+value, and a run that ends at lane ``e`` with its own digest is correct when it
+equals ``suffix(e + 1)`` plus a constant for the CRC32C residue, so every check
+is a compare of two 32-bit values. The continuing run's residue is advanced by
+64 bytes and added to ``suffix(0)``; only that 32 x 32 matrix sits in the
+one-cycle loop. The runs are those of the header, of a PDU's data ending in
+the word, and of a run starting in it, so a beat can end one PDU's data and
+start the next.
 
 Admission
 ---------
