@@ -63,3 +63,14 @@ placement. Area is standard-cell area from synthesis, macros excluded.
      - 145,165 before the tree
      - 27,784 after the tree
      - ``003-clock-tree.rst``
+   * - 004
+     - 2d1d261 (returned by a11eecf)
+     - detailed placement
+     - -176.0
+     - -2,840
+     - -7.5
+     - not routed
+     - not routed
+     - 142,850
+     - 22,216
+     - ``004-ingress-split.rst``
