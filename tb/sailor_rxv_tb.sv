@@ -1447,6 +1447,38 @@ module sailor_rxv_tb;
       @(posedge clk);
   endtask
 
+  task automatic cut_release(int conn, int ttag);
+    int cut_before;
+    longint start;
+    conn_command(conn, CMD_OPEN);
+    start_transfer(conn, ttag, 1024);
+    append_h2c(conn, 1024);
+    cut_before = model.stat_cut;
+    forever begin
+      @(posedge clk);
+      if (dma_valid === 1'b1 && dma_ready === 1'b1 && dma_desc[7:0] == 8'(conn))
+        break;
+    end
+    dma_force_low = 1;
+    teardown(conn, 0);
+    start = cycle;
+    while (cycle - start < 3000) begin
+      @(posedge clk);
+      if (!td_pending[conn]) begin
+        bench_fail($sformatf("teardown event of connection %0d came while an old-epoch east beat was still on offer",
+                             conn));
+        break;
+      end
+    end
+    dma_force_low = 0;
+    wait_teardown(conn);
+    repeat (50) @(posedge clk);
+    if (model.stat_cut != cut_before + 1)
+      bench_fail($sformatf("release of connection %0d cut by the teardown: %0d cut releases seen, expected 1", conn,
+                           model.stat_cut - cut_before));
+    discard_stream(conn);
+  endtask
+
   // Review R5: teardown during same-tag and two-tag transfers under full load.
   // R6: a waiting header, an open PDU and a complete PDU held by dma_ready low,
   // then 20 teardowns with no leak. S2: teardown during a segment. S3: a held
@@ -1454,8 +1486,6 @@ module sailor_rxv_tb;
   task automatic test_teardown();
     int conns[$];
     int load[$];
-    int cut_before;
-    longint start;
 
     range_list(conns, 0, 64);
     power_on_reset();
@@ -1527,36 +1557,18 @@ module sailor_rxv_tb;
 
     // Review S3: a release started before the teardown, then dma_ready low
     // for 3,000 cycles. The beat on offer completes and the abort beat ends it.
-    conn_command(2, CMD_OPEN);
-    start_transfer(2, 9, 1024);
-    append_h2c(2, 1024);
-    cut_before = model.stat_cut;
-    forever begin
-      @(posedge clk);
-      if (dma_valid === 1'b1 && dma_ready === 1'b1 && dma_desc[7:0] == 2)
-        break;
-    end
-    dma_force_low = 1;
-    teardown(2, 0);
-    start = cycle;
-    while (cycle - start < 3000) begin
-      @(posedge clk);
-      if (!td_pending[2]) begin
-        bench_fail("teardown event came while an old-epoch east beat was still on offer");
-        break;
-      end
-    end
-    dma_force_low = 0;
-    wait_teardown(2);
-    repeat (50) @(posedge clk);
-    if (model.stat_cut != cut_before + 1)
-      bench_fail($sformatf("release cut by the teardown: %0d cut releases seen, expected 1", model.stat_cut - cut_before));
-    discard_stream(2);
+    cut_release(2, 9);
+
+    // The same cut with the west port idle, so the stream and credit steps end
+    // while the release is still held. Connection 66 has bit 6 of its number set.
+    stop_traffic();
+    drain();
+    conns.push_back(66);
+    mux.set_active(conns);
+    cut_release(66, 264);
 
     // Review R6: 20 teardowns of connections with an open PDU, then staging
     // must still take three 16 KB PDUs at once
-    stop_traffic();
-    drain();
     for (int i = 0; i < 20; i++) begin
       int c;
       c = 32 + i;
@@ -1633,6 +1645,26 @@ module sailor_rxv_tb;
 
   function automatic void add(int conn, pdu_spec_t spec);
     append(conn, build_pdu(spec, rng));
+  endfunction
+
+  // The header digest is written at byte 24 and again after the 252 header
+  // bytes, so the outcome does not depend on which of the two is checked:
+  // FORMAT when both are right, HDGST when both are wrong.
+  function automatic octets_t long_header_h2c(bit [15:0] cid, bit digest_ok);
+    pdu_spec_t spec;
+    octets_t pdu;
+    bit [31:0] digest;
+    spec = h2c_spec(0, cid, 512, 0, 96);
+    spec.hlen_field = 252;
+    spec.pad = 224;
+    spec.bad_hdgst = !digest_ok;
+    pdu = build_pdu(spec, rng);
+    digest = crc32c(pdu, 0, 252);
+    if (!digest_ok)
+      digest ^= 32'h0000_0100;
+    for (int i = 0; i < 4; i++)
+      pdu[252 + i] = octet_t'(digest >> (8 * i));
+    return pdu;
   endfunction
 
   task automatic test_errors();
@@ -1728,6 +1760,15 @@ module sailor_rxv_tb;
     spec.hlen_field = 28;
     add(4, spec);
     append(4, build_term(rng, 16'h0001, 128));
+    spec.hlen_field = 0;
+    add(4, spec);
+    append(4, build_term(rng, 16'h0003, 16));
+
+    // HLEN 252 with the header digest both right and wrong
+    append(0, long_header_h2c(cid, 1));
+    append(0, long_header_h2c(cid, 0));
+    add(0, h2c_spec(0, cid, 512, offset, 96));
+    offset += 96;
 
     // TAG: no credit, and another connection's credit
     add(0, h2c_spec(0, cid, 100, 0, 96));
@@ -2214,6 +2255,7 @@ module sailor_rxv_tb;
     int load[$];
     bit [31:0] offset;
     bit [31:0] value;
+    longint start;
 
     range_list(conns, 0, 64);
     power_on_reset();
@@ -2260,6 +2302,14 @@ module sailor_rxv_tb;
     conn_command(10, CMD_CONFIGURE);
     if (seg_conn != 10)
       bench_fail("segment of connection 10 ended before the configure command completed");
+
+    // A state read right behind the command waits for the segment to end.
+    start = cycle;
+    apb_read(REG_CONN_STATE, value);
+    $display("state read behind the configure of connection 10: %0d cycles", cycle - start);
+    if (value[7:0] != {model.conns[10].epoch, 2'b00, model.conns[10].valid, model.conns[10].enable})
+      bench_fail($sformatf("CONN_STATE of connection 10 behind its configure reads %02h", value[7:0]));
+
     offset = xfer_offset[10];
     for (int k = 0; k < 4; k++)
       append(10, build_h2c(rng, xfer_cid[10], 40, offset, 96));
@@ -2286,7 +2336,7 @@ module sailor_rxv_tb;
   // CAPSULE
   // Command capsules with and without in-capsule data, at and over the limit,
   // termination requests, and framing faults from a PLEN out of range. A
-  // faulted connection discards its bytes until it is opened again.
+  // faulted or disabled connection discards its bytes until it is opened again.
   task automatic test_capsule();
     int conns[$];
     int plain[$];
@@ -2335,6 +2385,17 @@ module sailor_rxv_tb;
       add(c, h2c_capsule(c, 200, 0));
       add(c, h2c_capsule(c, 0, 0));
     end
+    wait_west_idle();
+
+    // disable: connection 5 discards its beats until it is opened again
+    conn_command(5, CMD_DISABLE);
+    check_conn_state(5);
+    add(5, h2c_capsule(5, 100, 0));
+    append(5, build_term(rng, 16'h0005, 20));
+    wait_west_idle();
+    conn_command(5, CMD_OPEN);
+    check_conn_state(5);
+    add(5, h2c_capsule(5, 100, 0));
     wait_west_idle();
     drain();
     if (model.stat_faults != 2)
