@@ -26,3 +26,10 @@ Every failing endpoint is in the west input and the register behind it: the spli
 segment's epoch lookup and a control bit of the skid buffer onto one path. Commit a11eecf
 returned the ingress and the decision store to the state of run 002, which meets. The split is
 to be taken up again with the epoch lookup kept off the skid buffer's path.
+
+A later state of the same work, with ``PENDING_ENTRIES`` set to 12 in a scratch copy, passed all
+twelve runs and three more random seeds, and placed at -102.6 ps (TNS -1,555 ps, 140,287 cells),
+so neither it nor the smaller tracker was taken into this landing. With 12 entries every run
+passes and the tracker saves about 2,000 cells; with 8 the bank-collision run drops to 988 beats
+per 1,000 cycles with the tracker full. ``PENDING_ENTRIES`` stays at 16 until a placed run
+compares the two on equal terms.
