@@ -74,6 +74,17 @@ live parse registers or from the write-back register, until the write has
 landed. A connection command or teardown that has waited 8 cycles for a free
 slot holds the west port for one cycle.
 
+Page takes and links leave the parse from registers, so the allocator shows a
+take only in the cycle after its pass. The pass after a take counts only the
+pages offered behind it, and it waits a cycle rather than drop a PDU when it
+may need more. Inside a segment, the page onto which the open PDU's next word
+wraps is taken and linked one pass early, while the item behind is already the
+segment's next beat. The last beat of a segment then takes no page for a PDU
+that goes on, and the first beat of the next segment finds the pages that it
+may need. A PDU that starts with its PLEN in the word goes through a decode
+pass when it ends in that word, which from lane 0 includes a PDU of exactly 64
+bytes, so only a PDU that reaches the next word takes a page ahead.
+
 Connection-state word
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -273,6 +284,17 @@ moves into the release register together with its connection's epoch as looked
 up at that moment, and the outcome is worked out there: released, dropped with
 an event, a termination request, or dropped without an event after a framing
 fault. Every retired PDU goes to staging with its outcome and drop reason.
+
+The epoch is only 4 bits wide, so a PDU that waits in the tracker through 16
+teardowns of its connection would find the epoch back at its own value. To
+avoid that, the tracker registers every epoch advance (``td_flag`` and its
+connection) and compares it in the next cycle with the connection of every
+entry and of a record taken in that cycle. A match sets a fenced mark, which
+moves with its entry and goes into the release register at retirement, where it
+drops the PDU as FENCED like a changed epoch. Every record of that connection
+that is in the tracker then began before the advance, because the advance
+clears state-valid and the connection completes no new PDU until it is opened
+again.
 
 Staging raises the PDU events and keeps the released and dropped counts, so that
 events and beats leave in one order. A PDU without beats passes the beat stage

@@ -295,16 +295,16 @@ module rxv_conn_store
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(rq_store && (rq_pos == 3'(RQ_DEPTH))));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(wb_push && (wb_pos == 2'd2)));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     res_pop |-> res_avail);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     we_q |-> ce_q && !phase_q);
 
 endmodule

@@ -638,19 +638,19 @@ module rxv_ingress
 
   // CHECKS
   // A record whose data digest is being compared waits for its write request.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     check_q |-> cq_wait[check_pos_q]);
 
   // One teardown at a time.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     td_commit |-> !td_active);
 
   // Completion records held ahead of the header record are all still queued,
   // so none of them can be on its way to the tracker when the header leaves.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     hdr_full |-> (hdr_block <= cq_count));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     hdr_valid && !hdr_ready |=> hdr_valid && $stable(hdr));
 
 endmodule

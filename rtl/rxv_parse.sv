@@ -1297,58 +1297,58 @@ module rxv_parse
 
   // CHECKS
   // A beat inside a segment continues the live state of its own connection.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pin_valid && is_beat && pin.open && !pin.sos |-> ls_valid && (ls_conn == pin.conn));
 
   // The first pass of a beat starts at its first kept lane.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(p_load) && pin_valid && is_beat && !pin.none |-> (lo_q == pin.lo));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pin_valid |-> (lo_hot_q == (64'h1 << lo_q)));
 
   // The last lane one-hot matches the open PDU's position.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pin_valid && loaded_q && active && pdu && framed |-> (next_hot == ((64'h1 << rem_q.next_lane[5:0]) & {64{!rem_q.next_lane[6]}})));
 
   // A new PDU is decoded only with its PLEN in the word.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit && pass_dec_b |-> b_plen_in);
 
   // A pass that sends a header found the register free.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     hdr_push |-> hdr_space);
 
   // Pages are taken in order, and only pages on offer.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pg_take[1] |-> pg_take[0]);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit && (a_uses || b_staged || pre_take) |-> (avail != 2'd0));
 
   // The open PDU is decoded in its second word only past lane 56.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit && active && dec_a && dec_wrap |-> (sl[5:3] == 3'd7) && (sl_low != 3'd0));
 
   // A page taken ahead is used by the very next pass, which is its PDU's.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pre_take |-> final_pass && !(a_uses && b_staged));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit && pre_q |-> a_from_pre);
 
   // At most one record of each kind leaves a pass.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit |-> $onehot0({a_cpl, b_cpl, f_cpl, c_cpl}));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit |-> !(a_hdr_push && b_hdr_push));
 
   // Records of a pass belong to the PDU that is open, or else to the new one.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit && pdu |-> !b_cpl && !(dec_fault && dec_b));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     commit && !pdu |-> !a_cpl && !c_cpl);
 
 endmodule

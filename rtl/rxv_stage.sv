@@ -264,6 +264,6 @@ module rxv_stage
 
   // CHECKS
   // A PDU is released only after every check passed, so its data never leaves with a bad digest.
-  release_passed : assert property (@(posedge clk) disable iff (rst) rls_valid && rls_mode == 2'd1 |-> rls_pdu.early == RSN_PASS && rls_pdu.ddgst_ok);
+  release_passed : assert property (@(posedge clk) disable iff (rst !== 1'b0) rls_valid && rls_mode == 2'd1 |-> rls_pdu.early == RSN_PASS && rls_pdu.ddgst_ok);
 
 endmodule

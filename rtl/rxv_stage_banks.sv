@@ -192,6 +192,6 @@ module rxv_stage_banks (
   );
 
   // CHECKS
-  slots_alternate : assert property (@(posedge clk) disable iff (rst) ce != 4'h0 |-> we == {4{write_slot}});
+  slots_alternate : assert property (@(posedge clk) disable iff (rst !== 1'b0) ce != 4'h0 |-> we == {4{write_slot}});
 
 endmodule

@@ -741,17 +741,17 @@ module rxv_stage_out
   assign rel_epoch = (dma_valid | cap_valid) ? out_epoch : slot[free_ptr].walk.epoch;
 
   // CHECKS
-  table_room    : assert property (@(posedge clk) disable iff (rst) alloc_valid |-> table_space);
-  claim_room    : assert property (@(posedge clk) disable iff (rst) (read_issue & ~read_space) == 4'h0);
-  queue_room    : assert property (@(posedge clk) disable iff (rst) (read_arrive & {queue_count[3][DEPTH-1], queue_count[2][DEPTH-1], queue_count[1][DEPTH-1], queue_count[0][DEPTH-1]}) == 4'h0);
-  pop_held      : assert property (@(posedge clk) disable iff (rst) (pop & ~{queue_count[3][0], queue_count[2][0], queue_count[1][0], queue_count[0][0]}) == 4'h0);
-  east_holds    : assert property (@(posedge clk) disable iff (rst) dma_valid && !dma_ready |=> dma_valid && $stable(dma_data) && $stable(dma_keep) && $stable(dma_desc) && $stable(dma_last));
-  cap_holds     : assert property (@(posedge clk) disable iff (rst) cap_valid && !cap_ready |=> cap_valid && $stable(cap_data) && $stable(cap_conn) && $stable(cap_last));
-  keep_from_0   : assert property (@(posedge clk) disable iff (rst) dma_valid |-> ((dma_keep + 64'd1) & dma_keep) == 64'd0);
-  keep_full_mid : assert property (@(posedge clk) disable iff (rst) dma_valid && !dma_last |-> &dma_keep);
-  one_port      : assert property (@(posedge clk) disable iff (rst) !(dma_valid && cap_valid));
-  ev_holds      : assert property (@(posedge clk) disable iff (rst) ev_pdu_valid && !ev_pdu_ready |=> ev_pdu_valid && $stable(ev_pdu_data));
-  ev_after_data : assert property (@(posedge clk) disable iff (rst) ev_load |-> !dma_valid && !cap_valid);
-  words_used    : assert property (@(posedge clk) disable iff (rst) produce && !seg.null_rel && seg.beats == 11'd1 |-> seg.left == 9'(used));
+  table_room    : assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> table_space);
+  claim_room    : assert property (@(posedge clk) disable iff (rst !== 1'b0) (read_issue & ~read_space) == 4'h0);
+  queue_room    : assert property (@(posedge clk) disable iff (rst !== 1'b0) (read_arrive & {queue_count[3][DEPTH-1], queue_count[2][DEPTH-1], queue_count[1][DEPTH-1], queue_count[0][DEPTH-1]}) == 4'h0);
+  pop_held      : assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop & ~{queue_count[3][0], queue_count[2][0], queue_count[1][0], queue_count[0][0]}) == 4'h0);
+  east_holds    : assert property (@(posedge clk) disable iff (rst !== 1'b0) dma_valid && !dma_ready |=> dma_valid && $stable(dma_data) && $stable(dma_keep) && $stable(dma_desc) && $stable(dma_last));
+  cap_holds     : assert property (@(posedge clk) disable iff (rst !== 1'b0) cap_valid && !cap_ready |=> cap_valid && $stable(cap_data) && $stable(cap_conn) && $stable(cap_last));
+  keep_from_0   : assert property (@(posedge clk) disable iff (rst !== 1'b0) dma_valid |-> ((dma_keep + 64'd1) & dma_keep) == 64'd0);
+  keep_full_mid : assert property (@(posedge clk) disable iff (rst !== 1'b0) dma_valid && !dma_last |-> &dma_keep);
+  one_port      : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(dma_valid && cap_valid));
+  ev_holds      : assert property (@(posedge clk) disable iff (rst !== 1'b0) ev_pdu_valid && !ev_pdu_ready |=> ev_pdu_valid && $stable(ev_pdu_data));
+  ev_after_data : assert property (@(posedge clk) disable iff (rst !== 1'b0) ev_load |-> !dma_valid && !cap_valid);
+  words_used    : assert property (@(posedge clk) disable iff (rst !== 1'b0) produce && !seg.null_rel && seg.beats == 11'd1 |-> seg.left == 9'(used));
 
 endmodule

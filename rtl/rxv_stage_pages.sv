@@ -156,10 +156,10 @@ module rxv_stage_pages
   assign pg_page[1] = ready_page[1];
 
   // CHECKS
-  take_needs_page0 : assert property (@(posedge clk) disable iff (rst) pg_take[0] |-> pg_avail[0]);
-  take_needs_page1 : assert property (@(posedge clk) disable iff (rst) pg_take[1] |-> pg_avail[1]);
-  link_needs_take0 : assert property (@(posedge clk) disable iff (rst) pg_link_valid[0] |-> pg_take[0]);
-  link_needs_take1 : assert property (@(posedge clk) disable iff (rst) pg_link_valid[1] |-> pg_take[1]);
-  link_distinct    : assert property (@(posedge clk) disable iff (rst) &pg_link_valid |-> pg_link_from[0] != pg_link_from[1]);
+  take_needs_page0 : assert property (@(posedge clk) disable iff (rst !== 1'b0) pg_take[0] |-> pg_avail[0]);
+  take_needs_page1 : assert property (@(posedge clk) disable iff (rst !== 1'b0) pg_take[1] |-> pg_avail[1]);
+  link_needs_take0 : assert property (@(posedge clk) disable iff (rst !== 1'b0) pg_link_valid[0] |-> pg_take[0]);
+  link_needs_take1 : assert property (@(posedge clk) disable iff (rst !== 1'b0) pg_link_valid[1] |-> pg_take[1]);
+  link_distinct    : assert property (@(posedge clk) disable iff (rst !== 1'b0) &pg_link_valid |-> pg_link_from[0] != pg_link_from[1]);
 
 endmodule

@@ -65,7 +65,7 @@ module rxv_stage_plan
 
   // CHECKS
   // Every planned word must have been staged.
-  cap_staged  : assert property (@(posedge clk) disable iff (rst) check && plan_cap |-> {8'b0, cap_end_word} < {1'b0, words});
-  data_staged : assert property (@(posedge clk) disable iff (rst) check && plan_data |-> data_end_word < {2'b0, words});
+  cap_staged  : assert property (@(posedge clk) disable iff (rst !== 1'b0) check && plan_cap |-> {8'b0, cap_end_word} < {1'b0, words});
+  data_staged : assert property (@(posedge clk) disable iff (rst !== 1'b0) check && plan_data |-> data_end_word < {2'b0, words});
 
 endmodule

@@ -299,9 +299,9 @@ module rxv_stage_seq
   end
 
   // CHECKS
-  segment_words : assert property (@(posedge clk) disable iff (rst) s_move |-> s_left != 9'd0);
-  issue_room    : assert property (@(posedge clk) disable iff (rst) (read_issue & ~read_space) == 4'h0);
-  issue_in_slot : assert property (@(posedge clk) disable iff (rst) read_issue != 4'h0 |-> write_slot);
-  y_behind_x    : assert property (@(posedge clk) disable iff (rst) y_valid |-> x_valid);
+  segment_words : assert property (@(posedge clk) disable iff (rst !== 1'b0) s_move |-> s_left != 9'd0);
+  issue_room    : assert property (@(posedge clk) disable iff (rst !== 1'b0) (read_issue & ~read_space) == 4'h0);
+  issue_in_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0) read_issue != 4'h0 |-> write_slot);
+  y_behind_x    : assert property (@(posedge clk) disable iff (rst !== 1'b0) y_valid |-> x_valid);
 
 endmodule

@@ -297,8 +297,8 @@ module rxv_stage_write
   assign wr_seq_done = seq_done;
 
   // CHECKS
-  two_banks     : assert property (@(posedge clk) disable iff (rst) accept && wr_target[0].valid && wr_target[1].valid |-> wr_target[0].bank != wr_target[1].bank);
-  ring_room     : assert property (@(posedge clk) disable iff (rst) accept |-> !ring_valid[seq_count[3:0]]);
-  spill_room    : assert property (@(posedge clk) disable iff (rst) (spilled[0] || spilled[1]) |-> free_count >= 3'(spilled[0]) + 3'(spilled[1]));
+  two_banks     : assert property (@(posedge clk) disable iff (rst !== 1'b0) accept && wr_target[0].valid && wr_target[1].valid |-> wr_target[0].bank != wr_target[1].bank);
+  ring_room     : assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> !ring_valid[seq_count[3:0]]);
+  spill_room    : assert property (@(posedge clk) disable iff (rst !== 1'b0) (spilled[0] || spilled[1]) |-> free_count >= 3'(spilled[0]) + 3'(spilled[1]));
 
 endmodule

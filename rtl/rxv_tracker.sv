@@ -15,6 +15,8 @@ module rxv_tracker
   input  logic              dec_valid,
   input  decision_t         dec,
   input  logic [255:0][3:0] conn_epoch,
+  input  logic              td_flag,
+  input  logic [7:0]        td_flag_conn,
 
   // STAGING
   input  logic [5:0]        wr_seq_after,
@@ -39,6 +41,7 @@ module rxv_tracker
   logic [N-1:0]           entry_decided;
   logic [N-1:0][3:0]      entry_reason;
   logic [N-1:0]           entry_written;
+  logic [N-1:0]           entry_fenced;     // an epoch advance of its connection came after it
   logic [COUNT_BITS-1:0]  count;
 
   logic       accept;
@@ -100,6 +103,36 @@ module rxv_tracker
 
   assign new_written = passed(wr_seq_done, wr_seq_after);
 
+  // EPOCH ADVANCE
+  // Every record of the connection that is here at the advance, or arrives with it, began in an
+  // older epoch. The mark keeps it fenced even after 16 advances bring the epoch back to its own
+  // value. The advance is registered first, so the compare stays off the retirement path.
+  logic         fence_valid;
+  logic [7:0]   fence_conn;
+  logic [N-1:0] fence_hit;
+  logic [N-1:0] fenced_now;
+  logic         new_fenced;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fence_valid <= 1'b0;
+    else
+      fence_valid <= td_flag;
+  end
+
+  always_ff @(posedge clk) begin
+    fence_conn <= td_flag_conn;
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      fence_hit[i] = fence_valid & entry_valid[i] & (entry[i].conn == fence_conn);
+      fenced_now[i] = entry_fenced[i] | fence_hit[i];
+    end
+  end
+
+  assign new_fenced = fence_valid & (cpl.conn == fence_conn);
+
   // QUEUE
   // A chain is the queue seen one entry up, so a retirement moves chain[i + 1] into entry i.
   cpl_rec_t [N:1]    chain;
@@ -108,6 +141,7 @@ module rxv_tracker
   logic [N:1]        chain_decided;
   logic [N:1][3:0]   chain_reason;
   logic [N:1]        chain_written;
+  logic [N:1]        chain_fenced;
 
   assign chain = {cpl, entry[N-1:1]};
   assign chain_after = {wr_seq_after, entry_after[N-1:1]};
@@ -115,6 +149,7 @@ module rxv_tracker
   assign chain_decided = {1'b0, decided_now[N-1:1]};
   assign chain_reason = {4'd0, reason_now[N-1:1]};
   assign chain_written = {1'b0, written_now[N-1:1]};
+  assign chain_fenced = {1'b0, fenced_now[N-1:1]};
 
   for (genvar i = 0; i < N; i++) begin : g_entry
     logic     arrive;
@@ -151,14 +186,17 @@ module rxv_tracker
         entry_decided[i] <= cpl.expect_decision & taken;
         entry_reason[i] <= taken_reason;
         entry_written[i] <= new_written;
+        entry_fenced[i] <= new_fenced;
       end else if (retire) begin
         entry_decided[i] <= chain_decided[i + 1];
         entry_reason[i] <= chain_reason[i + 1];
         entry_written[i] <= chain_written[i + 1];
+        entry_fenced[i] <= chain_fenced[i + 1];
       end else begin
         entry_decided[i] <= decided_now[i];
         entry_reason[i] <= reason_now[i];
         entry_written[i] <= written_now[i];
+        entry_fenced[i] <= fenced_now[i];
       end
     end
   end
@@ -202,6 +240,7 @@ module rxv_tracker
   logic [3:0] out_reason;       // admission decision, or pass when none is expected
   logic [3:0] out_epoch;        // the connection's epoch at retirement
   logic       out_stale;
+  logic       out_fenced;       // ended by a teardown, or marked by an epoch advance
 
   rxv_clock_gate u_rls_gate (
     .clk     (clk),
@@ -214,6 +253,7 @@ module rxv_tracker
     rls_pdu <= head;
     out_reason <= head.expect_decision ? entry_reason[0] : RSN_PASS;
     out_epoch <= conn_epoch[head.conn];
+    out_fenced <= (head.early == RSN_FENCED) | fenced_now[0];
   end
 
   assign out_stale = out_epoch != rls_pdu.epoch;
@@ -226,7 +266,7 @@ module rxv_tracker
   logic       term_event;
 
   assign framing = rls_pdu.early == RSN_FRAMING;
-  assign fenced = (rls_pdu.early == RSN_FENCED) | out_stale;
+  assign fenced = out_fenced | out_stale;
 
   always_comb begin
     if (out_reason != RSN_PASS)
@@ -286,9 +326,9 @@ module rxv_tracker
   assign pg_wait_helps = (|holds_pages) | (out_full & (rls_pdu.words != 9'd0)) | (handed != 5'd0);
 
   // CHECKS
-  record_room  : assert property (@(posedge clk) disable iff (rst) cpl_valid |-> count <= COUNT_BITS'(N));
-  done_matches : assert property (@(posedge clk) disable iff (rst) rls_done |-> handed != 5'd0);
-  handed_room  : assert property (@(posedge clk) disable iff (rst) handed != 5'd31);
-  rls_holds    : assert property (@(posedge clk) disable iff (rst) rls_valid && !rls_ready |=> rls_valid && $stable(rls_pdu) && $stable(rls_mode) && $stable(rls_reason));
+  record_room  : assert property (@(posedge clk) disable iff (rst !== 1'b0) cpl_valid |-> count <= COUNT_BITS'(N));
+  done_matches : assert property (@(posedge clk) disable iff (rst !== 1'b0) rls_done |-> handed != 5'd0);
+  handed_room  : assert property (@(posedge clk) disable iff (rst !== 1'b0) handed != 5'd31);
+  rls_holds    : assert property (@(posedge clk) disable iff (rst !== 1'b0) rls_valid && !rls_ready |=> rls_valid && $stable(rls_pdu) && $stable(rls_mode) && $stable(rls_reason));
 
 endmodule

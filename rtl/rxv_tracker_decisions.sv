@@ -121,9 +121,9 @@ module rxv_tracker_decisions
   end
 
   // CHECKS
-  later_room     : assert property (@(posedge clk) disable iff (rst) store_later |-> !kept_valid[LATER-1]);
-  later_in_order : assert property (@(posedge clk) disable iff (rst) later_valid[1] |-> later_valid[0]);
-  later_behind0  : assert property (@(posedge clk) disable iff (rst) later_valid[0] |-> early_valid[later_conn[0]]);
-  later_behind1  : assert property (@(posedge clk) disable iff (rst) later_valid[1] |-> early_valid[later_conn[1]]);
+  later_room     : assert property (@(posedge clk) disable iff (rst !== 1'b0) store_later |-> !kept_valid[LATER-1]);
+  later_in_order : assert property (@(posedge clk) disable iff (rst !== 1'b0) later_valid[1] |-> later_valid[0]);
+  later_behind0  : assert property (@(posedge clk) disable iff (rst !== 1'b0) later_valid[0] |-> early_valid[later_conn[0]]);
+  later_behind1  : assert property (@(posedge clk) disable iff (rst !== 1'b0) later_valid[1] |-> early_valid[later_conn[1]]);
 
 endmodule

@@ -296,15 +296,15 @@ module rxv_west_in
 
   // CHECKS
   // Kept lanes are contiguous.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     taken && (tcp_keep != '0) |-> ((((tcp_keep | (tcp_keep - 64'd1)) + 64'd1) & tcp_keep) == '0));
 
   // The skid buffer never overflows.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !((skid_count == 2'd2) && ir_valid && !take));
 
   // A command is taken only at a slot where no beat is taken.
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ins_q |-> !taken);
 
 endmodule

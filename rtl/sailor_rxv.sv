@@ -295,6 +295,8 @@ module sailor_rxv #(
     .dec_valid     (dec_valid),
     .dec           (dec),
     .conn_epoch    (conn_epoch),
+    .td_flag       (td_flag),
+    .td_flag_conn  (td_flag_conn),
     .wr_seq_after  (wr_seq_after),
     .wr_seq_done   (wr_seq_done),
     .rls_valid     (rls_valid),

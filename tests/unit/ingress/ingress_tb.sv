@@ -60,6 +60,7 @@ module ingress_tb;
   int    errors = 0;
   int    ready_pct = 100;      // chance of each downstream ready in a cycle
   int    idle_pct = 0;         // chance of a west idle cycle between beats
+  bit    cpl_hold = 1'b0;      // completion records are not taken
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -377,6 +378,7 @@ module ingress_tb;
   endtask
 
   int td_done_count = 0;
+  int td_watch[$];          // connections whose header records must be out at td_done
 
   task automatic teardown(input int conn);
     @(posedge clk);
@@ -590,8 +592,21 @@ module ingress_tb;
       end
     end
 
+    // A teardown is done only once every header record ahead of it has gone
+    // to admission or is on offer there, which admission then waits for.
     if (td_done) begin
       td_done_count++;
+      foreach (td_watch[i]) begin
+        int pending;
+        pending = exp_hdr[td_watch[i]].size();
+        if (hdr_valid && (hdr.conn == 8'(td_watch[i]))) begin
+          pending--;
+        end
+        if (pending > 0) begin
+          fail($sformatf("teardown done while a header record of conn %0d ahead of it is held", td_watch[i]));
+        end
+      end
+      td_watch.delete();
     end
     if (cnt_discarded) begin
       discarded++;
@@ -621,7 +636,7 @@ module ingress_tb;
     // Downstream readiness.
     hdr_ready <= ($urandom % 100) < ready_pct;
     wr_ready <= ($urandom % 100) < ready_pct;
-    cpl_ready <= ($urandom % 100) < ready_pct;
+    cpl_ready <= (($urandom % 100) < ready_pct) && !cpl_hold;
     ev_fault_ready <= ($urandom % 100) < ready_pct;
   end
 
@@ -946,6 +961,7 @@ module ingress_tb;
   task automatic run_special();
     pdu_c p;
     int   mark;
+    int   held_from;
     ready_pct = 90;
     idle_pct = 5;
 
@@ -1114,13 +1130,115 @@ module ingress_tb;
     send_all(47, 1000);
     settle();
 
+    // Pages taken ahead while pages run short and the beats of a segment come
+    // with gaps, so a pass that holds a page taken ahead may wait. One
+    // connection alone, so that waiting always helps.
+    mark = pre_takes;
+    held_from = pre_waits;
+    ready_pct = 70;
+    idle_pct = 60;
+    hold_pages(3);
+    open_conn(58, 20, 1'b0, 1'b1);
+    for (int n = 0; n < 8; n++) begin
+      add_pdu(58, build((n % 3 == 2) ? TYPE_CAPSULE : TYPE_H2CDATA, 130 + 30 * n, n % 2, 1'b1, 0, 1'b0, 1'b0));
+    end
+    send_all(58, 400);
+    settle();
+    restore_pages();
+    $display("pages taken ahead with few pages: %0d, passes held with a page taken ahead: %0d",
+             pre_takes - mark, pre_waits - held_from);
+    if ((pre_takes == mark) || (pre_waits == held_from)) begin
+      fail("no page taken ahead was held over a wait");
+    end
+    ready_pct = 90;
+    idle_pct = 5;
+
+    // Teardown while the header record of the PDU that it ends waits behind
+    // the record of the PDU before it, which the tracker does not take yet.
+    open_conn(54, 0, 1'b0, 1'b0);
+    add_pdu(54, build(TYPE_H2CDATA, 80, 1'b0, 1'b0, 0, 1'b0, 1'b0));
+    mark = conns[54].stream.size();
+    p = build(TYPE_H2CDATA, 300, 1'b0, 1'b0, 0, 1'b0, 1'b0);
+    p = add_early(54, p, RSN_FENCED, M_EARLY, 1'b1, (mark % 64 + 40 - 1) / 64 + 1);
+    cpl_hold = 1'b1;
+    send_segment(54, mark + 40);
+    wait (beats.size() == 0);
+    repeat (10) @(posedge clk);
+    if (hdr_valid || (exp_hdr[54].size() != 1) || (exp_cpl[54].size() != 2)) begin
+      fail("the header record was not held behind the earlier completion record");
+    end
+    td_watch.push_back(54);
+    teardown(54);
+    td_want++;
+    repeat (50) @(posedge clk);
+    if (td_done_count != td_want - 1) begin
+      fail("teardown done before its own completion record was taken");
+    end
+    cpl_hold = 1'b0;
+    settle();
+    while (conns[54].stream.size() > conns[54].sent) begin
+      void'(conns[54].stream.pop_back());
+    end
+
+    // Teardown of a connection with no PDU open while the header record of
+    // another connection's open PDU waits behind a third one's record.
+    open_conn(55, 0, 1'b0, 1'b0);
+    open_conn(56, 0, 1'b0, 1'b0);
+    open_conn(57, 30, 1'b0, 1'b0);
+    add_pdu(57, build(TYPE_H2CDATA, 60, 1'b0, 1'b0, 0, 1'b0, 1'b0));
+    send_all(57, 300);
+    settle();
+    add_pdu(55, build(TYPE_H2CDATA, 100, 1'b0, 1'b0, 0, 1'b0, 1'b0));
+    add_pdu(56, build(TYPE_H2CDATA, 400, 1'b0, 1'b0, 0, 1'b0, 1'b0));
+    cpl_hold = 1'b1;
+    send_all(55, 1000);
+    wait (beats.size() == 0);
+    send_segment(56, 64);
+    wait (beats.size() == 0);
+    repeat (10) @(posedge clk);
+    if (hdr_valid || (exp_hdr[56].size() != 1)) begin
+      fail("the header record was not held behind another connection's record");
+    end
+    td_watch.push_back(56);
+    teardown(57);
+    td_want++;
+    repeat (60) @(posedge clk);
+    cpl_hold = 1'b0;
+    send_all(56, 1000);
+    settle();
+
     if (discarded != discarded_want) begin
       fail($sformatf("%0d beats discarded, want %0d", discarded, discarded_want));
     end
     if (td_done_count != td_want) begin
       fail($sformatf("%0d teardowns done, want %0d", td_done_count, td_want));
     end
+    if (td_watch.size() != 0) begin
+      fail("a watched teardown was never done");
+    end
   endtask
+
+  // Every page taken, also one taken ahead for a word that a later beat
+  // brings, is on some record's chain, so all of them come back.
+  function automatic void check_pages_home();
+    bit home [256];
+    int count;
+    count = 0;
+    foreach (free_pages[i]) begin
+      if (home[free_pages[i]]) begin
+        fail($sformatf("page %0d is on the free list twice", free_pages[i]));
+      end
+      home[free_pages[i]] = 1'b1;
+      count++;
+    end
+    foreach (reserve[i]) begin
+      home[reserve[i]] = 1'b1;
+      count++;
+    end
+    if ((count != 256) || (releases.size() != 0)) begin
+      fail($sformatf("%0d of 256 pages came back, %0d releases still due", count, releases.size()));
+    end
+  endfunction
 
   // FINISH
   task automatic drain_and_finish(input int quiet_cycles);
@@ -1148,6 +1266,7 @@ module ingress_tb;
     if (exp_faults.size() != 0) begin
       fail($sformatf("%0d framing fault events missing", exp_faults.size()));
     end
+    check_pages_home();
     $display("test %s seed %0d: %0d beats, %0d header records, %0d completion records, %0d writes, %0d events",
              test_name, seed, beats_taken, hdr_count, cpl_count, wr_count, ev_count);
     if (errors == 0) begin
@@ -1195,6 +1314,8 @@ module ingress_tb;
   int resumed_words = 0;
   int waits = 0;
   int two_targets = 0;
+  int pre_takes = 0;
+  int pre_waits = 0;
 
   always @(posedge clk) begin
     if (u_ingress.u_parse.commit && u_ingress.u_parse.pass_normal == 1'b0 && u_ingress.u_parse.dec_a
@@ -1217,11 +1338,17 @@ module ingress_tb;
     if (wr_valid && wr_ready && wr_target[1].valid) begin
       two_targets++;
     end
+    if (u_ingress.u_parse.commit && u_ingress.u_parse.pre_take) begin
+      pre_takes++;
+    end
+    if (u_ingress.u_parse.pre_q && u_ingress.u_parse.pin_valid && !u_ingress.u_parse.commit) begin
+      pre_waits++;
+    end
   end
 
   final begin
-    $display("passes: %0d decode of an open PDU, %0d decode of a new PDU, %0d split at a boundary, %0d resumed words, %0d page waits, %0d writes with two targets",
-             dec_a_passes, dec_b_passes, split_passes, resumed_words, waits, two_targets);
+    $display("passes: %0d decode of an open PDU, %0d decode of a new PDU, %0d split at a boundary, %0d resumed words, %0d page waits, %0d writes with two targets, %0d pages taken ahead",
+             dec_a_passes, dec_b_passes, split_passes, resumed_words, waits, two_targets, pre_takes);
   end
 
   // WATCHDOG

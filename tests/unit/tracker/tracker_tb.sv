@@ -15,6 +15,8 @@ module tracker_tb;
   logic              dec_valid;
   decision_t         dec;
   logic [255:0][3:0] conn_epoch;
+  logic              td_flag;
+  logic [7:0]        td_flag_conn;
   logic [5:0]        wr_seq_after;
   logic [5:0]        wr_seq_done;
   logic              rls_valid;
@@ -37,6 +39,8 @@ module tracker_tb;
     .dec_valid     (dec_valid),
     .dec           (dec),
     .conn_epoch    (conn_epoch),
+    .td_flag       (td_flag),
+    .td_flag_conn  (td_flag_conn),
     .wr_seq_after  (wr_seq_after),
     .wr_seq_done   (wr_seq_done),
     .rls_valid     (rls_valid),
@@ -54,6 +58,7 @@ module tracker_tb;
     cpl_rec_t  rec;
     logic [3:0] reason;         // the admission decision
     int        after;
+    int        made;            // epoch advances of its connection before it began
     bit        accepted;
     bit        handed;
     bit        done;
@@ -68,6 +73,7 @@ module tracker_tb;
 
   Event events[$];
   Pdu   in_order[$];            // accepted, not yet handed
+  Pdu   unretired[$];           // accepted, still in the tracker
   Pdu   out_order[$];           // handed, pages not yet back
   Pdu   all[$];
   int   done_due[$];
@@ -83,6 +89,16 @@ module tracker_tb;
   int   number = 0;
   int   later_used = 0;
   int   direct_used = 0;
+  int   advances[256] = '{default: 0};
+  bit   fence_request = 0;
+  int   fence_request_conn;
+  bit   fence_applied = 0;      // the advance driven in the last cycle
+  int   fence_applied_conn;
+  bit   eager = 0;              // offer a waiting record or decision in every cycle
+  int   wrap_fenced = 0;        // fenced although its epoch is current again
+  int   arrive_marked = 0;      // record taken in the cycle after an advance of its connection
+  int   shift_marked = 0;       // advance of a connection held behind the head, during a retirement
+  int   fenced_total = 0;
 
   function automatic void fail(string what);
     errors++;
@@ -95,6 +111,7 @@ module tracker_tb;
     p.rec = '0;
     p.rec.conn = 8'(conn);
     p.rec.epoch = stale ? conn_epoch[conn] + 4'd1 : conn_epoch[conn];
+    p.made = advances[conn];
     p.rec.ptype = ptype;
     p.rec.last_pdu = 1'($urandom);
     p.rec.cid = 16'($urandom);
@@ -115,22 +132,30 @@ module tracker_tb;
     return p;
   endfunction
 
-  // Outcome as the release rules give it; epochs do not change while a test runs.
+  // Outcome as the release rules give it, worked out when the PDU retires into the release
+  // register. A PDU is fenced when its epoch differs from the connection's, or when its
+  // connection's epoch advanced after the PDU began, however often it wrapped since.
   // Modes: 0 dropped with an event, 1 released, 2 termination request, 3 dropped without one.
   function automatic void outcome(Pdu p);
     bit framing;
     bit pass;
+    bit advanced;
     framing = p.rec.early == RSN_FRAMING;
+    advanced = advances[p.rec.conn] != p.made;
     if (p.rec.expect_decision && p.reason != RSN_PASS)
       p.why = p.reason;
     else if (p.rec.early == RSN_PASS && !p.rec.ddgst_ok)
       p.why = RSN_DDGST;
-    else if (p.rec.early == RSN_FENCED || p.rec.epoch != conn_epoch[p.rec.conn])
+    else if (p.rec.early == RSN_FENCED || p.rec.epoch != conn_epoch[p.rec.conn] || advanced)
       p.why = RSN_FENCED;
     else if (p.rec.early == RSN_NOSPACE)
       p.why = RSN_NOSPACE;
     else
       p.why = RSN_PASS;
+    if (!framing && p.why == RSN_FENCED && p.rec.early != RSN_FENCED && p.rec.epoch == conn_epoch[p.rec.conn])
+      wrap_fenced++;
+    if (!framing && p.why == RSN_FENCED)
+      fenced_total++;
     pass = !framing && p.why == RSN_PASS;
     if (framing)
       p.mode = 2'd3;
@@ -166,6 +191,16 @@ module tracker_tb;
     dec_valid = 1'b0;
     cpl = '0;
     dec = '0;
+    // The epoch steps in the cycle after the advance is driven, as the flags do at its edge.
+    if (fence_applied) begin
+      conn_epoch[fence_applied_conn] = conn_epoch[fence_applied_conn] + 4'd1;
+      advances[fence_applied_conn]++;
+    end
+    fence_applied = fence_request;
+    fence_applied_conn = fence_request_conn;
+    td_flag = fence_request;
+    td_flag_conn = 8'(fence_request_conn);
+    fence_request = 1'b0;
     if (!seq_hold) begin
       count_seq++;
       if (count_seq - done_seq > 2 + $urandom % 10)
@@ -173,7 +208,7 @@ module tracker_tb;
     end
     wr_seq_after = 6'(count_seq);
     wr_seq_done = 6'(done_seq);
-    if (events.size() != 0 && $urandom % 4 != 0) begin
+    if (events.size() != 0 && (eager || $urandom % 4 != 0)) begin
       Event e;
       e = events[0];
       if (!e.is_record) begin
@@ -217,12 +252,25 @@ module tracker_tb;
     helps = helps | (out_order.size() != 0);
     if (pg_wait_helps !== helps)
       fail($sformatf("pg_wait_helps %b, expected %b", pg_wait_helps, helps));
+    if (dut.retire === 1'b1) begin
+      if (unretired.size() == 0) begin
+        fail("retirement of nothing");
+      end else begin
+        if (td_flag_last)
+          foreach (unretired[n])
+            if (n != 0 && int'(unretired[n].rec.conn) == td_flag_last_conn)
+              shift_marked++;
+        outcome(unretired.pop_front());
+      end
+    end
     if (cpl_valid && cpl_ready) begin
       Pdu p;
       p = record_pdu;
       p.accepted = 1'b1;
       p.after = count_seq;
-      outcome(p);
+      if (td_flag_last && int'(p.rec.conn) == td_flag_last_conn)
+        arrive_marked++;
+      unretired.push_back(p);
       in_order.push_back(p);
     end
     if (rls_valid && rls_ready) begin
@@ -252,9 +300,15 @@ module tracker_tb;
     direct_used += dut.u_decisions.direct & dut.u_decisions.take;
   endfunction
 
+  // The advance driven in the cycle before, as the tracker holds it at its own register.
+  bit td_flag_last = 0;
+  int td_flag_last_conn;
+
   always @(negedge clk) begin
     if (!rst) begin
       cycle++;
+      td_flag_last = td_flag;
+      td_flag_last_conn = td_flag_conn;
       drive();
       #0.2;
       sample();
@@ -460,6 +514,146 @@ module tracker_tb;
     settle(2000);
   endtask
 
+  // An epoch advance of a connection, driven in the next cycle.
+  task automatic advance(int conn);
+    fence_request = 1'b1;
+    fence_request_conn = conn;
+    step();
+  endtask
+
+  // A PDU waits behind a held release while its connection's epoch advances 16 times and comes
+  // back to the PDU's own value. A second PDU of the connection waits further back, one of
+  // another connection between them, and a last one, whose epoch is 16 advances old, is taken in
+  // the cycle after the 16th advance.
+  task automatic epoch_wrap();
+    Pdu held;
+    Pdu first;
+    Pdu other;
+    Pdu second;
+    Pdu late_one;
+    int at_start;
+    at_start = wrap_fenced;
+    rls_percent = 0;
+    pair_record = 1'b0;
+    pair_decision = 1'b0;
+    held = make(40, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+    first = make(41, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+    other = make(42, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+    second = make(41, TYPE_CAPSULE, RSN_PASS, RSN_PASS, 1, 1, 3, 0);
+    add_decision(held);
+    add_record(held);
+    add_record(first);
+    add_decision(first);
+    add_decision(other);
+    add_record(other);
+    add_record(second);
+    add_decision(second);
+    repeat (60)
+      step();
+    if (!rls_valid || unretired.size() != 3)
+      fail("the PDUs did not wait behind the held release");
+    for (int k = 0; k < 15; k++) begin
+      advance(41);
+      repeat (k % 4)
+        step();
+    end
+    advance(43);
+    step();
+    eager = 1'b1;
+    late_one = make(41, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 0, 1, 1, 1);
+    advance(41);
+    add_record(late_one);
+    repeat (10)
+      step();
+    eager = 1'b0;
+    if (conn_epoch[41] != first.rec.epoch)
+      fail("the epoch did not come back to the PDU's value");
+    rls_percent = 80;
+    settle(2000);
+    if (first.why != RSN_FENCED || second.why != RSN_FENCED || late_one.why != RSN_FENCED)
+      fail("the model did not fence the PDUs of the wrapped connection");
+    if (held.mode != 2'd1 || other.mode != 2'd1)
+      fail("the model dropped a PDU of another connection");
+    $display("epoch wrap: %0d PDUs fenced by advances alone", wrap_fenced - at_start);
+    if (wrap_fenced - at_start != 3)
+      fail("the wrap case did not fence exactly three PDUs by advances alone");
+  endtask
+
+  // The ingress reports a teardown done only once the records ahead of it have been taken, so a
+  // record waits outside the tracker through one advance of its connection at most.
+  function automatic bit may_advance(int conn);
+    if (fence_request || fence_applied)
+      return 1'b0;
+    foreach (events[n])
+      if (events[n].is_record && int'(events[n].pdu.rec.conn) == conn && events[n].pdu.made != advances[conn])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // One random PDU of connections 8 to 11, with its record and decision in either order.
+  function automatic void random_pdu();
+    Pdu p;
+    p = make(8 + $urandom % 4, $urandom % 5 == 0 ? TYPE_CAPSULE : TYPE_H2CDATA, ($urandom % 6 == 0) ? RSN_OFFSET : RSN_PASS,
+             ($urandom % 15 == 0) ? RSN_NOSPACE : RSN_PASS, $urandom % 8 != 0, $urandom % 10 != 0, $urandom % 4, 0);
+    if (p.rec.expect_decision && $urandom % 2) begin
+      add_decision(p);
+      add_record(p);
+    end else begin
+      add_record(p);
+      if (p.rec.expect_decision)
+        add_decision(p);
+    end
+  endfunction
+
+  // Random bursts on connections 8 to 11 with epoch advances among them. Every other round the
+  // release port is held with a tracker full of records while advances go on, either exactly 16 on
+  // one connection, so that its records come back to their own epoch, or any number on any of them.
+  task automatic advances_in_traffic(int rounds);
+    pair_record = 1'b1;
+    pair_decision = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      int target;
+      int steps_left;
+      repeat (4 + $urandom % 12) begin
+        int conn;
+        random_pdu();
+        conn = 8 + $urandom % 4;
+        if ($urandom % 4 == 0 && may_advance(conn))
+          advance(conn);
+        repeat ($urandom % 3)
+          step();
+      end
+      if (round % 2) begin
+        rls_percent = 80;
+        for (int wait_cycles = 0; wait_cycles < 2000 && events.size() != 0; wait_cycles++)
+          step();
+        rls_percent = 0;
+        repeat (6 + $urandom % 10)
+          random_pdu();
+        repeat (40)
+          step();
+        target = ($urandom % 2) ? 8 + $urandom % 4 : -1;
+        steps_left = (target >= 0) ? 16 : 8 + $urandom % 24;
+        for (int attempt = 0; attempt < 200 && steps_left != 0; attempt++) begin
+          int conn;
+          conn = (target >= 0) ? target : 8 + $urandom % 4;
+          if (may_advance(conn)) begin
+            advance(conn);
+            steps_left--;
+          end
+          repeat (1 + $urandom % 2)
+            step();
+        end
+        rls_percent = 80;
+        for (int wait_cycles = 0; wait_cycles < 500 && unretired.size() != 0; wait_cycles++)
+          step();
+      end
+      rls_percent = 20 + $urandom % 70;
+    end
+    rls_percent = 80;
+    settle(20000);
+  endtask
+
   // Reset in the middle of random traffic, then the directed cases again.
   function automatic void check_known();
     if ($isunknown({cpl_ready, rls_valid, pg_wait_helps}))
@@ -486,6 +680,7 @@ module tracker_tb;
       step();
     events.delete();
     in_order.delete();
+    unretired.delete();
     out_order.delete();
     done_due.delete();
     late.delete();
@@ -514,6 +709,8 @@ module tracker_tb;
     rls_done = 1'b0;
     wr_seq_after = '0;
     wr_seq_done = '0;
+    td_flag = 1'b0;
+    td_flag_conn = '0;
     repeat (5)
       @(posedge clk);
     #0.1;
@@ -527,6 +724,8 @@ module tracker_tb;
     random_traffic(600);
     fill();
     long_hold();
+    epoch_wrap();
+    advances_in_traffic(40);
     reset_in_traffic();
 
     check_totals(8);
@@ -534,8 +733,12 @@ module tracker_tb;
     $display("handed by mode: dropped %0d, released %0d, terminations %0d, silent %0d",
              mode_count[0], mode_count[1], mode_count[2], mode_count[3]);
     $display("decisions two ahead %0d, decisions straight into their record %0d", later_used, direct_used);
+    $display("fenced %0d, by advances alone %0d, records taken with an advance %0d, advances behind a retiring head %0d",
+             fenced_total, wrap_fenced, arrive_marked, shift_marked);
     if (later_used == 0 || direct_used == 0)
       fail("the decision cases were not all reached");
+    if (wrap_fenced < 6 || arrive_marked == 0 || shift_marked == 0)
+      fail("the epoch advance cases were not all reached");
     if (mode_count[0] == 0 || mode_count[1] == 0 || mode_count[2] == 0 || mode_count[3] == 0)
       fail("not every release mode was seen");
     if (errors == 0)
