@@ -1,4 +1,5 @@
 THREADS := 8
+PYTHON_EXE ?= python3
 BUILD := build
 DESIGN_JSON ?= design.json
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -16,11 +17,11 @@ SYNTH := $(BUILD)/synth
 FLOW := $(BUILD)/flow
 EQ := $(shell readlink -f $(BUILD))/equivalence
 NETLIST := $(SYNTH)/$(DESIGN_TOP).v
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/repair.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts ci-flow equivalence check-floorplan check-floorplan-fails check-flow-fails \
+.PHONY: synth floorplan place cts hold global-route route final ci-flow equivalence check-floorplan check-floorplan-fails check-flow-fails \
   clock-report clock-report-fails clock-picture clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -31,6 +32,10 @@ synth: $(NETLIST)
 floorplan: $(FLOW)/pdn.odb
 place: $(FLOW)/timing_func.txt $(FLOW)/timing_shift.txt
 cts: $(FLOW)/cts.odb
+hold: $(FLOW)/hold.odb
+global-route: $(FLOW)/global_route.odb
+route: $(FLOW)/detail_route.odb
+final: $(FLOW)/final.gds
 ci-flow: $(FLOW)/check_func.txt $(FLOW)/check_shift.txt check-floorplan
 equivalence: $(EQ)/verdict.txt
 
@@ -75,6 +80,16 @@ $(eval $(call stage,global_place,$(FLOW)/scan_swap.odb))
 $(eval $(call stage,scan_stitch,$(FLOW)/global_place.odb))
 $(eval $(call stage,detail_place,$(FLOW)/scan_stitch.odb))
 $(eval $(call stage,cts,$(FLOW)/detail_place.odb))
+$(eval $(call stage,hold,$(FLOW)/cts.odb))
+$(eval $(call stage,global_route,$(FLOW)/hold.odb))
+$(eval $(call stage,detail_route,$(FLOW)/global_route.odb))
+$(eval $(call stage,final,$(FLOW)/detail_route.odb))
+
+# GDS
+# The cells' layouts are merged into the routed DEF with the platform's layer map. The SRAM has no
+# layout, so it stays the abstract that its LEF gives.
+$(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
+	$(call run,gds,$(PYTHON_EXE) flow/gds.py $(FLOW)/final.def $@ > $(FLOW)/gds.log 2>&1,$(FLOW)/gds.log)
 
 # TIMING AFTER PLACEMENT
 $(STAMPS)/timing_%: $(FLOW)/detail_place.odb flow/report_timing.tcl $(FLOW_COMMON) FORCE
@@ -156,7 +171,8 @@ include model/model.mk
 # CLOCK REPORT
 # Insertion delay and skew over the flops and the SRAM clock pins, hold buffer area and clock cells
 # of the tree stage. The report fails on a missed target or a figure that it cannot compute.
-clock-report: $(FLOW)/cts.odb
+CLOCK_DB ?= $(FLOW)/cts.odb
+clock-report: $(CLOCK_DB)
 	@$(call layout,scripts/clock_report.tcl,$<,$(FLOW)/clock_report); \
 	  status=$$?; grep -E "^(FAIL|Clock report)|Error" $(FLOW)/clock_report.log; cat $(FLOW)/clock_report.txt; exit $$status
 
@@ -178,6 +194,29 @@ readme-picture: $(FLOW)/cts.odb scripts/clock_picture.tcl
 $(FLOW)/cts.png: $(FLOW)/cts.odb scripts/clock_picture.tcl
 	@PICTURE_DEF=$(FLOW)/cts.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/clock_picture.tcl \
 	  > $(FLOW)/cts_picture.log 2>&1 || { tail -20 $(FLOW)/cts_picture.log; exit 1; }
+
+# SIGN-OFF, OUTSIDE CI
+# The whole sign-off run on the routed layout, then the project's own checks, each of which must
+# also fail on its planted fault. Every step runs, and the target fails if any of them did.
+include scripts/signoff.mk
+SIGNOFF_CORES ?= 2
+OWN_CHECKS := clock-report slvt-share utilization four-state-simulation scan-shift-simulation
+OWN_FAULTS := clock-report-fails slvt-share-fails utilization-fails four-state-simulation-fails scan-shift-simulation-fails
+.PHONY: signoff signoff-run own-checks layout-picture
+signoff: $(FLOW)/final.gds
+	@failed=""; \
+	  for target in signoff-run $(OWN_CHECKS) $(OWN_FAULTS) layout-picture; do \
+	    echo "== $$target"; $(MAKE) --no-print-directory $$target CLOCK_DB=$(FLOW)/final.odb || failed="$$failed $$target"; \
+	  done; \
+	  if [ -n "$$failed" ]; then echo "Sign-off steps that failed:$$failed"; exit 1; fi
+
+signoff-run: $(FLOW)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/full
+
+# The routed layout without the supply mesh, for the README.
+layout-picture: $(FLOW)/final.odb scripts/layout_picture.tcl
+	@PICTURE_DEF=$(FLOW)/final.def PICTURE=doc/layout.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW)/layout_picture.log 2>&1 || { tail -20 $(FLOW)/layout_picture.log; exit 1; }
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH) $(FLOW) $(EQ)

@@ -50,6 +50,11 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
 set core_height [snap [expr {$core_width / $core_aspect}] $row_height]
+
+# Once the RTL is frozen, the outline is fixed and no longer follows the netlist.
+if {[llength $frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
 puts [format "Floorplan: cells %.0f um2, %d macros %.0f um2, core %.2f x %.2f um" \
   $cell_area [llength $macros] $macro_area $core_width $core_height]
 
@@ -136,6 +141,30 @@ set rows(south) $south_row
 set rows(north) $north_row
 set row_y(south) $core_ly
 set row_y(north) [expr {$core_uy - $macro_height}]
+
+# The SRAM pins lie on M4 tracks only at some heights. Each row moves to the nearest such height
+# inside the core, up in the south row and down in the north row, where the macros are flipped.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_first [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_first}]
+foreach mterm [$macro_master_obj getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [[lindex [$mterm getMPins] 0] getBBox]
+    break
+  }
+}
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set master_height [$macro_master_obj getHeight]
+foreach side {south north} {
+  set y [expr {round($row_y($side) * $dbu)}]
+  set step [expr {$side eq "south" ? 1 : -1}]
+  set offset [expr {$side eq "south" ? $pin_y : $master_height - $pin_y}]
+  while {($y + $offset - $m4_first) % $m4_pitch} {
+    incr y $step
+  }
+  set row_y($side) [expr {$y / double($dbu)}]
+}
 set channels {}
 foreach side {south north} {
   set x [expr {$core_lx + [snap $west_band $site_width]}]

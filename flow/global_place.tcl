@@ -1,5 +1,9 @@
 source flow/setup.tcl
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that the block's pins see one cell's load and drive.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 

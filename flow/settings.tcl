@@ -19,6 +19,11 @@ foreach vt {LVT SLVT RVT} {
   }
 }
 lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x128.lib
+# The fast corner takes each slow file's twin. The SRAM has one typical view, used at both corners.
+set fast_libs {}
+foreach lib $slow_libs {
+  lappend fast_libs [string map {_SS_ _FF_} $lib]
+}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # MODES
@@ -28,6 +33,7 @@ set mode_sdc(shift) {constraints/shift.sdc constraints/all_modes.sdc}
 
 # FLOORPLAN
 set core_utilization 0.52          ;# standard cells and macros over the core
+set frozen_core {}                 ;# core width and height in um once the RTL is frozen
 set utilization_growth 0.10        ;# scan, taps and repair allowed on top until routing
 set core_aspect 1.6                ;# width over height
 set core_margin 1.08               ;# die edge to core, four rows
@@ -73,6 +79,19 @@ set m9_resistance 8.9e-3
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set bottom_layer M2
+set top_layer M7
+set layer_adjustments {M2 0.45 M3 0.30 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+set congestion_iterations 100
+set route_iterations 64
+# Each Vt flavour has its own implant, so gaps are filled in every flavour.
+set fill_cells {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
 
 # SCAN
 set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -83,6 +102,7 @@ set scan_enable_fanout 24
 set sync_first_stage {[.]stage1[$]}  ;# first flop of rxv_sync, never a chain end
 
 # PLACEMENT
+set port_buffer BUFx2_ASAP7_75t_L
 set place_density 0.60
 set place_seed 1
 
@@ -112,5 +132,7 @@ set clock_skew_limit 80
 
 # TIMING REPAIR
 set hold_margin 0
+set fast_hold_margin 15             ;# ps at FF after the tree, for the SRAM inputs' 50 ps hold and extraction
+set repair_setup_margin 5           ;# ps kept at SS after the tree and after global routing
 set hold_cell_pattern {^hold}      ;# names that repair gives its hold cells
 set hold_area_limit 10.0           ;# percent of standard cell area

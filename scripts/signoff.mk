@@ -1,0 +1,107 @@
+include tools/netlist_sim.mk
+
+# OWN SIGN-OFF CHECKS
+# Each check writes its figures to CHECKS/NAME.txt. Each -fails target plants a fault and passes only
+# when the check catches it.
+FINAL_NETLIST ?= $(FLOW)/final.v
+FINAL_DEF ?= $(FLOW)/final.def
+SCAN_CHAINS ?= $(FLOW)/scan_stitch.chains
+OUTLINE_LIMITS ?= signoff/sailor_rxv.toml
+CHECKS := $(BUILD)/checks
+SLVT_LIMIT_PCT := 28
+MACROS := $(shell jq -r '.macros[]' $(DESIGN_JSON))
+NETLIST_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/verilog/$(macro).v)
+
+# Seconds for each tool run
+CHECK_TIMEOUT := 600
+
+.PHONY: slvt-share slvt-share-fails utilization utilization-fails four-state-simulation \
+  four-state-simulation-fails scan-shift-simulation scan-shift-simulation-fails
+
+# SLVT SHARE
+slvt-share: $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS)
+	@python3 scripts/netlist_slvt.py --netlist $< $(foreach macro,$(MACROS),--macro $(macro)) --limit-pct $(SLVT_LIMIT_PCT) \
+	  --out $(CHECKS)/slvt_share.txt
+
+# Three of ten logic cells are SLVT. Counting the taps, fill or the macro would bring the share under
+# the limit.
+slvt-share-fails:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/netlist_slvt.py --netlist tests/cases/slvt_faults.v $(foreach macro,$(MACROS),--macro $(macro)) \
+	  --limit-pct $(SLVT_LIMIT_PCT) --out $(CHECKS)/slvt_share_faults.txt > $(CHECKS)/slvt_share_faults.log; \
+	  status=$$?; grep "^FAIL" $(CHECKS)/slvt_share_faults.log; \
+	  if [ $$status -eq 0 ]; then echo "The SLVT share passed the faulty case."; exit 1; fi; \
+	  grep -q "^FAIL slvt_share_pct is 30.00" $(CHECKS)/slvt_share_faults.log || { echo "The SLVT share missed the 30% case."; exit 1; }; \
+	  echo "The SLVT share caught 3 SLVT cells of 10."
+
+# UTILIZATION AND OUTLINE
+utilization: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	@timeout $(CHECK_TIMEOUT) env $(call layout,scripts/netlist_utilization.tcl,$<,$(CHECKS)/utilization,,OUTLINE_LIMITS=$(OUTLINE_LIMITS)); \
+	  status=$$?; grep -E "^(FAIL|Utilization)|Error" $(CHECKS)/utilization.log; cat $(CHECKS)/utilization.txt; exit $$status
+
+# With half the core's area in extra SRAMs, and an outline that the layout cannot meet.
+UTILIZATION_FAULTS := OUTLINE_LIMITS=tests/cases/utilization_faults.toml UTILIZATION_EDIT=tests/cases/utilization_faults.tcl
+utilization-fails: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	@timeout $(CHECK_TIMEOUT) env $(call layout,scripts/netlist_utilization.tcl,$<,$(CHECKS)/utilization_faults,,$(UTILIZATION_FAULTS)); \
+	  status=$$?; grep -E "^FAIL|Error" $(CHECKS)/utilization_faults.log; \
+	  if [ $$status -eq 0 ]; then echo "The utilization check passed the faulty case."; exit 1; fi; \
+	  for fault in utilization_pct die_width_um core_height_um; do \
+	    grep -q "^FAIL $$fault is" $(CHECKS)/utilization_faults.log || { echo "The utilization check missed: $$fault"; exit 1; }; \
+	  done; echo "The utilization check caught the extra SRAMs and the outline."
+
+# NETLIST SIMULATIONS
+# $(call simulate_netlist,WORK_DIR,NETLIST,TESTBENCH,PREPARE_OPTIONS)
+# The netlist is copied with its cells mapped to the kit's models, and the port and chain lists that
+# the testbench includes are written beside it.
+define simulate_netlist
+rm -rf $(1) && mkdir -p $(1) && \
+  python3 scripts/netlist_prepare.py --netlist $(2) --top $(DESIGN_TOP) $(4) --out $(1) > $(1)/prepare.log 2>&1 || \
+  { cat $(1)/prepare.log; exit 1; }; \
+  start=$$(date +%s); \
+  $(call netlist_simulation,$(1),$(3),$(NETLIST_MODELS),$(1)/netlist.v scripts/$(3).sv,$(CHECK_TIMEOUT)); \
+  status=$$?; cat $(1)/prepare.log > $(1).txt; grep -E "^(PASS|FAIL|ERROR)|simulation:" $(1)/sim.log >> $(1).txt; \
+  echo "run_seconds $$(( $$(date +%s) - start ))" >> $(1).txt
+endef
+
+# A netlist with the given fault, written beside the check's results.
+# $(call faulty_netlist,NETLIST,EDIT,OUTPUT_STEM)
+faulty_netlist = timeout $(CHECK_TIMEOUT) env $(call layout,scripts/netlist_write.tcl,$(1),$(3),,NETLIST_EDIT=$(2)) || \
+  { tail -20 $(3).log; exit 1; }
+
+# FOUR-STATE SIMULATION
+four-state-simulation: $(FINAL_NETLIST)
+	@$(call simulate_netlist,$(CHECKS)/four_state,$<,netlist_four_state_tb); \
+	  cat $(CHECKS)/four_state.txt; \
+	  [ $$status -eq 0 ] && ! grep -q "^FAIL" $(CHECKS)/four_state.txt && grep -q "^Four-state simulation:" $(CHECKS)/four_state.txt
+
+# The flops behind dma_valid and apb_pslverr lose their reset.
+four-state-simulation-fails: $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS)
+	@$(call faulty_netlist,$<,tests/cases/four_state_faults.tcl,$(CHECKS)/four_state_faulty)
+	@$(call simulate_netlist,$(CHECKS)/four_state_faults,$(CHECKS)/four_state_faulty.v,netlist_four_state_tb); \
+	  grep "^FAIL" $(CHECKS)/four_state_faults.txt; \
+	  if [ $$status -eq 0 ]; then echo "The four-state simulation passed the faulty case."; exit 1; fi; \
+	  for output in dma_valid apb_pslverr; do \
+	    grep -q "^FAIL $$output: unknown" $(CHECKS)/four_state_faults.txt || { echo "The four-state simulation missed: $$output"; exit 1; }; \
+	  done; echo "The four-state simulation caught both outputs without reset."
+
+# SCAN SHIFT SIMULATION
+scan-shift-simulation: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	@$(call simulate_netlist,$(CHECKS)/scan_shift,$<,netlist_scan_shift_tb,--chains $(SCAN_CHAINS)); \
+	  cat $(CHECKS)/scan_shift.txt; \
+	  [ $$status -eq 0 ] && ! grep -q "^FAIL" $(CHECKS)/scan_shift.txt && grep -q "^Scan shift simulation:" $(CHECKS)/scan_shift.txt
+
+# Chain 3 skips a flop, chain 7 has a flop on the other clock, and scan_out[15] is inverted.
+scan-shift-simulation-fails: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(CHECKS)
+	@$(call faulty_netlist,$<,tests/cases/scan_faults.tcl,$(CHECKS)/scan_shift_faulty)
+	@$(call simulate_netlist,$(CHECKS)/scan_shift_faults,$(CHECKS)/scan_shift_faulty.v,netlist_scan_shift_tb,--chains $(SCAN_CHAINS)); \
+	  grep "^FAIL" $(CHECKS)/scan_shift_faults.txt; \
+	  if [ $$status -eq 0 ]; then echo "The scan shift simulation passed the faulty case."; exit 1; fi; \
+	  for chain in 3 7 15; do \
+	    grep -q "^FAIL chain $$chain:" $(CHECKS)/scan_shift_faults.txt || { echo "The scan shift simulation missed chain $$chain."; exit 1; }; \
+	  done; echo "The scan shift simulation caught the short chain, the mixed clocks and the inverted output."
