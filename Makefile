@@ -83,7 +83,8 @@ $(eval $(call stage,cts,$(FLOW)/detail_place.odb))
 $(eval $(call stage,hold,$(FLOW)/cts.odb))
 $(eval $(call stage,global_route,$(FLOW)/hold.odb))
 $(eval $(call stage,detail_route,$(FLOW)/global_route.odb))
-$(eval $(call stage,final,$(FLOW)/detail_route.odb))
+$(eval $(call stage,eco,$(FLOW)/detail_route.odb))
+$(eval $(call stage,final,$(FLOW)/eco.odb))
 
 # GDS
 # The cells' layouts are merged into the routed DEF with the platform's layer map. The SRAM has no

@@ -10,8 +10,13 @@ write_def $::env(FLOW_OUT).def
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $::env(FLOW_OUT).v
 
 # TIMING ON EXTRACTED WIRES
+# The rules have one set of values, so both corners read the same extraction.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
+write_spef $::env(FLOW_OUT).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_OUT).spef
+}
 set report [open $::env(FLOW_OUT).txt w]
 puts $report "mode $mode"
 report_corners $report routed

@@ -134,5 +134,6 @@ set clock_skew_limit 80
 set hold_margin 0
 set fast_hold_margin 15             ;# ps at FF after the tree, for the SRAM inputs' 50 ps hold and extraction
 set repair_setup_margin 5           ;# ps kept at SS after the tree and after global routing
+set eco_hold_margin 10              ;# ps at FF on extracted wires, for the gap to sign-off's extraction
 set hold_cell_pattern {^hold}      ;# names that repair gives its hold cells
 set hold_area_limit 10.0           ;# percent of standard cell area

@@ -1,0 +1,69 @@
+set flow_corners {slow fast}
+set clock_tree_built 1
+source flow/setup.tcl
+source flow/repair.tcl
+set block [ord::get_db_block]
+
+# PARASITICS
+# The rules have one set of values, so both corners read the same extraction.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $::env(FLOW_OUT).spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_OUT).spef
+}
+set report [open $::env(FLOW_OUT).txt w]
+puts $report "mode $mode"
+report_corners $report before
+
+# CELLS BEFORE THE ECO
+foreach inst [$block getInsts] {
+  set cells([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR ON EXTRACTED WIRES
+remove_fillers
+global_route -start_incremental
+free_scan_enable
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin 0
+hold_scan_enable
+detailed_placement
+check_placement
+
+# Every net of a new, resized or moved cell loses its wires and is routed again.
+set changed 0
+set rerouted {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[info exists cells([$inst getName])] && $cells([$inst getName]) eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $rerouted [$net getName]]} {
+      dict set rerouted [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+puts $report "eco_cells $changed"
+puts $report "eco_nets [dict size $rerouted]"
+global_route -end_incremental
+detailed_route -output_drc $::env(FLOW_OUT).drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations -verbose 1
+puts $report "router_violations [detailed_route_num_drvs]"
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+close $report
+
+# RESULTS
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
