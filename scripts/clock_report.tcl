@@ -4,11 +4,17 @@ if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
 }
 
 # TIMING
-# Arrivals are late ones at the slow corner, derates included, with the clock wires estimated as in
-# the clock tree stage. The port budgets stay against the ideal clock, since they move no clock arrival.
-set_wire_rc -clock -layer $clock_wire_layer
+# Arrivals are late ones at the slow corner, derates included. A routed database is read with the
+# wires that the final stage extracted; before routing, clock wires are estimated as in the clock
+# tree stage. The port budgets stay against the ideal clock, since they move no clock arrival.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set extracted [file rootname $::env(FLOW_IN)].spef
+if {[file exists $extracted]} {
+  read_spef $extracted
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -123,7 +129,7 @@ set hold_area 0.0
 set hold_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
     continue
   }
   set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]

@@ -6,10 +6,12 @@ foreach lef $cell_lefs {
 read_def $::env(PICTURE_DEF)
 
 # VIEW
-# The supply mesh above M7 hides the cells and the signal routing, so those layers are not drawn.
-foreach layer {M8 M9 V7 V8} {
-  gui::set_display_controls "Layers/$layer" visible false
+# The upper signal layers and the supply mesh hide the macros and cells, so only M1 to M5 are drawn,
+# and neither are fill and decap cells.
+set options {}
+foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
+  lappend options [list Layers/$layer false]
 }
-gui::set_display_controls "Instances/Physical/*" visible false
+lappend options {{Instances/Physical/Fill cell} false}
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
-save_image -width $width $::env(PICTURE)
+save_image -width $width {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PICTURE)
