@@ -6,6 +6,8 @@ module rxv_stage_out
   input  logic              rst,
   input  logic              scan_en,
   input  logic [255:0][3:0] conn_epoch,
+  input  logic              td_flag,
+  input  logic [7:0]        td_flag_conn,
 
   // TABLE ENTRY
   input  logic              alloc_valid,
@@ -443,6 +445,7 @@ module rxv_stage_out
   logic                 b_null;
   logic                 b_capsule;
   logic                 b_first_rel;
+  logic                 b_seg_first;      // first beat of its segment
   logic                 b_last_rel;
   logic [6:0]           b_len;
   logic [5:0]           b_shift;
@@ -470,6 +473,7 @@ module rxv_stage_out
     b_null <= seg.null_rel;
     b_capsule <= cur_capsule;
     b_first_rel <= seg.first_rel;
+    b_seg_first <= seg.first;
     b_last_rel <= rel_end;
     b_len <= (seg.cap | (seg.beats != 11'd1)) ? 7'd64 : seg.last;
     b_shift <= seg.shift;
@@ -503,6 +507,23 @@ module rxv_stage_out
   logic [SLOT_BITS-1:0] target_b;
   logic                 cut;
 
+  // An epoch advance also marks every slot of its connection. The compares above see only the
+  // two releases at the front, and one that waits further back through 16 advances would find
+  // its own epoch again. The advance is registered first, so the compare feeds the mark directly.
+  logic                 fence_valid;
+  logic [7:0]           fence_conn;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fence_valid <= 1'b0;
+    else
+      fence_valid <= td_flag;
+  end
+
+  always_ff @(posedge clk) begin
+    fence_conn <= td_flag_conn;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_a <= 1'b0;
@@ -518,8 +539,9 @@ module rxv_stage_out
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (alloc_valid && alloc_ptr == SLOT_BITS'(i))
-        slot_cut[i] <= 1'b0;
-      else if ((hit_a && target_a == SLOT_BITS'(i)) || (hit_b && target_b == SLOT_BITS'(i)))
+        slot_cut[i] <= fence_valid & (alloc_conn == fence_conn);
+      else if ((hit_a && target_a == SLOT_BITS'(i)) || (hit_b && target_b == SLOT_BITS'(i)) ||
+               (fence_valid && slot[i].walk.conn == fence_conn))
         slot_cut[i] <= 1'b1;
     end
   end
@@ -529,9 +551,10 @@ module rxv_stage_out
   // HANDOVER TO THE PORTS
   // A beat goes out only when the other ports hold nothing, which keeps beats and events in
   // release order. A release whose epoch changed before its first beat left is dropped whole and
-  // reported as fenced. One that has started is cut: an abort beat ends it, or for a capsule whose
-  // SQE has left, its data is dropped. Every release without a beat ends with its event, if it
-  // has one, once the east and capsule ports are empty.
+  // reported as fenced. One that has started is cut: an abort beat ends it. A capsule whose SQE
+  // has left but none of whose data has reached the east port loses the data without one. Every
+  // release without a beat ends with its event, if it has one, once the east and capsule ports
+  // are empty.
   logic       b_east;
   logic       out_dead;         // the rest of the release is dropped
   logic       out_killed;       // the release was dropped before it started
@@ -558,8 +581,8 @@ module rxv_stage_out
   assign ev_has = killed | (slot[b_id].kind == 2'd0) | (slot[b_id].kind == 2'd2);
   assign ev_free = ~ev_pdu_valid | ev_pdu_ready;
   assign ev_load = quiet & ev_has & ~dma_valid & ~cap_valid & ev_free;
-  assign east_drop = b_east & (dead | (cut & b_capsule));
-  assign east_abort = ~dead & cut & ~b_capsule;
+  assign east_drop = b_east & (dead | (cut & b_seg_first));
+  assign east_abort = ~dead & cut & ~b_seg_first;
   assign east_go = b_east & ~east_drop & ~cap_valid;
   assign east_load = east_go & (~dma_valid | dma_ready);
   assign cap_load = b_valid & b_cap & ~killed & ~dma_valid & ~cap_valid;

@@ -106,7 +106,8 @@ module rxv_tracker
   // EPOCH ADVANCE
   // Every record of the connection that is here at the advance, or arrives with it, began in an
   // older epoch. The mark keeps it fenced even after 16 advances bring the epoch back to its own
-  // value. The advance is registered first, so the compare stays off the retirement path.
+  // value. The advance is registered first, so the compare stays off the retirement path. The
+  // release register is marked the same way, and staging marks what it has already taken.
   logic         fence_valid;
   logic [7:0]   fence_conn;
   logic [N-1:0] fence_hit;
@@ -253,7 +254,14 @@ module rxv_tracker
     rls_pdu <= head;
     out_reason <= head.expect_decision ? entry_reason[0] : RSN_PASS;
     out_epoch <= conn_epoch[head.conn];
-    out_fenced <= (head.early == RSN_FENCED) | fenced_now[0];
+  end
+
+  // A release that waits for staging can see an advance of its own connection.
+  always_ff @(posedge clk) begin
+    if (retire)
+      out_fenced <= (head.early == RSN_FENCED) | fenced_now[0];
+    else if (fence_valid && rls_pdu.conn == fence_conn)
+      out_fenced <= 1'b1;
   end
 
   assign out_stale = out_epoch != rls_pdu.epoch;
@@ -329,6 +337,6 @@ module rxv_tracker
   record_room  : assert property (@(posedge clk) disable iff (rst !== 1'b0) cpl_valid |-> count <= COUNT_BITS'(N));
   done_matches : assert property (@(posedge clk) disable iff (rst !== 1'b0) rls_done |-> handed != 5'd0);
   handed_room  : assert property (@(posedge clk) disable iff (rst !== 1'b0) handed != 5'd31);
-  rls_holds    : assert property (@(posedge clk) disable iff (rst !== 1'b0) rls_valid && !rls_ready |=> rls_valid && $stable(rls_pdu) && $stable(rls_mode) && $stable(rls_reason));
+  rls_holds    : assert property (@(posedge clk) disable iff (rst !== 1'b0) rls_valid && !rls_ready |=> rls_valid && $stable(rls_pdu) && ($stable(rls_mode) || rls_mode == 2'd0) && ($stable(rls_reason) || rls_reason == RSN_FENCED));
 
 endmodule

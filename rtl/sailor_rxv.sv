@@ -262,6 +262,8 @@ module sailor_rxv #(
     .rls_pdu       (rls_pdu),
     .rls_done      (rls_done),
     .conn_epoch    (conn_epoch),
+    .td_flag       (td_flag),
+    .td_flag_conn  (td_flag_conn),
     .rel_active    (rel_active),
     .rel_conn      (rel_conn),
     .rel_epoch     (rel_epoch),

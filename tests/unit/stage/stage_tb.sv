@@ -26,6 +26,8 @@ module stage_tb;
   cpl_rec_t          rls_pdu;
   logic              rls_done;
   logic [255:0][3:0] conn_epoch;
+  logic              td_flag;
+  logic [7:0]        td_flag_conn;
   logic              rel_active;
   logic [7:0]        rel_conn;
   logic [3:0]        rel_epoch;
@@ -69,6 +71,8 @@ module stage_tb;
     .rls_pdu       (rls_pdu),
     .rls_done      (rls_done),
     .conn_epoch    (conn_epoch),
+    .td_flag       (td_flag),
+    .td_flag_conn  (td_flag_conn),
     .rel_active    (rel_active),
     .rel_conn      (rel_conn),
     .rel_epoch     (rel_epoch),
@@ -201,7 +205,7 @@ module stage_tb;
   int   last_order_taken = -1;
   int   errors = 0;
   int   cycle = 0;
-  int   ready_mode = 0;          // 0 always, 1 random, 2 held low
+  int   ready_mode = 0;          // 0 always, 1 random, 2 held low, 3 east held low
   int   ready_percent = 70;
   int   accepted_writes = 0;
   int   first_write_cycle = -1;
@@ -220,6 +224,10 @@ module stage_tb;
   int   released_seen = 0;
   int   dropped_seen = 0;
   int   two_target_writes = 0;
+  bit   rls_hold = 0;            // keep completed PDUs back from the release port
+  bit   fence_seen = 0;          // the advance that staging registered at the last edge
+  int   fence_seen_conn;
+  int   handover_marks = 0;      // releases taken in the cycle that an advance of their connection is registered
   int   slot_first_bank = -1;
 
   function automatic void fail(string what);
@@ -335,8 +343,9 @@ module stage_tb;
       expect_event(p, EVT_TERM, 4'd0);
     if (p.mode != 2'd1)
       return;
-    // A release whose epoch moved on before it reached staging never starts.
-    if (p.rec.epoch != conn_epoch[p.rec.conn]) begin
+    // A release whose epoch moved on before it reached staging never starts, nor one taken while an
+    // advance of its connection is registered, which the tracker leaves to staging.
+    if (p.rec.epoch != conn_epoch[p.rec.conn] || (fence_seen && fence_seen_conn == int'(p.rec.conn))) begin
       expect_event(p, EVT_DROP, RSN_FENCED);
       return;
     end
@@ -551,7 +560,7 @@ module stage_tb;
 
   // RELEASER
   function automatic void drive_releaser();
-    if (presented == null && completed.size() != 0 && completed[0].written)
+    if (!rls_hold && presented == null && completed.size() != 0 && completed[0].written)
       presented = completed.pop_front();
     rls_valid = presented != null;
     rls_mode = presented != null ? presented.mode : 2'd0;
@@ -569,6 +578,10 @@ module stage_tb;
       1: begin
         dma_ready = ($urandom % 100) < ready_percent;
         cap_ready = ($urandom % 100) < ready_percent;
+      end
+      3: begin
+        dma_ready = 1'b0;
+        cap_ready = 1'b1;
       end
       default: begin
         dma_ready = 1'b0;
@@ -617,6 +630,8 @@ module stage_tb;
         completed[n].written = 1'b1;
     end
     if (rls_valid && rls_ready) begin
+      if (fence_seen && fence_seen_conn == int'(rls_pdu.conn))
+        handover_marks++;
       presented.order = release_count++;
       handed_count++;
       expect_output(presented);
@@ -701,6 +716,11 @@ module stage_tb;
   endfunction
 
   // CYCLE LOOP
+  always @(posedge clk) begin
+    fence_seen <= td_flag;
+    fence_seen_conn <= int'(td_flag_conn);
+  end
+
   always @(negedge clk) begin
     if (!rst) begin
       cycle++;
@@ -966,6 +986,128 @@ module stage_tb;
     wait_idle(2000);
   endtask
 
+  // An epoch advance as the flags make it: the flag for one cycle, and the new epoch from the
+  // edge that takes the flag.
+  task automatic advance(int conn);
+    logic [3:0] old;
+    td_flag = 1'b1;
+    td_flag_conn = 8'(conn);
+    step();
+    td_flag = 1'b0;
+    old = conn_epoch[conn];
+    apply_cut(conn, old);
+    conn_epoch[conn] = old + 4'd1;
+  endtask
+
+  // A capsule whose data has begun on the east port is cut like H2C data, once after its first
+  // data beat was taken and once with that beat still on offer.
+  task automatic cut_capsule_data();
+    Conn c;
+    Conn d;
+    Pdu  p;
+    Pdu  q;
+    c = get_conn(26);
+    d = get_conn(27);
+    add_filler(c, 9);
+    p = add_pdu(c, TYPE_CAPSULE, 400, 72, 328, 2'd1);
+    q = add_pdu(d, TYPE_CAPSULE, 400, 76, 324, 2'd1);
+    queue_segment(c, words_left(c), 64);
+    while (p.east_taken == 0)
+      step();
+    ready_mode = 2;
+    repeat (20)
+      step();
+    if (!dma_valid || dma_desc[7:0] != 8'd26)
+      fail("second data beat of the capsule is not on offer");
+    advance(26);
+    repeat (20)
+      step();
+    ready_mode = 0;
+    wait_idle(2000);
+    ready_mode = 3;
+    queue_segment(d, words_left(d), 64);
+    while (!dma_valid)
+      step();
+    repeat (20)
+      step();
+    if (q.cap_taken != 2 || dma_desc[7:0] != 8'd27)
+      fail("first data beat of the capsule is not on offer after its SQE");
+    advance(27);
+    repeat (20)
+      step();
+    ready_mode = 0;
+    wait_idle(2000);
+  endtask
+
+  // Releases of one connection wait in the table behind a held release of another while their
+  // connection advances 16 times. Their epoch is then current again, and they must still be
+  // dropped as fenced.
+  task automatic wrap_in_table();
+    Conn c;
+    Conn d;
+    Pdu  front;
+    Pdu  behind[$];
+    c = get_conn(24);
+    d = get_conn(25);
+    front = add_pdu(c, TYPE_H2CDATA, 1056, 28, 1024, 2'd1);
+    behind.push_back(add_pdu(d, TYPE_H2CDATA, 160, 28, 128, 2'd1));
+    behind.push_back(add_pdu(d, TYPE_CAPSULE, 200, 72, 128, 2'd1));
+    behind.push_back(add_pdu(d, TYPE_TERM, 90, 0, 0, 2'd1));
+    behind.push_back(add_pdu(d, TYPE_H2CDATA, 130, 28, 98, 2'd1));
+    ready_mode = 2;
+    queue_segment(c, words_left(c), 64);
+    queue_segment(d, words_left(d), 64);
+    while (beats.size() != 0 || completed.size() != 0 || presented != null)
+      step();
+    repeat (30)
+      step();
+    if (!dma_valid || dma_desc[7:0] != 8'd24)
+      fail("the release in front is not on offer");
+    for (int k = 0; k < 16; k++) begin
+      advance(25);
+      repeat (k % 3)
+        step();
+    end
+    if (conn_epoch[25] != behind[0].rec.epoch)
+      fail("the epoch did not come back to the releases' value");
+    repeat (10)
+      step();
+    ready_mode = 0;
+    wait_idle(3000);
+    foreach (behind[n])
+      if (behind[n].east_taken != 0 || behind[n].cap_taken != 0)
+        fail($sformatf("release %0d of the wrapped connection left a beat", n));
+  endtask
+
+  // A completed PDU is held back through 15 advances of its connection and taken by staging in
+  // the cycle that staging registers the 16th. Its epoch is current again, and only the mark made
+  // as it enters the table can drop it.
+  task automatic wrap_at_handover();
+    Conn c;
+    Pdu  p;
+    c = get_conn(28);
+    p = add_pdu(c, TYPE_H2CDATA, 160, 28, 128, 2'd1);
+    rls_hold = 1'b1;
+    queue_segment(c, words_left(c), 64);
+    while (beats.size() != 0 || completed.size() == 0 || !completed[0].written)
+      step();
+    for (int k = 0; k < 15; k++) begin
+      advance(28);
+      repeat (1 + k % 2)
+        step();
+    end
+    advance(28);
+    rls_hold = 1'b0;
+    step();
+    if (presented != null || handover_marks != 1)
+      fail("the held PDU was not taken in the cycle of the advance");
+    if (conn_epoch[28] != p.rec.epoch)
+      fail("the epoch did not come back to the PDU's value");
+    wait_idle(2000);
+    if (p.east_taken != 0)
+      fail("the PDU taken with the advance left a beat");
+  endtask
+
   // Reset in the middle of mixed traffic, then full-rate traffic from the first cycle after it.
   function automatic void check_known();
     if ($isunknown({wr_ready, wr_seq_after, wr_seq_done, pg_avail, rls_ready, rls_done, rel_active,
@@ -1076,6 +1218,8 @@ module stage_tb;
     rls_mode = '0;
     rls_reason = '0;
     rls_pdu = '0;
+    td_flag = 1'b0;
+    td_flag_conn = '0;
     dma_ready = 1'b0;
     cap_ready = 1'b0;
     repeat (5)
@@ -1095,16 +1239,21 @@ module stage_tb;
     cut_east();
     cut_capsule();
     cut_before_offer();
+    cut_capsule_data();
+    wrap_in_table();
+    wrap_at_handover();
     reset_in_traffic();
     drain_pages();
 
     $display("releases %0d, reported %0d, east beats %0d, capsule beats %0d, abort beats %0d, events %0d (%0d fenced), two-target writes %0d, landed words checked %0d",
              release_count, done_count, east_checked, cap_checked, aborts_checked, events_checked, fenced_checked,
              two_target_writes, landed_checked);
-    if (aborts_checked != 2)
-      fail("the cut tests did not end in exactly two abort beats");
-    if (fenced_checked != 2)
-      fail("the cut tests did not drop exactly two releases as fenced");
+    if (aborts_checked != 4)
+      fail("the cut tests did not end in exactly four abort beats");
+    if (fenced_checked != 6)
+      fail("the cut tests did not drop exactly six releases as fenced");
+    if (handover_marks != 1)
+      fail($sformatf("%0d releases taken with an advance of their connection, expected 1", handover_marks));
     if (errors != 0)
       $display("errors %0d", errors);
     if (errors == 0)

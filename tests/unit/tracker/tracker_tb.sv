@@ -60,6 +60,7 @@ module tracker_tb;
     int        after;
     int        made;            // epoch advances of its connection before it began
     bit        accepted;
+    bit        retired;
     bit        handed;
     bit        done;
     bit [1:0]  mode;
@@ -99,6 +100,7 @@ module tracker_tb;
   int   arrive_marked = 0;      // record taken in the cycle after an advance of its connection
   int   shift_marked = 0;       // advance of a connection held behind the head, during a retirement
   int   fenced_total = 0;
+  int   register_marked = 0;    // fenced by an advance while it waited in the release register
 
   function automatic void fail(string what);
     errors++;
@@ -165,6 +167,19 @@ module tracker_tb;
       p.mode = 2'd1;
     else
       p.mode = 2'd0;
+  endfunction
+
+  // An advance that reaches the release register before staging takes the PDU fences it too.
+  // One that the tracker registers in the cycle of the handover is left to staging.
+  function automatic void refence(Pdu p);
+    if (p.rec.early == RSN_FRAMING)
+      return;
+    if (p.why != RSN_PASS && p.why != RSN_NOSPACE)
+      return;
+    p.why = RSN_FENCED;
+    p.mode = 2'd0;
+    fenced_total++;
+    register_marked++;
   endfunction
 
   function automatic void add_record(Pdu p);
@@ -252,6 +267,9 @@ module tracker_tb;
     helps = helps | (out_order.size() != 0);
     if (pg_wait_helps !== helps)
       fail($sformatf("pg_wait_helps %b, expected %b", pg_wait_helps, helps));
+    if (td_flag_last && !(rls_valid && rls_ready) && in_order.size() != 0 && in_order[0].retired &&
+        int'(in_order[0].rec.conn) == td_flag_last_conn)
+      refence(in_order[0]);
     if (dut.retire === 1'b1) begin
       if (unretired.size() == 0) begin
         fail("retirement of nothing");
@@ -260,6 +278,7 @@ module tracker_tb;
           foreach (unretired[n])
             if (n != 0 && int'(unretired[n].rec.conn) == td_flag_last_conn)
               shift_marked++;
+        unretired[0].retired = 1'b1;
         outcome(unretired.pop_front());
       end
     end
@@ -579,6 +598,61 @@ module tracker_tb;
       fail("the wrap case did not fence exactly three PDUs by advances alone");
   endtask
 
+  // A retired PDU waits in the release register while its connection advances 16 times, so that
+  // its epoch is current again when staging takes it. A termination request and a record ended
+  // by a framing fault then wait there through one advance each.
+  task automatic held_release_wrap();
+    Pdu held;
+    Pdu term;
+    Pdu broken;
+    rls_percent = 0;
+    pair_record = 1'b0;
+    pair_decision = 1'b0;
+    held = make(44, TYPE_H2CDATA, RSN_PASS, RSN_PASS, 1, 1, 2, 0);
+    add_decision(held);
+    add_record(held);
+    repeat (40)
+      step();
+    if (!rls_valid || rls_pdu !== held.rec || rls_mode !== 2'd1)
+      fail("the PDU is not waiting in the release register as a release");
+    for (int k = 0; k < 16; k++) begin
+      advance(44);
+      repeat (k % 3)
+        step();
+    end
+    repeat (4)
+      step();
+    if (conn_epoch[44] != held.rec.epoch)
+      fail("the epoch did not come back to the PDU's value");
+    if (rls_mode !== 2'd0 || rls_reason !== RSN_FENCED)
+      fail("the waiting release was not marked fenced");
+    rls_percent = 80;
+    settle(500);
+    rls_percent = 0;
+    term = make(45, TYPE_TERM, RSN_PASS, RSN_PASS, 1, 1, 1, 0);
+    add_decision(term);
+    add_record(term);
+    broken = make(46, TYPE_H2CDATA, RSN_PASS, RSN_FRAMING, 0, 1, 1, 0);
+    add_record(broken);
+    repeat (40)
+      step();
+    advance(45);
+    repeat (4)
+      step();
+    rls_percent = 100;
+    step();
+    rls_percent = 0;
+    repeat (4)
+      step();
+    advance(46);
+    repeat (4)
+      step();
+    rls_percent = 80;
+    settle(500);
+    if (held.why != RSN_FENCED || term.mode != 2'd0 || term.why != RSN_FENCED || broken.mode != 2'd3)
+      fail("the model did not fence the waiting releases as expected");
+  endtask
+
   // The ingress reports a teardown done only once the records ahead of it have been taken, so a
   // record waits outside the tracker through one advance of its connection at most.
   function automatic bit may_advance(int conn);
@@ -725,6 +799,7 @@ module tracker_tb;
     fill();
     long_hold();
     epoch_wrap();
+    held_release_wrap();
     advances_in_traffic(40);
     reset_in_traffic();
 
@@ -733,11 +808,11 @@ module tracker_tb;
     $display("handed by mode: dropped %0d, released %0d, terminations %0d, silent %0d",
              mode_count[0], mode_count[1], mode_count[2], mode_count[3]);
     $display("decisions two ahead %0d, decisions straight into their record %0d", later_used, direct_used);
-    $display("fenced %0d, by advances alone %0d, records taken with an advance %0d, advances behind a retiring head %0d",
-             fenced_total, wrap_fenced, arrive_marked, shift_marked);
+    $display("fenced %0d, by advances alone %0d, records taken with an advance %0d, advances behind a retiring head %0d, in the release register %0d",
+             fenced_total, wrap_fenced, arrive_marked, shift_marked, register_marked);
     if (later_used == 0 || direct_used == 0)
       fail("the decision cases were not all reached");
-    if (wrap_fenced < 6 || arrive_marked == 0 || shift_marked == 0)
+    if (wrap_fenced < 6 || arrive_marked == 0 || shift_marked == 0 || register_marked < 2)
       fail("the epoch advance cases were not all reached");
     if (mode_count[0] == 0 || mode_count[1] == 0 || mode_count[2] == 0 || mode_count[3] == 0)
       fail("not every release mode was seen");
