@@ -1,17 +1,15 @@
 sailor-rxv design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it by hand.
-A second reading of the plan added six cases (S1 to S6). Every case below held
-against the plan as first written, and each fix is now part of the plan and the
-interface note. The last column names the testbench run (``+test=NAME`` of
-``tb/sailor_rxv_tb.sv``), model or flow run that covers the case. Every named
-testbench run passes on the RTL of commit 960f7aa, and the models pass as
-``make model`` runs them. R10 is covered only in part: the clock trial placed
-the SRAM clock pins on the register tree, but hold at FF is not repaired yet.
-The ready paths of R9 meet after placement in run 002; no routed timing exists
-yet.
+The plan was reviewed before design work, with concrete cases worked through
+it by hand. A second reading of the plan added six cases (S1 to S6). Every case
+below held against the plan as first written, and each fix is now part of the
+plan and the interface note. The last column names the testbench run
+(``+test=NAME`` of ``tb/sailor_rxv_tb.sv``), model or flow run that covers the
+case. Every named testbench run passes on the frozen RTL, and the models pass
+as ``make model`` runs them. R10 is covered by the routed layout of run 005:
+the SRAM clock pins hang on the register tree, and hold is repaired at FF. The
+ready paths of R9 meet after routing in run 005.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +85,7 @@ yet.
      - Reset clears enable and state-valid; ``tcp_ready`` and ``r2t_ready``
        stay low through the 256-cycle credit walk; firmware reopens
        connections.
-     - ``core_reset`` run
+     - ``core_reset`` run (with every connection's state read back)
    * - R9
      - A registered copy of ``dma_ready`` makes the output stage send a beat
        twice or lose one, so it can only run at half rate.
@@ -120,7 +118,8 @@ yet.
      - The compare stage takes the newest value of its entry from the
        forwarding register, the write-back queue and a history of the last
        three writes before the macro's read data.
-     - ``errors`` run (A, B, A at the shortest spacing); pipeline model
+     - ``errors`` run (A, B, A at the shortest spacing, and again during a
+       sweep); pipeline model
    * - S2
      - A teardown while the segment that completes an open PDU is in flight
        frees the PDU's pages from the stale stored state, and the completed
@@ -128,7 +127,9 @@ yet.
      - high
      - The teardown enters the stream in order and ends the open PDU on the
        live state; the PDU's tracker entry is the pages' only owner.
-     - ``teardown`` run (teardown during a segment); pipeline model
+     - ``teardown`` run (teardown during a segment); ``overflow`` run (20
+       teardowns across a segment that ends with a header, then all 256
+       pages held by open PDUs); pipeline model
    * - S3
      - A release that started one cycle before the epoch advance, with
        ``dma_ready`` then low for 3,000 cycles, writes old payload after the
@@ -136,7 +137,7 @@ yet.
      - high
      - An active release of an older epoch is cut after the beat on offer,
        with an aborted last beat; the event waits for the cut.
-     - ``teardown`` run (held release)
+     - ``teardown`` run (held release of H2C data and of in-capsule data)
    * - S4
      - When every page is held by open PDUs, a beat that continues one of
        them needs a page that no drain will free, and the rule that drops only
@@ -160,4 +161,5 @@ yet.
      - high
      - A sweep step is one read-modify-write at the compare stage, in order
        with R2T writes; it clears only entries of an older epoch.
-     - ``teardown`` run (reissued tag); credit model
+     - ``teardown`` run (reissued tag, and 64 tags reissued during a sweep);
+       credit model

@@ -351,7 +351,8 @@ From step 1 on, no PDU of the old epoch starts its release. A release of the
 connection that already started is cut: the beat on offer is completed, and if
 it was not the last, one more beat follows with ``dma_last`` set, the abort
 bit set, ``dma_keep`` 0 and ``dma_data`` 0. A capsule whose first SQE beat has
-been taken completes its second beat and loses its in-capsule data. Under full
+been taken completes its second beat. Its in-capsule data is dropped if none
+of it has reached the east port, and is otherwise cut in the same way. Under full
 load the event comes at most 2,000 cycles after the ``TEARDOWN`` write.
 
 A PDU that completed before step 1 is decided against its credit as it stood before step 3,
@@ -372,7 +373,12 @@ address  name              access  core   meaning
 0x000    ID                RO      no     0x52580001
 0x004    STATUS            RO      no     bit 0 core_ready, bit 1 cmd_busy,
                                           bit 2 td_busy, bit 3 td_done,
-                                          bits 15:8 td_conn
+                                          bits 15:8 td_conn. cmd_busy is 1
+                                          from the end of a CONN_CMD write
+                                          until its command has entered the
+                                          west stream at a segment
+                                          boundary, and reads 0 within two
+                                          APB cycles after that.
 0x008    STATUS_CLR        WO      no     write 1 to bit 3 clears td_done
 0x010    CONN_SEL          RW      no     bits 7:0 connection for the next
                                           command or state read

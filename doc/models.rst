@@ -219,7 +219,9 @@ M2, tracker entry held through an epoch wrap
     connection was torn down and enabled four times. The epoch came back to
     the PDU's value, and the release compare let it out after its teardown
     event. Fix: the epoch advance marks every tracker entry of the connection
-    for drop, which is a compare over the 16 entries in flops.
+    for drop, which is a compare over the 16 entries in flops. In the RTL the
+    same mark is also set on the release waiting in the tracker's output
+    register and on every slot of staging's release table.
 
 P1, credit write-back overflow
     After the reset walk, an R2T and two sweep steps followed back to back.
@@ -291,81 +293,121 @@ Testbench cases
 ---------------
 
 Each case names the connections, tags and order of events, and the outcome
-that the testbench must check. "Full rate" means one beat per cycle with no
-idle cycles.
+that the testbench checks. "Full rate" means one beat per cycle with no idle
+cycles. The bench sees only the ports, so a case that asks for an event at a
+cycle inside the block (the arrival of a request at the core, the start of a
+sweep, a full tracker) is placed by stepping the stimulus across that cycle or
+by finding the point by trial, as each case says. Besides the checks named
+here, the reference model checks every decision, release, drop and event.
 
-1. Issue queue across a teardown (M1). Connection 1, tag 1, CCCID 0. Offer an
-   R2T for tag 1 in the cycle that the ``TEARDOWN`` write for connection 1
-   reaches the core, and in separate runs in each of the four cycles before
-   and after it. Tear connection 1 down and enable it 15 more times with no
-   R2T on tag 1, so that the epoch returns to its first value. Send one
-   128-byte H2C data PDU on connection 1, tag 1, CCCID 0, offset 0. Expected:
-   the PDU is refused for its credit, nothing of it reaches ``dma_``, and every
-   teardown event arrives.
-2. Tracker entry through an epoch wrap (M2). Hold ``dma_ready`` low while a
-   PDU of connection 0 is on offer at the east port. Send one complete,
-   admitted 128-byte PDU on connection 1, tag 5, which waits behind it. Tear
-   connection 1 down and enable it 16 times with ``dma_ready`` still low. Then
-   raise ``dma_ready``. Expected: connection 0's PDU goes out, connection 1's
-   PDU is dropped as FENCED with no beat on ``dma_``, and all 16 events
-   arrive while ``dma_ready`` is low.
-3. Write-back pressure after the walk (P1). In the first cycle after the reset
-   walk ends, offer an R2T for connection 0 on tag 8 and write ``TEARDOWN``
-   for connection 1, which holds credits on tags 0, 4 and 12. Keep two-beat
-   PDUs of connection 0 coming at full rate, alternating tags 8 and 16 (one
-   macro lane). Expected: no write-back overflow assertion fires, every
-   decision matches the reference model, and the PDUs on tag 8 are admitted
-   in order.
+1. Issue queue across a teardown (M1). R2Ts of connection 1, CCCID 0, are
+   offered in every cycle from the APB setup phase of its ``TEARDOWN`` write
+   for 80 cycles, on tags 944 to 1023, so that some are taken before the
+   epoch advance and some after it. Connection 1 is then opened and torn down
+   15 more times with no R2T, and ``CONN_STATE`` must show the first epoch
+   again. One 128-byte H2C data PDU follows on each of the 80 tags, CCCID 0,
+   offset 0. Expected: all 80 are refused for TAG, nothing of them reaches
+   ``dma_``, and every teardown event arrives.
+2. Tracker entry through an epoch wrap (M2). ``dma_ready`` is held low while
+   a 1,024-byte PDU of connection 0 is on offer at the east port. One
+   complete, admitted 128-byte PDU of connection 1 on tag 5 waits behind it.
+   Connection 1 is torn down and opened 16 times with ``dma_ready`` still
+   low. Then ``dma_ready`` rises. Expected: all 16 events arrive while
+   ``dma_ready`` is low, connection 0's PDU goes out, and connection 1's PDU
+   is dropped as FENCED with no beat on ``dma_``.
+3. Write-back pressure after the walk (P1). During a quiet core reset, R2Ts
+   are queued for connection 1 on tags 0, 4 and 12 and for connection 0 on
+   tags 8 and 16, so they are taken as the walk ends. ``TEARDOWN`` for
+   connection 1 is written at once, connection 0 is opened, and 40 two-beat
+   PDUs of connection 0 follow at full rate, alternating tags 8 and 16, all
+   in lane 0, while the sweep runs. Expected: no R2T is taken before the walk
+   ends, no write-back overflow assertion fires, the sweep is still running
+   when the PDUs are in, and all 40 PDUs are released in order.
 4. Teardown op after a short segment (P2). Connections 0 and 1 send two-beat
-   segments alternately at full rate. Write ``TEARDOWN`` for connection 0 so
-   that the request reaches the core in each of four phases relative to a
-   segment end (four runs). Expected: ``tcp_ready`` is low for two cycles when
-   the op enters, connection 1's PDUs are all parsed and admitted, and the
-   teardown event arrives.
-5. X, Y, X (P3). At full rate, connection 0 sends a three-beat segment (header,
-   payload, header), which leaves its second PDU open. Connection 1 then sends
-   a two-beat segment (header, payload), and connection 0 a segment that starts
-   with the payload of its open PDU. Credits are in place for every PDU.
-   Expected: connection 0's second PDU is admitted with its own header and
-   released with its payload, and no framing fault is reported. Repeat with the
-   tracker full (16 complete PDUs, ``dma_ready`` low) when connection 0's last
-   segment starts, and ``dma_ready`` low for four more cycles. Expected: the
-   same.
-6. Configuration access at full rate (P4). Two-beat segments on connections 0
-   and 1 alternate at full rate. Write connection 1's configuration, lowering
-   its in-capsule limit. Expected: ``tcp_ready`` goes low 8 cycles after the
-   request reaches the core and stays low for at most 4 cycles, the value
-   reads back, and connection 1's next capsule is checked against the new
-   limit.
-7. R2T during a sweep (P5). Connection 0 holds credits on 64 tags. Send
-   two-beat PDUs of connection 1 at full rate, write ``TEARDOWN`` for
-   connection 0, and offer an R2T for connection 1 on tag 100 as the sweep
-   starts. Expected: the R2T takes an operation slot within about 15 cycles
-   (12 at S0 in the model, plus the west stages), long before the teardown
-   event, and a PDU on tag 100 sent 20 cycles after the offer is admitted.
-8. Tags A, B, A (S1). Connection 0 holds a 256-byte R2T on tag 8 and one on
-   tag 12, both in lane 0. At full rate, send 128-byte PDUs on tag 8 offset 0,
-   tag 12 offset 0, tag 8 offset 128. Expected: all three admitted. A fourth
-   PDU on tag 8 at offset 128 is refused for its offset. Repeat while a
-   teardown of connection 1 sweeps, so that write-backs are delayed.
-   Expected: the same.
-9. Teardown during a segment (S2). Connection 0 sends a segment whose last beat
-   holds a PDU header, and ``TEARDOWN`` for connection 0 reaches the core
-   while that segment is in the west stages. Expected: the open PDU is ended,
-   dropped as FENCED with no beat on ``dma_``, and its pages return once.
-   After 20 such teardowns (with enables between) the free page count is back
-   to 256.
-10. Release cut (S3). A 256-byte PDU of connection 0 is being released and its
-    first beat is taken. Write ``TEARDOWN`` for connection 0 and drop
-    ``dma_ready`` for 50 cycles. Expected: the beat on offer at the advance
-    completes, then one beat with ``dma_last`` and the abort bit set and
-    ``dma_keep`` 0, and no further beat of that PDU. The teardown event comes
-    only after the aborted beat has been taken.
+   segments alternately at full rate. Connection 0 is torn down four times,
+   and before each ``TEARDOWN`` write the west stream is paused for 0 to 3
+   cycles against the APB clock, so the request reaches the core in each of
+   the four phases of the segment pattern. Expected: no stall of
+   ``tcp_ready`` with a beat on offer is longer than two cycles, connection
+   1's PDUs are all admitted and released, and every event arrives.
+5. X, Y, X (P3). At full rate, connection 0 sends a three-beat segment
+   (header, payload, header), which leaves its second PDU open, connection 1
+   a two-beat segment, and connection 0 one beat that holds the payload of
+   its open PDU. Expected: connection 0's second PDU is admitted with its own
+   header and released with its payload, and no framing fault is reported.
+   The case is repeated with ``dma_ready`` low behind filler PDUs of
+   connection 2. The filler count is found by trial as the one that stops the
+   west port at the first beat after the resumed one, so the resumed beat is
+   the last that the block takes. A last pass with that count raises
+   ``dma_ready`` four cycles after the resumed beat. Expected: the same.
+6. Configuration access at full rate (P4). Two-beat segments of connections 0
+   and 1 alternate at full rate. A configure command lowers connection 1's
+   in-capsule limit to 256. Expected: no stall of ``tcp_ready`` with a beat
+   on offer is longer than four cycles, ``CONN_ICD`` reads back, the
+   connection stays open, a capsule with 257 bytes of data is dropped for
+   LENGTH and one with 256 is released.
+7. R2T during a sweep (P5). Connection 0 holds credits on tags 320 to 383.
+   Two-beat PDUs of connection 2 arrive at full rate, and ``TEARDOWN`` is
+   written for connection 0. As the write completes, an R2T of connection 1
+   on tag 100 is offered. Expected: it is taken within 15 cycles and before
+   the teardown event, and a PDU on tag 100 sent 20 cycles after the offer is
+   released. ``r2t_ready`` takes the R2T into a buffer, so the wait at the
+   port does not show the wait for an operation slot; the PDU does.
+8. Tags A, B, A (S1). Connection 0 holds 256-byte R2Ts on tags 16 and 20,
+   both in lane 0. One segment carries 128-byte PDUs on tag 16 offset 0, tag
+   20 offset 0, tag 16 offset 96, and tag 16 offset 96 again. Expected: three
+   released, the fourth refused for OFFSET. The same on tags 24 and 28 while
+   a teardown of connection 1 sweeps, which must still be running when the
+   PDUs are decided. Tags 4 to 15 belong to the mixed traffic of that run.
+9. Teardown during a segment (S2). Connection 20 sends a three-beat segment
+   whose last beat holds the header of a new PDU, and is torn down 20 times.
+   The segment is let go 0 to 38 cycles after the APB setup phase of the
+   ``TEARDOWN`` write, which steps it across the arrival of the request.
+   Expected: the open PDU is dropped as FENCED or discarded, with no beat on
+   ``dma_``. Then four open PDUs of 253 words each must fit at once, which is
+   exactly 256 pages whatever bank they start in, and a fifth PDU must be
+   dropped as NOSPACE. A lost page makes one of the four NOSPACE.
+10. Release cut (S3). A 1,024-byte PDU of connection 2 is being released and
+    its first beat is taken. ``TEARDOWN`` is written for connection 2 and
+    ``dma_ready`` stays low for 3,000 cycles. Expected: no teardown event
+    while the old-epoch beat is on offer, then one beat with ``dma_last``,
+    the abort bit, ``dma_keep`` 0 and ``dma_data`` 0, and no further beat of
+    that PDU. The run repeats this for connection 66 with the west port idle,
+    and for a capsule of connection 3 whose in-capsule data has started.
 11. Tag reissued during a sweep (S6). Connection 0 holds credits on tags 0 to
-    63. Write ``TEARDOWN`` for connection 0, and as ``r2t_ready`` allows, offer
-    an R2T for connection 1 on each of tags 0 to 63 in turn. Expected: after
-    the event, a PDU of connection 1 on each of those tags is admitted, and no
-    PDU of connection 0 is.
+    63 and is torn down. As the write completes, R2Ts of connection 1 are
+    offered on each of tags 0 to 63 in turn. Expected: after the event, a PDU
+    of connection 1 on each tag is released, and a PDU of connection 0 on
+    each tag is refused for TAG with no payload.
+
+=====  ==============  ==================================================
+case   run             result on the frozen RTL
+=====  ==============  ==================================================
+M1     ``config``      passes
+M2     ``teardown``    passes; the PDU is dropped as FENCED
+P1     ``core_reset``  passes
+P2     ``teardown``    passes; longest stall 2 cycles in every phase
+P3     ``resume``      passes; the resumed beat is the last one taken
+                       behind 26 fillers
+P4     ``config``      passes; longest stall 1 cycle
+P5     ``config``      passes; the R2T is taken after 1 cycle
+S1     ``errors``      passes
+S2     ``overflow``    passes
+S3     ``teardown``    passes for H2C data and for the capsule
+S6     ``teardown``    passes
+=====  ==============  ==================================================
+
+Two more groups of directed PDUs sit in the ``resume`` run. One sends 64-byte
+PDUs that fill one word from lane 0, and PDUs whose header and header digest
+end exactly at the end of a word, on the four digest settings. The other
+starts a PDU at every lane and ends its first segment after 1, 2, 3 or 5 of
+its bytes. Both pass.
+
+While connection 0 is torn down in case 4, ``tcp_ready`` is low for about
+160 of the sweep's 600 cycles, in runs of one or two, against none in 500
+cycles without a teardown. Both connections' tags are in lane 0, where the
+sweep reserves every second slot. The interface note claims full rate with no
+exception for sweeps.
 
 Open points for the specification
 ---------------------------------

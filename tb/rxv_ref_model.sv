@@ -105,6 +105,7 @@ package rxv_ref_model;
     int        conn;
     int        seq;
     bit [3:0]  epoch;
+    int        generation;       // teardowns of the connection before the PDU, without the wrap
     octets_t   bytes;
     longint    plen;
     int        hdr_end;
@@ -268,6 +269,7 @@ package rxv_ref_model;
     bit [3:0]  td_old_epoch;
     longint    td_start_cycle;
     longint    fence_cycle;      // cycle of the teardown event, -1 before
+    int        generation;       // teardown events seen
     int        last_event_seq;
 
     function new();
@@ -286,6 +288,7 @@ package rxv_ref_model;
       td_old_epoch = 0;
       td_start_cycle = 0;
       fence_cycle = -1;
+      generation = 0;
       last_event_seq = -1;
     endfunction
 
@@ -314,6 +317,7 @@ package rxv_ref_model;
     int        max_errors_shown;
     bit        quiet;
     int        trace_conn;        // -1: no trace, 256: every connection
+    bit        r2t_in_teardown;   // a test offers R2Ts of a connection being torn down
     int        held_low;          // pages surely held by open PDUs
     int        held_high;         // pages that may be held by any PDU
     int        complete_holding;  // complete PDUs not yet retired
@@ -349,6 +353,7 @@ package rxv_ref_model;
       max_errors_shown = 30;
       quiet = 0;
       trace_conn = -1;
+      r2t_in_teardown = 0;
       stat_released = 0;
       stat_dropped = '{default: 0};
       stat_terms = 0;
@@ -454,7 +459,7 @@ package rxv_ref_model;
     function void take_r2t(int conn, int ttag, bit [15:0] cccid, bit [31:0] offset, bit [31:0] length);
       credit_t entry;
       entry = credit[ttag];
-      if (conns[conn].td_window)
+      if (conns[conn].td_window && !r2t_in_teardown)
         fail($sformatf("bench: R2T for connection %0d during its teardown", conn));
       if (entry.valid) begin
         if (conns[entry.conn].td_window)
@@ -545,6 +550,7 @@ package rxv_ref_model;
       // first byte of a PDU
       if (c.cur == null) begin
         p = new(next_id++, conn, c.next_seq++, c.epoch);
+        p.generation = c.generation;
         p.first_cycle = cycle;
         p.cfg = c.seg_cfg;
         if (c.td_window) begin
@@ -980,6 +986,7 @@ package rxv_ref_model;
       c.valid = 0;
       c.td_window = 0;
       c.fence_cycle = cycle;
+      c.generation++;
       for (int i = 0; i < 1024; i++)
         if (credit[i].valid && credit[i].conn == conn && credit[i].epoch != c.epoch)
           credit[i].valid = 0;
@@ -1114,6 +1121,16 @@ package rxv_ref_model;
         return;
       end
       fail($sformatf("east beat with desc %h that no PDU expects", desc));
+    endfunction
+
+    // Ends a release that stopped without its last beat, after the bench has
+    // reported it, so that the beats after it are judged on their own.
+    function void abandon_release(int conn);
+      if (dma_cur == null || dma_cur.conn != conn)
+        return;
+      dma_cur.dma_cut = 1;
+      free_pages(dma_cur);
+      dma_cur = null;
     endfunction
 
     function void check_capsule_first(pdu_rec p);
@@ -1296,7 +1313,7 @@ package rxv_ref_model;
     endfunction
 
     function void finish();
-      bit stopped[int];
+      bit stopped[longint];
 
       foreach (evt_q[i])
         fail($sformatf("expected %s event of %s never came",
@@ -1346,12 +1363,13 @@ package rxv_ref_model;
           stat_released++;
       end
 
-      // once a PDU of an epoch is fenced, no later one of that epoch is released
+      // once a PDU of an epoch is fenced, no later one of that epoch is
+      // released; the key counts teardowns, so an epoch that wrapped is new
       foreach (all[i]) begin
         pdu_rec p;
-        int key;
+        longint key;
         p = all[i];
-        key = p.conn * 16 + p.epoch;
+        key = longint'(p.conn) * 64'h1_0000_0000 + longint'(p.generation);
         if (stopped.exists(key) && p.released())
           fail($sformatf("%s released after an earlier PDU of its epoch was fenced", p.name()));
         if (p.uncertain && (p.evt_seen && p.evt_reason == RSN_FENCED || p.dma_cut || p.complete && !p.resolved() && p.may_vanish))

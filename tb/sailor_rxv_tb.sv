@@ -225,6 +225,7 @@ module sailor_rxv_tb;
   bit         west_run = 0;
   bit         west_flush = 0;
   bit         pause_after_plans = 0;   // stop once every planned segment is cut
+  bit         west_pause = 0;          // offer nothing new, even inside a segment
   int         hold_count[256] = '{default: 0};
   longint     phase_first[8] = '{default: 0};
   longint     phase_last[8] = '{default: 0};
@@ -252,9 +253,12 @@ module sailor_rxv_tb;
     tcp_eos = 0;
     seg_conn = -1;
     forever begin
+      bit offer_held;
       @(posedge clk);
+      offer_held = tcp_valid === 1'b1;
       if (tcp_valid === 1'b1 && tcp_ready === 1'b1) begin
         seg_first_taken = 1;
+        offer_held = 0;
         if (seg_beats.pop_front().eos)
           seg_conn = -1;
       end
@@ -276,7 +280,7 @@ module sailor_rxv_tb;
           seg_phase = steady_segment(seg_beats) ? west_phase : 0;
         end
       end
-      if (seg_beats.size() != 0) begin
+      if (seg_beats.size() != 0 && (!west_pause || offer_held)) begin
         tcp_valid = 1;
         tcp_data = seg_beats[0].data;
         tcp_keep = seg_beats[0].keep;
@@ -625,6 +629,10 @@ module sailor_rxv_tb;
   longint       data_beats[4] = '{default: 0};
   longint       last_dma_cycle = 0;
   longint       last_activity = 0;
+  int           east_pdus[256] = '{default: 0};    // last beats without the abort bit
+  int           east_beats_of[256] = '{default: 0};
+  int           drops_of[256][16] = '{default: '{default: 0}};
+  int           td_events = 0;
 
   function automatic bit keep_contiguous(bit [63:0] keep);
     return (keep & (keep + 64'h1)) == 0;
@@ -723,11 +731,18 @@ module sailor_rxv_tb;
       if (evt_valid === 1'b1 && evt_ready === 1'b1) begin
         model.see_event(evt_data);
         last_activity = cycle;
-        if (evt_data[63:60] == EVT_TEARDOWN)
+        if (evt_data[63:60] == EVT_DROP)
+          drops_of[evt_data[55:48]][evt_data[59:56]]++;
+        if (evt_data[63:60] == EVT_TEARDOWN) begin
+          td_events++;
           teardown_seen(evt_data[55:48]);
+        end
       end
       if (dma_valid === 1'b1 && dma_ready === 1'b1) begin
         model.see_dma(dma_data, dma_keep, dma_desc, dma_last);
+        east_beats_of[dma_desc[7:0]]++;
+        if (dma_last === 1'b1 && dma_desc[85] !== 1'b1)
+          east_pdus[dma_desc[7:0]]++;
         if (dma_desc[9:8] == 0) begin
           if (data_first[dma_desc[27:26]] < 0)
             data_first[dma_desc[27:26]] = cycle;
@@ -770,6 +785,32 @@ module sailor_rxv_tb;
         bench_fail($sformatf("teardown of connection %0d took %0d cycles under full load", conn, spent));
     end
   endfunction
+
+  // WEST STALLS
+  // Counts the cycles in which a beat is on offer and not taken while a test
+  // watches, and the longest run of them.
+  bit     stall_watch = 0;
+  int     stall_cycles = 0;
+  int     stall_run = 0;
+  int     stall_longest = 0;
+
+  always @(posedge clk) begin
+    if (stall_watch && tcp_valid === 1'b1 && tcp_ready !== 1'b1) begin
+      stall_cycles++;
+      stall_run++;
+      if (stall_run > stall_longest)
+        stall_longest = stall_run;
+    end else begin
+      stall_run = 0;
+    end
+  end
+
+  task automatic watch_stalls();
+    stall_cycles = 0;
+    stall_run = 0;
+    stall_longest = 0;
+    stall_watch = 1;
+  endtask
 
   // Ready outputs come from flip-flops, so they must not move when the bench
   // changes tcp_valid or r2t_valid inside the cycle.
@@ -1120,6 +1161,38 @@ module sailor_rxv_tb;
     wait_west_idle();
   endtask
 
+  // Appends a command capsule with in-capsule data, sized so that the next
+  // PDU of the connection starts at the given lane.
+  function automatic void align_conn(int conn, int lane);
+    conn_stream stream;
+    pdu_spec_t spec;
+    longint end_at;
+    int fixed;
+    int data_len;
+    stream = mux.streams[conn];
+    end_at = stream.base + stream.bytes.size();
+    fixed = HLEN_CAPSULE + (conn_hd[conn] ? 4 : 0) + (conn_dd[conn] ? 4 : 0);
+    data_len = int'((64'(lane) + 64'd64 * 64'd1024 - end_at - 64'(fixed)) % 64);
+    if (data_len == 0)
+      data_len = 64;
+    spec = pdu_spec_default();
+    spec.ptype = PDU_CAPSULE;
+    spec.hdgst = conn_hd[conn];
+    spec.ddgst = conn_dd[conn];
+    spec.cccid = next_cid++;
+    spec.data_len = data_len;
+    append(conn, build_pdu(spec, rng));
+  endfunction
+
+  // The newest PDU of a connection that the model has seen on a tag
+  function automatic pdu_rec find_pdu(int conn, int ttag, bit [31:0] datao);
+    for (int i = model.all.size() - 1; i >= 0; i--)
+      if (model.all[i].conn == conn && model.all[i].ptype() == PDU_H2CDATA && model.all[i].bytes.size() >= 16 &&
+          model.all[i].ttag() == 10'(ttag) && get_le(model.all[i].bytes, 12, 4) == datao)
+        return model.all[i];
+    return null;
+  endfunction
+
   // SELF TEST
   // Checks the bench's own parts without the design: digests against known
   // values, the cutter against its input, and the scoreboard against beats
@@ -1298,6 +1371,58 @@ module sailor_rxv_tb;
       selftest_check(sb.errors == errors_before, "scoreboard accepts a cut release and a fenced PDU");
       sb.see_dma(p.beat_data(0), p.beat_keep(0), p.desc, 0);
       selftest_check(sb.errors == errors_before + 2, "scoreboard refuses an old-epoch beat after the teardown event");
+    end
+
+    // scoreboard: after a fenced PDU no later PDU of its epoch may be
+    // released, but one of the same epoch value after 16 teardowns may
+    for (int wrap = 0; wrap < 2; wrap++) begin
+      pdu_rec second;
+      sb = new();
+      sb.quiet = 1;
+      sb.command(6, CMD_OPEN, cfg);
+      sb.take_r2t(6, 30, 16'h0009, 0, 32'h1000);
+      stream = new(6);
+      stream.append(build_h2c(self_rng, 16'h0009, 30, 0, 96));
+      stream.append(build_h2c(self_rng, 16'h0009, 30, 96, 96));
+      beats.delete();
+      beats = stream.cut(stream.pending(), self_rng);
+      foreach (beats[b])
+        sb.take_beat(beats[b]);
+      second = sb.dma_q[1];
+      sb.teardown_begin(6);
+      sb.td_q.push_back(6);
+      sb.see_event(make_event(EVT_DROP, RSN_FENCED, 6, 0, PDU_H2CDATA, 16'h0009, 30));
+      if (wrap == 0) begin
+        sb.see_dma(second.beat_data(0), second.beat_keep(0), second.desc, 0);
+        sb.see_dma(second.beat_data(1), second.beat_keep(1), second.desc, 1);
+      end else begin
+        sb.see_event(make_event(EVT_DROP, RSN_FENCED, 6, 0, PDU_H2CDATA, 16'h0009, 30));
+      end
+      sb.see_event(make_event(EVT_TEARDOWN, 0, 6, 1, 0, 0, 0));
+      if (wrap == 1) begin
+        for (int round = 1; round < 16; round++) begin
+          sb.command(6, CMD_OPEN, cfg);
+          sb.teardown_begin(6);
+          sb.td_q.push_back(6);
+          sb.see_event(make_event(EVT_TEARDOWN, 0, 6, 4'(round + 1), 0, 0, 0));
+        end
+        sb.command(6, CMD_OPEN, cfg);
+        sb.take_r2t(6, 31, 16'h000A, 0, 96);
+        stream.append(build_h2c(self_rng, 16'h000A, 31, 0, 96));
+        beats.delete();
+        beats = stream.cut(stream.pending(), self_rng);
+        foreach (beats[b])
+          sb.take_beat(beats[b]);
+        p = sb.dma_q[sb.dma_q.size() - 1];
+        sb.see_dma(p.beat_data(0), p.beat_keep(0), p.desc, 0);
+        sb.see_dma(p.beat_data(1), p.beat_keep(1), p.desc, 1);
+      end
+      errors_before = sb.errors;
+      sb.finish();
+      if (wrap == 0)
+        selftest_check(sb.errors == errors_before + 1, "scoreboard refuses a release behind a fenced PDU of its epoch");
+      else
+        selftest_check(sb.errors == errors_before, "scoreboard accepts a release in a wrapped epoch");
     end
 
     // scoreboard: a PDU of a connection that is not open is discarded
@@ -1479,6 +1604,34 @@ module sailor_rxv_tb;
     discard_stream(conn);
   endtask
 
+  task automatic cut_capsule_release(int conn);
+    int cut_before;
+    int east_before;
+    if (!model.conns[conn].is_open())
+      conn_command(conn, CMD_OPEN);
+    cut_before = model.stat_cut;
+    east_before = east_pdus[conn];
+    append(conn, build_capsule(rng, next_cid++, 1024, conn_hd[conn], conn_dd[conn]));
+    forever begin
+      @(posedge clk);
+      if (dma_valid === 1'b1 && dma_ready === 1'b1 && dma_desc[7:0] == 8'(conn) && dma_desc[9:8] == 2'd1)
+        break;
+    end
+    dma_force_low = 1;
+    teardown(conn, 0);
+    repeat (1000) @(posedge clk);
+    dma_force_low = 0;
+    wait_teardown(conn);
+    repeat (50) @(posedge clk);
+    if (model.stat_cut != cut_before + 1)
+      bench_fail($sformatf("in-capsule data of connection %0d cut by the teardown: %0d abort beats seen, expected 1", conn,
+                           model.stat_cut - cut_before));
+    if (east_pdus[conn] != east_before)
+      bench_fail($sformatf("in-capsule data of connection %0d completed after its teardown", conn));
+    model.abandon_release(conn);
+    discard_stream(conn);
+  endtask
+
   // Review R5: teardown during same-tag and two-tag transfers under full load.
   // R6: a waiting header, an open PDU and a complete PDU held by dma_ready low,
   // then 20 teardowns with no leak. S2: teardown during a segment. S3: a held
@@ -1567,6 +1720,10 @@ module sailor_rxv_tb;
     mux.set_active(conns);
     cut_release(66, 264);
 
+    // A capsule whose in-capsule data has started on the east port is a
+    // started release, so it ends with the abort beat too.
+    cut_capsule_release(3);
+
     // Review R6: 20 teardowns of connections with an open PDU, then staging
     // must still take three 16 KB PDUs at once
     for (int i = 0; i < 20; i++) begin
@@ -1621,6 +1778,142 @@ module sailor_rxv_tb;
     discard_stream(1);
     if (td_full_count < 4)
       bench_fail($sformatf("only %0d teardowns under full load", td_full_count));
+
+    teardown_op_phases();
+    tags_reissued_in_sweep();
+    epoch_wrap_behind_release();
+  endtask
+
+  // Review P2: connections 0 and 1 alternate two-beat segments at full rate,
+  // and connection 0 is torn down four times. Each time the west stream is
+  // shifted by one more cycle against the APB clock, so the request reaches
+  // the core in a new phase of the segment pattern.
+  task automatic teardown_op_phases();
+    int pair[$];
+    int released_before;
+    range_list(pair, 0, 2);
+    stop_traffic();
+    drain();
+    foreach (pair[i]) begin
+      discard_stream(pair[i]);
+      if (!model.conns[pair[i]].is_open())
+        conn_command(pair[i], CMD_OPEN);
+    end
+    mux.set_active(pair);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    start_background(pair, 2000);
+    repeat (300) @(posedge clk);
+    watch_stalls();
+    repeat (500) @(posedge clk);
+    stall_watch = 0;
+    $display("connections 0 and 1 alone: tcp_ready low for %0d of 500 cycles with a beat on offer", stall_cycles);
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge apb_clk);
+      west_pause = 1;
+      repeat (phase) @(posedge clk);
+      west_pause = 0;
+      repeat (20) @(posedge clk);
+      watch_stalls();
+      released_before = east_pdus[1];
+      teardown(0, 0);
+      wait_teardown(0);
+      stall_watch = 0;
+      $display("teardown op in phase %0d: tcp_ready low for %0d cycles with a beat on offer, longest run %0d",
+               phase, stall_cycles, stall_longest);
+      if (stall_longest > 2)
+        bench_fail($sformatf("teardown op in phase %0d held the west port for %0d cycles, expected at most 2",
+                             phase, stall_longest));
+      if (east_pdus[1] == released_before)
+        bench_fail("connection 1 released nothing while connection 0 was torn down");
+      bg_stop[0] = 1;
+      discard_stream(0);
+      conn_command(0, CMD_OPEN);
+      bg_stop[0] = 0;
+      repeat (200) @(posedge clk);
+    end
+    stop_traffic();
+    drain();
+  endtask
+
+  // Review S6: connection 0 holds credit on tags 0 to 63 and is torn down.
+  // As the sweep runs, connection 1 takes every one of those tags. Afterwards
+  // each tag admits connection 1 and refuses connection 0.
+  task automatic tags_reissued_in_sweep();
+    int released_before;
+    int refused_before;
+    int east_before;
+    for (int c = 0; c < 2; c++)
+      if (!model.conns[c].is_open())
+        conn_command(c, CMD_OPEN);
+    for (int t = 0; t < 64; t++)
+      issue_r2t(0, t, 16'h5000 + 16'(t), 0, 192);
+    wait_r2t_idle();
+    repeat (20) @(posedge clk);
+    teardown(0, 0);
+    for (int t = 0; t < 64; t++)
+      issue_r2t(1, t, 16'h6000 + 16'(t), 0, 96);
+    wait_teardown(0);
+    wait_r2t_idle();
+    conn_command(0, CMD_OPEN);
+    released_before = east_pdus[1];
+    refused_before = drops_of[0][RSN_TAG];
+    east_before = east_beats_of[0];
+    for (int t = 0; t < 64; t++) begin
+      append(1, build_h2c(rng, 16'h6000 + 16'(t), 16'(t), 0, 96, conn_hd[1], conn_dd[1], 0, 1));
+      append(0, build_h2c(rng, 16'h5000 + 16'(t), 16'(t), 0, 96, conn_hd[0], conn_dd[0]));
+    end
+    wait_west_idle();
+    drain();
+    if (east_pdus[1] - released_before != 64)
+      bench_fail($sformatf("%0d of 64 PDUs of connection 1 released on the reissued tags", east_pdus[1] - released_before));
+    if (drops_of[0][RSN_TAG] - refused_before != 64)
+      bench_fail($sformatf("%0d of 64 PDUs of connection 0 refused for TAG on the reissued tags",
+                           drops_of[0][RSN_TAG] - refused_before));
+    if (east_beats_of[0] != east_before)
+      bench_fail("connection 0 sent payload on a tag that connection 1 holds");
+  endtask
+
+  // Review M2: a complete PDU of connection 1 waits behind a release of
+  // connection 0 that dma_ready holds, while connection 1 is torn down and
+  // opened 16 times. The epoch then has its old value again, and the PDU
+  // must still be dropped as FENCED.
+  task automatic epoch_wrap_behind_release();
+    pdu_rec waiting;
+    int east_before;
+    int events_before;
+    for (int c = 0; c < 2; c++)
+      if (!model.conns[c].is_open())
+        conn_command(c, CMD_OPEN);
+    start_transfer(0, 40, 1024);
+    start_transfer(1, 5, 96);
+    dma_force_low = 1;
+    append_h2c(0, 1024);
+    while (!(dma_valid === 1'b1 && dma_desc[7:0] == 8'd0))
+      @(posedge clk);
+    append_h2c(1, 96);
+    wait_conn_quiet(1);
+    repeat (100) @(posedge clk);
+    waiting = find_pdu(1, 5, xfer_offset[1] - 96);
+    if (waiting == null || !waiting.complete || waiting.outcome != OUT_RELEASE)
+      bench_fail("the PDU of connection 1 on tag 5 is not complete and admitted before the teardowns");
+    east_before = east_beats_of[1];
+    events_before = td_events;
+    for (int round = 0; round < 16; round++) begin
+      teardown(1, 0);
+      wait_teardown(1, 5000);
+      conn_command(1, CMD_OPEN);
+    end
+    if (td_events - events_before != 16)
+      bench_fail($sformatf("%0d of 16 teardown events came while dma_ready was low", td_events - events_before));
+    dma_force_low = 0;
+    drain();
+    if (east_beats_of[1] != east_before)
+      bench_fail($sformatf("PDU of connection 1 sent %0d east beats after 16 teardowns brought its epoch back",
+                           east_beats_of[1] - east_before));
+    if (waiting != null && !(waiting.evt_seen && waiting.evt_reason == RSN_FENCED))
+      bench_fail("PDU of connection 1 held through 16 teardowns was not dropped as FENCED");
   endtask
 
   // ERRORS
@@ -1829,6 +2122,26 @@ module sailor_rxv_tb;
     add(0, h2c_spec(0, 16'h00A0, 556, 8, 8));
     add(0, h2c_spec(0, 16'h0090, 548, 8, 8));
 
+    // Review S1: 128-byte PDUs on tags A, B and A of one credit lane in one
+    // segment, then the last offset of A again, which its credit no longer
+    // expects. The same on two more tags while a teardown of connection 1
+    // sweeps. Tags 4 to 15 belong to the mixed traffic.
+    issue_r2t(0, 16, 16'h0110, 0, 256);
+    issue_r2t(0, 20, 16'h0114, 0, 256);
+    issue_r2t(0, 24, 16'h0118, 0, 256);
+    issue_r2t(0, 28, 16'h011C, 0, 256);
+    wait_r2t_idle();
+    wait_conn_quiet(0);
+    repeat (500) @(posedge clk);
+    tags_a_b_a(16'h0110, 16, 16'h0114, 20);
+    bg_stop[1] = 1;
+    wait_conn_quiet(1);
+    repeat (500) @(posedge clk);
+    teardown(1, 0);
+    tags_a_b_a(16'h0118, 24, 16'h011C, 28, 1);
+    wait_teardown(1);
+    discard_stream(1);
+
     wait_conn_quiet(0);
     wait_conn_quiet(4);
     repeat (500) @(posedge clk);
@@ -1837,6 +2150,32 @@ module sailor_rxv_tb;
     for (int reason = RSN_HDGST; reason <= RSN_DDGST; reason++)
       if (reason != RSN_EPOCH && model.stat_dropped[reason] == 0)
         bench_fail($sformatf("no %s drop was reported", reason_name(reason)));
+  endtask
+
+  task automatic tags_a_b_a(bit [15:0] cid_a, int tag_a, bit [15:0] cid_b, int tag_b, bit in_sweep = 0);
+    int refused_before;
+    int released_before;
+    wait_conn_quiet(0);
+    refused_before = drops_of[0][RSN_OFFSET];
+    released_before = east_pdus[0];
+    hold_conn(0);
+    add(0, h2c_spec(0, cid_a, tag_a, 0, 96));
+    add(0, h2c_spec(0, cid_b, tag_b, 0, 96));
+    add(0, h2c_spec(0, cid_a, tag_a, 96, 96));
+    add(0, h2c_spec(0, cid_a, tag_a, 96, 96));
+    mux.streams[0].plan.push_back(4 * 128);
+    release_conn(0);
+    wait_conn_quiet(0);
+    repeat (20) @(posedge clk);
+    if (in_sweep && !td_pending[1])
+      bench_fail("teardown of connection 1 ended before the A, B, A PDUs were decided");
+    repeat (200) @(posedge clk);
+    if (east_pdus[0] - released_before != 3)
+      bench_fail($sformatf("tags %0d, %0d, %0d: %0d PDUs released, expected 3", tag_a, tag_b, tag_a,
+                           east_pdus[0] - released_before));
+    if (drops_of[0][RSN_OFFSET] - refused_before != 1)
+      bench_fail($sformatf("tags %0d, %0d, %0d: the repeated offset gave %0d OFFSET drops, expected 1", tag_a, tag_b,
+                           tag_a, drops_of[0][RSN_OFFSET] - refused_before));
   endtask
 
   // BACKPRESSURE
@@ -1981,6 +2320,17 @@ module sailor_rxv_tb;
 
     // firmware opens the connections again and traffic resumes
     open_mixed(conns, 2048, 4096, 1, 1);
+
+    // epochs back at 0, connection 7 included, and only those opened again open
+    for (int c = 0; c < 256; c++) begin
+      bit [7:0] want;
+      want = c < 32 ? 8'h03 : 8'h00;
+      apb_write(REG_CONN_SEL, 32'(c));
+      apb_read(REG_CONN_STATE, value);
+      if (value[7:0] != want)
+        bench_fail($sformatf("CONN_STATE of connection %0d reads %02h after the core reset, expected %02h", c, value[7:0],
+                             want));
+    end
     xfer_tag[6] = 40;
     xfer_cid[6] = 16'h0E06;
     xfer_offset[6] = 0;
@@ -1991,6 +2341,76 @@ module sailor_rxv_tb;
     start_mixed(conns);
     repeat (2500) @(posedge clk);
     stop_traffic();
+    drain();
+    writeback_pressure_after_walk();
+  endtask
+
+  // Review P1: R2Ts queued during a quiet core reset are taken as the credit
+  // walk ends: three of connection 1 on tags 0, 4 and 12, then tags 8 and 16
+  // of connection 0. Connection 1 is torn down at once, so its sweep runs
+  // while two-beat PDUs of connection 0 alternate between tags 8 and 16, all
+  // in credit lane 0.
+  task automatic writeback_pressure_after_walk();
+    int single[$];
+    longint released;
+    int released_before;
+    int per_tag;
+    per_tag = 20;
+    @(posedge clk);
+    #(skew_ns);
+    rst_n = 0;
+    hold_checks_off = 1;
+    repeat (4) @(posedge clk);
+    quiet_outputs = 1;
+    west_flush = 1;
+    r2t_flush = 1;
+    for (int c = 0; c < 256; c++) begin
+      discard_queue(c);
+      xfer_left[c] = 0;
+    end
+    for (int i = 0; i < 1024; i++)
+      credit_taken[i] = -1;
+    model.core_reset();
+    repeat (20) @(posedge clk);
+    issue_r2t(1, 0, 16'h0700, 0, 4096);
+    issue_r2t(1, 4, 16'h0704, 0, 4096);
+    issue_r2t(1, 12, 16'h070C, 0, 4096);
+    issue_r2t(0, 8, 16'h0708, 0, 32'(96 * per_tag));
+    issue_r2t(0, 16, 16'h0710, 0, 32'(96 * per_tag));
+    @(posedge clk);
+    #(skew_ns * 0.5);
+    rst_n = 1;
+    released = cycle;
+    while (cycle < released + CLEAR_CYCLES)
+      @(posedge clk);
+    quiet_outputs = 0;
+    hold_checks_off = 0;
+    while (credit_taken[16] < 0)
+      @(posedge clk);
+    if (credit_taken[0] - released < CLEAR_CYCLES)
+      bench_fail($sformatf("R2T taken %0d cycles after the core reset ended", credit_taken[0] - released));
+    teardown(1, 0);
+    range_list(single, 0, 1);
+    open_mixed(single, 2048, 4096, 1, 1);
+    mux.set_active(single);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    released_before = east_pdus[0];
+    hold_conn(0);
+    for (int k = 0; k < per_tag; k++) begin
+      append(0, build_h2c(rng, 16'h0708, 8, 32'(96 * k), 96, 1, 1, 0, k == per_tag - 1));
+      append(0, build_h2c(rng, 16'h0710, 16, 32'(96 * k), 96, 1, 1, 0, k == per_tag - 1));
+    end
+    release_conn(0);
+    wait_conn_quiet(0);
+    if (!td_pending[1])
+      bench_fail("the sweep of connection 1 ended before the PDUs of connection 0 were in");
+    wait_teardown(1);
+    drain();
+    if (east_pdus[0] - released_before != 2 * per_tag)
+      bench_fail($sformatf("%0d of %0d PDUs on tags 8 and 16 released after the walk", east_pdus[0] - released_before,
+                           2 * per_tag));
   endtask
 
   function automatic void discard_queue(int conn);
@@ -2112,6 +2532,271 @@ module sailor_rxv_tb;
     mux.seg_max = 3;
     repeat (2000) @(posedge clk);
     stop_traffic();
+    drain();
+    mux.shuffle = 0;
+    stale_state_x_y_x();
+    word_edge_pdus();
+    split_headers();
+  endtask
+
+  // A PDU starts at every lane, and the segment that holds its first byte
+  // ends after 1, 2, 3 or 5 of its bytes, so the common header is split
+  // across segments at every lane and field.
+  task automatic split_headers();
+    int single[$];
+    int parts[4];
+    conn_stream stream;
+    longint stream_end;
+    longint lead;
+    bit [31:0] offset;
+    octets_t pdu;
+    int released_before;
+    parts = '{1, 2, 3, 5};
+    released_before = east_pdus[6];
+    range_list(single, 6, 1);
+    mux.set_active(single);
+    issue_r2t(6, 230, 16'h0E30, 0, 32'(256 * 96));
+    wait_r2t_idle();
+    stream = mux.streams[6];
+    offset = 0;
+    hold_conn(6);
+    wait_segment_clear(6, 1);
+    for (int lane = 0; lane < 64; lane++) begin
+      for (int p = 0; p < 4; p++) begin
+        stream_end = stream.base + stream.bytes.size();
+        align_conn(6, lane);
+        lead = stream.base + stream.bytes.size() - stream_end;
+        pdu = build_h2c(rng, 16'h0E30, 230, offset, 96, conn_hd[6], conn_dd[6]);
+        append(6, pdu);
+        offset += 96;
+        stream.plan.push_back(lead + parts[p]);
+        stream.plan.push_back(pdu.size() - parts[p]);
+      end
+    end
+    release_conn(6);
+    wait_west_idle();
+    drain();
+    if (east_pdus[6] - released_before != 2 * 64 * 4)
+      bench_fail($sformatf("%0d PDUs released with their headers split across segments, expected %0d",
+                           east_pdus[6] - released_before, 2 * 64 * 4));
+  endtask
+
+  // Review P3: connection 0 sends a three-beat segment that ends with the
+  // header of its second PDU, connection 1 a two-beat segment, and connection
+  // 0 resumes with the payload of the open PDU, all at full rate. Then again
+  // with dma_ready low and filler PDUs of connection 2 ahead, so that the
+  // resumed beat is the last one the block can take. The bench cannot see
+  // the tracker, so the filler count is found by trial: the right count stops
+  // the west port at the first beat after the resumed segment. The last pass
+  // keeps dma_ready low for only four cycles after the resumed beat.
+  task automatic stale_state_x_y_x();
+    int capacity;
+    int fillers;
+    int stop;
+    int filler[$];
+    bit [31:0] filler_offset;
+    capacity = 0;
+    filler_offset = 0;
+    range_list(filler, 2, 1);
+    x_y_x_pass(0, 0, 0, filler_offset, stop);
+
+    // complete 128-byte PDUs the block takes with dma_ready low
+    issue_r2t(2, 216, 16'h0D02, 0, 32'(100 * 300));
+    wait_r2t_idle();
+    mux.set_active(filler);
+    align_conn(2, 0);
+    wait_west_idle();
+    drain();
+    dma_force_low = 1;
+    for (int k = 0; k < 40; k++) begin
+      append(2, build_h2c(rng, 16'h0D02, 216, filler_offset, 100, conn_hd[2], conn_dd[2]));
+      filler_offset += 100;
+    end
+    stop = 0;
+    for (int spent = 0; spent < 5000 && stop < 100; spent++) begin
+      @(posedge clk);
+      stop = (tcp_valid === 1'b1 && tcp_ready !== 1'b1) ? stop + 1 : 0;
+    end
+    foreach (model.all[i])
+      if (model.all[i].conn == 2 && model.all[i].ttag() == 10'd216 && model.all[i].complete && !model.all[i].resolved())
+        capacity++;
+    $display("with dma_ready low the block takes %0d complete 128-byte PDUs", capacity);
+    dma_force_low = 0;
+    wait_west_idle();
+    drain();
+
+    fillers = capacity - 3;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      x_y_x_pass(1 + attempt, fillers, 1, filler_offset, stop);
+      $display("X, Y, X behind %0d filler PDUs: the west port stopped %0d beats after the resumed one", fillers, stop);
+      if (stop == 1)
+        break;
+      fillers += (stop < 1) ? -1 : 1;
+    end
+    if (stop != 1)
+      bench_fail("no filler count made the resumed beat of connection 0 the last one the block takes");
+    x_y_x_pass(6, fillers, 0, filler_offset, stop);
+  endtask
+
+  // Where the west port stopped, counted in beats from the resumed one: 0
+  // at it, 1 at the first beat after it, -1 before it, 2 later or not at all
+  function automatic int x_y_x_stop();
+    if (!(tcp_valid === 1'b1 && tcp_ready !== 1'b1))
+      return 2;
+    if (tcp_conn == 8'd2)
+      return tcp_sos === 1'b1 ? 1 : 2;
+    if (tcp_conn == 8'd0 && tcp_sos === 1'b1 && tcp_eos === 1'b1 && tcp_keep[0] === 1'b1)
+      return 0;
+    return -1;
+  endfunction
+
+  // One X, Y, X pass on its own tags, behind the given number of fillers
+  task automatic x_y_x_pass(int pass, int fillers, bit with_tail, ref bit [31:0] filler_offset, output int stop);
+    int pair[$];
+    int all3[$];
+    int filler[$];
+    int tag;
+    int held;
+    pdu_rec second;
+    range_list(pair, 0, 2);
+    range_list(all3, 0, 3);
+    range_list(filler, 2, 1);
+    tag = 240 + 2 * pass;
+    mux.set_active(pair);
+    align_conn(0, 0);
+    align_conn(1, 0);
+    wait_west_idle();
+    issue_r2t(0, tag, 16'h0D00, 0, 2 * 104);
+    issue_r2t(1, tag + 1, 16'h0D01, 0, 104);
+    wait_r2t_idle();
+    drain();
+    if (fillers > 0) begin
+      mux.set_active(filler);
+      dma_force_low = 1;
+      for (int k = 0; k < fillers; k++) begin
+        append(2, build_h2c(rng, 16'h0D02, 216, filler_offset, 100, conn_hd[2], conn_dd[2]));
+        filler_offset += 100;
+      end
+      wait_west_idle();
+      repeat (50) @(posedge clk);
+    end
+
+    mux.set_active(all3);
+    hold_conn(0);
+    hold_conn(1);
+    hold_conn(2);
+    append(0, build_h2c(rng, 16'h0D00, 16'(tag), 0, 104, conn_hd[0], conn_dd[0]));
+    append(0, build_h2c(rng, 16'h0D00, 16'(tag), 104, 104, conn_hd[0], conn_dd[0], 0, 1));
+    append(1, build_h2c(rng, 16'h0D01, 16'(tag + 1), 0, 104, conn_hd[1], conn_dd[1], 0, 1));
+    mux.streams[0].plan.push_back(3 * 64);
+    mux.streams[0].plan.push_back(64);
+    mux.streams[1].plan.push_back(2 * 64);
+    mux.set_active(all3);
+    release_conn(0);
+    release_conn(1);
+
+    stop = 2;
+    if (fillers > 0) begin
+      // wait until the resumed beat is taken, or the port stops before it
+      held = 0;
+      while (mux.streams[0].pending() != 0 || seg_conn == 0 || seg_conn == 1) begin
+        @(posedge clk);
+        held = (tcp_valid === 1'b1 && tcp_ready !== 1'b1) ? held + 1 : 0;
+        if (held >= 100) begin
+          stop = x_y_x_stop();
+          break;
+        end
+      end
+      if (held < 100) begin
+        if (with_tail) begin
+          append(2, build_h2c(rng, 16'h0D02, 216, filler_offset, 100, conn_hd[2], conn_dd[2]));
+          filler_offset += 100;
+          release_conn(2);
+          held = 0;
+          for (int spent = 0; spent < 300 && held < 100; spent++) begin
+            @(posedge clk);
+            held = (tcp_valid === 1'b1 && tcp_ready !== 1'b1) ? held + 1 : 0;
+          end
+          stop = x_y_x_stop();
+        end else begin
+          repeat (4) @(posedge clk);
+        end
+      end
+      dma_force_low = 0;
+    end
+    if (hold_count[2] > 0)
+      release_conn(2);
+    wait_west_idle();
+    drain();
+    second = find_pdu(0, tag, 104);
+    if (second == null || !second.dma_done)
+      bench_fail($sformatf("second PDU of connection 0 (X, Y, X behind %0d fillers) not released with its payload", fillers));
+  endtask
+  // Review: 64-byte PDUs that fill one stream word from lane 0, and PDUs
+  // whose header and header digest end exactly at the end of a word, on the
+  // four digest settings and in one-beat and two-beat segments.
+  task automatic word_edge_pdus();
+    int group[$];
+    int released_before[8];
+    int expected[8];
+    int tag;
+    int offset[8];
+    int data_len;
+    int header;
+    for (int g = 0; g < 4; g++)
+      group.push_back(2 * g);
+    mux.set_active(group);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 1;
+    mux.seg_max = 2;
+    mux.shuffle = 1;
+    foreach (group[i]) begin
+      int c;
+      c = group[i];
+      issue_r2t(c, 224 + c, 16'h0E00 + 16'(c), 0, 32'(64 * 1024));
+      offset[c] = 0;
+      expected[c] = 0;
+      released_before[c] = east_pdus[c];
+    end
+    wait_r2t_idle();
+    foreach (group[i]) begin
+      int c;
+      c = group[i];
+      tag = 224 + c;
+      header = HLEN_H2CDATA + (conn_hd[c] ? 4 : 0);
+
+      // one-word PDUs from lane 0
+      align_conn(c, 0);
+      expected[c]++;
+      data_len = 64 - header - (conn_dd[c] ? 4 : 0);
+      for (int k = 0; k < 6; k++) begin
+        append(c, build_h2c(rng, 16'h0E00 + 16'(c), 16'(tag), 32'(offset[c]), data_len, conn_hd[c], conn_dd[c]));
+        offset[c] += data_len;
+        expected[c]++;
+      end
+      if (!conn_hd[c])
+        append(c, build_term(rng, 16'(c), 64 - HLEN_TERM));
+
+      // H2C data header ending at lane 63
+      align_conn(c, 64 - header);
+      append(c, build_h2c(rng, 16'h0E00 + 16'(c), 16'(tag), 32'(offset[c]), 100, conn_hd[c], conn_dd[c]));
+      offset[c] += 100;
+      expected[c] += 2;
+
+      // capsule header ending at lane 63, with data and without
+      align_conn(c, (128 - HLEN_CAPSULE - (conn_hd[c] ? 4 : 0)) % 64);
+      add(c, h2c_capsule(c, 40, 0));
+      expected[c] += 2;
+      align_conn(c, (128 - HLEN_CAPSULE - (conn_hd[c] ? 4 : 0)) % 64);
+      add(c, h2c_capsule(c, 0, 0));
+      expected[c]++;
+    end
+    wait_west_idle();
+    drain();
+    foreach (group[i])
+      if (east_pdus[group[i]] - released_before[group[i]] != expected[group[i]])
+        bench_fail($sformatf("connection %0d released %0d PDUs at word edges, expected %0d", group[i],
+                             east_pdus[group[i]] - released_before[group[i]], expected[group[i]]));
   endtask
 
   // BANKS
@@ -2187,6 +2872,41 @@ module sailor_rxv_tb;
         bench_fail($sformatf("banks part %0d runs at %0d beats per 1,000 cycles, below full rate", part, phase_rate(part)));
     end
     $display("FIGURE bank_beats_per_kcycle %0d", worst);
+    shared_word_pages();
+  endtask
+
+  // Every PDU here ends inside a word that the next one starts in, so some
+  // beats need the ending PDU's next page and the new PDU's first page
+  // together. dma_ready stays low until the tracker is full, so every page
+  // is still held when later pages are handed out.
+  task automatic shared_word_pages();
+    int single[$];
+    int length;
+    int released_before;
+    bit [31:0] offset;
+    range_list(single, 2, 1);
+    mux.set_active(single);
+    mux.seg_min = 1;
+    mux.seg_max = 4;
+    align_conn(2, 0);
+    wait_west_idle();
+    drain();
+    issue_r2t(2, 11, 16'h0B0B, 0, 32'(64 * 1024));
+    wait_r2t_idle();
+    released_before = east_pdus[2];
+    dma_force_low = 1;
+    offset = 0;
+    for (int k = 0; k < 40; k++) begin
+      length = rng.range(2, 7) * 64 - 32 + rng.range(-24, 24);
+      append(2, build_h2c(rng, 16'h0B0B, 11, offset, length));
+      offset += length;
+    end
+    repeat (1500) @(posedge clk);
+    dma_force_low = 0;
+    wait_west_idle();
+    drain();
+    if (east_pdus[2] - released_before != 40)
+      bench_fail($sformatf("%0d of 40 PDUs that share words released", east_pdus[2] - released_before));
   endtask
 
   // OVERFLOW
@@ -2243,6 +2963,92 @@ module sailor_rxv_tb;
     drain();
     if (model.stat_dropped[RSN_NOSPACE] == nospace_before)
       bench_fail("no NOSPACE drop when 24 open 4 KB PDUs overran staging");
+
+    teardown_on_header_segment(20);
+    page_probe();
+  endtask
+
+  // Review S2: twenty teardowns of one connection, each while a three-beat
+  // segment is in flight whose last beat holds the header of a new PDU. The
+  // segment is let go 0 to 38 cycles after the TEARDOWN write starts, which
+  // steps it across the arrival of the request at the core.
+  task automatic teardown_on_header_segment(int conn);
+    int single[$];
+    range_list(single, conn, 1);
+    mux.set_active(single);
+    for (int i = 0; i < 20; i++) begin
+      if (!model.conns[conn].is_open())
+        conn_command(conn, CMD_OPEN);
+      align_conn(conn, 0);
+      wait_conn_quiet(conn);
+      start_transfer(conn, 800 + i, 128 + 1000);
+      hold_conn(conn);
+      append_h2c(conn, 128);
+      append_h2c(conn, 1000);
+      mux.streams[conn].plan.push_back(3 * 64);
+      td_start[conn] = -1;
+      fork
+        teardown(conn, 0);
+        begin
+          while (td_start[conn] < 0)
+            @(posedge clk);
+          repeat (2 * i) @(posedge clk);
+          release_conn(conn);
+        end
+      join
+      wait_teardown(conn);
+      discard_stream(conn);
+    end
+  endtask
+
+  // Four open PDUs of 253 words hold 64 pages each, whatever bank they start
+  // in, which is all of staging. Any page lost by the teardowns before makes
+  // one of them NOSPACE. A fifth PDU then finds no page and is dropped
+  // NOSPACE, and teardowns end the four.
+  task automatic page_probe();
+    int quad[$];
+    int nospace_before;
+    range_list(quad, 20, 4);
+    drain();
+    foreach (quad[i]) begin
+      if (!model.conns[quad[i]].is_open())
+        conn_command(quad[i], CMD_OPEN);
+      align_conn(quad[i], 0);
+    end
+    mux.set_active(quad);
+    wait_west_idle();
+    drain();
+    nospace_before = model.stat_dropped[RSN_NOSPACE];
+    foreach (quad[i]) begin
+      start_transfer(quad[i], 860 + i, 16600);
+      append_h2c(quad[i], 16600);
+      mux.streams[quad[i]].plan.push_back(253 * 64);
+    end
+    foreach (quad[i]) begin
+      while (mux.streams[quad[i]].plan.size() != 0)
+        @(posedge clk);
+      hold_conn(quad[i]);
+    end
+    while (seg_conn >= 0)
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    if (model.stat_dropped[RSN_NOSPACE] != nospace_before)
+      bench_fail("NOSPACE while four open PDUs filled staging exactly, so pages were lost before");
+    quad.push_back(19);
+    mux.set_active(quad);
+    add(19, h2c_capsule(19, 0, 0));
+    wait_conn_quiet(19);
+    repeat (200) @(posedge clk);
+    if (model.stat_dropped[RSN_NOSPACE] != nospace_before + 1)
+      bench_fail($sformatf("%0d NOSPACE drops for a new PDU with staging full of open PDUs, expected 1",
+                           model.stat_dropped[RSN_NOSPACE] - nospace_before));
+    for (int i = 0; i < 4; i++) begin
+      teardown(quad[i], 0);
+      wait_teardown(quad[i]);
+      discard_stream(quad[i]);
+      release_conn(quad[i]);
+    end
+    drain();
   endtask
 
   // CONFIG
@@ -2298,10 +3104,19 @@ module sailor_rxv_tb;
     mux.streams[10].plan.push_back(100 * 128);
     while (!(seg_conn == 10 && seg_first_taken))
       @(posedge clk);
+
+    // The west port pauses inside the segment, so the command cannot enter
+    // the stream, and STATUS.cmd_busy must read 1 until the segment goes on.
+    west_pause = 1;
     set_config(4096, 64, 1, 1);
     conn_command(10, CMD_CONFIGURE);
     if (seg_conn != 10)
       bench_fail("segment of connection 10 ended before the configure command completed");
+    repeat (40) @(posedge clk);
+    apb_read(REG_STATUS, value);
+    if (!value[1])
+      bench_fail($sformatf("STATUS reads %08h while a configure command waits for a segment boundary, cmd_busy 0", value));
+    west_pause = 0;
 
     // A state read right behind the command waits for the segment to end.
     start = cycle;
@@ -2309,6 +3124,10 @@ module sailor_rxv_tb;
     $display("state read behind the configure of connection 10: %0d cycles", cycle - start);
     if (value[7:0] != {model.conns[10].epoch, 2'b00, model.conns[10].valid, model.conns[10].enable})
       bench_fail($sformatf("CONN_STATE of connection 10 behind its configure reads %02h", value[7:0]));
+    repeat (4) @(posedge apb_clk);
+    apb_read(REG_STATUS, value);
+    if (value[1])
+      bench_fail($sformatf("STATUS reads %08h after the configure command entered the stream, cmd_busy 1", value));
 
     offset = xfer_offset[10];
     for (int k = 0; k < 4; k++)
@@ -2331,6 +3150,148 @@ module sailor_rxv_tb;
     apb_read(REG_STATUS, value);
     if (value[2])
       bench_fail("STATUS.td_busy still set after the teardown event");
+
+    configure_at_full_rate();
+    r2t_during_sweep();
+    issue_queue_across_teardown(1, 944, 80);
+  endtask
+
+  // Review P4: a configure command lowers the in-capsule limit of connection
+  // 1 while two-beat segments of connections 0 and 1 alternate at full rate.
+  // The command may hold the west port for a few cycles only, and the next
+  // capsules of connection 1 are checked against the new limit.
+  task automatic configure_at_full_rate();
+    int pair[$];
+    int length_before;
+    int released_before;
+    range_list(pair, 0, 2);
+    foreach (pair[i])
+      discard_stream(pair[i]);
+    mux.set_active(pair);
+    start_background(pair, 2000);
+    repeat (300) @(posedge clk);
+    set_config(256, 4096, 1, 1);
+    watch_stalls();
+    conn_command(1, CMD_CONFIGURE);
+    stall_watch = 0;
+    conn_icd[1] = 256;
+    $display("configure at full rate: tcp_ready low for %0d cycles with a beat on offer, longest run %0d",
+             stall_cycles, stall_longest);
+    if (stall_longest > 4)
+      bench_fail($sformatf("configure command held the west port for %0d cycles, expected at most 4", stall_longest));
+    apb_check(REG_CONN_ICD, 256);
+    check_conn_state(1);
+    length_before = drops_of[1][RSN_LENGTH];
+    released_before = east_pdus[1];
+    add(1, h2c_capsule(1, 257, 0));
+    add(1, h2c_capsule(1, 256, 0));
+    repeat (200) @(posedge clk);
+    stop_traffic();
+    drain();
+    if (drops_of[1][RSN_LENGTH] - length_before != 1)
+      bench_fail($sformatf("%0d LENGTH drops for a capsule over the new in-capsule limit, expected 1",
+                           drops_of[1][RSN_LENGTH] - length_before));
+    if (east_pdus[1] == released_before)
+      bench_fail("nothing of connection 1 released after its configure command");
+    set_config(4096, 4096, 1, 1);
+    conn_command(1, CMD_CONFIGURE);
+    conn_icd[1] = 4096;
+  endtask
+
+  // Review P5: connection 0 holds credit on 64 tags and is torn down while
+  // two-beat PDUs of connection 2 arrive at full rate. An R2T of connection 1
+  // offered as the sweep starts must be taken long before the sweep ends, and
+  // a PDU on its tag sent 20 cycles after the offer is admitted.
+  task automatic r2t_during_sweep();
+    int load[$];
+    int pair[$];
+    longint offered;
+    longint waited;
+    pdu_rec probe;
+    range_list(load, 2, 1);
+    range_list(pair, 1, 2);
+    for (int t = 0; t < 64; t++)
+      issue_r2t(0, 320 + t, 16'h3000 + 16'(t), 0, 4096);
+    wait_r2t_idle();
+    discard_stream(2);
+    mux.set_active(pair);
+    start_background(load, 2000);
+    repeat (300) @(posedge clk);
+    teardown(0, 0);
+    offered = cycle;
+    issue_r2t(1, 100, 16'h0100, 0, 96);
+    while (credit_taken[100] < 0)
+      @(posedge clk);
+    waited = credit_taken[100] - offered;
+    $display("FIGURE r2t_sweep_wait %0d", waited);
+    if (waited > 15)
+      bench_fail($sformatf("R2T offered as the sweep started waited %0d cycles", waited));
+    if (!td_pending[0])
+      bench_fail("teardown event came before the R2T offered at the start of its sweep was taken");
+    while (cycle < offered + 20)
+      @(posedge clk);
+    append(1, build_h2c(rng, 16'h0100, 100, 0, 96, conn_hd[1], conn_dd[1], 0, 1));
+    wait_conn_quiet(1);
+    wait_teardown(0);
+    stop_traffic();
+    drain();
+    probe = find_pdu(1, 100, 0);
+    if (probe == null || !probe.dma_done)
+      bench_fail("PDU on the tag of the R2T taken during the sweep was not released");
+    discard_stream(0);
+    conn_command(0, CMD_OPEN);
+  endtask
+
+  // Review M1: R2Ts of a connection are offered in every cycle around the
+  // arrival of its TEARDOWN write, so some are taken before the epoch
+  // advance and some after it. Fifteen more teardowns bring the epoch back
+  // to its first value, and none of those credits may admit a PDU then.
+  task automatic issue_queue_across_teardown(int conn, int first_tag, int count);
+    bit [3:0] first_epoch;
+    int refused_before;
+    int east_before;
+    bit [31:0] value;
+    if (!model.conns[conn].is_open())
+      conn_command(conn, CMD_OPEN);
+    discard_stream(conn);
+    first_epoch = model.conns[conn].epoch;
+    model.r2t_in_teardown = 1;
+    td_start[conn] = -1;
+    fork
+      teardown(conn, 0);
+      begin
+        while (td_start[conn] < 0)
+          @(posedge clk);
+        for (int k = 0; k < count; k++) begin
+          issue_r2t(conn, first_tag + k, 16'h0000, 0, 4096);
+          @(posedge clk);
+        end
+      end
+    join
+    wait_r2t_idle();
+    wait_teardown(conn);
+    model.r2t_in_teardown = 0;
+    for (int round = 1; round < 16; round++) begin
+      conn_command(conn, CMD_OPEN);
+      teardown(conn, 0);
+      wait_teardown(conn);
+    end
+    conn_command(conn, CMD_OPEN);
+    apb_write(REG_CONN_SEL, 32'(conn));
+    apb_read(REG_CONN_STATE, value);
+    if (value[7:4] != first_epoch)
+      bench_fail($sformatf("epoch of connection %0d is %0d after 16 teardowns, expected %0d", conn, value[7:4], first_epoch));
+    refused_before = drops_of[conn][RSN_TAG];
+    east_before = east_beats_of[conn];
+    for (int k = 0; k < count; k++)
+      append(conn, build_h2c(rng, 16'h0000, 16'(first_tag + k), 0, 96, conn_hd[conn], conn_dd[conn]));
+    wait_west_idle();
+    drain();
+    if (drops_of[conn][RSN_TAG] - refused_before != count)
+      bench_fail($sformatf("%0d of %0d PDUs on credits offered around a teardown refused for TAG after the epoch wrapped",
+                           drops_of[conn][RSN_TAG] - refused_before, count));
+    if (east_beats_of[conn] != east_before)
+      bench_fail("payload released on a credit offered around a teardown, after the epoch wrapped");
   endtask
 
   // CAPSULE
@@ -2498,11 +3459,13 @@ module sailor_rxv_tb;
     // cycles each run may take before the watchdog ends it
     case (test_name)
       "workload":     budget = 60000;
-      "teardown":     budget = 90000;
+      "teardown":     budget = 150000;
       "backpressure": budget = 60000;
-      "overflow":     budget = 80000;
+      "overflow":     budget = 150000;
       "random":       budget = 60000;
-      "config":       budget = 50000;
+      "config":       budget = 100000;
+      "core_reset":   budget = 100000;
+      "resume":       budget = 60000;
       default:        budget = 40000;
     endcase
     fork
