@@ -285,16 +285,17 @@ up at that moment, and the outcome is worked out there: released, dropped with
 an event, a termination request, or dropped without an event after a framing
 fault. Every retired PDU goes to staging with its outcome and drop reason.
 
-The epoch is only 4 bits wide, so a PDU that waits in the tracker through 16
-teardowns of its connection would find the epoch back at its own value. To
-avoid that, the tracker registers every epoch advance (``td_flag`` and its
-connection) and compares it in the next cycle with the connection of every
-entry and of a record taken in that cycle. A match sets a fenced mark, which
-moves with its entry and goes into the release register at retirement, where it
-drops the PDU as FENCED like a changed epoch. Every record of that connection
-that is in the tracker then began before the advance, because the advance
-clears state-valid and the connection completes no new PDU until it is opened
-again.
+The epoch is only 4 bits wide, so a PDU that waits through 16 teardowns of its
+connection would find the epoch back at its own value. To avoid that, the
+tracker registers every epoch advance (``td_flag`` and its connection) and
+compares it in the next cycle with the connection of every entry and of a
+record taken in that cycle. A match sets a fenced mark, which moves with its
+entry and goes into the release register at retirement, where it drops the PDU
+as FENCED like a changed epoch. The release register is compared too while it
+waits for staging, and a match there turns its outcome into a FENCED drop
+before staging takes it. Every record of that connection that is in the
+tracker then began before the advance, because the advance clears state-valid
+and the connection completes no new PDU until it is opened again.
 
 Staging raises the PDU events and keeps the released and dropped counts, so that
 events and beats leave in one order. A PDU without beats passes the beat stage
@@ -305,9 +306,19 @@ when it leaves the beat stage.
 A release whose epoch changes after retirement but before its first beat has
 left is dropped whole as FENCED, with its event. One that has started is cut as
 the interface note describes: the beat on offer completes and an abort beat
-ends it. A capsule whose SQE has gone to the capsule port completes it and
-loses its data. The epochs of the release in the beat stage and of the one
-being consumed are looked up from registers in every cycle.
+ends it. A capsule whose SQE has gone to the capsule port completes it. If none
+of its data has reached the east port, the data is dropped without a beat.
+Once the first data beat has been loaded into the east port, the data is cut
+like H2C data, with the abort beat.
+
+The epochs of the release in the beat stage and of the one being consumed are
+looked up from registers in every cycle, and a difference marks the release's
+place in the release table. Releases further back are not looked up, so
+staging keeps its own registered copy of each epoch advance and marks every
+place of that connection, and a release taken from the tracker in that cycle.
+A marked release is cut in the same way as one whose epoch has changed, so a
+release that waits behind a held east port through 16 teardowns is still
+dropped.
 
 Teardown
 --------
@@ -359,6 +370,33 @@ middle band          ingress and digest, staging slots, admission near the
                      credit pairs, tracker, release, east output registers
 southeast corner     APB registers, crossing, flags and epochs, sweep
 ===================  ==========================================================
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass onward, and later changes need a
+reason from a report, a review or a failing test. The netlist came out at about
+three times the planned cell count (see the README), so the frozen outline is
+larger than the 350 x 220 um planned above. It stays at 52% starting
+utilization and close to 1.6:1.
+
+=====================  ==============================
+item                   frozen value
+=====================  ==============================
+core                   405.702 x 253.800 um, 102,967.2 um2
+die                    407.862 x 255.960 um, 104,396.4 um2
+core to die margin     1.08 um (four rows) on each side
+utilization, routed    58.95% (cells, taps and macros over the core)
+=====================  ==============================
+
+Pins stay where the floorplan puts them: ``tcp_`` on the west edge, ``dma_``
+on the east edge, ``cap_``, ``evt_`` and then ``r2t_`` (above the credit
+pairs) from west to east along the north edge, ``apb_``, ``rst_n`` and
+``scan_en`` in the east half of the south edge, and ``clk`` on M7, 6 um from
+the northeast corner. The south edge is cut into 16 equal slots, one per scan
+chain from west to east, with the chain's input in the west half of its slot
+and its output in the east half. Horizontal pins use M4 and M6, vertical
+pins M5 and M7.
 
 Test
 ----

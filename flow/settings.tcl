@@ -33,7 +33,7 @@ set mode_sdc(shift) {constraints/shift.sdc constraints/all_modes.sdc}
 
 # FLOORPLAN
 set core_utilization 0.52          ;# standard cells and macros over the core
-set frozen_core {}                 ;# core width and height in um once the RTL is frozen
+set frozen_core {405.702 253.800}  ;# core width and height in um, fixed at RTL freeze
 set utilization_growth 0.10        ;# scan, taps and repair allowed on top until routing
 set core_aspect 1.6                ;# width over height
 set core_margin 1.08               ;# die edge to core, four rows

@@ -82,7 +82,7 @@ if {$cells == 0 || $macros == 0 || $core_area <= 0} {
 }
 
 # FROZEN OUTLINE
-# The outline is frozen as goals on the die and core figures in the limits file. Each bound that such a
+# The outline is frozen as goals on the die and core figures of the sign-off configuration. Each bound that such a
 # goal gives is held to within a thousandth of a micron, or a tenth of a square micron for an area.
 set goals {}
 set table ""
