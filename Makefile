@@ -161,7 +161,7 @@ SIGNOFF_CONFIG := signoff/sailor_rxv.toml
 ci: ci-signoff ci-flow equivalence check-floorplan-fails check-flow-fails ci-early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci-early: $(FLOW)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place.def --out $(BUILD)/signoff/early
