@@ -16,6 +16,8 @@ set die [$block getDieArea]
 set checks 0
 set failures 0
 
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+
 proc um {value} {
   expr {$value / double($::dbu)}
 }
@@ -101,9 +103,10 @@ foreach macro $macros {
   }
   set pins_mean [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x])}]
   set faces [expr {$pins_mean > ([$box xMin] + [$box xMax]) / 2 ? "east" : "west"}]
-  if {[$box yMin] == [$core yMin]} {
+  # A row may stand up to one M4 pitch inside its core edge, at the height where the SRAM pins meet the M4 tracks.
+  if {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $m4_pitch} {
     lappend rows(south) [list [$box xMin] $macro $faces]
-  } elseif {[$box yMax] == [$core yMax]} {
+  } elseif {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < $m4_pitch} {
     lappend rows(north) [list [$box xMin] $macro $faces]
   } else {
     lappend faults "[$macro getName] is flush with neither the north nor the south core edge"
