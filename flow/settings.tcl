@@ -70,7 +70,7 @@ set m5_strap {0.12 0.072 0.300}    ;# width, spacing, offset
 set m6_strap {0.288 0.096 0.513}
 set mesh_pitch 21.6
 set m8_mesh {1.6 2.0 2.0}
-set m9_mesh {1.6 2.0 12.8}
+set m9_mesh {0.6 2.0 12.8}        ;# no wider than M7 may be, since the M6 straps rise to M9 through M7 pads of its width
 set m6_m9_cut_pitch {0.34 0.114}   ;# V6 cuts 45 nm apart, V8 cuts at 0.114
 set m8_m9_cut_pitch {0.114 0.114}
 set m8_resistance 8.4e-3
