@@ -386,7 +386,7 @@ item                   frozen value
 core                   405.702 x 253.800 um, 102,967.2 um2
 die                    407.862 x 255.960 um, 104,396.4 um2
 core to die margin     1.08 um (four rows) on each side
-utilization, routed    58.95% (cells, taps and macros over the core)
+utilization, routed    58.62% (cells, taps and macros over the core, run 007)
 =====================  ==============================
 
 Pins stay where the floorplan puts them: ``tcp_`` on the west edge, ``dma_``

@@ -3,7 +3,10 @@ Runs
 
 One row for each run that reached a stage worth recording. Timing is at SS with 5% OCV and
 30 ps setup uncertainty; before the clock tree, clocks are ideal and wires are estimated from
-placement. Area is standard-cell area from synthesis, macros excluded.
+placement. Routed runs give the sign-off command's own figures, on its extraction, with hold at
+FF. Area is standard-cell area from synthesis, macros excluded. The sign-off command writes the
+figures of a whole run to ``signoff.csv`` (``make signoff-run``, with ``--record``); the file
+holds run 005.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +77,36 @@ placement. Area is standard-cell area from synthesis, macros excluded.
      - 142,850
      - 22,216
      - ``004-ingress-split.rst``
+   * - 005
+     - c46986a
+     - routed, GDS, whole sign-off run
+     - +8.8
+     - 0
+     - +14.5 (FF)
+     - none past the adjustments
+     - 0 router; 203 DRC (M7.W.2)
+     - 147,237
+     - 21,955
+     - ``005-first-routed.rst``
+   * - 006
+     - 7e21bf2 (frozen)
+     - routed, GDS, whole sign-off run
+     - +28.3 (flow)
+     - 0
+     - +14.2 (FF, flow)
+     - none past the adjustments
+     - 0 router; not judged
+     - 145,888
+     - 21,869
+     - ``006-frozen.rst``
+   * - 007
+     - 5fad358 (frozen)
+     - routed, GDS, sign-off in part
+     - @@007_SETUP@@
+     - @@007_TNS@@
+     - @@007_HOLD@@
+     - none past the adjustments
+     - 0 router; no M7.W.2 in 66 windows
+     - 145,888
+     - 21,869
+     - ``006-frozen.rst``
