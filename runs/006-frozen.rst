@@ -43,4 +43,20 @@ ir with 1.66% of drop on VDD and 1.54% on VSS (limit 3%), with the narrower M9 s
 was stopped for time after 66 of 214 windows; those held no M7.W.2 marker, where 118 of the
 same 214 windows held one in run 005.
 
-@@007_PARTS@@
+A second part, ``--only slack,electrical,parasitics,corners,equiv,rtl -j 6``, passed every
+check in 43 minutes. A third part (placement, macros, grid, power, ir, routing, lvs) passed
+placement, macros and grid and was then stopped, since it held 17 GB while the second ran.
+
+=====================================  =======================
+figure, sign-off's extraction          run 007
+=====================================  =======================
+setup, func, SS / TT / FF (ps)         +53.5 / +145.2 / +191.8
+hold, func, SS / TT / FF (ps)          +34.4 / +22.0 / +8.8
+setup, shift, SS (ps)                  +465.4
+hold, shift, FF (ps)                   +8.8
+IR drop, VDD / VSS                     1.66% / 1.54%
+=====================================  =======================
+
+Not judged on run 007's layout: drc in full, lvs, routing, power, clocks, sdc, constrained,
+exceptions, gatesim and the function checks. The function checks passed in CI on 7e21bf2,
+whose RTL and testbench run 007 shares, and the others passed in run 005.

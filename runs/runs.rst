@@ -102,9 +102,9 @@ holds run 005.
    * - 007
      - 5fad358 (frozen)
      - routed, GDS, sign-off in part
-     - @@007_SETUP@@
-     - @@007_TNS@@
-     - @@007_HOLD@@
+     - +53.5
+     - 0
+     - +8.8 (FF)
      - none past the adjustments
      - 0 router; no M7.W.2 in 66 windows
      - 145,888
