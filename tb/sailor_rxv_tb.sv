@@ -645,7 +645,7 @@ module sailor_rxv_tb;
     if (!finished && model.errors + bench_errors > 200) begin
       finished = 1;
       $display("BENCH FAIL more than 200 errors in test %s", test_name);
-      $finish;
+      $fatal(1, "test %s failed", test_name);
     end
 
     // inputs taken this cycle
@@ -1024,12 +1024,14 @@ module sailor_rxv_tb;
       $display("FIGURE teardown_cycles %0d", td_max_cycles);
     total = model.errors + bench_errors;
     finished = 1;
+    // A failed run ends in $fatal to give the simulator a non-zero exit code.
     if (total != 0) begin
       $display("BENCH FAIL %0d errors in test %s", total, test_name);
+      $fatal(1, "test %s failed", test_name);
     end else begin
       $display("BENCH PASS");
+      $finish;
     end
-    $finish;
   endtask
 
   // TESTS
@@ -1728,7 +1730,7 @@ module sailor_rxv_tb;
     // must still take three 16 KB PDUs at once
     for (int i = 0; i < 20; i++) begin
       int c;
-      c = 32 + i;
+      c = 36 + i;
       start_transfer(c, 512 + i, 4000);
       append_h2c(c, 4000);
       mux.streams[c].plan.push_back(2048);
@@ -3474,7 +3476,7 @@ module sailor_rxv_tb;
         if (!finished) begin
           $display("ERROR watchdog: test %s still running after %0d cycles", test_name, budget);
           $display("BENCH FAIL");
-          $finish;
+          $fatal(1, "test %s timed out", test_name);
         end
       end
     join_none
@@ -3498,7 +3500,7 @@ module sailor_rxv_tb;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
-        $finish;
+        $fatal(1, "no test %s", test_name);
       end
     endcase
     end_run();
