@@ -133,11 +133,14 @@ set regions [expr {2 * $strips}]
 
 # TRUNK
 # One stage takes the clock from the pin down to the band, and the trunk then runs west along the
-# band to the middle of the last strip in stages of at most one trunk step. The points are the
+# band to the middle of the westmost strip that it serves, in stages of at most one trunk step. The points are the
 # corners and ends of its wires, and every point but the last holds a buffer.
 set root_x [expr {min(max($pin_x, $core_x0 + 2.0), $core_x1 - 2.0)}]
 set root_y [expr {min($pin_y, $core_y1 - 1.0)}]
 set west_x [expr {$core_x0 + 0.5 * $strip_width}]
+if {$clock_express_x > $core_x0} {
+  set west_x [expr {max($west_x, $clock_express_x + 0.5 * $strip_width)}]
+}
 set points [list [list $root_x $root_y] [list $root_x $band_y]]
 set pieces [expr {max(1, int(ceil(($root_x - $west_x) / $clock_trunk_step)))}]
 for {set piece 1} {$piece <= $pieces} {incr piece} {
@@ -154,6 +157,28 @@ foreach point [lrange $points 0 end-1] {
   incr index
 }
 
+# EXPRESS LINE
+# The strips west of clock_express_x are fed by a second line from the corner below the pin, which
+# carries no taps on its way and so is faster than the trunk. It ends in a short trunk of its own.
+set express_points {}
+if {$clock_express_x > $core_x0} {
+  set express_start [expr {$root_x - 1.0}]
+  set express_end [expr {min($express_start, $clock_express_x)}]
+  set pieces [expr {max(1, int(ceil(($express_start - $express_end) / $clock_trunk_step)))}]
+  for {set piece 0} {$piece <= $pieces} {incr piece} {
+    lappend express_points [list [expr {$express_start - ($express_start - $express_end) * $piece / $pieces}] [expr {$band_y + 2.0}]]
+  }
+  set input [lindex $trunk_nets 1]
+  set express_nets {}
+  foreach point $express_points index [lsearch -all $express_points *] {
+    set net [odb::dbNet_create $block "clk_express_$index"]
+    add_buffer $clock_trunk_buffer "clk_express_buffer_$index" $input $net {*}$point
+    lappend express_nets $net
+    lappend trunk_nets $net
+    set input $net
+  }
+}
+
 # TAPS
 # Both regions of a strip tap the trunk wire that passes the middle of the strip.
 set tap_nets {}
@@ -167,12 +192,16 @@ for {set region 0} {$region < $regions} {incr region} {
       break
     }
   }
+  set feed [lindex $trunk_nets [expr {$segment + 1}]]
+  if {[llength $express_points] && $x < $clock_express_x} {
+    set feed [lindex $express_nets end]
+  }
   set net [odb::dbNet_create $block "clk_tap_$region"]
   set y [expr {$band_y + ($region % 2 ? 1.0 : -1.0)}]
-  lappend tap_buffers [add_buffer $clock_tap_buffer "clk_tap_buffer_$region" [lindex $trunk_nets [expr {$segment + 1}]] $net $x $y]
+  lappend tap_buffers [add_buffer $clock_tap_buffer "clk_tap_buffer_$region" $feed $net $x $y]
   lappend tap_nets $net
 }
-puts "Clock trunk: [expr {[llength $points] - 1}] buffers, $regions taps, band at [format %.1f $band_y] um"
+puts "Clock trunk: [expr {[llength $points] - 1}] buffers, express line: [llength $express_points] buffers, $regions taps, band at [format %.1f $band_y] um"
 
 # CLOCK GATE COPIES
 # A gate's registers are grouped by region and cut into groups of at most clock_gate_fanout by
@@ -291,7 +320,9 @@ clock_tree_synthesis {*}$cts_options -clk_nets [lmap net $roots {$net getName}]
 
 # TAP MATCHING
 # Taps nearer the pin get delay cells ahead of their buffer until the latest arrival of each region
-# meets that of the regions without delay cells, whose latest arrival sets the insertion delay.
+# meets that of the regions without delay cells, whose latest arrival sets the insertion delay. A
+# region takes only as many whole cells as its shortfall holds, so that matching raises the
+# insertion delay by no more than the error in one cell's measured delay.
 # The first cell, which the trunk drives, is of the tap buffer's own kind, so that the trunk's load
 # stays as it was. The delay of one cell is learnt region by region.
 set region_pins [lmap net $tap_nets {registers_below $net}]
@@ -312,7 +343,7 @@ for {set round 0} {$round < 8} {incr round} {
   set before {}
   for {set region 0} {$region < $regions} {incr region} {
     set short [expr {$target - [lindex $latest $region]}]
-    set count [expr {int(($short + $clock_tap_tolerance) / [lindex $unit $region])}]
+    set count [expr {int($short / [lindex $unit $region])}]
     if {$short <= $clock_tap_tolerance || !$count || ![llength [lindex $region_pins $region]]} {
       continue
     }

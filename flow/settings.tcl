@@ -110,15 +110,16 @@ set place_seed 1
 set core_clock clk
 set clock_wire_layer M5            ;# clock wires below the trunk are estimated as M5
 set clock_trunk_layers M6-M7
-set clock_trunk_rule {2 2}         ;# trunk width and spacing, times the layer's own
+set clock_trunk_rule {1 2}         ;# width and spacing, times the layer's; the router keeps no wider rule
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_macro_buffer BUFx6f_ASAP7_75t_SL
-set clock_tap_pitch 100.0          ;# width of the core strip that one pair of taps serves
+set clock_tap_pitch 50.0           ;# width of the core strip that one pair of taps serves
 set clock_trunk_step 200.0         ;# longest trunk wire between two buffers
+set clock_express_x 100.0          ;# strips west of this are fed by the express line
 set clock_max_slew 55              ;# at SS, inside the sign-off limit at typical
 set clock_max_skew 30
 set clock_tap_tolerance 6          ;# taps are matched to within this
