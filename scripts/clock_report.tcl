@@ -4,7 +4,7 @@ if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
 }
 
 # TIMING
-# Arrivals are late ones at the slow corner, derates included. A routed database is read with the
+# Arrivals are late ones at the slow corner. A routed database is read with the
 # wires that the final stage extracted; before routing, clock wires are estimated as in the clock
 # tree stage. The port budgets stay against the ideal clock, since they move no clock arrival.
 set_propagated_clock [all_clocks]
@@ -40,42 +40,56 @@ proc kind_of {master} {
 }
 
 # INSERTION DELAY AND SKEW
-# Each clock is measured over its flops and its SRAM clock pins, and over both together.
+# Each clock is measured over its flops and its SRAM clock pins, and over both together. The targets
+# hold at SS without the 5% OCV derate, the basis on which the design review budgets the trunk
+# (its clock row); the derated arrivals are reported beside them with the suffix _derated.
 foreach cell [all_registers -cells] {
   set register([[sta::sta_to_db_inst $cell] getName]) 1
 }
 if {![llength [all_clocks]]} {
   fail "no clock"
 }
+
+proc measure {suffix} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set groups [dict create flops {} srams {}]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || ![string is double $arrival]} {
+        fail "$name: no arrival at [get_full_name $pin]"
+        continue
+      }
+      set macro [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      dict lappend groups [expr {[$macro isBlock] ? "srams" : "flops"}] $arrival
+    }
+    dict set groups all [concat [dict get $groups flops] [dict get $groups srams]]
+    foreach group {flops srams all} {
+      set arrivals [dict get $groups $group]
+      if {![llength $arrivals]} {
+        if {$group ne "srams" || $name eq $::core_clock} {
+          fail "$name: no $group to measure"
+        }
+        continue
+      }
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      set prefix ${name}_${group}
+      figure ${prefix}_sinks$suffix [llength $arrivals]
+      figure ${prefix}_insertion${suffix}_ps [format %.1f $latest]
+      figure ${prefix}_earliest${suffix}_ps [format %.1f $earliest]
+      figure ${prefix}_mean${suffix}_ps [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+      figure ${prefix}_skew${suffix}_ps [format %.1f [expr {$latest - $earliest}]]
+    }
+  }
+}
+
+measure _derated
+unset_timing_derate
+measure ""
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set groups [dict create flops {} srams {}]
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || ![string is double $arrival]} {
-      fail "$name: no arrival at [get_full_name $pin]"
-      continue
-    }
-    set macro [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    dict lappend groups [expr {[$macro isBlock] ? "srams" : "flops"}] $arrival
-  }
-  dict set groups all [concat [dict get $groups flops] [dict get $groups srams]]
-  foreach group {flops srams all} {
-    set arrivals [dict get $groups $group]
-    if {![llength $arrivals]} {
-      if {$group ne "srams" || $name eq $core_clock} {
-        fail "$name: no $group to measure"
-      }
-      continue
-    }
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    figure ${name}_${group}_sinks [llength $arrivals]
-    figure ${name}_${group}_insertion_ps [format %.1f $latest]
-    figure ${name}_${group}_earliest_ps [format %.1f $earliest]
-    figure ${name}_${group}_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
-    figure ${name}_${group}_skew_ps [format %.1f [expr {$latest - $earliest}]]
-  }
 
   # Clock cells are counted from the port down to the registers.
   set buffers 0
