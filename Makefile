@@ -154,11 +154,29 @@ check-floorplan-fails: $(FLOW)/detail_place.odb
 
 
 # CONTINUOUS INTEGRATION
-# The sign-off command judges the lock, the design description and the testbench, then the placed
-# design's constraints and taps; the flow's own checks and the equivalence proof run between.
+# The sign-off command judges the lock, the design description and the testbench while the flow
+# runs up to placement, and then the placed design's constraints and taps while the flow's own
+# checks and the equivalence proof run. Each part keeps its own log, shown when all have ended,
+# and CI fails if any part failed.
 SIGNOFF_CONFIG := signoff/sailor_rxv.toml
-.PHONY: ci ci-signoff ci-early model
-ci: ci-signoff ci-flow equivalence check-floorplan-fails check-flow-fails ci-early
+.PHONY: ci ci-layout ci-signoff ci-early model
+ci:
+	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory ci-signoff > $(BUILD)/ci/signoff.log 2>&1 & checks=$$!; \
+	  $(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	  wait $$checks; signoff=$$?; \
+	  echo "== sign-off of the sources"; cat $(BUILD)/ci/signoff.log; \
+	  echo "CI: layout part exit $$layout, sign-off part exit $$signoff"; \
+	  [ $$layout -eq 0 ] && [ $$signoff -eq 0 ]
+
+# The early run is started straight from the recipe, not by a second make, so that no two makes
+# rewrite the same stamps at once.
+ci-layout: $(FLOW)/detail_place.odb
+	@signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place.def --out $(BUILD)/signoff/early > $(BUILD)/ci/early.log 2>&1 & early=$$!; \
+	  $(MAKE) --no-print-directory ci-flow equivalence check-floorplan-fails check-flow-fails; status=$$?; \
+	  wait $$early; early_status=$$?; \
+	  echo "== early sign-off of the placed design"; cat $(BUILD)/ci/early.log; \
+	  [ $$status -eq 0 ] && [ $$early_status -eq 0 ]
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
