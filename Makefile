@@ -218,7 +218,7 @@ $(FLOW)/cts.png: $(FLOW)/cts.odb scripts/clock_picture.tcl
 # The whole sign-off run on the routed layout, then the project's own checks, each of which must
 # also fail on its planted fault. Every step runs, and the target fails if any of them did.
 include scripts/signoff.mk
-SIGNOFF_CORES ?= 2
+SIGNOFF_CORES ?= 6
 OWN_CHECKS := clock-report slvt-share utilization four-state-simulation scan-shift-simulation
 OWN_FAULTS := clock-report-fails slvt-share-fails utilization-fails four-state-simulation-fails scan-shift-simulation-fails
 .PHONY: signoff signoff-run own-checks layout-picture
