@@ -109,7 +109,9 @@ ready paths of R9 meet after routing in run 005.
      - The tree is rooted at the pin with a trunk toward the southwest and
        matched taps; SLVT clock buffers are allowed.
      - clock trunk trial on the placed design (``runs/cts-trial.rst``):
-       334 ps insertion, 43 ps skew
+       334 ps insertion, 43 ps skew; on the routed layout of run 009, with an
+       express line to the west strips, 345.8 ps insertion and 41.9 ps skew
+       at SS without derate (``make clock-report``, ``runs/009-express-clock.rst``)
    * - S1
      - Two-beat PDUs on tags A, B, A back to back: the third PDU reads A from
        the macro before A's update has been written back, or finds B in the

@@ -347,7 +347,18 @@ a buffered trunk on M6 and M7 toward the southwest and matched taps for the
 regions nearer the pin. The SRAM clock pins hang on the register tree and are
 balanced with the flip-flops. The targets are insertion delay at most 350 ps
 from the pin and skew at most 80 ps over flip-flops and SRAM clock pins
-together. ``apb_clk`` enters on the south edge and has its own small tree.
+together, at SS without the OCV derate of the timing checks (the design
+review's budget for the trunk is on that basis). ``apb_clk`` enters on the
+south edge and has its own small tree.
+
+As built, the trunk drops from the pin to the middle band and runs west along
+it. The core is cut into strips 50 um wide, and each strip has a tap on either
+side of the band, 16 taps in all, each with its own tree. The two westmost
+strips, the farthest from the pin, are fed by an express line: a second chain
+of buffers from the corner below the pin that carries no taps on its way. Taps
+nearer the pin get delay cells until their latest arrival meets that of the
+farthest regions. The trunk has double spacing at the layer's own width, since
+the router keeps no wider rule on M2 to M7.
 
 Floorplan
 ---------

@@ -1,5 +1,5 @@
 008: ``make signoff`` from a clean checkout
-==========================================
+===========================================
 
 Run 008 is ``make signoff SIGNOFF_CORES=3`` on a fresh clone of commit d39b527 with an empty
 build folder, as one command: synthesis, the flow to the routed database, the GDS merge, the
@@ -11,36 +11,35 @@ The whole sign-off run did not finish. At three jobs it gave DRC about one job a
 DRC had covered 49 of its 214 windows after 2.5 hours; at that rate it needed about ten more
 hours. We stopped it after 3 hours 22 minutes, with these results:
 
-==============  ======  =========================================================
-check           result  note
-==============  ======  =========================================================
+==============  ========  =========================================================
+check           result    note
+==============  ========  =========================================================
 lock            pass
 size            pass
 design          pass
-structure       pass    16 unread inputs, all listed
+structure       pass      16 unread inputs, all listed
 placement       pass
 grid            pass
 crossings       pass
-lvs             pass    metal and vias traced to the cells' pins; the kit has no
-                        LVS deck, so no device was extracted
+lvs             pass      metal and vias traced to the cells' pins; the kit has no
+                          LVS deck, so no device was extracted
 coverage        pass
-bench           pass    every run on the RTL
-equiv           pass    with scan_en at 0
-rtl             pass    with scan_en at 0
+bench           pass      every run on the RTL
+equiv           pass      with scan_en at 0
+rtl             pass      with scan_en at 0
 macros          pass
 electrical      pass
 parasitics      pass
-slack           pass    36 of 36 items, both modes, three corners
+slack           pass      36 of 36 items, both modes, three corners
 corners         pass
-power           pass    estimate: SRAM power from its stated 3 mW
-ir              pass    estimate, same basis
-drc             stopped 49 of 214 windows done
+power           pass      estimate: SRAM power from its stated 3 mW
+ir              pass      estimate, same basis
+drc             stopped   49 of 214 windows done
 routing         stopped
-clocks          stopped in its audit at SS
-mutants         not reached
-gatesim         not reached
-sdc, constrained, exceptions, levels, goals, faults, record: not reached
-==============  ======  =========================================================
+clocks          stopped   in its audit at SS
+==============  ========  =========================================================
+
+Mutants, gatesim, sdc, constrained, exceptions, levels, goals, faults and record were not reached.
 
 The figures of a check are written only at the end of a whole run, so this run adds no new
 figures to run 007's; its value is the checks that run 007 had not reached (structure, crossings,

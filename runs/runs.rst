@@ -90,7 +90,7 @@ holds run 005.
      - ``005-first-routed.rst``
    * - 006
      - 7e21bf2 (frozen)
-     - routed, GDS, whole sign-off run
+     - routed, GDS; whole sign-off run stopped for memory
      - +28.3 (flow)
      - 0
      - +14.2 (FF, flow)
@@ -110,3 +110,25 @@ holds run 005.
      - 145,888
      - 21,869
      - ``006-frozen.rst``
+   * - 008
+     - d39b527 (frozen)
+     - ``make signoff`` from a clean checkout; whole run stopped for time
+     - as run 007
+     - 0
+     - as run 007
+     - none past the adjustments
+     - 0 router; DRC stopped at 49 of 214 windows
+     - 145,888
+     - 21,869
+     - ``008-make-signoff.rst``
+   * - 009
+     - 0aedbf2 (frozen)
+     - routed, GDS, sign-off in part
+     - +48.8
+     - 0
+     - +8.6 (FF)
+     - none past the adjustments
+     - 0 router; 0 DRC in the 214 windows drawn
+     - 145,888
+     - 21,869
+     - ``009-express-clock.rst``
