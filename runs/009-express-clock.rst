@@ -106,7 +106,8 @@ checks                                                                jobs  time
 drc                                                                   10    46 min       0 markers
 structure, crossings, placement, grid, macros, lvs, equiv, rtl        3     22 min       all passed
 power, ir (in the same part)                                          3     61 min       all passed
-clocks, routing                                                       2     over 2 h     not ended
+routing (one part with clocks)                                        2     134 min      all passed
+clocks (the same part)                                                2     over 2.5 h   not ended
 sdc, constrained, exceptions, gatesim                                 3     over 40 min  not ended
 ====================================================================  ====  ===========  ==========
 
@@ -119,8 +120,11 @@ Power on the workload run at SS is 187.2 mW, of which the SRAMs' stated 3 mW eac
 and static IR drop is 1.56% on VDD and 1.51% on VSS against 3%; both are estimates, since they
 rest on the SRAM's stated power.
 
-Not judged on run 009's layout: clocks, routing, gatesim, sdc, constrained and exceptions,
+The routing check notes that nets with a non-default rule were held to the LEF's spacing, not
+to the rule's.
+
+Not judged on run 009's layout: clocks, gatesim, sdc, constrained and exceptions,
 whose parts had not ended when this record was written, and the checks that only a whole run
 makes (levels, goals, faults, record). The testbench, coverage and mutants judge the sources,
-which CI judged on 0aedbf2. On run 007's layout, run 005 passed gatesim, routing, clocks and the
+which CI judged on 0aedbf2. On the layout before freeze, run 005 passed gatesim, clocks and the
 constraint checks.
