@@ -108,7 +108,8 @@ structure, crossings, placement, grid, macros, lvs, equiv, rtl        3     22 m
 power, ir (in the same part)                                          3     61 min       all passed
 routing (one part with clocks)                                        2     134 min      all passed
 clocks (the same part)                                                2     over 2.5 h   not ended
-sdc, constrained, exceptions, gatesim                                 3     over 40 min  not ended
+gatesim (one part with the next)                                      3     80 min       all passed
+sdc, constrained, exceptions (the same part)                          3     over 80 min  not ended
 ====================================================================  ====  ===========  ==========
 
 The DRC deck ran 258 rules on 214 of the die's 1,066 windows, the draw that the command makes,
@@ -123,8 +124,11 @@ rest on the SRAM's stated power.
 The routing check notes that nets with a non-default rule were held to the LEF's spacing, not
 to the rule's.
 
-Not judged on run 009's layout: clocks, gatesim, sdc, constrained and exceptions,
+The gatesim check ran every bench run on the synthesized and the final netlists, from random
+and all-ones starts, and all passed.
+
+Not judged on run 009's layout: clocks, sdc, constrained and exceptions,
 whose parts had not ended when this record was written, and the checks that only a whole run
 makes (levels, goals, faults, record). The testbench, coverage and mutants judge the sources,
-which CI judged on 0aedbf2. On the layout before freeze, run 005 passed gatesim, clocks and the
-constraint checks.
+which CI judged on 0aedbf2. On the layout before freeze, run 005 passed clocks and the constraint
+checks.
