@@ -107,9 +107,9 @@ drc                                                                   10    46 m
 structure, crossings, placement, grid, macros, lvs, equiv, rtl        3     22 min       all passed
 power, ir (in the same part)                                          3     61 min       all passed
 routing (one part with clocks)                                        2     134 min      all passed
-clocks (the same part)                                                2     over 2.5 h   not ended
+clocks (the same part)                                                2     3 h 5 min    stopped
 gatesim (one part with the next)                                      3     80 min       all passed
-sdc, constrained, exceptions (the same part)                          3     over 80 min  not ended
+sdc, constrained, exceptions (the same part)                          3     92 min       stopped
 ====================================================================  ====  ===========  ==========
 
 The DRC deck ran 258 rules on 214 of the die's 1,066 windows, the draw that the command makes,
@@ -127,8 +127,8 @@ to the rule's.
 The gatesim check ran every bench run on the synthesized and the final netlists, from random
 and all-ones starts, and all passed.
 
-Not judged on run 009's layout: clocks, sdc, constrained and exceptions,
-whose parts had not ended when this record was written, and the checks that only a whole run
+Not judged on run 009's layout: clocks, sdc, constrained and exceptions, whose parts were
+stopped for time, and the checks that only a whole run
 makes (levels, goals, faults, record). The testbench, coverage and mutants judge the sources,
 which CI judged on 0aedbf2. On the layout before freeze, run 005 passed clocks and the constraint
 checks.
