@@ -27,7 +27,8 @@ check them.
 Full rate, one beat per cycle, holds for PDUs of 128 bytes or more at any lane
 alignment, with segments of two beats or more and a connection switch at most
 every second beat. Shorter PDUs and one-beat segments work but may cost a cycle
-each.
+each. While a teardown sweep runs, H2C data may be taken at less than full rate
+(see the interface note, West port).
 
 Capacity and what the offload engine should do
 ----------------------------------------------

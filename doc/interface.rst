@@ -73,6 +73,13 @@ lane alignment, with segments of two beats or more, over any number of
 connections, while staging has room. A beat that holds the ends of two PDUs, a
 PDU shorter than 128 bytes, or a one-beat segment may cost one cycle.
 
+A teardown sweep takes every second slot of each of the four credit table
+macros for about 1,050 cycles. The two low bits of TTAG select the macro, so
+H2C data headers whose tags share those bits then get one slot in two, and
+short H2C data PDUs on one macro can hold ``tcp_ready`` low for part of the
+sweep (about a quarter of its cycles for two-beat PDUs). Full rate is not
+promised while a sweep runs.
+
 East, to host write DMA
 ~~~~~~~~~~~~~~~~~~~~~~~
 

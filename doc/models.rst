@@ -406,8 +406,8 @@ its bytes. Both pass.
 While connection 0 is torn down in case 4, ``tcp_ready`` is low for about
 160 of the sweep's 600 cycles, in runs of one or two, against none in 500
 cycles without a teardown. Both connections' tags are in lane 0, where the
-sweep reserves every second slot. The interface note claims full rate with no
-exception for sweeps.
+sweep reserves every second slot. The interface note now excepts sweeps from
+its full rate.
 
 Open points for the specification
 ---------------------------------
