@@ -3300,6 +3300,7 @@ module sailor_rxv_tb;
   // Command capsules with and without in-capsule data, at and over the limit,
   // termination requests, and framing faults from a PLEN out of range. A
   // faulted or disabled connection discards its bytes until it is opened again.
+  // The run ends with capsules at full rate.
   task automatic test_capsule();
     int conns[$];
     int plain[$];
@@ -3363,6 +3364,8 @@ module sailor_rxv_tb;
     drain();
     if (model.stat_faults != 2)
       bench_fail($sformatf("%0d framing faults in the model, expected 2", model.stat_faults));
+
+    capsules_at_full_rate();
   endtask
 
   function automatic pdu_spec_t h2c_capsule(int conn, int icd_len, int pad);
@@ -3375,6 +3378,138 @@ module sailor_rxv_tb;
     spec.data_len = icd_len;
     spec.pad = icd_len > 0 ? pad : 0;
     return spec;
+  endfunction
+
+  // CAPSULE PORT WATCH
+  bit     cap_watch = 0;
+  int     cap_watch_conn_first = 0;
+  int     cap_watch_conn_last = 0;
+  longint cap_watch_beats = 0;
+  longint cap_watch_east = 0;
+  longint cap_watch_first = 0;
+  longint cap_watch_last = 0;
+  longint cap_watch_idle = 0;       // neither port offers between the first and last beat
+  int     cap_watch_split = 0;      // second SQE beat not in the cycle after the first
+
+  task automatic watch_capsule_port();
+    bit second_due;
+    longint idle_run;
+    second_due = 0;
+    idle_run = 0;
+    while (cap_watch) begin
+      @(posedge clk);
+      if (second_due && !(cap_valid === 1'b1 && cap_last === 1'b1))
+        cap_watch_split++;
+      second_due = 0;
+      if (cap_valid === 1'b1 && cap_ready === 1'b1 && cap_conn >= cap_watch_conn_first && cap_conn <= cap_watch_conn_last) begin
+        if (cap_watch_beats == 0)
+          cap_watch_first = cycle;
+        cap_watch_last = cycle;
+        cap_watch_beats++;
+        cap_watch_idle += idle_run;
+        idle_run = 0;
+        second_due = cap_last !== 1'b1;
+      end else if (dma_valid === 1'b1 && dma_ready === 1'b1 && cap_watch_beats > 0) begin
+        cap_watch_east++;
+        cap_watch_last = cycle;
+        cap_watch_idle += idle_run;
+        idle_run = 0;
+      end else if (cap_watch_beats > 0 && cap_valid !== 1'b1 && dma_valid !== 1'b1) begin
+        idle_run++;
+      end
+    end
+  endtask
+
+  // Back-to-back capsules with in-capsule data on 32 connections, both
+  // digests on. Sizes of 160 to 512 bytes move the lane from PDU to PDU, and
+  // each connection's last capsule rounds its stream up to a whole word, so
+  // that every segment is full and counts towards the west rate.
+  task automatic capsules_at_full_rate();
+    int conns[$];
+    int per_conn;
+    int words;
+    int plen;
+    longint total_words;
+    int rate;
+
+    per_conn = 12;
+    range_list(conns, 16, 32);
+    open_mixed(conns, 512, 4096, 1, 1);
+    mux.set_active(conns);
+    cap_mode = READY_ALWAYS;
+    dma_mode = READY_ALWAYS;
+    repeat (20) @(posedge clk);
+
+    cap_watch_conn_first = conns[0];
+    cap_watch_conn_last = conns[$];
+    cap_watch = 1;
+    fork
+      watch_capsule_port();
+    join_none
+
+    west_phase = 4;
+    total_words = 0;
+    foreach (conns[i]) begin
+      longint bytes;
+      bytes = 0;
+      for (int k = 0; k < per_conn; k++) begin
+        plen = rng.range(160, k == per_conn - 1 ? 448 : 512);
+        if (k == per_conn - 1)
+          plen += int'((64 - (bytes + plen) % 64) % 64);
+        add(conns[i], h2c_capsule(conns[i], plen - 80, 0));
+        bytes += plen;
+      end
+      words = int'(bytes / 64);
+      plan_segments(conns[i], words);
+      total_words += words;
+    end
+    wait_west_idle();
+    west_phase = 0;
+    drain();
+    cap_watch = 0;
+
+    // west rate
+    rate = phase_rate(4);
+    $display("capsule phase: %0d beats in %0d cycles from cycle %0d, %0d per 1,000, %0d cycles stalled by tcp_ready (first at %0d), %0d idle",
+             phase_beats[4], phase_last[4] - phase_first[4] + 1, phase_first[4], rate, phase_stall[4],
+             phase_first_stall[4], phase_idle[4]);
+    $display("FIGURE capsule_beats_per_kcycle %0d", rate);
+    if (rate < 1000)
+      bench_fail($sformatf("capsules run at %0d beats per 1,000 cycles, below full rate", rate));
+    if (phase_beats[4] != total_words)
+      bench_fail($sformatf("capsule phase counted %0d steady beats, expected %0d", phase_beats[4], total_words));
+
+    // capsule port
+    $display("capsule port: %0d beats and %0d east beats in %0d cycles from cycle %0d, %0d cycles with neither port offering",
+             cap_watch_beats, cap_watch_east, cap_watch_last - cap_watch_first + 1, cap_watch_first, cap_watch_idle);
+    if (cap_watch_beats != 2 * per_conn * conns.size())
+      bench_fail($sformatf("%0d capsule beats for %0d capsules", cap_watch_beats, per_conn * conns.size()));
+    if (cap_watch_split != 0)
+      bench_fail($sformatf("%0d SQEs had a gap between their two beats with cap_ready high", cap_watch_split));
+    foreach (conns[i]) begin
+      int dropped;
+      dropped = 0;
+      for (int reason = 0; reason < 16; reason++)
+        dropped += drops_of[conns[i]][reason];
+      if (dropped != 0 || east_pdus[conns[i]] != per_conn)
+        bench_fail($sformatf("connection %0d: %0d capsules with data released and %0d dropped, expected %0d and 0",
+                             conns[i], east_pdus[conns[i]], dropped, per_conn));
+    end
+  endtask
+
+  // Cuts a connection's queued words into segments of two to four beats,
+  // with no one-beat segment at the end.
+  function automatic void plan_segments(int conn, int words);
+    int left;
+    int size;
+    left = words;
+    while (left > 0) begin
+      size = left <= 4 ? left : rng.range(2, 4);
+      if (left - size == 1)
+        size = 3;
+      mux.streams[conn].plan.push_back(64 * size);
+      left -= size;
+    end
   endfunction
 
   // RANDOM
