@@ -358,7 +358,7 @@ From step 1 on, no PDU of the old epoch starts its release. A release of the
 connection that already started is cut: the beat on offer is completed, and if
 it was not the last, one more beat follows with ``dma_last`` set, the abort
 bit set, ``dma_keep`` 0 and ``dma_data`` 0. A capsule whose first SQE beat has
-been taken completes its second beat. Its in-capsule data is dropped if none
+been offered completes both beats. Its in-capsule data is dropped if none
 of it has reached the east port, and is otherwise cut in the same way. Under full
 load the event comes at most 2,000 cycles after the ``TEARDOWN`` write.
 

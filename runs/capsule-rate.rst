@@ -1,0 +1,69 @@
+capsule-rate: command capsules at full rate
+===========================================
+
+The interface note promises full rate for PDUs of 128 bytes or more, and until now only H2C data
+was measured at it (the workload and banks runs). The capsule run now ends with a phase that
+sends command capsules with in-capsule data at full rate, on the frozen RTL of commit f332ed9:
+
+- 32 connections, both digests on, an in-capsule data limit of 512 bytes;
+- 12 back-to-back capsules on each, of 160 to 511 bytes, so that the start lane moves;
+- segments of two to four beats, and ``cap_ready`` and ``dma_ready`` held high;
+- the west rate taken as the workload run takes it, and the two SQE beats of every capsule
+  checked to leave in consecutive cycles.
+
+The phase fails::
+
+    capsule phase: 2039 beats in 3180 cycles ... 1141 cycles stalled by tcp_ready
+    FIGURE capsule_beats_per_kcycle 641
+    ERROR ... capsules run at 641 beats per 1,000 cycles, below full rate
+
+Cause
+-----
+
+- The release sends one port at a time. An SQE waits until the east port is empty and east beats
+  wait until the capsule port is empty, and each port's valid falls a cycle after its last beat
+  is taken. Every capsule leaves as two SQE beats, an idle cycle, its data beats and another
+  idle cycle. The release falls behind, the 16 tracker entries fill after about 400 cycles, and
+  the west port then waits in runs of 2 to 12 cycles.
+- The capsule header and its digest always cross a word, and the ingress holds the header record
+  one cycle longer for it (72 cycles of the phase).
+- A PDU that starts at lanes 57 to 63 has no length field in its first word and costs a decode
+  pass (33 cycles). H2C data at those lanes should pay it too, and no run measures that.
+
+With every capsule dropped, so that nothing is released, the last two causes alone give 947.
+
+Release prototype
+-----------------
+
+A prototype of the release (branch ``capsule-release``, not merged) lets the two ports work side
+by side. An SQE enters an empty capsule port whatever the east port holds, and the capsule's data
+may go out on the east port from the cycle after the first SQE beat is offered. Each port stays
+in completion order, and events still wait for both ports.
+
+=================================================  =======  ==========================
+figure                                             f332ed9  prototype
+=================================================  =======  ==========================
+``capsule_beats_per_kcycle``                       641      943 (order check off)
+other runs passing, bench as committed             11       3
+cells after synthesis                              145,888  143,475
+setup WNS after the tree and repair (ps)           +18.7    +28.9
+=================================================  =======  ==========================
+
+The bench's scoreboard holds the interface note's rule that in-capsule data follows only after
+the second SQE beat has been taken, and rejects the new order in nine runs. The 943 comes from a
+copy of the bench with that one check turned off. No new long path came with it.
+
+The prototype cannot reach full rate either. Each capsule costs the beat stage one cycle for its
+SQE plus one for every 64 bytes of data, against PLEN / 64 west beats: 3 against 2.5 at 160
+bytes, 5 against 5.25 at 336. Over the phase's mix that bounds the rate at about 955. Full rate
+needs the SQE and the first data beat out of one read (a second 512-bit rotator, and three or
+four words popped in one cycle), a capsule port that takes a new SQE as its last beat leaves,
+and the ingress's extra header cycle and decode pass removed.
+
+Decision
+--------
+
+The RTL stays as frozen. The capsule run keeps its failing check, and the miss stands in
+``signoff/pending`` with its figure, together with coverage and mutants, which cannot be measured
+while a run fails. Reaching full rate for capsules is an RTL change to the release, the read side
+and the ingress, and a new layout and whole sign-off run after it.
