@@ -2875,6 +2875,7 @@ module sailor_rxv_tb;
     end
     $display("FIGURE bank_beats_per_kcycle %0d", worst);
     shared_word_pages();
+    lane_rates();
   endtask
 
   // Every PDU here ends inside a word that the next one starts in, so some
@@ -2909,6 +2910,142 @@ module sailor_rxv_tb;
     drain();
     if (east_pdus[2] - released_before != 40)
       bench_fail($sformatf("%0d of 40 PDUs that share words released", east_pdus[2] - released_before));
+  endtask
+
+  // 128-byte H2C data PDUs with both digests, all starting at one lane, for
+  // lanes 20, 44 and 60 in turn, each lane a west phase of its own. A lead-in
+  // PDU moves every stream to the lane and leaves with the first bytes of the
+  // next PDU as one unmeasured segment, so every measured segment is two full
+  // beats. Each train ends on an even word count, since a one-beat segment at
+  // the end would not be counted.
+  task automatic lane_rates();
+    int     conns[$];
+    int     lanes[3];
+    int     per_conn;
+    int     lead_plen[3][16];
+    int     last_plen[3][16];
+    int     lead_bytes[3][16];
+    longint measured_words[3];
+    int     released_before[16];
+    int     dropped_before[16];
+    int     worst;
+
+    lanes = '{20, 44, 60};
+    per_conn = 24;
+    range_list(conns, 0, 16);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    dma_mode = READY_ALWAYS;
+
+    // PDU lengths for every lane
+    measured_words = '{default: 0};
+    foreach (conns[i]) begin
+      int conn;
+      longint at;
+      conn = conns[i];
+      at = mux.streams[conn].base + mux.streams[conn].bytes.size();
+      for (int round = 0; round < 3; round++) begin
+        longint from;
+        longint first_word;
+        int plen;
+        from = at;
+        lead_plen[round][conn] = 128 + (lanes[round] - int'(at % 64) + 64) % 64;
+        at += lead_plen[round][conn];
+        first_word = at / 64 + 1;
+        lead_bytes[round][conn] = int'(64 * first_word - from);
+        at += 128 * (per_conn - 1);
+        plen = 128 + int'((64 - (at + 128) % 64) % 64);
+        if (((at + plen) / 64 - first_word) % 2 == 1)
+          plen += 64;
+        last_plen[round][conn] = plen;
+        at += plen;
+        measured_words[round] += at / 64 - first_word;
+      end
+      released_before[conn] = east_pdus[conn];
+      dropped_before[conn] = 0;
+      for (int reason = 0; reason < 16; reason++)
+        dropped_before[conn] += drops_of[conn][reason];
+    end
+
+    // Credit for every lane is issued ahead. Tags start at 256 to stay clear
+    // of credit that the earlier parts still hold (tag 11).
+    for (int round = 0; round < 3; round++)
+      foreach (conns[i]) begin
+        int ttag;
+        int data_total;
+        ttag = 256 + 64 * round + 4 * conns[i] + 1;
+        data_total = lead_plen[round][conns[i]] + 128 * (per_conn - 1) + last_plen[round][conns[i]] -
+                     (per_conn + 1) * (HLEN_H2CDATA + 8);
+        issue_r2t(conns[i], ttag, 16'(ttag), 0, 32'(data_total));
+      end
+    wait_r2t_idle();
+    repeat (20) @(posedge clk);
+
+    for (int round = 0; round < 3; round++) begin
+      // lead-in
+      pause_after_plans = 1;
+      foreach (conns[i]) begin
+        int conn;
+        int ttag;
+        bit [31:0] offset;
+        conn = conns[i];
+        ttag = 256 + 64 * round + 4 * conn + 1;
+        offset = 0;
+        mux.streams[conn].plan.push_back(lead_bytes[round][conn]);
+        for (int k = 0; k <= per_conn; k++) begin
+          int data_len;
+          data_len = (k == 0 ? lead_plen[round][conn] : k == per_conn ? last_plen[round][conn] : 128) - HLEN_H2CDATA - 8;
+          append(conn, build_h2c(rng, 16'(ttag), 16'(ttag), offset, data_len, 1, 1, 0, k == per_conn));
+          offset += 32'(data_len);
+        end
+      end
+      while (west_run)
+        @(posedge clk);
+      repeat (300) @(posedge clk);
+
+      // measured train
+      west_phase = 4 + round;
+      west_run = 1;
+      wait_west_idle();
+      west_phase = 0;
+    end
+    drain();
+
+    // figures
+    worst = 1000;
+    for (int round = 0; round < 3; round++) begin
+      int phase;
+      int rate;
+      phase = 4 + round;
+      rate = phase_rate(phase);
+      $display("banks lane %0d: %0d beats in %0d cycles from cycle %0d, %0d per 1,000, %0d cycles stalled by tcp_ready (first at %0d), %0d idle",
+               lanes[round], phase_beats[phase], phase_last[phase] - phase_first[phase] + 1, phase_first[phase], rate,
+               phase_stall[phase], phase_first_stall[phase], phase_idle[phase]);
+      if (rate < worst)
+        worst = rate;
+      if (rate < 1000)
+        bench_fail($sformatf("128-byte PDUs at start lane %0d run at %0d beats per 1,000 cycles, below full rate",
+                             lanes[round], rate));
+      if (phase_beats[phase] != measured_words[round])
+        bench_fail($sformatf("lane %0d phase counted %0d steady beats, expected %0d", lanes[round], phase_beats[phase],
+                             measured_words[round]));
+    end
+    $display("FIGURE lane_beats_per_kcycle %0d", worst);
+
+    // every PDU released, none dropped
+    foreach (conns[i]) begin
+      int conn;
+      int dropped;
+      conn = conns[i];
+      dropped = -dropped_before[conn];
+      for (int reason = 0; reason < 16; reason++)
+        dropped += drops_of[conn][reason];
+      if (dropped != 0 || east_pdus[conn] - released_before[conn] != 3 * (per_conn + 1))
+        bench_fail($sformatf("connection %0d: %0d lane PDUs released and %0d dropped, expected %0d and 0", conn,
+                             east_pdus[conn] - released_before[conn], dropped, 3 * (per_conn + 1)));
+    end
   endtask
 
   // OVERFLOW

@@ -1,0 +1,72 @@
+lane-rate: H2C data at every start lane
+=======================================
+
+The interface note promises full rate for PDUs of 128 bytes or more at any lane alignment, with
+segments of two beats or more. The workload run measures starts at lanes 0 and 12 only, as its
+specification defines it. We measured H2C data at every start lane on the frozen RTL
+(commit bdcc19d) with a scratch copy of the testbench, which is not in the repository. The
+promise holds only for start lanes 0 to 36 with two-beat segments. The banks run now ends with a
+short phase at lanes 20, 44 and 60 that repeats the main result in the project's bench.
+
+Traffic
+-------
+
+- H2C data on 32 connections unless stated, both digests on, no padding, one R2T per connection
+  issued and taken ahead, and ``dma_ready``, ``cap_ready`` and ``evt_ready`` high.
+- A lead-in PDU of 128 + L bytes moves each stream to start lane L, outside the measurement.
+- Then 30 PDUs per connection, the last rounding the stream to a whole word.
+- The rate is taken as the workload run takes it. Every run also checks the beats against the
+  words sent, that no PDU was dropped, and every east beat against the scoreboard.
+
+Results
+-------
+
+West rate in beats per 1,000 cycles, 128-byte PDUs at one start lane:
+
+=============  ========  ==========  ===============  ===========================
+start lanes    two-beat  three-beat  two to four      two-beat, header digest off
+               segments  segments    beats, random
+=============  ========  ==========  ===============  ===========================
+0              1000      1000        988              1000
+1 to 31        1000      867         919              1000
+32 to 36       1000      873         919              1000
+37 to 56       667       646         652              1000
+57 to 63       500       488         491              667
+=============  ========  ==========  ===============  ===========================
+
+Other shapes, two-beat segments:
+
+========================================  ====
+case                                      rate
+========================================  ====
+start lane moving within 57 to 63         583
+start lane moving within 0 to 6           924
+128 or 200 bytes at random, from lane 60  826
+128 or 200 bytes at random, from lane 0   880
+128 to 512 bytes at random, from lane 60  940
+192 bytes at lane 60                      668
+256 bytes at lane 60                      792
+========================================  ====
+
+The figures do not move with 16, 32 or 64 connections, nor with four- or eight-beat segments.
+The east port keeps up in every case, so the stalls come from the ingress.
+
+Cause
+-----
+
+- Start lanes 37 to 56: the header digest (PDU bytes 24 to 27) falls in the next word, and the
+  beat after the start word waits one cycle. With the header digest off these lanes run at full
+  rate.
+- Start lanes 57 to 63: PLEN is not in the start word, and the ingress spends a decode pass on the
+  next word, so the start word and the one after it each wait a cycle.
+- Three-beat segments cost a cycle at start lanes 1 to 36 when the third beat holds the start.
+- Starts moving within lanes 0 to 6 or 12 to 18 stall now and then on a segment's second beat
+  (0.2 cycles a PDU). The cause was not found.
+
+Decision
+--------
+
+The RTL stays as frozen. The banks run's new phase fails at lanes 44 and 60, and the miss stands
+in ``signoff/pending`` with its figure. Meeting the promise means the ingress must take a header
+whose digest or length lies in the next word without a cycle of its own, in the unit that holds
+the block's longest paths, followed by a new layout and a whole sign-off run.
