@@ -6,7 +6,7 @@ One row for each run that reached a stage worth recording. Timing is at SS with 
 placement. Routed runs give the sign-off command's own figures, on its extraction, with hold at
 FF. Area is standard-cell area from synthesis, macros excluded. The sign-off command writes the
 figures of a whole run to ``signoff.csv`` (``make signoff-run``, with ``--record``); the file
-holds run 005.
+holds run 010.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,18 @@ holds run 005.
      - 145,888
      - 21,869
      - ``009-express-clock.rst``
+   * - 010
+     - 7bc7efd (frozen)
+     - ``make signoff`` from a clean checkout; whole sign-off run in both modes
+     - +48.8
+     - 0
+     - +8.6 (FF)
+     - none past the adjustments
+     - 0 router; 0 DRC in the 214 windows drawn
+     - 145,888
+     - 21,869
+     - ``010-whole-signoff.rst``
+
+Two records measure the block's throughput on the frozen RTL rather than a layout:
+``capsule-rate.rst`` (command capsules at full rate) and ``lane-rate.rst`` (H2C data at every
+start lane).
