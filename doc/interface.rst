@@ -152,7 +152,10 @@ port                 dir    meaning
 
 Every admitted command capsule gives exactly two beats: SQE bytes 0 to 31, then
 32 to 63 with ``cap_last``. Its in-capsule data, if any, follows on the east
-port with kind 1, after the second ``cap_`` beat has been taken.
+port with kind 1. The first data beat is offered no earlier than the cycle after
+the first ``cap_`` beat is first offered, and may be offered and taken before
+either SQE beat is taken. The command processor must therefore not take a
+taken SQE as a sign that its data has reached the host.
 
 North, events
 ~~~~~~~~~~~~~
@@ -297,7 +300,10 @@ or dropped strictly in the order in which they completed. A PDU is released
 when its admission and data digest have passed and its epoch is still the
 connection's current one at the moment its release starts. Releasing an H2C
 data PDU offers its data on the east port. Releasing a capsule offers its SQE
-on the capsule port, then its in-capsule data on the east port. A PDU with no
+on the capsule port, and from the next cycle its in-capsule data on the east
+port. The east and capsule ports each keep release order and otherwise run side
+by side, so an east beat of a later PDU can be taken while an earlier capsule's
+SQE waits for ``cap_ready``. A PDU with no
 payload (a termination request) releases nothing. Payload waits in staging
 until its data digest has passed, so no byte of a dropped PDU ever leaves the
 block.

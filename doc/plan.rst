@@ -265,6 +265,15 @@ between outcomes worked out from registers. The capsule port takes an SQE whole
 when it is empty and holds the second half behind the first, so its ready
 input moves only the capsule registers.
 
+The east and capsule ports work side by side, each in release order. An SQE
+goes into an empty capsule port whatever the east port holds, and the
+capsule's data may enter the east port from the next cycle. A capsule then
+costs the beat stage one cycle for its SQE and one for each data beat, with no
+idle cycle at a change of port. Each port keeps a flag that the epoch of the
+beat it holds has moved on, and the sweep sees a flagged port beat ahead of the
+oldest place in the release table. An unflagged port beat belongs to its
+connection's current epoch and never holds up a teardown.
+
 Tracker and release
 -------------------
 
