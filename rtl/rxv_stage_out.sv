@@ -549,12 +549,13 @@ module rxv_stage_out
   assign cut = slot_cut[b_id] | (hit_a & (target_a == b_id)) | (hit_b & (target_b == b_id));
 
   // HANDOVER TO THE PORTS
-  // A beat goes out only when the other ports hold nothing, which keeps beats and events in
-  // release order. A release whose epoch changed before its first beat left is dropped whole and
-  // reported as fenced. One that has started is cut: an abort beat ends it. A capsule whose SQE
-  // has left but none of whose data has reached the east port loses the data without one. Every
-  // release without a beat ends with its event, if it has one, once the east and capsule ports
-  // are empty.
+  // The east and capsule ports run side by side, each in release order. An SQE goes into an
+  // empty capsule port whatever the east port holds, and its in-capsule data may go into the east
+  // port in the next cycle, before the capsule port has given both beats. A release whose epoch
+  // changed before its first beat left is dropped whole and reported as fenced. One that has
+  // started is cut: an abort beat ends it. A capsule whose SQE has left but none of whose data has
+  // reached the east port loses the data without one. Every release without a beat waits until
+  // both ports are empty, so its event still follows every beat of the releases before it.
   logic       b_east;
   logic       out_dead;         // the rest of the release is dropped
   logic       out_killed;       // the release was dropped before it started
@@ -583,9 +584,9 @@ module rxv_stage_out
   assign ev_load = quiet & ev_has & ~dma_valid & ~cap_valid & ev_free;
   assign east_drop = b_east & (dead | (cut & b_seg_first));
   assign east_abort = ~dead & cut & ~b_seg_first;
-  assign east_go = b_east & ~east_drop & ~cap_valid;
+  assign east_go = b_east & ~east_drop;
   assign east_load = east_go & (~dma_valid | dma_ready);
-  assign cap_load = b_valid & b_cap & ~killed & ~dma_valid & ~cap_valid;
+  assign cap_load = b_valid & b_cap & ~killed & ~cap_valid;
 
   // The ready inputs arrive late in the cycle, so they only pick among terms made from registers.
   assign leave_now = east_drop | (east_go & ~dma_valid) | cap_load |
@@ -692,9 +693,13 @@ module rxv_stage_out
       cap_last <= cap_rest_valid;
   end
 
+  logic [3:0] cap_epoch;
+
   always_ff @(posedge clk) begin
-    if (cap_load)
+    if (cap_load) begin
       cap_conn <= b_conn;
+      cap_epoch <= b_epoch;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -749,19 +754,48 @@ module rxv_stage_out
   end
 
   // RELEASE STATE FOR TEARDOWN
-  logic [7:0] out_conn;
-  logic [3:0] out_epoch;
+  // The two ports can hold beats of different releases and connections, so each port keeps a
+  // flag that its beat's epoch has moved on. A port with that flag is shown to the sweep first,
+  // then the oldest release in the table. A port beat without it is of its connection's current
+  // epoch and can never hold up a teardown.
+  logic dma_stale;
+  logic cap_stale;
+  logic dma_fenced;
+  logic cap_fenced;
+  logic load_fenced;
+  logic dma_old;
+  logic cap_old;
+
+  assign dma_fenced = fence_valid & (dma_desc[7:0] == fence_conn);
+  assign cap_fenced = fence_valid & (cap_conn == fence_conn);
+  assign load_fenced = cut | (fence_valid & (b_conn == fence_conn));
 
   always_ff @(posedge clk) begin
-    if (east_load || cap_load) begin
-      out_conn <= b_conn;
-      out_epoch <= b_epoch;
+    if (rst) begin
+      dma_stale <= 1'b0;
+      cap_stale <= 1'b0;
+    end else begin
+      dma_stale <= east_load ? load_fenced : dma_stale | dma_fenced;
+      cap_stale <= cap_load ? load_fenced : cap_stale | cap_fenced;
     end
   end
 
-  assign rel_active = dma_valid | cap_valid | (held != '0);
-  assign rel_conn = (dma_valid | cap_valid) ? out_conn : slot[free_ptr].walk.conn;
-  assign rel_epoch = (dma_valid | cap_valid) ? out_epoch : slot[free_ptr].walk.epoch;
+  assign dma_old = dma_valid & (dma_stale | dma_fenced);
+  assign cap_old = cap_valid & (cap_stale | cap_fenced);
+
+  always_comb begin
+    rel_active = dma_old | cap_old | (held != '0);
+    if (cap_old) begin
+      rel_conn = cap_conn;
+      rel_epoch = cap_epoch;
+    end else if (dma_old) begin
+      rel_conn = dma_desc[7:0];
+      rel_epoch = dma_desc[89:86];
+    end else begin
+      rel_conn = slot[free_ptr].walk.conn;
+      rel_epoch = slot[free_ptr].walk.epoch;
+    end
+  end
 
   // CHECKS
   table_room    : assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> table_space);
@@ -772,7 +806,9 @@ module rxv_stage_out
   cap_holds     : assert property (@(posedge clk) disable iff (rst !== 1'b0) cap_valid && !cap_ready |=> cap_valid && $stable(cap_data) && $stable(cap_conn) && $stable(cap_last));
   keep_from_0   : assert property (@(posedge clk) disable iff (rst !== 1'b0) dma_valid |-> ((dma_keep + 64'd1) & dma_keep) == 64'd0);
   keep_full_mid : assert property (@(posedge clk) disable iff (rst !== 1'b0) dma_valid && !dma_last |-> &dma_keep);
-  one_port      : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(dma_valid && cap_valid));
+  sqe_first     : assert property (@(posedge clk) disable iff (rst !== 1'b0) east_load && b_capsule |-> !b_first_rel);
+  dma_old_shown : assert property (@(posedge clk) disable iff (rst !== 1'b0) dma_valid && conn_epoch[dma_desc[7:0]] != dma_desc[89:86] |-> dma_old);
+  cap_old_shown : assert property (@(posedge clk) disable iff (rst !== 1'b0) cap_valid && conn_epoch[cap_conn] != cap_epoch |-> cap_old);
   ev_holds      : assert property (@(posedge clk) disable iff (rst !== 1'b0) ev_pdu_valid && !ev_pdu_ready |=> ev_pdu_valid && $stable(ev_pdu_data));
   ev_after_data : assert property (@(posedge clk) disable iff (rst !== 1'b0) ev_load |-> !dma_valid && !cap_valid);
   words_used    : assert property (@(posedge clk) disable iff (rst !== 1'b0) produce && !seg.null_rel && seg.beats == 11'd1 |-> seg.left == 9'(used));
