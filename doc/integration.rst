@@ -94,6 +94,14 @@ Teardown
    that PDU's data.
 5. Open the connection again with new settings when it is reused.
 
+A capsule's SQE and its in-capsule data leave on different ports, which do not
+wait for each other. The command processor and the DMA must match them by
+connection and command identifier, never by their order across the two ports.
+A teardown can leave a capsule whose SQE has been taken with no data on the
+east port, when none of its data had entered the port. After the teardown
+event, the command processor should therefore fail every command of the
+connection whose in-capsule data has not completed.
+
 Clocks and resets
 -----------------
 

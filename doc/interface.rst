@@ -187,7 +187,10 @@ bits     field       meaning
 No event is lost. While ``evt_ready`` is low the events wait, and the units
 that raise them stall, so a consumer that stops taking events will in time stop
 the west port. Drop and termination events leave in the order in which their
-PDUs completed, the same order as the east and capsule outputs. When two units
+PDUs completed, which is also the release order of the east and capsule ports.
+A PDU's event is offered only after every beat of every PDU that completed
+before it has been taken on both ports, and beats of later PDUs may be taken
+before the event is. When two units
 raise an event in the same cycle, teardown done goes first, then a framing
 fault, then the PDU event. Otherwise the order between kinds is free.
 
@@ -300,8 +303,8 @@ or dropped strictly in the order in which they completed. A PDU is released
 when its admission and data digest have passed and its epoch is still the
 connection's current one at the moment its release starts. Releasing an H2C
 data PDU offers its data on the east port. Releasing a capsule offers its SQE
-on the capsule port, and from the next cycle its in-capsule data on the east
-port. The east and capsule ports each keep release order and otherwise run side
+on the capsule port and its in-capsule data on the east port, no earlier than
+the cycle after the first SQE beat is offered. The east and capsule ports each keep release order and otherwise run side
 by side, so an east beat of a later PDU can be taken while an earlier capsule's
 SQE waits for ``cap_ready``. A PDU with no
 payload (a termination request) releases nothing. Payload waits in staging
@@ -366,7 +369,9 @@ it was not the last, one more beat follows with ``dma_last`` set, the abort
 bit set, ``dma_keep`` 0 and ``dma_data`` 0. A capsule whose first SQE beat has
 been offered completes both beats. Its in-capsule data is dropped if none
 of it has reached the east port, and is otherwise cut in the same way. Under full
-load the event comes at most 2,000 cycles after the ``TEARDOWN`` write.
+load, with the ready inputs held high, the event comes at most 2,000 cycles
+after the ``TEARDOWN`` write. A ready input held low holds step 4, and with it
+every later teardown.
 
 A PDU that completed before step 1 is decided against its credit as it stood before step 3,
 so it is dropped as FENCED, not TAG. An R2T taken after step 1 carries the new epoch. An R2T on a tag being swept

@@ -271,8 +271,10 @@ capsule's data may enter the east port from the next cycle. A capsule then
 costs the beat stage one cycle for its SQE and one for each data beat, with no
 idle cycle at a change of port. Each port keeps a flag that the epoch of the
 beat it holds has moved on, and the sweep sees a flagged port beat ahead of the
-oldest place in the release table. An unflagged port beat belongs to its
-connection's current epoch and never holds up a teardown.
+oldest place in the release table. A place is freed when the last beat of its
+release enters a port, so the oldest place is always the release whose beats
+are still being read. An unflagged port beat belongs to its connection's
+current epoch and never holds up a teardown.
 
 Tracker and release
 -------------------
@@ -313,7 +315,7 @@ of the PDUs before it. Staging reports each PDU back to the tracker, in order,
 when it leaves the beat stage.
 
 A release whose epoch changes after retirement but before its first beat has
-left is dropped whole as FENCED, with its event. One that has started is cut as
+entered a port is dropped whole as FENCED, with its event. One that has started is cut as
 the interface note describes: the beat on offer completes and an abort beat
 ends it. A capsule whose SQE has gone to the capsule port completes it. If none
 of its data has reached the east port, the data is dropped without a beat.
