@@ -112,6 +112,7 @@ package rxv_ref_model;
     bit        decided;
     int        reason;
     bit        complete;
+    longint    done_order;       // place in completion order, -1 while open
     longint    first_cycle;
     longint    complete_cycle;
     conn_cfg_t cfg;
@@ -150,6 +151,8 @@ package rxv_ref_model;
     bit        dma_skipped;
     int        cap_seen;
     bit        cap_skipped;
+    longint    cap_offer_cycle;  // first SQE beat first offered, -1 before
+    longint    last_beat_cycle;  // last beat taken on either port
     longint    cap_done_cycle;
     bit        evt_seen;
     int        evt_reason;
@@ -163,6 +166,7 @@ package rxv_ref_model;
       decided = 0;
       reason = 0;
       complete = 0;
+      done_order = -1;
       first_cycle = 0;
       complete_cycle = 0;
       words = 0;
@@ -190,6 +194,8 @@ package rxv_ref_model;
       dma_skipped = 0;
       cap_seen = 0;
       cap_skipped = 0;
+      cap_offer_cycle = -1;
+      last_beat_cycle = -1;
       cap_done_cycle = 0;
       evt_seen = 0;
       evt_reason = 0;
@@ -311,7 +317,13 @@ package rxv_ref_model;
     int        td_q[$];
     pdu_rec    dma_cur;
     pdu_rec    cap_cur;
+    bit        cap_on_offer;
+    bit [255:0] cap_offer_data;
+    bit [7:0]  cap_offer_conn;
+    bit        cap_offer_last;
+    longint    cap_offer_since;   // cycle in which the beat on offer was first offered
     int        next_id;
+    longint    next_done;
     longint    cycle;
     int        errors;
     int        max_errors_shown;
@@ -343,11 +355,14 @@ package rxv_ref_model;
     int        stat_nospace_risk;
     longint    stat_dma_beats;
     longint    stat_cap_beats;
+    int        stat_data_early;   // capsule data begun before the SQE's second beat was taken
+    int        stat_data_first;   // and before its first
 
     function new();
       for (int i = 0; i < 256; i++)
         conns[i] = new();
       next_id = 0;
+      next_done = 0;
       cycle = 0;
       errors = 0;
       max_errors_shown = 30;
@@ -364,6 +379,8 @@ package rxv_ref_model;
       stat_nospace_risk = 0;
       stat_dma_beats = 0;
       stat_cap_beats = 0;
+      stat_data_early = 0;
+      stat_data_first = 0;
       reset_state();
     endfunction
 
@@ -416,6 +433,11 @@ package rxv_ref_model;
       complete_holding = 0;
       dma_cur = null;
       cap_cur = null;
+      cap_on_offer = 0;
+      cap_offer_data = 0;
+      cap_offer_conn = 0;
+      cap_offer_last = 0;
+      cap_offer_since = -1;
       cnt_released = 0;
       cnt_released_maybe = 0;
       cnt_dropped = 0;
@@ -619,6 +641,7 @@ package rxv_ref_model;
       p.ended_early = 1;
       p.outcome = OUT_NONE;
       p.complete = 1;
+      p.done_order = next_done++;
       c.faulted = 1;
       c.cur = null;
       cnt_dropped_maybe++;
@@ -699,6 +722,7 @@ package rxv_ref_model;
       free_pages(p);
       p.ended_early = 1;
       p.complete = 1;
+      p.done_order = next_done++;
       p.complete_cycle = cycle;
       p.outcome = OUT_DROP;
       p.drop_reason = RSN_NOSPACE;
@@ -826,6 +850,7 @@ package rxv_ref_model;
       c = conns[p.conn];
       pages_complete(p);
       p.complete = 1;
+      p.done_order = next_done++;
       p.complete_cycle = cycle;
       pdo = p.bytes[3];
       if (tracing(p.conn))
@@ -973,6 +998,7 @@ package rxv_ref_model;
         pages_complete(p);
         p.ended_early = 1;
         p.complete = 1;
+        p.done_order = next_done++;
         p.complete_cycle = cycle;
         p.outcome = OUT_DROP;
         p.drop_reason = p.decided && p.reason != RSN_PASS ? p.reason : RSN_FENCED;
@@ -1021,10 +1047,14 @@ package rxv_ref_model;
       return last && keep == 0 && data == 0 && desc == want;
     endfunction
 
-    function void see_dma(bit [511:0] data, bit [63:0] keep, bit [95:0] desc, bit last);
+    // The bench gives the cycle in which the beat was first offered. Calls
+    // without it stand for a beat offered in the cycle that it is taken.
+    function void see_dma(bit [511:0] data, bit [63:0] keep, bit [95:0] desc, bit last, longint offered = -1);
       pdu_rec p;
       conn_rec c;
 
+      if (offered < 0)
+        offered = cycle;
       stat_dma_beats++;
       c = conns[desc[7:0]];
       if (tracing(desc[7:0]))
@@ -1037,11 +1067,12 @@ package rxv_ref_model;
       // a release in progress
       if (dma_cur != null) begin
         p = dma_cur;
+        p.last_beat_cycle = cycle;
         if (dma_beat_matches(p, p.dma_seen, data, keep, desc, last)) begin
           p.dma_seen++;
           if (p.dma_seen == p.dma_beats) begin
             p.dma_done = 1;
-            free_pages(p);
+            east_done(p);
             dma_cur = null;
           end
           return;
@@ -1049,7 +1080,7 @@ package rxv_ref_model;
         if (p.may_cut && abort_beat_matches(p, data, keep, desc, last)) begin
           p.dma_cut = 1;
           stat_cut++;
-          free_pages(p);
+          east_done(p);
           dma_cur = null;
           return;
         end
@@ -1059,7 +1090,7 @@ package rxv_ref_model;
           p.dma_seen++;
           if (p.dma_seen == p.dma_beats) begin
             p.dma_done = 1;
-            free_pages(p);
+            east_done(p);
             dma_cur = null;
           end
           return;
@@ -1080,11 +1111,12 @@ package rxv_ref_model;
         end
         if (dma_beat_matches(p, 0, data, keep, desc, last)) begin
           void'(dma_q.pop_front());
-          check_capsule_first(p);
+          check_capsule_first(p, offered);
+          p.last_beat_cycle = cycle;
           p.dma_seen = 1;
           if (p.dma_beats == 1) begin
             p.dma_done = 1;
-            free_pages(p);
+            east_done(p);
           end else begin
             dma_cur = p;
           end
@@ -1094,10 +1126,12 @@ package rxv_ref_model;
           void'(dma_q.pop_front());
           fail($sformatf("first east beat of %s: payload differs from lane %0d on", p.name(),
                          first_bad_lane(p, 0, data)));
+          check_capsule_first(p, offered);
+          p.last_beat_cycle = cycle;
           p.dma_seen = 1;
           if (p.dma_beats == 1) begin
             p.dma_done = 1;
-            free_pages(p);
+            east_done(p);
           end else begin
             dma_cur = p;
           end
@@ -1105,10 +1139,11 @@ package rxv_ref_model;
         end
         if (p.may_cut && abort_beat_matches(p, data, keep, desc, last)) begin
           void'(dma_q.pop_front());
-          check_capsule_first(p);
+          check_capsule_first(p, offered);
+          p.last_beat_cycle = cycle;
           p.dma_cut = 1;
           stat_cut++;
-          free_pages(p);
+          east_done(p);
           return;
         end
         if (p.uncertain) begin
@@ -1133,26 +1168,63 @@ package rxv_ref_model;
       dma_cur = null;
     endfunction
 
-    function void check_capsule_first(pdu_rec p);
-      if (p.in_cap && p.cap_seen != 2)
-        fail($sformatf("in-capsule data of %s before its second capsule beat was taken", p.name()));
+    // The first data beat of a capsule may be offered from the cycle after
+    // the first SQE beat was first offered, and may be taken before either
+    // SQE beat. An SQE beat not yet taken is the one on offer, because it
+    // holds until taken.
+    function void check_capsule_first(pdu_rec p, longint offered);
+      longint sqe_offered;
+      if (!p.in_cap)
+        return;
+      if (p.cap_seen < 2)
+        stat_data_early++;
+      if (p.cap_seen == 0)
+        stat_data_first++;
+      sqe_offered = p.cap_offer_cycle;
+      if (p.cap_seen == 0)
+        sqe_offered = cap_on_offer && cap_offer_data == p.sqe[0] && cap_offer_conn == p.conn && !cap_offer_last ?
+                      cap_offer_since : -1;
+      if (sqe_offered < 0)
+        fail($sformatf("in-capsule data of %s offered in cycle %0d before its first capsule beat", p.name(), offered));
+      else if (offered <= sqe_offered)
+        fail($sformatf("in-capsule data of %s offered in cycle %0d, not after its first capsule beat (offered in cycle %0d)",
+                       p.name(), offered, sqe_offered));
+    endfunction
+
+    // A capsule's pages are freed once both of its ports are done.
+    function void east_done(pdu_rec p);
+      if (!p.in_cap || p.cap_seen == 2)
+        free_pages(p);
+    endfunction
+
+    // The bench shows the capsule port's offer every cycle, before the
+    // transfers of that cycle.
+    function void show_cap_offer(bit valid, bit [255:0] data, bit [7:0] conn, bit last, longint since);
+      cap_on_offer = valid;
+      cap_offer_data = data;
+      cap_offer_conn = conn;
+      cap_offer_last = last;
+      cap_offer_since = since;
     endfunction
 
     // CAPSULE OUTPUT
-    function void see_cap(bit [255:0] data, bit [7:0] conn, bit last);
+    function void see_cap(bit [255:0] data, bit [7:0] conn, bit last, longint offered = -1);
       pdu_rec p;
 
+      if (offered < 0)
+        offered = cycle;
       stat_cap_beats++;
       if (tracing(conn))
         $display("trace %0d: capsule beat conn %0d last %0d", cycle, conn, last);
       if (cap_cur != null) begin
         p = cap_cur;
+        p.last_beat_cycle = cycle;
         if (data != p.sqe[1] || conn != p.conn || !last)
           fail($sformatf("second capsule beat of %s: got conn %0d last %0d data %h", p.name(), conn, last, data));
         p.cap_seen = 2;
         p.cap_done_cycle = cycle;
         cap_cur = null;
-        if (!p.in_dma)
+        if (!p.in_dma || p.dma_done || p.dma_cut)
           free_pages(p);
         if (conns[p.conn].fence_cycle >= 0 && p.epoch != conns[p.conn].epoch)
           fail($sformatf("capsule beat of %s after its connection's teardown event", p.name()));
@@ -1168,12 +1240,14 @@ package rxv_ref_model;
         if (data == p.sqe[0] && conn == p.conn && !last) begin
           void'(cap_q.pop_front());
           p.cap_seen = 1;
+          p.cap_offer_cycle = offered;
+          p.last_beat_cycle = cycle;
           cap_cur = p;
           if (conns[p.conn].fence_cycle >= 0 && p.epoch != conns[p.conn].epoch)
             fail($sformatf("capsule beat of %s after its connection's teardown event", p.name()));
           return;
         end
-        if (p.uncertain) begin
+        if (p.uncertain && !(p.in_dma && (p.dma_seen > 0 || p.dma_cut))) begin
           void'(cap_q.pop_front());
           p.cap_skipped = 1;
           continue;
@@ -1212,11 +1286,13 @@ package rxv_ref_model;
       return p.loose_ids && (value[35:20] == 0 || value[35:20] == p.cid()) && (value[19:10] == 0 || value[19:10] == p.ttag());
     endfunction
 
-    function void see_event(bit [63:0] value);
+    function void see_event(bit [63:0] value, longint offered = -1);
       int kind;
       int reason;
       pdu_rec p;
 
+      if (offered < 0)
+        offered = cycle;
       kind = value[63:60];
       if (tracing(value[55:48]))
         $display("trace %0d: event %h kind %0d reason %s conn %0d", cycle, value, kind, reason_name(value[59:56]), value[55:48]);
@@ -1224,6 +1300,7 @@ package rxv_ref_model;
         EVT_DROP, EVT_TERM: begin
           if (evt_q.size() > 0 && event_matches(evt_q[0], value, reason)) begin
             p = evt_q.pop_front();
+            check_event_order(p, offered);
             resolve_event(p, reason);
             return;
           end
@@ -1278,6 +1355,35 @@ package rxv_ref_model;
         default:
           fail($sformatf("event %h of unknown kind", value));
       endcase
+    endfunction
+
+    // A PDU event is offered only after every beat of the releases that
+    // completed before its PDU has been taken, on both ports. Releases still
+    // waiting that a teardown or a staging risk may drop are left out.
+    function void check_event_order(pdu_rec p, longint offered);
+      pdu_rec waiting[$];
+      waiting = {dma_q, cap_q};
+      if (dma_cur != null)
+        waiting.push_back(dma_cur);
+      if (cap_cur != null)
+        waiting.push_back(cap_cur);
+      foreach (waiting[i]) begin
+        pdu_rec q;
+        q = waiting[i];
+        if (q.uncertain || q.evt_seen || q.cap_skipped || q.gone || q.done_order > p.done_order)
+          continue;
+        fail($sformatf("event of %s came before the last beat of the earlier release of %s", p.name(), q.name()));
+        return;
+      end
+      foreach (all[i]) begin
+        pdu_rec q;
+        q = all[i];
+        if (q.done_order < 0 || q.done_order > p.done_order || q.last_beat_cycle < offered)
+          continue;
+        fail($sformatf("event of %s offered in cycle %0d, before the beat of the earlier release of %s taken in cycle %0d",
+                       p.name(), offered, q.name(), q.last_beat_cycle));
+        return;
+      end
     endfunction
 
     function void resolve_event(pdu_rec p, int reason);
@@ -1391,6 +1497,8 @@ package rxv_ref_model;
         if (stat_dropped[r] != 0)
           $display("model: dropped %s %0d", reason_name(r), stat_dropped[r]);
       $display("model: %0d east beats, %0d capsule beats, %0d staging risks", stat_dma_beats, stat_cap_beats, stat_nospace_risk);
+      $display("model: %0d capsules began their data before the last SQE beat was taken, %0d before the first",
+               stat_data_early, stat_data_first);
     endfunction
   endclass
 

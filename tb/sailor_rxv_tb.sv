@@ -624,6 +624,9 @@ module sailor_rxv_tb;
   bit           cap_last_held = 0;
   bit           evt_held = 0;
   bit [63:0]    evt_data_held = 0;
+  longint       dma_offered = 0;      // cycle in which the east beat on offer was first offered
+  longint       cap_offered = 0;
+  longint       evt_offered = 0;
   longint       data_first[4] = '{default: -1};   // east H2C data beats by ttag[1:0]
   longint       data_last[4] = '{default: 0};
   longint       data_beats[4] = '{default: 0};
@@ -725,11 +728,20 @@ module sailor_rxv_tb;
         bench_fail($sformatf("event %h has reserved bits set", evt_data));
     end
 
+    // first offer of each beat
+    if (dma_valid === 1'b1 && !dma_held)
+      dma_offered = cycle;
+    if (cap_valid === 1'b1 && !cap_held)
+      cap_offered = cycle;
+    if (evt_valid === 1'b1 && !evt_held)
+      evt_offered = cycle;
+
     // transfers out: events first, so a beat in the cycle of a teardown
     // event counts as coming after it
     if (checks_on) begin
+      model.show_cap_offer(cap_valid === 1'b1, cap_data, cap_conn, cap_last === 1'b1, cap_offered);
       if (evt_valid === 1'b1 && evt_ready === 1'b1) begin
-        model.see_event(evt_data);
+        model.see_event(evt_data, evt_offered);
         last_activity = cycle;
         if (evt_data[63:60] == EVT_DROP)
           drops_of[evt_data[55:48]][evt_data[59:56]]++;
@@ -739,7 +751,7 @@ module sailor_rxv_tb;
         end
       end
       if (dma_valid === 1'b1 && dma_ready === 1'b1) begin
-        model.see_dma(dma_data, dma_keep, dma_desc, dma_last);
+        model.see_dma(dma_data, dma_keep, dma_desc, dma_last, dma_offered);
         east_beats_of[dma_desc[7:0]]++;
         if (dma_last === 1'b1 && dma_desc[85] !== 1'b1)
           east_pdus[dma_desc[7:0]]++;
@@ -753,7 +765,7 @@ module sailor_rxv_tb;
         last_activity = cycle;
       end
       if (cap_valid === 1'b1 && cap_ready === 1'b1) begin
-        model.see_cap(cap_data, cap_conn, cap_last);
+        model.see_cap(cap_data, cap_conn, cap_last, cap_offered);
         last_activity = cycle;
       end
     end
@@ -1335,6 +1347,7 @@ module sailor_rxv_tb;
     selftest_check(sb.errors == errors_before, "scoreboard accepts the expected release");
     sb.see_dma(p.beat_data(1) ^ 512'h1, p.beat_keep(1), p.desc, 1);
     selftest_check(sb.errors == errors_before + 1, "scoreboard refuses a beat that no PDU expects");
+    sb.cycle = 1;
     errors_before = sb.errors;
     sb.see_event(make_event(EVT_DROP, RSN_OFFSET, 3, 0, PDU_H2CDATA, 16'h0042, 12));
     selftest_check(sb.errors == errors_before + 1, "scoreboard refuses events out of completion order");
@@ -1343,6 +1356,34 @@ module sailor_rxv_tb;
     sb.see_event(make_event(EVT_DROP, RSN_OFFSET, 3, 0, PDU_H2CDATA, 16'h0042, 12));
     sb.finish();
     selftest_check(sb.errors == errors_before, "scoreboard accepts the expected events");
+
+    // scoreboard: a drop event may not pass the beats of an earlier release
+    sb = new();
+    sb.quiet = 1;
+    sb.command(3, CMD_OPEN, cfg);
+    sb.take_r2t(3, 12, 16'h0042, 32'h100, 32'h200);
+    foreach (beats[b])
+      sb.take_beat(beats[b]);
+    errors_before = sb.errors;
+    sb.see_event(make_event(EVT_DROP, RSN_DDGST, 3, 0, PDU_H2CDATA, 16'h0042, 12));
+    selftest_check(sb.errors == errors_before + 1, "scoreboard refuses an event ahead of an earlier release");
+    sb = new();
+    sb.quiet = 1;
+    sb.command(3, CMD_OPEN, cfg);
+    sb.take_r2t(3, 12, 16'h0042, 32'h100, 32'h200);
+    foreach (beats[b])
+      sb.take_beat(beats[b]);
+    p = sb.dma_q[0];
+    sb.cycle = 5;
+    sb.see_dma(p.beat_data(0), p.beat_keep(0), p.desc, 0, 4);
+    sb.see_dma(p.beat_data(1), p.beat_keep(1), p.desc, 1, 5);
+    errors_before = sb.errors;
+    sb.see_event(make_event(EVT_DROP, RSN_DDGST, 3, 0, PDU_H2CDATA, 16'h0042, 12), 5);
+    selftest_check(sb.errors == errors_before + 1, "scoreboard refuses an event offered in the cycle of an earlier release's last beat");
+    errors_before = sb.errors;
+    sb.cycle = 7;
+    sb.see_event(make_event(EVT_DROP, RSN_OFFSET, 3, 0, PDU_H2CDATA, 16'h0042, 12), 6);
+    selftest_check(sb.errors == errors_before, "scoreboard accepts an event offered after an earlier release's last beat");
 
     // scoreboard: a teardown cuts a release, and the old epoch stops there
     sb = new();
@@ -1438,6 +1479,36 @@ module sailor_rxv_tb;
     foreach (beats[b])
       sb.take_beat(beats[b]);
     selftest_check(sb.cnt_discarded == beats.size() && sb.cap_q.size() == 0, "beats of a closed connection are discarded");
+
+    // scoreboard: in-capsule data may be taken before its SQE, but is offered
+    // only from the cycle after the SQE's first offer
+    for (int order = 0; order < 3; order++) begin
+      sb = new();
+      sb.quiet = 1;
+      sb.command(7, CMD_OPEN, cfg);
+      stream = new(7);
+      stream.append(build_capsule(self_rng, 16'h0011, 100));
+      beats.delete();
+      beats = stream.cut(stream.pending(), self_rng);
+      foreach (beats[b])
+        sb.take_beat(beats[b]);
+      p = sb.dma_q[0];
+      sb.cycle = 12;
+      sb.show_cap_offer(order != 2, p.sqe[0], 8'd7, 0, 10);
+      errors_before = sb.errors;
+      sb.see_dma(p.beat_data(0), p.beat_keep(0), p.desc, 0, order == 1 ? 10 : 11);
+      sb.see_dma(p.beat_data(1), p.beat_keep(1), p.desc, 1, 13);
+      sb.cycle = 13;
+      sb.see_cap(p.sqe[0], 8'd7, 0, order == 2 ? 13 : 10);
+      sb.cycle = 14;
+      sb.see_cap(p.sqe[1], 8'd7, 1, 14);
+      sb.finish();
+      case (order)
+        0: selftest_check(sb.errors == errors_before, "scoreboard accepts in-capsule data taken before its SQE");
+        1: selftest_check(sb.errors == errors_before + 1, "scoreboard refuses in-capsule data offered with its SQE");
+        default: selftest_check(sb.errors == errors_before + 1, "scoreboard refuses in-capsule data offered before its SQE");
+      endcase
+    end
 
     if (bench_errors == 0)
       $display("self test passed");
@@ -3546,14 +3617,15 @@ module sailor_rxv_tb;
         cap_watch_idle += idle_run;
         idle_run = 0;
         second_due = cap_last !== 1'b1;
-      end else if (dma_valid === 1'b1 && dma_ready === 1'b1 && cap_watch_beats > 0) begin
+      end
+      if (dma_valid === 1'b1 && dma_ready === 1'b1 && cap_watch_beats > 0) begin
         cap_watch_east++;
         cap_watch_last = cycle;
         cap_watch_idle += idle_run;
         idle_run = 0;
-      end else if (cap_watch_beats > 0 && cap_valid !== 1'b1 && dma_valid !== 1'b1) begin
-        idle_run++;
       end
+      if (cap_watch_beats > 0 && cap_valid !== 1'b1 && dma_valid !== 1'b1)
+        idle_run++;
     end
   endtask
 
