@@ -74,6 +74,19 @@ live parse registers or from the write-back register, until the write has
 landed. A connection command or teardown that has waited 8 cycles for a free
 slot holds the west port for one cycle.
 
+A PDU that starts at lane 57 or above in the last beat of a segment has its
+PLEN in the first lanes of the connection's next segment. Its state is decoded
+on the way into the live state, from the held bytes and the first lanes of the
+entering beat, so that beat starts framed and needs no decode pass. A late read
+result, a resumed word or a PLEN out of range still takes the decode pass.
+
+A header digest that ends in the word after the header's start is compared a
+cycle after its pass, and the header record waits for the result in the header
+register. Only a pass that can send a header waits for that register. A pass
+that ends an open PDU whose header has gone can send one only for a new PDU
+whose record completes in the word, so a header digest in the next word costs
+no cycle.
+
 Page takes and links leave the parse from registers, so the allocator shows a
 take only in the cycle after its pass. The pass after a take counts only the
 pages offered behind it, and it waits a cycle rather than drop a PDU when it

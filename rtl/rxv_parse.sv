@@ -16,6 +16,9 @@ module rxv_parse
   input  logic [7:0]        s3_conn,
   input  logic [5:0]        s3_lo,
   input  logic [63:0]       s3_lo_hot,      // the same lane, one-hot
+  input  logic              s3_beat,        // the item behind is a beat with lanes
+  input  logic [5:0]        s3_hi,
+  input  logic [55:0]       s3_head,        // its first lanes
   input  logic              p_load,         // the item behind enters now
   output logic              done,           // the item leaves after this pass
 
@@ -194,18 +197,114 @@ module rxv_parse
   // write-back, or the read result. A pass that updates the live state of
   // that same connection hands over its own next state instead, which the
   // register takes as it would after any pass.
+  conn_state_t newest;
+  rems_t       newest_rems;
+
   always_comb begin
-    fill_state = res_state;
-    fill_rems = rems_of(res_state.word, res_state.last_at, res_state.hend_at[8:6], res_state.rec_at[8:6], res_state.data_at[8:6]);
+    newest = res_state;
+    newest_rems = rems_of(res_state.word, res_state.last_at, res_state.hend_at[8:6], res_state.rec_at[8:6], res_state.data_at[8:6]);
     if (live_match) begin
-      fill_state = ls_q;
-      fill_rems = rem_q;
+      newest = ls_q;
+      newest_rems = rem_q;
     end else if ((wb_count == 2'd2) && (wb_conn[1] == due_conn)) begin
-      fill_state = wb_state[1];
-      fill_rems = rems_of(wb_state[1].word, wb_state[1].last_at, wb_state[1].hend_at[8:6], wb_state[1].rec_at[8:6], wb_state[1].data_at[8:6]);
+      newest = wb_state[1];
+      newest_rems = rems_of(wb_state[1].word, wb_state[1].last_at, wb_state[1].hend_at[8:6], wb_state[1].rec_at[8:6], wb_state[1].data_at[8:6]);
     end else if ((wb_count != 2'd0) && (wb_conn[0] == due_conn)) begin
-      fill_state = wb_state[0];
-      fill_rems = rems_of(wb_state[0].word, wb_state[0].last_at, wb_state[0].hend_at[8:6], wb_state[0].rec_at[8:6], wb_state[0].data_at[8:6]);
+      newest = wb_state[0];
+      newest_rems = rems_of(wb_state[0].word, wb_state[0].last_at, wb_state[0].hend_at[8:6], wb_state[0].rec_at[8:6], wb_state[0].data_at[8:6]);
+    end
+  end
+
+  // DECODE ON ENTRY
+  // A PDU that starts past lane 56 in the last beat of a segment has its PLEN
+  // in the first lanes of the connection's next segment. When that segment's
+  // first beat enters, the state is decoded on its way into the live state,
+  // so the beat needs no decode pass. A late read result, a resumed word or a
+  // bad PLEN still takes the decode pass.
+  conn_state_t     entry_src;
+  logic [7:1][7:0] entry_bytes;
+  logic [2:0]      entry_low;
+  logic [14:0]     me_last_at;
+  logic [8:0]      me_hend_at;
+  logic [8:0]      me_rec_at;
+  logic [8:0]      me_data_at;
+  logic            me_hrun_ok;
+  logic            me_drun_ok;
+  logic            me_bad;
+  logic            entry_dec;
+
+  // The entering item is the one behind, so its copy is chosen again by its
+  // own connection, away from the late choice between the two items.
+  always_comb begin
+    entry_src = res_state;
+    if (ls_valid && (ls_conn == s3_conn)) begin
+      entry_src = ls_q;
+    end else if ((wb_count == 2'd2) && (wb_conn[1] == s3_conn)) begin
+      entry_src = wb_state[1];
+    end else if ((wb_count != 2'd0) && (wb_conn[0] == s3_conn)) begin
+      entry_src = wb_state[0];
+    end
+  end
+
+  assign entry_low = entry_src.start_lane[2:0];
+
+  always_comb begin
+    entry_bytes[1] = entry_src.flags;
+    entry_bytes[2] = entry_src.datao[7:0];
+    entry_bytes[3] = entry_src.datao[15:8];
+    for (int k = 0; k < 4; k++) begin
+      entry_bytes[4 + k] = entry_src.id_bytes[8*k +: 8];
+    end
+    for (int k = 1; k < 8; k++) begin
+      for (int j = 1; j < 8; j++) begin
+        if ((j + k >= 8) && (entry_low == 3'(j))) begin
+          entry_bytes[k] = s3_head[8 * (j + k - 8) +: 8];
+        end
+      end
+    end
+  end
+
+  rxv_pdu_marks u_marks_entry (
+    .start_lane (entry_src.start_lane),
+    .hdgstf     (entry_bytes[1][0]),
+    .ddgstf     (entry_bytes[1][1]),
+    .hlen       (entry_bytes[2]),
+    .pdo        (entry_bytes[3]),
+    .plen       ({entry_bytes[7], entry_bytes[6], entry_bytes[5], entry_bytes[4]}),
+    .last_at    (me_last_at),
+    .hend_at    (me_hend_at),
+    .rec_at     (me_rec_at),
+    .data_at    (me_data_at),
+    .hrun_ok    (me_hrun_ok),
+    .drun_ok    (me_drun_ok),
+    .bad_plen   (me_bad)
+  );
+
+  assign entry_dec = !due_wait && s3_beat && (s3_lo == 6'd0) && ((7'(s3_hi) + 7'd1) >= 7'(entry_low))
+                  && entry_src.pdu && !entry_src.framed && !entry_src.fault && !entry_src.partial
+                  && (entry_src.word == 9'd0) && (entry_src.start_lane[5:3] == 3'd7) && (entry_low != 3'd0) && !me_bad;
+
+  // Bytes 8 to 19 are taken again by the full pass, so they start empty.
+  always_comb begin
+    fill_state = newest;
+    fill_rems = newest_rems;
+    if (entry_dec) begin
+      fill_state.framed = 1'b1;
+      fill_state.flags = entry_bytes[1];
+      fill_state.id_bytes = '0;
+      fill_state.datao = '0;
+      fill_state.datal = '0;
+      fill_state.last_at = me_last_at;
+      fill_state.hend_at = me_hend_at;
+      fill_state.rec_at = me_rec_at;
+      fill_state.data_at = me_data_at;
+      fill_state.hrun_ok = me_hrun_ok;
+      fill_state.drun_ok = me_drun_ok;
+      fill_rems.next_lane = 7'(me_last_at[5:0]) + 7'd1;
+      fill_rems.last = me_last_at[14:6];
+      fill_rems.hend = me_hend_at[8:6];
+      fill_rems.rec = me_rec_at[8:6];
+      fill_rems.data = me_data_at[8:6];
     end
   end
 
@@ -1276,10 +1375,16 @@ module rxv_parse
 
   // The header register is needed only by a pass that can send a header: a
   // new PDU, or an open one whose header is still due or which ends in or
-  // next to this word. A held header then costs no pass of a long PDU.
+  // next to this word. A held header then costs no pass of a long PDU. A new
+  // PDU past lane 40 cannot complete its record in the word, and from lanes
+  // 37 to 40 only its lane fact tells, so a header that waits for its digest
+  // result costs no pass of the next PDU when that one's digest is in the
+  // next word.
   logic hdr_may;
+  logic rec_edge;
 
-  assign hdr_may = active && (!pdu || !st.hdr_sent || (rem_q.last <= 9'd1));
+  assign rec_edge = (facts.rec[40:37] & next_hot[40:37]) != '0;
+  assign hdr_may = active && (!pdu || !st.hdr_sent || ((rem_q.last <= 9'd1) && ((rem_q.next_lane <= 7'd36) || rec_edge)));
   assign stall = !loaded_q || page_wait || !out_space || (hdr_may && !hdr_space) || h_retry || dec_retry;
   assign commit = pin_valid && !stall;
   assign done = commit && final_pass;
