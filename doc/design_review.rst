@@ -165,3 +165,69 @@ ready paths of R9 meet after routing in run 005.
        with R2T writes; it clears only entries of an older epoch.
      - ``teardown`` run (reissued tag, and 64 tags reissued during a sweep);
        credit model
+
+Reviews of later changes
+------------------------
+
+Two changes after RTL freeze were reviewed in the same way, from the
+requirements and the plan alone: the release that serves the east and capsule
+ports side by side (cases C1 to C5), and the ingress that takes a header digest
+or PLEN in the next word without a cycle of its own (cases L1 onward).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Back-to-back capsules of 128 bytes: the capsule port takes a new SQE
+       only when it is empty, and it shows empty from a register a cycle after
+       the second half is taken, so one SQE leaves every three cycles against
+       one every two at the west port.
+     - high
+     - None in this change. Full rate for capsules also needs the SQE and a
+       data beat out of one cycle of the beat stage, and a capsule port that
+       takes a new SQE as its last half leaves. The miss is listed open.
+     - ``capsule`` run (fails at 948 beats per 1,000 cycles, listed in
+       ``signoff/pending``)
+   * - C2
+     - An H2C PDU of connection 1 is held on the east port while a later
+       capsule of connection 2 gives both SQE beats. A teardown of
+       connection 2 then drops the capsule's data without a beat, and the
+       command processor holds an SQE whose data never comes. Before the
+       change this window was one cycle.
+     - medium
+     - The interface note states the outcome. The integration note tells the
+       command processor to match SQE and data by connection and command
+       identifier and to fail, after the teardown event, every command of the
+       connection whose data has not completed.
+     - ``teardown`` run, capsule whose SQE was taken with the east port held
+   * - C3
+     - With the ports side by side, "the same order as the east and capsule
+       outputs" no longer defines where an event may fall between beats of
+       the two ports.
+     - medium
+     - The interface note states that an event is offered only after every
+       beat of every earlier PDU has been taken on both ports, and that
+       beats of later PDUs may be taken first.
+     - scoreboard check of every event against the earlier releases' beats,
+       in every run
+   * - C4
+     - Wording: "from the next cycle" read as a promise; "before its first
+       beat has left" did not say which boundary; the 2,000-cycle teardown
+       bound did not say that it assumes the ready inputs high.
+     - low
+     - Reworded in the interface note and the plan.
+     - none needed
+   * - C5
+     - The sweep sees the port flags and the oldest place only. If a started
+       release could have no beat in its port while an older place waited,
+       the teardown event could come before its abort beat.
+     - none found
+     - A place is freed when its last beat enters a port, so the oldest place
+       is always the release still being read. The plan now says so.
+     - ``teardown`` run (held releases of H2C and in-capsule data)

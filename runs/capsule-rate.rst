@@ -67,3 +67,26 @@ The RTL stays as frozen. The capsule run keeps its failing check, and the miss s
 ``signoff/pending`` with its figure, together with coverage and mutants, which cannot be measured
 while a run fails. Reaching full rate for capsules is an RTL change to the release, the read side
 and the ingress, and a new layout and whole sign-off run after it.
+
+Follow-up: the ports side by side
+---------------------------------
+
+The side-by-side release was then taken into the RTL (commit d020d0f), after the interface note
+and the plan had been changed to allow it and reviewed (design review, cases C1 to C5). The
+bench's order check now holds the new rule, and a second check holds every drop event behind the
+beats of earlier releases on both ports; planted faults in a copy of the release (data offered
+with its SQE, data before it, an event that passes the capsule port) each fail the bench. With the
+ingress change of the lane-rate record merged as well (commit 89c07f3):
+
+=================================================  =======  =======
+figure                                             f332ed9  89c07f3
+=================================================  =======  =======
+``capsule_beats_per_kcycle``                       641      948
+capsules whose data started before the SQE left    0        385
+other runs passing                                 11       11
+=================================================  =======  =======
+
+The capsule run still fails. The rest of the gap is the beat stage's one item a cycle (a cycle
+for the SQE plus one for each data word, against PLEN / 64 west beats) and the capsule port,
+which takes a new SQE only when it is empty, so two-beat capsules back to back give one SQE every
+three cycles (case C1).

@@ -70,3 +70,30 @@ The RTL stays as frozen. The banks run's new phase fails at lanes 44 and 60, and
 in ``signoff/pending`` with its figure. Meeting the promise means the ingress must take a header
 whose digest or length lies in the next word without a cycle of its own, in the unit that holds
 the block's longest paths, followed by a new layout and a whole sign-off run.
+
+Follow-up: the ingress change
+-----------------------------
+
+The ingress was then changed for both causes (commit 97b709b). A pass that ends an open PDU
+waits for the header register only if the new PDU can complete its header record in the word,
+so a header digest in the next word no longer holds the next beat. A PDU that starts past lane 56
+in a segment's last beat is decoded on its way into the live state, from the held bytes and the
+first lanes of the connection's next beat, so that beat needs no decode pass. The bench was not
+changed for it.
+
+==========================================  =======  =======
+figure                                      4537222  97b709b
+==========================================  =======  =======
+lane 20 (beats per 1,000 cycles)            1000     1000
+lane 44                                     668      1000
+lane 60 (``lane_beats_per_kcycle``)         501      1000
+cells after synthesis                       145,888  144,848
+placed func WNS at SS (ps)                  +0.4     -0.9
+==========================================  =======  =======
+
+The banks run now passes. Three-beat segments whose third beat holds a start, and a start word
+followed by its own segment's next beat, still take a decode pass. The integration note promises
+full rate for segments of two beats or more, so three-beat segments remain a miss (867 beats per
+1,000 cycles at lanes 1 to 31 in the sweep above, before the change). No bench run measures it,
+and it is listed open. Lanes 37 to 40 with a header digest should now run at full rate, but the
+bench's lane phase does not measure them.
