@@ -357,6 +357,7 @@ package rxv_ref_model;
     longint    stat_cap_beats;
     int        stat_data_early;   // capsule data begun before the SQE's second beat was taken
     int        stat_data_first;   // and before its first
+    int        stat_data_dropped; // in-capsule data lost to a teardown after its SQE left
 
     function new();
       for (int i = 0; i < 256; i++)
@@ -381,6 +382,7 @@ package rxv_ref_model;
       stat_cap_beats = 0;
       stat_data_early = 0;
       stat_data_first = 0;
+      stat_data_dropped = 0;
       reset_state();
     endfunction
 
@@ -1008,6 +1010,16 @@ package rxv_ref_model;
       c.cur = null;
       c.skip = 0;
       c.faulted = 0;
+
+      // Step 4 is over, so a capsule of the old epoch whose SQE has left and
+      // none of whose data has reached the east port has lost that data.
+      foreach (all[i]) begin
+        p = all[i];
+        if (p.conn == conn && p.generation == c.generation && p.in_cap && p.cap_seen == 2 && p.in_dma &&
+            p.dma_seen == 0 && !p.dma_cut && !p.dma_skipped)
+          drop_capsule_data(p);
+      end
+
       c.epoch = c.td_old_epoch + 4'd1;
       c.valid = 0;
       c.td_window = 0;
@@ -1016,6 +1028,17 @@ package rxv_ref_model;
       for (int i = 0; i < 1024; i++)
         if (credit[i].valid && credit[i].conn == conn && credit[i].epoch != c.epoch)
           credit[i].valid = 0;
+    endfunction
+
+    function void drop_capsule_data(pdu_rec p);
+      for (int i = 0; i < dma_q.size(); i++)
+        if (dma_q[i] == p) begin
+          dma_q.delete(i);
+          break;
+        end
+      p.dma_skipped = 1;
+      free_pages(p);
+      stat_data_dropped++;
     endfunction
 
     // EAST OUTPUT
@@ -1499,6 +1522,7 @@ package rxv_ref_model;
       $display("model: %0d east beats, %0d capsule beats, %0d staging risks", stat_dma_beats, stat_cap_beats, stat_nospace_risk);
       $display("model: %0d capsules began their data before the last SQE beat was taken, %0d before the first",
                stat_data_early, stat_data_first);
+      $display("model: %0d capsules lost their in-capsule data to a teardown", stat_data_dropped);
     endfunction
   endclass
 

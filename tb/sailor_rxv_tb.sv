@@ -1705,6 +1705,104 @@ module sailor_rxv_tb;
     discard_stream(conn);
   endtask
 
+  // The newest capsule of a connection that the model has seen
+  function automatic pdu_rec find_capsule(int conn);
+    for (int i = model.all.size() - 1; i >= 0; i--)
+      if (model.all[i].conn == conn && model.all[i].ptype() == PDU_CAPSULE)
+        return model.all[i];
+    return null;
+  endfunction
+
+  // A one-beat H2C data PDU of connection held waits on the east port, so the
+  // capsule of connection torn can give both SQE beats behind it while its
+  // data waits. The teardown must then drop that data without a beat, and the
+  // held PDU must finish whole. A longer held PDU would keep the SQE back.
+  task automatic capsule_data_behind_held_east(int held, int torn, int ttag);
+    pdu_rec data_pdu;
+    pdu_rec capsule;
+    bit [31:0] data_offset;
+    int held_before;
+    int torn_before;
+    int cut_before;
+    longint start;
+
+    if (!model.conns[held].is_open())
+      conn_command(held, CMD_OPEN);
+    if (!model.conns[torn].is_open())
+      conn_command(torn, CMD_OPEN);
+    held_before = east_pdus[held];
+    torn_before = east_beats_of[torn];
+    cut_before = model.stat_cut;
+
+    // data PDU on offer and held
+    dma_force_low = 1;
+    start_transfer(held, ttag, 64);
+    data_offset = xfer_offset[held];
+    append_h2c(held, 64);
+    while (!(dma_valid === 1'b1 && dma_desc[7:0] == 8'(held)))
+      @(posedge clk);
+    data_pdu = find_pdu(held, ttag, data_offset);
+
+    // capsule behind it, both SQE beats taken
+    append(torn, build_capsule(rng, next_cid++, 512, conn_hd[torn], conn_dd[torn]));
+    start = cycle;
+    capsule = null;
+    while (cycle - start < 2000 && (capsule == null || capsule.cap_seen < 2)) begin
+      @(posedge clk);
+      capsule = find_capsule(torn);
+    end
+    if (capsule == null || capsule.cap_seen != 2 || capsule.outcome != OUT_RELEASE) begin
+      bench_fail($sformatf("capsule of connection %0d did not give both SQE beats while the east port was held", torn));
+      dma_force_low = 0;
+      return;
+    end
+    if (dma_valid !== 1'b1 || dma_desc[7:0] != 8'(held))
+      bench_fail($sformatf("east port no longer holds connection %0d when the teardown starts", held));
+
+    // teardown while the east port is still held
+    teardown(torn, 0);
+    start = cycle;
+    while (td_pending[torn] && cycle - start < 3000)
+      @(posedge clk);
+    if (td_pending[torn])
+      $display("teardown of connection %0d behind a held east port: no event in %0d cycles of the hold", torn,
+               cycle - start);
+    else
+      $display("teardown of connection %0d behind a held east port: event %0d cycles after the write, port still held",
+               torn, cycle - td_start[torn]);
+    dma_force_low = 0;
+    wait_teardown(torn);
+    wait_west_idle();
+    drain();
+
+    // outcome
+    if (capsule.cap_seen != 2)
+      bench_fail($sformatf("capsule of connection %0d gave %0d SQE beats, expected 2", torn, capsule.cap_seen));
+    if (east_beats_of[torn] != torn_before)
+      bench_fail($sformatf("%0d east beats of connection %0d after its SQE was taken and none of its data had left",
+                           east_beats_of[torn] - torn_before, torn));
+    if (capsule.dma_seen != 0 || capsule.dma_cut || !capsule.dma_skipped)
+      bench_fail($sformatf("in-capsule data of connection %0d: %0d beats, abort %0d, dropped %0d; expected dropped alone",
+                           torn, capsule.dma_seen, capsule.dma_cut, capsule.dma_skipped));
+    if (model.stat_cut != cut_before)
+      bench_fail($sformatf("%0d abort beats where no release was cut", model.stat_cut - cut_before));
+    if (data_pdu == null || !data_pdu.dma_done || data_pdu.dma_cut || data_pdu.evt_seen)
+      bench_fail($sformatf("H2C data of connection %0d held on the east port did not complete whole", held));
+    if (east_pdus[held] != held_before + 1)
+      bench_fail($sformatf("%0d PDUs of connection %0d completed on the east port, expected 1", east_pdus[held] - held_before,
+                           held));
+
+    // scoreboard
+    if (capsule.holds || data_pdu != null && data_pdu.holds)
+      bench_fail("the capsule or the held PDU still holds staging pages in the model");
+    foreach (model.dma_q[i])
+      if (model.dma_q[i] == capsule)
+        bench_fail($sformatf("in-capsule data of connection %0d still waits for the east port", torn));
+    if (model.dma_cur != null || model.cap_cur != null || model.outstanding() != 0)
+      bench_fail($sformatf("%0d items still expected after the teardown of connection %0d", model.outstanding(), torn));
+    discard_stream(torn);
+  endtask
+
   // Review R5: teardown during same-tag and two-tag transfers under full load.
   // R6: a waiting header, an open PDU and a complete PDU held by dma_ready low,
   // then 20 teardowns with no leak. S2: teardown during a segment. S3: a held
@@ -1796,6 +1894,10 @@ module sailor_rxv_tb;
     // A capsule whose in-capsule data has started on the east port is a
     // started release, so it ends with the abort beat too.
     cut_capsule_release(3);
+
+    // A capsule whose SQE has been taken while its data waits behind another
+    // connection's release that dma_ready holds. The data is dropped whole.
+    capsule_data_behind_held_east(56, 57, 900);
 
     // Review R6: 20 teardowns of connections with an open PDU, then staging
     // must still take three 16 KB PDUs at once
