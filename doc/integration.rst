@@ -30,12 +30,11 @@ every second beat. Shorter PDUs and one-beat segments work but may cost a cycle
 each. While a teardown sweep runs, H2C data may be taken at less than full rate
 (see the interface note, West port).
 
-The frozen RTL misses this rate in two cases, which the testbench measures and
-the README lists as open. A stream of command capsules with in-capsule data is
-taken at about two thirds of full rate, because the release sends each SQE and
-its data one port at a time. H2C data PDUs that start at lanes 37 to 63 cost one
-cycle each, and two from lane 57, so a stream of 128-byte PDUs there is taken at
-half to two thirds of full rate. Larger PDUs dilute both costs.
+The RTL misses this rate in two cases. A stream of command capsules with
+in-capsule data is taken at about 95% of full rate, because the release spends
+a cycle on each SQE besides its data words. In three-beat segments a PDU
+that starts in a segment's second or third beat can cost a cycle or two, so 128-byte PDUs there are taken at 65% to 88% of full rate, depending
+on the start lane. Larger PDUs dilute both costs.
 
 Capacity and what the offload engine should do
 ----------------------------------------------
