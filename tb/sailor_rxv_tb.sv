@@ -227,12 +227,12 @@ module sailor_rxv_tb;
   bit         pause_after_plans = 0;   // stop once every planned segment is cut
   bit         west_pause = 0;          // offer nothing new, even inside a segment
   int         hold_count[256] = '{default: 0};
-  longint     phase_first[8] = '{default: 0};
-  longint     phase_last[8] = '{default: 0};
-  longint     phase_beats[8] = '{default: 0};
-  longint     phase_idle[8] = '{default: 0};    // bench offered nothing
-  longint     phase_stall[8] = '{default: 0};   // offered, tcp_ready low
-  longint     phase_first_stall[8] = '{default: 0};
+  longint     phase_first[10] = '{default: 0};
+  longint     phase_last[10] = '{default: 0};
+  longint     phase_beats[10] = '{default: 0};
+  longint     phase_idle[10] = '{default: 0};    // bench offered nothing
+  longint     phase_stall[10] = '{default: 0};   // offered, tcp_ready low
+  longint     phase_first_stall[10] = '{default: 0};
   longint     west_beats = 0;
 
   function automatic bit steady_segment(tcp_beats_t beats);
@@ -3048,7 +3048,8 @@ module sailor_rxv_tb;
     end
     $display("FIGURE bank_beats_per_kcycle %0d", worst);
     shared_word_pages();
-    lane_rates();
+    lane_rates(2, '{20, 44, 60}, 4);
+    lane_rates(3, '{12, 44, 60}, 7);
   endtask
 
   // Every PDU here ends inside a word that the next one starts in, so some
@@ -3086,14 +3087,13 @@ module sailor_rxv_tb;
   endtask
 
   // 128-byte H2C data PDUs with both digests, all starting at one lane, for
-  // lanes 20, 44 and 60 in turn, each lane a west phase of its own. A lead-in
-  // PDU moves every stream to the lane and leaves with the first bytes of the
-  // next PDU as one unmeasured segment, so every measured segment is two full
-  // beats. Each train ends on an even word count, since a one-beat segment at
-  // the end would not be counted.
-  task automatic lane_rates();
+  // three lanes in turn, each lane a west phase of its own. A lead-in PDU moves
+  // every stream to the lane and leaves with the first bytes of the next PDU as
+  // one unmeasured segment, so every measured segment is segment_beats full
+  // beats. The last PDU of each train is padded to a whole number of segments,
+  // since a shorter segment at the end would not be a steady one.
+  task automatic lane_rates(int segment_beats, int lanes[3], int first_phase);
     int     conns[$];
-    int     lanes[3];
     int     per_conn;
     int     lead_plen[3][16];
     int     last_plen[3][16];
@@ -3102,14 +3102,15 @@ module sailor_rxv_tb;
     int     released_before[16];
     int     dropped_before[16];
     int     worst;
+    string  segments;
+    string  figure;
 
-    lanes = '{20, 44, 60};
     per_conn = 24;
     range_list(conns, 0, 16);
     mux.set_active(conns);
     mux.mode = CUT_BEATS;
-    mux.seg_min = 2;
-    mux.seg_max = 2;
+    mux.seg_min = segment_beats;
+    mux.seg_max = segment_beats;
     dma_mode = READY_ALWAYS;
 
     // PDU lengths for every lane
@@ -3130,7 +3131,7 @@ module sailor_rxv_tb;
         lead_bytes[round][conn] = int'(64 * first_word - from);
         at += 128 * (per_conn - 1);
         plen = 128 + int'((64 - (at + 128) % 64) % 64);
-        if (((at + plen) / 64 - first_word) % 2 == 1)
+        while (((at + plen) / 64 - first_word) % segment_beats != 0)
           plen += 64;
         last_plen[round][conn] = plen;
         at += plen;
@@ -3142,13 +3143,14 @@ module sailor_rxv_tb;
         dropped_before[conn] += drops_of[conn][reason];
     end
 
-    // Credit for every lane is issued ahead. Tags start at 256 to stay clear
-    // of credit that the earlier parts still hold (tag 11).
+    // Credit for every lane is issued ahead. Each phase has 64 tags of its
+    // own from tag 256 on, clear of credit that the earlier parts still hold
+    // (tag 11).
     for (int round = 0; round < 3; round++)
       foreach (conns[i]) begin
         int ttag;
         int data_total;
-        ttag = 256 + 64 * round + 4 * conns[i] + 1;
+        ttag = 64 * (first_phase + round) + 4 * conns[i] + 1;
         data_total = lead_plen[round][conns[i]] + 128 * (per_conn - 1) + last_plen[round][conns[i]] -
                      (per_conn + 1) * (HLEN_H2CDATA + 8);
         issue_r2t(conns[i], ttag, 16'(ttag), 0, 32'(data_total));
@@ -3164,7 +3166,7 @@ module sailor_rxv_tb;
         int ttag;
         bit [31:0] offset;
         conn = conns[i];
-        ttag = 256 + 64 * round + 4 * conn + 1;
+        ttag = 64 * (first_phase + round) + 4 * conn + 1;
         offset = 0;
         mux.streams[conn].plan.push_back(lead_bytes[round][conn]);
         for (int k = 0; k <= per_conn; k++) begin
@@ -3179,7 +3181,7 @@ module sailor_rxv_tb;
       repeat (300) @(posedge clk);
 
       // measured train
-      west_phase = 4 + round;
+      west_phase = first_phase + round;
       west_run = 1;
       wait_west_idle();
       west_phase = 0;
@@ -3187,25 +3189,27 @@ module sailor_rxv_tb;
     drain();
 
     // figures
+    segments = segment_beats == 2 ? "" : $sformatf(" in %0d-beat segments", segment_beats);
+    figure = segment_beats == 2 ? "lane" : $sformatf("lane%0d", segment_beats);
     worst = 1000;
     for (int round = 0; round < 3; round++) begin
       int phase;
       int rate;
-      phase = 4 + round;
+      phase = first_phase + round;
       rate = phase_rate(phase);
-      $display("banks lane %0d: %0d beats in %0d cycles from cycle %0d, %0d per 1,000, %0d cycles stalled by tcp_ready (first at %0d), %0d idle",
-               lanes[round], phase_beats[phase], phase_last[phase] - phase_first[phase] + 1, phase_first[phase], rate,
-               phase_stall[phase], phase_first_stall[phase], phase_idle[phase]);
+      $display("banks lane %0d%s: %0d beats in %0d cycles from cycle %0d, %0d per 1,000, %0d cycles stalled by tcp_ready (first at %0d), %0d idle",
+               lanes[round], segments, phase_beats[phase], phase_last[phase] - phase_first[phase] + 1, phase_first[phase],
+               rate, phase_stall[phase], phase_first_stall[phase], phase_idle[phase]);
       if (rate < worst)
         worst = rate;
       if (rate < 1000)
-        bench_fail($sformatf("128-byte PDUs at start lane %0d run at %0d beats per 1,000 cycles, below full rate",
-                             lanes[round], rate));
+        bench_fail($sformatf("128-byte PDUs at start lane %0d%s run at %0d beats per 1,000 cycles, below full rate",
+                             lanes[round], segments, rate));
       if (phase_beats[phase] != measured_words[round])
-        bench_fail($sformatf("lane %0d phase counted %0d steady beats, expected %0d", lanes[round], phase_beats[phase],
-                             measured_words[round]));
+        bench_fail($sformatf("lane %0d%s phase counted %0d steady beats, expected %0d", lanes[round], segments,
+                             phase_beats[phase], measured_words[round]));
     end
-    $display("FIGURE lane_beats_per_kcycle %0d", worst);
+    $display("FIGURE %s_beats_per_kcycle %0d", figure, worst);
 
     // every PDU released, none dropped
     foreach (conns[i]) begin
@@ -3216,8 +3220,8 @@ module sailor_rxv_tb;
       for (int reason = 0; reason < 16; reason++)
         dropped += drops_of[conn][reason];
       if (dropped != 0 || east_pdus[conn] - released_before[conn] != 3 * (per_conn + 1))
-        bench_fail($sformatf("connection %0d: %0d lane PDUs released and %0d dropped, expected %0d and 0", conn,
-                             east_pdus[conn] - released_before[conn], dropped, 3 * (per_conn + 1)));
+        bench_fail($sformatf("connection %0d: %0d lane PDUs%s released and %0d dropped, expected %0d and 0", conn,
+                             east_pdus[conn] - released_before[conn], segments, dropped, 3 * (per_conn + 1)));
     end
   endtask
 
