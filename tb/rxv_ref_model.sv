@@ -134,6 +134,7 @@ package rxv_ref_model;
     bit        alt_fenced;
     bit        alt_nospace;
     bit        loose_ids;        // header incomplete when the uncertainty began
+    bit        any_reason;       // left open by an open command, any drop reason or none
     bit        in_dma;
     bit        in_cap;
     bit        in_float;
@@ -156,6 +157,7 @@ package rxv_ref_model;
     longint    cap_done_cycle;
     bit        evt_seen;
     int        evt_reason;
+    longint    evt_cycle;
     bit        gone;             // lost to a core reset
 
     function new(int pdu_id, int conn_number, int order, bit [3:0] pdu_epoch);
@@ -183,6 +185,7 @@ package rxv_ref_model;
       alt_fenced = 0;
       alt_nospace = 0;
       loose_ids = 0;
+      any_reason = 0;
       in_dma = 0;
       in_cap = 0;
       in_float = 0;
@@ -199,6 +202,7 @@ package rxv_ref_model;
       cap_done_cycle = 0;
       evt_seen = 0;
       evt_reason = 0;
+      evt_cycle = -1;
       gone = 0;
       plen = -1;
       hdr_end = -1;
@@ -475,6 +479,33 @@ package rxv_ref_model;
           c.enable = 0;
         default: ;
       endcase
+    endfunction
+
+    // The connection commands of sailor-rxv interface give no outcome for a
+    // PDU that is still open when its connection is opened again. It cannot
+    // be released, since its last byte never arrives, but it may end with a
+    // drop event or without one. Its pages are counted as freed.
+    function void abandon_open(int conn);
+      conn_rec c;
+      pdu_rec p;
+      c = conns[conn];
+      p = c.cur;
+      if (p == null)
+        return;
+      free_pages(p);
+      p.ended_early = 1;
+      p.complete = 1;
+      p.done_order = next_done++;
+      p.complete_cycle = cycle;
+      p.outcome = OUT_NONE;
+      p.uncertain = 1;
+      p.may_vanish = 1;
+      p.any_reason = 1;
+      p.loose_ids = 1;
+      add_float(p);
+      cnt_dropped_maybe++;
+      c.cur = null;
+      c.skip = 0;
     endfunction
 
     // R2T ISSUE
@@ -1274,6 +1305,8 @@ package rxv_ref_model;
           ok_reason = 1;
         if (p.alt_nospace && reason == RSN_NOSPACE)
           ok_reason = 1;
+        if (p.any_reason)
+          ok_reason = 1;
       end else if (kind == EVT_TERM) begin
         ok_reason = p.outcome == OUT_TERM && reason == 0;
       end
@@ -1395,6 +1428,7 @@ package rxv_ref_model;
       free_pages(p);
       p.evt_seen = 1;
       p.evt_reason = reason;
+      p.evt_cycle = cycle;
       if (reason == RSN_FENCED)
         stat_fenced++;
       if (p.outcome == OUT_TERM && reason == 0)
@@ -1470,7 +1504,8 @@ package rxv_ref_model;
       end
 
       // once a PDU of an epoch is fenced, no later one of that epoch is
-      // released; the key counts teardowns, so an epoch that wrapped is new
+      // released; the key counts teardowns, so an epoch that wrapped is new.
+      // A PDU left open by an open command was not fenced by a teardown.
       foreach (all[i]) begin
         pdu_rec p;
         longint key;
@@ -1478,7 +1513,7 @@ package rxv_ref_model;
         key = longint'(p.conn) * 64'h1_0000_0000 + longint'(p.generation);
         if (stopped.exists(key) && p.released())
           fail($sformatf("%s released after an earlier PDU of its epoch was fenced", p.name()));
-        if (p.uncertain && (p.evt_seen && p.evt_reason == RSN_FENCED || p.dma_cut || p.complete && !p.resolved() && p.may_vanish))
+        if (p.uncertain && !p.any_reason && (p.evt_seen && p.evt_reason == RSN_FENCED || p.dma_cut || p.complete && !p.resolved() && p.may_vanish))
           stopped[key] = 1;
       end
     endfunction

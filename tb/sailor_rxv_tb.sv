@@ -227,12 +227,14 @@ module sailor_rxv_tb;
   bit         pause_after_plans = 0;   // stop once every planned segment is cut
   bit         west_pause = 0;          // offer nothing new, even inside a segment
   int         hold_count[256] = '{default: 0};
-  longint     phase_first[8] = '{default: 0};
-  longint     phase_last[8] = '{default: 0};
-  longint     phase_beats[8] = '{default: 0};
-  longint     phase_idle[8] = '{default: 0};    // bench offered nothing
-  longint     phase_stall[8] = '{default: 0};   // offered, tcp_ready low
-  longint     phase_first_stall[8] = '{default: 0};
+  longint     phase_first[16] = '{default: 0};
+  longint     phase_last[16] = '{default: 0};
+  longint     phase_beats[16] = '{default: 0};
+  longint     phase_idle[16] = '{default: 0};    // bench offered nothing
+  longint     phase_stall[16] = '{default: 0};   // offered, tcp_ready low
+  longint     phase_first_stall[16] = '{default: 0};
+  int         phase_switches[16] = '{default: 0};   // connection changes between counted segments
+  bit [7:0]   phase_conn = 0;
   longint     west_beats = 0;
 
   function automatic bit steady_segment(tcp_beats_t beats);
@@ -635,6 +637,7 @@ module sailor_rxv_tb;
   int           east_pdus[256] = '{default: 0};    // last beats without the abort bit
   int           east_beats_of[256] = '{default: 0};
   int           drops_of[256][16] = '{default: '{default: 0}};
+  int           faults_of[256] = '{default: 0};
   int           td_events = 0;
 
   function automatic bit keep_contiguous(bit [63:0] keep);
@@ -663,6 +666,11 @@ module sailor_rxv_tb;
       west_beats++;
       last_activity = cycle;
       if (seg_phase > 0) begin
+        if (tcp_sos === 1'b1) begin
+          if (phase_beats[seg_phase] > 0 && tcp_conn != phase_conn)
+            phase_switches[seg_phase]++;
+          phase_conn = tcp_conn;
+        end
         if (phase_beats[seg_phase] == 0)
           phase_first[seg_phase] = cycle;
         phase_last[seg_phase] = cycle;
@@ -745,6 +753,8 @@ module sailor_rxv_tb;
         last_activity = cycle;
         if (evt_data[63:60] == EVT_DROP)
           drops_of[evt_data[55:48]][evt_data[59:56]]++;
+        if (evt_data[63:60] == EVT_FAULT)
+          faults_of[evt_data[55:48]]++;
         if (evt_data[63:60] == EVT_TEARDOWN) begin
           td_events++;
           teardown_seen(evt_data[55:48]);
@@ -1855,6 +1865,8 @@ module sailor_rxv_tb;
     teardown_op_phases();
     tags_reissued_in_sweep();
     epoch_wrap_behind_release();
+    teardown_behind_late_digest();
+    teardown_ahead_of_late_digest();
   endtask
 
   // Review P2: connections 0 and 1 alternate two-beat segments at full rate,
@@ -1987,6 +1999,166 @@ module sailor_rxv_tb;
                            east_beats_of[1] - east_before));
     if (waiting != null && !(waiting.evt_seen && waiting.evt_reason == RSN_FENCED))
       bench_fail("PDU of connection 1 held through 16 teardowns was not dropped as FENCED");
+  endtask
+
+  // Review F7: an H2C data PDU of connection 70 starts at lane 40 and ends in
+  // the next word, so its header digest comes in the last beat of its
+  // segment. The TEARDOWN write of connection 70 starts 0 to 10 cycles after
+  // that beat is taken. With dma_ready high the PDU may still start its
+  // release before step 1. In the second pass a release of connection 71
+  // holds the east port until the teardown event, so the PDU must be dropped.
+  // Either way a drop must give FENCED.
+  task automatic teardown_behind_late_digest();
+    int pair[$];
+    int fenced;
+    int released;
+    range_list(pair, 70, 2);
+    open_mixed(pair, 8192, 16'hFFFF, 1, 1);
+    mux.set_active(pair);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    align_conn(70, 40);
+    wait_conn_quiet(70);
+    drain();
+
+    for (int blocked = 0; blocked < 2; blocked++) begin
+      string setting;
+      setting = "with the east port free";
+      if (blocked)
+        setting = "behind a held release of connection 71";
+      fenced = 0;
+      released = 0;
+      for (int spacing = 0; spacing <= 10; spacing++) begin
+        pdu_rec late;
+        int east_before;
+        bit [15:0] cid;
+        cid = 16'h7000 + 16'(16 * blocked + spacing);
+        issue_r2t(70, 0, cid, 0, 32);
+        if (blocked)
+          issue_r2t(71, 900, 16'h7100, 0, 1024);
+        wait_r2t_idle();
+
+        // a release of connection 71 on offer and held
+        if (blocked) begin
+          dma_force_low = 1;
+          append(71, build_h2c(rng, 16'h7100, 900, 0, 1024, 1, 1, 0, 1));
+          while (!(dma_valid === 1'b1 && dma_desc[7:0] == 8'd71))
+            @(posedge clk);
+        end
+
+        // the late-digest PDU in one two-beat segment, then the teardown
+        east_before = east_beats_of[70];
+        mux.streams[70].plan.push_back(64);
+        append(70, build_h2c(rng, cid, 0, 0, 32, 1, 1, 0, 1));
+        forever begin
+          @(posedge clk);
+          if (tcp_valid === 1'b1 && tcp_ready === 1'b1 && tcp_conn == 8'd70 && tcp_eos === 1'b1)
+            break;
+        end
+        repeat (spacing) @(posedge clk);
+        teardown(70, 0);
+        wait_teardown(70);
+        dma_force_low = 0;
+        drain();
+
+        late = find_pdu(70, 0, 0);
+        if (late == null || !late.complete) begin
+          bench_fail($sformatf("late-digest PDU of connection 70 (spacing %0d) not seen complete", spacing));
+        end else begin
+          $display("late-digest PDU, teardown %0d cycles behind, %s: %s", spacing, setting, outcome_of(late));
+          if (late.evt_seen && late.evt_reason == RSN_FENCED)
+            fenced++;
+          if (late.dma_done)
+            released++;
+          if (late.evt_seen && late.evt_reason != RSN_FENCED)
+            bench_fail($sformatf("late-digest PDU completed before the TEARDOWN write (spacing %0d) dropped as %s, expected FENCED",
+                                 spacing, reason_name(late.evt_reason)));
+          if (blocked && (late.released() || east_beats_of[70] != east_before))
+            bench_fail($sformatf("late-digest PDU behind a held release (spacing %0d) sent payload after the teardown",
+                                 spacing));
+          if (!late.evt_seen && !late.dma_done)
+            bench_fail($sformatf("late-digest PDU (spacing %0d) neither released nor dropped", spacing));
+        end
+        conn_command(70, CMD_OPEN);
+      end
+      $display("late-digest PDUs %s: %0d dropped FENCED, %0d released, of 11", setting, fenced, released);
+      if (blocked && fenced != 11)
+        bench_fail($sformatf("%0d of 11 late-digest PDUs behind a held release dropped as FENCED", fenced));
+    end
+  endtask
+
+  function automatic string outcome_of(pdu_rec p);
+    if (p.evt_seen)
+      return $sformatf("dropped %s", reason_name(p.evt_reason));
+    if (p.dma_done)
+      return "released";
+    if (p.dma_cut)
+      return "release cut";
+    return "no event and no release";
+  endfunction
+
+  // The same PDU behind a held release of connection 71, with the TEARDOWN
+  // write started 0 to 38 cycles before its segment is let go, which steps
+  // the segment across the arrival of the request at the core. The PDU may
+  // then be ended by step 2 or discarded whole, but a drop must give FENCED.
+  task automatic teardown_ahead_of_late_digest();
+    int fenced;
+    int vanished;
+    fenced = 0;
+    vanished = 0;
+    for (int lead = 0; lead < 40; lead += 2) begin
+      pdu_rec late;
+      int east_before;
+      bit [15:0] cid;
+      cid = 16'h7200 + 16'(lead);
+      issue_r2t(70, 0, cid, 0, 32);
+      issue_r2t(71, 900, 16'h7100, 0, 1024);
+      wait_r2t_idle();
+      dma_force_low = 1;
+      append(71, build_h2c(rng, 16'h7100, 900, 0, 1024, 1, 1, 0, 1));
+      while (!(dma_valid === 1'b1 && dma_desc[7:0] == 8'd71))
+        @(posedge clk);
+
+      // the write first, then the segment
+      east_before = east_beats_of[70];
+      hold_conn(70);
+      mux.streams[70].plan.push_back(64);
+      append(70, build_h2c(rng, cid, 0, 0, 32, 1, 1, 0, 1));
+      td_start[70] = -1;
+      fork
+        teardown(70, 0);
+        begin
+          while (td_start[70] < 0)
+            @(posedge clk);
+          repeat (lead) @(posedge clk);
+          release_conn(70);
+        end
+      join
+      wait_teardown(70);
+      discard_stream(70);
+      dma_force_low = 0;
+      drain();
+
+      late = find_pdu(70, 0, 0);
+      if (late == null || late.cid() != cid) begin
+        bench_fail($sformatf("late-digest PDU let go %0d cycles after the TEARDOWN write not seen", lead));
+      end else begin
+        $display("late-digest PDU let go %0d cycles after the TEARDOWN write: %s", lead, outcome_of(late));
+        if (late.evt_seen && late.evt_reason == RSN_FENCED)
+          fenced++;
+        if (!late.evt_seen && !late.released())
+          vanished++;
+        if (late.evt_seen && late.evt_reason != RSN_FENCED)
+          bench_fail($sformatf("late-digest PDU let go %0d cycles after the TEARDOWN write dropped as %s, expected FENCED",
+                               lead, reason_name(late.evt_reason)));
+        if (late.released() || east_beats_of[70] != east_before)
+          bench_fail($sformatf("late-digest PDU let go %0d cycles after the TEARDOWN write sent payload", lead));
+      end
+      conn_command(70, CMD_OPEN);
+    end
+    $display("late-digest PDUs behind the TEARDOWN write: %0d dropped FENCED, %0d discarded whole, of 20", fenced,
+             vanished);
   endtask
 
   // ERRORS
@@ -2610,6 +2782,7 @@ module sailor_rxv_tb;
     stale_state_x_y_x();
     word_edge_pdus();
     split_headers();
+    lane_63_start();
   endtask
 
   // A PDU starts at every lane, and the segment that holds its first byte
@@ -2652,6 +2825,76 @@ module sailor_rxv_tb;
     if (east_pdus[6] - released_before != 2 * 64 * 4)
       bench_fail($sformatf("%0d PDUs released with their headers split across segments, expected %0d",
                            east_pdus[6] - released_before, 2 * 64 * 4));
+  endtask
+
+  // Review F4: a segment ends with the first byte of an H2C data PDU in lane
+  // 63, the next segment of the connection is one beat of lanes 0 to 2, and
+  // a third resumes at lane 3 with the rest. Once alone and once with a
+  // segment of the neighbour connection between each two, on every digest
+  // setting.
+  task automatic lane_63_start();
+    for (int g = 0; g < 4; g++)
+      for (int between = 0; between < 2; between++) begin
+        int conn;
+        int other;
+        int active[$];
+        int ttag;
+        int faults_before;
+        conn_stream stream;
+        longint lead;
+        octets_t pdu;
+        pdu_rec late;
+
+        conn = 2 * g;
+        other = conn + 1;
+        ttag = 300 + 2 * conn + between;
+        active.delete();
+        active.push_back(conn);
+        if (between)
+          active.push_back(other);
+        mux.set_active(active);
+        if (between)
+          align_conn(other, 0);
+        wait_west_idle();
+        drain();
+        issue_r2t(conn, ttag, 16'h0F00 + 16'(ttag), 0, 200);
+        if (between)
+          issue_r2t(other, ttag + 16, 16'h0F00 + 16'(ttag + 16), 0, 3 * 96);
+        wait_r2t_idle();
+        faults_before = faults_of[conn];
+
+        // one byte, three bytes, the rest
+        hold_conn(conn);
+        hold_conn(other);
+        wait_segment_clear(conn, 1);
+        stream = mux.streams[conn];
+        align_conn(conn, 63);
+        lead = stream.pending();
+        pdu = build_h2c(rng, 16'h0F00 + 16'(ttag), 16'(ttag), 0, 200, conn_hd[conn], conn_dd[conn], 0, 1);
+        append(conn, pdu);
+        stream.plan.push_back(lead + 1);
+        stream.plan.push_back(3);
+        stream.plan.push_back(pdu.size() - 4);
+        if (between)
+          for (int k = 0; k < 3; k++) begin
+            append(other, build_h2c(rng, 16'h0F00 + 16'(ttag + 16), 16'(ttag + 16), 32'(96 * k), 96, conn_hd[other],
+                                    conn_dd[other], 0, k == 2));
+            mux.streams[other].plan.push_back(96 + HLEN_H2CDATA + (conn_hd[other] ? 4 : 0) + (conn_dd[other] ? 4 : 0));
+          end
+        release_conn(conn);
+        release_conn(other);
+        wait_west_idle();
+        drain();
+
+        late = find_pdu(conn, ttag, 0);
+        if (late == null || !late.dma_done || late.evt_seen)
+          bench_fail($sformatf("PDU of connection %0d from lane 63 with a three-byte beat after it (%0d segments between) not released with its payload",
+                               conn, between));
+        if (faults_of[conn] != faults_before)
+          bench_fail($sformatf("framing fault on connection %0d after a PDU from lane 63", conn));
+        if (late != null)
+          $display("connection %0d, PDU from lane 63, %0d segments between: %s", conn, between, outcome_of(late));
+      end
   endtask
 
   // Review P3: connection 0 sends a three-beat segment that ends with the
@@ -2947,6 +3190,7 @@ module sailor_rxv_tb;
     $display("FIGURE bank_beats_per_kcycle %0d", worst);
     shared_word_pages();
     lane_rates();
+    switch_rates();
   endtask
 
   // Every PDU here ends inside a word that the next one starts in, so some
@@ -3119,6 +3363,158 @@ module sailor_rxv_tb;
     end
   endtask
 
+  // Review F1: connection A, header digest on, sends 128-byte H2C data PDUs
+  // from lane 40, 44 or 60, and connection B sends them from lane 0, in
+  // two-beat segments taken A, B, A, B. B has the header digest off in the
+  // first three phases and on in the last three.
+  task automatic switch_rates();
+    int a_conns[$];
+    int b_off[$];
+    int b_on[$];
+    int lanes[3];
+    int worst;
+
+    lanes = '{40, 44, 60};
+    range_list(a_conns, 16, 6);
+    range_list(b_off, 22, 3);
+    range_list(b_on, 25, 3);
+    open_mixed(a_conns, 2048, 16'hFFFF, 1, 1);
+    open_mixed(b_off, 2048, 16'hFFFF, 0, 1);
+    open_mixed(b_on, 2048, 16'hFFFF, 1, 1);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    dma_mode = READY_ALWAYS;
+
+    worst = 1000;
+    for (int pair = 0; pair < 6; pair++) begin
+      int rate;
+      switch_pair(7 + pair, a_conns[pair], lanes[pair % 3], pair < 3 ? b_off[pair] : b_on[pair - 3], 600 + 2 * pair,
+                  rate);
+      if (rate < worst)
+        worst = rate;
+    end
+    $display("FIGURE switch_beats_per_kcycle %0d", worst);
+  endtask
+
+  // PDU lengths that take a fresh stream to the lane with a lead-in PDU,
+  // then count 128-byte PDUs, the last of them stretched to end on a word
+  // edge after an even number of words. The lead-in segment ends with the
+  // word in which the first 128-byte PDU starts, or just before it at lane 0.
+  function automatic void plan_train(int conn, int lane, int count, ref int plens[$], ref longint lead_bytes,
+                                     ref longint words);
+    longint at;
+    longint from;
+    longint first_word;
+    int plen;
+    at = mux.streams[conn].base + mux.streams[conn].bytes.size();
+    from = at;
+    plens.delete();
+    plens.push_back(128 + (lane - int'(at % 64) + 64) % 64);
+    at += plens[0];
+    first_word = (at + 63) / 64;
+    lead_bytes = 64 * first_word - from;
+    for (int k = 1; k < count; k++) begin
+      plens.push_back(128);
+      at += 128;
+    end
+    plen = 128 + int'((64 - (at + 128) % 64) % 64);
+    if (((at + plen) / 64 - first_word) % 2 == 1)
+      plen += 64;
+    plens.push_back(plen);
+    at += plen;
+    words = at / 64 - first_word;
+  endfunction
+
+  task automatic load_train(input int conn, input int lane, input int ttag, input int count, output longint words);
+    int plens[$];
+    longint lead_bytes;
+    int overhead;
+    int total;
+    bit [31:0] offset;
+
+    overhead = HLEN_H2CDATA + (conn_hd[conn] ? 4 : 0) + (conn_dd[conn] ? 4 : 0);
+    plan_train(conn, lane, count, plens, lead_bytes, words);
+    total = 0;
+    foreach (plens[k])
+      total += plens[k] - overhead;
+    issue_r2t(conn, ttag, 16'(ttag), 0, 32'(total));
+    wait_r2t_idle();
+
+    mux.streams[conn].plan.push_back(int'(lead_bytes));
+    offset = 0;
+    foreach (plens[k]) begin
+      int data_len;
+      data_len = plens[k] - overhead;
+      append(conn, build_h2c(rng, 16'(ttag), 16'(ttag), offset, data_len, conn_hd[conn], conn_dd[conn], 0,
+                             k == plens.size() - 1));
+      offset += 32'(data_len);
+    end
+  endtask
+
+  task automatic switch_pair(input int phase, input int conn_a, input int lane_a, input int conn_b, input int ttag,
+                             output int rate);
+    int pair[$];
+    int count;
+    longint words_a;
+    longint words_b;
+    int released_before[2];
+    int dropped[2];
+
+    count = 24;
+    pair = {conn_a, conn_b};
+    foreach (pair[i]) begin
+      released_before[i] = east_pdus[pair[i]];
+      dropped[i] = 0;
+      for (int reason = 0; reason < 16; reason++)
+        dropped[i] -= drops_of[pair[i]][reason];
+    end
+
+    // lead-in
+    mux.set_active(pair);
+    hold_conn(conn_a);
+    hold_conn(conn_b);
+    load_train(conn_a, lane_a, ttag, count, words_a);
+    load_train(conn_b, 0, ttag + 1, count, words_b);
+    pause_after_plans = 1;
+    release_conn(conn_a);
+    release_conn(conn_b);
+    while (west_run)
+      @(posedge clk);
+    repeat (300) @(posedge clk);
+
+    // measured trains
+    west_phase = phase;
+    west_run = 1;
+    wait_west_idle();
+    west_phase = 0;
+    drain();
+
+    rate = phase_rate(phase);
+    $display("banks switch %0d (lane %0d, header digest 1) and %0d (lane 0, header digest %0d): %0d beats in %0d cycles from cycle %0d, %0d per 1,000, %0d cycles stalled by tcp_ready (first at %0d), %0d idle, %0d connection switches",
+             conn_a, lane_a, conn_b, conn_hd[conn_b], phase_beats[phase],
+             phase_last[phase] - phase_first[phase] + 1, phase_first[phase], rate, phase_stall[phase],
+             phase_first_stall[phase], phase_idle[phase], phase_switches[phase]);
+    if (rate < 1000)
+      bench_fail($sformatf("connections %0d (lane %0d) and %0d (lane 0) switching every two beats run at %0d beats per 1,000 cycles, below full rate",
+                           conn_a, lane_a, conn_b, rate));
+    if (phase_beats[phase] != words_a + words_b)
+      bench_fail($sformatf("switch phase %0d counted %0d steady beats, expected %0d", phase, phase_beats[phase],
+                           words_a + words_b));
+    if (phase_switches[phase] < (words_a < words_b ? words_a : words_b) - 1)
+      bench_fail($sformatf("switch phase %0d changed connection %0d times in %0d two-beat segments", phase,
+                           phase_switches[phase], phase_beats[phase] / 2));
+
+    // every PDU released, none dropped
+    foreach (pair[i]) begin
+      for (int reason = 0; reason < 16; reason++)
+        dropped[i] += drops_of[pair[i]][reason];
+      if (dropped[i] != 0 || east_pdus[pair[i]] - released_before[i] != count + 1)
+        bench_fail($sformatf("connection %0d: %0d switch PDUs released and %0d dropped, expected %0d and 0", pair[i],
+                             east_pdus[pair[i]] - released_before[i], dropped[i], count + 1));
+    end
+  endtask
+
   // OVERFLOW
   // Review R2: more connections with open PDUs than pages allow, with the
   // overflow drop and its event. S4: an open PDU needs a page when only open
@@ -3176,6 +3572,90 @@ module sailor_rxv_tb;
 
     teardown_on_header_segment(20);
     page_probe();
+    commands_on_open_pdu(16);
+    page_probe();
+  endtask
+
+  // Review F3: an H2C data PDU of PLEN 536 on tag 1 is open after two beats
+  // when its connection is disabled and opened, or only opened. A complete
+  // PDU on tag 2, which has no credit, follows and must be dropped as TAG.
+  // Connection commands in sailor-rxv interface give no outcome for the open
+  // PDU, so the bench only reports what it saw. The page probe that follows
+  // shows whether its pages came back.
+  task automatic commands_on_open_pdu(int conn);
+    int single[$];
+    range_list(single, conn, 1);
+    mux.set_active(single);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      pdu_rec open_pdu;
+      pdu_rec refused;
+      int tag_drops_before;
+      int east_before;
+      int faults_before;
+      longint disabled_at;
+      longint opened_at;
+      bit [15:0] cid;
+      string name;
+
+      name = "open alone";
+      if (pass == 0)
+        name = "disable and open";
+      disabled_at = -1;
+      if (model.credit[2].valid)
+        bench_fail("bench: tag 2 holds credit before the open PDU case");
+      align_conn(conn, 0);
+      wait_conn_quiet(conn);
+      drain();
+      cid = 16'h0F10 + 16'(pass);
+      issue_r2t(conn, 1, cid, 0, 504);
+      wait_r2t_idle();
+      tag_drops_before = drops_of[conn][RSN_TAG];
+      east_before = east_beats_of[conn];
+      faults_before = faults_of[conn];
+
+      // two beats of the open PDU
+      append(conn, build_h2c(rng, cid, 1, 0, 504, conn_hd[conn], conn_dd[conn], 0, 1));
+      mux.streams[conn].plan.push_back(128);
+      while (mux.streams[conn].plan.size() != 0)
+        @(posedge clk);
+      hold_conn(conn);
+      wait_segment_clear(conn, 1);
+      discard_stream(conn);
+      repeat (50) @(posedge clk);
+      open_pdu = find_pdu(conn, 1, 0);
+
+      // disable and open, or open alone
+      if (pass == 0) begin
+        conn_command(conn, CMD_DISABLE);
+        disabled_at = cycle;
+        repeat (300) @(posedge clk);
+      end
+      model.abandon_open(conn);
+      release_conn(conn);
+      conn_command(conn, CMD_OPEN);
+      opened_at = cycle;
+
+      // a complete PDU on a tag without credit
+      append(conn, build_h2c(rng, cid, 2, 0, 96, conn_hd[conn], conn_dd[conn], 0, 1));
+      wait_conn_quiet(conn);
+      drain();
+      refused = find_pdu(conn, 2, 0);
+      if (drops_of[conn][RSN_TAG] - tag_drops_before != 1 || refused == null || !refused.evt_seen)
+        bench_fail($sformatf("%s: PDU on tag 2 gave %0d TAG events, expected 1", name,
+                             drops_of[conn][RSN_TAG] - tag_drops_before));
+      if (east_beats_of[conn] != east_before)
+        bench_fail($sformatf("%s: %0d east beats of connection %0d, expected none", name, east_beats_of[conn] - east_before,
+                             conn));
+      if (faults_of[conn] != faults_before)
+        bench_fail($sformatf("%s: framing fault event on connection %0d", name, conn));
+      check_conn_state(conn);
+      if (open_pdu != null)
+        $display("%s with a PDU open after two beats (disable written by cycle %0d, open by cycle %0d): %s, event taken in cycle %0d",
+                 name, disabled_at, opened_at, outcome_of(open_pdu), open_pdu.evt_cycle);
+    end
   endtask
 
   // Review S2: twenty teardowns of one connection, each while a three-beat
