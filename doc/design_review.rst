@@ -6,8 +6,10 @@ it by hand. A second reading of the plan added six cases (S1 to S6). Every case
 below held against the plan as first written, and each fix is now part of the
 plan and the interface note. The last column names the testbench run
 (``+test=NAME`` of ``tb/sailor_rxv_tb.sv``), model or flow run that covers the
-case. Every named testbench run passes on the frozen RTL, and the models pass
-as ``make model`` runs them. R10 is covered by the routed layout of run 005:
+case. Every named testbench run passed on the frozen RTL, and the models pass
+as ``make model`` runs them. On the current RTL the parts of the ``banks`` run
+that these cases name pass, and the run fails only in its three-beat lane
+phase. R10 is covered by the routed layout of run 005:
 the SRAM clock pins hang on the register tree, and hold is repaired at FF. The
 ready paths of R9 meet after routing in run 005.
 
@@ -231,3 +233,61 @@ or PLEN in the next word without a cycle of its own (cases L1 onward).
      - A place is freed when its last beat enters a port, so the oldest place
        is always the release still being read. The plan now says so.
      - ``teardown`` run (held releases of H2C and in-capsule data)
+   * - L1
+     - Connections alternate every two-beat segment, one with its header
+       digest in the next word at lane 40, 44 or 60 and one at lane 0. The
+       lane-0 PDU's pass could wait for the header register that holds the
+       other's record, one cycle in four.
+     - none found
+     - No change. The bench measures full rate for all six pairs.
+     - ``banks`` run, switch phase (``switch_beats_per_kcycle``)
+   * - L2
+     - The header record that waits a cycle for its digest result, and the
+       decode pass of a PDU whose header ends in the next segment, push the
+       admission decision past the specification's 8 cycles.
+     - high
+     - None yet. A probe of the RTL measured 9 cycles for a header digest in
+       the next word (lane 40) and 10 to 11 for a header whose rest comes in
+       the next segment (lane 60), against 8 at lane 0. Sending the record on
+       at once and joining the digest result at the compare stage would
+       remove the wait. Listed open.
+     - no committed check; the probe is described in the README's open items
+   * - L3
+     - An open or disable command while a PDU of the connection is half
+       sent: the PDU's decision could stay in the connection's decision
+       register and be taken by the next PDU's completion record.
+     - high
+     - No RTL change: the open command ends the open PDU, which is dropped
+       as FENCED. The interface note now states it.
+     - ``overflow`` run (open and disable with a PDU half sent, then a PDU
+       without credit dropped for its tag, and every page returned); the
+       FENCED drop of the half-sent PDU is printed, not checked
+   * - L4
+     - A PDU at lane 63 whose next segment is one beat of three lanes: the
+       decode on entry would read PLEN bytes that have not arrived.
+     - none found
+     - The decode on entry is taken only when the entering beat holds the
+       PLEN's last byte. The plan now says so.
+     - ``resume`` run, lane-63 case
+   * - L5
+     - A PDU ended by a teardown before its header is complete: the event's
+       command identifier and tag fields would carry the bytes held so far.
+     - medium
+     - None yet. The interface note does not state these fields for such a
+       PDU, and no run checks them.
+     - not covered
+   * - L6
+     - A resumed word or a late read result still takes the decode pass, and
+       the integration note listed no such cost.
+     - low
+     - The plan lists every case that takes the decode pass.
+     - not measured alone; the ``banks`` run's three-beat phase fails for
+       causes not yet traced (listed in ``signoff/pending``)
+   * - L7
+     - A teardown written just behind a PDU whose header record waits for its
+       digest: the sweep could clear the credit before the header reached
+       admission, and the PDU would be dropped for its tag, not as FENCED.
+     - none found
+     - No change.
+     - ``teardown`` run (TEARDOWN 0 to 10 cycles behind such a PDU and 0 to
+       38 cycles ahead of it; never a TAG drop)

@@ -275,7 +275,8 @@ reason  name        the check that failed
                     the connection's MAXH2CDATA; (capsule) the in-capsule
                     data at most the connection's in-capsule limit
 9       DDGST       data digest (when DDGSTF is set)
-10      FENCED      the connection's epoch has changed since the PDU arrived
+10      FENCED      the connection's epoch has changed since the PDU arrived,
+                    or an open command ended the PDU
 11      NOSPACE     staging had no free page while every held page belonged
                     to an open PDU
 ======  ==========  =========================================================
@@ -335,9 +336,11 @@ its state-valid flag are set.
 =========  ==============================================================
 command    effect
 =========  ==============================================================
-open       writes the configuration, starts the parse at a PDU boundary
-           (the next taken byte of the connection is the first byte of a
-           PDU), and sets enable and state-valid
+open       writes the configuration, ends the connection's open PDU if
+           it has one (the PDU is dropped as FENCED with its event), starts
+           the parse at a PDU boundary (the next taken byte of the
+           connection is the first byte of a PDU), and sets enable and
+           state-valid
 configure  writes the configuration and keeps the parse state
 disable    clears enable; beats of the connection are then discarded
 =========  ==============================================================

@@ -77,15 +77,21 @@ slot holds the west port for one cycle.
 A PDU that starts at lane 57 or above in the last beat of a segment has its
 PLEN in the first lanes of the connection's next segment. Its state is decoded
 on the way into the live state, from the held bytes and the first lanes of the
-entering beat, so that beat starts framed and needs no decode pass. A late read
-result, a resumed word or a PLEN out of range still takes the decode pass.
+entering beat, so that beat starts framed and needs no decode pass. The decode
+pass is still taken when the state comes from a read result that arrives after
+the beat, when the beat resumes a word, when its last kept lane lies before the
+PLEN's last byte, and when the PLEN is out of range. The header record of such a
+PDU with a header digest waits a cycle for the digest result, so its admission
+decision comes 10 or 11 cycles after the beat, beyond the specification's 8.
 
 A header digest that ends in the word after the header's start is compared a
 cycle after its pass, and the header record waits for the result in the header
 register. Only a pass that can send a header waits for that register. A pass
 that ends an open PDU whose header has gone can send one only for a new PDU
 whose record completes in the word, so a header digest in the next word costs
-no cycle.
+no cycle. Such a header's
+admission decision comes 9 cycles after the beat that holds its digest, one
+beyond the specification's 8.
 
 Page takes and links leave the parse from registers, so the allocator shows a
 take only in the cycle after its pass. The pass after a take counts only the
