@@ -134,7 +134,7 @@ package rxv_ref_model;
     bit        alt_fenced;
     bit        alt_nospace;
     bit        loose_ids;        // header incomplete when the uncertainty began
-    bit        any_reason;       // left open by an open command, any drop reason or none
+    bit        by_open;          // ended by an open command
     bit        in_dma;
     bit        in_cap;
     bit        in_float;
@@ -158,6 +158,7 @@ package rxv_ref_model;
     bit        evt_seen;
     int        evt_reason;
     longint    evt_cycle;
+    longint    evt_offer_cycle;  // event first offered, -1 before
     bit        gone;             // lost to a core reset
 
     function new(int pdu_id, int conn_number, int order, bit [3:0] pdu_epoch);
@@ -185,7 +186,7 @@ package rxv_ref_model;
       alt_fenced = 0;
       alt_nospace = 0;
       loose_ids = 0;
-      any_reason = 0;
+      by_open = 0;
       in_dma = 0;
       in_cap = 0;
       in_float = 0;
@@ -203,6 +204,7 @@ package rxv_ref_model;
       evt_seen = 0;
       evt_reason = 0;
       evt_cycle = -1;
+      evt_offer_cycle = -1;
       gone = 0;
       plen = -1;
       hdr_end = -1;
@@ -483,10 +485,9 @@ package rxv_ref_model;
       endcase
     endfunction
 
-    // The connection commands of sailor-rxv interface give no outcome for a
-    // PDU that is still open when its connection is opened again. It cannot
-    // be released, since its last byte never arrives, but it may end with a
-    // drop event or without one. Its pages are counted as freed.
+    // An open command ends the connection's open PDU, which is then dropped
+    // as FENCED with its event, in completion order like any other drop. A
+    // header check that already failed keeps its own reason, as at a teardown.
     function void abandon_open(int conn);
       conn_rec c;
       pdu_rec p;
@@ -494,18 +495,23 @@ package rxv_ref_model;
       p = c.cur;
       if (p == null)
         return;
-      free_pages(p);
+      pages_complete(p);
       p.ended_early = 1;
+      p.by_open = 1;
       p.complete = 1;
       p.done_order = next_done++;
       p.complete_cycle = cycle;
-      p.outcome = OUT_NONE;
-      p.uncertain = 1;
-      p.may_vanish = 1;
-      p.any_reason = 1;
-      p.loose_ids = 1;
-      add_float(p);
-      cnt_dropped_maybe++;
+      p.outcome = OUT_DROP;
+      p.drop_reason = p.decided && p.reason != RSN_PASS ? p.reason : RSN_FENCED;
+      if (p.bytes.size() < (p.ptype() == PDU_CAPSULE ? 12 : 20))
+        p.loose_ids = 1;
+      if (p.uncertain) begin
+        add_float(p);
+        cnt_dropped_maybe++;
+      end else begin
+        evt_q.push_back(p);
+        cnt_dropped++;
+      end
       c.cur = null;
       c.skip = 0;
     endfunction
@@ -1328,8 +1334,6 @@ package rxv_ref_model;
           ok_reason = 1;
         if (p.alt_nospace && reason == RSN_NOSPACE)
           ok_reason = 1;
-        if (p.any_reason)
-          ok_reason = 1;
       end else if (kind == EVT_TERM) begin
         ok_reason = p.outcome == OUT_TERM && reason == 0;
       end
@@ -1357,7 +1361,7 @@ package rxv_ref_model;
           if (evt_q.size() > 0 && event_matches(evt_q[0], value, reason)) begin
             p = evt_q.pop_front();
             check_event_order(p, offered);
-            resolve_event(p, reason);
+            resolve_event(p, reason, offered);
             return;
           end
           for (int i = 0; i < evt_float.size(); ) begin
@@ -1370,7 +1374,7 @@ package rxv_ref_model;
             if (event_matches(p, value, reason)) begin
               evt_float.delete(i);
               p.in_float = 0;
-              resolve_event(p, reason);
+              resolve_event(p, reason, offered);
               return;
             end
             i++;
@@ -1442,7 +1446,7 @@ package rxv_ref_model;
       end
     endfunction
 
-    function void resolve_event(pdu_rec p, int reason);
+    function void resolve_event(pdu_rec p, int reason, longint offered);
       if (p.released())
         fail($sformatf("%s was released and also reported by an event", p.name()));
       if (p.seq <= conns[p.conn].last_event_seq)
@@ -1452,6 +1456,7 @@ package rxv_ref_model;
       p.evt_seen = 1;
       p.evt_reason = reason;
       p.evt_cycle = cycle;
+      p.evt_offer_cycle = offered;
       if (reason == RSN_FENCED)
         stat_fenced++;
       if (p.outcome == OUT_TERM && reason == 0)
@@ -1528,7 +1533,7 @@ package rxv_ref_model;
 
       // once a PDU of an epoch is fenced, no later one of that epoch is
       // released; the key counts teardowns, so an epoch that wrapped is new.
-      // A PDU left open by an open command was not fenced by a teardown.
+      // A PDU ended by an open command was not fenced by a teardown.
       foreach (all[i]) begin
         pdu_rec p;
         longint key;
@@ -1536,7 +1541,7 @@ package rxv_ref_model;
         key = longint'(p.conn) * 64'h1_0000_0000 + longint'(p.generation);
         if (stopped.exists(key) && p.released())
           fail($sformatf("%s released after an earlier PDU of its epoch was fenced", p.name()));
-        if (p.uncertain && !p.any_reason && (p.evt_seen && p.evt_reason == RSN_FENCED || p.dma_cut || p.complete && !p.resolved() && p.may_vanish))
+        if (p.uncertain && !p.by_open && (p.evt_seen && p.evt_reason == RSN_FENCED || p.dma_cut || p.complete && !p.resolved() && p.may_vanish))
           stopped[key] = 1;
       end
     endfunction

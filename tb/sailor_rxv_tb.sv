@@ -560,6 +560,8 @@ module sailor_rxv_tb;
       apb_write(REG_CONN_FLAGS, {30'h0, ddgst_en, hdgst_en});
   endtask
 
+  longint cmd_posted = -1;   // cycle in which the last CONN_CMD access was posted
+
   // A connection command. New segments of the connection wait until the core
   // has taken it, so the model can apply it at the end of the access.
   task automatic conn_command(int conn, int kind);
@@ -570,6 +572,7 @@ module sailor_rxv_tb;
     wait_segment_clear(conn, kind != CMD_CONFIGURE);
     if (shadow_sel != 8'(conn))
       apb_write(REG_CONN_SEL, 32'(conn));
+    cmd_posted = cycle;
     apb_access(1, REG_CONN_CMD, 32'(kind), rdata, error, aborted);
     if (error)
       bench_fail($sformatf("command %0d on connection %0d ends with pslverr", kind, conn));
@@ -3683,11 +3686,12 @@ module sailor_rxv_tb;
   endtask
 
   // Review F3: an H2C data PDU of PLEN 536 on tag 1 is open after two beats
-  // when its connection is disabled and opened, or only opened. A complete
-  // PDU on tag 2, which has no credit, follows and must be dropped as TAG.
-  // Connection commands in sailor-rxv interface give no outcome for the open
-  // PDU, so the bench only reports what it saw. The page probe that follows
-  // shows whether its pages came back.
+  // when its connection is disabled and opened, or only opened. The open ends
+  // it, so it gives exactly one FENCED event, offered no earlier than the
+  // CONN_CMD access of the open, and none of its payload leaves. A disable
+  // ends nothing, so no event of it comes between the disable and the open.
+  // A complete PDU on tag 2, which has no credit, follows and must be dropped
+  // as TAG. The page probe that follows shows whether its pages came back.
   task automatic commands_on_open_pdu(int conn);
     int single[$];
     range_list(single, conn, 1);
@@ -3699,9 +3703,13 @@ module sailor_rxv_tb;
       pdu_rec open_pdu;
       pdu_rec refused;
       int tag_drops_before;
+      int fenced_before;
+      int drops_before;
+      int drops;
       int east_before;
       int faults_before;
       longint disabled_at;
+      longint open_posted;
       longint opened_at;
       bit [15:0] cid;
       string name;
@@ -3719,6 +3727,10 @@ module sailor_rxv_tb;
       issue_r2t(conn, 1, cid, 0, 504);
       wait_r2t_idle();
       tag_drops_before = drops_of[conn][RSN_TAG];
+      fenced_before = drops_of[conn][RSN_FENCED];
+      drops_before = 0;
+      for (int reason = 0; reason < 16; reason++)
+        drops_before += drops_of[conn][reason];
       east_before = east_beats_of[conn];
       faults_before = faults_of[conn];
 
@@ -3732,16 +3744,21 @@ module sailor_rxv_tb;
       discard_stream(conn);
       repeat (50) @(posedge clk);
       open_pdu = find_pdu(conn, 1, 0);
+      if (open_pdu == null || open_pdu.complete || open_pdu.bytes.size() < 24) begin
+        bench_fail($sformatf("bench: %s found no open PDU on tag 1 with its header in", name));
+        return;
+      end
 
       // disable and open, or open alone
       if (pass == 0) begin
         conn_command(conn, CMD_DISABLE);
-        disabled_at = cycle;
+        disabled_at = cmd_posted;
         repeat (300) @(posedge clk);
       end
       model.abandon_open(conn);
       release_conn(conn);
       conn_command(conn, CMD_OPEN);
+      open_posted = cmd_posted;
       opened_at = cycle;
 
       // a complete PDU on a tag without credit
@@ -3758,9 +3775,29 @@ module sailor_rxv_tb;
       if (faults_of[conn] != faults_before)
         bench_fail($sformatf("%s: framing fault event on connection %0d", name, conn));
       check_conn_state(conn);
-      if (open_pdu != null)
-        $display("%s with a PDU open after two beats (disable written by cycle %0d, open by cycle %0d): %s, event taken in cycle %0d",
-                 name, disabled_at, opened_at, outcome_of(open_pdu), open_pdu.evt_cycle);
+
+      // the open PDU ended by the open
+      $display("%s with a PDU open after two beats (disable posted in cycle %0d, open posted in cycle %0d and done by %0d): %s, event offered in cycle %0d",
+               name, disabled_at, open_posted, opened_at, outcome_of(open_pdu), open_pdu.evt_offer_cycle);
+      drops = -drops_before;
+      for (int reason = 0; reason < 16; reason++)
+        drops += drops_of[conn][reason];
+      if (!open_pdu.evt_seen || open_pdu.evt_reason != RSN_FENCED)
+        bench_fail($sformatf("%s: PDU open at the open command %s, expected dropped FENCED with its event", name,
+                             outcome_of(open_pdu)));
+      if (drops_of[conn][RSN_FENCED] - fenced_before != 1 || drops != 2)
+        bench_fail($sformatf("%s: connection %0d gave %0d FENCED and %0d drop events in all, expected 1 and 2", name, conn,
+                             drops_of[conn][RSN_FENCED] - fenced_before, drops));
+      if (open_pdu.released())
+        bench_fail($sformatf("%s: payload of the PDU open at the open command left on the east port", name));
+      if (open_pdu.evt_seen && open_pdu.evt_offer_cycle < open_posted) begin
+        if (pass == 0 && open_pdu.evt_offer_cycle >= disabled_at)
+          bench_fail($sformatf("%s: event of the open PDU offered in cycle %0d, after the disable (%0d) and before the open (%0d)",
+                               name, open_pdu.evt_offer_cycle, disabled_at, open_posted));
+        else
+          bench_fail($sformatf("%s: event of the open PDU offered in cycle %0d, before the open (%0d)", name,
+                               open_pdu.evt_offer_cycle, open_posted));
+      end
     end
   endtask
 
