@@ -259,9 +259,9 @@ or PLEN in the next word without a cycle of its own (cases L1 onward).
      - high
      - No RTL change: the open command ends the open PDU, which is dropped
        as FENCED. The interface note now states it.
-     - ``overflow`` run (open and disable with a PDU half sent, then a PDU
-       without credit dropped for its tag, and every page returned); the
-       FENCED drop of the half-sent PDU is printed, not checked
+     - ``overflow`` run (open and disable with a PDU half sent: one FENCED
+       drop at the open, none at the disable, then a PDU without credit
+       dropped for its tag, and every page returned)
    * - L4
      - A PDU at lane 63 whose next segment is one beat of three lanes: the
        decode on entry would read PLEN bytes that have not arrived.
