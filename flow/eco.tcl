@@ -3,6 +3,7 @@ set clock_tree_built 1
 source flow/setup.tcl
 source flow/repair.tcl
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # PARASITICS
 # The rules have one set of values, so both corners read the same extraction.
@@ -26,6 +27,49 @@ remove_fillers
 global_route -start_incremental
 free_scan_enable
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# INPUT PORTS
+# Repair can take an input port's buffer away and drive logic from the port, which the electrical
+# rules forbid, so such a port gets a buffer again. An inverter pair from repair counts as a buffer.
+set port_fixes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  set logic 0
+  foreach iterm $loads {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  puts "port [$bterm getName] drives logic: buffered again"
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell $port_buffer -load_pins [lmap iterm $loads {sta::db_to_sta_pin $iterm}] \
+    -buffer_name port_eco_$port_fixes -net_name port_eco_$port_fixes -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  incr port_fixes
+}
+puts $report "port_buffers_added $port_fixes"
+
+# Sign-off times an input from the mean clock arrival at the port registers with one corner loaded,
+# and read input hold at FF up to 15 ps tighter than this session does with both. Input paths under
+# this margin get one more buffer in front of their register.
+set port_hold_margin 25
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_holds 0
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast -group_path_count 5000 \
+                -endpoint_path_count 1 -slack_max $port_hold_margin] {
+  insert_buffer -buffer_cell $port_hold_buffer -load_pins [list [$path pin]] \
+    -buffer_name port_hold_$port_holds -net_name port_hold_$port_holds
+  incr port_holds
+}
+puts $report "port_hold_buffers_added $port_holds"
+
 repair_timing -setup -setup_margin 0
 hold_scan_enable
 detailed_placement
