@@ -97,3 +97,40 @@ full rate for segments of two beats or more, so three-beat segments remain a mis
 1,000 cycles at lanes 1 to 31 in the sweep above, before the change). No bench run measures it,
 and it is listed open. Lanes 37 to 40 with a header digest should now run at full rate, but the
 bench's lane phase does not measure them.
+
+Three-beat segments and decision latency: causes
+------------------------------------------------
+
+The three-beat phase was traced cycle by cycle on a scratch copy of the bench (not in the
+repository), over 260 steady cycles at each lane after the first 200 beats. With 128-byte PDUs
+every second word ends one PDU and starts the next. Three-beat segments then put two passes that
+send a header back to back, when one connection's last beat is followed by the next connection's
+first beat, which two-beat segments never do. Cycles lost in the window:
+
+====  ======  ====================  ===================  ===========  ===========  ===========
+lane  lost    header register held  header record waits  page take    decode pass  other output
+              by a completion       for its late digest  not yet      inside the   full (not
+              record                                     visible      segment      traced)
+====  ======  ====================  ===================  ===========  ===========  ===========
+12    30      30                    0                    0            0            0
+44    60      0                     32                   15           0            13
+60    93      0                     29                   8            56           0
+====  ======  ====================  ===================  ===========  ===========  ===========
+
+No cycle was lost to the connection-state slots, the bypass or admission. The same late digest
+explains the decision latency that a probe measured: the digest unit registers the header check,
+so the match comes a cycle after the pass and the record waits for it (9 cycles at lane 40
+against 8). At lane 60 the read result can arrive after the beat, the decode on entry is then
+refused, and the beat waits a cycle and takes a decode pass (10 to 11 cycles, read from the RTL).
+
+Fixes proposed for a later change, none tried to the end:
+
+- send the header record in the cycle after its pass and let admission take the digest result
+  then, which removes the record's wait and brings the latency to 8;
+- a two-entry header queue, so that a record held by a completion record does not stop the next
+  pass (it touches paths with about 5 ps of placed slack);
+- offer the allocator's third ready page after a take;
+- decode a PLEN that lies in the same segment's next beat from that beat's first lanes.
+
+An estimate from the windows puts the first two at about 1000, 890 and 750 at lanes 12, 44 and
+60; the last two are needed for full rate at lanes 44 and 60.
