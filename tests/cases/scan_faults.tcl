@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The scan input that a net feeds, through buffers.
+# The scan input that a net feeds, through buffers and the inverter pairs that repair leaves.
 proc scan_input_on {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -10,7 +10,7 @@ proc scan_input_on {net} {
   }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB[0-9])} $master]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB[0-9]|INV)} $master]} {
       return [scan_input_on [[[$iterm getInst] findITerm Y] getNet]]
     }
   }
