@@ -8,10 +8,13 @@ proc scan_input_on {net} {
       return $iterm
     }
   }
+  # A flop's output can also feed functional buffers, so every buffer is tried in turn.
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if {[$iterm isInputSignal] && [regexp {^(BUF|HB[0-9]|INV)} $master]} {
-      return [scan_input_on [[[$iterm getInst] findITerm Y] getNet]]
+      if {![catch {scan_input_on [[[$iterm getInst] findITerm Y] getNet]} found]} {
+        return $found
+      }
     }
   }
   error "[$net getName] feeds no scan input"
