@@ -6,7 +6,7 @@ One row for each run that reached a stage worth recording. Timing is at SS with 
 placement. Routed runs give the sign-off command's own figures, on its extraction, with hold at
 FF. Area is standard-cell area from synthesis, macros excluded. The sign-off command writes the
 figures of a whole run to ``signoff.csv`` (``make signoff-run``, with ``--record``); the file
-holds run 010.
+holds run 011.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +143,28 @@ holds run 010.
      - 145,888
      - 21,869
      - ``010-whole-signoff.rst``
+   * - 011
+     - 89c07f3 (two post-freeze RTL changes)
+     - ``make signoff`` from a clean checkout; whole sign-off run in both modes
+     - +63.2
+     - 0
+     - -0.16 (FF, 2 input paths)
+     - none past the adjustments
+     - 0 router; 0 DRC in the 214 windows drawn
+     - 144,427
+     - 22,405.9 (synthesis total less the 22 macros)
+     - ``011-post-freeze-changes.rst``
+   * - 011e
+     - 6c272be (ECO stage on run 011's routed database)
+     - ECO, GDS, sign-off in part
+     - +63.2
+     - 0
+     - -0.15 (FF, same input path)
+     - none past the adjustments
+     - 0 router; not judged again
+     - 144,427 plus 9 ECO buffers
+     - as run 011
+     - ``011-post-freeze-changes.rst``
 
 Two records measure the block's throughput on the frozen RTL rather than a layout:
 ``capsule-rate.rst`` (command capsules at full rate) and ``lane-rate.rst`` (H2C data at every
