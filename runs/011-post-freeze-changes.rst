@@ -66,18 +66,23 @@ Run 011e: the ECO judged again
 The ECO stage was run again on run 011's routed database (``make final`` in a copy of run
 011's build folder, commit 2e19019), and a partial sign-off run was started on it. A first
 attempt at four jobs was stopped when the machine ran short of memory beside run 011; the second,
-at two jobs, passed lock, design, size, structure, placement and LVS. Its slack check had written
-the FF timing report but not finished when these notes were written::
+at two jobs, passed lock, design, size, structure, placement, LVS, parasitics, corners and the
+electrical rules, and failed slack::
 
-    func FF  hold -0.000154 ns  u_ingress.u_west_in.ir_data[37]$_DFF_P_/D
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.000154 ns (at least 0), tcp_data[37] to
+            u_ingress.u_west_in.ir_data[37]$_DFF_P_/D; 2 of 77879 endpoints miss, by 0.000204 ns in all
+
+Power and IR had not finished when these notes were written.
 
 The ECO did not mend the hold miss. A one-corner session of the flow on the ECO's database, with
 the same constraints and derate but the flow's own extraction, reads that path at +19.2 ps at FF.
 Its launch is taken from a different port register as the mean clock arrival (210.2 ps against
 the sign-off command's 204.2 ps), and the wires differ too. The ECO saw its input paths above its
 25 ps margin and added buffers elsewhere. The next ECO must time input hold on the sign-off
-command's own extraction (its parasitics of the routed database) and with its reference pin. The port buffer of ``tcp_data[0]`` was put back, but the
-electrical check had not judged it.
+command's own extraction (its parasitics of the routed database) and with its reference pin. The port buffer of ``tcp_data[0]`` was put back, and the
+electrical check passes on the ECO.
 
 The planted-fault step of the scan shift simulation also failed in run 011, before planting
 anything: the fault case walks chain 3 through buffers, and repair had put an inverter pair on
@@ -94,4 +99,4 @@ What is left
 - The bench of 89c07f3 has no three-beat lane phase and none of the review cases that came later;
   those run on the RTL of later commits, which is unchanged since 89c07f3. The three-beat phase
   fails (663 at lane 60) and stands in ``signoff/pending``.
-- Hold at FF on two input paths, and the port buffer not yet judged, as above.
+- Hold at FF on two input paths, as above.

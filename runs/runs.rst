@@ -161,7 +161,7 @@ holds run 011.
      - 0
      - -0.15 (FF, same input path)
      - none past the adjustments
-     - 0 router; not judged again
+     - 0 router; DRC not judged again; electrical passed
      - 144,427 plus 9 ECO buffers
      - as run 011
      - ``011-post-freeze-changes.rst``
