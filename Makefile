@@ -83,7 +83,21 @@ $(eval $(call stage,cts,$(FLOW)/detail_place.odb))
 $(eval $(call stage,hold,$(FLOW)/cts.odb))
 $(eval $(call stage,global_route,$(FLOW)/hold.odb))
 $(eval $(call stage,detail_route,$(FLOW)/global_route.odb))
-$(eval $(call stage,eco,$(FLOW)/detail_route.odb))
+# ECO
+# Input hold is timed first with one corner loaded, as the sign-off command times it, in each mode.
+$(STAMPS)/eco_ports_%: $(FLOW)/detail_route.odb flow/eco_ports.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/eco_ports_%.txt: $(STAMPS)/eco_ports_%
+	$(call run,input hold for the ECO in $*,$(call layout,flow/eco_ports.tcl,$(FLOW)/detail_route.odb,$(FLOW)/eco_ports_$*,$*),$(FLOW)/eco_ports_$*.log)
+
+ECO_PORTS := $(FLOW)/eco_ports_func.txt $(FLOW)/eco_ports_shift.txt
+$(STAMPS)/eco: $(FLOW)/detail_route.odb $(ECO_PORTS) flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(FLOW)/eco.odb: $(STAMPS)/eco
+	$(call run,eco,$(call layout,flow/eco.tcl,$(FLOW)/detail_route.odb,$(FLOW)/eco,,ECO_PORTS="$(ECO_PORTS)"),$(FLOW)/eco.log)
+
 $(eval $(call stage,final,$(FLOW)/eco.odb))
 
 # GDS

@@ -56,18 +56,37 @@ foreach bterm [$block getBTerms] {
 }
 puts $report "port_buffers_added $port_fixes"
 
-# Sign-off times an input from the mean clock arrival at the port registers with one corner loaded,
-# and read input hold at FF up to 15 ps tighter than this session does with both. Input paths under
-# this margin get one more buffer in front of their register.
-set port_hold_margin 25
-set port_hold_buffer BUFx2_ASAP7_75t_R
+# INPUT HOLD
+# Each input path that the one-corner timing of either mode found under the margin gets buffers
+# in front of its register.
 set port_holds 0
-foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner fast -group_path_count 5000 \
-                -endpoint_path_count 1 -slack_max $port_hold_margin] {
-  insert_buffer -buffer_cell $port_hold_buffer -load_pins [list [$path pin]] \
-    -buffer_name port_hold_$port_holds -net_name port_hold_$port_holds
-  incr port_holds
+set port_hold_pins {}
+foreach list [split $::env(ECO_PORTS)] {
+  set file [open $list]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line pin slack
+    if {$pin eq ""} {
+      continue
+    }
+    if {![dict exists $port_hold_pins $pin] || $slack < [dict get $port_hold_pins $pin]} {
+      dict set port_hold_pins $pin $slack
+    }
+  }
+  close $file
 }
+dict for {pin slack} $port_hold_pins {
+  set load [get_pins $pin]
+  if {[llength $load] != 1} {
+    error "input hold endpoint $pin matches [llength $load] pins"
+  }
+  set count [expr {max(1, int(ceil(($port_hold_margin - $slack) / $port_hold_step)))}]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $port_hold_buffer -load_pins $load \
+      -buffer_name port_hold_$port_holds -net_name port_hold_$port_holds
+    incr port_holds
+  }
+}
+puts $report "port_hold_endpoints [dict size $port_hold_pins]"
 puts $report "port_hold_buffers_added $port_holds"
 
 repair_timing -setup -setup_margin 0

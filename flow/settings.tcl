@@ -136,5 +136,10 @@ set hold_margin 0
 set fast_hold_margin 15             ;# ps at FF after the tree, for the SRAM inputs' 50 ps hold and extraction
 set repair_setup_margin 5           ;# ps kept at SS after the tree and after global routing
 set eco_hold_margin 10              ;# ps at FF on extracted wires, for the gap to sign-off's extraction
+# The flow's extraction reads input hold at FF 4 ps worse to 9.5 ps better than the sign-off
+# command's on run 011's routed layout, so input paths keep 10 ps over that.
+set port_hold_margin 20             ;# ps at FF on input paths, one corner loaded
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_step 12               ;# ps that one such buffer adds at FF
 set hold_cell_pattern {^hold}      ;# names that repair gives its hold cells
 set hold_area_limit 10.0           ;# percent of standard cell area
