@@ -246,12 +246,16 @@ or PLEN in the next word without a cycle of its own (cases L1 onward).
        decode pass of a PDU whose header ends in the next segment, push the
        admission decision past the specification's 8 cycles.
      - high
-     - None yet. A probe of the RTL measured 9 cycles for a header digest in
-       the next word (lane 40) and 10 to 11 for a header whose rest comes in
-       the next segment (lane 60), against 8 at lane 0. Sending the record on
-       at once and joining the digest result at the compare stage would
-       remove the wait. Listed open.
-     - no committed check; the probe is described in the README's open items
+     - None yet. Sending the record on at once and joining the digest
+       result at the compare stage would remove the wait. Listed open.
+     - ``make decision-latency``, outside CI, on the isolated PDUs at the end
+       of the ``resume`` run. Counted from the cycle in which the west port
+       takes the header's last byte to the cycle in which the decision
+       register holds the decision, the decision comes after 9 cycles at
+       lane 0 and at lane 40 without a header digest, 10 with the header
+       digest in the next word and for a capsule, and 10 to 11 from lane 60
+       (``decision_latency_cycles`` 11). The check fails. The lane-0 case,
+       which waits for neither digest nor decode pass, also misses by a cycle.
    * - L3
      - An open or disable command while a PDU of the connection is half
        sent: the PDU's decision could stay in the connection's decision

@@ -17,7 +17,8 @@ NETLIST_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(
 CHECK_TIMEOUT := 600
 
 .PHONY: slvt-share slvt-share-fails utilization utilization-fails four-state-simulation \
-  four-state-simulation-fails scan-shift-simulation scan-shift-simulation-fails
+  four-state-simulation-fails scan-shift-simulation scan-shift-simulation-fails decision-latency \
+  decision-latency-fails
 
 # SLVT SHARE
 slvt-share: $(FINAL_NETLIST)
@@ -105,3 +106,51 @@ scan-shift-simulation-fails: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	  for chain in 3 7 15; do \
 	    grep -q "^FAIL chain $$chain:" $(CHECKS)/scan_shift_faults.txt || { echo "The scan shift simulation missed chain $$chain."; exit 1; }; \
 	  done; echo "The scan shift simulation caught the short chain, the mixed clocks and the inverted output."
+
+# DECISION LATENCY
+# The resume run with the probe bound into the bench, which the sign-off bench never compiles. The
+# SRAM model of the unit tests replaces the kit's, which ORs each write into the old word.
+DECISION_LIMIT := 8
+DECISION_PROBE := scripts/decision_latency_probe.sv
+BENCH_TOP := $(shell jq -r '.bench.top' $(DESIGN_JSON))
+BENCH_FILES := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
+CORE_PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
+RTL_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+SRAM_MODEL := tests/unit/ingress/fakeram_256x128.sv
+
+# $(call decision_latency_run,OUTPUT_STEM,PROBE,LIMIT)
+define decision_latency_run
+rm -rf $(1) && mkdir -p $(1) && \
+  $(call rtl_probe_simulation,$(1),$(BENCH_TOP),$(RTL_CELL_MODELS),$(DESIGN_FILES) $(SRAM_MODEL) $(BENCH_FILES) $(2),+test=resume +period_ns=$(CORE_PERIOD_NS),$(CHECK_TIMEOUT)); \
+  status=$$?; python3 scripts/decision_latency.py --log $(1)/sim.log --status $$status --limit $(3) --out $(1).txt
+endef
+
+decision-latency: $(DECISION_PROBE) $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
+	@mkdir -p $(CHECKS)
+	@$(call decision_latency_run,$(CHECKS)/decision_latency,$(DECISION_PROBE),$(DECISION_LIMIT))
+
+# A copy of the probe counts each decision one cycle late, as a probe on a register behind the
+# decision register would. With the limit at the clean run's best case, every case must fail one
+# cycle above its clean figure. This holds whether the clean run meets the limit or not.
+DECISION_FAULTS := tests/cases/decision_latency_faults.sed
+decision-latency-fails: $(DECISION_PROBE) $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL) $(DECISION_FAULTS)
+	@mkdir -p $(CHECKS)
+	@$(call decision_latency_run,$(CHECKS)/decision_latency_clean,$(DECISION_PROBE),$(DECISION_LIMIT)) \
+	  > $(CHECKS)/decision_latency_clean.log; \
+	  grep -q "^decision_latency_cycles" $(CHECKS)/decision_latency_clean.txt || \
+	  { cat $(CHECKS)/decision_latency_clean.log; echo "The clean run did not complete."; exit 1; }
+	@sed -f $(DECISION_FAULTS) $(DECISION_PROBE) > $(CHECKS)/decision_latency_probe_faulty.sv; \
+	  ! cmp -s $(DECISION_PROBE) $(CHECKS)/decision_latency_probe_faulty.sv || { echo "The fault edit changed nothing."; exit 1; }
+	@best=$$(sed -n 's/^.*: \([0-9]*\) cycles$$/\1/p' $(CHECKS)/decision_latency_clean.txt | sort -n | head -1); \
+	  $(call decision_latency_run,$(CHECKS)/decision_latency_faults,$(CHECKS)/decision_latency_probe_faulty.sv,$$best) \
+	  > $(CHECKS)/decision_latency_faults.log; \
+	  status=$$?; grep "^FAIL" $(CHECKS)/decision_latency_faults.log; \
+	  if [ $$status -eq 0 ]; then echo "The decision latency check passed the faulty probe."; exit 1; fi; \
+	  cases=0; \
+	  while IFS= read -r line; do \
+	    case "$$line" in *": "*" cycles") ;; *) continue ;; esac; \
+	    label="$${line%: * cycles}"; cycles="$${line##*: }"; cycles="$${cycles% cycles}"; cases=$$((cases + 1)); \
+	    grep -qxF "FAIL $$label: $$((cycles + 1)) cycles, above $$best" $(CHECKS)/decision_latency_faults.log || \
+	      { echo "The decision latency check missed the late decision: $$label"; exit 1; }; \
+	  done < $(CHECKS)/decision_latency_clean.txt; \
+	  echo "The decision latency check caught the late decision in all $$cases cases, with the limit at $$best cycles."

@@ -2888,6 +2888,7 @@ module sailor_rxv_tb;
     word_edge_pdus();
     split_headers();
     lane_63_start();
+    decision_latency();
   endtask
 
   // A PDU starts at every lane, and the segment that holds its first byte
@@ -3000,6 +3001,145 @@ module sailor_rxv_tb;
         if (late != null)
           $display("connection %0d, PDU from lane 63, %0d segments between: %s", conn, between, outcome_of(late));
       end
+  endtask
+
+  // DECISION LATENCY
+  // The bench sends each PDU alone and records the cycle in which the west port took the last byte
+  // of its header. No port shows the admission decision, so the latency itself is measured outside
+  // the bench, by scripts/decision_latency_probe.sv, which reads latency_cases.
+  typedef struct {
+    int     conn;
+    string  label;
+    bit     measured;
+    longint header_end;    // stream offset of the header's last byte, header digest included
+    longint taken;         // cycle in which the west port took that byte
+  } latency_case_t;
+
+  bit            latency_watch = 0;
+  latency_case_t latency_cases[$];
+  longint        latency_bytes[256] = '{default: 0};   // bytes of each connection taken at the west port
+
+  // Sampled at the edge that closes the cycle, so a beat taken in cycle 0 is in the input register
+  // in cycle 1.
+  always @(posedge clk) begin
+    if (latency_watch && tcp_valid === 1'b1 && tcp_ready === 1'b1) begin
+      longint first;
+      longint count;
+      first = latency_bytes[tcp_conn];
+      count = longint'($countones(tcp_keep));
+      foreach (latency_cases[i])
+        if (latency_cases[i].conn == int'(tcp_conn) && latency_cases[i].taken < 0 &&
+            latency_cases[i].header_end >= first && latency_cases[i].header_end < first + count)
+          latency_cases[i].taken = cycle;
+      latency_bytes[tcp_conn] = first + count;
+    end
+  end
+
+  // Registers the PDU appended at stream offset start, with HLEN and the header digest flag read
+  // from its own bytes.
+  function automatic void latency_expect(int conn, longint start, string label, bit measured);
+    conn_stream stream;
+    latency_case_t entry;
+    int index;
+    octet_t flags;
+    stream = mux.streams[conn];
+    index = int'(start - stream.base);
+    flags = stream.bytes[index + 1];
+    entry.conn = conn;
+    entry.label = label;
+    entry.measured = measured;
+    entry.header_end = start + longint'(stream.bytes[index + 2]) + (flags[0] ? 4 : 0) - 1;
+    entry.taken = -1;
+    latency_cases.push_back(entry);
+  endfunction
+
+  // One PDU alone at the west port. A capsule first moves the stream to the lane and drains. With
+  // first_bytes set, the PDU's first bytes end one segment and the rest comes in the next one,
+  // after gap idle cycles.
+  task automatic latency_case(int conn, int lane, bit capsule, int ttag, int first_bytes, int gap, string label);
+    conn_stream stream;
+    longint start;
+    octets_t pdu;
+    octets_t rest;
+    stream = mux.streams[conn];
+
+    // lane alignment
+    start = stream.base + stream.bytes.size();
+    align_conn(conn, lane);
+    latency_expect(conn, start, $sformatf("capsule before the PDU from lane %0d", lane), 0);
+    stream.plan.push_back(int'(stream.base + stream.bytes.size() - start));
+    wait_west_idle();
+    drain();
+
+    // PDU under test
+    if (capsule)
+      pdu = build_pdu(h2c_capsule(conn, 64, 0), rng);
+    else
+      pdu = build_h2c(rng, 16'h1A00 + 16'(ttag), 16'(ttag), 0, 96, conn_hd[conn], conn_dd[conn], 0, 1);
+    start = stream.base + stream.bytes.size();
+    if (first_bytes == 0) begin
+      append(conn, pdu);
+      latency_expect(conn, start, label, 1);
+      stream.plan.push_back(pdu.size());
+    end else if (gap == 0) begin
+      append(conn, pdu);
+      latency_expect(conn, start, label, 1);
+      stream.plan.push_back(first_bytes);
+      stream.plan.push_back(pdu.size() - first_bytes);
+    end else begin
+      rest = pdu[first_bytes:$];
+      pdu = pdu[0:first_bytes - 1];
+      append(conn, pdu);
+      latency_expect(conn, start, label, 1);
+      stream.plan.push_back(first_bytes);
+      wait_west_idle();
+      repeat (gap) @(posedge clk);
+      append(conn, rest);
+      stream.plan.push_back(rest.size());
+    end
+    wait_west_idle();
+    drain();
+  endtask
+
+  // Review L2: the admission decision must follow the beat that completes the header, header
+  // digest included, by at most 8 cycles without contention. Each PDU is alone at the west port
+  // with every ready input high. Connection 6 has both digests, connection 4 the data digest only.
+  task automatic decision_latency();
+    int pair[$];
+    pair = '{4, 6};
+    mux.set_active(pair);
+    mux.shuffle = 0;
+    dma_mode = READY_ALWAYS;
+    cap_mode = READY_ALWAYS;
+    evt_mode = READY_ALWAYS;
+    dma_force_low = 0;
+    cap_force_low = 0;
+    evt_force_low = 0;
+    for (int k = 0; k < 4; k++)
+      issue_r2t(6, 420 + k, 16'h1A00 + 16'(420 + k), 0, 96);
+    for (int k = 0; k < 2; k++)
+      issue_r2t(4, 430 + k, 16'h1A00 + 16'(430 + k), 0, 96);
+    wait_r2t_idle();
+    wait_west_idle();
+    drain();
+    foreach (pair[i])
+      latency_bytes[pair[i]] = mux.streams[pair[i]].sent;
+    latency_cases.delete();
+    latency_watch = 1;
+
+    latency_case(6, 0, 0, 420, 0, 0, "connection 6, H2C data from lane 0");
+    latency_case(6, 40, 0, 421, 0, 0, "connection 6, H2C data from lane 40, header digest in the next word");
+    latency_case(4, 40, 0, 430, 0, 0, "connection 4, H2C data from lane 40, no header digest");
+    latency_case(6, 60, 0, 422, 4, 0, "connection 6, H2C data from lane 60, rest in the next segment at once");
+    latency_case(6, 60, 0, 423, 4, 20, "connection 6, H2C data from lane 60, rest in the next segment 20 cycles later");
+    latency_case(4, 60, 0, 431, 4, 0, "connection 4, H2C data from lane 60, no header digest, rest in the next segment at once");
+    latency_case(6, 0, 1, 0, 0, 0, "connection 6, command capsule from lane 0, header digest in the next word");
+    latency_watch = 0;
+
+    // every header left the west port
+    foreach (latency_cases[i])
+      if (latency_cases[i].taken < 0)
+        bench_fail($sformatf("the west port never took the header's last byte: %s", latency_cases[i].label));
   endtask
 
   // Review P3: connection 0 sends a three-beat segment that ends with the

@@ -1,0 +1,1 @@
+s/decided\[found\] = cycle;/decided[found] = cycle + 1;/
