@@ -277,9 +277,13 @@ or PLEN in the next word without a cycle of its own (cases L1 onward).
      - A PDU ended by a teardown before its header is complete: the event's
        command identifier and tag fields would carry the bytes held so far.
      - medium
-     - None yet. The interface note does not state these fields for such a
-       PDU, and no run checks them.
-     - not covered
+     - The interface note now states that such a PDU is dropped as FENCED
+       with kind, reason, conn, epoch and type as for any drop, and that its
+       cid and ttag fields are undefined and must be ignored.
+     - ``overflow`` run, case ``teardown_in_header`` (H2C data PDUs cut after
+       4, 6, 10 and 11 header bytes: one FENCED drop each, ahead of the
+       teardown event, with cid and ttag not compared, then the page probe).
+       The case fails on the current RTL, whose events give type ``ff``.
    * - L6
      - A resumed word or a late read result still takes the decode pass, and
        the integration note listed no such cost.

@@ -376,6 +376,10 @@ load, with the ready inputs held high, the event comes at most 2,000 cycles
 after the ``TEARDOWN`` write. A ready input held low holds step 4, and with it
 every later teardown.
 
+A PDU that step 2 ends before its whole header has arrived is dropped as FENCED
+too. Its event carries kind, reason, conn, epoch and type as for any other
+drop, while its cid and ttag fields are undefined and must be ignored.
+
 A PDU that completed before step 1 is decided against its credit as it stood before step 3,
 so it is dropped as FENCED, not TAG. An R2T taken after step 1 carries the new epoch. An R2T on a tag being swept
 is ordered with the sweep: the sweep clears only an entry of the old epoch, so

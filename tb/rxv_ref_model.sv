@@ -134,6 +134,7 @@ package rxv_ref_model;
     bit        alt_fenced;
     bit        alt_nospace;
     bit        loose_ids;        // header incomplete when the uncertainty began
+    bit        ids_undefined;    // a teardown may end it before its header is complete
     bit        by_open;          // ended by an open command
     bit        in_dma;
     bit        in_cap;
@@ -186,6 +187,7 @@ package rxv_ref_model;
       alt_fenced = 0;
       alt_nospace = 0;
       loose_ids = 0;
+      ids_undefined = 0;
       by_open = 0;
       in_dma = 0;
       in_cap = 0;
@@ -619,7 +621,7 @@ package rxv_ref_model;
           p.may_vanish = 1;
           p.alt_fenced = 1;
           p.may_cut = 1;
-          p.loose_ids = 1;
+          p.ids_undefined = 1;
           add_float(p);
         end
         c.cur = p;
@@ -987,8 +989,8 @@ package rxv_ref_model;
     endfunction
 
     function void make_uncertain(pdu_rec p);
-      if (!p.complete && p.bytes.size() < (p.ptype() == PDU_CAPSULE ? 12 : 20))
-        p.loose_ids = 1;
+      if (!p.complete && p.bytes.size() < table_hlen(p.ptype()))
+        p.ids_undefined = 1;
       p.alt_fenced = 1;
       p.may_cut = 1;
       if (p.uncertain)
@@ -1341,6 +1343,11 @@ package rxv_ref_model;
         return 0;
       if (value[55:48] != p.conn || value[47:44] != p.epoch || value[43:36] != p.ptype() || value[9:0] != 0)
         return 0;
+
+      // A teardown that ends a PDU before its whole header has arrived
+      // leaves cid and ttag undefined.
+      if (kind == EVT_DROP && reason == RSN_FENCED && p.ids_undefined)
+        return 1;
       if (value[35:20] == p.cid() && value[19:10] == p.ttag())
         return 1;
       return p.loose_ids && (value[35:20] == 0 || value[35:20] == p.cid()) && (value[19:10] == 0 || value[19:10] == p.ttag());

@@ -32,7 +32,9 @@ module sailor_rxv_tb;
   // CLOCKS AND RESETS
   real    period_ns;
   real    skew_ns;
+  bit     settings_ready = 0;
   logic   clk;
+  logic   sample_clk;
   logic   rst_n;
   logic   apb_clk;
   logic   apb_rst_n;
@@ -142,6 +144,13 @@ module sailor_rxv_tb;
   endfunction
 
   // PLUSARGS AND CLOCKS
+  // Every cycle runs in fixed steps, so that no state written in one step is
+  // read by another process in the same step, and the order in which a
+  // simulator runs the processes of a step never matters. Monitors and the
+  // drivers' bookkeeping run on sample_clk, a tenth of a period ahead of the
+  // rising edge of clk, when every port holds the value that the edge takes.
+  // Tests run at the edge, traffic generators a tenth of a period after it,
+  // and drivers at skew_ns.
   initial begin
     period_ns = 1.0;
     seed = 1;
@@ -150,10 +159,18 @@ module sailor_rxv_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     skew_ns = period_ns * 0.2;
+    settings_ready = 1;
     clk = 0;
+    sample_clk = 0;
     forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
+      #(period_ns * 0.4);
+      sample_clk = 1;
+      #(period_ns * 0.1);
+      clk = 1;
+      #(period_ns * 0.4);
+      sample_clk = 0;
+      #(period_ns * 0.1);
+      clk = 0;
     end
   end
 
@@ -256,7 +273,7 @@ module sailor_rxv_tb;
     seg_conn = -1;
     forever begin
       bit offer_held;
-      @(posedge clk);
+      @(posedge sample_clk);
       offer_held = tcp_valid === 1'b1;
       if (tcp_valid === 1'b1 && tcp_ready === 1'b1) begin
         seg_first_taken = 1;
@@ -264,6 +281,7 @@ module sailor_rxv_tb;
         if (seg_beats.pop_front().eos)
           seg_conn = -1;
       end
+      @(posedge clk);
       #(skew_ns);
       if (west_flush) begin
         seg_beats.delete();
@@ -344,7 +362,7 @@ module sailor_rxv_tb;
     r2t_offset = 0;
     r2t_length = 0;
     forever begin
-      @(posedge clk);
+      @(posedge sample_clk);
       if (r2t_valid === 1'b1) begin
         if (r2t_ready === 1'b1) begin
           void'(r2t_q.pop_front());
@@ -355,6 +373,7 @@ module sailor_rxv_tb;
             r2t_max_wait = r2t_wait;
         end
       end
+      @(posedge clk);
       #(skew_ns);
       if (r2t_flush) begin
         r2t_q.delete();
@@ -640,6 +659,7 @@ module sailor_rxv_tb;
   int           east_pdus[256] = '{default: 0};    // last beats without the abort bit
   int           east_beats_of[256] = '{default: 0};
   int           drops_of[256][16] = '{default: '{default: 0}};
+  bit [63:0]    last_drop_of[256] = '{default: 0};   // newest drop event of each connection
   int           faults_of[256] = '{default: 0};
   int           td_events = 0;
 
@@ -647,7 +667,7 @@ module sailor_rxv_tb;
     return (keep & (keep + 64'h1)) == 0;
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     model.cycle = cycle;
 
     // a run that has already failed many times ends at once
@@ -754,8 +774,10 @@ module sailor_rxv_tb;
       if (evt_valid === 1'b1 && evt_ready === 1'b1) begin
         model.see_event(evt_data, evt_offered);
         last_activity = cycle;
-        if (evt_data[63:60] == EVT_DROP)
+        if (evt_data[63:60] == EVT_DROP) begin
           drops_of[evt_data[55:48]][evt_data[59:56]]++;
+          last_drop_of[evt_data[55:48]] = evt_data;
+        end
         if (evt_data[63:60] == EVT_FAULT)
           faults_of[evt_data[55:48]]++;
         if (evt_data[63:60] == EVT_TEARDOWN) begin
@@ -819,7 +841,7 @@ module sailor_rxv_tb;
   int     stall_run = 0;
   int     stall_longest = 0;
 
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     if (stall_watch && tcp_valid === 1'b1 && tcp_ready !== 1'b1) begin
       stall_cycles++;
       stall_run++;
@@ -945,7 +967,13 @@ module sailor_rxv_tb;
   int bg_conns[$];
   int bg_pdus_per_xfer = 0;
 
+  task automatic traffic_step();
+    @(posedge clk);
+    #(period_ns * 0.1);
+  endtask
+
   task automatic background();
+    traffic_step();
     while (bg_on) begin
       foreach (bg_conns[i]) begin
         int conn;
@@ -964,7 +992,7 @@ module sailor_rxv_tb;
           continue;
         append_h2c(conn, 96);
       end
-      @(posedge clk);
+      traffic_step();
     end
   endtask
 
@@ -1107,7 +1135,14 @@ module sailor_rxv_tb;
 
     // termination request, only where the header digest is off
     if (pick < mix_capsule_pct + mix_term_pct && !conn_hd[conn]) begin
-      append(conn, build_term(rng, 16'(rng.range(0, 65535)), rng.range(0, 40)));
+      int fes;
+      int info_len;
+
+      // One draw to a statement, because simulators evaluate arguments and
+      // operands in no fixed order.
+      fes = rng.range(0, 65535);
+      info_len = rng.range(0, 40);
+      append(conn, build_term(rng, 16'(fes), info_len));
       return;
     end
 
@@ -1144,6 +1179,7 @@ module sailor_rxv_tb;
   endfunction
 
   task automatic mixed_traffic();
+    traffic_step();
     while (bg_on) begin
       foreach (bg_conns[i]) begin
         int conn;
@@ -1161,7 +1197,7 @@ module sailor_rxv_tb;
         end
         append_mixed(conn);
       end
-      @(posedge clk);
+      traffic_step();
     end
   endtask
 
@@ -1282,8 +1318,15 @@ module sailor_rxv_tb;
     // cutter: reassemble what it cut, and check the lane and resume rules
     stream = new(7);
     for (int i = 0; i < 40; i++) begin
-      pdu = build_h2c(self_rng, 16'(i), 16'(i), 32'(i * 64), self_rng.range(1, 300), self_rng.range(0, 1), self_rng.range(0, 1),
-                      self_rng.range(0, 3));
+      int data_len;
+      bit hdgst;
+      bit ddgst;
+      int pad;
+      data_len = self_rng.range(1, 300);
+      hdgst = self_rng.range(0, 1);
+      ddgst = self_rng.range(0, 1);
+      pad = self_rng.range(0, 3);
+      pdu = build_h2c(self_rng, 16'(i), 16'(i), 32'(i * 64), data_len, hdgst, ddgst, pad);
       foreach (pdu[k])
         stream_copy.push_back(pdu[k]);
       stream.append(pdu);
@@ -3021,7 +3064,7 @@ module sailor_rxv_tb;
 
   // Sampled at the edge that closes the cycle, so a beat taken in cycle 0 is in the input register
   // in cycle 1.
-  always @(posedge clk) begin
+  always @(posedge sample_clk) begin
     if (latency_watch && tcp_valid === 1'b1 && tcp_ready === 1'b1) begin
       longint first;
       longint count;
@@ -3270,7 +3313,10 @@ module sailor_rxv_tb;
       end
       if (held < 100) begin
         if (with_tail) begin
+          // The tail starts with a one-beat segment, so that where the port
+          // stops does not depend on how the tail happens to be cut.
           append(2, build_h2c(rng, 16'h0D02, 216, filler_offset, 100, conn_hd[2], conn_dd[2]));
+          mux.streams[2].plan.push_back(int'(mux.streams[2].bytes_for_beats(1)));
           filler_offset += 100;
           release_conn(2);
           held = 0;
@@ -3461,7 +3507,8 @@ module sailor_rxv_tb;
     dma_force_low = 1;
     offset = 0;
     for (int k = 0; k < 40; k++) begin
-      length = rng.range(2, 7) * 64 - 32 + rng.range(-24, 24);
+      length = rng.range(2, 7) * 64 - 32;
+      length += rng.range(-24, 24);
       append(2, build_h2c(rng, 16'h0B0B, 11, offset, length));
       offset += length;
     end
@@ -3821,8 +3868,110 @@ module sailor_rxv_tb;
 
     teardown_on_header_segment(20);
     page_probe();
+    teardown_in_header(20);
+    page_probe();
     commands_on_open_pdu(16);
     page_probe();
+  endtask
+
+  // Review L5: the first segment of an H2C data PDU ends inside its header,
+  // after 4, 6, 10 or 11 bytes, so the cut falls before PLEN, inside PLEN,
+  // before the tag and inside the tag. The rest is held back until the
+  // teardown event and then sent to the closed connection. The PDU must give
+  // exactly one drop event, FENCED, with the connection, its epoch and its
+  // type, ahead of the teardown event. Its cid and ttag fields are undefined
+  // and are not compared. The page probe that follows shows whether its pages
+  // came back.
+  task automatic teardown_in_header(int conn);
+    int single[$];
+    int cuts[4];
+    cuts = '{4, 6, 10, 11};
+    range_list(single, conn, 1);
+    mux.set_active(single);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    foreach (cuts[k]) begin
+      pdu_rec cut_pdu;
+      octets_t pdu;
+      octets_t rest;
+      bit [3:0] epoch;
+      bit [63:0] value;
+      int drops_before;
+      int east_before;
+      int faults_before;
+      int drops;
+      string name;
+
+      name = $sformatf("H2C data PDU cut after %0d header bytes by a teardown", cuts[k]);
+      if (!model.conns[conn].is_open())
+        conn_command(conn, CMD_OPEN);
+      align_conn(conn, 0);
+      wait_conn_quiet(conn);
+      drain();
+      start_transfer(conn, 880 + k, 96);
+      epoch = model.conns[conn].epoch;
+      drops_before = 0;
+      for (int reason = 0; reason < 16; reason++)
+        drops_before += drops_of[conn][reason];
+      east_before = east_beats_of[conn];
+      faults_before = faults_of[conn];
+
+      // first segment, then the teardown
+      pdu = build_h2c(rng, xfer_cid[conn], 16'(880 + k), xfer_offset[conn], 96, conn_hd[conn], conn_dd[conn], 0, 1);
+      rest = pdu[cuts[k]:$];
+      pdu = pdu[0:cuts[k] - 1];
+      append(conn, pdu);
+      mux.streams[conn].plan.push_back(cuts[k]);
+      wait_conn_quiet(conn);
+      repeat (20) @(posedge clk);
+      cut_pdu = null;
+      for (int i = model.all.size() - 1; i >= 0 && cut_pdu == null; i--)
+        if (model.all[i].conn == conn)
+          cut_pdu = model.all[i];
+      if (cut_pdu == null || cut_pdu.complete || cut_pdu.bytes.size() != cuts[k]) begin
+        bench_fail($sformatf("bench: %s not open with its first segment in", name));
+        return;
+      end
+      teardown(conn, 0);
+      wait_teardown(conn);
+      drops = -drops_before;
+      for (int reason = 0; reason < 16; reason++)
+        drops += drops_of[conn][reason];
+      value = last_drop_of[conn];
+      $display("%s: %0d drop events before the teardown event, the last %h", name, drops, value);
+      if (drops != 1)
+        bench_fail($sformatf("%s: %0d drop events before the teardown event, expected 1", name, drops));
+
+      // fields of the drop event, cid and ttag left out
+      if (drops > 0) begin
+        if (value[63:60] != EVT_DROP)
+          bench_fail($sformatf("%s: event %h of kind %0d, expected %0d", name, value, value[63:60], EVT_DROP));
+        if (value[59:56] != RSN_FENCED)
+          bench_fail($sformatf("%s: event %h gives reason %s, expected FENCED", name, value, reason_name(value[59:56])));
+        if (value[55:48] != 8'(conn))
+          bench_fail($sformatf("%s: event %h gives connection %0d, expected %0d", name, value, value[55:48], conn));
+        if (value[47:44] != epoch)
+          bench_fail($sformatf("%s: event %h gives epoch %0d, expected %0d", name, value, value[47:44], epoch));
+        if (value[43:36] != PDU_H2CDATA)
+          bench_fail($sformatf("%s: event %h gives type %02h, expected %02h", name, value, value[43:36], PDU_H2CDATA));
+      end
+
+      // the rest of the PDU to the closed connection
+      append(conn, rest);
+      wait_conn_quiet(conn);
+      drain();
+      drops = -drops_before;
+      for (int reason = 0; reason < 16; reason++)
+        drops += drops_of[conn][reason];
+      if (drops != 1)
+        bench_fail($sformatf("%s: %0d drop events in all, expected 1", name, drops));
+      if (cut_pdu.released() || east_beats_of[conn] != east_before)
+        bench_fail($sformatf("%s: %0d east beats of connection %0d", name, east_beats_of[conn] - east_before, conn));
+      if (faults_of[conn] != faults_before)
+        bench_fail($sformatf("%s: framing fault event on connection %0d", name, conn));
+      discard_stream(conn);
+    end
   endtask
 
   // Review F3: an H2C data PDU of PLEN 536 on tag 1 is open after two beats
@@ -4368,7 +4517,7 @@ module sailor_rxv_tb;
     second_due = 0;
     idle_run = 0;
     while (cap_watch) begin
-      @(posedge clk);
+      @(posedge sample_clk);
       if (second_due && !(cap_valid === 1'b1 && cap_last === 1'b1))
         cap_watch_split++;
       second_due = 0;
@@ -4553,6 +4702,7 @@ module sailor_rxv_tb;
   // MAIN
   initial begin
     longint budget;
+    wait (settings_ready);
     model = new();
     void'($value$plusargs("trace=%d", model.trace_conn));
     mux = new();
@@ -4563,7 +4713,6 @@ module sailor_rxv_tb;
       credit_taken[i] = -1;
     west_run = 1;
     crc_init();
-    #0;
 
     // cycles each run may take before the watchdog ends it
     case (test_name)
