@@ -529,10 +529,12 @@ module rxv_parse
 
   assign a_last = {st.word[0] ^ advance, a_end ? end_lane : hi};
 
+  // A command item carries the configuration in its data, so it takes no
+  // header bytes, and a PDU that it ends keeps the ones already held.
   always_comb begin
     for (int k = 0; k < 20; k++) begin
       at_k[k] = 7'(sl) + 7'(k);
-      a_take[k] = a_cap && (at_k[k] >= at_word) && (at_k[k] <= a_last);
+      a_take[k] = is_beat && a_cap && (at_k[k] >= at_word) && (at_k[k] <= a_last);
       b_take[k] = 7'(k) <= (7'(hi) - 7'(s));
     end
   end
