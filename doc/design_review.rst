@@ -283,7 +283,9 @@ or PLEN in the next word without a cycle of its own (cases L1 onward).
      - ``overflow`` run, case ``teardown_in_header`` (H2C data PDUs cut after
        4, 6, 10 and 11 header bytes: one FENCED drop each, ahead of the
        teardown event, with cid and ttag not compared, then the page probe).
-       The case fails on the current RTL, whose events give type ``ff``.
+       The case found the type taken from the command item's data
+       (``ff``), and the random run a wrong command identifier on a whole
+       header. A command item now takes no header bytes.
    * - L6
      - A resumed word or a late read result still takes the decode pass, and
        the integration note listed no such cost.
