@@ -90,8 +90,16 @@ register. Only a pass that can send a header waits for that register. A pass
 that ends an open PDU whose header has gone can send one only for a new PDU
 whose record completes in the word, so a header digest in the next word costs
 no cycle. Such a header's
-admission decision comes 9 cycles after the beat that holds its digest, one
+admission decision comes 10 cycles after the beat that holds its digest, two
 beyond the specification's 8.
+
+In the RTL the header record enters admission in cycle 5 and the credit
+read's address register follows in cycle 6, a cycle later than the table
+shows, so every decision is registered a cycle later too: 9 cycles after the
+beat for a header that lies wholly in one word.
+The decision latency check (``make decision-latency``) counts from the cycle
+in which the west port takes the beat with the header's last byte to the cycle
+in which the decision register holds the decision.
 
 Page takes and links leave the parse from registers, so the allocator shows a
 take only in the cycle after its pass. The pass after a take counts only the

@@ -6,7 +6,7 @@ One row for each run that reached a stage worth recording. Timing is at SS with 
 placement. Routed runs give the sign-off command's own figures, on its extraction, with hold at
 FF. Area is standard-cell area from synthesis, macros excluded. The sign-off command writes the
 figures of a whole run to ``signoff.csv`` (``make signoff-run``, with ``--record``); the file
-holds run 011.
+holds run 012.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +165,17 @@ holds run 011.
      - 144,427 plus 9 ECO buffers
      - as run 011
      - ``011-post-freeze-changes.rst``
+   * - 012
+     - 516d922 (RTL of 89c07f3; ECO times input hold with one corner)
+     - ``make signoff`` from a clean checkout; whole sign-off run in both modes
+     - +63.2
+     - 0
+     - +10.6 (FF)
+     - none past the adjustments
+     - 0 router; 0 DRC in the 214 windows drawn
+     - 144,427
+     - 22,405.9 (synthesis total less the 22 macros)
+     - ``012-input-hold.rst``
 
 Two records measure the block's throughput on the frozen RTL rather than a layout:
 ``capsule-rate.rst`` (command capsules at full rate) and ``lane-rate.rst`` (H2C data at every
