@@ -61,7 +61,8 @@ cycle   step
         state of an earlier segment still in flight
 4       header rotate and field capture, PDU boundaries, lane masks,
         staging write request, page request
-5-6     credit read (address register, macro), entry compared with the
+5-6     header record to admission with the header digest result joined,
+        credit read (address register, macro), entry compared with the
         header and registered, header format checks
 7       credit update and decision
 8       decision register
@@ -74,43 +75,59 @@ live parse registers or from the write-back register, until the write has
 landed. A connection command or teardown that has waited 8 cycles for a free
 slot holds the west port for one cycle.
 
-A PDU that starts at lane 57 or above in the last beat of a segment has its
-PLEN in the first lanes of the connection's next segment. Its state is decoded
-on the way into the live state, from the held bytes and the first lanes of the
-entering beat, so that beat starts framed and needs no decode pass. The decode
-pass is still taken when the state comes from a read result that arrives after
-the beat, when the beat resumes a word, when its last kept lane lies before the
-PLEN's last byte, and when the PLEN is out of range. The header record of such a
-PDU with a header digest waits a cycle for the digest result, so its admission
-decision comes 10 or 11 cycles after the beat, beyond the specification's 8.
+A PDU that starts at lane 57 or above has its PLEN in the first lanes of the
+connection's next beat. When that beat belongs to the same segment, it sits
+in the stage behind the parse, and the new PDU is decoded from its first lanes
+in the pass that opens the PDU. When the PDU starts in the last beat of a
+segment, its state is decoded on the way into the live state, from the held
+bytes and the first lanes of the next segment's first beat. Either way the
+next beat starts framed and needs no decode pass. The decode pass is still
+taken when the state comes from a read result that arrives after the beat,
+when the beat resumes a word, when its last kept lane lies before the PLEN's
+last byte, and when the PLEN is out of range.
 
 A header digest that ends in the word after the header's start is compared a
-cycle after its pass, and the header record waits for the result in the header
-register. Only a pass that can send a header waits for that register. A pass
-that ends an open PDU whose header has gone can send one only for a new PDU
-whose record completes in the word, so a header digest in the next word costs
-no cycle. Such a header's
-admission decision comes 10 cycles after the beat that holds its digest, two
-beyond the specification's 8.
+cycle after its pass. The header record is pushed in the pass and goes to
+admission in the next cycle with the result joined, so a header digest in the
+next word costs neither a cycle nor decision latency. The header queue has
+two entries, so a pass can send a header while the record before it waits for
+a completion record queued ahead of it. Only a pass that can send a header
+waits for the queue. A pass that ends an open PDU whose header has gone can
+send one only for a new PDU whose record completes in the word.
 
 In the RTL the header record enters admission in cycle 5 and the credit
 read's address register follows in cycle 6, a cycle later than the table
 shows, so every decision is registered a cycle later too: 9 cycles after the
-beat for a header that lies wholly in one word.
+beat that holds the header's last byte, and 10 when the header's rest comes
+in the connection's next segment right behind its first part.
 The decision latency check (``make decision-latency``) counts from the cycle
 in which the west port takes the beat with the header's last byte to the cycle
 in which the decision register holds the decision.
 
 Page takes and links leave the parse from registers, so the allocator shows a
-take only in the cycle after its pass. The pass after a take counts only the
-pages offered behind it, and it waits a cycle rather than drop a PDU when it
-may need more. Inside a segment, the page onto which the open PDU's next word
-wraps is taken and linked one pass early, while the item behind is already the
-segment's next beat. The last beat of a segment then takes no page for a PDU
-that goes on, and the first beat of the next segment finds the pages that it
-may need. A PDU that starts with its PLEN in the word goes through a decode
-pass when it ends in that word, which from lane 0 includes a PDU of exactly 64
-bytes, so only a PDU that reaches the next word takes a page ahead.
+take only in the cycle after its pass. The allocator shows all four of its
+ready pages, and the pass after a take is offered the two behind the taken
+ones. It waits a cycle rather than drop a PDU when it may need more. Inside a
+segment, the page onto which the open PDU's next word wraps is taken and
+linked one pass early, while the item behind is already the segment's next
+beat. The last beat of a segment then takes no page for a PDU that goes on,
+and the first beat of the next segment finds the pages that it may need. A PDU
+that starts with its PLEN in the word goes through a decode pass when it ends
+in that word, which from lane 0 includes a PDU of exactly 64 bytes, so only a
+PDU that reaches the next word takes a page ahead.
+
+A new PDU that goes on in the next beat of its segment starts in the bank after
+the last one written. Inside a segment the banks are therefore written in
+turn, at most two a cycle, and no bank is asked for more than one word per
+write slot. The first beat of a segment resumes its open PDU in a bank set by
+that connection's earlier words, so at a connection switch its words can meet
+those of the beat before in the same banks, and they wait in the staging write
+buffer. A new PDU that starts in a segment's last beat starts one or two banks
+on, in whichever took fewer words in the last three passes that wrote, and by
+turns on a tie. Each bank writes one word every second cycle. With 128-byte
+PDUs every second word is written twice, and PDUs on many connections that
+begin and end in step would otherwise give one bank two words in every three
+cycles.
 
 Connection-state word
 ~~~~~~~~~~~~~~~~~~~~~
@@ -268,6 +285,14 @@ most one word in a slot. Words wait in a shared write buffer with a queue for
 each bank, because two connections that resume long PDUs alternately can ask
 for the same bank in every slot. A PDU counts as complete only when all its
 words have been written.
+
+The write buffer holds one word per bank for its next write slot, and three
+spill words shared by the four banks, which each bank takes oldest first. A
+bank whose held word is written in the current slot, and which has no spilled
+word, takes a new word directly. A request is taken when two spill words are
+free at the end of the cycle, counting those that move into their banks in it,
+because a spilled word can be replaced at the same edge. The request's own
+banks are not looked at, so that ready comes from staging registers alone.
 
 Every release taken from the tracker holds one of eight places in a release
 table until its last beat has left. It is read as one or two segments (a

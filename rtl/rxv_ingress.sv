@@ -45,8 +45,8 @@ module rxv_ingress
   output wr_target_t [1:0]  wr_target,
 
   // PAGES
-  input  logic [1:0]        pg_avail,
-  input  logic [1:0][7:0]   pg_page,
+  input  logic [3:0]        pg_avail,
+  input  logic [3:0][7:0]   pg_page,
   output logic [1:0]        pg_take,
   output logic [1:0]        pg_link_valid,
   output logic [1:0][7:0]   pg_link_from,
@@ -530,64 +530,94 @@ module rxv_ingress
     end
   end
 
-  // HEADER RECORD REGISTER
-  // The tracker keeps one early decision per connection, so a header record
-  // is held until every completion record queued ahead of it has been taken.
-  // A record of the same pass counts only when the header is a new PDU's,
-  // since the open PDU's own record may follow its header.
-  logic       hdr_gclk;
-  logic       hdr_full;
-  logic [1:0] hdr_block;
-  logic [1:0] hdr_ahead;
-  logic       hdr_taken;
-  hdr_rec_t   hdr_q;
-  logic       hdr_hdgst;
-  logic       hdr_late_q;
+  // HEADER RECORD QUEUE
+  // A record waits until every completion record queued ahead of it has been
+  // taken, because the tracker keeps one early decision per connection. A
+  // record of the same pass counts only for a new PDU's header.
+  hdr_rec_t [1:0]  hq;
+  logic [1:0]      hq_full;
+  logic [1:0][1:0] hq_block;
+  logic [1:0]      hq_late;
+  logic [1:0]      hq_hdgst;
+  logic [1:0]      hq_load;
+  logic [1:0]      hq_gclk;
+  logic            hq_wptr;
+  logic            hq_rptr;
+  logic [1:0]      hdr_ahead;
+  logic            hdr_taken;
 
-  assign hdr_valid = hdr_full && (hdr_block == 2'd0) && !hdr_late_q;
+  assign hdr_valid = hq_full[hq_rptr] && (hq_block[hq_rptr] == 2'd0);
   assign hdr_taken = hdr_valid && hdr_ready;
-  assign hdr_space = !hdr_full || hdr_taken;
+  assign hdr_space = !hq_full[hq_wptr] || hdr_taken;
   assign hdr_ahead = cq_pos + 2'(cpl_push && hdr_new);
 
-  rxv_clock_gate u_hdr_gate (
-    .clk     (clk),
-    .enable  (hdr_space),
-    .scan_en (scan_en),
-    .gclk    (hdr_gclk)
-  );
+  // A free entry loads on every pass, so that its enable does not wait for the
+  // push.
+  for (genvar k = 0; k < 2; k++) begin : g_hq
+    hdr_rec_t entry;
 
-  // A header digest that ends in a word after the header's start is compared
-  // a cycle later, so its result is written into the held record then, and
-  // the record waits for it.
-  always_ff @(posedge hdr_gclk) begin
-    hdr_q <= hdr_d;
-  end
+    assign hq_load[k] = !hq_full[k] || (hdr_taken && (hq_rptr == 1'(k)));
 
-  always_ff @(posedge clk) begin
-    if (hdr_space) begin
-      hdr_hdgst <= hdr_d.hdgst_ok;
-    end else if (hdr_late_q) begin
-      hdr_hdgst <= dg_h_match;
+    rxv_clock_gate u_hq_gate (
+      .clk     (clk),
+      .enable  (hq_load[k]),
+      .scan_en (scan_en),
+      .gclk    (hq_gclk[k])
+    );
+
+    always_ff @(posedge hq_gclk[k]) begin
+      entry <= hdr_d;
+    end
+
+    assign hq[k] = entry;
+
+    // A late header digest result is joined as the record leaves, and kept
+    // here if the record waits.
+    always_ff @(posedge clk) begin
+      if (hq_load[k]) begin
+        hq_hdgst[k] <= hdr_d.hdgst_ok;
+      end else if (hq_late[k]) begin
+        hq_hdgst[k] <= dg_h_match;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        hq_full[k] <= 1'b0;
+        hq_block[k] <= '0;
+        hq_late[k] <= 1'b0;
+      end else begin
+        hq_late[k] <= hdr_push && hdr_late && (hq_wptr == 1'(k));
+        if (hdr_push && (hq_wptr == 1'(k))) begin
+          hq_full[k] <= 1'b1;
+          hq_block[k] <= hdr_ahead;
+        end else begin
+          if (hdr_taken && (hq_rptr == 1'(k))) begin
+            hq_full[k] <= 1'b0;
+          end
+          if (cq_pop && (hq_block[k] != 2'd0)) begin
+            hq_block[k] <= hq_block[k] - 2'd1;
+          end
+        end
+      end
     end
   end
 
   always_comb begin
-    hdr = hdr_q;
-    hdr.hdgst_ok = hdr_hdgst;
+    hdr = hq[hq_rptr];
+    hdr.hdgst_ok = hq_late[hq_rptr] ? dg_h_match : hq_hdgst[hq_rptr];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hdr_full <= 1'b0;
-      hdr_block <= '0;
-      hdr_late_q <= 1'b0;
+      hq_wptr <= 1'b0;
+      hq_rptr <= 1'b0;
     end else begin
-      hdr_full <= hdr_push || (hdr_full && !hdr_taken);
-      hdr_late_q <= hdr_push && hdr_late;
       if (hdr_push) begin
-        hdr_block <= hdr_ahead;
-      end else if (cq_pop && (hdr_block != 2'd0)) begin
-        hdr_block <= hdr_block - 2'd1;
+        hq_wptr <= !hq_wptr;
+      end
+      if (hdr_taken) begin
+        hq_rptr <= !hq_rptr;
       end
     end
   end
@@ -596,24 +626,26 @@ module rxv_ingress
   // Pulsed once the teardown's record has been taken, its state write has
   // landed and every header record ahead of it has gone to admission, which
   // starts the credit sweep only after those headers.
-  logic td_active;
-  logic td_wait_cpl;
-  logic td_wait_wb;
-  logic td_wait_hdr;
+  logic       td_active;
+  logic       td_wait_cpl;
+  logic       td_wait_wb;
+  logic [1:0] td_hdr_ahead;
+  logic [1:0] td_hdr_left;
 
-  assign td_done = td_active && !td_wait_cpl && !td_wait_wb && !td_wait_hdr;
+  assign td_hdr_ahead = 2'(hq_full[0]) + 2'(hq_full[1]) - 2'(hdr_taken);
+  assign td_done = td_active && !td_wait_cpl && !td_wait_wb && (td_hdr_left == 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       td_active <= 1'b0;
       td_wait_cpl <= 1'b0;
       td_wait_wb <= 1'b0;
-      td_wait_hdr <= 1'b0;
+      td_hdr_left <= '0;
     end else if (td_commit) begin
       td_active <= 1'b1;
       td_wait_cpl <= td_has_cpl;
       td_wait_wb <= 1'b1;
-      td_wait_hdr <= hdr_full && !hdr_taken;
+      td_hdr_left <= td_hdr_ahead;
     end else begin
       if (td_done) begin
         td_active <= 1'b0;
@@ -624,8 +656,8 @@ module rxv_ingress
       if (td_landed) begin
         td_wait_wb <= 1'b0;
       end
-      if (hdr_taken) begin
-        td_wait_hdr <= 1'b0;
+      if (hdr_taken && (td_hdr_left != 2'd0)) begin
+        td_hdr_left <= td_hdr_left - 2'd1;
       end
     end
   end
@@ -651,7 +683,14 @@ module rxv_ingress
   // Completion records held ahead of the header record are all still queued,
   // so none of them can be on its way to the tracker when the header leaves.
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    hdr_full |-> (hdr_block <= cq_count));
+    hq_full[0] |-> (hq_block[0] <= cq_count));
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    hq_full[1] |-> (hq_block[1] <= cq_count));
+
+  // Oldest entry read
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (hq_full != 2'b00) |-> hq_full[hq_rptr]);
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     hdr_valid && !hdr_ready |=> hdr_valid && $stable(hdr));

@@ -69,8 +69,8 @@ module rxv_parse
   // STAGING WRITES AND PAGES
   output logic              wr_push,
   output wr_target_t [1:0]  wr_out,
-  input  logic [1:0]        pg_avail,
-  input  logic [1:0][7:0]   pg_page,
+  input  logic [3:0]        pg_avail,
+  input  logic [3:0][7:0]   pg_page,
   output logic [1:0]        pg_take,
   output logic [1:0]        pg_link_valid,
   output logic [1:0][7:0]   pg_link_from,
@@ -500,7 +500,8 @@ module rxv_parse
   logic [19:0][7:0] rot_b;
 
   // The new PDU's bytes 0 to 7 feed its position adders and are taken by an
-  // AND-OR on the one-hot boundary; the rest go through shifters.
+  // AND-OR on the one-hot boundary; the rest go through shifters. Bytes past
+  // lane 63 come from the first lanes of the item behind.
   always_comb begin
     rot_b = '0;
     for (int k = 0; k < 20; k++) begin
@@ -511,10 +512,21 @@ module rxv_parse
     end
     for (int k = 0; k < 8; k++) begin
       for (int j = 0; j < 64; j++) begin
-        rot_b[k] = rot_b[k] | (s_hot[j] ? pin.data[8 * ((j + k) % 64) +: 8] : 8'h00);
+        if (j + k < 64) begin
+          rot_b[k] = rot_b[k] | (s_hot[j] ? pin.data[8 * (j + k) +: 8] : 8'h00);
+        end else begin
+          rot_b[k] = rot_b[k] | (s_hot[j] ? s3_head[8 * (j + k - 64) +: 8] : 8'h00);
+        end
       end
     end
   end
+
+  // A new PDU past lane 56 whose segment goes on takes its PLEN from the first
+  // lanes of the next beat, so that beat needs no decode pass.
+  logic b_wrap;
+
+  assign b_wrap = s3_more && (hi == 6'd63) && (s[5:3] == 3'd7) && (s[2:0] != 3'd0)
+               && ((7'(s3_hi) + 7'd1) >= 7'(s[2:0]));
 
   // HEADER CAPTURE
   // The open PDU takes the bytes from its position on, a new PDU the bytes
@@ -535,7 +547,7 @@ module rxv_parse
     for (int k = 0; k < 20; k++) begin
       at_k[k] = 7'(sl) + 7'(k);
       a_take[k] = is_beat && a_cap && (at_k[k] >= at_word) && (at_k[k] <= a_last);
-      b_take[k] = 7'(k) <= (7'(hi) - 7'(s));
+      b_take[k] = (7'(k) <= (7'(hi) - 7'(s))) || (b_wrap && (k < 8));
     end
   end
 
@@ -669,6 +681,11 @@ module rxv_parse
 
   assign mk_bad = dec_a ? ma_bad : mb_bad;
 
+  // A bad PLEN from the next beat leaves the PDU unframed for the decode pass.
+  logic b_framed;
+
+  assign b_framed = b_plen_in || (b_wrap && !mb_bad);
+
   // HEADER FIELDS
   // Fields of a PDU whose bytes 0 to 19 are all in, from its state and this
   // pass.
@@ -717,25 +734,31 @@ module rxv_parse
 
   // PAGES ON OFFER
   // Takes leave from a register, so the allocator shows a take of this pass
-  // only in the next cycle. The pages behind it are all that is known then,
+  // only in the next cycle. The two ready pages behind it are offered then,
   // and a pass that needs more waits for that cycle rather than drop.
   logic [1:0] take_q;
   logic       take_hides;
   logic [7:0] offer0;
   logic [7:0] offer1;
+  logic [1:0] behind;
 
   assign take_hides = take_q[0];
-  assign offer0 = take_q[0] ? pg_page[1] : pg_page[0];
-  assign offer1 = pg_page[1];
 
   always_comb begin
     if (take_q[1]) begin
-      avail = 2'd0;
+      offer0 = pg_page[2];
+      offer1 = pg_page[3];
+      behind = pg_avail[3:2];
     end else if (take_q[0]) begin
-      avail = pg_avail[1] ? 2'd1 : 2'd0;
+      offer0 = pg_page[1];
+      offer1 = pg_page[2];
+      behind = pg_avail[2:1];
     end else begin
-      avail = pg_avail[0] ? (pg_avail[1] ? 2'd2 : 2'd1) : 2'd0;
+      offer0 = pg_page[0];
+      offer1 = pg_page[1];
+      behind = pg_avail[1:0];
     end
+    avail = behind[0] ? (behind[1] ? 2'd2 : 2'd1) : 2'd0;
   end
 
   // PAGE TAKEN AHEAD
@@ -776,7 +799,36 @@ module rxv_parse
   assign b_drop = b_go && b_drop_need;
   assign b_staged = b_go && b_gets;
   assign a_staged = a_writes && !a_drop;
-  assign b_bank = (a_staged ? a_bank : last_bank_q) + 2'd1;
+
+  // BANK OF A NEW PDU
+  // A PDU that starts in a segment's last beat goes one or two banks on, to
+  // the one that took fewer words in the last three writing passes, by turns
+  // on a tie. Always one bank on, PDUs on many connections in step give one
+  // bank two words in every three cycles.
+  logic [2:0][3:0] wrote_q;
+  logic            turn_q;
+  logic [1:0]      b_near;
+  logic [1:0]      b_far;
+  logic [1:0]      near_count;
+  logic [1:0]      far_count;
+  logic            b_skip;
+
+  assign b_near = (a_staged ? a_bank : last_bank_q) + 2'd1;
+  assign b_far = b_near + 2'd1;
+  assign near_count = 2'(wrote_q[0][b_near]) + 2'(wrote_q[1][b_near]) + 2'(wrote_q[2][b_near]);
+  assign far_count = 2'(wrote_q[0][b_far]) + 2'(wrote_q[1][b_far]) + 2'(wrote_q[2][b_far]);
+
+  always_comb begin
+    if (s3_more) begin
+      b_skip = 1'b0;
+    end else if (near_count != far_count) begin
+      b_skip = far_count < near_count;
+    end else begin
+      b_skip = turn_q;
+    end
+  end
+
+  assign b_bank = b_skip ? b_far : b_near;
 
   logic [7:0] a_page;
   logic [7:0] b_page;
@@ -1147,10 +1199,10 @@ module rxv_parse
     a_next.hdr_sent = st.hdr_sent || a_hdr_push;
     a_next.residue = dg_r_out;
 
-    b_next = with_header(st, b_bytes, b_plen_in);
+    b_next = with_header(st, b_bytes, b_framed);
     b_next.pdu = 1'b1;
     b_next.live = !b_drop;
-    b_next.framed = b_plen_in;
+    b_next.framed = b_framed;
     b_next.paged = b_staged;
     b_next.hrun_ok = mb_hrun_ok;
     b_next.hcheck_done = b_hchk;
@@ -1282,7 +1334,7 @@ module rxv_parse
 
   assign keep_wide = is_cmd || !active;
   assign a_fields = header_fields(a_bytes, framed || dec_a);
-  assign b_fields = header_fields(b_bytes, b_plen_in);
+  assign b_fields = header_fields(b_bytes, b_framed);
 
   always_comb begin
     st_next = kind_next;
@@ -1397,8 +1449,14 @@ module rxv_parse
   always_ff @(posedge clk) begin
     if (rst) begin
       last_bank_q <= 2'd3;
+      wrote_q <= '0;
+      turn_q <= 1'b0;
     end else if (wr_push) begin
       last_bank_q <= b_staged ? b_bank : a_bank;
+      wrote_q <= {wrote_q[1:0], ({3'b000, a_staged} << a_bank) | ({3'b000, b_staged} << b_bank)};
+      if (b_staged && !s3_more) begin
+        turn_q <= !turn_q;
+      end
     end
   end
 

@@ -16,8 +16,8 @@ module rxv_stage
   output logic [5:0]        wr_seq_done,
 
   // PAGES
-  output logic [1:0]        pg_avail,
-  output logic [1:0][7:0]   pg_page,
+  output logic [3:0]        pg_avail,
+  output logic [3:0][7:0]   pg_page,
   input  logic [1:0]        pg_take,
   input  logic [1:0]        pg_link_valid,
   input  logic [1:0][7:0]   pg_link_from,

@@ -1,4 +1,4 @@
-// Staging page allocator: free list, link table and the two pages on offer.
+// Staging page allocator: free list, link table and the ready pages on offer.
 module rxv_stage_pages
   import rxv_pkg::*;
 (
@@ -6,8 +6,8 @@ module rxv_stage_pages
   input  logic            rst,
 
   // TAKES FROM INGRESS
-  output logic [1:0]      pg_avail,
-  output logic [1:0][7:0] pg_page,
+  output logic [3:0]      pg_avail,
+  output logic [3:0][7:0] pg_page,
   input  logic [1:0]      pg_take,
   input  logic [1:0]      pg_link_valid,
   input  logic [1:0][7:0] pg_link_from,
@@ -150,10 +150,11 @@ module rxv_stage_pages
   assign walk_next = link[walk_page];
 
   // PAGES ON OFFER
-  assign pg_avail[0] = ready_count != 3'd0;
-  assign pg_avail[1] = ready_count >= 3'd2;
-  assign pg_page[0] = ready_page[0];
-  assign pg_page[1] = ready_page[1];
+  // All four are shown, because the ingress sees its own takes a cycle late.
+  for (genvar i = 0; i < 4; i++) begin : g_offer
+    assign pg_avail[i] = ready_count > 3'(i);
+    assign pg_page[i] = ready_page[i];
+  end
 
   // CHECKS
   take_needs_page0 : assert property (@(posedge clk) disable iff (rst !== 1'b0) pg_take[0] |-> pg_avail[0]);

@@ -68,23 +68,33 @@ module rxv_stage_write
   end
 
   // SPILL SLOT CHOICE
-  logic [1:0] free_first;
-  logic [1:0] free_second;
-  logic [2:0] free_count;
-  logic [1:0][1:0] spill_slot;
+  // A spill word that moves to its bank in this cycle leaves its place free
+  // for a new word at the same edge, so ready counts it as free.
+  logic [SPILL-1:0] spill_leave;
+  logic [SPILL-1:0] spill_open;
+  logic [1:0]       free_first;
+  logic [1:0]       free_second;
+  logic [2:0]       free_count;
+  logic [1:0][1:0]  spill_slot;
 
   always_comb begin
+    for (int e = 0; e < SPILL; e++) begin
+      spill_leave[e] = 1'b0;
+      for (int b = 0; b < 4; b++)
+        spill_leave[e] = spill_leave[e] | (from_spill[b] & (order[b][0] == 2'(e)));
+      spill_open[e] = ~spill_valid[e] | spill_leave[e];
+    end
     free_first = 2'd0;
     free_second = 2'd0;
     free_count = 3'd0;
     for (int e = SPILL - 1; e >= 0; e--) begin
-      if (!spill_valid[e]) begin
+      if (spill_open[e]) begin
         free_second = free_first;
         free_first = 2'(e);
       end
     end
     for (int e = 0; e < SPILL; e++)
-      free_count = free_count + {2'b0, ~spill_valid[e]};
+      free_count = free_count + {2'b0, spill_open[e]};
     spill_slot[0] = free_first;
     spill_slot[1] = spilled[0] ? free_second : free_first;
   end
@@ -162,15 +172,11 @@ module rxv_stage_write
   // SPILL ENTRIES
   logic [SPILL-1:0] spill_take;
   logic [SPILL-1:0] spill_take_second;
-  logic [SPILL-1:0] spill_leave;
 
   always_comb begin
     for (int e = 0; e < SPILL; e++) begin
       spill_take_second[e] = spilled[1] & (spill_slot[1] == 2'(e));
       spill_take[e] = spill_take_second[e] | (spilled[0] & (spill_slot[0] == 2'(e)));
-      spill_leave[e] = 1'b0;
-      for (int b = 0; b < 4; b++)
-        spill_leave[e] = spill_leave[e] | (from_spill[b] & (spill_head[b] == 2'(e)));
     end
   end
 

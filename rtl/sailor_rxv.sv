@@ -114,8 +114,8 @@ module sailor_rxv #(
   logic              wr_ready;
   logic [511:0]      wr_data;
   wr_target_t [1:0]  wr_target;
-  logic [1:0]        pg_avail;
-  logic [1:0][7:0]   pg_page;
+  logic [3:0]        pg_avail;
+  logic [3:0][7:0]   pg_page;
   logic [1:0]        pg_take;
   logic [1:0]        pg_link_valid;
   logic [1:0][7:0]   pg_link_from;
