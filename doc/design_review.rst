@@ -171,10 +171,16 @@ ready paths of R9 meet after routing in run 005.
 Reviews of later changes
 ------------------------
 
-Two changes after RTL freeze were reviewed in the same way, from the
-requirements and the plan alone: the release that serves the east and capsule
-ports side by side (cases C1 to C5), and the ingress that takes a header digest
-or PLEN in the next word without a cycle of its own (cases L1 onward).
+Three changes after RTL freeze were reviewed. The release that serves the
+east and capsule ports side by side (cases C1 to C5) and the ingress that
+takes a header digest or PLEN in the next word without a cycle of its own
+(cases L1 to L7) were reviewed in the same way, from the requirements and the
+plan alone. The ingress for three-beat segments, with its two-entry header
+queue, PLEN decode from the segment's next beat, four pages on offer and bank
+choice (cases I1 to I10), was reviewed from the plan and its RTL. Where such a
+case names the probe, a module bound into the ingress counted the state on
+the bench. Where it names a copy of the RTL, a copy with the fault put in
+showed whether the run sees it. Neither is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +307,143 @@ or PLEN in the next word without a cycle of its own (cases L1 onward).
      - No change.
      - ``teardown`` run (TEARDOWN 0 to 10 cycles behind such a PDU and 0 to
        38 cycles ahead of it; never a TAG drop)
+   * - I1
+     - 96-byte PDUs back to back from lane 40 start at lanes 40 and 8 by
+       turns, so every second header digest ends in the next word. With the
+       east port held the tracker fills and both entries hold records, one
+       whose late result arrived while the other entry was loaded. A result
+       written into the other entry, or read from it, would drop a good PDU
+       as HDGST or admit a bad one.
+     - none found
+     - No change. The late flag is kept per entry and set at the write
+       pointer, consecutive pushes go to different entries, and the live
+       result is joined only to the entry being read.
+     - ``errors`` run, case ``late_digests_queued`` (36 PDUs, every third
+       header digest wrong: 12 HDGST drops and 24 releases). A copy of the
+       RTL that joins the late result to the entry being read fails the
+       ``errors`` run at cycle 1730, with or without the case.
+   * - I2
+     - Two header records queued, the second pushed while the first waits.
+       If the second could leave first, or its count of completion records
+       ahead missed one, a decision would reach the tracker before the
+       record it belongs to, and a connection could be two decisions ahead.
+     - none found
+     - No change. Each entry counts every record queued at its push, both
+       counts fall with each record taken, and the queue is read in order.
+     - ``errors`` run, case ``late_digests_queued``: each bad PDU repeats the
+       offset of the good one after it, so a decision given to its neighbour
+       shows as a wrong OFFSET or HDGST drop; the scoreboard of every run
+   * - I3
+     - A teardown taken with two header records of its connection queued.
+       Counting only the front entry, as the single register did, would let
+       the sweep clear the credit before the second header reaches
+       admission, and the PDU would be dropped for its tag, not as FENCED.
+     - none found
+     - No change. The count is both entries less one taken in the same
+       cycle. A teardown pass needs a free place in the two-entry completion
+       queue, and a header waits only for completion records, so the state
+       is hard to reach from the ports.
+     - Not exercised. The probe counted no teardown with a header queued in
+       160 teardowns of the ``teardown``, ``overflow``, ``config``,
+       ``core_reset``, ``errors`` and ``random`` runs. ``teardown`` run, case
+       ``teardown_behind_three_pdus`` (three PDUs, two with late
+       header digests, teardown 0 to 5 cycles behind: 18 of 18 FENCED)
+       covers the queue's order against the teardown only.
+   * - I4
+     - An open command while a header of the connection is queued. The open
+       ends the PDU, and the queued header still reaches admission. If the
+       ended PDU's record expected no decision, the decision would wait for
+       the connection's next PDU and decide it.
+     - none found
+     - No change. The header counts as sent when it is pushed, so the
+       record of the ended PDU expects the decision, and the next PDU's
+       header waits behind that record.
+     - ``overflow`` run, case ``open_with_header_queued``: with the tracker
+       filled behind a held east port, a PDU on a tag without credit is cut
+       after its header and the open follows (24 to 26 filler PDUs; with 25
+       the open is taken with the header queued, seen with the probe).
+       The ended PDU is dropped with its event and the PDU with credit after
+       the open is released in every pass. Before the case no run took a
+       command with a header queued (0 of 270 in the ``core_reset``,
+       ``overflow`` and ``config`` runs).
+   * - I5
+     - A core reset while completion and header records wait in the
+       ingress. An entry that kept its full flag, or pointers left apart,
+       would send a stale header to admission after the credit walk, and its
+       decision would be taken by the connection's next PDU.
+     - none found
+     - No change. The reset clears every full, block and late flag, both
+       pointers and the teardown count. An APB reset does not reach the
+       ingress.
+     - ``core_reset`` run, with the east port held for 600 cycles before the
+       reset in mid-traffic, so one header record and two completion records
+       are queued when it comes (seen with the probe). The run passes. It
+       cannot see a leaked entry, because a copy of the RTL that keeps a
+       blocked entry through the reset also passes it.
+   * - I6
+     - A PDU at lane 57 to 63 inside a segment has its PLEN decoded from the
+       first lanes of the next beat. That beat can be the segment's last and
+       end before the PLEN's last byte, end just after it, or carry a PLEN
+       out of range.
+     - none found
+     - No change. The decode from the next beat is taken only when its last
+       kept lane covers the PLEN. Otherwise, and for a PLEN out of range, the
+       PDU stays unframed and the decode pass in the next beat frames it or
+       raises the fault once.
+     - ``resume`` run, case ``plen_in_next_beat`` (lanes 57 to 63 with both
+       digests, whole, cut after the PLEN and cut before its last byte: 21
+       of 21 released; PLEN 16 from lane 60, whole and cut after the PLEN:
+       one framing fault each)
+   * - I7
+     - A pass takes two pages and the next one takes from the two behind
+       them. If the allocator could take page 1 alone, pages 2 and 3 would
+       not move to the front, and the parse would link and write a page
+       that another PDU then takes.
+     - none found
+     - No change. Takes are in order (``pg_take[1]`` implies
+       ``pg_take[0]``, asserted), the allocator closes the gap in order and
+       refills behind the kept pages, and links take their target from the
+       same positions.
+     - ``resume``, ``random``, ``errors`` and ``core_reset`` runs, where 12 to
+       26 passes a run take a page offered behind a double take. A copy of
+       the RTL that offers pages 1 and 2 after a double take fails the
+       ``resume`` and ``random`` runs with payload and event errors.
+       ``overflow`` run page probe.
+   * - I8
+     - A PDU that starts in a segment's last beat can now start two banks on.
+       Starting in bank 3 it leaves three word places of its first page
+       empty, so it can hold one page more than with the bank after the last
+       one written, which moves where staging runs out and which PDU is
+       dropped as NOSPACE.
+     - low
+     - The capacity rule of the interface note holds for any start bank, and
+       the bench bounds each PDU's pages to within one page. The Staging
+       section of the plan still gives only the bank after the last one
+       written and must give both rules.
+     - ``overflow`` run (all 256 pages held by open PDUs, then the page
+       probe)
+   * - I9
+     - 128-byte PDUs with both digests in three-beat segments from lanes 44
+       and 60: the west port still stalls once in each phase, because the
+       staging write register is not taken (``wr_ready`` low), so the bank
+       choice does not remove every bank collision.
+     - medium
+     - None in this change. The choice cannot starve a bank or reorder words,
+       since each bank queue writes in order and a PDU is complete only when
+       all its words are written. The change took the ``banks`` entries out
+       of ``signoff/pending`` while the run still fails, so they must go
+       back.
+     - ``banks`` run, three-beat phase: 998 beats per 1,000 cycles at lanes
+       44 and 60 (768 beats in 769 cycles), 1,000 at lane 12. The run
+       fails.
+   * - I10
+     - The change was also meant to bring the admission decision within the
+       specification's 8 cycles (L2).
+     - high
+     - None. The wait for a late header digest is gone, but a PDU at lane 0
+       still takes 9 cycles. L2 stays open.
+     - ``make decision-latency``: 9 cycles at lane 0, at lane 40 with and
+       without the header digest in the next word, for a capsule and from
+       lane 60 with the rest 20 cycles later, and 10 from lane 60 with the
+       rest in the next segment at once (``decision_latency_cycles`` 10).
+       The check fails.

@@ -1224,6 +1224,103 @@ module sailor_rxv_tb;
     wait_west_idle();
   endtask
 
+  // Review I6: an H2C data PDU starts at lane 57 to 63 of a beat whose
+  // segment goes on, so its PLEN is decoded from the first lanes of the
+  // segment's next beat. That beat is full, or the segment's last beat
+  // ending just after the PLEN, or one ending on the byte before the PLEN's
+  // last byte, in which case the rest comes in the next segment. A PLEN of
+  // 16 in the same place must give one framing fault. Connection 6 has
+  // both digests.
+  task automatic plen_in_next_beat();
+    int conns[1];
+    int cuts[3];
+    int released;
+    int expected;
+    conns = '{6};
+    cuts = '{0, 8, 7};
+    released = 0;
+    expected = 0;
+    foreach (conns[c]) begin
+      int conn;
+      int ttag;
+      int single[$];
+      bit [31:0] offset;
+      conn_stream stream;
+      conn = conns[c];
+      ttag = 350 + 2 * c;
+      single.delete();
+      single.push_back(conn);
+      mux.set_active(single);
+      wait_west_idle();
+      drain();
+      issue_r2t(conn, ttag, 16'h0D50 + 16'(ttag), 0, 32'(64 * 96));
+      wait_r2t_idle();
+      stream = mux.streams[conn];
+      offset = 0;
+
+      // whole, cut after the PLEN, cut inside it
+      for (int lane = 57; lane < 64; lane++)
+        foreach (cuts[v]) begin
+          longint lead;
+          octets_t pdu;
+          pdu_rec seen;
+          hold_conn(conn);
+          wait_segment_clear(conn, 1);
+          align_conn(conn, lane);
+          lead = stream.pending();
+          pdu = build_h2c(rng, 16'h0D50 + 16'(ttag), 16'(ttag), offset, 96, conn_hd[conn], conn_dd[conn]);
+          append(conn, pdu);
+          if (cuts[v] == 0) begin
+            stream.plan.push_back(lead + pdu.size());
+          end else begin
+            stream.plan.push_back(lead + cuts[v]);
+            stream.plan.push_back(pdu.size() - cuts[v]);
+          end
+          release_conn(conn);
+          wait_west_idle();
+          drain();
+          expected++;
+          seen = find_pdu(conn, ttag, offset);
+          if (seen != null && seen.dma_done && !seen.evt_seen)
+            released++;
+          else
+            bench_fail($sformatf("PDU of connection %0d from lane %0d with its PLEN in the next beat (cut %0d) not released",
+                                 conn, lane, cuts[v]));
+          offset += 96;
+        end
+
+      // PLEN out of range
+      foreach (cuts[v]) begin
+        int faults_before;
+        longint lead;
+        octets_t pdu;
+        pdu_spec_t spec;
+        if (cuts[v] == 7)
+          continue;
+        faults_before = faults_of[conn];
+        hold_conn(conn);
+        wait_segment_clear(conn, 1);
+        align_conn(conn, 60);
+        lead = stream.pending();
+        spec = h2c_spec(conn, 16'h0D50 + 16'(ttag), ttag, offset, 96);
+        spec.plen_field = 16;
+        pdu = build_pdu(spec, rng);
+        append(conn, pdu);
+        stream.plan.push_back(lead + (cuts[v] == 0 ? pdu.size() : cuts[v]));
+        if (cuts[v] != 0)
+          stream.plan.push_back(pdu.size() - cuts[v]);
+        release_conn(conn);
+        wait_west_idle();
+        drain();
+        if (faults_of[conn] - faults_before != 1)
+          bench_fail($sformatf("PLEN of 16 from lane 60 of connection %0d, decoded from the next beat (cut %0d): %0d framing faults, expected 1",
+                               conn, cuts[v], faults_of[conn] - faults_before));
+        conn_command(conn, CMD_OPEN);
+      end
+    end
+    $display("PDUs from lanes 57 to 63 with the PLEN in the next beat: %0d of %0d released", released, expected);
+  endtask
+
   // Appends a command capsule with in-capsule data, sized so that the next
   // PDU of the connection starts at the given lane.
   function automatic void align_conn(int conn, int lane);
@@ -2015,6 +2112,7 @@ module sailor_rxv_tb;
     epoch_wrap_behind_release();
     teardown_behind_late_digest();
     teardown_ahead_of_late_digest();
+    teardown_behind_three_pdus();
   endtask
 
   // Review P2: connections 0 and 1 alternate two-beat segments at full rate,
@@ -2309,6 +2407,76 @@ module sailor_rxv_tb;
              vanished);
   endtask
 
+  // Review I3: three short PDUs of connection 74 in one segment behind a
+  // held release of connection 75, the first and third with the header
+  // digest in the next word, and the teardown 0 to 5 cycles behind the
+  // segment. Every one of them completed before the teardown and must be
+  // dropped as FENCED, never for its tag.
+  task automatic teardown_behind_three_pdus();
+    int sizes[3];
+    int offsets[3];
+    int fenced;
+    int pair[$];
+    sizes = '{8, 8, 16};
+    offsets = '{0, 8, 16};
+    fenced = 0;
+    range_list(pair, 74, 2);
+    open_mixed(pair, 8192, 16'hFFFF, 1, 1);
+    mux.set_active(pair);
+    align_conn(74, 40);
+    wait_conn_quiet(74);
+    drain();
+
+    for (int spacing = 0; spacing <= 5; spacing++) begin
+      int east_before;
+      bit [15:0] cid;
+      cid = 16'h7300 + 16'(spacing);
+      issue_r2t(74, 0, cid, 0, 32);
+      issue_r2t(75, 904, 16'h7500, 0, 1024);
+      wait_r2t_idle();
+
+      // a release of connection 75 on offer and held
+      dma_force_low = 1;
+      append(75, build_h2c(rng, 16'h7500, 904, 0, 1024, 1, 1, 0, 1));
+      while (!(dma_valid === 1'b1 && dma_desc[7:0] == 8'd75))
+        @(posedge clk);
+
+      // three PDUs in one segment of 128 bytes from lane 40, then the teardown
+      east_before = east_beats_of[74];
+      mux.streams[74].plan.push_back(128);
+      for (int k = 0; k < 3; k++)
+        append(74, build_h2c(rng, cid, 0, 32'(offsets[k]), sizes[k], 1, 1, 0, k == 2));
+      forever begin
+        @(posedge clk);
+        if (tcp_valid === 1'b1 && tcp_ready === 1'b1 && tcp_conn == 8'd74 && tcp_eos === 1'b1)
+          break;
+      end
+      repeat (spacing) @(posedge clk);
+      teardown(74, 0);
+      wait_teardown(74);
+      dma_force_low = 0;
+      drain();
+
+      for (int k = 0; k < 3; k++) begin
+        pdu_rec queued;
+        queued = find_pdu(74, 0, 32'(offsets[k]));
+        if (queued == null || !queued.complete || queued.cid() != cid) begin
+          bench_fail($sformatf("PDU %0d of three ahead of a teardown (spacing %0d) not seen complete", k, spacing));
+        end else begin
+          if (queued.evt_seen && queued.evt_reason == RSN_FENCED)
+            fenced++;
+          else
+            bench_fail($sformatf("PDU %0d of three ahead of a teardown (spacing %0d): %s, expected dropped FENCED",
+                                 k, spacing, outcome_of(queued)));
+        end
+      end
+      if (east_beats_of[74] != east_before)
+        bench_fail($sformatf("PDUs ahead of a teardown (spacing %0d) sent payload", spacing));
+      conn_command(74, CMD_OPEN);
+    end
+    $display("three PDUs ahead of a teardown, spacing 0 to 5: %0d of 18 dropped FENCED", fenced);
+  endtask
+
   // ERRORS
   // Review S1: A, B, A at the shortest spacing, where the third PDU sees A as
   // the first left it, and back-to-back PDUs on one tag. Every drop reason
@@ -2534,6 +2702,7 @@ module sailor_rxv_tb;
     tags_a_b_a(16'h0118, 24, 16'h011C, 28, 1);
     wait_teardown(1);
     discard_stream(1);
+    late_digests_queued();
 
     wait_conn_quiet(0);
     wait_conn_quiet(4);
@@ -2569,6 +2738,70 @@ module sailor_rxv_tb;
     if (drops_of[0][RSN_OFFSET] - refused_before != 1)
       bench_fail($sformatf("tags %0d, %0d, %0d: the repeated offset gave %0d OFFSET drops, expected 1", tag_a, tag_b,
                            tag_a, drops_of[0][RSN_OFFSET] - refused_before));
+  endtask
+
+  // Review I1 and I2: 96-byte PDUs of connection 0 back to back in one
+  // segment from lane 40, so they start at lanes 40 and 8 by turns and every
+  // second header digest ends in the next word. The east port is held until
+  // the tracker fills, and two header records then wait in the header queue,
+  // one of them holding a late result. Every third header digest is wrong,
+  // and each bad PDU repeats the offset of the good one after it, so a result
+  // joined to the wrong record or a decision given to the wrong PDU shows as
+  // a wrong drop.
+  task automatic late_digests_queued();
+    int bad_count;
+    int good_count;
+    int hdgst_before;
+    int released_before;
+    int lead;
+    int total;
+    bit [31:0] offset;
+    conn_stream stream;
+    pdu_spec_t spec;
+    octets_t pdu;
+
+    issue_r2t(0, 600, 16'h0600, 0, 32'(64 * 64));
+    wait_r2t_idle();
+    wait_conn_quiet(0);
+    hdgst_before = drops_of[0][RSN_HDGST];
+    released_before = east_pdus[0];
+    bad_count = 0;
+    good_count = 0;
+    offset = 0;
+    total = 0;
+
+    hold_conn(0);
+    wait_segment_clear(0, 1);
+    stream = mux.streams[0];
+    align_conn(0, 40);
+    lead = int'(stream.pending());
+    for (int k = 0; k < 36; k++) begin
+      spec = h2c_spec(0, 16'h0600, 600, offset, 64);
+      if (k % 3 == 1) begin
+        spec.bad_hdgst = 1;
+        bad_count++;
+      end else begin
+        offset += 64;
+        good_count++;
+      end
+      pdu = build_pdu(spec, rng);
+      append(0, pdu);
+      total += pdu.size();
+    end
+    stream.plan.push_back(lead + total);
+    dma_force_low = 1;
+    release_conn(0);
+    repeat (400) @(posedge clk);
+    dma_force_low = 0;
+    wait_conn_quiet(0);
+    repeat (200) @(posedge clk);
+
+    if (drops_of[0][RSN_HDGST] - hdgst_before != bad_count)
+      bench_fail($sformatf("queued late header digests: %0d HDGST drops, expected %0d",
+                           drops_of[0][RSN_HDGST] - hdgst_before, bad_count));
+    if (east_pdus[0] - released_before != good_count + 1)
+      bench_fail($sformatf("queued late header digests: %0d PDUs released, expected %0d",
+                           east_pdus[0] - released_before, good_count + 1));
   endtask
 
   // BACKPRESSURE
@@ -2649,12 +2882,19 @@ module sailor_rxv_tb;
     discard_stream(7);
     repeat (500) @(posedge clk);
 
+    // Review I5: the east port is held until the tracker is full, so
+    // completion records and header records wait in the ingress when the
+    // reset comes.
+    dma_force_low = 1;
+    repeat (600) @(posedge clk);
+
     // Reset in mid-traffic. The bench holds its offers until the reset has
     // passed the synchronizer, as an offload engine in the same reset would.
     apb_write(REG_CONN_SEL, 7);
     @(posedge clk);
     #(skew_ns);
     rst_n = 0;
+    dma_force_low = 0;
     hold_checks_off = 1;
     bg_on = 0;
     repeat (4) @(posedge clk);
@@ -2931,6 +3171,7 @@ module sailor_rxv_tb;
     word_edge_pdus();
     split_headers();
     lane_63_start();
+    plen_in_next_beat();
     decision_latency();
   endtask
 
@@ -3872,6 +4113,80 @@ module sailor_rxv_tb;
     page_probe();
     commands_on_open_pdu(16);
     page_probe();
+    open_with_header_queued(16, 17);
+    page_probe();
+  endtask
+
+  // Review I4: the east port is held while connection 17 sends 24 to 26
+  // complete 128-byte PDUs, which fill the tracker. Connection 16 then sends
+  // a 33-byte PDU and the first 95 bytes of a PDU on a tag without credit,
+  // whose header is complete in the word where the first one ends, so its
+  // record waits for the first one's completion record. An open command
+  // follows at once. The open ends the second PDU, which must be dropped
+  // with its event, and a PDU with credit after the open must be released,
+  // not given the ended PDU's TAG decision.
+  task automatic open_with_header_queued(int conn, int filler);
+    int pair[$];
+    range_list(pair, conn, 1);
+    pair.push_back(filler);
+    mux.set_active(pair);
+    for (int fill = 24; fill <= 26; fill++) begin
+      pdu_rec first;
+      pdu_rec ended;
+      pdu_rec after;
+      bit [15:0] cid;
+      cid = 16'h0E40 + 16'(fill);
+      if (model.credit[202].valid)
+        bench_fail("bench: tag 202 holds credit before the open with a header queued");
+      align_conn(conn, 0);
+      align_conn(filler, 0);
+      wait_conn_quiet(conn);
+      wait_conn_quiet(filler);
+      drain();
+      issue_r2t(filler, 200, cid, 0, 32'(96 * fill));
+      issue_r2t(conn, 201, cid, 0, 1);
+      issue_r2t(conn, 203, cid, 0, 96);
+      wait_r2t_idle();
+
+      dma_force_low = 1;
+      for (int k = 0; k < fill; k++)
+        append(filler, build_h2c(rng, cid, 200, 32'(96 * k), 96, conn_hd[filler], conn_dd[filler], 0, k == fill - 1));
+      for (int wait_cycles = 0; wait_cycles < 300 && mux.streams[filler].pending() != 0; wait_cycles++)
+        @(posedge clk);
+      fork
+        begin
+          append(conn, build_h2c(rng, cid, 201, 0, 1, conn_hd[conn], conn_dd[conn], 0, 1));
+          append(conn, build_h2c(rng, cid, 202, 0, 504, conn_hd[conn], conn_dd[conn], 0, 1));
+          mux.streams[conn].plan.push_back(128);
+          while (mux.streams[conn].plan.size() != 0)
+            @(posedge clk);
+          hold_conn(conn);
+          wait_segment_clear(conn, 1);
+          discard_stream(conn);
+          model.abandon_open(conn);
+          release_conn(conn);
+          conn_command(conn, CMD_OPEN);
+        end
+        begin
+          repeat (600) @(posedge clk);
+          dma_force_low = 0;
+        end
+      join
+
+      append(conn, build_h2c(rng, cid, 203, 0, 96, conn_hd[conn], conn_dd[conn], 0, 1));
+      wait_conn_quiet(conn);
+      wait_conn_quiet(filler);
+      drain();
+      first = find_pdu(conn, 201, 0);
+      ended = find_pdu(conn, 202, 0);
+      after = find_pdu(conn, 203, 0);
+      if (first == null || !first.dma_done)
+        bench_fail($sformatf("open with a header queued (%0d fillers): the PDU ahead was not released", fill));
+      if (ended == null || !ended.evt_seen)
+        bench_fail($sformatf("open with a header queued (%0d fillers): the ended PDU was not dropped", fill));
+      if (after == null || !after.dma_done || after.evt_seen)
+        bench_fail($sformatf("open with a header queued (%0d fillers): the PDU after the open was not released", fill));
+    end
   endtask
 
   // Review L5: the first segment of an H2C data PDU ends inside its header,
