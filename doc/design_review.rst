@@ -297,8 +297,9 @@ showed whether the run sees it. Neither is kept in the repository.
        the integration note listed no such cost.
      - low
      - The plan lists every case that takes the decode pass.
-     - not measured alone; the ``banks`` run's three-beat phase fails for
-       causes not yet traced (listed in ``signoff/pending``)
+     - not measured alone; the ``banks`` run's three-beat phase runs at full
+       rate at lanes 12, 44 and 60 since the ingress change of cases I1 to
+       I10
    * - L7
      - A teardown written just behind a PDU whose header record waits for its
        digest: the sweep could clear the credit before the header reached
@@ -424,18 +425,16 @@ showed whether the run sees it. Neither is kept in the repository.
        probe)
    * - I9
      - 128-byte PDUs with both digests in three-beat segments from lanes 44
-       and 60: the west port still stalls once in each phase, because the
-       staging write register is not taken (``wr_ready`` low), so the bank
-       choice does not remove every bank collision.
+       and 60: the west port stalled once in each phase, because the staging
+       write register was not taken (``wr_ready`` low) while a spill word
+       moved into its bank in that cycle.
      - medium
-     - None in this change. The choice cannot starve a bank or reorder words,
-       since each bank queue writes in order and a PDU is complete only when
-       all its words are written. The change took the ``banks`` entries out
-       of ``signoff/pending`` while the run still fails, so they must go
-       back.
-     - ``banks`` run, three-beat phase: 998 beats per 1,000 cycles at lanes
-       44 and 60 (768 beats in 769 cycles), 1,000 at lane 12. The run
-       fails.
+     - A spill word that moves into its bank in the cycle counts as free, so
+       the buffer never refuses a request for a word that leaves at that
+       edge. The bank choice itself has no stated bound against every
+       connection order, and is checked only on the bench's patterns.
+     - ``banks`` run, three-beat phase: 1000 beats per 1,000 cycles at lanes
+       12, 44 and 60
    * - I10
      - The change was also meant to bring the admission decision within the
        specification's 8 cycles (L2).

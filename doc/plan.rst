@@ -274,7 +274,9 @@ Staging
 Sixteen macros form four banks of four, one 512-bit word per bank address. A
 page is one address across the four banks, so 256 pages hold 1,024 words
 (64 KB). A PDU's word ``k`` lies in bank ``(b + k) mod 4``, where ``b`` is the
-bank after the last bank written when the PDU's first word arrived; its page
+PDU's start bank as the Core pipeline section gives it (the bank after the last
+one written, or for a PDU that starts in a segment's last beat one or two banks
+on); its page
 changes each time the bank wraps to 0. Pages are linked by a 256 x 8 table in
 flip-flops, and free pages form a linked list of their own, so a released
 PDU's chain is returned in one step. The allocator keeps the next free pages

@@ -134,3 +134,30 @@ Fixes proposed for a later change, none tried to the end:
 
 An estimate from the windows puts the first two at about 1000, 890 and 750 at lanes 12, 44 and
 60; the last two are needed for full rate at lanes 44 and 60.
+
+Follow-up: three-beat segments at full rate
+-------------------------------------------
+
+The ingress was changed for the traced causes (commit e059638): a two-entry header queue, the
+header record sent the cycle after its pass with the late digest result joined, the decode from
+the segment's next beat, the two ready pages behind a take offered, a start bank one or two on
+for a PDU that starts in a segment's last beat, and a spill word that moves into its bank counted
+as free in that cycle. The last two came from a trace of the stalls that were left: connections
+that begin and end PDUs in step put two words into one bank every three cycles, and a bank takes
+one word every two. The review of the change is cases I1 to I10 of the design review, with five
+directed cases added to the bench.
+
+=====================================  =======  =======
+figure                                 06f0b4e  e059638
+=====================================  =======  =======
+three-beat lane 12                     879      1000
+three-beat lane 44                     781      1000
+three-beat lane 60                     663      1000
+capsule_beats_per_kcycle               948      957
+decision_latency_cycles                11       10
+cells after synthesis (three threads)  144,404  147,760
+placed func WNS (ps, three threads)    +8.5     -25.7
+=====================================  =======  =======
+
+The bank choice is checked on the bench's patterns only, and no bound against every connection
+order was found. The change has not been routed or signed off.
