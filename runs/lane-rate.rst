@@ -160,4 +160,7 @@ placed func WNS (ps, three threads)    +8.5     -25.7
 =====================================  =======  =======
 
 The bank choice is checked on the bench's patterns only, and no bound against every connection
-order was found. The change has not been routed or signed off.
+order was found. ``make final`` at 8 threads on commit 9180075 (run 013) routed the change with
+no router violation; the flow's own timing of the routed layout reads setup +49.1 ps at SS and
+hold +15.4 ps at FF, against +56.6 and +14.8 for run 012's layout, whose sign-off read +63.2 and
++10.6. The change has not been signed off.

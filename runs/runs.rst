@@ -176,6 +176,18 @@ holds run 012.
      - 144,427
      - 22,405.9 (synthesis total less the 22 macros)
      - ``012-input-hold.rst``
+   * - 013
+     - 9180075 (RTL with the parse fix and the ingress change)
+     - ``make final`` at 8 threads, flow only, not signed off; the flow's own timing of the
+       routed layout
+     - +49.1
+     - 0
+     - +15.4 (FF)
+     - none past the adjustments
+     - 0 router; DRC not judged
+     - 147,760
+     - 22,655.0 (synthesis total less the 22 macros)
+     - ``lane-rate.rst``, last section
 
 Two records measure the block's throughput on the frozen RTL rather than a layout:
 ``capsule-rate.rst`` (command capsules at full rate) and ``lane-rate.rst`` (H2C data at every
