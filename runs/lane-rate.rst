@@ -163,4 +163,6 @@ The bank choice is checked on the bench's patterns only, and no bound against ev
 order was found. ``make final`` at 8 threads on commit 9180075 (run 013) routed the change with
 no router violation; the flow's own timing of the routed layout reads setup +49.1 ps at SS and
 hold +15.4 ps at FF, against +56.6 and +14.8 for run 012's layout, whose sign-off read +63.2 and
-+10.6. The change has not been signed off.
++10.6. The sign-off command's slack and electrical checks alone on that layout
+(``--only slack,electrical``) passed all 36 and 13 items, with setup +36.8 ps at SS, hold
++15.0 ps at FF and shift setup +472.6 ps. The rest of the sign-off has not been run on it.

@@ -178,13 +178,12 @@ holds run 012.
      - ``012-input-hold.rst``
    * - 013
      - 9180075 (RTL with the parse fix and the ingress change)
-     - ``make final`` at 8 threads, flow only, not signed off; the flow's own timing of the
-       routed layout
-     - +49.1
+     - ``make final`` at 8 threads; the sign-off command's slack and electrical checks only
+     - +36.8
      - 0
-     - +15.4 (FF)
+     - +15.0 (FF)
      - none past the adjustments
-     - 0 router; DRC not judged
+     - 0 router; DRC not judged; electrical passed
      - 147,760
      - 22,655.0 (synthesis total less the 22 macros)
      - ``lane-rate.rst``, last section
