@@ -310,25 +310,38 @@ Read words wait in a queue of three words per bank. A word holds its entry for
 at least two read slots, and PDUs at lane 12 on interleaved connections read
 two of the four banks in every slot. With two entries per bank the east port
 then gives 0.76 beats per cycle; three give full rate. The consumer takes a
-segment's words in order, two for its first beat and one for each later beat,
-and rotates them so that the payload starts in lane 0. A release's pages return
-to the free list once its last word has been taken.
+release's payload words in order, two for its first beat and one for each later
+beat, and rotates them so that the payload starts in lane 0. A release's pages
+return to the free list once its last word has been taken.
+
+A capsule's SQE does not pass through the consumer. Its one or two words are
+taken into an SQE stage in the cycle in which the capsule becomes the release
+being consumed, which at full rate is the cycle in which the release ahead of it
+makes its last beat. Those words then lie behind the words of that beat in the
+same banks, so the SQE stage reads each bank's head entry or the one behind it,
+and a bank can give two words in one cycle. The SQE is rotated to lane 0 on its
+way in. A capsule therefore costs the consumer one cycle per data beat only.
+With the SQE stage taken, or its words not yet read, the capsule waits to
+become the release being consumed, and the consumer idles.
 
 The east port's ready input arrives late in the cycle, so it only selects
-between outcomes worked out from registers. The capsule port takes an SQE whole
-when it is empty and holds the second half behind the first, so its ready
-input moves only the capsule registers.
+between outcomes worked out from registers. The SQE moves whole into the
+capsule port when the port is empty or its last beat is taken in that cycle,
+and the second half waits behind the first. SQEs back to back therefore leave
+with no idle cycle, as two-beat capsules at full rate need.
 
 The east and capsule ports work side by side, each in release order. An SQE
-goes into an empty capsule port whatever the east port holds, and the
-capsule's data may enter the east port from the next cycle. A capsule then
-costs the beat stage one cycle for its SQE and one for each data beat, with no
-idle cycle at a change of port. Each port keeps a flag that the epoch of the
-beat it holds has moved on, and the sweep sees a flagged port beat ahead of the
-oldest place in the release table. A place is freed when the last beat of its
-release enters a port, so the oldest place is always the release whose beats
-are still being read. An unflagged port beat belongs to its connection's
-current epoch and never holds up a teardown.
+goes into the capsule port whatever the east port holds. The capsule's first
+beat in the beat stage, data or none, waits until its SQE has left the SQE
+stage in an earlier cycle, so the data enters the east port no earlier than the
+cycle in which the first SQE beat is offered. An SQE also waits while the beat
+stage holds an earlier PDU's event, so that events keep their place behind the
+beats of earlier PDUs without waiting on a later SQE. Each port keeps a flag
+that the epoch of the beat it holds has moved on, and the sweep sees a flagged
+port beat ahead of the oldest place in the release table. A place is freed
+when the last beat of its release enters a port, so the oldest place is always
+the release whose beats are still being read. An unflagged port beat belongs
+to its connection's current epoch and never holds up a teardown.
 
 Tracker and release
 -------------------
@@ -369,16 +382,21 @@ of the PDUs before it. Staging reports each PDU back to the tracker, in order,
 when it leaves the beat stage.
 
 A release whose epoch changes after retirement but before its first beat has
-entered a port is dropped whole as FENCED, with its event. One that has started is cut as
-the interface note describes: the beat on offer completes and an abort beat
-ends it. A capsule whose SQE has gone to the capsule port completes it. If none
+entered a port is dropped whole as FENCED, with its event. For a capsule this
+is decided in the SQE stage, and a capsule whose SQE is dropped there has its
+data dropped in the beat stage and its event raised after the last one. One
+that has started is cut as the interface note describes: the beat on offer
+completes and an abort beat ends it. A capsule whose SQE has gone to the
+capsule port completes it. If none
 of its data has reached the east port, the data is dropped without a beat.
 Once the first data beat has been loaded into the east port, the data is cut
 like H2C data, with the abort beat.
 
 The epochs of the release in the beat stage and of the one being consumed are
 looked up from registers in every cycle, and a difference marks the release's
-place in the release table. Releases further back are not looked up, so
+place in the release table. The SQE stage reads the marks of its release's
+place, and those two lookups while its release is the one being consumed or
+in the beat stage. Releases further back are not looked up, so
 staging keeps its own registered copy of each epoch advance and marks every
 place of that connection, and a release taken from the tracker in that cycle.
 A marked release is cut in the same way as one whose epoch has changed, so a

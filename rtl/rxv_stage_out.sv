@@ -180,7 +180,10 @@ module rxv_stage_out
   logic [3:0][DEPTH-1:0] queue_read;    // entry at the head, one-hot
   logic [3:0][DEPTH-1:0] queue_count;   // words held, thermometer coded
   logic [3:0][DEPTH-1:0] queue_claim;   // words held or on their way, thermometer coded
-  logic [3:0]            pop;
+  logic [3:0]            pop;           // the beat stage takes the head word
+  logic [3:0]            pop_sqe;       // the SQE stage takes a word, behind the head if pop is set
+  logic [3:0][DEPTH-1:0] sqe_pick;      // entry that the SQE stage takes, one-hot
+  logic [3:0][511:0]     sqe_word;
 
   for (genvar b = 0; b < 4; b++) begin : g_queue
     logic [DEPTH-1:0][511:0] entry;
@@ -204,25 +207,29 @@ module rxv_stage_out
 
     always_comb begin
       head[b] = '0;
-      for (int e = 0; e < DEPTH; e++)
+      sqe_word[b] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
         head[b] = head[b] | (entry[e] & {512{queue_read[b][e]}});
+        sqe_word[b] = sqe_word[b] | (entry[e] & {512{sqe_pick[b][e]}});
+      end
     end
   end
 
   // A pop depends on the port ready inputs, which come late, so the counts are thermometer coded
-  // and both outcomes are worked out before the pop selects one.
-  logic [3:0][DEPTH-1:0] count_if_pop;
-  logic [3:0][DEPTH-1:0] count_no_pop;
-  logic [3:0][DEPTH-1:0] claim_if_pop;
-  logic [3:0][DEPTH-1:0] claim_no_pop;
+  // and every outcome (none, one or two words taken) is worked out before the pops select one.
+  // A word arrives only into a claimed entry, so adding it never overflows the count.
+  logic [3:0][DEPTH-1:0] count_add;
+  logic [3:0][DEPTH-1:0] claim_add;
+  logic [3:0][DEPTH-1:0] read_one;
+  logic [3:0][DEPTH-1:0] read_two;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       read_space[b] = ~queue_claim[b][DEPTH-1];
-      count_if_pop[b] = read_arrive[b] ? queue_count[b] : {1'b0, queue_count[b][DEPTH-1:1]};
-      count_no_pop[b] = read_arrive[b] ? {queue_count[b][DEPTH-2:0], 1'b1} : queue_count[b];
-      claim_if_pop[b] = read_issue[b] ? queue_claim[b] : {1'b0, queue_claim[b][DEPTH-1:1]};
-      claim_no_pop[b] = read_issue[b] ? {queue_claim[b][DEPTH-2:0], 1'b1} : queue_claim[b];
+      count_add[b] = read_arrive[b] ? {queue_count[b][DEPTH-2:0], 1'b1} : queue_count[b];
+      claim_add[b] = read_issue[b] ? {queue_claim[b][DEPTH-2:0], 1'b1} : queue_claim[b];
+      read_one[b] = {queue_read[b][DEPTH-2:0], queue_read[b][DEPTH-1]};
+      read_two[b] = {read_one[b][DEPTH-2:0], read_one[b][DEPTH-1]};
     end
   end
 
@@ -238,10 +245,18 @@ module rxv_stage_out
       for (int b = 0; b < 4; b++) begin
         if (read_arrive[b])
           queue_write[b] <= {queue_write[b][DEPTH-2:0], queue_write[b][DEPTH-1]};
-        if (pop[b])
-          queue_read[b] <= {queue_read[b][DEPTH-2:0], queue_read[b][DEPTH-1]};
-        queue_count[b] <= pop[b] ? count_if_pop[b] : count_no_pop[b];
-        queue_claim[b] <= pop[b] ? claim_if_pop[b] : claim_no_pop[b];
+        if (pop[b] && pop_sqe[b]) begin
+          queue_read[b] <= read_two[b];
+          queue_count[b] <= count_add[b] >> 2;
+          queue_claim[b] <= claim_add[b] >> 2;
+        end else if (pop[b] || pop_sqe[b]) begin
+          queue_read[b] <= read_one[b];
+          queue_count[b] <= count_add[b] >> 1;
+          queue_claim[b] <= claim_add[b] >> 1;
+        end else begin
+          queue_count[b] <= count_add[b];
+          queue_claim[b] <= claim_add[b];
+        end
       end
     end
   end
@@ -270,8 +285,10 @@ module rxv_stage_out
   end
 
   // CONSUMER
-  // It turns each segment's words into beats, taking the second word of a beat as the next
-  // beat's first. A capsule's SQE is one beat from its own segment, then its data follows.
+  // It turns each release's payload words into beats, taking the second word of a beat as the
+  // next beat's first. A capsule's SQE does not pass through it: its words are taken into the SQE
+  // stage in the cycle that the capsule becomes the release being consumed, which is the cycle
+  // in which the release before it makes its last beat, so the SQE costs the consumer no cycle.
   logic                 cur_valid;
   logic [SLOT_BITS-1:0] cur_id;
   logic [7:0]           cur_conn;
@@ -280,24 +297,17 @@ module rxv_stage_out
   logic                 cur_pages;
   logic [7:0]           cur_first_page;
   logic [7:0]           cur_last_page;
-  logic [5:0]           cur_data_shift;
-  logic [1:0]           cur_data_bank;
-  logic [8:0]           cur_data_words;
-  logic [10:0]          cur_data_beats;
-  logic [6:0]           cur_data_last;
   logic                 cur_clk;
 
   typedef struct packed {
-    logic        more;          // the data segment follows the SQE
     logic        first_rel;     // no beat of the release made yet
-    logic        cap;
-    logic        null_rel;      // the release has nothing to read
+    logic        null_rel;      // the release has no payload to read
     logic        first;
     logic [1:0]  bank;
     logic [8:0]  left;          // words not yet taken
     logic [10:0] beats;         // beats not yet made
     logic [5:0]  shift;
-    logic [6:0]  last;          // bytes in the segment's last beat
+    logic [6:0]  last;          // bytes in the last beat
   } seg_t;
 
   seg_t                 seg;
@@ -315,6 +325,8 @@ module rxv_stage_out
   logic                 make_ok;          // a beat can be made once the beat stage is free
   logic                 make_now;
   logic                 make_east;        // a beat is made if dma_ready
+  logic                 s_valid;
+  logic                 sqe_ok;           // the next release needs no SQE, or can take it now
 
   assign bank_a = seg.bank;
   assign bank_b = seg.bank + 2'd1;
@@ -326,17 +338,32 @@ module rxv_stage_out
   assign make_east = make_ok & leave_east;
   assign produce = make_now | (make_east & dma_ready);
   assign used = {1'b0, need_a} + {1'b0, need_b};
-  assign rel_end = seg.null_rel | ((seg.beats == 11'd1) & ~(seg.cap & seg.more));
-  assign next_take = next_valid & (~cur_valid | (produce & rel_end));
+  assign rel_end = seg.null_rel | (seg.beats == 11'd1);
+  assign next_take = next_valid & (~cur_valid | (produce & rel_end)) & sqe_ok;
 
-  logic [3:0] pop_want;
+  logic [3:0] pop_want;       // banks whose head word the current release's next beat takes
+  logic [3:0] sqe_want;       // banks that hold a word of the next release's SQE
+  logic [3:0] sqe_there;
 
+  // The SQE's words lie behind the words that the current release's last beat takes. They are
+  // looked for from registers alone: the take of the next release, which follows the late ready
+  // input, only decides whether they are popped.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      logic behind;
       pop_want[b] = (need_a & (bank_a == 2'(b))) | (need_b & (bank_b == 2'(b)));
-      pop[b] = (make_now & pop_want[b]) | (make_east & pop_want[b] & dma_ready);
+      sqe_want[b] = next_rel.capsule & ((next_rel.cap_bank == 2'(b)) |
+                                        ((next_rel.cap_words == 2'd2) & (next_rel.cap_bank + 2'd1 == 2'(b))));
+      behind = cur_valid & pop_want[b];
+      sqe_pick[b] = behind ? read_one[b] : queue_read[b];
+      sqe_there[b] = ~sqe_want[b] | (behind ? queue_count[b][1] : queue_count[b][0]);
     end
   end
+
+  assign pop = ({4{make_now}} & pop_want) | ({4{make_east & dma_ready}} & pop_want);
+  assign pop_sqe = {4{next_take}} & sqe_want;
+
+  assign sqe_ok = ~next_rel.capsule | (~s_valid & (&sqe_there));
 
   rxv_clock_gate u_cur_gate (
     .clk     (clk),
@@ -353,11 +380,6 @@ module rxv_stage_out
     cur_pages <= next_rel.pages;
     cur_first_page <= next_rel.first_page;
     cur_last_page <= next_rel.last_page;
-    cur_data_shift <= next_rel.data_shift;
-    cur_data_bank <= next_rel.data_bank;
-    cur_data_words <= next_rel.data_words;
-    cur_data_beats <= next_rel.data_beats;
-    cur_data_last <= next_rel.data_last;
   end
 
   always_ff @(posedge clk) begin
@@ -374,33 +396,19 @@ module rxv_stage_out
   // ready inputs, only selects.
 
   seg_t seg_loaded;
-  seg_t seg_switched;
   seg_t seg_stepped;
   seg_t seg_if_made;
   seg_t seg_if_not;
 
   always_comb begin
-    seg_loaded.more = next_rel.capsule & next_rel.has_data;
     seg_loaded.first_rel = 1'b1;
-    seg_loaded.cap = next_rel.capsule;
-    seg_loaded.null_rel = ~next_rel.capsule & ~next_rel.has_data;
-    seg_loaded.first = next_rel.capsule | next_rel.has_data;
-    seg_loaded.bank = next_rel.capsule ? next_rel.cap_bank : next_rel.data_bank;
-    seg_loaded.left = next_rel.capsule ? {7'b0, next_rel.cap_words} : next_rel.data_words;
-    seg_loaded.beats = next_rel.capsule ? 11'd1 : next_rel.data_beats;
-    seg_loaded.shift = next_rel.capsule ? next_rel.cap_shift : next_rel.data_shift;
+    seg_loaded.null_rel = ~next_rel.has_data;
+    seg_loaded.first = next_rel.has_data;
+    seg_loaded.bank = next_rel.data_bank;
+    seg_loaded.left = next_rel.data_words;
+    seg_loaded.beats = next_rel.data_beats;
+    seg_loaded.shift = next_rel.data_shift;
     seg_loaded.last = next_rel.data_last;
-
-    seg_switched = seg;
-    seg_switched.more = 1'b0;
-    seg_switched.first_rel = 1'b0;
-    seg_switched.cap = 1'b0;
-    seg_switched.first = 1'b1;
-    seg_switched.bank = cur_data_bank;
-    seg_switched.left = cur_data_words;
-    seg_switched.beats = cur_data_beats;
-    seg_switched.shift = cur_data_shift;
-    seg_switched.last = cur_data_last;
 
     seg_stepped = seg;
     seg_stepped.first_rel = 1'b0;
@@ -409,18 +417,48 @@ module rxv_stage_out
     seg_stepped.left = seg.left - {7'b0, used};
     seg_stepped.beats = seg.beats - 11'd1;
 
-    if (rel_end)
-      seg_if_made = seg_loaded;
-    else if (seg.cap)
-      seg_if_made = seg_switched;
-    else
-      seg_if_made = seg_stepped;
+    seg_if_made = rel_end ? seg_loaded : seg_stepped;
     seg_if_not = cur_valid ? seg : seg_loaded;
   end
 
   always_ff @(posedge clk)
     seg <= produce ? seg_if_made : seg_if_not;
 
+  // SQE STAGE
+  // The SQE is rotated to lane 0 on its way in, from the two words that hold it, and waits here
+  // for the capsule port. Its release's beats wait behind it in the beat stage.
+  logic [SLOT_BITS-1:0] s_id;
+  logic [7:0]           s_conn;
+  logic [3:0]           s_epoch;
+  logic [511:0]         s_data;
+  logic [1023:0]        s_pair;
+  logic                 s_load;
+  logic                 s_leave;
+  logic                 s_clk;
+
+  assign s_load = next_take & next_rel.capsule;
+  assign s_pair = {sqe_word[next_rel.cap_bank + 2'd1], sqe_word[next_rel.cap_bank]};
+
+  rxv_clock_gate u_sqe_gate (
+    .clk     (clk),
+    .enable  (s_load),
+    .scan_en (scan_en),
+    .gclk    (s_clk)
+  );
+
+  always_ff @(posedge s_clk) begin
+    s_data <= s_pair[{1'b0, next_rel.cap_shift, 3'b000} +: 512];
+    s_id <= next_id;
+    s_conn <= next_rel.conn;
+    s_epoch <= next_rel.epoch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s_valid <= 1'b0;
+    else
+      s_valid <= s_load | (s_valid & ~s_leave);
+  end
 
   // PAGE RETURN
   // Once its last word is taken a release needs its pages no more, so they go back here.
@@ -441,7 +479,6 @@ module rxv_stage_out
   // BEAT STAGE
   logic [511:0]         low_word;
   logic [511:0]         high_word;
-  logic                 b_cap;
   logic                 b_null;
   logic                 b_capsule;
   logic                 b_first_rel;
@@ -469,13 +506,12 @@ module rxv_stage_out
       low_word <= high_word;
       high_word <= head[bank_a];
     end
-    b_cap <= seg.cap;
     b_null <= seg.null_rel;
     b_capsule <= cur_capsule;
     b_first_rel <= seg.first_rel;
     b_seg_first <= seg.first;
     b_last_rel <= rel_end;
-    b_len <= (seg.cap | (seg.beats != 11'd1)) ? 7'd64 : seg.last;
+    b_len <= (seg.beats != 11'd1) ? 7'd64 : seg.last;
     b_shift <= seg.shift;
     b_id <= cur_id;
     b_conn <= cur_conn;
@@ -548,14 +584,27 @@ module rxv_stage_out
 
   assign cut = slot_cut[b_id] | (hit_a & (target_a == b_id)) | (hit_b & (target_b == b_id));
 
+  // The SQE stage's release was the next one, which is not looked up, until the cycle before it
+  // came here; the fence marks cover it up to then, and the compares of the release being
+  // consumed and of the beat stage from then on.
+  logic s_cut;
+
+  assign s_cut = slot_cut[s_id] | (hit_a & (target_a == s_id)) | (hit_b & (target_b == s_id));
+
   // HANDOVER TO THE PORTS
-  // The east and capsule ports run side by side, each in release order. An SQE goes into an
-  // empty capsule port whatever the east port holds, and its in-capsule data may go into the east
-  // port in the next cycle, before the capsule port has given both beats. A release whose epoch
-  // changed before its first beat left is dropped whole and reported as fenced. One that has
-  // started is cut: an abort beat ends it. A capsule whose SQE has left but none of whose data has
-  // reached the east port loses the data without one. Every release without a beat waits until
-  // both ports are empty, so its event still follows every beat of the releases before it.
+  // The east and capsule ports run side by side, each in release order. An SQE goes from the SQE
+  // stage into the capsule port as the port's last beat is taken, or into an empty port, whatever
+  // the east port holds. The capsule's first beat in the beat stage, data or none, waits until
+  // its SQE has left the SQE stage in an earlier cycle, so in-capsule data enters the east port no
+  // earlier than the cycle in which the first SQE beat is offered. A release whose epoch changed
+  // before its first beat left is dropped whole and reported as fenced: for a capsule that is
+  // decided in the SQE stage. One that has started is cut: an abort beat ends it. A capsule whose
+  // SQE has left but none of whose data has reached the east port loses the data without one.
+  // Every release without a beat on a port waits until both ports are empty, so its event still
+  // follows every beat of the releases before it; the SQE of a later capsule waits behind such an
+  // event too. A capsule without data ends with a beat-stage pass of its own that waits for nothing.
+  logic       b_wait;           // the beat's release is a capsule whose SQE has not left yet
+  logic       b_go;
   logic       b_east;
   logic       out_dead;         // the rest of the release is dropped
   logic       out_killed;       // the release was dropped before it started
@@ -569,16 +618,19 @@ module rxv_stage_out
   logic       east_abort;
   logic       east_go;
   logic       east_load;
-  logic       cap_load;
   logic       leave_now;        // the beat leaves whatever the ready inputs are
   logic       leave_east;       // the beat leaves if dma_ready
   logic [3:0] ev_kind;
   logic [3:0] ev_reason;
 
+  logic [SLOTS-1:0] sqe_killed;
+
+  assign b_wait = b_capsule & b_first_rel & s_valid & (s_id == b_id);
+  assign b_go = b_valid & ~b_wait;
   assign dead = ~b_first_rel & out_dead;
-  assign killed = b_first_rel ? (cut & ~b_null) : out_killed;
-  assign b_east = b_valid & ~b_cap & ~b_null & ~killed;
-  assign quiet = b_valid & b_last_rel & (b_null | killed);
+  assign killed = b_first_rel ? (b_capsule ? sqe_killed[b_id] : (cut & ~b_null)) : out_killed;
+  assign b_east = b_go & ~b_null & ~killed;
+  assign quiet = b_go & b_last_rel & (b_null | killed);
   assign ev_has = killed | (slot[b_id].kind == 2'd0) | (slot[b_id].kind == 2'd2);
   assign ev_free = ~ev_pdu_valid | ev_pdu_ready;
   assign ev_load = quiet & ev_has & ~dma_valid & ~cap_valid & ev_free;
@@ -586,11 +638,10 @@ module rxv_stage_out
   assign east_abort = ~dead & cut & ~b_seg_first;
   assign east_go = b_east & ~east_drop;
   assign east_load = east_go & (~dma_valid | dma_ready);
-  assign cap_load = b_valid & b_cap & ~killed & ~cap_valid;
 
   // The ready inputs arrive late in the cycle, so they only pick among terms made from registers.
-  assign leave_now = east_drop | (east_go & ~dma_valid) | cap_load |
-                     (b_valid & killed & ~b_last_rel) | ev_load | (quiet & ~ev_has & ~dma_valid & ~cap_valid);
+  assign leave_now = east_drop | (east_go & ~dma_valid) | (b_go & killed & ~b_last_rel) | ev_load |
+                     (quiet & ~ev_has & (b_capsule | (~dma_valid & ~cap_valid)));
   assign leave_east = east_go & dma_valid;
   assign b_leave = leave_now | (leave_east & dma_ready);
 
@@ -629,7 +680,7 @@ module rxv_stage_out
       cnt_dropped <= 1'b0;
     end else begin
       ev_pdu_valid <= ev_load | (ev_pdu_valid & ~ev_pdu_ready);
-      cnt_released <= (ev_load & (ev_kind == EVT_TERM)) | (b_first_rel & (east_load | cap_load));
+      cnt_released <= (ev_load & (ev_kind == EVT_TERM)) | (b_first_rel & ~killed & (east_load | (b_capsule & b_leave)));
       cnt_dropped <= ev_load & (ev_kind == EVT_DROP);
     end
   end
@@ -668,14 +719,31 @@ module rxv_stage_out
   end
 
   // CAPSULE REGISTERS
-  // The SQE leaves the beat stage whole into an empty port, its second half waiting behind the
-  // first, so the beat stage never waits on cap_ready.
+  // The SQE leaves the SQE stage whole, its second half waiting behind the first. It enters an
+  // empty port, or a port whose last beat is taken in the same cycle, so SQEs back to back leave
+  // with no idle cycle between them. cap_ready only picks among terms made from registers.
   logic         cap_clk;
   logic         cap_step;
   logic         cap_rest_valid;
   logic [255:0] cap_rest;
+  logic         s_kill;
+  logic         s_send;           // the SQE may go into the port
+  logic         cap_load;
 
+  assign s_kill = s_valid & s_cut;
+  assign s_send = s_valid & ~s_cut & ~(quiet & ev_has);
+  assign cap_load = s_send & (~cap_valid | (~cap_rest_valid & cap_ready));
+  assign s_leave = s_kill | cap_load;
   assign cap_step = cap_valid & cap_ready & cap_rest_valid;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (alloc_valid && alloc_ptr == SLOT_BITS'(i))
+        sqe_killed[i] <= 1'b0;
+      else if (s_kill && s_id == SLOT_BITS'(i))
+        sqe_killed[i] <= 1'b1;
+    end
+  end
 
   rxv_clock_gate u_cap_gate (
     .clk     (clk),
@@ -685,8 +753,8 @@ module rxv_stage_out
   );
 
   always_ff @(posedge cap_clk) begin
-    cap_data <= cap_rest_valid ? cap_rest : aligned[255:0];
-    cap_rest <= aligned[511:256];
+    cap_data <= cap_rest_valid ? cap_rest : s_data[255:0];
+    cap_rest <= s_data[511:256];
     if (rst)
       cap_last <= 1'b0;
     else
@@ -697,8 +765,8 @@ module rxv_stage_out
 
   always_ff @(posedge clk) begin
     if (cap_load) begin
-      cap_conn <= b_conn;
-      cap_epoch <= b_epoch;
+      cap_conn <= s_conn;
+      cap_epoch <= s_epoch;
     end
   end
 
@@ -763,12 +831,14 @@ module rxv_stage_out
   logic dma_fenced;
   logic cap_fenced;
   logic load_fenced;
+  logic sqe_fenced;
   logic dma_old;
   logic cap_old;
 
   assign dma_fenced = fence_valid & (dma_desc[7:0] == fence_conn);
   assign cap_fenced = fence_valid & (cap_conn == fence_conn);
   assign load_fenced = cut | (fence_valid & (b_conn == fence_conn));
+  assign sqe_fenced = fence_valid & (s_conn == fence_conn);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -776,7 +846,7 @@ module rxv_stage_out
       cap_stale <= 1'b0;
     end else begin
       dma_stale <= east_load ? load_fenced : dma_stale | dma_fenced;
-      cap_stale <= cap_load ? load_fenced : cap_stale | cap_fenced;
+      cap_stale <= cap_load ? sqe_fenced : cap_stale | cap_fenced;
     end
   end
 
@@ -801,12 +871,15 @@ module rxv_stage_out
   table_room    : assert property (@(posedge clk) disable iff (rst !== 1'b0) alloc_valid |-> table_space);
   claim_room    : assert property (@(posedge clk) disable iff (rst !== 1'b0) (read_issue & ~read_space) == 4'h0);
   queue_room    : assert property (@(posedge clk) disable iff (rst !== 1'b0) (read_arrive & {queue_count[3][DEPTH-1], queue_count[2][DEPTH-1], queue_count[1][DEPTH-1], queue_count[0][DEPTH-1]}) == 4'h0);
-  pop_held      : assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop & ~{queue_count[3][0], queue_count[2][0], queue_count[1][0], queue_count[0][0]}) == 4'h0);
+  pop_held      : assert property (@(posedge clk) disable iff (rst !== 1'b0) ((pop | pop_sqe) & ~{queue_count[3][0], queue_count[2][0], queue_count[1][0], queue_count[0][0]}) == 4'h0);
+  pop_two_held  : assert property (@(posedge clk) disable iff (rst !== 1'b0) (pop & pop_sqe & ~{queue_count[3][1], queue_count[2][1], queue_count[1][1], queue_count[0][1]}) == 4'h0);
+  sqe_stage_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) s_load |-> !s_valid);
   east_holds    : assert property (@(posedge clk) disable iff (rst !== 1'b0) dma_valid && !dma_ready |=> dma_valid && $stable(dma_data) && $stable(dma_keep) && $stable(dma_desc) && $stable(dma_last));
   cap_holds     : assert property (@(posedge clk) disable iff (rst !== 1'b0) cap_valid && !cap_ready |=> cap_valid && $stable(cap_data) && $stable(cap_conn) && $stable(cap_last));
   keep_from_0   : assert property (@(posedge clk) disable iff (rst !== 1'b0) dma_valid |-> ((dma_keep + 64'd1) & dma_keep) == 64'd0);
   keep_full_mid : assert property (@(posedge clk) disable iff (rst !== 1'b0) dma_valid && !dma_last |-> &dma_keep);
-  sqe_first     : assert property (@(posedge clk) disable iff (rst !== 1'b0) east_load && b_capsule |-> !b_first_rel);
+  sqe_first     : assert property (@(posedge clk) disable iff (rst !== 1'b0) east_load && b_capsule && b_first_rel |-> !(s_valid && s_id == b_id) && !sqe_killed[b_id]);
+  sqe_sent_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) cap_load |-> !ev_load);
   dma_old_shown : assert property (@(posedge clk) disable iff (rst !== 1'b0) dma_valid && conn_epoch[dma_desc[7:0]] != dma_desc[89:86] |-> dma_old);
   cap_old_shown : assert property (@(posedge clk) disable iff (rst !== 1'b0) cap_valid && conn_epoch[cap_conn] != cap_epoch |-> cap_old);
   ev_holds      : assert property (@(posedge clk) disable iff (rst !== 1'b0) ev_pdu_valid && !ev_pdu_ready |=> ev_pdu_valid && $stable(ev_pdu_data));
