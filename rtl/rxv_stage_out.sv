@@ -439,9 +439,11 @@ module rxv_stage_out
   assign s_load = next_take & next_rel.capsule;
   assign s_pair = {sqe_word[next_rel.cap_bank + 2'd1], sqe_word[next_rel.cap_bank]};
 
+  // The registers load whenever the stage is empty and a capsule is next, so that the gate
+  // does not wait for the late ready input. Only s_valid follows the take.
   rxv_clock_gate u_sqe_gate (
     .clk     (clk),
-    .enable  (s_load),
+    .enable  (~s_valid & next_valid & next_rel.capsule),
     .scan_en (scan_en),
     .gclk    (s_clk)
   );
