@@ -252,16 +252,31 @@ showed whether the run sees it. Neither is kept in the repository.
        decode pass of a PDU whose header ends in the next segment, push the
        admission decision past the specification's 8 cycles.
      - high
-     - None yet. Sending the record on at once and joining the digest
-       result at the compare stage would remove the wait. Listed open.
+     - The record goes on in the cycle after its pass with the digest
+       result joined (I10). The credit lanes' select drives the macro's pins
+       from the header queue's register, so the read's address register and
+       its cycle are gone. A PDU whose PLEN comes in the first beat of the
+       connection's next segment right behind it takes the PLEN in the pass
+       that opens it, as within a segment, so that beat needs no decode
+       pass. That beat still waits for its own read result, which is a cycle
+       late in one slot phase. Letting it go on without the result would
+       need the connection-state port to drop results out of turn and the
+       west port to be held back by the read queue instead, so it is not
+       done.
      - ``make decision-latency``, outside CI, on the isolated PDUs at the end
        of the ``resume`` run. Counted from the cycle in which the west port
        takes the header's last byte to the cycle in which the decision
-       register holds the decision, the decision comes after 9 cycles at
-       lane 0 and at lane 40 without a header digest, 10 with the header
-       digest in the next word and for a capsule, and 10 to 11 from lane 60
-       (``decision_latency_cycles`` 11). The check fails. The lane-0 case,
-       which waits for neither digest nor decode pass, also misses by a cycle.
+       register holds the decision, every case takes 8 cycles: lane 0, lane
+       40 with and without a header digest, lane 60 with the rest in the next
+       segment at once (with and without a header digest) and 20 cycles
+       later, and a capsule (``decision_latency_cycles`` 8). The check
+       passes, and ``make decision-latency-fails`` catches a decision counted
+       a cycle late in all seven cases. A copy of the bench that sends the
+       lane-60 case a cycle later, so that the first part's segment starts in
+       a write slot of the connection-state macros, measures 9: the second
+       segment's read waits for the next read slot, and its beat waits for
+       the result although it takes its state from the live parse registers.
+       The bench does not measure that slot phase.
    * - L3
      - An open or disable command while a PDU of the connection is half
        sent: the PDU's decision could stay in the connection's decision
@@ -439,10 +454,13 @@ showed whether the run sees it. Neither is kept in the repository.
      - The change was also meant to bring the admission decision within the
        specification's 8 cycles (L2).
      - high
-     - None. The wait for a late header digest is gone, but a PDU at lane 0
-       still takes 9 cycles. L2 stays open.
-     - ``make decision-latency``: 9 cycles at lane 0, at lane 40 with and
-       without the header digest in the next word, for a capsule and from
-       lane 60 with the rest 20 cycles later, and 10 from lane 60 with the
-       rest in the next segment at once (``decision_latency_cycles`` 10).
-       The check fails.
+     - The ingress change removed the wait for a late header digest. The
+       cycle left was the credit read's address register, loaded a cycle
+       after the record entered admission, and one more came from the decode
+       pass of a PDU whose rest follows in the next segment at once. Both
+       are gone since (L2).
+     - ``make decision-latency``: 8 cycles in all seven cases
+       (``decision_latency_cycles`` 8), against 9 at lane 0, at lane 40
+       with and without the header digest in the next word, for a capsule
+       and from lane 60 with the rest 20 cycles later, and 10 from lane 60
+       with the rest in the next segment at once, before.

@@ -416,10 +416,11 @@ Open points for the specification
   even slots. We modelled reads with priority and write-backs in free slots,
   as decided before. P3 and P4 should be checked again against the slot
   scheme once it is final.
-* The plan compares at S2 and updates at S3, with the entry taken from the
-  write at the macro's pins and the write-back queue. We modelled the compare
-  and the update both at S3 with a history. The result that one cycle of
-  history is enough holds for our timing only.
+* The plan reads the credit macro at S0, compares at S1 and updates at S2,
+  with the entry taken from the write-back queue. We modelled a pipeline a
+  stage longer, with the read at S1 and the compare and the update both at S3
+  with a history. The result that one cycle of history is enough holds for our
+  timing only.
 * The plan lets a waiting request hold the west port for one cycle. P4 shows
   that this is not enough with a single write-back register.
 * The plan gives sweep steps reserved slots ahead of R2Ts. P5 applies to any

@@ -60,12 +60,14 @@ cycle   step
         input register, macro, output register), or bypass from the live
         state of an earlier segment still in flight
 4       header rotate and field capture, PDU boundaries, lane masks,
-        staging write request, page request
-5-6     header record to admission with the header digest result joined,
-        credit read (address register, macro), entry compared with the
-        header and registered, header format checks
-7       credit update and decision
-8       decision register
+        staging write request, page request, header record into the
+        header queue
+5       header record to admission with the header digest result joined,
+        credit operation selected onto the macro's pins (S0)
+6       read data merged with the write-back queue, entry compared with the
+        header and registered, header format checks (S1)
+7       credit update and decision (S2)
+8       decision register (S3)
 ======  =====================================================================
 
 The connection state is read in odd slots and written back in even slots of
@@ -76,15 +78,16 @@ landed. A connection command or teardown that has waited 8 cycles for a free
 slot holds the west port for one cycle.
 
 A PDU that starts at lane 57 or above has its PLEN in the first lanes of the
-connection's next beat. When that beat belongs to the same segment, it sits
-in the stage behind the parse, and the new PDU is decoded from its first lanes
-in the pass that opens the PDU. When the PDU starts in the last beat of a
-segment, its state is decoded on the way into the live state, from the held
-bytes and the first lanes of the next segment's first beat. Either way the
-next beat starts framed and needs no decode pass. The decode pass is still
-taken when the state comes from a read result that arrives after the beat,
-when the beat resumes a word, when its last kept lane lies before the PLEN's
-last byte, and when the PLEN is out of range.
+connection's next beat. When that beat sits in the stage behind the parse, as
+the next beat of the segment or as the first beat of the connection's next
+segment right behind it, from lane 0, the new PDU is decoded from its first
+lanes in the pass that opens the PDU. When the next segment comes later, the
+state is decoded on the way into the live state, from the held bytes and the
+first lanes of that segment's first beat. Either way the next beat starts
+framed and needs no decode pass. The decode pass is still taken when the state
+comes from a read result that arrives after the beat, when the beat resumes a
+word, when its last kept lane lies before the PLEN's last byte, and when the
+PLEN is out of range.
 
 A header digest that ends in the word after the header's start is compared a
 cycle after its pass. The header record is pushed in the pass and goes to
@@ -95,14 +98,19 @@ a completion record queued ahead of it. Only a pass that can send a header
 waits for the queue. A pass that ends an open PDU whose header has gone can
 send one only for a new PDU whose record completes in the word.
 
-In the RTL the header record enters admission in cycle 5 and the credit
-read's address register follows in cycle 6, a cycle later than the table
-shows, so every decision is registered a cycle later too: 9 cycles after the
-beat that holds the header's last byte, and 10 when the header's rest comes
-in the connection's next segment right behind its first part.
-The decision latency check (``make decision-latency``) counts from the cycle
-in which the west port takes the beat with the header's last byte to the cycle
-in which the decision register holds the decision.
+The header queue's output register serves as the credit read's address
+register. The lane's select passes the address to the macro's pins in cycle
+5, the cycle in which the record enters admission, so the decision register
+holds the decision 8 cycles after the beat that holds the header's last byte.
+A header whose rest comes in the connection's next segment right behind its
+first part takes 8 cycles too, since its PLEN is taken in the pass that opens
+the PDU. When the first part's segment starts in a write slot of the
+connection-state macros, though, the two segments' reads fall two slots apart,
+and the second segment's beat waits a cycle for its read result, although its
+state comes from the live parse registers. That header takes 9 cycles. The
+decision latency check (``make decision-latency``) counts from the cycle in
+which the west port takes the beat with the header's last byte to the cycle in
+which the decision register holds the decision.
 
 Page takes and links leave the parse from registers, so the allocator shows a
 take only in the cycle after its pass. The allocator shows all four of its
@@ -228,18 +236,22 @@ invalid when the expected offset reaches the limit.
 
 Each lane is an in-order pipeline of operations, one a cycle: S0 selects the
 operation (a header first, then a sweep step in its reserved slots, then an R2T
-or a reset-walk step), S1 reads the macro, S2 finds the entry and compares it,
-S3 updates it, S4 registers the decision. S2 takes the entry from the read,
-overridden by the write at the macro's pins and by the write-back queue,
-unless the operation before it is on the same entry, which then needs no read.
-For that case the comparisons are made against the entry register twice, once
-as if the header at S3 were refused and once as if it were admitted, and the
-decision at S3 picks one. The loop that carries credit from one header to the
-next on the same tag, in back-to-back cycles, is therefore a decision and a
-select, from registers to registers. The entry register holds the entry as the
-operation at S3 leaves it, and after that the last result, so it also forwards
-the entry to a later operation on the same tag. Write-backs go to the macro in
-free slots.
+or a reset-walk step) and drives the macro's pins with it, S1 finds the entry
+and compares it, S2 updates it, S3 registers the decision. Every input of the
+select is a register, the header's being the ingress header queue, so no
+address register sits between the select and the macro. S1 takes the entry
+from the read, overridden by the write-back queue, unless the operation before
+it is on the same entry, which then needs no read. For that case the
+comparisons are made against the entry register twice, once as if the header
+at S2 were refused and once as if it were admitted, and the decision at S2
+picks one. The loop that carries credit from one header to the next on the
+same tag, in back-to-back cycles, is therefore a decision and a select, from
+registers to registers. The entry register holds the entry as the operation at
+S2 leaves it, and after that the last result, so it also forwards the entry to
+a later operation on the same tag. Write-backs go to the macro in free slots,
+so the queue at S1 holds every copy newer than the read. The queue is searched
+at S0 for each address that can issue, and the search of the operation that
+issues is registered for S1.
 
 The header format checks (reasons 1 to 3, and the in-capsule limit) run at S1
 from fields held in the header queue, so that only shallow compares sit between
@@ -258,7 +270,7 @@ header queue or on offer at the port has entered a lane. A header that
 completed before the teardown is thus decided against its credit as it stood,
 and such a PDU is dropped as FENCED at release rather than for its tag. The
 sweep also waits until every R2T held in the R2T buffer at ``sw_start`` has
-passed S3. Such an R2T may carry the old epoch, and written behind the sweep's
+passed S2. Such an R2T may carry the old epoch, and written behind the sweep's
 step on its address it would survive the teardown and match a PDU once the
 epoch wraps. During
 a sweep, every second slot of each macro is reserved for it. The 256 reads and
@@ -451,7 +463,8 @@ counted as standard cells plus macros over the core. The macros stand in two
 rows, flush with the north and south core edges, with a band of about 52 um
 between them for the datapath. Each facing pair has one macro mirrored, so the
 pin edges share a channel of about 16 um that holds the macros' input and output
-registers.
+registers. The credit macros have none: their lanes' select drives the pins,
+and the read data goes straight into the compare.
 
 ===================  ==========================================================
 region               contents

@@ -83,21 +83,9 @@ module rxv_admit
     logic        lane_op;
     logic [1:0]  lane;
     logic [7:0]  conn;
-    logic [3:0]  epoch;
-    logic [15:0] cid;
-    logic [31:0] datao;
-    logic [16:0] end_low;      // DATAO plus DATAL, bits 16:0
-    early_t      early;
-    logic        maxh2c_ok;
-  } s2_t;
-
-  typedef struct packed {
-    logic        lane_op;
-    logic [1:0]  lane;
-    logic [7:0]  conn;
     logic [32:0] data_end;
     early_t      early;
-  } s3_t;
+  } s2_t;
 
   typedef struct packed {
     logic [7:0]  conn;
@@ -116,10 +104,10 @@ module rxv_admit
   logic [3:0]        lane_r2t_grant;
   logic [3:0]        lane_walk_ok;
   logic [3:0]        lane_sweep_busy;
-  logic [3:0]        lane_s3_header;
-  logic [3:0][3:0]   lane_s3_reason;
-  logic [3:0]        lane_s3_r2t;
-  logic [3:0]        lane_s3_overwrite;
+  logic [3:0]        lane_s2_header;
+  logic [3:0][3:0]   lane_s2_reason;
+  logic [3:0]        lane_s2_r2t;
+  logic [3:0]        lane_s2_overwrite;
   logic [3:0]        lane_idle;
   logic [3:0]        mem_ce;
   logic [3:0]        mem_we;
@@ -223,24 +211,20 @@ module rxv_admit
   end
 
   // HEADER STAGES
-  logic s1_valid;
-  logic s2_valid;
-  logic s3_valid;
-  s1_t  s1_stage;
-  s2_t  s2_stage;
-  s3_t  s3_stage;
-  logic s1_clk;
-  logic s2_clk;
+  logic        s1_valid;
+  logic        s2_valid;
+  s1_t         s1_stage;
+  logic [16:0] s1_end_low;     // DATAO plus DATAL, bits 16:0
+  s2_t         s2_stage;
+  logic        s1_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
     end else begin
       s1_valid <= hdr_go;
       s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
     end
   end
 
@@ -251,15 +235,11 @@ module rxv_admit
     .gclk    (s1_clk)
   );
 
-  rxv_clock_gate u_s2_gate (
-    .clk     (clk),
-    .enable  (s1_valid),
-    .scan_en (scan_en),
-    .gclk    (s2_clk)
-  );
-
+  // The low half of the data's end is added as the header enters, so that S1 has only the carry
+  // into the high half ahead of the credit compare.
   always_ff @(posedge s1_clk) begin
     s1_stage <= head.stage;
+    s1_end_low <= {1'b0, head.stage.fields.datao[15:0]} + {1'b0, head.stage.fields.datal[15:0]};
   end
 
   // S1 FORMAT CHECKS
@@ -273,6 +253,8 @@ module rxv_admit
   logic        term_ok;
   logic        format_ok;
   logic        icd_ok;
+  logic        maxh2c_ok;
+  logic        data_checked;   // an H2C data header passed every check that needs no entry
   early_t      early;
 
   assign form = s1_stage.form;
@@ -286,6 +268,11 @@ module rxv_admit
   assign term_ok = form.flags_zero && form.plen <= 18'd152;
   assign format_ok = form.hlen_ok && (form.is_term ? term_ok : form.digests[0] == form.cfg.hdgst_en && (form.is_capsule ? capsule_ok : data_ok));
   assign icd_ok = form.pdo == 8'd0 || data_bytes <= {2'd0, form.cfg.icd_limit};
+  assign maxh2c_ok = s1_stage.fields.datal <= {2'd0, form.cfg.maxh2c};
+
+  // Only H2C data reaches a lane, so its type is known and the in-capsule limit does not apply,
+  // which keeps that compare off the lanes' path.
+  assign data_checked = form.hdgst_ok && format_ok;
 
   always_comb begin
     if (!form.hdgst_ok) begin
@@ -301,50 +288,38 @@ module rxv_admit
     end
   end
 
-  always_ff @(posedge s2_clk) begin
-    s2_stage.lane_op <= s1_stage.fields.lane_op;
-    s2_stage.lane <= s1_stage.fields.lane;
-    s2_stage.conn <= s1_stage.fields.conn;
-    s2_stage.epoch <= s1_stage.fields.epoch;
-    s2_stage.cid <= s1_stage.fields.cid;
-    s2_stage.datao <= s1_stage.fields.datao;
-    s2_stage.end_low <= {1'b0, s1_stage.fields.datao[15:0]} + {1'b0, s1_stage.fields.datal[15:0]};
-    s2_stage.early <= early;
-    s2_stage.maxh2c_ok <= s1_stage.fields.datal <= {2'd0, form.cfg.maxh2c};
-  end
-
   // END OF THE DATA
   // An admitted header has DATAL below 2^16, since MAXH2CDATA is 16 bits, so the sum is split at
-  // bit 16 over S1 and S2. For a longer DATAL it is not used.
-  logic [32:0] s2_end;
+  // bit 16 over S0 and S1. For a longer DATAL it is not used.
+  logic [32:0] s1_end;
 
-  assign s2_end = {{1'b0, s2_stage.datao[31:16]} + {16'd0, s2_stage.end_low[16]}, s2_stage.end_low[15:0]};
+  assign s1_end = {{1'b0, s1_stage.fields.datao[31:16]} + {16'd0, s1_end_low[16]}, s1_end_low[15:0]};
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_stage.lane_op <= s2_stage.lane_op;
-      s3_stage.lane <= s2_stage.lane;
-      s3_stage.conn <= s2_stage.conn;
-      s3_stage.data_end <= s2_end;
-      s3_stage.early <= s2_stage.early;
+    if (s1_valid) begin
+      s2_stage.lane_op <= s1_stage.fields.lane_op;
+      s2_stage.lane <= s1_stage.fields.lane;
+      s2_stage.conn <= s1_stage.fields.conn;
+      s2_stage.data_end <= s1_end;
+      s2_stage.early <= early;
     end
   end
 
   // A header that starts where the header ahead of it ends, for a lane whose entry that one moves
-  logic s2_follows;
+  logic s1_follows;
 
-  assign s2_follows = s2_stage.datao == s3_stage.data_end[31:0];
+  assign s1_follows = s1_stage.fields.datao == s2_stage.data_end[31:0];
 
   // DECISION
   logic [3:0] reason;
 
   always_comb begin
-    case (s3_stage.early)
+    case (s2_stage.early)
       EARLY_HDGST: reason = RSN_HDGST;
       EARLY_TYPE: reason = RSN_TYPE;
       EARLY_FORMAT: reason = RSN_FORMAT;
       EARLY_LENGTH: reason = RSN_LENGTH;
-      default: reason = s3_stage.lane_op ? lane_s3_reason[s3_stage.lane] : RSN_PASS;
+      default: reason = s2_stage.lane_op ? lane_s2_reason[s2_stage.lane] : RSN_PASS;
     endcase
   end
 
@@ -352,10 +327,10 @@ module rxv_admit
     if (rst) begin
       dec_valid <= 1'b0;
     end else begin
-      dec_valid <= s3_valid;
+      dec_valid <= s2_valid;
     end
-    if (s3_valid) begin
-      dec.conn <= s3_stage.conn;
+    if (s2_valid) begin
+      dec.conn <= s2_stage.conn;
       dec.reason <= reason;
     end
   end
@@ -363,8 +338,8 @@ module rxv_admit
   // R2T BUFFER
   // An R2T waits four cycles before it may enter S0, so that a header completing at the west port
   // in the cycle the R2T is taken reaches S0 first. From the fifth cycle it goes ahead of headers,
-  // which completed after it was taken. The lanes take its fields at S2, and its slot is freed
-  // when it passes S3.
+  // which completed after it was taken. The lanes take its fields at S1, and its slot is freed
+  // when it passes S2.
   r2t_t [1:0]      r2t_slot;
   logic [1:0][3:0] r2t_epoch;
   logic [1:0][2:0] r2t_age;
@@ -374,7 +349,6 @@ module rxv_admit
   logic            r2t_next;      // slot for the next R2T to enter S0
   logic            r2t_retire;    // slot of the oldest R2T
   logic            r2t_s1_slot;
-  logic            r2t_s2_slot;
   logic            stamp_valid;
   logic            stamp_slot;
   logic            group_valid;
@@ -392,7 +366,7 @@ module rxv_admit
   assign r2t_pending = r2t_full[r2t_next] && !r2t_sent[r2t_next] && r2t_age[r2t_next] >= 3'd4;
   assign r2t_older = r2t_age[r2t_next] == 3'd5;
   assign r2t_go = lane_r2t_grant != 4'd0;
-  assign r2t_done = lane_s3_r2t != 4'd0;
+  assign r2t_done = lane_s2_r2t != 4'd0;
 
   for (genvar l = 0; l < 4; l++) begin : gen_r2t_req
     assign lane_r2t_req[l] = r2t_pending && r2t_offer_tag[1:0] == 2'(l);
@@ -436,14 +410,13 @@ module rxv_admit
       stamp_valid <= r2t_take;
       group_valid <= stamp_valid;
       r2t_ready <= core_ready && r2t_count_next != 2'd2;
-      cnt_r2t_overwrite <= lane_s3_overwrite != 4'd0;
+      cnt_r2t_overwrite <= lane_s2_overwrite != 4'd0;
     end
     if (r2t_take) begin
       stamp_slot <= r2t_write;
     end
     group_slot <= stamp_slot;
     r2t_s1_slot <= r2t_next;
-    r2t_s2_slot <= r2t_s1_slot;
   end
 
   // EPOCH STAMP
@@ -536,7 +509,7 @@ module rxv_admit
   // them, so those headers are decided against their credit as it stood. At td_done the ingress
   // holds no older header, and the ones still ahead are in the queue or at the port. The sweep
   // waits until that many headers have gone.
-  // It also waits for every R2T buffered at sw_start to pass S3. Such an R2T may carry the old
+  // It also waits for every R2T buffered at sw_start to pass S2. Such an R2T may carry the old
   // epoch, and written behind the sweep's step on its address it would outlive the teardown.
   typedef enum logic [1:0] {
     SWEEP_IDLE,
@@ -634,24 +607,24 @@ module rxv_admit
       .sweep_conn   (sweep_conn),
       .sweep_epoch  (sweep_epoch),
       .sweep_busy   (lane_sweep_busy[l]),
-      .s2_conn      (s2_stage.conn),
-      .s2_epoch     (s2_stage.epoch),
-      .s2_cid       (s2_stage.cid),
-      .s2_datao     (s2_stage.datao),
-      .s2_end       (s2_end),
-      .s2_follows   (s2_follows),
-      .s2_checked   (s2_stage.early == EARLY_PASS),
-      .s2_maxh2c_ok (s2_stage.maxh2c_ok),
-      .s3_header    (lane_s3_header[l]),
-      .s3_reason    (lane_s3_reason[l]),
-      .r2t_live     (r2t_live[r2t_s2_slot]),
-      .r2t_conn     (r2t_slot[r2t_s2_slot].conn),
-      .r2t_epoch    (r2t_epoch[r2t_s2_slot]),
-      .r2t_cccid    (r2t_slot[r2t_s2_slot].cccid),
-      .r2t_offset   (r2t_slot[r2t_s2_slot].offset),
-      .r2t_limit    (r2t_limit[r2t_s2_slot]),
-      .s3_r2t       (lane_s3_r2t[l]),
-      .s3_overwrite (lane_s3_overwrite[l]),
+      .s1_conn      (s1_stage.fields.conn),
+      .s1_epoch     (s1_stage.fields.epoch),
+      .s1_cid       (s1_stage.fields.cid),
+      .s1_datao     (s1_stage.fields.datao),
+      .s1_end       (s1_end),
+      .s1_follows   (s1_follows),
+      .s1_checked   (data_checked),
+      .s1_maxh2c_ok (maxh2c_ok),
+      .s2_header    (lane_s2_header[l]),
+      .s2_reason    (lane_s2_reason[l]),
+      .r2t_live     (r2t_live[r2t_s1_slot]),
+      .r2t_conn     (r2t_slot[r2t_s1_slot].conn),
+      .r2t_epoch    (r2t_epoch[r2t_s1_slot]),
+      .r2t_cccid    (r2t_slot[r2t_s1_slot].cccid),
+      .r2t_offset   (r2t_slot[r2t_s1_slot].offset),
+      .r2t_limit    (r2t_limit[r2t_s1_slot]),
+      .s2_r2t       (lane_s2_r2t[l]),
+      .s2_overwrite (lane_s2_overwrite[l]),
       .idle         (lane_idle[l]),
       .mem_ce       (mem_ce[l]),
       .mem_we       (mem_we[l]),
@@ -707,8 +680,8 @@ module rxv_admit
   a_queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) hdr_take |-> queue_count != 2'd2);
   a_queued_go: assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count != 2'd0 |-> queued_go == hdr_go);
   a_r2t_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) r2t_done |-> r2t_full[r2t_retire] && r2t_sent[r2t_retire]);
-  a_r2t_single: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(lane_s3_r2t));
+  a_r2t_single: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(lane_s2_r2t));
   a_r2t_ahead: assert property (@(posedge clk) disable iff (rst !== 1'b0) r2t_ahead <= r2t_buffered);
-  a_header_lane: assert property (@(posedge clk) disable iff (rst !== 1'b0) lane_s3_header == (s3_valid && s3_stage.lane_op ? 4'd1 << s3_stage.lane : 4'd0));
+  a_header_lane: assert property (@(posedge clk) disable iff (rst !== 1'b0) lane_s2_header == (s2_valid && s2_stage.lane_op ? 4'd1 << s2_stage.lane : 4'd0));
 
 endmodule

@@ -28,29 +28,29 @@ module rxv_credit_lane
   input  logic [3:0]   sweep_epoch,
   output logic         sweep_busy,
 
-  // HEADER AT S2
-  input  logic [7:0]   s2_conn,
-  input  logic [3:0]   s2_epoch,
-  input  logic [15:0]  s2_cid,
-  input  logic [31:0]  s2_datao,
-  input  logic [32:0]  s2_end,         // DATAO plus DATAL
-  input  logic         s2_follows,     // DATAO equals the end of the header at S3
-  input  logic         s2_checked,     // passed every check that needs no entry
-  input  logic         s2_maxh2c_ok,
+  // HEADER AT S1
+  input  logic [7:0]   s1_conn,
+  input  logic [3:0]   s1_epoch,
+  input  logic [15:0]  s1_cid,
+  input  logic [31:0]  s1_datao,
+  input  logic [32:0]  s1_end,         // DATAO plus DATAL
+  input  logic         s1_follows,     // DATAO equals the end of the header at S2
+  input  logic         s1_checked,     // passed every check that needs no entry
+  input  logic         s1_maxh2c_ok,
 
-  // DECISION AT S3
-  output logic         s3_header,
-  output logic [3:0]   s3_reason,
+  // DECISION AT S2
+  output logic         s2_header,
+  output logic [3:0]   s2_reason,
 
-  // R2T AT S2, RETIRED AT S3
+  // R2T AT S1, RETIRED AT S2
   input  logic         r2t_live,       // R2TL is not 0
   input  logic [7:0]   r2t_conn,
   input  logic [3:0]   r2t_epoch,
   input  logic [15:0]  r2t_cccid,
   input  logic [31:0]  r2t_offset,
   input  logic [32:0]  r2t_limit,      // R2TO plus R2TL
-  output logic         s3_r2t,
-  output logic         s3_overwrite,
+  output logic         s2_r2t,
+  output logic         s2_overwrite,
 
   output logic         idle,
 
@@ -81,7 +81,7 @@ module rxv_credit_lane
     credit_t    entry;
   } wb_entry_t;
 
-  // Room for DATAL, compared at S2 in bytes and joined at S3
+  // Room for DATAL, compared at S1 in bytes and joined at S2
   typedef struct packed {
     logic [3:1] below;     // byte of the header end below the limit's
     logic [3:1] equal;
@@ -90,7 +90,7 @@ module rxv_credit_lane
     logic       low_out;   // room if they are not
   } room_t;
 
-  // Entry checks, worked out at S2 for the operation that reaches S3 next
+  // Entry checks, worked out at S1 for the operation that reaches S2 next
   typedef struct packed {
     logic  entry_valid;
     logic  conn_ok;
@@ -124,19 +124,15 @@ module rxv_credit_lane
   // PIPELINE REGISTERS
   logic         s1_valid;
   logic         s2_valid;
-  logic         s3_valid;
   op_t          s1_op;
   op_t          s2_op;
-  op_t          s3_op;
   logic [7:0]   s1_addr;
   logic [7:0]   s2_addr;
-  logic [7:0]   s3_addr;
   logic         s1_same;       // same entry as the operation before it
-  logic         s2_same;
   logic         last_valid;
   logic [7:0]   last_addr;
   credit_t      merged;
-  checks_t      s3_checks;
+  checks_t      s2_checks;
 
   // WRITE-BACK QUEUE, NEWEST AT 0
   wb_entry_t [WB_DEPTH-1:0] wb;
@@ -146,14 +142,6 @@ module rxv_credit_lane
   wb_entry_t    wb_oldest;
   logic         push;
   logic         drain;
-
-  // LAST WRITE AT THE MACRO
-  credit_t      write_entry;
-  logic [7:0]   write_addr;
-  logic         write_valid;
-  logic         ce_q;
-  logic         we_q;
-  logic [7:0]   addr_q;
 
   // SWEEP STATE
   sweep_state_t sweep_state;
@@ -190,7 +178,7 @@ module rxv_credit_lane
   logic         op_same;
   logic         op_read;
 
-  assign held = wb_count + {2'd0, s1_valid} + {2'd0, s2_valid} + {2'd0, s3_valid};
+  assign held = wb_count + {2'd0, s1_valid} + {2'd0, s2_valid};
   assign stepping = sweep_state == SW_STEP;
   assign reserved = stepping && sweep_slot;
   assign limit = stepping ? 3'(WB_DEPTH - 1) : 3'(WB_DEPTH);
@@ -268,6 +256,8 @@ module rxv_credit_lane
   assign drain = drainable && !op_read;
 
   // MACRO INPUTS
+  // The select drives the pins, so an operation reads the macro in its own S0 cycle. Every input of
+  // the select is a register, and the ingress header queue serves as the header's address register.
   always_comb begin
     wb_oldest = wb[0];
     for (int k = 1; k < WB_DEPTH; k++) begin
@@ -277,49 +267,20 @@ module rxv_credit_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ce_q <= 1'b0;
-      we_q <= 1'b0;
-      write_valid <= 1'b0;
-    end else begin
-      ce_q <= op_read || drain;
-      we_q <= drain;
-      write_valid <= write_valid || drain;
-    end
-    addr_q <= op_read ? op_addr : wb_oldest.addr;
-  end
-
-  logic write_clk;
-
-  rxv_clock_gate u_write_gate (
-    .clk     (clk),
-    .enable  (drain),
-    .scan_en (scan_en),
-    .gclk    (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    write_entry <= wb_oldest.entry;
-    write_addr <= wb_oldest.addr;
-  end
-
-  assign mem_ce = ce_q;
-  assign mem_we = we_q;
-  assign mem_addr = addr_q;
-  assign mem_wdata = {33'd0, write_entry};
+  assign mem_ce = op_read || drain;
+  assign mem_we = drain;
+  assign mem_addr = op_read ? op_addr : wb_oldest.addr;
+  assign mem_wdata = {33'd0, wb_oldest.entry};
 
   // PIPELINE STAGES
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
       last_valid <= 1'b0;
     end else begin
       s1_valid <= issue;
       s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
       last_valid <= last_valid || issue;
     end
     s1_op <= op;
@@ -327,55 +288,50 @@ module rxv_credit_lane
     s1_same <= op_same;
     s2_op <= s1_op;
     s2_addr <= s1_addr;
-    s2_same <= s1_same;
-    s3_op <= s2_op;
-    s3_addr <= s2_addr;
     if (issue) begin
       last_addr <= op_addr;
     end
   end
 
   // S1 LOOKUP
-  // The read at S2 saw the macro before the write then at its pins, so that write and the queue
-  // override it. Their addresses are searched at S1, for the queue as it will stand at S2: shifted
-  // by a push, and with its oldest entry at the pins after a drain.
-  logic [WB_DEPTH-1:0] wb_match;
-  logic                oldest_match;
-  logic [WB_DEPTH-1:0] wb_hit;
-  logic                pins_hit;
+  // The read saw the macro after every write that left the queue, and a write leaves only in a
+  // cycle without a read, so the queue as it stands at S1 holds every newer copy. Its addresses are
+  // searched at S0 for each address that can issue, as the queue will stand at S1 after a push, and
+  // the search of the operation that issues is registered, so the merge at S1 waits for no compare.
+  function automatic logic [WB_DEPTH-1:0] lookup(input logic [7:0] addr);
+    logic [WB_DEPTH-1:0] hit;
+    hit[0] = push ? s2_addr == addr : wb[0].addr == addr;
+    for (int k = 1; k < WB_DEPTH; k++) begin
+      hit[k] = push ? wb[k-1].addr == addr : wb[k].addr == addr;
+    end
+    return hit;
+  endfunction
 
-  for (genvar k = 0; k < WB_DEPTH; k++) begin : gen_match
-    assign wb_match[k] = wb[k].addr == s1_addr;
-    assign wb_live[k] = wb_count > 3'(k);
-  end
+  logic [WB_DEPTH-1:0] lookup_next;
+  logic [WB_DEPTH-1:0] wb_hit;
 
   always_comb begin
-    oldest_match = wb_match[0];
-    for (int k = 1; k < WB_DEPTH; k++) begin
-      if (wb_count == 3'(k + 1)) begin
-        oldest_match = wb_match[k];
-      end
+    lookup_next = lookup(sweep_addr);
+    if (pick_header) begin
+      lookup_next = lookup(hdr_addr);
+    end else if (pick_r2t) begin
+      lookup_next = lookup(r2t_addr);
     end
   end
 
   always_ff @(posedge clk) begin
-    wb_hit[0] <= push ? s3_addr == s1_addr : wb_match[0];
-    for (int k = 1; k < WB_DEPTH; k++) begin
-      wb_hit[k] <= push ? wb_match[k-1] : wb_match[k];
-    end
-    pins_hit <= drain ? oldest_match : write_valid && write_addr == s1_addr;
+    wb_hit <= lookup_next;
   end
 
-  for (genvar k = 0; k < WB_DEPTH; k++) begin : gen_lookup_check
-    a_lookup_queue: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid && wb_live[k] |-> wb_hit[k] == (wb[k].addr == s2_addr));
+  for (genvar k = 0; k < WB_DEPTH; k++) begin : gen_queue_live
+    assign wb_live[k] = wb_count > 3'(k);
+
+    a_lookup_queue: assert property (@(posedge clk) disable iff (rst !== 1'b0) s1_valid && s1_op != OP_WALK && wb_live[k] |-> wb_hit[k] == (wb[k].addr == s1_addr));
   end
 
-  // S2 MERGE
+  // S1 MERGE
   always_comb begin
     merged = mem_rdata[94:0];
-    if (pins_hit) begin
-      merged = write_entry;
-    end
     for (int k = WB_DEPTH - 1; k >= 0; k--) begin
       if (wb_live[k] && wb_hit[k]) begin
         merged = wb[k].entry;
@@ -383,27 +339,27 @@ module rxv_credit_lane
     end
   end
 
-  // S3 HEADER
+  // S2 HEADER
   // Each lane keeps its own copy, since these feed the credit loop and the lanes sit apart.
-  logic [32:0] s3_end;
-  logic        s3_checked;
-  logic        s3_maxh2c_ok;
+  logic [32:0] s2_end;
+  logic        s2_checked;
+  logic        s2_maxh2c_ok;
 
   always_ff @(posedge clk) begin
-    if (s2_valid && s2_op == OP_HEADER) begin
-      s3_end <= s2_end;
-      s3_checked <= s2_checked;
-      s3_maxh2c_ok <= s2_maxh2c_ok;
+    if (s1_valid && s1_op == OP_HEADER) begin
+      s2_end <= s1_end;
+      s2_checked <= s1_checked;
+      s2_maxh2c_ok <= s1_maxh2c_ok;
     end
   end
 
-  // S3 UPDATE
-  // The entry register holds the entry as the operation at S3 leaves it before a header update:
+  // S2 UPDATE
+  // The entry register holds the entry as the operation at S2 leaves it before a header update:
   // the new entry of an R2T, a swept entry already cleared, a blank one for a walk step. With no
-  // operation at S3 it holds the last result, so it also serves as the forwarding register.
+  // operation at S2 it holds the last result, so it also serves as the forwarding register.
   credit_t     entry;
   credit_t     result;
-  logic [32:0] moved;          // the expected offset after the header at S3
+  logic [32:0] moved;          // the expected offset after the header at S2
   logic        moved_live;     // credit is left after it
   logic        tag_ok;
   logic        room_ok;
@@ -411,27 +367,27 @@ module rxv_credit_lane
   logic        update;
   logic        changed;
 
-  assign moved = {entry.expected[32] | s3_end[32], s3_end[31:0]};
+  assign moved = {entry.expected[32] | s2_end[32], s2_end[31:0]};
   assign moved_live = moved != entry.limit;
 
-  assign tag_ok = s3_checks.entry_valid && s3_checks.conn_ok;
-  assign room_ok = room_join(s3_checks.room) && s3_maxh2c_ok;
-  assign admit = s3_checked && tag_ok && s3_checks.epoch_ok && s3_checks.cccid_ok && s3_checks.offset_ok && room_ok;
-  assign update = s3_valid && s3_op == OP_HEADER && admit;
+  assign tag_ok = s2_checks.entry_valid && s2_checks.conn_ok;
+  assign room_ok = room_join(s2_checks.room) && s2_maxh2c_ok;
+  assign admit = s2_checked && tag_ok && s2_checks.epoch_ok && s2_checks.cccid_ok && s2_checks.offset_ok && room_ok;
+  assign update = s2_valid && s2_op == OP_HEADER && admit;
 
   always_comb begin
     if (!tag_ok) begin
-      s3_reason = RSN_TAG;
-    end else if (!s3_checks.epoch_ok) begin
-      s3_reason = RSN_EPOCH;
-    end else if (!s3_checks.cccid_ok) begin
-      s3_reason = RSN_CCCID;
-    end else if (!s3_checks.offset_ok) begin
-      s3_reason = RSN_OFFSET;
+      s2_reason = RSN_TAG;
+    end else if (!s2_checks.epoch_ok) begin
+      s2_reason = RSN_EPOCH;
+    end else if (!s2_checks.cccid_ok) begin
+      s2_reason = RSN_CCCID;
+    end else if (!s2_checks.offset_ok) begin
+      s2_reason = RSN_OFFSET;
     end else if (!room_ok) begin
-      s3_reason = RSN_LENGTH;
+      s2_reason = RSN_LENGTH;
     end else begin
-      s3_reason = RSN_PASS;
+      s2_reason = RSN_PASS;
     end
   end
 
@@ -444,27 +400,27 @@ module rxv_credit_lane
   end
 
   always_comb begin
-    case (s3_op)
+    case (s2_op)
       OP_HEADER: changed = admit;
-      OP_SWEEP: changed = s3_checks.stale;
+      OP_SWEEP: changed = s2_checks.stale;
       default: changed = 1'b1;
     endcase
   end
 
-  assign s3_header = s3_valid && s3_op == OP_HEADER;
-  assign s3_r2t = s3_valid && s3_op == OP_R2T;
-  assign s3_overwrite = s3_r2t && s3_checks.entry_valid;
-  assign push = s3_valid && changed;
+  assign s2_header = s2_valid && s2_op == OP_HEADER;
+  assign s2_r2t = s2_valid && s2_op == OP_R2T;
+  assign s2_overwrite = s2_r2t && s2_checks.entry_valid;
+  assign push = s2_valid && changed;
 
-  // S2 CHECKS
-  // The operation at S2 sees the result of the one at S3 when both are on one entry, else the read.
-  // Both outcomes of the header at S3 are compared here from registers, and its update picks one,
+  // S1 CHECKS
+  // The operation at S1 sees the result of the one at S2 when both are on one entry, else the read.
+  // Both outcomes of the header at S2 are compared here from registers, and its update picks one,
   // so the one-cycle credit loop is the update select alone.
   checks_t     read_checks;
-  checks_t     kept_checks;    // against the entry register, the header at S3 not admitted
-  checks_t     moved_checks;   // the same, the header at S3 admitted
+  checks_t     kept_checks;    // against the entry register, the header at S2 not admitted
+  checks_t     moved_checks;   // the same, the header at S2 admitted
   checks_t     checks;
-  credit_t     found;          // the entry as the operation at S2 finds it
+  credit_t     found;          // the entry as the operation at S1 finds it
   credit_t     entry_next;
   logic        from_read;
 
@@ -496,29 +452,29 @@ module rxv_credit_lane
 
   always_comb begin
     read_checks.entry_valid = merged.valid;
-    read_checks.conn_ok = merged.conn == s2_conn;
-    read_checks.epoch_ok = merged.epoch == s2_epoch;
-    read_checks.cccid_ok = merged.cccid == s2_cid;
-    read_checks.offset_ok = merged.expected[31:0] == s2_datao;
-    read_checks.room = room(s2_end, merged.limit, merged.expected[32]);
+    read_checks.conn_ok = merged.conn == s1_conn;
+    read_checks.epoch_ok = merged.epoch == s1_epoch;
+    read_checks.cccid_ok = merged.cccid == s1_cid;
+    read_checks.offset_ok = merged.expected[31:0] == s1_datao;
+    read_checks.room = room(s1_end, merged.limit, merged.expected[32]);
     read_checks.stale = stale(merged.valid, merged.conn, merged.epoch);
 
     kept_checks.entry_valid = entry.valid;
-    kept_checks.conn_ok = entry.conn == s2_conn;
-    kept_checks.epoch_ok = entry.epoch == s2_epoch;
-    kept_checks.cccid_ok = entry.cccid == s2_cid;
-    kept_checks.offset_ok = entry.expected[31:0] == s2_datao;
-    kept_checks.room = room(s2_end, entry.limit, entry.expected[32]);
+    kept_checks.conn_ok = entry.conn == s1_conn;
+    kept_checks.epoch_ok = entry.epoch == s1_epoch;
+    kept_checks.cccid_ok = entry.cccid == s1_cid;
+    kept_checks.offset_ok = entry.expected[31:0] == s1_datao;
+    kept_checks.room = room(s1_end, entry.limit, entry.expected[32]);
     kept_checks.stale = stale(entry.valid, entry.conn, entry.epoch);
 
     moved_checks = kept_checks;
     moved_checks.entry_valid = moved_live;
-    moved_checks.offset_ok = s2_follows;
-    moved_checks.room = room(s2_end, entry.limit, moved[32]);
+    moved_checks.offset_ok = s1_follows;
+    moved_checks.room = room(s1_end, entry.limit, moved[32]);
     moved_checks.stale = stale(moved_live, entry.conn, entry.epoch);
   end
 
-  assign from_read = s2_valid && !s2_same;
+  assign from_read = s1_valid && !s1_same;
   assign found = from_read ? merged : result;
 
   always_comb begin
@@ -533,8 +489,8 @@ module rxv_credit_lane
 
   always_comb begin
     entry_next = found;
-    if (s2_valid) begin
-      case (s2_op)
+    if (s1_valid) begin
+      case (s1_op)
         OP_R2T: begin
           entry_next.valid = r2t_live;
           entry_next.conn = r2t_conn;
@@ -556,14 +512,14 @@ module rxv_credit_lane
   end
 
   always_ff @(posedge clk) begin
-    s3_checks <= checks;
+    s2_checks <= checks;
   end
 
   logic entry_clk;
 
   rxv_clock_gate u_entry_gate (
     .clk     (clk),
-    .enable  (s2_valid || s3_valid),
+    .enable  (s1_valid || s2_valid),
     .scan_en (scan_en),
     .gclk    (entry_clk)
   );
@@ -583,7 +539,7 @@ module rxv_credit_lane
   );
 
   always_ff @(posedge wb_clk) begin
-    wb[0] <= '{addr: s3_addr, entry: result};
+    wb[0] <= '{addr: s2_addr, entry: result};
     for (int k = 1; k < WB_DEPTH; k++) begin
       wb[k] <= wb[k-1];
     end
@@ -613,7 +569,7 @@ module rxv_credit_lane
 
   always_comb begin
     owed_next = owed;
-    if (push && s3_op == OP_SWEEP) begin
+    if (push && s2_op == OP_SWEEP) begin
       owed_next = owed_next + 3'd1;
     end
     if (reserved_drain && owed_next != 3'd0) begin
@@ -658,7 +614,7 @@ module rxv_credit_lane
           end
         end
         SW_TAIL: begin
-          if (s3_valid && s3_op == OP_SWEEP && s3_addr == 8'hFF) begin
+          if (s2_valid && s2_op == OP_SWEEP && s2_addr == 8'hFF) begin
             sweep_state <= SW_FLUSH;
             flush_left <= wb_count + {2'd0, push};
             flush_late <= drain;
@@ -678,20 +634,19 @@ module rxv_credit_lane
   end
 
   assign sweep_busy = sweep_state != SW_IDLE;
-  assign idle = !s1_valid && !s2_valid && !s3_valid && !drainable;
+  assign idle = !s1_valid && !s2_valid && !drainable;
 
   // ASSERTIONS
   a_wb_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) held <= 3'(WB_DEPTH));
   a_wb_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) push && !drain |-> wb_count < 3'(WB_DEPTH));
-  a_lookup_pins: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid |-> pins_hit == (write_valid && write_addr == s2_addr));
-  a_padding: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid && !s2_same && s2_op != OP_WALK |-> mem_rdata[127:95] == '0);
+  a_padding: assert property (@(posedge clk) disable iff (rst !== 1'b0) s1_valid && !s1_same && s1_op != OP_WALK |-> mem_rdata[127:95] == '0);
   a_sweep_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_start |-> sweep_state == SW_IDLE);
   a_one_pick: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({pick_header, pick_r2t, pick_sweep, pick_walk}));
   a_reserved_drain: assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved |-> reserved_drain == drain);
   a_queued_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) queued_req && queued_addr == hdr_addr && hdr_req |-> queued_grant == hdr_grant);
-  a_header_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s3_valid && s3_op == OP_HEADER |-> s3_checks.entry_valid == entry.valid);
-  a_sweep_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s3_valid && s3_op == OP_SWEEP |->
-    entry.valid == (s3_checks.entry_valid && !s3_checks.stale) && (!s3_checks.stale || entry.conn == sweep_conn));
-  a_walk_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s3_valid && s3_op == OP_WALK |-> entry == '0);
+  a_header_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid && s2_op == OP_HEADER |-> s2_checks.entry_valid == entry.valid);
+  a_sweep_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid && s2_op == OP_SWEEP |->
+    entry.valid == (s2_checks.entry_valid && !s2_checks.stale) && (!s2_checks.stale || entry.conn == sweep_conn));
+  a_walk_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid && s2_op == OP_WALK |-> entry == '0);
 
 endmodule

@@ -171,15 +171,25 @@ module rxv_ingress
   // early into registers of their own, which sit by the parse.
   logic s3_due;
   logic s3_more;
+  logic s3_next;
   logic s3_open;
+  logic s2_continues;
+
+  // The first beat of a segment right behind a beat of its own connection,
+  // from lane 0, holds that connection's next word, as a segment's next beat
+  // does.
+  assign s2_continues = s2.sos && s2.open && (s2.lo == 6'd0)
+                     && s3_valid && (s3.kind == ITEM_BEAT) && (s3.conn == s2.conn);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_due <= 1'b0;
       s3_more <= 1'b0;
+      s3_next <= 1'b0;
     end else if (p_load) begin
       s3_due <= s2_valid && (s2.sos || (s2.kind != ITEM_BEAT));
       s3_more <= s2_valid && (s2.kind == ITEM_BEAT) && !s2.sos && !s2.none;
+      s3_next <= s2_valid && (s2.kind == ITEM_BEAT) && !s2.none && (!s2.sos || s2_continues);
     end
   end
 
@@ -308,6 +318,7 @@ module rxv_ingress
     .s3_due        (s3_due),
     .s3_open       (s3_open),
     .s3_more       (s3_more),
+    .s3_next       (s3_next),
     .s3_conn       (s3.conn),
     .s3_lo         (s3.lo),
     .s3_lo_hot     (s3_lo_hot),

@@ -13,6 +13,7 @@ module rxv_parse
   input  logic              s3_due,         // the item behind opens a segment or is a command
   input  logic              s3_open,        // and will own the live state
   input  logic              s3_more,        // the item behind goes on with this segment, with lanes
+  input  logic              s3_next,        // the item behind holds the connection's next word, from lane 0
   input  logic [7:0]        s3_conn,
   input  logic [5:0]        s3_lo,
   input  logic [63:0]       s3_lo_hot,      // the same lane, one-hot
@@ -521,11 +522,13 @@ module rxv_parse
     end
   end
 
-  // A new PDU past lane 56 whose segment goes on takes its PLEN from the first
-  // lanes of the next beat, so that beat needs no decode pass.
+  // A new PDU past lane 56 takes its PLEN from the first lanes of the
+  // connection's next word when that word is in the item behind, the next beat
+  // of the segment or the first beat of a segment right behind it. That beat
+  // then needs no decode pass.
   logic b_wrap;
 
-  assign b_wrap = s3_more && (hi == 6'd63) && (s[5:3] == 3'd7) && (s[2:0] != 3'd0)
+  assign b_wrap = s3_next && (hi == 6'd63) && (s[5:3] == 3'd7) && (s[2:0] != 3'd0)
                && ((7'(s3_hi) + 7'd1) >= 7'(s[2:0]));
 
   // HEADER CAPTURE

@@ -190,4 +190,5 @@ holds run 012.
 
 Two records measure the block's throughput on the frozen RTL rather than a layout:
 ``capsule-rate.rst`` (command capsules at full rate) and ``lane-rate.rst`` (H2C data at every
-start lane).
+start lane). ``decision-latency.rst`` brings the admission decision within 8 cycles, with
+synthesis and placement only.

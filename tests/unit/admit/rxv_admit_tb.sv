@@ -445,18 +445,18 @@ module rxv_admit_tb;
     end
   end
 
-  // Sweep steps and R2Ts that pass S3 of lane 1 on one address within three cycles
+  // Sweep steps and R2Ts that pass S2 of lane 1 on one address within three cycles
   always @(posedge clk) begin
-    if (!rst && dut.gen_lane[1].u_lane.s3_valid) begin
-      if (dut.gen_lane[1].u_lane.s3_op == 2'd2) begin
-        sweep_seen[dut.gen_lane[1].u_lane.s3_addr] = now;
-        if (r2t_seen[dut.gen_lane[1].u_lane.s3_addr] > now - 4) begin
+    if (!rst && dut.gen_lane[1].u_lane.s2_valid) begin
+      if (dut.gen_lane[1].u_lane.s2_op == 2'd2) begin
+        sweep_seen[dut.gen_lane[1].u_lane.s2_addr] = now;
+        if (r2t_seen[dut.gen_lane[1].u_lane.s2_addr] > now - 4) begin
           close_races++;
         end
       end
-      if (dut.gen_lane[1].u_lane.s3_op == 2'd1) begin
-        r2t_seen[dut.gen_lane[1].u_lane.s3_addr] = now;
-        if (sweep_seen[dut.gen_lane[1].u_lane.s3_addr] > now - 4) begin
+      if (dut.gen_lane[1].u_lane.s2_op == 2'd1) begin
+        r2t_seen[dut.gen_lane[1].u_lane.s2_addr] = now;
+        if (sweep_seen[dut.gen_lane[1].u_lane.s2_addr] > now - 4) begin
           close_races++;
         end
       end
@@ -687,8 +687,8 @@ module rxv_admit_tb;
     latency_max = 0;
     put_hdr(data_hdr(1, 40, 16'h0A0A, 0, 512));
     quiet();
-    if (latency_min != 4 || latency_max != 4) begin
-      fail("uncontended decision not four cycles after the header");
+    if (latency_min != 3 || latency_max != 3) begin
+      fail("uncontended decision not three cycles after the header");
     end
 
     // passes
@@ -1140,7 +1140,7 @@ module rxv_admit_tb;
     test_sweep_race();
     test_sweep_fence();
     test_sweep_r2t();
-    // An R2T that passes S3 before the sweep step of its address counts an overwrite, so the
+    // An R2T that passes S2 before the sweep step of its address counts an overwrite, so the
     // count in the race depends on the order while the table does not.
     overwrites_model = 0;
     overwrites_dut = 0;
