@@ -171,16 +171,23 @@ ready paths of R9 meet after routing in run 005.
 Reviews of later changes
 ------------------------
 
-Three changes after RTL freeze were reviewed. The release that serves the
+Four changes after RTL freeze were reviewed. The release that serves the
 east and capsule ports side by side (cases C1 to C5) and the ingress that
 takes a header digest or PLEN in the next word without a cycle of its own
 (cases L1 to L7) were reviewed in the same way, from the requirements and the
 plan alone. The ingress for three-beat segments, with its two-entry header
 queue, PLEN decode from the segment's next beat, four pages on offer and bank
-choice (cases I1 to I10), was reviewed from the plan and its RTL. Where such a
-case names the probe, a module bound into the ingress counted the state on
-the bench. Where it names a copy of the RTL, a copy with the fault put in
-showed whether the run sees it. Neither is kept in the repository.
+choice (cases I1 to I10), was reviewed from the plan and its RTL. The SQE
+stage of the release output, which takes a capsule's SQE beside the last beat
+of the release before it and refills the capsule port as its last beat leaves
+(cases S7 to S18, numbered on from the plan's second reading), was reviewed
+from the interface note, the plan and its RTL. Where such a case names the
+probe, a module bound into the ingress or the release output counted the
+state on the bench. Where it names a copy of the RTL, a copy with the fault
+put in showed whether the run sees it. Such a copy was run with the RTL's own
+assertions off where they fire first, and with the case moved to the start of
+its run where an earlier error ends the run, so that the case's own check is
+what fails. Neither is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -197,11 +204,12 @@ showed whether the run sees it. Neither is kept in the repository.
        the second half is taken, so one SQE leaves every three cycles against
        one every two at the west port.
      - high
-     - None in this change. Full rate for capsules also needs the SQE and a
-       data beat out of one cycle of the beat stage, and a capsule port that
-       takes a new SQE as its last half leaves. The miss is listed open.
-     - ``capsule`` run (fails at 948 beats per 1,000 cycles, listed in
-       ``signoff/pending``)
+     - None in this change, which left the run at 948. The SQE stage
+       (cases S7 to S18) then took the SQE beside the last beat of the
+       release before it and refilled the capsule port as its last half
+       leaves.
+     - ``capsule`` run (1000 beats per 1,000 cycles since commit beb7967),
+       case ``two_beat_capsules`` (128-byte capsules at 1000)
    * - C2
      - An H2C PDU of connection 1 is held on the east port while a later
        capsule of connection 2 gives both SQE beats. A teardown of
@@ -464,3 +472,157 @@ showed whether the run sees it. Neither is kept in the repository.
        with and without the header digest in the next word, for a capsule
        and from lane 60 with the rest 20 cycles later, and 10 from lane 60
        with the rest in the next segment at once, before.
+   * - S7
+     - A capsule of connection 9 sends the words up to the end of its SQE,
+       then an H2C data PDU of connection 8 completes, then the capsule. The
+       SQE words are staged ahead of the H2C payload but released after it,
+       so in one bank the SQE word lies behind the word of the H2C PDU's last
+       beat. The SQE stage must take the entry behind the head, and the
+       bank's counts must fall by two. From lane 56 the SQE fills one word.
+     - high
+     - None needed. The SQE stage reads the entry behind the head in every
+       bank whose head the beat takes, and the counts and read pointer step
+       by two (asserted). A one-word SQE reads one bank only.
+     - ``capsule`` run, case ``sqe_behind_last_beat``: capsules from lanes
+       0, 24, 48, 56 and 60 behind H2C payloads of 8 to 11 words, 20 of 20
+       released whole. The probe saw a bank give two words in 9 of them, at
+       every lane, once with a one-word SQE. A copy that always takes the
+       head entry releases 2 of 20 and fails seven runs of the bench, one
+       whose count falls by one releases 12 of 20.
+   * - S8
+     - Back-to-back SQEs with ``cap_ready`` low for three cycles on each
+       first beat, on each last beat, or at random, and 128-byte capsules in
+       two-beat segments at full rate. A port that took a new SQE only when
+       empty would leave a cycle between SQEs, which C1 measured.
+     - high
+     - None needed. The SQE moves into the port in the cycle that the last
+       beat is taken. This closes C1.
+     - ``capsule`` run, cases ``capsule_port_refill`` (48 SQEs per pattern,
+       34, 34 and 23 of them on offer in the cycle after the last beat
+       before them, none late) and ``two_beat_capsules`` (256 west beats in
+       256 cycles, 256 capsule beats in 256 cycles). A copy without the
+       refill term is late 36, 37 and 30 times and reaches 787 beats per
+       1,000 cycles.
+   * - S9
+     - A capsule's data, or the null beat of a capsule without data, could
+       leave the beat stage before the SQE has left the SQE stage. Data
+       would then be offered before the first SQE beat, a later event could
+       pass the SQE, and a capsule whose SQE is then dropped would already
+       have sent data.
+     - high
+     - None needed. The first beat waits until the SQE has left in an
+       earlier cycle, so data is offered at the earliest in the cycle after
+       the first SQE beat.
+     - Scoreboard check of every capsule's first data beat against its
+       first SQE offer, in every run; ``teardown`` run, case
+       ``teardown_of_waiting_sqe``. A copy without the wait fails the
+       ``capsule`` run (data before the SQE, an event before a capsule's
+       beats) and the new teardown case (a capsule without data neither
+       released nor reported, one with data released without its SQE).
+   * - S10
+     - Capsules without data pass the beat stage at once after their SQE
+       has left, without waiting for the ports. Eight of them back to back,
+       then mixed with capsules with data, H2C data, termination requests
+       and drops for tag and data digest, with every ready input at random:
+       an SQE could be lost, or a later event pass it.
+     - none found
+     - No change. An event still waits for an empty capsule port, so it
+       follows the SQE beats of every earlier capsule.
+     - ``capsule`` run, case ``capsules_without_data``: 51 of 51 capsules
+       without data gave both SQE beats and 19 of 19 drops were reported in
+       order. A copy that loads the SQE stage only for capsules with data
+       gives 0 of 41.
+   * - S11
+     - A capsule, a PDU that raises an event and a second capsule, back to
+       back. If the second SQE entered the port first, the event would wait
+       until that later SQE was taken. The SQE stage waits on the event, and
+       the event waits only on the ports' earlier beats and the event
+       queue, so the two cannot wait on each other.
+     - none found
+     - No change. At the ports the second SQE can be offered one cycle
+       before the event, because the event queue adds two cycles; the
+       interface note leaves that order free.
+     - ``capsule`` run, case ``event_between_capsules`` (24 passes, drops
+       for tag and in-capsule limit and termination requests, ``cap_ready``
+       and ``evt_ready`` at random or held): 24 of 24 events after both
+       beats of the SQE before them, 16 of 16 offered while the SQE after
+       them was held for 20 cycles. A copy in which the SQE does not wait
+       gives 0 of 16.
+   * - S12
+     - Connection 81 is torn down while its capsule's SQE waits in the SQE
+       stage behind an SQE of connection 80 that ``cap_ready`` holds. No run
+       had dropped an SQE in the SQE stage (the probe counted none).
+     - high
+     - None needed. The capsule is dropped as FENCED with no SQE beat and
+       no data, its event after its last data beat. That event, and with it
+       the teardown event, waits for ``cap_ready`` although the held SQE
+       belongs to another connection, as the interface note allows.
+     - ``teardown`` run, case ``teardown_of_waiting_sqe``: capsules with 0,
+       40 and 300 data bytes, 3 of 3 dropped FENCED without SQE or data,
+       each event after the held SQE. A copy that ignores the SQE stage's
+       drop gives a capsule neither released nor reported.
+   * - S13
+     - Connection 83's first SQE beat is on offer and not taken while its
+       data waits behind an H2C PDU that ``dma_ready`` holds, and the
+       connection is torn down.
+     - none found
+     - No change. Both SQE beats are given, the teardown event waits for
+       them, and the data is dropped without a beat, an abort beat or an
+       event.
+     - ``teardown`` run, case ``teardown_of_offered_sqe``, first part. A
+       copy that drops the capsule in the beat stage on the cut, as if it
+       had not started, raises a FENCED event for it.
+   * - S14
+     - Connection 84's first data beat is on offer and not taken at its
+       teardown.
+     - none found
+     - No change. The beat on offer completes and an abort beat ends the
+       release.
+     - ``teardown`` run, case ``teardown_of_offered_sqe``, second part. A
+       copy without the abort beat for capsule data fails it.
+   * - S15
+     - The interface note says that an east beat of a later PDU can be taken
+       while an earlier capsule's SQE waits for ``cap_ready``. That holds
+       for one waiting SQE. With a second capsule behind it, its SQE waits
+       in the SQE stage and its first beat in the beat stage, so the later
+       H2C PDU waits for ``cap_ready`` too, as it did before the change.
+     - low
+     - None in the RTL. The interface note now says that the east port
+       runs ahead of at most one SQE waiting on the capsule port.
+     - ``capsule`` run, case ``east_beside_waiting_sqe``: 4 of 4 east beats
+       taken behind one held SQE (checked), 0 of 4 behind two (printed). A
+       copy whose first beat waits for an empty capsule port gives 0 of 4
+       behind one.
+   * - S16
+     - ``PDUS_RELEASED`` now counts a capsule when its first beat leaves the
+       beat stage, not when its SQE enters the port. An SQE taken while its
+       data waits behind a held east port is not yet counted.
+     - low
+     - None. The interface note gives no moment for the count. A capsule is
+       counted once, also when a teardown drops its data after the SQE
+       left, and one dropped in the SQE stage counts as dropped only.
+     - Counter check at the end of every run; ``teardown`` run, cases
+       ``teardown_of_waiting_sqe`` and ``teardown_of_offered_sqe``.
+   * - S17
+     - A core reset while an SQE is held on offer and the next capsule's
+       SQE waits in the SQE stage. A stage that kept its SQE would offer it
+       during the credit walk.
+     - none found
+     - No change. The reset clears the SQE stage, the capsule port and the
+       read queues. The drop marks are cleared when a place is taken.
+     - ``core_reset`` run, case ``writeback_pressure_after_walk``, whose
+       reset comes behind three capsules held by ``cap_ready`` (the probe saw
+       the SQE stage full at the reset). A copy that keeps the SQE stage
+       through the reset offers a capsule beat during the walk.
+   * - S18
+     - An SQE in the SQE stage sees an epoch advance through its place's
+       mark and the two compares, both from the second cycle after the
+       advance. It can therefore enter the port in the first cycle after
+       step 1, with the old epoch.
+     - none found
+     - No change. The beat stage sees the advance no earlier. The port is
+       flagged for the sweep when the SQE enters it in that cycle, so step
+       4 waits for both SQE beats, and the data is dropped as in S13.
+     - Not exercised at that cycle, because the ports do not show step 1.
+       ``teardown`` run, cases ``teardown_of_waiting_sqe`` and
+       ``teardown_of_offered_sqe``, for the marks and the flag.

@@ -307,7 +307,9 @@ data PDU offers its data on the east port. Releasing a capsule offers its SQE
 on the capsule port and its in-capsule data on the east port, no earlier than
 the cycle after the first SQE beat is offered. The east and capsule ports each keep release order and otherwise run side
 by side, so an east beat of a later PDU can be taken while an earlier capsule's
-SQE waits for ``cap_ready``. A PDU with no
+SQE waits for ``cap_ready``. The east port runs ahead of one such capsule only:
+while a second capsule waits behind it, later east beats wait for
+``cap_ready`` too. A PDU with no
 payload (a termination request) releases nothing. Payload waits in staging
 until its data digest has passed, so no byte of a dropped PDU ever leaves the
 block.

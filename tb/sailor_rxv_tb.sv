@@ -28,6 +28,8 @@ module sailor_rxv_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
+  localparam int READY_FIRST_LOW = 3;    // capsule port: low for ready_hold cycles on each first SQE beat
+  localparam int READY_LAST_LOW = 4;     // capsule port: low for ready_hold cycles on each last SQE beat
 
   // CLOCKS AND RESETS
   real    period_ns;
@@ -198,6 +200,9 @@ module sailor_rxv_tb;
   int  dma_stall_left = 0;
   int  cap_stall_left = 0;
   int  evt_stall_left = 0;
+  int  ready_hold = 3;
+  int  cap_hold_left = 0;
+  bit  cap_refused = 0;       // the capsule beat on offer was refused in the cycle before
 
   function automatic bit next_ready(int mode, ref int stall_left);
     case (mode)
@@ -217,6 +222,21 @@ module sailor_rxv_tb;
     endcase
   endfunction
 
+  // The held patterns look at the beat on offer, which a ready input may do.
+  function automatic bit capsule_ready();
+    bit fresh;
+    if (cap_mode != READY_FIRST_LOW && cap_mode != READY_LAST_LOW)
+      return next_ready(cap_mode, cap_stall_left);
+    fresh = cap_valid === 1'b1 && !cap_refused;
+    if (fresh && (cap_last === 1'b1) == (cap_mode == READY_LAST_LOW))
+      cap_hold_left = ready_hold;
+    if (cap_hold_left > 0) begin
+      cap_hold_left--;
+      return 0;
+    end
+    return 1;
+  endfunction
+
   initial begin
     dma_ready = 0;
     cap_ready = 0;
@@ -225,7 +245,8 @@ module sailor_rxv_tb;
       @(posedge clk);
       #(skew_ns);
       dma_ready = !dma_force_low && next_ready(dma_mode, dma_stall_left);
-      cap_ready = !cap_force_low && next_ready(cap_mode, cap_stall_left);
+      cap_ready = !cap_force_low && capsule_ready();
+      cap_refused = cap_valid === 1'b1 && !cap_ready;
       evt_ready = !evt_force_low && next_ready(evt_mode, evt_stall_left);
     end
   end
@@ -2113,6 +2134,12 @@ module sailor_rxv_tb;
     teardown_behind_late_digest();
     teardown_ahead_of_late_digest();
     teardown_behind_three_pdus();
+
+    range_list(conns, 80, 5);
+    open_mixed(conns, 8192, 16'hFFFF, 1, 1);
+    mux.set_active(conns);
+    teardown_of_waiting_sqe();
+    teardown_of_offered_sqe();
   endtask
 
   // Review P2: connections 0 and 1 alternate two-beat segments at full rate,
@@ -2475,6 +2502,134 @@ module sailor_rxv_tb;
       conn_command(74, CMD_OPEN);
     end
     $display("three PDUs ahead of a teardown, spacing 0 to 5: %0d of 18 dropped FENCED", fenced);
+  endtask
+
+  // TEARDOWN OF A WAITING SQE
+  // cap_ready holds the SQE of connection 80 in the capsule port, so the
+  // capsule of connection 81 that follows keeps its SQE in the SQE stage and
+  // its data, if any, in the beat stage. Connection 81 is then torn down. The
+  // capsule has not started its release, so it must be dropped as FENCED
+  // with no SQE beat and no data, and its event must follow both beats of the
+  // held SQE. The scoreboard leaves that order to the test, because a
+  // teardown leaves the capsule's outcome open.
+  task automatic teardown_of_waiting_sqe();
+    int sizes[3];
+    int fenced;
+    sizes = '{0, 40, 300};
+    fenced = 0;
+    foreach (sizes[v]) begin
+      pdu_rec held;
+      pdu_rec torn;
+      int east_before;
+      int fenced_before;
+      string seen;
+      cap_force_low = 1;
+      append(80, build_capsule(rng, next_cid++, 0, conn_hd[80], conn_dd[80]));
+      while (!(cap_valid === 1'b1 && cap_conn == 8'd80))
+        @(posedge clk);
+      append(81, build_capsule(rng, next_cid++, sizes[v], conn_hd[81], conn_dd[81]));
+      wait_conn_quiet(81);
+      repeat (100) @(posedge clk);
+      held = find_capsule(80);
+      torn = find_capsule(81);
+      east_before = east_beats_of[81];
+      fenced_before = drops_of[81][RSN_FENCED];
+      if (torn == null || torn.outcome != OUT_RELEASE || torn.cap_seen != 0 || torn.dma_seen != 0)
+        bench_fail($sformatf("capsule of connection 81 with %0d data bytes not waiting behind the held SQE", sizes[v]));
+      teardown(81, 0);
+      repeat (300) @(posedge clk);
+      seen = "the teardown event";
+      if (td_pending[81])
+        seen = "no teardown event";
+      $display("teardown of connection 81 with its SQE waiting, %0d data bytes: %s while cap_ready was low", sizes[v],
+               seen);
+      cap_force_low = 0;
+      wait_teardown(81);
+      drain();
+      if (torn != null && held != null) begin
+        if (torn.evt_seen && torn.evt_reason == RSN_FENCED && torn.cap_seen == 0 && torn.dma_seen == 0 && !torn.dma_cut &&
+            east_beats_of[81] == east_before && drops_of[81][RSN_FENCED] == fenced_before + 1 && held.cap_seen == 2 &&
+            torn.evt_offer_cycle > held.last_beat_cycle)
+          fenced++;
+        else
+          bench_fail($sformatf("capsule with %0d data bytes torn down in the SQE stage: %s, %0d SQE beats, %0d east beats, event offered in cycle %0d, held SQE done in cycle %0d",
+                               sizes[v], outcome_of(torn), torn.cap_seen, east_beats_of[81] - east_before,
+                               torn.evt_offer_cycle, held.last_beat_cycle));
+      end
+      discard_stream(81);
+      conn_command(81, CMD_OPEN);
+    end
+    $display("teardown with the SQE in the SQE stage: %0d of 3 capsules dropped FENCED without SQE or data, after the held SQE",
+             fenced);
+  endtask
+
+  // The first SQE beat of connection 83 is on offer and not taken, and its
+  // data waits behind a one-beat H2C PDU of connection 82 that dma_ready
+  // holds. The teardown of connection 83 must wait for both SQE beats, and
+  // the data must be dropped without a beat, an abort beat or an event.
+  // Then the first data beat of connection 84 is on offer and not taken at
+  // its teardown: it completes, and an abort beat ends the release.
+  task automatic teardown_of_offered_sqe();
+    pdu_rec capsule;
+    int east_before;
+    int cut_before;
+    int fenced_before;
+    longint start;
+    string seen;
+
+    cap_force_low = 1;
+    dma_force_low = 1;
+    start_transfer(82, 910, 64);
+    append_h2c(82, 64);
+    while (!(dma_valid === 1'b1 && dma_desc[7:0] == 8'd82))
+      @(posedge clk);
+    append(83, build_capsule(rng, next_cid++, 300, conn_hd[83], conn_dd[83]));
+    while (!(cap_valid === 1'b1 && cap_conn == 8'd83))
+      @(posedge clk);
+    capsule = find_capsule(83);
+    east_before = east_beats_of[83];
+    cut_before = model.stat_cut;
+    fenced_before = drops_of[83][RSN_FENCED];
+    teardown(83, 0);
+    repeat (300) @(posedge clk);
+    cap_force_low = 0;
+    start = cycle;
+    while (td_pending[83] && cycle - start < 3000)
+      @(posedge clk);
+    seen = "the teardown event";
+    if (td_pending[83])
+      seen = "no teardown event";
+    $display("teardown of connection 83 with its first SQE beat on offer: %s while the east port was held", seen);
+    dma_force_low = 0;
+    wait_teardown(83);
+    drain();
+    if (capsule == null || capsule.cap_seen != 2 || capsule.dma_seen != 0 || capsule.dma_cut || !capsule.dma_skipped ||
+        capsule.evt_seen || east_beats_of[83] != east_before || model.stat_cut != cut_before ||
+        drops_of[83][RSN_FENCED] != fenced_before)
+      bench_fail("capsule torn down with its SQE on offer: expected both SQE beats, no data, no abort beat and no event");
+    else
+      $display("teardown with the first SQE beat on offer: both SQE beats, in-capsule data dropped without a beat or an event");
+    discard_stream(83);
+
+    dma_force_low = 1;
+    append(84, build_capsule(rng, next_cid++, 300, conn_hd[84], conn_dd[84]));
+    while (!(dma_valid === 1'b1 && dma_desc[7:0] == 8'd84))
+      @(posedge clk);
+    capsule = find_capsule(84);
+    cut_before = model.stat_cut;
+    fenced_before = drops_of[84][RSN_FENCED];
+    teardown(84, 0);
+    repeat (300) @(posedge clk);
+    dma_force_low = 0;
+    wait_teardown(84);
+    drain();
+    if (capsule == null || capsule.cap_seen != 2 || capsule.dma_seen != 1 || !capsule.dma_cut || capsule.evt_seen ||
+        model.stat_cut != cut_before + 1 || drops_of[84][RSN_FENCED] != fenced_before)
+      bench_fail("capsule torn down with its first data beat on offer: expected both SQE beats, that beat and an abort beat");
+    else
+      $display("teardown with the first data beat on offer: both SQE beats, the beat on offer, then the abort beat");
+    model.abandon_release(84);
+    discard_stream(84);
   endtask
 
   // ERRORS
@@ -2978,23 +3133,33 @@ module sailor_rxv_tb;
     writeback_pressure_after_walk();
   endtask
 
-  // Review P1: R2Ts queued during a quiet core reset are taken as the credit
-  // walk ends: three of connection 1 on tags 0, 4 and 12, then tags 8 and 16
-  // of connection 0. Connection 1 is torn down at once, so its sweep runs
-  // while two-beat PDUs of connection 0 alternate between tags 8 and 16, all
-  // in credit lane 0.
+  // Review P1: R2Ts queued during a core reset are taken as the credit walk
+  // ends: three of connection 1 on tags 0, 4 and 12, then tags 8 and 16 of
+  // connection 0. Connection 1 is torn down at once, so its sweep runs while
+  // two-beat PDUs of connection 0 alternate between tags 8 and 16, all in
+  // credit lane 0. The west port is idle at the reset, while cap_ready holds
+  // one SQE on offer and the capsules behind it wait.
   task automatic writeback_pressure_after_walk();
     int single[$];
     longint released;
     int released_before;
     int per_tag;
     per_tag = 20;
+
+    // three capsules, the first SQE held on offer when the reset comes
+    cap_force_low = 1;
+    for (int k = 0; k < 3; k++)
+      add(2, h2c_capsule(2, 0, 0));
+    wait_conn_quiet(2);
+    repeat (50) @(posedge clk);
+    $display("core reset behind three capsules held by cap_ready: %0d SQE beat on offer", cap_valid === 1'b1);
     @(posedge clk);
     #(skew_ns);
     rst_n = 0;
     hold_checks_off = 1;
     repeat (4) @(posedge clk);
     quiet_outputs = 1;
+    cap_force_low = 0;
     west_flush = 1;
     r2t_flush = 1;
     for (int c = 0; c < 256; c++) begin
@@ -4801,6 +4966,12 @@ module sailor_rxv_tb;
       bench_fail($sformatf("%0d framing faults in the model, expected 2", model.stat_faults));
 
     capsules_at_full_rate();
+    sqe_behind_last_beat();
+    capsule_port_refill();
+    two_beat_capsules();
+    capsules_without_data();
+    event_between_capsules();
+    east_beside_waiting_sqe();
   endtask
 
   function automatic pdu_spec_t h2c_capsule(int conn, int icd_len, int pad);
@@ -4823,6 +4994,7 @@ module sailor_rxv_tb;
   longint cap_watch_east = 0;
   longint cap_watch_first = 0;
   longint cap_watch_last = 0;
+  longint cap_watch_cap_last = 0;   // last capsule beat
   longint cap_watch_idle = 0;       // neither port offers between the first and last beat
   int     cap_watch_split = 0;      // second SQE beat not in the cycle after the first
 
@@ -4840,6 +5012,7 @@ module sailor_rxv_tb;
         if (cap_watch_beats == 0)
           cap_watch_first = cycle;
         cap_watch_last = cycle;
+        cap_watch_cap_last = cycle;
         cap_watch_beats++;
         cap_watch_idle += idle_run;
         idle_run = 0;
@@ -4948,6 +5121,417 @@ module sailor_rxv_tb;
     end
   endfunction
 
+  // The PDUs of a connection that the model saw start from the given cycle on, in order
+  function automatic void pdus_since(int conn, longint since, ref pdu_rec found[$]);
+    found.delete();
+    foreach (model.all[i])
+      if (model.all[i].conn == conn && model.all[i].first_cycle >= since)
+        found.push_back(model.all[i]);
+  endfunction
+
+  // SQE BEHIND THE LAST BEAT BEFORE IT
+  // Connection 9 sends a capsule's words up to the one that ends its SQE,
+  // connection 8 then sends a whole H2C data PDU, and connection 9 the rest of
+  // the capsule. The SQE words are staged ahead of the H2C payload but
+  // released after it, so in some bank an SQE word waits behind the word of
+  // the H2C PDU's last beat, and the bank gives both in one cycle. The H2C
+  // payload grows by one word a pass, which moves its last word through the
+  // four banks. From lane 56 the SQE fills one word.
+  task automatic sqe_behind_last_beat();
+    int lanes[5];
+    int pair[$];
+    pdu_rec capsules[$];
+    pdu_rec leaders[$];
+    int released;
+    lanes = '{0, 24, 48, 56, 60};
+    range_list(pair, 8, 2);
+    open_mixed(pair, 512, 4096, 1, 1);
+    mux.set_active(pair);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 8;
+    mux.seg_max = 8;
+    start_transfer(8, 800, 32'h8000);
+
+    foreach (lanes[i])
+      for (int k = 0; k < 4; k++) begin
+        octets_t capsule;
+        octets_t head;
+        octets_t tail;
+        int split;
+        bit [31:0] offset;
+        head.delete();
+        tail.delete();
+        align_conn(9, lanes[i]);
+        wait_conn_quiet(9);
+        capsule = build_capsule(rng, next_cid++, 40 + 24 * k, conn_hd[9], conn_dd[9]);
+        split = ((lanes[i] + 71) / 64 + 1) * 64 - lanes[i];
+        for (int b = 0; b < capsule.size(); b++)
+          if (b < split)
+            head.push_back(capsule[b]);
+          else
+            tail.push_back(capsule[b]);
+        append(9, head);
+        wait_conn_quiet(9);
+        offset = xfer_offset[8];
+        append_h2c(8, 512 + 64 * k);
+        while (mux.streams[8].pending() != 0)
+          @(posedge clk);
+        append(9, tail);
+        wait_conn_quiet(9);
+        capsules.push_back(find_capsule(9));
+        leaders.push_back(find_pdu(8, 800, offset));
+      end
+    wait_west_idle();
+    drain();
+
+    released = 0;
+    foreach (capsules[i]) begin
+      if (capsules[i] != null && leaders[i] != null && capsules[i].cap_seen == 2 && capsules[i].dma_done &&
+          leaders[i].dma_done)
+        released++;
+      else
+        bench_fail($sformatf("capsule %0d behind the last beat of an H2C PDU (lane %0d) or the PDU before it not released whole",
+                             i, lanes[i / 4]));
+    end
+    $display("SQE behind the last beat of the PDU before it: %0d of %0d capsules from lanes 0, 24, 48, 56 and 60 released whole",
+             released, capsules.size());
+  endtask
+
+  // CAPSULE PORT REFILL
+  // Once a last SQE beat is taken, the next SQE must be on offer in the next
+  // cycle if its capsule completed long before and the release ahead of it
+  // has at most one data beat, which the caller sees to.
+  bit refill_watch = 0;
+  int refill_seen = 0;
+  int refill_missed = 0;
+
+  task automatic watch_capsule_refill();
+    bit due;
+    due = 0;
+    while (refill_watch) begin
+      @(posedge sample_clk);
+      if (due) begin
+        if (cap_valid === 1'b1 && cap_last !== 1'b1) begin
+          refill_seen++;
+        end else begin
+          refill_missed++;
+          bench_fail("capsule port empty in the cycle after a last SQE beat was taken, with the next SQE waiting");
+        end
+      end
+      due = cap_valid === 1'b1 && cap_ready === 1'b1 && cap_last === 1'b1 && model.cap_q.size() != 0 &&
+            model.cap_q[0].complete_cycle + 64 <= cycle;
+    end
+  endtask
+
+  task automatic start_refill_watch();
+    refill_seen = 0;
+    refill_missed = 0;
+    refill_watch = 1;
+    fork
+      watch_capsule_refill();
+    join_none
+  endtask
+
+  task automatic stop_refill_watch();
+    refill_watch = 0;
+    repeat (2) @(posedge clk);
+  endtask
+
+  // Capsules without data or with one data beat on connections 10 to 13,
+  // with cap_ready held low for three cycles on each first SQE beat, on each
+  // last SQE beat, or low at random.
+  task automatic capsule_port_refill();
+    int quad[$];
+    int modes[3];
+    string names[3];
+    modes = '{READY_FIRST_LOW, READY_LAST_LOW, READY_RANDOM};
+    names = '{"low on first beats", "low on last beats", "at random"};
+    range_list(quad, 10, 4);
+    open_mixed(quad, 512, 4096, 1, 1);
+    mux.set_active(quad);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 1;
+    mux.seg_max = 3;
+    ready_percent = 50;
+    ready_hold = 3;
+    foreach (modes[m]) begin
+      int sent;
+      sent = 0;
+      cap_mode = modes[m];
+      start_refill_watch();
+      for (int k = 0; k < 12; k++)
+        foreach (quad[i]) begin
+          add(quad[i], h2c_capsule(quad[i], (k + i) % 3 == 0 ? 0 : rng.range(1, 52), 0));
+          sent++;
+        end
+      wait_west_idle();
+      drain();
+      stop_refill_watch();
+      $display("capsule port refill, cap_ready %s: %0d SQEs, %0d on offer in the cycle after the last beat before them, %0d late",
+               names[m], sent, refill_seen, refill_missed);
+    end
+    cap_mode = READY_ALWAYS;
+  endtask
+
+  // 128-byte capsules, both digests, 48 data bytes, each in a two-beat
+  // segment from lane 0, on connections 48 to 55 in turn. The capsule port
+  // then has to give a beat in every cycle.
+  task automatic two_beat_capsules();
+    int conns[$];
+    int count;
+    int rate;
+    range_list(conns, 48, 8);
+    open_mixed(conns, 512, 4096, 1, 1);
+    mux.set_active(conns);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    cap_mode = READY_ALWAYS;
+    dma_mode = READY_ALWAYS;
+    count = 16;
+    repeat (20) @(posedge clk);
+
+    cap_watch_conn_first = conns[0];
+    cap_watch_conn_last = conns[$];
+    cap_watch_beats = 0;
+    cap_watch_east = 0;
+    cap_watch_idle = 0;
+    cap_watch_split = 0;
+    cap_watch = 1;
+    fork
+      watch_capsule_port();
+    join_none
+
+    west_phase = 5;
+    foreach (conns[i])
+      for (int k = 0; k < count; k++) begin
+        add(conns[i], h2c_capsule(conns[i], 48, 0));
+        mux.streams[conns[i]].plan.push_back(128);
+      end
+    wait_west_idle();
+    west_phase = 0;
+    drain();
+    cap_watch = 0;
+
+    rate = phase_rate(5);
+    $display("two-beat capsules: %0d beats in %0d cycles from cycle %0d, %0d per 1,000, %0d cycles stalled by tcp_ready",
+             phase_beats[5], phase_last[5] - phase_first[5] + 1, phase_first[5], rate, phase_stall[5]);
+    $display("two-beat capsules: capsule port %0d beats in %0d cycles from cycle %0d", cap_watch_beats,
+             cap_watch_cap_last - cap_watch_first + 1, cap_watch_first);
+    if (rate < 1000)
+      bench_fail($sformatf("two-beat capsules run at %0d beats per 1,000 cycles, below full rate", rate));
+    if (cap_watch_cap_last - cap_watch_first + 1 != cap_watch_beats)
+      bench_fail($sformatf("two-beat capsules: the capsule port gave %0d beats in %0d cycles, expected one in every cycle",
+                           cap_watch_beats, cap_watch_cap_last - cap_watch_first + 1));
+  endtask
+
+  // CAPSULES WITHOUT DATA
+  // Connections 14 and 15 each send eight capsules without data back to
+  // back, then 40 PDUs mixed from capsules without data, capsules with data,
+  // H2C data, termination requests and PDUs dropped for their tag or their
+  // data digest, with every ready input at random.
+  task automatic capsules_without_data();
+    int pair[$];
+    longint since;
+    int bare;
+    int bare_out;
+    int dropped;
+    int dropped_out;
+    range_list(pair, 14, 2);
+    open_mixed(pair, 512, 4096, 1, 1);
+    mux.set_active(pair);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 1;
+    mux.seg_max = 4;
+    foreach (pair[i])
+      start_transfer(pair[i], 4 * pair[i], 32'h8000);
+    since = cycle;
+    dma_mode = READY_RANDOM;
+    cap_mode = READY_RANDOM;
+    evt_mode = READY_RANDOM;
+    ready_percent = 60;
+
+    foreach (pair[i])
+      for (int k = 0; k < 8; k++)
+        add(pair[i], h2c_capsule(pair[i], 0, 0));
+    for (int k = 0; k < 40; k++)
+      foreach (pair[i]) begin
+        int conn;
+        int pick;
+        pdu_spec_t spec;
+        conn = pair[i];
+        pick = rng.range(0, 99);
+        if (pick < 40) begin
+          add(conn, h2c_capsule(conn, 0, 0));
+        end else if (pick < 50) begin
+          add(conn, h2c_capsule(conn, rng.range(1, 200), 0));
+        end else if (pick < 65) begin
+          append_h2c(conn, rng.range(1, 256));
+        end else if (pick < 75) begin
+          int info_len;
+          info_len = rng.range(0, 24);
+          append(conn, build_term(rng, 16'(k), info_len));
+        end else if (pick < 88) begin
+          spec = h2c_spec(conn, 16'h0E0E, 4 * conn + 1, 0, rng.range(1, 256));
+          add(conn, spec);
+        end else begin
+          spec = h2c_spec(conn, xfer_cid[conn], xfer_tag[conn], xfer_offset[conn], rng.range(1, 256));
+          spec.bad_ddgst = 1;
+          add(conn, spec);
+          xfer_offset[conn] += spec.data_len;
+          xfer_left[conn] -= spec.data_len;
+        end
+      end
+    wait_west_idle();
+    dma_mode = READY_ALWAYS;
+    cap_mode = READY_ALWAYS;
+    evt_mode = READY_ALWAYS;
+    drain();
+
+    bare = 0;
+    bare_out = 0;
+    dropped = 0;
+    dropped_out = 0;
+    foreach (pair[i]) begin
+      pdu_rec seen[$];
+      pdus_since(pair[i], since, seen);
+      foreach (seen[j]) begin
+        if (seen[j].ptype() == PDU_CAPSULE && seen[j].outcome == OUT_RELEASE && seen[j].payload.size() == 0) begin
+          bare++;
+          if (seen[j].cap_seen == 2 && !seen[j].evt_seen)
+            bare_out++;
+        end
+        if (seen[j].outcome == OUT_DROP) begin
+          dropped++;
+          if (seen[j].evt_seen && !seen[j].released())
+            dropped_out++;
+        end
+      end
+    end
+    $display("capsules without data, back to back and mixed: %0d of %0d gave both SQE beats, %0d of %0d drops reported between them",
+             bare_out, bare, dropped_out, dropped);
+    if (bare_out != bare || dropped_out != dropped)
+      bench_fail("a capsule without data or a drop among them went missing");
+  endtask
+
+  // EVENT BETWEEN TWO CAPSULES
+  // Connection 6 sends a capsule, then a PDU that raises an event (dropped
+  // for its tag or over the in-capsule limit, or a termination request),
+  // then at once another capsule. The event must follow both SQE beats of the
+  // first capsule, which the scoreboard checks. The second SQE waits behind
+  // the event, not the event behind the second SQE. The event queue adds two
+  // cycles on its way out, so the second SQE may be offered a cycle before
+  // the event. When cap_ready holds SQE beats for 20 cycles, the event must
+  // be offered before the second SQE's last beat is taken.
+  task automatic event_between_capsules();
+    int single[$];
+    longint since;
+    pdu_rec seen[$];
+    int cap_modes[3];
+    int triples;
+    int in_order;
+    int held;
+    int ahead;
+    cap_modes = '{READY_RANDOM, READY_FIRST_LOW, READY_LAST_LOW};
+    range_list(single, 6, 1);
+    open_mixed(single, 512, 4096, 1, 1);
+    mux.set_active(single);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 1;
+    mux.seg_max = 4;
+    ready_percent = 50;
+    ready_hold = 20;
+    since = cycle;
+    triples = 0;
+    for (int k = 0; k < 24; k++) begin
+      cap_mode = cap_modes[k % 3];
+      evt_mode = k % 2 == 0 ? READY_RANDOM : READY_ALWAYS;
+      add(6, h2c_capsule(6, k % 4 == 0 ? 0 : rng.range(1, 300), 0));
+      case (k % 3)
+        0: add(6, h2c_spec(6, 16'h0606, 24, 0, rng.range(1, 200)));
+        1: add(6, h2c_capsule(6, 600, 0));
+        default: append(6, build_term(rng, 16'(k), 8));
+      endcase
+      add(6, h2c_capsule(6, k % 4 == 1 ? 0 : rng.range(1, 300), 0));
+      triples++;
+      wait_conn_quiet(6);
+      while (model.outstanding() != 0)
+        @(posedge clk);
+    end
+    wait_west_idle();
+    cap_mode = READY_ALWAYS;
+    evt_mode = READY_ALWAYS;
+    ready_hold = 3;
+    drain();
+
+    in_order = 0;
+    held = 0;
+    ahead = 0;
+    pdus_since(6, since, seen);
+    for (int t = 0; t + 2 < seen.size(); t += 3) begin
+      pdu_rec first;
+      pdu_rec middle;
+      pdu_rec second;
+      first = seen[t];
+      middle = seen[t + 1];
+      second = seen[t + 2];
+      // the scoreboard reports a lost SQE or event
+      if (first.cap_seen != 2 || !middle.evt_seen || second.cap_seen != 2)
+        continue;
+      if (middle.evt_offer_cycle > first.last_beat_cycle)
+        in_order++;
+      if (cap_modes[(t / 3) % 3] == READY_RANDOM)
+        continue;
+      held++;
+      if (middle.evt_offer_cycle < second.cap_done_cycle)
+        ahead++;
+      else
+        bench_fail($sformatf("event between two capsules, pass %0d: the event was offered in cycle %0d, after the held SQE behind it was taken in cycle %0d",
+                             t / 3, middle.evt_offer_cycle, second.cap_done_cycle));
+    end
+    $display("event between two capsules: %0d of %0d events after the SQE before them, %0d of %0d ahead of a held SQE after them",
+             in_order, triples, ahead, held);
+  endtask
+
+  // One SQE waits in the capsule port while cap_ready is low, and the east
+  // beats of a later H2C data PDU are taken meanwhile. With a second capsule
+  // between them the second SQE waits in the SQE stage, and the H2C PDU
+  // waits with it.
+  task automatic east_beside_waiting_sqe();
+    int waiting[2];
+    int pair[$];
+    waiting = '{1, 2};
+    range_list(pair, 7, 1);
+    open_mixed(pair, 512, 4096, 1, 1);
+    range_list(pair, 6, 2);
+    mux.set_active(pair);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 4;
+    start_transfer(7, 28, 32'h1000);
+    foreach (waiting[w]) begin
+      pdu_rec data_pdu;
+      bit [31:0] offset;
+      int east_before;
+      cap_force_low = 1;
+      for (int c = 0; c < waiting[w]; c++) begin
+        add(6, h2c_capsule(6, 0, 0));
+        wait_conn_quiet(6);
+      end
+      offset = xfer_offset[7];
+      east_before = east_beats_of[7];
+      append_h2c(7, 256);
+      wait_conn_quiet(7);
+      repeat (200) @(posedge clk);
+      data_pdu = find_pdu(7, 28, offset);
+      $display("H2C PDU behind %0d held capsules: %0d of 4 east beats taken", waiting[w], east_beats_of[7] - east_before);
+      if (waiting[w] == 1 && (data_pdu == null || !data_pdu.dma_done))
+        bench_fail("east beats of an H2C PDU waited behind one SQE held in the capsule port");
+      cap_force_low = 0;
+      drain();
+    end
+  endtask
+
   // RANDOM
   // Mixed traffic with random cuts, readies, errors, commands and a teardown.
   task automatic test_random();
@@ -5039,6 +5623,7 @@ module sailor_rxv_tb;
       "config":       budget = 100000;
       "core_reset":   budget = 100000;
       "resume":       budget = 60000;
+      "capsule":      budget = 60000;
       default:        budget = 40000;
     endcase
     fork
