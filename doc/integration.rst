@@ -30,11 +30,11 @@ every second beat. Shorter PDUs and one-beat segments work but may cost a cycle
 each. While a teardown sweep runs, H2C data may be taken at less than full rate
 (see the interface note, West port).
 
-The RTL misses this rate in two cases. A stream of command capsules with
-in-capsule data is taken at about 95% of full rate, because the release spends
-a cycle on each SQE besides its data words. In three-beat segments a PDU
-that starts in a segment's second or third beat can cost a cycle or two, so 128-byte PDUs there are taken at 65% to 88% of full rate, depending
-on the start lane. Larger PDUs dilute both costs.
+The testbench measures full rate for command capsules with in-capsule data of
+160 to 511 bytes, whose start lane moves, and for H2C data PDUs of 128 bytes
+in two-beat segments at start lanes 20, 44 and 60 and in three-beat segments at
+12, 44 and 60, besides the workload's lanes 0 and 12. Other start lanes are not
+measured on the testbench.
 
 Capacity and what the offload engine should do
 ----------------------------------------------

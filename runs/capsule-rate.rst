@@ -90,3 +90,34 @@ The capsule run still fails. The rest of the gap is the beat stage's one item a 
 for the SQE plus one for each data word, against PLEN / 64 west beats) and the capsule port,
 which takes a new SQE only when it is empty, so two-beat capsules back to back give one SQE every
 three cycles (case C1).
+
+Follow-up: the SQE stage
+------------------------
+
+The release now takes a capsule's SQE into an SQE stage of its own, in the cycle in which the
+capsule becomes the release being consumed (commits beb7967 and 3c0f9e8). At full rate that is
+the cycle in which the release before it makes its last beat, so the SQE's words are popped from
+behind that beat's words and a bank can give two words in one cycle. The SQE is rotated to lane 0
+on its way in, and moves into the capsule port when the port is empty or its last beat is taken.
+The capsule's first beat in the beat stage waits until its SQE has left the SQE stage, so the
+data still enters the east port no earlier than the cycle in which the first SQE beat is offered.
+The plan's staging section describes it.
+
+===================================================  =======  =======
+figure                                               9180075  3c0f9e8
+===================================================  =======  =======
+``capsule_beats_per_kcycle``                         957      1000
+west cycles stalled by ``tcp_ready`` in the phase    90       0
+other runs passing                                   11       11
+cells after synthesis                                147,760  155,796
+flow setup WNS at SS after routing and ECO (ps)      +49.1    +46.9
+flow hold WNS at FF after routing and ECO (ps)       +15.4    +14.9
+===================================================  =======  =======
+
+The first version gated the SQE stage's registers with the take, so ``dma_ready`` reached the
+gate's enable and was the worst path at global route (-28.7 ps before repair). The registers now
+load whenever the stage is empty and a capsule is next, and only the stage's valid bit follows
+the take. With the capsule run passing, coverage and mutants could be measured again on 3c0f9e8
+(``signoff run --only coverage,mutants``): 98.5% of lines and 98.0% of branches, 26 of 30
+mutants and 19 of 20 control mutants caught. The SQE stage's drop of a fenced SQE
+(``s_kill``) was among the lines that no run reached.
