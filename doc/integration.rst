@@ -42,8 +42,8 @@ Capacity and what the offload engine should do
 Payload waits in staging until its data digest has passed, and staging holds
 256 pages of four words. An open PDU, one whose first byte has arrived and
 whose last has not, holds its pages until it completes. Complete PDUs hold
-theirs until they are released, and up to 16 of them wait in the tracker, so
-about 16 to 32 pages are taken by complete PDUs at full rate. That leaves about
+theirs until they are released, and up to 12 of them wait in the tracker, so
+about 12 to 24 pages are taken by complete PDUs at full rate. That leaves about
 240 pages for open PDUs, so about 240 connections can each hold an open PDU of
 up to one page (at most 256 bytes of stream words) at once.
 

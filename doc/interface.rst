@@ -324,7 +324,7 @@ Pages are taken as words arrive and returned when the PDU is released or
 dropped. When no page is free, a beat waits while any complete PDU still holds
 a page. When every held page belongs to an open PDU, the open PDU that needs
 a page is dropped (NOSPACE), its pages are freed and its later bytes are
-discarded. The tracker holds ``PENDING_ENTRIES`` (16) complete PDUs. When it is
+discarded. The tracker holds ``PENDING_ENTRIES`` (12) complete PDUs. When it is
 full, the west port waits.
 
 Connection commands

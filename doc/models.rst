@@ -219,7 +219,7 @@ M2, tracker entry held through an epoch wrap
     connection was torn down and enabled four times. The epoch came back to
     the PDU's value, and the release compare let it out after its teardown
     event. Fix: the epoch advance marks every tracker entry of the connection
-    for drop, which is a compare over the 16 entries in flops. In the RTL the
+    for drop, which is a compare over the tracker's entries in flops. In the RTL the
     same mark is also set on the release waiting in the tracker's output
     register and on every slot of staging's release table.
 

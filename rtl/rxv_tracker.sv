@@ -2,7 +2,7 @@
 module rxv_tracker
   import rxv_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 16
+  parameter int PENDING_ENTRIES = 12
 ) (
   input  logic              clk,
   input  logic              rst,

@@ -1,6 +1,6 @@
 // NVMe/TCP host-to-controller receive validator for one 400GbE port.
 module sailor_rxv #(
-  parameter int PENDING_ENTRIES = 16
+  parameter int PENDING_ENTRIES = 12
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
