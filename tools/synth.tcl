@@ -38,7 +38,7 @@ if {[llength $gates]} {
 }
 
 # BUILD
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # THRESHOLD MIX
 set mix {}
