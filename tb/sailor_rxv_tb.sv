@@ -931,6 +931,30 @@ module sailor_rxv_tb;
       bench_fail("STATUS.core_ready never set after reset");
   endtask
 
+  // A core reset alone with the block idle. It returns the cycle in which
+  // rst_n rose, from which the write slots of staging run.
+  task automatic quiet_core_reset(output longint released);
+    drain();
+    @(posedge clk);
+    #(skew_ns);
+    rst_n = 0;
+    hold_checks_off = 1;
+    repeat (4) @(posedge clk);
+    quiet_outputs = 1;
+    for (int i = 0; i < 1024; i++)
+      credit_taken[i] = -1;
+    model.core_reset();
+    repeat (20) @(posedge clk);
+    @(posedge clk);
+    #(skew_ns * 0.5);
+    rst_n = 1;
+    released = cycle;
+    while (cycle < released + CLEAR_CYCLES)
+      @(posedge clk);
+    quiet_outputs = 0;
+    hold_checks_off = 0;
+  endtask
+
   // CONNECTION SET-UP
   task automatic open_conns(int conns[$], int icd_limit, int maxh2c, bit hdgst_en, bit ddgst_en);
     set_config(icd_limit, maxh2c, hdgst_en, ddgst_en);
@@ -3889,6 +3913,7 @@ module sailor_rxv_tb;
     lane_rates(2, '{20, 44, 60}, 4);
     lane_rates(3, '{12, 44, 60}, 13);
     switch_rates();
+    spill_pair_after_reset();
   endtask
 
   // Every PDU here ends inside a word that the next one starts in, so some
@@ -4217,6 +4242,61 @@ module sailor_rxv_tb;
     end
   endtask
 
+  // Both words of one request spill together into the empty write buffer.
+  // After a core reset connection y sends the first two words of a 160-byte
+  // PDU (banks 0 and 1), then x five words of a 288-byte PDU (banks 2, 3, 0,
+  // 1 and 2) whose last one also starts a 200-byte PDU in bank 3, then y its
+  // next word, which ends its PDU in bank 2 and starts another in bank 3.
+  // When x's last word is taken in a write slot, y's request finds both banks
+  // held and both of its words spill. The slots run from the end of the
+  // reset, so the case runs twice, a cycle apart.
+  task automatic spill_pair_after_reset();
+    int released_pdus;
+    released_pdus = 0;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      int x;
+      int y;
+      int ttag;
+      int order[$];
+      int released_before[2];
+      longint released;
+      x = 40 + 2 * attempt;
+      y = x + 1;
+      ttag = 200 + 2 * attempt;
+      quiet_core_reset(released);
+      range_list(order, x, 2);
+      open_mixed(order, 2048, 16'hFFFF, 1, 1);
+      issue_r2t(x, ttag, 16'(ttag), 0, 256 + 168);
+      issue_r2t(y, ttag + 1, 16'(ttag + 1), 0, 128 + 168);
+      wait_r2t_idle();
+      released_before = '{east_pdus[x], east_pdus[y]};
+
+      hold_conn(x);
+      hold_conn(y);
+      append(y, build_h2c(rng, 16'(ttag + 1), 16'(ttag + 1), 0, 128));
+      append(y, build_h2c(rng, 16'(ttag + 1), 16'(ttag + 1), 128, 168, 1, 1, 0, 1));
+      append(x, build_h2c(rng, 16'(ttag), 16'(ttag), 0, 256));
+      append(x, build_h2c(rng, 16'(ttag), 16'(ttag), 256, 168, 1, 1, 0, 1));
+      mux.streams[y].plan.push_back(128);
+      mux.streams[y].plan.push_back(128);
+      mux.streams[x].plan.push_back(320);
+      order = '{y, x};
+      mux.set_active(order);
+      if (cycle >= released + 1500)
+        bench_fail("spill pair set-up took more than 1,500 cycles after the reset");
+      while (cycle < released + 1500 + attempt)
+        @(posedge clk);
+      release_conn(x);
+      release_conn(y);
+      wait_west_idle();
+      drain(2000);
+      released_pdus += east_pdus[x] - released_before[0] + east_pdus[y] - released_before[1];
+    end
+    $display("spill pair after reset: %0d of 8 PDUs released", released_pdus);
+    if (released_pdus != 8)
+      bench_fail($sformatf("%0d of 8 PDUs released where both words of a request spill", released_pdus));
+  endtask
+
   // OVERFLOW
   // Review R2: more connections with open PDUs than pages allow, with the
   // overflow drop and its event. S4: an open PDU needs a page when only open
@@ -4280,6 +4360,7 @@ module sailor_rxv_tb;
     page_probe();
     open_with_header_queued(16, 17);
     page_probe();
+    last_page_bank_choice();
   endtask
 
   // Review I4: the east port is held while connection 17 sends 24 to 26
@@ -4649,6 +4730,68 @@ module sailor_rxv_tb;
       wait_teardown(quad[i]);
       discard_stream(quad[i]);
       release_conn(quad[i]);
+    end
+    drain();
+  endtask
+
+  // After a core reset, open PDUs on connections 48 to 51 start in banks 0 to
+  // 3 and take 253, 253, 253 and 249 words, 255 pages in all, so the last
+  // three words written are in banks 1, 2 and 3. A 240-byte PDU of connection
+  // 52 then starts at lane 0 in a one-beat segment, so it goes to bank 0 or
+  // 1, whichever took fewer of those words. From bank 0 its four words fit the
+  // last free page. From bank 1 its last word would need a second page, and
+  // with every held page in an open PDU it would be dropped NOSPACE.
+  task automatic last_page_bank_choice();
+    int fill[$];
+    int single[$];
+    int words[4];
+    int nospace;
+    bit done;
+    longint released;
+    pdu_rec last;
+    words = '{253, 253, 253, 249};
+    quiet_core_reset(released);
+    range_list(fill, 48, 5);
+    open_mixed(fill, 2048, 16'hFFFF, 1, 1);
+    void'(fill.pop_back());
+    nospace = -model.stat_dropped[RSN_NOSPACE];
+    foreach (fill[i]) begin
+      start_transfer(fill[i], 870 + i, 16600);
+      append_h2c(fill[i], 16600);
+      mux.streams[fill[i]].plan.push_back(words[i] * 64);
+    end
+    mux.set_active(fill);
+    foreach (fill[i]) begin
+      while (mux.streams[fill[i]].plan.size() != 0)
+        @(posedge clk);
+      hold_conn(fill[i]);
+    end
+    while (seg_conn >= 0)
+      @(posedge clk);
+
+    issue_r2t(52, 874, 16'h0874, 0, 208);
+    wait_r2t_idle();
+    range_list(single, 52, 1);
+    mux.set_active(single);
+    append(52, build_h2c(rng, 16'h0874, 874, 0, 208, 1, 1, 0, 1));
+    mux.streams[52].plan.push_back(64);
+    wait_conn_quiet(52);
+    done = 0;
+    for (int k = 0; k < 2000 && !done; k++) begin
+      @(posedge clk);
+      last = find_pdu(52, 874, 0);
+      done = last != null && last.dma_done;
+    end
+    nospace += model.stat_dropped[RSN_NOSPACE];
+    $display("last free page: %0d of 1 PDU released, %0d NOSPACE drops", done, nospace);
+    if (!done || last.evt_seen || nospace != 0)
+      bench_fail("a 240-byte PDU from bank 0 into the last free page was not released");
+
+    foreach (fill[i]) begin
+      teardown(fill[i], 0);
+      wait_teardown(fill[i]);
+      discard_stream(fill[i]);
+      release_conn(fill[i]);
     end
     drain();
   endtask
