@@ -187,6 +187,30 @@ holds run 012.
      - 147,760
      - 22,655.0 (synthesis total less the 22 macros)
      - ``lane-rate.rst``, last section
+   * - capsule follow-up
+     - 3c0f9e8 (the SQE stage)
+     - ``make final`` at 8 threads; the sign-off command's slack, electrical, gatesim, coverage and
+       mutants checks only
+     - +39.2
+     - 0
+     - +14.4 (FF)
+     - none past the adjustments
+     - 0 router; DRC not judged; electrical and netlist runs passed
+     - 155,796
+     - 23,942.3 (synthesis total less the 22 macros)
+     - ``capsule-rate.rst``, last section
+   * - 014
+     - 722723b (the SQE stage, the decision within 8 cycles, 16 tracker entries)
+     - ``make signoff`` from a clean checkout, stopped in the routing check after 84 minutes;
+       size failed at 155,030 cells
+     - +15.6
+     - 0
+     - +14.9 (FF)
+     - none past the adjustments
+     - 0 router; 0 DRC in the 214 windows drawn
+     - 155,743
+     - 23,779.6 (synthesis total less the 22 macros)
+     - ``014-size-ceiling.rst``
 
 Two records measure the block's throughput on the frozen RTL rather than a layout:
 ``capsule-rate.rst`` (command capsules at full rate) and ``lane-rate.rst`` (H2C data at every
