@@ -233,9 +233,10 @@ $(FLOW)/cts.png: $(FLOW)/cts.odb scripts/clock_picture.tcl
 # also fail on its planted fault. Every step runs, and the target fails if any of them did.
 include scripts/signoff.mk
 SIGNOFF_CORES ?= 6
-OWN_CHECKS := clock-report slvt-share utilization four-state-simulation scan-shift-simulation decision-latency
+OWN_CHECKS := clock-report slvt-share utilization four-state-simulation scan-shift-simulation decision-latency \
+  r2t-order
 OWN_FAULTS := clock-report-fails slvt-share-fails utilization-fails four-state-simulation-fails scan-shift-simulation-fails \
-  decision-latency-fails
+  decision-latency-fails r2t-order-fails
 .PHONY: signoff signoff-run own-checks layout-picture
 signoff: $(FLOW)/final.gds
 	@failed=""; \

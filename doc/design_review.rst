@@ -171,7 +171,7 @@ ready paths of R9 meet after routing in run 005.
 Reviews of later changes
 ------------------------
 
-Four changes after RTL freeze were reviewed. The release that serves the
+Five changes after RTL freeze were reviewed. The release that serves the
 east and capsule ports side by side (cases C1 to C5) and the ingress that
 takes a header digest or PLEN in the next word without a cycle of its own
 (cases L1 to L7) were reviewed in the same way, from the requirements and the
@@ -181,7 +181,12 @@ choice (cases I1 to I10), was reviewed from the plan and its RTL. The SQE
 stage of the release output, which takes a capsule's SQE beside the last beat
 of the release before it and refills the capsule port as its last beat leaves
 (cases S7 to S18, numbered on from the plan's second reading), was reviewed
-from the interface note, the plan and its RTL. Where such a case names the
+from the interface note, the plan and its RTL. The admission change of
+commit 7012fdb, in which the credit lane's select drives the macro's pins from
+the header queue, a write-back leaves its queue only in a slot without a read,
+and the queue is searched at S0 for the header, the R2T and the sweep step
+(cases A1 to A9), was reviewed in the same way, from the interface note, the
+plan and its RTL. Where such a case names the
 probe, a module bound into the ingress or the release output counted the
 state on the bench. Where it names a copy of the RTL, a copy with the fault
 put in showed whether the run sees it. Such a copy was run with the RTL's own
@@ -626,3 +631,124 @@ what fails. Neither is kept in the repository.
      - Not exercised at that cycle, because the ports do not show step 1.
        ``teardown`` run, cases ``teardown_of_waiting_sqe`` and
        ``teardown_of_offered_sqe``, for the marks and the flag.
+   * - A1
+     - A header reads its entry in the cycle in which the write-back of the
+       header two operations ahead of it on that entry is pushed, or while the
+       write-back waits in the queue. Without the push in the S0 search, or with
+       the header's search made for the queued head instead of the header that
+       issues, it would compare the entry from before that update.
+     - none found
+     - No change. The search at S0 takes the queue as it will stand at S1,
+       shifted by the push of that cycle, for the address that issues.
+     - ``random``, ``resume``, ``errors`` and most other runs. A copy of the
+       RTL whose search ignores the push failed 8 of the 12 runs before the
+       new cases, and fails the ``backpressure`` run's case
+       ``sweep_interleavings`` too. One that searches for the queued head
+       fails 11 of 12.
+   * - A2
+     - With the override at the pins gone, a read could miss a write-back that
+       leaves the queue in its own slot, since the macro reads before it
+       writes.
+     - none found
+     - No change. A write-back drains only when the operation at S0 does not
+       read, so the read sees every write that left the queue, and the queue
+       at S1 holds every later copy.
+     - Every run. A copy in which a write-back takes the port in a read slot
+       fails all 12 runs.
+   * - A3
+     - Connection 17 is torn down while connection 1 takes R2Ts on its tags.
+       The sweep step on one of them comes two or three cycles after the R2T
+       in the lane, when the R2T's write-back is pushed or queued. A step that
+       missed it would find connection 17's old entry, clear it and push the
+       cleared entry behind the R2T's, which erases the new credit.
+     - none found
+     - No change. The bench did not reach it: a copy of the RTL that searches
+       the queue for the R2T's address on a sweep step passed all 12 runs.
+     - ``backpressure`` run, case ``sweep_interleavings``: the R2Ts run ahead
+       of the sweep on addresses 64 to 191 of macro 1 and the sweep passes
+       them (seen with a probe at addresses 76 to 79), then 128 of 128 PDUs
+       are released on the taken-over tags. The copy above drops one for TAG.
+   * - A4
+     - An R2T and a header on one tag reach S0 one or two cycles apart, in
+       either order, so each takes the entry from the other's forwarding
+       register, and the R2T's overwrite count comes from the header's
+       update.
+     - none found
+     - No change. Every operation that leaves S0 sets the forwarding tag, and
+       the R2T's new entry is in the entry register from S1 on.
+     - ``backpressure`` run, case ``r2t_beside_header``: the R2T is taken two
+       cycles before to two cycles after the header's last byte, 5 of 5
+       headers decided in port order and 5 of 5 PDUs released on the new
+       credit, then ``R2T_OVERWRITES`` is read. A copy whose forwarding tag
+       ignores R2Ts fails the case when it runs first. A copy in which an R2T
+       always reads the macro counts one overwrite too many there, and failed
+       only the ``errors`` run by one count before. A copy whose S2 applies a
+       header's update for any operation passes every run, because the checks
+       of an R2T at S2 would have to match the stale header fields at S1.
+   * - A5
+     - Back-to-back PDUs alternate between tags 256 and 264 of one macro
+       during a sweep, so a sweep step on address 64 or 66 falls between two
+       headers on that entry, takes the first one's update and passes it to
+       the next one through the entry register.
+     - none found
+     - No change.
+     - ``backpressure`` run, case ``sweep_interleavings``: 400 of 400 PDUs
+       released, the teardown event before their last beat. The copy of A1
+       without the push gives a header on tag 264 the entry of tag 256 there,
+       and drops it for CCCID.
+   * - A6
+     - A header is decided after an R2T on its tag taken in the cycle in which
+       the west port takes the header's last byte, against the interface
+       note. The R2T buffer lets an R2T into S0 four cycles after its take,
+       and ahead of a waiting header from the fifth, which holds only for a
+       header that reaches S0 five cycles after its last byte. The lane-60
+       header of A7 reaches S0 in the sixth cycle, and during a sweep headers
+       wait at S0, so R2Ts taken in the same cycle or one cycle later pass
+       them. It is older than the change.
+     - medium
+     - Needs an RTL change, not made. The R2T must wait until the parse has
+       passed the west beat taken in its cycle and every header from that
+       beat or earlier has left S0, for example by stamping header records
+       and R2Ts with the cycle of their take and ordering them by the stamp
+       at S0.
+     - ``make r2t-order`` (``+test=r2t_order``, outside the bench's list,
+       and in ``signoff/pending``): in the read-slot phase 1 of 1 header is
+       decided in port order, in the write-slot phase 0 of 1, and beside a
+       sweep 4 of 12, where the R2Ts taken two cycles late keep the order.
+       ``make r2t-order-fails`` lets R2Ts into S0 a cycle earlier, and the
+       read-slot case then fails.
+   * - A7
+     - The lane-60 header whose rest comes in the next segment at once takes
+       9 cycles when its first part is taken in a write slot of the
+       connection-state macros (L2). The decision latency check measured only
+       the other phase.
+     - high
+     - None in this change (L2).
+     - ``make decision-latency``, whose stimulus now sends that case in both
+       slot phases, with and without a header digest: 8 cycles in the
+       read-slot phase and 9 in the write-slot phase, 8 in the five other
+       cases (``decision_latency_cycles`` 9, in ``signoff/pending``).
+       ``make decision-latency-fails`` catches the late decision in all 9
+       cases.
+   * - A8
+     - A core reset in mid-traffic with write-backs queued, operations at S1
+       and S2, and a forwarding tag set.
+     - none found
+     - No change. The reset clears the queue count, both stages and the
+       forwarding tag. A drain in the first reset cycle writes a queued entry,
+       and the walk's blank entries follow it through the same queue.
+     - ``core_reset`` run. A lane fault that keeps state through the reset is
+       hidden by the walk, which writes every entry after it.
+   * - A9
+     - Timing. The credit macros' pins are now driven through the lane's
+       select from the ingress header queue, across the middle band, and S1
+       holds the format checks besides the compare with the read data. The
+       fix of R10 launches SRAM inputs from flip-flops in the macro channels,
+       which no longer holds for these four macros, so their hold at FF is
+       unbudgeted.
+     - medium
+     - None yet. The placed paths to the pins meet with +46 to +71 ps, and
+       admission has 3 to 15 endpoints below 0 ps over four placement seeds
+       (``runs/decision-latency.rst``).
+     - Not run: routing, sign-off timing at SS and FF, and equivalence on the
+       change.

@@ -74,15 +74,18 @@ PS     the segment's state is selected (live parse state, write-back
        register, history of landed writes, or the read word) and the beat is
        parsed. A header goes to S0, a PDU end takes a tracker entry.
 S0     credit operation selected: a header, else the walk, else the older of
-       a sweep step and an R2T
-S1     credit macro read
-S2     read data registered
-S3     coherent view (forwarding register, write-back queue, history of
-       written entries, read data), compare, update, decision
+       a sweep step and an R2T. It reads the credit macro in the same cycle,
+       unless the operation before it was on the same entry.
+S1     the entry found: the forwarding register for the same entry, else the
+       read merged with the write-back queue as it stands, compared
+S2     update, decision, write-back pushed
 =====  =================================================================
 
-S4 only registers the decision, so the order of decisions is checked at S3.
-Both ports give reads priority, and write-backs use free cycles. The tracker
+S3 only registers the decision, so the order of decisions is checked at S2.
+Both ports give reads priority, and write-backs use free cycles. A credit
+write-back therefore never lands between a read and its lookup, and the
+queue at S1 holds every copy newer than the read, including the one pushed in
+the cycle of the read. The tracker
 releases in order, two beats per PDU, with ``dma_ready`` free in every cycle.
 
 The full product of both tables did not fit the time limit, so the model runs
@@ -102,7 +105,8 @@ The checks are:
 * Ownership. The newest copy of every credit entry and every
   connection-state word (live registers, write-back queue, memory) equals the
   reference, which applies every update once, in order.
-* Data. The compare at S3 and the state selected at PS equal the reference.
+* Data. The entry found at S1 and the state selected at PS equal the
+  reference.
 * Order. Decisions come out in header order.
 * Pages. Free pages, tracker entries and open PDUs add up to the four pages.
 * Fencing. No PDU is admitted against a credit of another epoch, and no beat
@@ -111,26 +115,32 @@ The checks are:
   issued credit.
 * Bounded waits. An R2T or a sweep step waits at most 12 cycles for S0, and a
   configuration access at most 11 cycles for the connection-state port. Both
-  bounds are the smallest that pass. A sweep step never waited more than 11.
+  bounds are the smallest that pass.
 
-Thirteen covers must each be reached in their run, among them a header that
-takes its entry from the history, a sweep that keeps a credit of another
-connection, a teardown op that ends an open PDU, a release cut by the epoch
-advance, and a segment that takes its state from the history.
+Sixteen covers must each be reached in their run, among them a header that
+takes the entry pushed in the cycle of its read, a header on the tag of the R2T
+in the cycle before it, a sweep step that takes its entry from the write-back
+queue, a sweep that keeps a credit of another connection, a teardown op that
+ends an open PDU, a release cut by the epoch advance, and a segment that takes
+its state from the history.
 
 Results
 -------
 
-Runs with four threads. The times moved by about 10% between runs with the
-load on the machine.
+Runs with four threads, on the credit lane of commit 7012fdb. The times moved
+by about 10% between runs with the load on the machine.
 
 ================  ==========  ===========  ========
 run               states      rules fired  time (s)
 ================  ==========  ===========  ========
-credit model       1,011,146   10,840,108        44
-pipeline, credit   6,730,263   23,096,593        90
-pipeline, state    7,531,275   50,858,381       178
+credit model       1,011,146   10,840,108        34
+pipeline, credit   2,449,413    6,951,437        19
+pipeline, state    6,266,966   42,754,671        99
 ================  ==========  ===========  ========
+
+The pipeline runs had 6,730,263 and 7,531,275 states on the earlier lane, a
+stage longer, with the read at S1 and the compare and update at S3 behind a
+history of written entries.
 
 ================================  ==========================================
 broken variant                    result
@@ -138,8 +148,10 @@ broken variant                    result
 sweep read and clear split        an R2T of connection 1 written between
                                   the read and the clear of its tag is
                                   erased
-credit history removed            stale entry compared at the first header
-                                  after the reset walk
+lookup without the push of the     walk steps on tags 0 and 1, then a header
+read's cycle                      on tag 0 reads as the walk's write-back of
+                                  tag 0 is pushed, and compares the stale
+                                  entry from before the reset
 connection-state history removed  stale state selected (P3 below)
 ================================  ==========================================
 
@@ -162,14 +174,12 @@ Where the plan was silent we chose as follows.
   1 or 2. The message model checks the compare itself, and the pipeline model
   only needs to tell versions of an entry apart.
 * The credit write-back queue has four entries. The plan gives no depth.
-* The history of written credit entries is a shift register of the writes of
-  the last three cycles. A history that shifts only on writes holds the same
-  entries or older ones, so it is no less safe. In this timing only the write
-  of the cycle before the compare is ever needed, and the model drops older
-  entries to save states. The other two entries are margin, for example for a
-  register in front of the macro.
-* The forwarding register holds the entry produced at S3 in the previous
-  cycle. Older products are in the write-back queue.
+* The forwarding register is the lane's entry register. It holds the entry as
+  the last operation at S2 left it, also when that operation changed nothing,
+  and an operation takes it when the operation that left S0 before it was on
+  the same entry. A walk step always reads nothing.
+* An R2T reads its entry as the lane does for the overwrite count, so its read
+  takes a slot from the write-backs, and the entry it finds is checked too.
 * The teardown advances the epoch when the request reaches the core. Its op
   enters the west stream at the next segment boundary, or holds the port after
   8 cycles. In the pipeline model connection 0 is torn down once and not
@@ -188,6 +198,11 @@ What the models leave out
 * the patching of in-flight copies by a configuration write, which is modelled
   only as a user of the connection-state port
 * the reserved sweep slots of the plan, and sweeps longer than two tags
+* the lane's own room rule: S0 stalls when the queued write-backs and the
+  operations at S1 and S2 fill the four places, where the lane lets an
+  operation without a read take the last place and keeps one for the sweep
+* the order of an R2T against headers at the ports, since headers enter S0 in
+  the cycle in which they complete (design review A2)
 * core reset in mid-traffic (only the walk after reset is modelled), APB reset
   and the clock crossing
 * the 2,000-cycle teardown target
@@ -228,7 +243,8 @@ P1, credit write-back overflow
     The sweep steps read the macro in every S1 slot, no write-back drained,
     and the queue filled while operations already past S0 still had entries
     to add. A stall of S0 at a full queue comes too late. Fix: S0 stalls when
-    the queued entries plus the operations in S1 to S3 reach the depth.
+    the queued entries plus the operations past S0 reach the depth. (The
+    model then had stages S1 to S3 behind S0, and now has S1 and S2.)
     Whether four entries keep full rate is for the workload run to show.
 
 P2, connection-state write-back overflow
@@ -276,8 +292,9 @@ The four cases of the second reading of the plan that touch these tables hold
 in the models as fixed above.
 
 * S1, tags A, B, A on back-to-back two-beat PDUs: the third PDU finds A's
-  update in the forwarding register, the write-back queue or the history.
-  With the history removed, the compare sees a stale entry.
+  update in the forwarding register or the write-back queue, where it may
+  have been pushed in the cycle of the third PDU's read. A lookup that misses
+  that push compares a stale entry.
 * S2, teardown during a segment of the same connection: the teardown op
   passes the connection-state pipeline in order with the segments, takes the
   newest state by the same bypass, and ends the open PDU. Its tracker entry
@@ -285,8 +302,8 @@ in the models as fixed above.
 * S3, release under way at the epoch advance: the release is cut at the next
   beat, and the event waits for the cut. No beat of the old epoch writes host
   memory after the event.
-* S6, sweep against an R2T of another connection: the sweep step reads and
-  clears at S3 as one operation. In the credit model, splitting the read from
+* S6, sweep against an R2T of another connection: the sweep step finds its
+  entry at S1 and clears it at S2, in order with the R2T, as one operation. In the credit model, splitting the read from
   the clear erases the new credit.
 
 Testbench cases
@@ -416,11 +433,6 @@ Open points for the specification
   even slots. We modelled reads with priority and write-backs in free slots,
   as decided before. P3 and P4 should be checked again against the slot
   scheme once it is final.
-* The plan reads the credit macro at S0, compares at S1 and updates at S2,
-  with the entry taken from the write-back queue. We modelled a pipeline a
-  stage longer, with the read at S1 and the compare and the update both at S3
-  with a history. The result that one cycle of history is enough holds for our
-  timing only.
 * The plan lets a waiting request hold the west port for one cycle. P4 shows
   that this is not enough with a single write-back register.
 * The plan gives sweep steps reserved slots ahead of R2Ts. P5 applies to any

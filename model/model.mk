@@ -6,7 +6,7 @@ MODEL_OUT := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_LIMIT := 300
 MODEL_RUNS := credit pipeline_credit pipeline_state
-MODEL_BROKEN := credit_split_sweep pipeline_no_history pipeline_no_state_history
+MODEL_BROKEN := credit_split_sweep pipeline_lookup_without_push pipeline_no_state_history
 
 .PHONY: model model-broken
 
@@ -34,8 +34,8 @@ $(MODEL_OUT)/credit_split_sweep.m: model/credit.m
 	mkdir -p $(MODEL_OUT)
 	sed 's/^  ATOMIC_SWEEP: .*/  ATOMIC_SWEEP: false;/' $< > $@
 
-$(MODEL_OUT)/pipeline_no_history.m: $(MODEL_OUT)/pipeline_credit.m
-	sed 's/^  HISTORY_DEPTH: .*/  HISTORY_DEPTH: 0;/' $< > $@
+$(MODEL_OUT)/pipeline_lookup_without_push.m: $(MODEL_OUT)/pipeline_credit.m
+	sed 's/^  LOOKUP_PUSH: .*/  LOOKUP_PUSH: false;/' $< > $@
 
 $(MODEL_OUT)/pipeline_no_state_history.m: $(MODEL_OUT)/pipeline_state.m
 	sed 's/^  STATE_HISTORY_DEPTH: .*/  STATE_HISTORY_DEPTH: 0;/' $< > $@

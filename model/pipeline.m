@@ -10,10 +10,10 @@ const
   EPOCHS: 2;                -- one teardown, so old and current
   CREDIT_LENGTH: 2;
   WRITE_DEPTH: 4;           -- credit write-back queue
-  HISTORY_DEPTH: 3;         -- cycles of credit writes kept
+  LOOKUP_PUSH: true;        -- S1 sees the write-back pushed in its read cycle
   STATE_WRITE_DEPTH: 1;     -- connection-state write-back register
   STATE_HISTORY_DEPTH: 2;   -- connection-state writes kept
-  MAX_HISTORY: 3;
+  MAX_HISTORY: 2;
   TRACKER_ENTRIES: 2;
   PAGES: 4;
   PDU_BEATS: 2;
@@ -73,7 +73,9 @@ type
     conn: Connection;
     epoch: Epoch;
     seq: Sequence;
-    data: Credit;           -- credit read, from S2 on
+    same: boolean;          -- on the entry of the operation before it, so no read
+    pushed: boolean;        -- a write-back was pushed in the cycle of its read
+    data: Credit;           -- read at S0, the entry as found from S1 on
   end;
 
   CreditCopy: record
@@ -110,11 +112,13 @@ type
 
   WestKind: enum { Idle, First, Middle, Last };
 
-  Source: enum { Nowhere, FromForward, FromQueue, FromHistory, FromRead, FromLive };
+  Source: enum { Nowhere, FromForward, FromQueue, FromPush, FromHistory, FromRead, FromLive };
 
   -- what happened in one cycle, for the cover checks
   Seen: record
     creditSource: Source;
+    sweepSource: Source;
+    afterIssue: boolean;
     admitted: boolean;
     oldHeader: boolean;
     sweepCleared: boolean;
@@ -150,10 +154,10 @@ var
   -- CREDIT TABLE
   s1: Op;
   s2: Op;
-  s3: Op;
-  forward: CreditCopy;      -- product of the last cycle
+  lastValid: boolean;
+  lastTag: Tag;             -- entry of the last operation to leave S0
+  forward: CreditCopy;      -- entry register: the entry as the last operation at S2 left it
   writeQueue: array[0..WRITE_DEPTH-1] of CreditCopy;
-  history: array[0..MAX_HISTORY-1] of CreditCopy;   -- write of each of the last cycles
   creditMemory: array[Tag] of Credit;
   walkNext: TagCount;
   issue: Request;
@@ -234,18 +238,18 @@ begin
   return w + 1;
 end;
 
+-- An R2T reads too, for the overwrite count. A walk step writes a blank entry.
 function Reads(k: OpKind): boolean;
 begin
-  return k = Admit | k = Sweep;
+  return k = Admit | k = Sweep | k = Issue;
 end;
 
-function InFlight(): 0..3;
-var n: 0..3;
+function InFlight(): 0..2;
+var n: 0..2;
 begin
   n := 0;
   if s1.kind != NoOp then n := n + 1; end;
   if s2.kind != NoOp then n := n + 1; end;
-  if s3.kind != NoOp then n := n + 1; end;
   return n;
 end;
 
@@ -329,18 +333,6 @@ begin
   ClearCreditCopy(writeQueue[WRITE_DEPTH-1]);
 end;
 
-procedure RecordWrite(e: CreditCopy);
-begin
-  for i := MAX_HISTORY-1 to 1 by -1 do
-    if i < HISTORY_DEPTH then
-      history[i] := history[i-1];
-    end;
-  end;
-  if HISTORY_DEPTH > 0 then
-    history[0] := e;
-  end;
-end;
-
 -- COHERENT VIEWS
 
 -- live parse state, write-back queue newest first, history newest first,
@@ -363,36 +355,53 @@ begin
   return read;
 end;
 
-function CreditView(t: Tag; read: Credit): Credit;
+-- The queue is searched newest first. The newest entry is left out when it
+-- was pushed in the read's cycle and the lookup misses that push.
+function Newest(i: 0..WRITE_DEPTH-1): boolean;
 begin
-  if forward.valid & forward.tag = t then
-    return forward.entry;
+  if !writeQueue[i].valid then
+    return false;
   end;
+  if i = WRITE_DEPTH-1 then
+    return true;
+  end;
+  return !writeQueue[i+1].valid;
+end;
+
+function Searched(i: 0..WRITE_DEPTH-1; o: Op): boolean;
+begin
+  if !writeQueue[i].valid then
+    return false;
+  end;
+  return LOOKUP_PUSH | !o.pushed | !Newest(i);
+end;
+
+function CreditView(o: Op): Credit;
+begin
   for i := WRITE_DEPTH-1 to 0 by -1 do
-    if writeQueue[i].valid & writeQueue[i].tag = t then
+    if Searched(i, o) & writeQueue[i].tag = o.tag then
       return writeQueue[i].entry;
     end;
   end;
-  for i := 0 to MAX_HISTORY-1 do
-    if history[i].valid & history[i].tag = t then
-      return history[i].entry;
-    end;
-  end;
-  return read;
+  return o.data;
 end;
 
-function CreditSource(t: Tag): Source;
+function CreditSource(o: Op): Source;
+var newest: 0..WRITE_DEPTH;
 begin
-  if forward.valid & forward.tag = t then
-    return FromForward;
+  newest := WRITE_DEPTH;
+  for i := 0 to WRITE_DEPTH-1 do
+    if Searched(i, o) & writeQueue[i].tag = o.tag then
+      newest := i;
+    end;
   end;
-  if exists i: 0..WRITE_DEPTH-1 do writeQueue[i].valid & writeQueue[i].tag = t end then
-    return FromQueue;
+  if newest = WRITE_DEPTH then
+    return FromRead;
   end;
-  if exists i: 0..MAX_HISTORY-1 do history[i].valid & history[i].tag = t end then
-    return FromHistory;
+  if o.pushed & Newest(newest) then
+    return FromPush;
   end;
-  return FromRead;
+  return FromQueue;
 end;
 
 function StateSource(c: Connection): Source;
@@ -447,13 +456,13 @@ function TagFree(t: Tag): boolean;
 begin
   return (!refCredit[t].valid | refCredit[t].epoch != epoch[refCredit[t].conn])
        & !(s1.kind = Issue & s1.tag = t)
-       & !(s2.kind = Issue & s2.tag = t)
-       & !(s3.kind = Issue & s3.tag = t);
+       & !(s2.kind = Issue & s2.tag = t);
 end;
 
 -- CREDIT PIPELINE
 
--- S3 result, S1 read or a write-back on the port, then S0 selection
+-- S2 update, S1 lookup, S0 selection with the read or a write-back on the
+-- port, then the push of the S2 result
 procedure CreditCycle(blocked: boolean; var taken: boolean; var seen: Seen);
 var
   view: Credit;
@@ -463,81 +472,100 @@ var
   head: CreditCopy;
   selected: Op;
 begin
-  -- S3 compare and update
+  -- S2 update and decision, from the entry that S1 found. S3 only registers
+  -- the decision, so the order is checked here.
   produced := false;
   undefine product;
-  switch s3.kind
-  case Admit:
-    -- S4 only registers the decision, so the order is checked here
-    assert s3.seq = nextDecision "decision out of header order";
-    nextDecision := Wrap(nextDecision);
-    view := CreditView(s3.tag, s3.data);
-    assert view = refCredit[s3.tag] "admission compared a stale credit entry";
-    seen.creditSource := CreditSource(s3.tag);
-    seen.oldHeader := s3.epoch != epoch[s3.conn];
-    pass := view.valid
-          & view.conn = s3.conn
-          & view.epoch = epoch[s3.conn]
-          & view.remaining > 0;
-    if pass then
-      assert view.epoch = s3.epoch "PDU admitted against a credit of another epoch";
-      seen.admitted := true;
-      product := view;
-      product.remaining := view.remaining - 1;
-      if product.remaining = 0 then
-        ClearCredit(product);
-        issued[s3.tag] := false;
+  if s2.kind != NoOp then
+    view := s2.data;
+    switch s2.kind
+    case Admit:
+      assert s2.seq = nextDecision "decision out of header order";
+      nextDecision := Wrap(nextDecision);
+      seen.oldHeader := s2.epoch != epoch[s2.conn];
+      pass := view.valid
+            & view.conn = s2.conn
+            & view.epoch = epoch[s2.conn]
+            & view.remaining > 0;
+      if pass then
+        assert view.epoch = s2.epoch "PDU admitted against a credit of another epoch";
+        seen.admitted := true;
+        product := view;
+        product.remaining := view.remaining - 1;
+        if product.remaining = 0 then
+          ClearCredit(product);
+          issued[s2.tag] := false;
+        end;
+        produced := true;
       end;
+    case Issue:
+      product.valid := true;
+      product.conn := s2.conn;
+      product.epoch := s2.epoch;
+      product.remaining := CREDIT_LENGTH;
+      issued[s2.tag] := true;
       produced := true;
-    end;
-  case Issue:
-    product.valid := true;
-    product.conn := s3.conn;
-    product.epoch := s3.epoch;
-    product.remaining := CREDIT_LENGTH;
-    issued[s3.tag] := true;
-    produced := true;
-  case Sweep:
-    view := CreditView(s3.tag, s3.data);
-    assert view = refCredit[s3.tag] "sweep compared a stale credit entry";
-    if view.valid & view.conn = s3.conn & view.epoch != epoch[s3.conn] then
+    case Sweep:
+      if view.valid & view.conn = s2.conn & view.epoch != epoch[s2.conn] then
+        ClearCredit(product);
+        issued[s2.tag] := false;
+        produced := true;
+        seen.sweepCleared := true;
+      elsif view.valid then
+        seen.sweepKept := true;
+      end;
+    case Walk:
+      assert !issued[s2.tag] "walk erased an issued credit";
       ClearCredit(product);
-      issued[s3.tag] := false;
       produced := true;
-      seen.sweepCleared := true;
-    elsif view.valid then
-      seen.sweepKept := true;
+    else
     end;
-  case Walk:
-    assert !issued[s3.tag] "walk erased an issued credit";
-    ClearCredit(product);
-    produced := true;
-  else
-  end;
-  if produced then
-    refCredit[s3.tag] := product;
-  end;
-
-  -- port: a read at S1 goes first
-  ClearCreditCopy(head);
-  if Reads(s1.kind) then
-    s1.data := creditMemory[s1.tag];
-  elsif WriteQueueCount() > 0 then
-    PopWrite(head);
-    creditMemory[head.tag] := head.entry;
-  end;
-  RecordWrite(head);
-
-  ClearCreditCopy(forward);
-  if produced then
-    PushWrite(s3.tag, product);
     forward.valid := true;
-    forward.tag := s3.tag;
-    forward.entry := product;
+    forward.tag := s2.tag;
+    if produced then
+      refCredit[s2.tag] := product;
+      forward.entry := product;
+    else
+      forward.entry := view;
+    end;
   end;
 
-  s3 := s2;
-  s2 := s1;
+  -- S1: the entry register when the operation ahead was on the same entry,
+  -- else the read merged with the write-back queue as it stands
+  if s1.kind = Admit | s1.kind = Sweep | s1.kind = Issue then
+    if s1.same then
+      assert forward.valid & forward.tag = s1.tag "forwarding register holds another entry";
+      view := forward.entry;
+      if s1.kind = Admit then
+        seen.creditSource := FromForward;
+        seen.afterIssue := s2.kind = Issue;
+      end;
+      if s1.kind = Sweep then
+        seen.sweepSource := FromForward;
+      end;
+    else
+      view := CreditView(s1);
+      if s1.kind = Admit then
+        seen.creditSource := CreditSource(s1);
+      end;
+      if s1.kind = Sweep then
+        seen.sweepSource := CreditSource(s1);
+      end;
+    end;
+    switch s1.kind
+    case Admit:
+      assert view = refCredit[s1.tag] "admission compared a stale credit entry";
+    case Sweep:
+      assert view = refCredit[s1.tag] "sweep compared a stale credit entry";
+    else
+      assert view = refCredit[s1.tag] "R2T found a stale credit entry";
+    end;
+    s1.data := view;
+  end;
+  if s1.kind != NoOp then
+    undefine s1.same;
+    undefine s1.pushed;
+  end;
 
   -- S0: header first, then the walk, then the older of a sweep step and an
   -- R2T. A fixed order would hold R2T issue off for a whole sweep.
@@ -571,6 +599,32 @@ begin
       ClearRequest(issue);
     end;
   end;
+
+  -- port: the selected operation reads the macro at once, and a write-back
+  -- leaves the queue only in a cycle without a read
+  if selected.kind != NoOp then
+    selected.same := selected.kind != Walk & lastValid & lastTag = selected.tag;
+    lastValid := true;
+    lastTag := selected.tag;
+  end;
+  if Reads(selected.kind) & !selected.same then
+    selected.data := creditMemory[selected.tag];
+    selected.pushed := produced;
+  else
+    if WriteQueueCount() > 0 then
+      PopWrite(head);
+      creditMemory[head.tag] := head.entry;
+    end;
+    if selected.kind != NoOp then
+      undefine selected.data;
+      selected.pushed := false;
+    end;
+  end;
+  if produced then
+    PushWrite(s2.tag, product);
+  end;
+
+  s2 := s1;
   s1 := selected;
 end;
 
@@ -804,6 +858,8 @@ var
   seen: Seen;
 begin
   seen.creditSource := Nowhere;
+  seen.sweepSource := Nowhere;
+  seen.afterIssue := false;
   seen.stateSource := Nowhere;
   seen.stalled := false;
   seen.admitted := false;
@@ -815,7 +871,7 @@ begin
   seen.trackerFull := false;
   seen.configServed := false;
 
-  -- S0 counts the ops in S1 to S3 as well as the queued entries, because
+  -- S0 counts the ops in S1 and S2 as well as the queued entries, because
   -- each of them can still add an entry while reads hold the port.
   blocked := WriteQueueCount() + InFlight() >= WRITE_DEPTH | busy;
   -- A request that has waited out the limit holds the west port until it is
@@ -836,17 +892,6 @@ begin
     ParseCycle(west, newConn, newTag, blocked, hold, seen);
   end;
 
-  -- A history entry only matters to a read issued before it was written. The
-  -- op now in S2 read this cycle, when nothing was written, and the op in S3
-  -- read last cycle, so only this cycle's write can still be needed. Older
-  -- entries are dropped to keep the state small.
-  for i: 1..MAX_HISTORY-1 do
-    ClearCreditCopy(history[i]);
-  end;
-  if !Reads(s3.kind) then
-    ClearCreditCopy(history[0]);
-  end;
-
   -- teardown event
   if teardown.phase = Active then
     if teardown.next < TAGS & !taken then
@@ -858,7 +903,7 @@ begin
     end;
     if teardown.next = TAGS
        & teardown.op = Ended
-       & s1.kind != Sweep & s2.kind != Sweep & s3.kind != Sweep
+       & s1.kind != Sweep & s2.kind != Sweep
        & !OldReleaseActive(teardown.conn) then
       fenced := true;
       teardown.phase := Done;
@@ -874,8 +919,14 @@ begin
     !CREDIT_ONLY | seen.creditSource = FromForward & seen.admitted;
   cover "header takes the entry from the write-back queue"
     !CREDIT_ONLY | seen.creditSource = FromQueue & seen.admitted;
-  cover "header takes the entry from the history"
-    !CREDIT_ONLY | seen.creditSource = FromHistory;
+  cover "header takes the entry pushed in the cycle of its read"
+    !CREDIT_ONLY | seen.creditSource = FromPush;
+  cover "header on the tag of the R2T in the cycle before it"
+    !CREDIT_ONLY | seen.afterIssue;
+  cover "sweep step takes the entry from the write-back queue or its push"
+    !CREDIT_ONLY | seen.sweepSource = FromQueue | seen.sweepSource = FromPush;
+  cover "sweep step takes the entry from the forwarding register"
+    !CREDIT_ONLY | seen.sweepSource = FromForward;
   cover "header of the old epoch decided after the advance"
     !CREDIT_ONLY | seen.oldHeader;
   cover "sweep clears an old credit"
@@ -950,12 +1001,12 @@ ruleset first: 0..8; second: 0..8 do
     end;
     for i: 0..MAX_HISTORY-1 do
       ClearStateCopy(stateHistory[i]);
-      ClearCreditCopy(history[i]);
     end;
 
     ClearOp(s1);
     ClearOp(s2);
-    ClearOp(s3);
+    lastValid := false;
+    undefine lastTag;
     ClearCreditCopy(forward);
     for i: 0..WRITE_DEPTH-1 do
       ClearCreditCopy(writeQueue[i]);

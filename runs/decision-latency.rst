@@ -82,11 +82,34 @@ with its uncontended latency at 3 cycles. A copy of the RTL that searches the wr
 without the push of that cycle fails the unit test and the random, resume and errors runs; one
 that takes the PLEN from the next segment of another connection fails the banks run.
 
+Both slot phases
+----------------
+
+The review of the change (design review A1 to A9) added the other slot phase to the check. The
+lane-60 cases with the rest at once now wait for a cycle of a given parity before they start, so
+that the first part is taken in a read slot or in a write slot of the connection-state macros,
+with and without a header digest. The other cases do not depend on the phase: sent in both, they
+took 8 cycles each.
+
+==========================================================================  ========
+case                                                                        cycles
+==========================================================================  ========
+lane 0                                                                      8
+lane 40, header digest in the next word                                     8
+lane 40, no header digest                                                   8
+lane 60, rest in the next segment at once, first part in a read slot        8
+the same without a header digest                                            8
+lane 60, rest 20 cycles later                                               8
+lane 60, rest in the next segment at once, first part in a write slot       9
+the same without a header digest                                            9
+capsule, header digest in the next word                                     8
+==========================================================================  ========
+
+``make decision-latency`` therefore fails with ``decision_latency_cycles 9``, and the miss
+stands in ``signoff/pending``. ``make decision-latency-fails`` catches the late decision in all
+9 cases.
+
 Not checked
 -----------
 
-- The other slot phase of the connection-state macros: a copy of the bench that sends the
-  lane-60 case with the rest at once a cycle later measures 9 cycles, because the second
-  segment's read waits for the next read slot (design review L2).
 - Routing, the sign-off timing and equivalence were not run on the change.
-- The pipeline model still has the longer lane, and was not run again.

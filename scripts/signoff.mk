@@ -18,7 +18,7 @@ CHECK_TIMEOUT := 600
 
 .PHONY: slvt-share slvt-share-fails utilization utilization-fails four-state-simulation \
   four-state-simulation-fails scan-shift-simulation scan-shift-simulation-fails decision-latency \
-  decision-latency-fails
+  decision-latency-fails r2t-order r2t-order-fails
 
 # SLVT SHARE
 slvt-share: $(FINAL_NETLIST)
@@ -154,3 +154,31 @@ decision-latency-fails: $(DECISION_PROBE) $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_
 	      { echo "The decision latency check missed the late decision: $$label"; exit 1; }; \
 	  done < $(CHECKS)/decision_latency_clean.txt; \
 	  echo "The decision latency check caught the late decision in all $$cases cases, with the limit at $$best cycles."
+
+# R2T ORDER
+# The bench's r2t_order run, which the sign-off bench leaves out because it fails on the RTL: a
+# header that waits at S0 is decided after an R2T taken with or after its last byte.
+# $(call r2t_order_run,OUTPUT_STEM,DESIGN_SOURCES)
+define r2t_order_run
+rm -rf $(1) && mkdir -p $(1) && \
+  $(call rtl_probe_simulation,$(1),$(BENCH_TOP),$(RTL_CELL_MODELS),$(2) $(SRAM_MODEL) $(BENCH_FILES),+test=r2t_order +period_ns=$(CORE_PERIOD_NS),$(CHECK_TIMEOUT)); \
+  status=$$?; grep -E "^(R2T |BENCH )" $(1)/sim.log > $(1).txt; cat $(1).txt; \
+  grep -qx "BENCH PASS" $(1).txt
+endef
+
+r2t-order: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
+	@mkdir -p $(CHECKS)
+	@$(call r2t_order_run,$(CHECKS)/r2t_order,$(DESIGN_FILES))
+
+# A copy of the admission unit lets an R2T into S0 a cycle earlier, so that it passes a header
+# taken in the same cycle even without a wait. The case in the read-slot phase must then fail.
+R2T_ORDER_FAULTS := tests/cases/r2t_order_faults.sed
+r2t-order-fails: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL) $(R2T_ORDER_FAULTS)
+	@mkdir -p $(CHECKS)
+	@sed -f $(R2T_ORDER_FAULTS) rtl/rxv_admit.sv > $(CHECKS)/rxv_admit_faulty.sv; \
+	  ! cmp -s rtl/rxv_admit.sv $(CHECKS)/rxv_admit_faulty.sv || { echo "The fault edit changed nothing."; exit 1; }
+	@$(call r2t_order_run,$(CHECKS)/r2t_order_faults,$(filter-out rtl/rxv_admit.sv,$(DESIGN_FILES)) \
+	  $(CHECKS)/rxv_admit_faulty.sv) > /dev/null; \
+	  grep -q "^R2T in the cycle of the header.s last byte, .*read slot: 0 of 1 " $(CHECKS)/r2t_order_faults.txt || \
+	  { cat $(CHECKS)/r2t_order_faults.txt; echo "The R2T order check missed the early R2T."; exit 1; }; \
+	  echo "The R2T order check caught the early R2T in the read-slot phase."

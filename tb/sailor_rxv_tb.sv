@@ -3028,6 +3028,284 @@ module sailor_rxv_tb;
     dma_mode = READY_ALWAYS;
     cap_mode = READY_ALWAYS;
     evt_mode = READY_ALWAYS;
+    drain();
+    r2t_beside_header();
+    sweep_interleavings();
+  endtask
+
+  // CREDIT LANE INTERLEAVINGS
+  // Connection 0 sends one 128-byte H2C data PDU from lane 0 on a tag that holds its credit, and
+  // an R2T with a new CCCID on the same tag is taken from two cycles before to two cycles after
+  // the cycle in which the west port takes the header. In the credit lane the R2T then passes S0
+  // one or two cycles before the header or after it, so each takes the entry from the other's
+  // forwarding register. An R2T taken before the header's last byte refuses the PDU for CCCID,
+  // and one taken in the same cycle or later leaves it admitted. A second PDU then uses the new
+  // credit.
+  task automatic r2t_beside_header();
+    int single[$];
+    int in_order;
+    int on_new_credit;
+    in_order = 0;
+    on_new_credit = 0;
+    range_list(single, 0, 1);
+    mux.set_active(single);
+    align_conn(0, 0);
+    mux.streams[0].plan.push_back(int'(mux.streams[0].pending()));
+    wait_west_idle();
+    drain();
+    for (int offset = -2; offset <= 2; offset++) begin
+      int ttag;
+      int step;
+      bit [15:0] old_cid;
+      bit [15:0] new_cid;
+      octets_t pdu;
+      pdu_rec first;
+      pdu_rec second;
+      step = offset + 2;
+      ttag = 320 + 4 * step;
+      old_cid = 16'h3100 + 16'(step);
+      new_cid = 16'h3200 + 16'(step);
+
+      // old credit, used up by the PDU at odd steps
+      issue_r2t(0, ttag, old_cid, 0, step % 2 == 0 ? 192 : 96);
+      wait_r2t_idle();
+      repeat (10) @(posedge clk);
+
+      // the PDU and the R2T, offset cycles apart at the ports
+      pdu = build_h2c(rng, old_cid, 16'(ttag), 0, 96, conn_hd[0], conn_dd[0]);
+      if (offset < 0) begin
+        issue_r2t(0, ttag, new_cid, 0, 96);
+        repeat (-offset) @(posedge clk);
+      end
+      append(0, pdu);
+      mux.streams[0].plan.push_back(pdu.size());
+      if (offset >= 0) begin
+        repeat (offset) @(posedge clk);
+        issue_r2t(0, ttag, new_cid, 0, 96);
+      end
+      wait_r2t_idle();
+      wait_west_idle();
+      drain();
+
+      // the new credit
+      append(0, build_h2c(rng, new_cid, 16'(ttag), 0, 96, conn_hd[0], conn_dd[0], 0, 1));
+      mux.streams[0].plan.push_back(pdu.size());
+      wait_west_idle();
+      drain();
+
+      second = null;
+      first = null;
+      for (int i = model.all.size() - 1; i >= 0; i--)
+        if (model.all[i].conn == 0 && model.all[i].ptype() == PDU_H2CDATA && model.all[i].ttag() == 10'(ttag)) begin
+          if (second == null)
+            second = model.all[i];
+          else if (first == null)
+            first = model.all[i];
+        end
+      if (first != null && (offset < 0 ? first.evt_seen && first.evt_reason == RSN_CCCID : first.dma_done))
+        in_order++;
+      else
+        bench_fail($sformatf("PDU on tag %0d with an R2T taken %0d cycles after its header: %s", ttag, offset,
+                             first == null ? "not seen" : outcome_of(first)));
+      if (second != null && second.dma_done)
+        on_new_credit++;
+      else
+        bench_fail($sformatf("PDU on the new credit of tag %0d: %s", ttag, second == null ? "not seen" : outcome_of(second)));
+    end
+    $display("R2T beside a header on one tag: %0d of 5 headers decided in port order, %0d of 5 PDUs released on the new credit",
+             in_order, on_new_credit);
+  endtask
+
+  // Connection 17 holds credit on the tags of addresses 64 to 191 of credit macro 1 and is torn
+  // down while two streams run beside the sweep. Connection 0 sends 400 back-to-back 128-byte
+  // PDUs in two-beat segments that alternate between tags 256 and 264, addresses 64 and 66 of
+  // macro 0, so headers and sweep steps take that macro's slots by turns and a step on either
+  // address falls between two headers. Connection 1 takes R2Ts on connection 17's tags in address
+  // order, one every three or four cycles, while the sweep clears an entry of macro 1 in about two.
+  // The sweep catches up with the R2Ts and passes them, and near the crossing a step reads an
+  // entry whose R2T is a few cycles ahead of it in the lane, queued or pushed in that cycle. A
+  // step that missed it would clear the new credit. Each new credit then admits one PDU.
+  task automatic sweep_interleavings();
+    int pair[$];
+    int released_before[2];
+    int released[2];
+    bit during_stream;
+    bit written;
+    released_before[0] = east_pdus[0];
+    released_before[1] = east_pdus[1];
+    range_list(pair, 0, 2);
+    mux.set_active(pair);
+    if (!model.conns[17].is_open())
+      conn_command(17, CMD_OPEN);
+    issue_r2t(0, 256, 16'h3300, 0, 200 * 96);
+    issue_r2t(0, 264, 16'h3301, 0, 200 * 96);
+    for (int address = 64; address < 192; address++)
+      issue_r2t(17, 4 * address + 1, 16'h3400, 0, 96);
+    wait_r2t_idle();
+    wait_west_idle();
+    drain();
+
+    // R2Ts on the tags of a connection being torn down leave R2T_OVERWRITES open by their count, so
+    // the counters are checked before them.
+    check_counters();
+
+    // headers on macro 0
+    hold_conn(0);
+    for (int k = 0; k < 400; k++) begin
+      octets_t pdu;
+      pdu = build_h2c(rng, 16'h3300 + 16'(k % 2), 16'(k % 2 == 0 ? 256 : 264), 32'(96 * (k / 2)), 96, conn_hd[0],
+                      conn_dd[0], 0, k >= 398);
+      append(0, pdu);
+      mux.streams[0].plan.push_back(pdu.size());
+    end
+    release_conn(0);
+    repeat (60) @(posedge clk);
+
+    // teardown, and R2Ts on macro 1
+    written = 0;
+    fork
+      begin
+        teardown(17, 0);
+        written = 1;
+      end
+    join_none
+    wait (written);
+    for (int address = 64; address < 192; address++)
+      issue_r2t(1, 4 * address + 1, 16'h3500 + 16'(address), 0, 96);
+    wait_west_idle();
+    during_stream = !td_pending[17];
+    wait_teardown(17);
+    wait_r2t_idle();
+    drain();
+
+    // one PDU on each new credit
+    hold_conn(1);
+    for (int address = 64; address < 192; address++) begin
+      octets_t pdu;
+      pdu = build_h2c(rng, 16'h3500 + 16'(address), 16'(4 * address + 1), 0, 96, conn_hd[1], conn_dd[1], 0, 1);
+      append(1, pdu);
+      mux.streams[1].plan.push_back(pdu.size());
+    end
+    release_conn(1);
+    wait_west_idle();
+    drain();
+
+    released[0] = east_pdus[0] - released_before[0];
+    released[1] = east_pdus[1] - released_before[1];
+    if (released[0] != 400)
+      bench_fail($sformatf("%0d of 400 PDUs released beside the sweep", released[0]));
+    if (!during_stream)
+      bench_fail("the teardown of connection 17 ended after the last west beat, so the sweep did not run beside the headers throughout");
+    if (released[1] != 128)
+      bench_fail($sformatf("%0d of 128 PDUs released on tags taken over during the sweep", released[1]));
+    $display("sweep beside headers and R2Ts: %0d of 400 PDUs released beside it, teardown event %s the last of them, %0d of 128 PDUs released on tags taken over during it",
+             released[0], during_stream ? "before" : "after", released[1]);
+  endtask
+
+  // R2T ORDER
+  // Review A6: a header is decided against its credit entry as it stood before every R2T taken in
+  // the cycle in which the west port took the header's last byte, or later. The R2T buffer lets an
+  // R2T into the credit lanes four cycles after its take, and ahead of a waiting header from the
+  // fifth, which keeps that order only for a header that reaches S0 five cycles after its last
+  // beat. Connection 6 has old credit on each tag, and the R2T gives the tag a new CCCID, so a
+  // header decided after the R2T is dropped for CCCID instead of admitted. The run fails on the
+  // RTL and is not in the bench's list (make r2t-order).
+  int order_kept;
+  int order_cases;
+
+  // One PDU on a tag with old credit, and an R2T on the tag taken offset cycles after the beat
+  // that completes the header. With first_bytes set, the PDU's first bytes end one segment, the
+  // rest follows at once, and the first part is taken in a cycle of the given parity. Each PDU is
+  // judged by its own release or CCCID drop, since the scoreboard stops matching after a miss.
+  task automatic r2t_behind_header(int ttag, int lane, int first_bytes, int parity, int offset);
+    conn_stream stream;
+    octets_t pdu;
+    bit [15:0] old_cid;
+    int released_before;
+    int refused_before;
+    int waited;
+    stream = mux.streams[6];
+    old_cid = 16'h4000 + 16'(ttag);
+    if (stream.lane() != lane) begin
+      align_conn(6, lane);
+      stream.plan.push_back(int'(stream.pending()));
+      wait_west_idle();
+      repeat (100) @(posedge clk);
+    end
+    issue_r2t(6, ttag, old_cid, 0, 96);
+    wait_r2t_idle();
+    repeat (10) @(posedge clk);
+    released_before = east_pdus[6];
+    refused_before = drops_of[6][RSN_CCCID];
+    while ((cycle + 1) % 2 != longint'(parity))
+      @(posedge clk);
+    pdu = build_h2c(rng, old_cid, 16'(ttag), 0, 96, conn_hd[6], conn_dd[6], 0, 1);
+    append(6, pdu);
+    if (first_bytes > 0) begin
+      stream.plan.push_back(first_bytes);
+      stream.plan.push_back(pdu.size() - first_bytes);
+      @(posedge clk);
+    end else
+      stream.plan.push_back(pdu.size());
+    repeat (offset) @(posedge clk);
+    issue_r2t(6, ttag, old_cid ^ 16'h0800, 0, 96);
+    wait_r2t_idle();
+    wait_west_idle();
+    waited = 0;
+    while (east_pdus[6] == released_before && drops_of[6][RSN_CCCID] == refused_before && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    order_cases++;
+    if (east_pdus[6] - released_before == 1 && drops_of[6][RSN_CCCID] == refused_before)
+      order_kept++;
+    else
+      bench_fail($sformatf("PDU on tag %0d with an R2T taken %0d cycles after its header's last byte: %0d released, %0d dropped for CCCID",
+                           ttag, offset, east_pdus[6] - released_before, drops_of[6][RSN_CCCID] - refused_before));
+  endtask
+
+  task automatic test_r2t_order();
+    int single[$];
+    int ttag;
+    range_list(single, 6, 1);
+    power_on_reset();
+    open_mixed(single, 2048, 4096, 1, 1);
+    mux.set_active(single);
+    mux.shuffle = 0;
+    ttag = 440;
+
+    // Rest of the header in the next segment at once, in both slot phases. After the power-on
+    // reset the connection-state macros take writes in odd cycles.
+    for (int parity = 0; parity < 2; parity++) begin
+      order_kept = 0;
+      order_cases = 0;
+      r2t_behind_header(ttag, 60, 4, parity, 0);
+      ttag += 4;
+      $display("R2T in the cycle of the header's last byte, lane 60 with the rest at once, first part in a %s slot: %0d of %0d decided in port order",
+               parity == 0 ? "read" : "write", order_kept, order_cases);
+    end
+
+    // headers waiting at S0 behind a sweep's steps
+    range_list(single, 7, 1);
+    open_mixed(single, 2048, 4096, 1, 1);
+    range_list(single, 6, 1);
+    mux.set_active(single);
+    align_conn(6, 0);
+    mux.streams[6].plan.push_back(int'(mux.streams[6].pending()));
+    wait_west_idle();
+    repeat (100) @(posedge clk);
+    teardown(7, 0);
+    order_kept = 0;
+    order_cases = 0;
+    for (int k = 0; k < 12; k++) begin
+      r2t_behind_header(ttag, 0, 0, k % 2, k / 4);
+      ttag += 4;
+    end
+    if (!td_pending[7])
+      bench_fail("the teardown of connection 7 ended before the last PDU, so the sweep did not run beside them throughout");
+    wait_teardown(7);
+    $display("R2T zero to two cycles after the header's last byte during a sweep: %0d of %0d decided in port order",
+             order_kept, order_cases);
   endtask
 
   // CORE RESET
@@ -3528,8 +3806,10 @@ module sailor_rxv_tb;
 
   // One PDU alone at the west port. A capsule first moves the stream to the lane and drains. With
   // first_bytes set, the PDU's first bytes end one segment and the rest comes in the next one,
-  // after gap idle cycles.
-  task automatic latency_case(int conn, int lane, bit capsule, int ttag, int first_bytes, int gap, string label);
+  // after gap idle cycles. With parity 0 or 1 the PDU's first beat is taken in a cycle of that
+  // parity, which sets the slot phase of the connection-state macros.
+  task automatic latency_case(int conn, int lane, bit capsule, int ttag, int first_bytes, int gap, string label,
+                              int parity = -1);
     conn_stream stream;
     longint start;
     octets_t pdu;
@@ -3545,6 +3825,9 @@ module sailor_rxv_tb;
     drain();
 
     // PDU under test
+    if (parity >= 0)
+      while ((cycle + 1) % 2 != longint'(parity))
+        @(posedge clk);
     if (capsule)
       pdu = build_pdu(h2c_capsule(conn, 64, 0), rng);
     else
@@ -3577,6 +3860,8 @@ module sailor_rxv_tb;
   // Review L2: the admission decision must follow the beat that completes the header, header
   // digest included, by at most 8 cycles without contention. Each PDU is alone at the west port
   // with every ready input high. Connection 6 has both digests, connection 4 the data digest only.
+  // The lane-60 PDUs whose rest follows at once are sent in both slot phases of the
+  // connection-state macros. After this run's reset the macros take writes in odd cycles.
   task automatic decision_latency();
     int pair[$];
     pair = '{4, 6};
@@ -3588,9 +3873,9 @@ module sailor_rxv_tb;
     dma_force_low = 0;
     cap_force_low = 0;
     evt_force_low = 0;
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 5; k++)
       issue_r2t(6, 420 + k, 16'h1A00 + 16'(420 + k), 0, 96);
-    for (int k = 0; k < 2; k++)
+    for (int k = 0; k < 3; k++)
       issue_r2t(4, 430 + k, 16'h1A00 + 16'(430 + k), 0, 96);
     wait_r2t_idle();
     wait_west_idle();
@@ -3603,9 +3888,15 @@ module sailor_rxv_tb;
     latency_case(6, 0, 0, 420, 0, 0, "connection 6, H2C data from lane 0");
     latency_case(6, 40, 0, 421, 0, 0, "connection 6, H2C data from lane 40, header digest in the next word");
     latency_case(4, 40, 0, 430, 0, 0, "connection 4, H2C data from lane 40, no header digest");
-    latency_case(6, 60, 0, 422, 4, 0, "connection 6, H2C data from lane 60, rest in the next segment at once");
+    latency_case(6, 60, 0, 422, 4, 0, "connection 6, H2C data from lane 60, rest in the next segment at once", 0);
     latency_case(6, 60, 0, 423, 4, 20, "connection 6, H2C data from lane 60, rest in the next segment 20 cycles later");
-    latency_case(4, 60, 0, 431, 4, 0, "connection 4, H2C data from lane 60, no header digest, rest in the next segment at once");
+    latency_case(4, 60, 0, 431, 4, 0, "connection 4, H2C data from lane 60, no header digest, rest in the next segment at once",
+                 0);
+    latency_case(6, 60, 0, 424, 4, 0,
+                 "connection 6, H2C data from lane 60, rest in the next segment at once, first part in a write slot", 1);
+    latency_case(4, 60, 0, 432, 4, 0,
+                 "connection 4, H2C data from lane 60, no header digest, rest in the next segment at once, first part in a write slot",
+                 1);
     latency_case(6, 0, 1, 0, 0, 0, "connection 6, command capsule from lane 0, header digest in the next word");
     latency_watch = 0;
 
@@ -5767,6 +6058,7 @@ module sailor_rxv_tb;
       "core_reset":   budget = 100000;
       "resume":       budget = 60000;
       "capsule":      budget = 60000;
+      "r2t_order":    budget = 60000;
       default:        budget = 40000;
     endcase
     fork
@@ -5796,6 +6088,7 @@ module sailor_rxv_tb;
       "config":        test_config();
       "capsule":       test_capsule();
       "random":        test_random();
+      "r2t_order":     test_r2t_order();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
