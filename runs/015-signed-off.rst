@@ -80,6 +80,7 @@ The review of the shorter admission pipeline (commit bbf585c) added two backpres
 slot phase to the latency check, which then reads 9 in two of its nine cases, and a bench run of
 its own for the order of R2Ts and headers on one tag, which fails (design review A6 and A7). The
 RTL did not change. A partial run of the sign-off command on bbf585c, with run 015's synthesis
-netlist and layout (``--only lock,design,bench,coverage,mutants,gatesim``), passed the lock,
-design, bench (16 of 16 items) and coverage checks; its mutants and netlist simulation checks
-had not ended when this record was written.
+netlist and layout (``--only lock,design,bench,coverage,mutants,gatesim``), passed all six checks
+in 40 minutes: the bench (16 of 16 items, ``rtl_simulation_s`` 36.2), coverage (98.8% of lines
+and 98.4% of branches), the netlist simulations (24 of 24 items) and mutants (26 of 30, the same
+four survivors, and 20 of 20 in control).
