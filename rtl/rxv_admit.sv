@@ -21,8 +21,14 @@ module rxv_admit
   input  logic              hdr_valid,
   output logic              hdr_ready,
   input  hdr_rec_t          hdr,
+  input  logic [1:0]        hdr_r2ts,       // R2Ts taken before the header's item, modulo 4
   output logic              dec_valid,
   output decision_t         dec,
+
+  // ORDER AGAINST R2TS
+  output logic [1:0]        r2t_count,      // R2Ts taken so far, modulo 4
+  output logic [1:0][1:0]   r2t_number,     // the count at the take of the R2T in each slot
+  input  logic [1:0]        ingress_held,   // the ingress holds an item from before that R2T
 
   // CREDIT SWEEP
   input  logic              sw_start,
@@ -76,6 +82,7 @@ module rxv_admit
 
   typedef struct packed {
     logic [7:0] addr;
+    logic [1:0] r2ts;
     s1_t        stage;
   } queued_t;
 
@@ -101,6 +108,7 @@ module rxv_admit
   logic [3:0]        lane_queued_req;
   logic [3:0]        lane_queued_grant;
   logic [3:0]        lane_r2t_req;
+  logic [3:0]        lane_r2t_queued_req;
   logic [3:0]        lane_r2t_grant;
   logic [3:0]        lane_walk_ok;
   logic [3:0]        lane_sweep_busy;
@@ -121,6 +129,7 @@ module rxv_admit
 
   always_comb begin
     incoming.addr = hdr.ttag[9:2];
+    incoming.r2ts = hdr_r2ts;
     incoming.stage.fields.lane_op = hdr.ptype == TYPE_H2CDATA;
     incoming.stage.fields.lane = hdr.ttag[1:0];
     incoming.stage.fields.conn = hdr.conn;
@@ -336,13 +345,15 @@ module rxv_admit
   end
 
   // R2T BUFFER
-  // An R2T waits four cycles before it may enter S0, so that a header completing at the west port
-  // in the cycle the R2T is taken reaches S0 first. From the fifth cycle it goes ahead of headers,
-  // which completed after it was taken. The lanes take its fields at S1, and its slot is freed
-  // when it passes S2.
+  // An R2T enters S0 only once every west item and header taken up to its own cycle has passed
+  // S0, and then goes ahead of the headers still waiting, which all came after it. Each item
+  // carries the count of R2Ts taken before it, and the R2T waits while an item with its own
+  // count is ahead. Only the two buffered R2Ts can be waited for, so the count is kept modulo 4.
+  // The lanes take the R2T's fields at S1, and its slot is freed when it passes S2.
   r2t_t [1:0]      r2t_slot;
   logic [1:0][3:0] r2t_epoch;
-  logic [1:0][2:0] r2t_age;
+  logic [1:0]      r2t_clear;     // nothing from before the R2T is left ahead of S0
+  logic [1:0]      r2t_mark;      // a slot was loaded in the cycle before
   logic [1:0]      r2t_full;
   logic [1:0]      r2t_sent;
   logic            r2t_write;     // slot for the next R2T taken
@@ -355,7 +366,10 @@ module rxv_admit
   logic            group_slot;
   logic            r2t_take;
   logic            r2t_pending;
-  logic            r2t_older;
+  logic            r2t_queued_pending;
+  logic            r2t_settled_next;
+  logic [1:0]      r2t_settled;   // the slot's epoch and limit are in by S1
+  logic [1:0]      r2t_next_number;
   logic            r2t_go;
   logic            r2t_done;
   logic [1:0]      r2t_count_next;
@@ -363,13 +377,19 @@ module rxv_admit
 
   assign r2t_take = r2t_valid && r2t_ready;
   assign r2t_offer_tag = r2t_slot[r2t_next].ttag;
-  assign r2t_pending = r2t_full[r2t_next] && !r2t_sent[r2t_next] && r2t_age[r2t_next] >= 3'd4;
-  assign r2t_older = r2t_age[r2t_next] == 3'd5;
+  // A header waiting at S0 that came after the R2T shows that nothing older is left, and the R2T
+  // must then go first. The registered compare would see that a cycle late, and the header
+  // would pass the R2T. Without a header at S0, the registered compare decides.
+  assign r2t_next_number = r2t_number[r2t_next];
+  assign r2t_settled_next = r2t_full[r2t_next] && !r2t_sent[r2t_next] && r2t_settled[r2t_next];
+  assign r2t_pending = r2t_settled_next && (head_valid ? head.r2ts != r2t_next_number : r2t_clear[r2t_next]);
+  assign r2t_queued_pending = r2t_settled_next && queue0.r2ts != r2t_next_number;
   assign r2t_go = lane_r2t_grant != 4'd0;
   assign r2t_done = lane_s2_r2t != 4'd0;
 
   for (genvar l = 0; l < 4; l++) begin : gen_r2t_req
     assign lane_r2t_req[l] = r2t_pending && r2t_offer_tag[1:0] == 2'(l);
+    assign lane_r2t_queued_req[l] = r2t_queued_pending && r2t_offer_tag[1:0] == 2'(l);
   end
 
   assign r2t_count_next = {1'b0, r2t_full[0]} + {1'b0, r2t_full[1]} + {1'b0, r2t_take} - {1'b0, r2t_done};
@@ -384,7 +404,9 @@ module rxv_admit
       stamp_valid <= 1'b0;
       group_valid <= 1'b0;
       r2t_ready <= 1'b0;
-      r2t_age <= '0;
+      r2t_clear <= 2'b00;
+      r2t_settled <= 2'b00;
+      r2t_count <= 2'd0;
       cnt_r2t_overwrite <= 1'b0;
     end else begin
       if (r2t_take) begin
@@ -400,12 +422,20 @@ module rxv_admit
         r2t_full[r2t_retire] <= 1'b0;
         r2t_retire <= !r2t_retire;
       end
+      if (r2t_take) begin
+        r2t_count <= r2t_count + 2'd1;
+      end
+      // The compare in the cycle of the take sees neither the slot's count nor the item taken
+      // with it, so it is ignored, and so is the next one, which lets the epoch and limit in.
       for (int s = 0; s < 2; s++) begin
         if (r2t_take && r2t_write == 1'(s)) begin
-          r2t_age[s] <= 3'd0;
-        end else if (r2t_age[s] != 3'd5) begin
-          r2t_age[s] <= r2t_age[s] + 3'd1;
+          r2t_settled[s] <= 1'b0;
+        end else if (r2t_mark[s]) begin
+          r2t_settled[s] <= 1'b1;
         end
+        r2t_clear[s] <= !(r2t_take && r2t_write == 1'(s)) && !r2t_mark[s] && !ingress_held[s]
+                     && !(queue_count != 2'd0 && queue0.r2ts == r2t_number[s])
+                     && !(queue_count == 2'd2 && queue1.r2ts == r2t_number[s]);
       end
       stamp_valid <= r2t_take;
       group_valid <= stamp_valid;
@@ -414,10 +444,13 @@ module rxv_admit
     end
     if (r2t_take) begin
       stamp_slot <= r2t_write;
+      r2t_number[r2t_write] <= r2t_count;
     end
     group_slot <= stamp_slot;
     r2t_s1_slot <= r2t_next;
   end
+
+  assign r2t_mark = {stamp_valid && stamp_slot, stamp_valid && !stamp_slot};
 
   // EPOCH STAMP
   // The epoch is sampled in the cycle after the take, from the registered connection. The 256-way
@@ -596,7 +629,7 @@ module rxv_admit
       .queued_addr  (queue0.addr),
       .queued_grant (lane_queued_grant[l]),
       .r2t_req      (lane_r2t_req[l]),
-      .r2t_older    (r2t_older),
+      .r2t_queued_req (lane_r2t_queued_req[l]),
       .r2t_addr     (r2t_offer_tag[9:2]),
       .r2t_grant    (lane_r2t_grant[l]),
       .walk_go      (walk_go),

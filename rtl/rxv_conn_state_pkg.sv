@@ -71,6 +71,7 @@ package rxv_conn_state_pkg;
     logic [5:0]   lo;
     logic [5:0]   hi;
     logic [511:0] data;       // command: the configuration in the low bits
+    logic [1:0]   r2ts;       // R2Ts taken before the item, modulo 4
   } item_t;
 
 endpackage

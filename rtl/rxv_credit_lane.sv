@@ -13,8 +13,8 @@ module rxv_credit_lane
   input  logic         queued_req,     // the header waiting at the head of the queue
   input  logic [7:0]   queued_addr,
   output logic         queued_grant,
-  input  logic         r2t_req,
-  input  logic         r2t_older,      // taken before the offered header completed
+  input  logic         r2t_req,        // every header ahead of it has passed S0
+  input  logic         r2t_queued_req, // the same, as the queued header at S0 sees it
   input  logic [7:0]   r2t_addr,
   output logic         r2t_grant,
   input  logic         walk_go,
@@ -167,7 +167,6 @@ module rxv_credit_lane
   logic         hdr_fit;
   logic         r2t_fit;
   logic         sweep_fit;
-  logic         header_turn;   // no reserved slot and no older R2T ahead of a header
   logic         pick_header;
   logic         pick_r2t;
   logic         pick_sweep;
@@ -203,8 +202,7 @@ module rxv_credit_lane
   // Priority
   // A reserved slot serves the sweep's reads and, while a clear is owed, its writes.
   // A waiting header or R2T that does not fit leaves the slot to a write-back, never to a sweep step.
-  assign header_turn = !reserved && !(r2t_req && r2t_older);
-
+  // An R2T asks only once the headers ahead of it have passed, so it goes before any header here.
   always_comb begin
     pick_header = 1'b0;
     pick_r2t = 1'b0;
@@ -212,14 +210,12 @@ module rxv_credit_lane
     pick_walk = 1'b0;
     if (reserved) begin
       pick_sweep = owed == 3'd0 && sweep_fit;
-    end else if (r2t_req && r2t_older) begin
+    end else if (r2t_req) begin
       pick_r2t = r2t_fit;
     end else if (hdr_req) begin
       pick_header = hdr_fit;
     end else if (stepping) begin
       pick_sweep = sweep_fit;
-    end else if (r2t_req) begin
-      pick_r2t = r2t_fit;
     end else if (walk_go) begin
       pick_walk = 1'b1;
     end
@@ -230,7 +226,7 @@ module rxv_credit_lane
   assign issue = pick_header || pick_r2t || pick_sweep || pick_walk;
 
   // The grant the queued header gets, from registers alone, for the ready path.
-  assign queued_grant = header_turn && queued_req && (queued_same ? fits_other : fits_read);
+  assign queued_grant = !reserved && !r2t_queued_req && queued_req && (queued_same ? fits_other : fits_read);
 
   always_comb begin
     op = OP_WALK;
@@ -643,7 +639,7 @@ module rxv_credit_lane
   a_sweep_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) sweep_start |-> sweep_state == SW_IDLE);
   a_one_pick: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({pick_header, pick_r2t, pick_sweep, pick_walk}));
   a_reserved_drain: assert property (@(posedge clk) disable iff (rst !== 1'b0) reserved |-> reserved_drain == drain);
-  a_queued_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) queued_req && queued_addr == hdr_addr && hdr_req |-> queued_grant == hdr_grant);
+  a_queued_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) queued_req && queued_addr == hdr_addr && hdr_req && r2t_queued_req == r2t_req |-> queued_grant == hdr_grant);
   a_header_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid && s2_op == OP_HEADER |-> s2_checks.entry_valid == entry.valid);
   a_sweep_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) s2_valid && s2_op == OP_SWEEP |->
     entry.valid == (s2_checks.entry_valid && !s2_checks.stale) && (!s2_checks.stale || entry.conn == sweep_conn));

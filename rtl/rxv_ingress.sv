@@ -37,6 +37,12 @@ module rxv_ingress
   output logic              hdr_valid,
   input  logic              hdr_ready,
   output hdr_rec_t          hdr,
+  output logic [1:0]        hdr_r2ts,       // R2Ts taken before the record's item, modulo 4
+
+  // ORDER AGAINST R2TS
+  input  logic [1:0]        r2t_count,
+  input  logic [1:0][1:0]   r2t_number,
+  output logic [1:0]        r2t_held,       // an item or record here came before the R2T in that slot
 
   // STAGING WRITES
   output logic              wr_valid,
@@ -70,6 +76,7 @@ module rxv_ingress
   logic       head_valid;
   item_t      head;
   logic       p_load;
+  logic [1:0] front_held;
 
   rxv_west_in u_west_in (
     .clk         (clk),
@@ -98,7 +105,10 @@ module rxv_ingress
     .rq_conn     (rq_conn),
     .head_valid  (head_valid),
     .head        (head),
-    .head_take   (p_load)
+    .head_take   (p_load),
+    .r2t_count   (r2t_count),
+    .r2t_number  (r2t_number),
+    .r2t_held    (front_held)
   );
 
   // PIPELINE
@@ -546,6 +556,7 @@ module rxv_ingress
   // taken, because the tracker keeps one early decision per connection. A
   // record of the same pass counts only for a new PDU's header.
   hdr_rec_t [1:0]  hq;
+  logic [1:0][1:0] hq_r2ts;
   logic [1:0]      hq_full;
   logic [1:0][1:0] hq_block;
   logic [1:0]      hq_late;
@@ -566,6 +577,7 @@ module rxv_ingress
   // push.
   for (genvar k = 0; k < 2; k++) begin : g_hq
     hdr_rec_t entry;
+    logic [1:0] entry_r2ts;
 
     assign hq_load[k] = !hq_full[k] || (hdr_taken && (hq_rptr == 1'(k)));
 
@@ -578,7 +590,10 @@ module rxv_ingress
 
     always_ff @(posedge hq_gclk[k]) begin
       entry <= hdr_d;
+      entry_r2ts <= pin.r2ts;
     end
+
+    assign hq_r2ts[k] = entry_r2ts;
 
     assign hq[k] = entry;
 
@@ -612,6 +627,18 @@ module rxv_ingress
         end
       end
     end
+  end
+
+  // ORDER AGAINST R2TS
+  assign hdr_r2ts = hq_r2ts[hq_rptr];
+
+  for (genvar s = 0; s < 2; s++) begin : g_held
+    assign r2t_held[s] = front_held[s]
+                      || (s2_valid && (s2.r2ts == r2t_number[s]))
+                      || (s3_valid && (s3.r2ts == r2t_number[s]))
+                      || (pin_valid && (pin.r2ts == r2t_number[s]))
+                      || (hq_full[0] && (hq_r2ts[0] == r2t_number[s]))
+                      || (hq_full[1] && (hq_r2ts[1] == r2t_number[s]));
   end
 
   always_comb begin

@@ -39,7 +39,12 @@ module rxv_west_in
   // ITEMS TO THE PIPELINE
   output logic              head_valid,
   output item_t             head,
-  input  logic              head_take
+  input  logic              head_take,
+
+  // ORDER AGAINST R2TS
+  input  logic [1:0]        r2t_count,      // R2Ts taken so far, modulo 4
+  input  logic [1:0][1:0]   r2t_number,     // the count at the take of the R2T in each slot
+  output logic [1:0]        r2t_held        // an item here came before that R2T
 );
 
   // INSERTION SLOT
@@ -72,6 +77,7 @@ module rxv_west_in
   logic         ir_sos;
   logic         ir_eos;
   logic         ir_was_valid;
+  logic [1:0]   ir_r2ts;
   logic [63:0]  ir_keep;
   logic [511:0] ir_data;
   logic         ir_gclk;
@@ -109,12 +115,14 @@ module rxv_west_in
       ir_sos <= 1'b1;
       ir_eos <= 1'b1;
       ir_was_valid <= req_was_valid;
+      ir_r2ts <= r2t_count;
     end else if (taken) begin
       ir_kind <= ITEM_BEAT;
       ir_conn <= tcp_conn;
       ir_sos <= tcp_sos;
       ir_eos <= tcp_eos;
       ir_was_valid <= 1'b0;
+      ir_r2ts <= r2t_count;
     end
   end
 
@@ -161,6 +169,7 @@ module rxv_west_in
     ir_item.lo = keep_lo;
     ir_item.hi = keep_hi;
     ir_item.data = ir_data;
+    ir_item.r2ts = ir_r2ts;
     if (ir_kind == ITEM_BEAT) begin
       ir_item.open = ir_sos ? flag_open : seg_open_q;
       ir_item.epoch = ir_sos ? conn_epoch[ir_conn] : seg_epoch_q;
@@ -227,6 +236,12 @@ module rxv_west_in
     end else begin
       skid_count <= skid_count_next;
     end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_held
+    assign r2t_held[s] = (ir_valid && (ir_r2ts == r2t_number[s]))
+                      || ((skid_count != 2'd0) && (skid0.r2ts == r2t_number[s]))
+                      || ((skid_count == 2'd2) && (skid1.r2ts == r2t_number[s]));
   end
 
   // READY

@@ -106,6 +106,10 @@ module sailor_rxv #(
   logic              hdr_valid;
   logic              hdr_ready;
   hdr_rec_t          hdr;
+  logic [1:0]        hdr_r2ts;
+  logic [1:0]        r2t_count;
+  logic [1:0][1:0]   r2t_number;
+  logic [1:0]        r2t_held;
   logic              dec_valid;
   decision_t         dec;
 
@@ -194,6 +198,10 @@ module sailor_rxv #(
     .hdr_valid      (hdr_valid),
     .hdr_ready      (hdr_ready),
     .hdr            (hdr),
+    .hdr_r2ts       (hdr_r2ts),
+    .r2t_count      (r2t_count),
+    .r2t_number     (r2t_number),
+    .r2t_held       (r2t_held),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
     .wr_data        (wr_data),
@@ -229,8 +237,12 @@ module sailor_rxv #(
     .hdr_valid         (hdr_valid),
     .hdr_ready         (hdr_ready),
     .hdr               (hdr),
+    .hdr_r2ts          (hdr_r2ts),
     .dec_valid         (dec_valid),
     .dec               (dec),
+    .r2t_count         (r2t_count),
+    .r2t_number        (r2t_number),
+    .ingress_held      (r2t_held),
     .sw_start          (sw_start),
     .sw_conn           (sw_conn),
     .sw_epoch          (sw_epoch),

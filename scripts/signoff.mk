@@ -156,8 +156,8 @@ decision-latency-fails: $(DECISION_PROBE) $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_
 	  echo "The decision latency check caught the late decision in all $$cases cases, with the limit at $$best cycles."
 
 # R2T ORDER
-# The bench's r2t_order run, which the sign-off bench leaves out because it fails on the RTL: a
-# header that waits at S0 is decided after an R2T taken with or after its last byte.
+# The bench's r2t_order run, kept outside the sign-off bench's twelve runs: headers that reach S0
+# late must still be decided before an R2T taken with or after their last byte.
 # $(call r2t_order_run,OUTPUT_STEM,DESIGN_SOURCES)
 define r2t_order_run
 rm -rf $(1) && mkdir -p $(1) && \
@@ -170,8 +170,8 @@ r2t-order: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
 	@mkdir -p $(CHECKS)
 	@$(call r2t_order_run,$(CHECKS)/r2t_order,$(DESIGN_FILES))
 
-# A copy of the admission unit lets an R2T into S0 a cycle earlier, so that it passes a header
-# taken in the same cycle even without a wait. The case in the read-slot phase must then fail.
+# A copy of the admission unit lets an R2T into S0 without waiting for the items still in the
+# ingress, so that it passes a header taken in the same cycle. The read-slot case must then fail.
 R2T_ORDER_FAULTS := tests/cases/r2t_order_faults.sed
 r2t-order-fails: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL) $(R2T_ORDER_FAULTS)
 	@mkdir -p $(CHECKS)
