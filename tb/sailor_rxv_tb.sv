@@ -3203,13 +3203,11 @@ module sailor_rxv_tb;
   endtask
 
   // R2T ORDER
-  // Review A6: a header is decided against its credit entry as it stood before every R2T taken in
-  // the cycle in which the west port took the header's last byte, or later. The R2T buffer lets an
-  // R2T into the credit lanes four cycles after its take, and ahead of a waiting header from the
-  // fifth, which keeps that order only for a header that reaches S0 five cycles after its last
-  // beat. Connection 6 has old credit on each tag, and the R2T gives the tag a new CCCID, so a
-  // header decided after the R2T is dropped for CCCID instead of admitted. The run fails on the
-  // RTL and is not in the bench's list (make r2t-order).
+  // Review A6: headers are decided in the order in which they complete, and a header completed in
+  // the cycle of an R2T on its tag, or earlier, is decided against the entry as it was before the
+  // R2T. Connection 6 has old credit on each tag, and the R2T gives the tag a new CCCID, so a
+  // header decided after the R2T is dropped for CCCID instead of admitted. The run is not in the
+  // bench's list (make r2t-order).
   int order_kept;
   int order_cases;
 
@@ -3267,6 +3265,7 @@ module sailor_rxv_tb;
   task automatic test_r2t_order();
     int single[$];
     int ttag;
+    int beside;
     range_list(single, 6, 1);
     power_on_reset();
     open_mixed(single, 2048, 4096, 1, 1);
@@ -3285,7 +3284,8 @@ module sailor_rxv_tb;
                parity == 0 ? "read" : "write", order_kept, order_cases);
     end
 
-    // headers waiting at S0 behind a sweep's steps
+    // Headers waiting at S0 behind a sweep's steps. One sweep of connection 7 lasts about eight
+    // cases, so the twelve are split over two teardowns of it.
     range_list(single, 7, 1);
     open_mixed(single, 2048, 4096, 1, 1);
     range_list(single, 6, 1);
@@ -3294,18 +3294,24 @@ module sailor_rxv_tb;
     mux.streams[6].plan.push_back(int'(mux.streams[6].pending()));
     wait_west_idle();
     repeat (100) @(posedge clk);
-    teardown(7, 0);
     order_kept = 0;
     order_cases = 0;
-    for (int k = 0; k < 12; k++) begin
-      r2t_behind_header(ttag, 0, 0, k % 2, k / 4);
-      ttag += 4;
+    beside = 0;
+    for (int group = 0; group < 2; group++) begin
+      teardown(7, 0);
+      for (int k = 6 * group; k < 6 * group + 6; k++) begin
+        r2t_behind_header(ttag, 0, 0, k % 2, k / 4);
+        ttag += 4;
+        if (td_pending[7])
+          beside++;
+      end
+      if (!td_pending[7])
+        bench_fail($sformatf("the teardown of connection 7 ended before the last PDU of cases %0d to %0d, so the sweep did not run beside them throughout",
+                             6 * group, 6 * group + 5));
+      wait_teardown(7);
     end
-    if (!td_pending[7])
-      bench_fail("the teardown of connection 7 ended before the last PDU, so the sweep did not run beside them throughout");
-    wait_teardown(7);
-    $display("R2T zero to two cycles after the header's last byte during a sweep: %0d of %0d decided in port order",
-             order_kept, order_cases);
+    $display("R2T zero to two cycles after the header's last byte during a sweep: %0d of %0d decided in port order, %0d of %0d beside the sweep",
+             order_kept, order_cases, beside, order_cases);
   endtask
 
   // CORE RESET
