@@ -171,7 +171,7 @@ ready paths of R9 meet after routing in run 005.
 Reviews of later changes
 ------------------------
 
-Five changes after RTL freeze were reviewed. The release that serves the
+Six changes after RTL freeze were reviewed. The release that serves the
 east and capsule ports side by side (cases C1 to C5) and the ingress that
 takes a header digest or PLEN in the next word without a cycle of its own
 (cases L1 to L7) were reviewed in the same way, from the requirements and the
@@ -186,7 +186,8 @@ commit 7012fdb, in which the credit lane's select drives the macro's pins from
 the header queue, a write-back leaves its queue only in a slot without a read,
 and the queue is searched at S0 for the header, the R2T and the sweep step
 (cases A1 to A9), was reviewed in the same way, from the interface note, the
-plan and its RTL. Where such a case names the
+plan and its RTL, and so was the order of R2Ts against the west stream that
+fixes A6 (cases A10 to A14). Where such a case names the
 probe, a module bound into the ingress or the release output counted the
 state on the bench. Where it names a copy of the RTL, a copy with the fault
 put in showed whether the run sees it. Such a copy was run with the RTL's own
@@ -706,11 +707,10 @@ what fails. Neither is kept in the repository.
        wait at S0, so R2Ts taken in the same cycle or one cycle later pass
        them. It is older than the change.
      - medium
-     - Needs an RTL change, not made. The R2T must wait until the parse has
-       passed the west beat taken in its cycle and every header from that
-       beat or earlier has left S0, for example by stamping header records
-       and R2Ts with the cycle of their take and ordering them by the stamp
-       at S0.
+     - Fixed after run 015 (cases A10 to A14). Every west item and header
+       record carries the count of R2Ts taken before it, and an R2T enters S0
+       only once no item with its own count is ahead of S0, then goes ahead
+       of every waiting header.
      - ``make r2t-order`` (``+test=r2t_order``, outside the bench's list,
        and in ``signoff/pending``): in the read-slot phase 1 of 1 header is
        decided in port order, in the write-slot phase 0 of 1, and beside a
@@ -747,8 +747,84 @@ what fails. Neither is kept in the repository.
        which no longer holds for these four macros, so their hold at FF is
        unbudgeted.
      - medium
-     - None yet. The placed paths to the pins meet with +46 to +71 ps, and
-       admission has 3 to 15 endpoints below 0 ps over four placement seeds
-       (``runs/decision-latency.rst``).
-     - Not run: routing, sign-off timing at SS and FF, and equivalence on the
-       change.
+     - None needed. The placed paths to the pins met with +46 to +71 ps,
+       and admission had 3 to 15 endpoints below 0 ps over four placement
+       seeds (``runs/decision-latency.rst``). Routed, the change met setup at
+       SS and hold at FF.
+     - Run 015 (``runs/015-signed-off.rst``): sign-off timing in both modes
+       at every corner, and equivalence of the routed netlist.
+   * - A10
+     - An R2T is taken while the east port holds the ingress with a header
+       from before it in the parse. The R2T waits for that header, and with
+       two R2Ts buffered ``r2t_ready`` stays low for as long as the east port
+       holds.
+     - low
+     - No change. The interface note now says that ``r2t_ready`` can stay
+       low while a header from before the R2T waits. The transmit path sees
+       the receive path's backpressure only through R2Ts.
+     - ``backpressure`` run: the mixed traffic takes its R2Ts while the east,
+       capsule and event ports stall at random, and every PDU is decided as
+       the reference model decides it.
+   * - A11
+     - A teardown waits for the R2Ts buffered at ``sw_start`` to pass S2,
+       and those R2Ts now wait for earlier west items and headers. If one of
+       those waited for the sweep, the teardown would never end.
+     - none found
+     - No change. Items in the ingress and headers at S0 do not wait for the
+       sweep before it steps, and it steps only after those R2Ts have
+       passed S2.
+     - ``teardown`` run under full load, and the ``backpressure`` run's case
+       ``sweep_interleavings`` (R2Ts of another connection taken during the
+       sweep).
+   * - A12
+     - The count that each item carries is kept modulo 4. An item four R2Ts
+       older than a buffered R2T would carry the same count and hold it back,
+       or an item taken after it could match the older slot.
+     - none found
+     - No change. An R2T enters S0 only after every item with its count has
+       passed S0, so the items ahead carry counts from the older buffered R2T's
+       to the counter's, at most three values.
+     - Every run that takes R2Ts during traffic, with the lane assertion that
+       R2Ts pass S2 in buffer order. Not proved.
+   * - A13
+     - The compare in the cycle of an R2T's take sees neither the slot's new
+       count nor the item taken in the same cycle, which enters the input
+       register only at the next edge.
+     - none found
+     - No change. The result of that cycle is dropped, and so is the next
+       one's, in which the slot's epoch is still being sampled, so the
+       registered compare lets an R2T into S0 at the earliest three cycles
+       after its take. A header taken after the R2T needs at least six
+       cycles to reach S0, so the rule of A15 cannot act earlier.
+     - ``make r2t-order``, the read-slot case: the R2T taken with the
+       header's last beat is decided after it. ``make r2t-order-fails``
+       drops the ingress from the compare, and that case then fails.
+   * - A15
+     - The registered compare sees the last earlier header leave S0 a cycle
+       late. A later header right behind it then reaches S0 with the R2T
+       still waiting, and is decided before it.
+     - high
+     - Fixed before the change was committed. While a header waits at S0,
+       its own count decides: when it differs from the waiting R2T's, every
+       earlier item has passed and the R2T goes first. The queued header's
+       ready path reads the same request from registers.
+     - Found by the ``config``, ``teardown`` and ``random`` runs, which
+       failed on the version without the rule (drops for TAG and OFFSET
+       that the reference model admits), and by the admission unit test's
+       case of two headers back to back around an R2T.
+   * - A14
+     - Timing. A first version marked the items with a bit for each slot and
+       cleared the bits a cycle after each take, which put an ungated
+       multiplexer behind the parse's item load and header push. That
+       placement read -247.1 ps in ``func``, against -61.0 ps for the RTL of
+       run 015 placed the same way, on the parse's stall paths.
+     - medium
+     - The counts ride in the registers that already hold each item, loaded
+       by their own clock gates, and the compare is registered in the
+       admission unit. Placed, ``func`` read -48.5 ps. With the rule of A15
+       the placement read -118.4 ps, on the release's ``dma_ready`` paths and
+       the tracker's paths into the parse, none through the new logic, and
+       the flow's routed report read +43.5 ps at SS and +15.3 ps of hold at
+       FF.
+     - ``make place`` and ``make final`` on the change. Sign-off timing in
+       the run that follows it.

@@ -64,6 +64,18 @@ then fails. The offload engine should therefore:
 A consumer that stops taking events will in time stop the west port, because no
 event is ever discarded.
 
+R2Ts from the transmit path
+---------------------------
+
+An R2T takes effect only after every header that completed by the cycle of its
+handshake has been decided, so the block holds at most two R2Ts while the west
+stream ahead of them drains. Under full west load an R2T waited at most 28
+cycles for ``r2t_ready`` in the testbench's ``config`` run, against 9 with the
+fixed wait that let late headers see a later R2T. While the east port holds the
+west stream, an R2T behind a waiting header waits too. The transmit path should
+therefore not hold other traffic behind ``r2t_ready``. The H2C data that an R2T
+asks for arrives after a host round trip, far behind the R2T, and is not slowed.
+
 Firmware
 --------
 

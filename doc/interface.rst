@@ -136,6 +136,11 @@ connection's epoch at the time it is taken, CCCID, expected offset and remaining
 length. An R2T on a tag whose entry is still valid overwrites it and is counted
 in ``R2T_OVERWRITES``. An R2T with ``r2t_length`` of 0 writes an invalid entry.
 
+The block holds two R2Ts that have not yet taken effect. An R2T takes effect
+once every header whose last byte was taken in the R2T's cycle or earlier has
+been decided, so ``r2t_ready`` can stay low for as long as such a header waits,
+for example while the east port is held.
+
 North, capsules to the command processor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -289,8 +294,9 @@ failure does not restore the credit. A PDU that fails checks 1 to 8 leaves the
 entry unchanged.
 
 Admission is decided in the order in which the PDUs' headers complete. An R2T
-and a header on the same tag in the same cycle: the header is decided against
-the entry as it was before the R2T.
+is ordered by the cycle of its handshake: a header whose last byte was taken in
+that cycle or earlier is decided against the entry as it was before the R2T,
+and a later header against the entry that the R2T wrote.
 
 A termination request that passes checks 1 to 3 raises one event of kind 2 and
 releases nothing. A PDU is a PDU of its connection's epoch at the time its

@@ -235,8 +235,8 @@ expected offset has passed 2^32, is at most the limit, and the entry becomes
 invalid when the expected offset reaches the limit.
 
 Each lane is an in-order pipeline of operations, one a cycle: S0 selects the
-operation (a header first, then a sweep step in its reserved slots, then an R2T
-or a reset-walk step) and drives the macro's pins with it, S1 finds the entry
+operation (a sweep step in its reserved slots, then an R2T, a header, a sweep
+step and a reset-walk step) and drives the macro's pins with it, S1 finds the entry
 and compares it, S2 updates it, S3 registers the decision. Every input of the
 select is a register, the header's being the ingress header queue, so no
 address register sits between the select and the macro. S1 takes the entry
@@ -259,6 +259,21 @@ the header port and the queue. ``hdr_ready`` follows from the queued head and
 the lanes alone. The connection's epoch for an R2T is sampled in the cycle
 after the take through a 256-way select split over two registered stages, and
 R2TO plus R2TL is added up in the same cycle.
+
+The R2T buffer has two slots and keeps R2Ts in order with the west stream.
+Every item from the west input register to the ingress header queue, and every
+header in the admission queue, carries the number of R2Ts taken before it,
+modulo 4, and each slot keeps that count as it stood at its own take. An item
+taken in the R2T's cycle thus carries the R2T's own count. The R2T enters S0
+once no item with its count is left ahead of S0, which a register sees at the
+earliest three cycles after the take, when the epoch and the limit are in. It
+then goes ahead of every waiting header, since all of them came later. Only the
+two buffered R2Ts can hold items back, and every earlier item has passed S0
+before the older of them enters, so the counts ahead span at most three values
+and modulo 4 cannot alias. A fixed wait cannot give this order, because a header can reach S0 late
+(a lane-60 header in a write slot of the connection-state macros, or headers
+held at S0 by a sweep), and the wait has no bound of its own: it lasts while an
+earlier header waits, under east backpressure for example.
 
 A sweep step is one operation in all four lanes: it reads address ``i`` and
 clears the entry if it is valid, belongs to the torn-down connection and has an
