@@ -328,10 +328,13 @@ here, the reference model checks every decision, release, drop and event.
 2. Tracker entry through an epoch wrap (M2). ``dma_ready`` is held low while
    a 1,024-byte PDU of connection 0 is on offer at the east port. One
    complete, admitted 128-byte PDU of connection 1 on tag 5 waits behind it.
-   Connection 1 is torn down and opened 16 times with ``dma_ready`` still
-   low. Then ``dma_ready`` rises. Expected: all 16 events arrive while
-   ``dma_ready`` is low, connection 0's PDU goes out, and connection 1's PDU
-   is dropped as FENCED with no beat on ``dma_``.
+   Six more such PDUs of connection 1 follow, each after one of connection
+   0, so that some wait in the tracker behind a PDU of connection 0 and move
+   up only after the last teardown. Connection 1 is torn down and opened 16
+   times with ``dma_ready`` still low. Then ``dma_ready`` rises. Expected:
+   all 16 events arrive while ``dma_ready`` is low, connection 0's PDUs go
+   out, and every PDU of connection 1 is dropped as FENCED with no beat on
+   ``dma_``.
 3. Write-back pressure after the walk (P1). During a quiet core reset, R2Ts
    are queued for connection 1 on tags 0, 4 and 12 and for connection 0 on
    tags 8 and 16, so they are taken as the walk ends. ``TEARDOWN`` for
@@ -401,7 +404,7 @@ here, the reference model checks every decision, release, drop and event.
 case   run             result on the frozen RTL
 =====  ==============  ==================================================
 M1     ``config``      passes
-M2     ``teardown``    passes; the PDU is dropped as FENCED
+M2     ``teardown``    passes; the seven PDUs are dropped as FENCED
 P1     ``core_reset``  passes
 P2     ``teardown``    passes; longest stall 2 cycles in every phase
 P3     ``resume``      passes; the resumed beat is the last one taken

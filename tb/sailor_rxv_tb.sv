@@ -2260,26 +2260,45 @@ module sailor_rxv_tb;
   // Review M2: a complete PDU of connection 1 waits behind a release of
   // connection 0 that dma_ready holds, while connection 1 is torn down and
   // opened 16 times. The epoch then has its old value again, and the PDU
-  // must still be dropped as FENCED.
+  // must still be dropped as FENCED. Six more PDUs of connection 1 then
+  // alternate with PDUs of connection 0, so that some of them wait in the
+  // tracker behind a PDU of connection 0 while the teardowns run. They move
+  // up in the queue after the last teardown and must be dropped as FENCED too.
   task automatic epoch_wrap_behind_release();
-    pdu_rec waiting;
+    int pairs = 6;
+    pdu_rec waiting[$];
+    bit [31:0] first_offset;
     int east_before;
     int events_before;
     for (int c = 0; c < 2; c++)
       if (!model.conns[c].is_open())
         conn_command(c, CMD_OPEN);
-    start_transfer(0, 40, 1024);
-    start_transfer(1, 5, 96);
+    start_transfer(0, 40, 1024 + 96 * pairs);
+    start_transfer(1, 5, 96 * (pairs + 1));
+    first_offset = xfer_offset[1];
     dma_force_low = 1;
     append_h2c(0, 1024);
     while (!(dma_valid === 1'b1 && dma_desc[7:0] == 8'd0))
       @(posedge clk);
     append_h2c(1, 96);
     wait_conn_quiet(1);
+
+    // one whole PDU at a time, alternating connections
+    for (int k = 0; k < pairs; k++) begin
+      append_h2c(0, 96);
+      wait_conn_quiet(0);
+      append_h2c(1, 96);
+      wait_conn_quiet(1);
+    end
     repeat (100) @(posedge clk);
-    waiting = find_pdu(1, 5, xfer_offset[1] - 96);
-    if (waiting == null || !waiting.complete || waiting.outcome != OUT_RELEASE)
-      bench_fail("the PDU of connection 1 on tag 5 is not complete and admitted before the teardowns");
+    for (int k = 0; k <= pairs; k++) begin
+      pdu_rec found;
+      found = find_pdu(1, 5, first_offset + 32'(96 * k));
+      if (found == null || !found.complete || found.outcome != OUT_RELEASE)
+        bench_fail($sformatf("PDU %0d of connection 1 on tag 5 is not complete and admitted before the teardowns", k));
+      else
+        waiting.push_back(found);
+    end
     east_before = east_beats_of[1];
     events_before = td_events;
     for (int round = 0; round < 16; round++) begin
@@ -2292,10 +2311,12 @@ module sailor_rxv_tb;
     dma_force_low = 0;
     drain();
     if (east_beats_of[1] != east_before)
-      bench_fail($sformatf("PDU of connection 1 sent %0d east beats after 16 teardowns brought its epoch back",
+      bench_fail($sformatf("PDUs of connection 1 sent %0d east beats after 16 teardowns brought their epoch back",
                            east_beats_of[1] - east_before));
-    if (waiting != null && !(waiting.evt_seen && waiting.evt_reason == RSN_FENCED))
-      bench_fail("PDU of connection 1 held through 16 teardowns was not dropped as FENCED");
+    foreach (waiting[k])
+      if (!(waiting[k].evt_seen && waiting[k].evt_reason == RSN_FENCED))
+        bench_fail($sformatf("PDU %0d of connection 1 held through 16 teardowns was not dropped as FENCED: %s", k,
+                             outcome_of(waiting[k])));
   endtask
 
   // Review F7: an H2C data PDU of connection 70 starts at lane 40 and ends in
