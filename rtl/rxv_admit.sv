@@ -164,14 +164,18 @@ module rxv_admit
   logic       queue_full_next;
   logic       queue0_load;
   logic       queue1_load;
+  logic       r2t_pending;     // the oldest waiting R2T goes before the header at S0
+  logic       r2t_queued_pending;
 
   assign hdr_take = hdr_valid && hdr_ready;
   assign head_valid = queue_count != 2'd0 || hdr_take;
   assign head = queue_count != 2'd0 ? queue0 : incoming;
 
+  // A header behind the oldest waiting R2T is held in every lane, not only in the R2T's own. The
+  // younger R2T may be on the header's tag and can go only after the older one.
   for (genvar l = 0; l < 4; l++) begin : gen_hdr_req
-    assign lane_hdr_req[l] = head_valid && head.stage.fields.lane_op && head.stage.fields.lane == 2'(l);
-    assign lane_queued_req[l] = queue0.stage.fields.lane_op && queue0.stage.fields.lane == 2'(l);
+    assign lane_hdr_req[l] = head_valid && !r2t_pending && head.stage.fields.lane_op && head.stage.fields.lane == 2'(l);
+    assign lane_queued_req[l] = !r2t_queued_pending && queue0.stage.fields.lane_op && queue0.stage.fields.lane == 2'(l);
   end
 
   assign hdr_go = head_valid && (!head.stage.fields.lane_op || lane_hdr_grant != 4'd0);
@@ -365,8 +369,6 @@ module rxv_admit
   logic            group_valid;
   logic            group_slot;
   logic            r2t_take;
-  logic            r2t_pending;
-  logic            r2t_queued_pending;
   logic            r2t_settled_next;
   logic [1:0]      r2t_settled;   // the slot's epoch and limit are in by S1
   logic [1:0]      r2t_next_number;
