@@ -182,3 +182,18 @@ r2t-order-fails: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL) $(R2T_ORDER_FAULTS
 	  grep -q "^R2T in the cycle of the header.s last byte, .*read slot: 0 of 1 " $(CHECKS)/r2t_order_faults.txt || \
 	  { cat $(CHECKS)/r2t_order_faults.txt; echo "The R2T order check missed the early R2T."; exit 1; }; \
 	  echo "The R2T order check caught the early R2T in the read-slot phase."
+
+# ADMISSION UNIT TEST
+# Run by hand on three seeds of its random traffic, with headers and R2Ts on one tag at any
+# distance, outside the own checks. The kit's cell models serve the clock gates.
+UNIT_ADMIT_FILES := $(shell cat tests/unit/admit/admit.f)
+.PHONY: unit-admit
+unit-admit: $(UNIT_ADMIT_FILES) $(RTL_CELL_MODELS)
+	@mkdir -p $(CHECKS)
+	@for seed in 1 2 3; do \
+	  work=$(CHECKS)/unit_admit_$$seed; rm -rf $$work && mkdir -p $$work; \
+	  $(call rtl_probe_simulation,$$work,rxv_admit_tb,$(RTL_CELL_MODELS),$(UNIT_ADMIT_FILES),+seed=$$seed +r2t_race,$(CHECK_TIMEOUT)); \
+	  if [ $$? -ne 0 ] || ! grep -q "UNIT PASS" $$work/sim.log; then \
+	    tail -20 $$work/sim.log; echo "The admission unit test failed on seed $$seed."; exit 1; \
+	  fi; echo "The admission unit test passed on seed $$seed."; \
+	done

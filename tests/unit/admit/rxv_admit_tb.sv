@@ -31,11 +31,13 @@ module rxv_admit_tb;
     logic [31:0] length;
     logic [3:0]  epoch;
     int          not_before;
+    int          taken;
   } r2t_t;
 
   typedef struct {
     hdr_rec_t header;
     int       not_before;
+    int       lag;             // cycles from the west take to the first offer
   } send_t;
 
   typedef struct {
@@ -58,8 +60,12 @@ module rxv_admit_tb;
   logic              hdr_valid;
   logic              hdr_ready;
   hdr_rec_t          hdr;
+  logic [1:0]        hdr_r2ts;
   logic              dec_valid;
   decision_t         dec;
+  logic [1:0]        r2t_count;
+  logic [1:0][1:0]   r2t_number;
+  logic [1:0]        ingress_held;
   logic              sw_start;
   logic [7:0]        sw_conn;
   logic [3:0]        sw_epoch;
@@ -85,8 +91,12 @@ module rxv_admit_tb;
     .hdr_valid         (hdr_valid),
     .hdr_ready         (hdr_ready),
     .hdr               (hdr),
+    .hdr_r2ts          (hdr_r2ts),
     .dec_valid         (dec_valid),
     .dec               (dec),
+    .r2t_count         (r2t_count),
+    .r2t_number        (r2t_number),
+    .ingress_held      (ingress_held),
     .sw_start          (sw_start),
     .sw_conn           (sw_conn),
     .sw_epoch          (sw_epoch),
@@ -102,7 +112,7 @@ module rxv_admit_tb;
   expect_t   expect_q [$];
   send_t     hdr_q [$];
   r2t_t      r2t_q [$];
-  r2t_t      r2t_line [5];     // R2Ts taken in the last five cycles
+  r2t_t      r2t_held [$];     // taken and not yet in the model
   int        now;
   int        errors;
   int        decisions;
@@ -117,9 +127,16 @@ module rxv_admit_tb;
   int        latency_max;
   int        hdr_quiet_until [1024];
   int        r2t_quiet_until [1024];
+  logic      r2t_race;         // headers and R2Ts on one tag meet at any distance
+  int        seed;             // of the random traffic, where +seed gives one
+  int        apart;            // cycles between headers and R2Ts on one tag in random traffic
+  int        r2t_taken_at [1024];
+  int        r2t_then_hdr;     // headers offered up to four cycles after an R2T on their tag
+  int        hdr_then_r2t;     // R2Ts taken while a header on their tag was on offer
   int        close_races;
   int        sweep_seen [256];
   int        r2t_seen [256];
+  int        held_at_s0;       // headers taken that did not enter S0 at once
   logic      hdr_taken;
   logic      r2t_taken;
   logic      rst_seen;
@@ -127,6 +144,15 @@ module rxv_admit_tb;
   logic      fence_wait;       // the header on offer at td_done is decided before the sweep
   logic [7:0] fence_conn;
   logic [3:0] fence_epoch;
+  int        offer_cycle;      // first cycle of the header on offer
+  int        west_cycle;       // cycle in which the west port took the header in the ingress
+  logic      ingress_wait;     // the header in the ingress is not yet offered
+  int        wait_left;
+  logic [1:0] count_seen [2];  // r2t_count one and two cycles before
+  int        r2t_takes;        // R2Ts taken since the reset
+  logic      number_slot;      // slot of the next R2T taken
+  logic [1:0] number_model [2];
+  logic [1:0] number_written;
 
   // REFERENCE DECISION
   function automatic logic [3:0] decide(input hdr_rec_t h, ref credit_t entries [1024]);
@@ -272,15 +298,16 @@ module rxv_admit_tb;
   endfunction
 
   // STIMULUS QUEUES
-  task automatic put_hdr(hdr_rec_t h, int not_before = 0);
+  task automatic put_hdr(hdr_rec_t h, int not_before = 0, int lag = 2);
     send_t s;
     logic [3:0] ignored;
     s.header = h;
     s.not_before = not_before;
+    s.lag = lag;
     hdr_q.push_back(s);
     ignored = decide(h, shadow);
     if (h.ptype == TYPE_H2CDATA) begin
-      r2t_quiet_until[h.ttag[9:0]] = now + 60;
+      r2t_quiet_until[h.ttag[9:0]] = now + apart;
     end
   endtask
 
@@ -296,21 +323,49 @@ module rxv_admit_tb;
     r.not_before = not_before;
     r2t_q.push_back(r);
     shadow[ttag] = fresh(r);
-    hdr_quiet_until[ttag] = now + 60;
+    hdr_quiet_until[ttag] = now + apart;
   endtask
 
   // DRIVERS
+  // The header in the ingress is the one item that it holds. It stands for a header whose last
+  // byte the west port took two cycles before its first offer, so it carries r2t_count of that
+  // cycle, and an R2T taken in that cycle or later is behind it. In the block no header reaches
+  // this port that soon. Two cycles is the longest lag that needs no item ahead of the offer,
+  // because the admission first looks at ingress_held in the second cycle after the take. A
+  // header with a longer lag waits unseen in the ingress, which reports it on ingress_held.
   always @(negedge clk) begin
     if (rst) begin
       hdr_valid = 1'b0;
+      ingress_wait = 1'b0;
+    end else if (ingress_wait) begin
+      wait_left--;
+      if (wait_left == 0) begin
+        ingress_wait = 1'b0;
+        hdr_valid = 1'b1;
+        offer_cycle = now + 1;
+      end
     end else if (!hdr_valid || hdr_taken) begin
       hdr_valid = 1'b0;
       if (hdr_q.size() != 0 && hdr_q[0].not_before <= now + 1) begin
         hdr = hdr_q[0].header;
-        hdr_valid = 1'b1;
+        hdr_r2ts = count_seen[1];
+        west_cycle = now - 1;
+        if (hdr.ptype == TYPE_H2CDATA && r2t_taken_at[hdr.ttag[9:0]] >= now - 3) begin
+          r2t_then_hdr++;
+        end
+        wait_left = hdr_q[0].lag - 2;
+        ingress_wait = wait_left > 0;
+        hdr_valid = !ingress_wait;
+        offer_cycle = now + 1;
         void'(hdr_q.pop_front());
       end
     end
+    count_seen[1] = count_seen[0];
+    count_seen[0] = rst ? 2'd0 : r2t_count;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_held
+    assign ingress_held[s] = (hdr_valid || ingress_wait) && hdr_r2ts == r2t_number[s];
   end
 
   always @(negedge clk) begin
@@ -329,7 +384,10 @@ module rxv_admit_tb;
   end
 
   // MONITOR AND MODEL
-  // An R2T taken in cycle p takes effect after the headers taken up to cycle p + 5.
+  // An R2T is ordered by the cycle of its handshake (sailor-rxv interface, Checks). A header whose
+  // last byte the west port took in that cycle or earlier is decided against the old entry, and a
+  // later one against the entry that the R2T wrote. With the usual lag, an R2T taken in cycle p
+  // therefore takes effect after every header offered up to cycle p + 2 and before every later one.
   always @(posedge clk) begin
     now = now + 1;
     hdr_taken = hdr_valid && hdr_ready;
@@ -340,10 +398,11 @@ module rxv_admit_tb;
       end
       rst_seen = 1'b1;
       expect_q.delete();
+      r2t_held.delete();
+      r2t_takes = 0;
+      number_slot = 1'b0;
+      number_written = 2'b00;
       fence_wait = 1'b0;
-      for (int k = 0; k < 5; k++) begin
-        r2t_line[k].valid = 1'b0;
-      end
     end else begin
       rst_seen = 1'b0;
       if ($isunknown({core_ready, hdr_ready, r2t_ready, dec_valid, sw_done, cnt_r2t_overwrite})) begin
@@ -353,6 +412,25 @@ module rxv_admit_tb;
         fail("ready before the walk ended");
       end
 
+      // R2T count and slot numbers
+      if (r2t_count !== 2'(r2t_takes)) begin
+        fail($sformatf("r2t_count %0d after %0d R2Ts", r2t_count, r2t_takes));
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (number_written[s] && r2t_number[s] !== number_model[s]) begin
+          fail($sformatf("r2t_number[%0d] is %0d, the count at its take was %0d", s, r2t_number[s], number_model[s]));
+        end
+      end
+      if (r2t_taken) begin
+        number_model[number_slot] = 2'(r2t_takes);
+        number_written[number_slot] = 1'b1;
+        number_slot = !number_slot;
+        r2t_takes++;
+      end
+
+      if (hdr_taken && !dut.hdr_go) begin
+        held_at_s0++;
+      end
       if (hdr_taken) begin
         expect_t e;
         e.dec.conn = hdr.conn;
@@ -377,36 +455,40 @@ module rxv_admit_tb;
         sweep(model, fence_conn, fence_epoch);
         // An R2T still in flight lands before the sweep reaches it, and one of the old epoch is
         // then cleared as well.
-        for (int k = 0; k < 5; k++) begin
-          if (r2t_line[k].valid) begin
-            swept[r2t_line[k].ttag] = r2t_line[k].conn == fence_conn && r2t_line[k].epoch != fence_epoch;
-            if (swept[r2t_line[k].ttag]) begin
-              r2t_line[k].length = 32'd0;
-            end
+        foreach (r2t_held[k]) begin
+          swept[r2t_held[k].ttag] = r2t_held[k].conn == fence_conn && r2t_held[k].epoch != fence_epoch;
+          if (swept[r2t_held[k].ttag]) begin
+            r2t_held[k].length = 32'd0;
           end
         end
       end
 
       if (r2t_taken) begin
+        r2t_t r;
         swept[r2t_ttag] = 1'b0;
+        r.valid = 1'b1;
+        r.conn = r2t_conn;
+        r.ttag = r2t_ttag;
+        r.cccid = r2t_cccid;
+        r.offset = r2t_offset;
+        r.length = r2t_length;
+        r.epoch = conn_epoch[r2t_conn];
+        r.taken = now;
+        r2t_held.push_back(r);
+        r2t_taken_at[r2t_ttag] = now;
+        if (hdr_valid && hdr.ptype == TYPE_H2CDATA && hdr.ttag[9:0] == r2t_ttag) begin
+          hdr_then_r2t++;
+        end
       end
 
-      if (r2t_line[4].valid) begin
-        if (model[r2t_line[4].ttag].valid) begin
+      while (r2t_held.size() != 0 && now >= r2t_held[0].taken + 2
+             && !((ingress_wait || (hdr_valid && !hdr_taken)) && west_cycle <= r2t_held[0].taken)) begin
+        if (model[r2t_held[0].ttag].valid) begin
           overwrites_model++;
         end
-        model[r2t_line[4].ttag] = fresh(r2t_line[4]);
+        model[r2t_held[0].ttag] = fresh(r2t_held[0]);
+        void'(r2t_held.pop_front());
       end
-      for (int k = 4; k > 0; k--) begin
-        r2t_line[k] = r2t_line[k-1];
-      end
-      r2t_line[0].valid = r2t_taken;
-      r2t_line[0].conn = r2t_conn;
-      r2t_line[0].ttag = r2t_ttag;
-      r2t_line[0].cccid = r2t_cccid;
-      r2t_line[0].offset = r2t_offset;
-      r2t_line[0].length = r2t_length;
-      r2t_line[0].epoch = conn_epoch[r2t_conn];
 
       // The clears must be in the macros when the sweep reports done.
       if (sw_done) begin
@@ -463,6 +545,27 @@ module rxv_admit_tb;
     end
   end
 
+  // Admissions and CCCID drops since the mark, for the cases on R2T order
+  int order_passes;
+  int order_drops;
+  int offset_a_b [2];
+
+  task automatic order_mark();
+    order_passes = reason_seen[RSN_PASS];
+    order_drops = reason_seen[RSN_CCCID];
+  endtask
+
+  task automatic order_check(string label, int passes, int drops);
+    int got_passes;
+    int got_drops;
+    got_passes = reason_seen[RSN_PASS] - order_passes;
+    got_drops = reason_seen[RSN_CCCID] - order_drops;
+    $display("%s: %0d admitted, %0d dropped for CCCID", label, got_passes, got_drops);
+    if (got_passes != passes || got_drops != drops) begin
+      fail($sformatf("%s: expected %0d admitted and %0d dropped for CCCID", label, passes, drops));
+    end
+  endtask
+
   task automatic fail(string what);
     $error("%s at cycle %0d", what, now);
     errors++;
@@ -476,9 +579,8 @@ module rxv_admit_tb;
   task automatic quiet();
     int limit;
     limit = now + 5000;
-    while ((hdr_q.size() != 0 || r2t_q.size() != 0 || hdr_valid || r2t_valid || expect_q.size() != 0
-            || r2t_line[0].valid || r2t_line[1].valid || r2t_line[2].valid || r2t_line[3].valid || r2t_line[4].valid
-            || dut.r2t_full != 2'b00 || dut.lane_idle != 4'hF) && now < limit) begin
+    while ((hdr_q.size() != 0 || r2t_q.size() != 0 || hdr_valid || ingress_wait || r2t_valid || expect_q.size() != 0
+            || r2t_held.size() != 0 || dut.r2t_full != 2'b00 || dut.lane_idle != 4'hF) && now < limit) begin
       @(posedge clk);
     end
     if (now >= limit) begin
@@ -535,6 +637,7 @@ module rxv_admit_tb;
       shadow[t] = '0;
       hdr_quiet_until[t] = 0;
       r2t_quiet_until[t] = 0;
+      r2t_taken_at[t] = -100;
     end
     @(negedge clk);
     rst = 1'b0;
@@ -611,7 +714,9 @@ module rxv_admit_tb;
 
   // RANDOM TRAFFIC
   // Tags in use by headers get no R2T for 60 cycles and the other way round, so the order of the
-  // two on one tag does not depend on contention. The sweep's connection stays out of it.
+  // two on one tag is checked only by the directed cases. With +r2t_race they meet in any cycle,
+  // and a header that the model decides against the entry before a queued R2T is then dropped.
+  // The sweep's connection stays out of the traffic.
   task automatic random_traffic(int length, int hdr_percent, int r2t_percent, int tag_span, int lane_only,
                                 int avoid_conn);
     int end_cycle;
@@ -860,6 +965,7 @@ module rxv_admit_tb;
 
   task automatic test_same_cycle();
     int start;
+    int held;
     $display("test: header and R2T on one tag");
     put_r2t(6, 300, 16'h0011, 0, 1000);
     quiet();
@@ -877,14 +983,192 @@ module rxv_admit_tb;
     put_hdr(data_hdr(6, 300, 16'h0033, 700, 100));
     quiet();
 
-    // the R2T five cycles ahead still goes after the header; six cycles ahead it goes first
-    for (int lead = 5; lead <= 6; lead++) begin
+    // A header offered up to two cycles after the R2T's take was taken at the west port with or
+    // before it, so it sees the old entry. A later one sees the new entry.
+    for (int lead = 0; lead <= 4; lead++) begin
+      put_r2t(6, 300, 16'h0100 + 16'(lead), 0, 1000);
+      quiet();
+      order_mark();
       start = now;
-      put_r2t(6, 300, 16'h0040 + 16'(lead), 0, 500, start + 3);
-      put_hdr(data_hdr(6, 300, 16'h0033, 800, 50), start + 3 + lead);
-      put_hdr(data_hdr(6, 300, 16'h0040 + 16'(lead), 0, 50), start + 3 + lead);
+      put_r2t(6, 300, 16'h0200 + 16'(lead), 0, 500, start + 3);
+      put_hdr(data_hdr(6, 300, 16'h0100 + 16'(lead), 0, 50), start + 3 + lead);
+      quiet();
+      order_check($sformatf("header offered %0d cycles after the R2T", lead), lead <= 2 ? 1 : 0, lead <= 2 ? 0 : 1);
+    end
+
+    // The same with six cycles from the west take to the offer, so that only ingress_held shows
+    // the header while the R2T waits
+    for (int lead = 0; lead <= 4; lead++) begin
+      put_r2t(6, 300, 16'h0110 + 16'(lead), 0, 1000);
+      quiet();
+      order_mark();
+      start = now;
+      put_r2t(6, 300, 16'h0210 + 16'(lead), 0, 500, start + 3);
+      put_hdr(data_hdr(6, 300, 16'h0110 + 16'(lead), 0, 50), start + 3 + lead, 6);
+      quiet();
+      order_check($sformatf("header held in the ingress, offered %0d cycles after the R2T", lead + 4),
+                  lead <= 2 ? 1 : 0, lead <= 2 ? 0 : 1);
+    end
+
+    // The last header ahead of the R2T and the first one behind it, back to back
+    put_r2t(6, 300, 16'h0105, 0, 1000);
+    quiet();
+    order_mark();
+    start = now;
+    put_r2t(6, 300, 16'h0205, 0, 500, start + 3);
+    put_hdr(data_hdr(6, 300, 16'h0105, 0, 50), start + 5);
+    put_hdr(data_hdr(6, 300, 16'h0205, 0, 50), start + 6);
+    quiet();
+    order_check("headers offered two and three cycles after the R2T", 2, 0);
+
+    // A new R2T brings the entry back in line with the model if the order was missed.
+    put_r2t(6, 300, 16'h0106, 0, 1000);
+    quiet();
+
+    // An R2T on another tag of lane 0, taken a cycle earlier, takes S0 in the header's first
+    // cycle, so the header waits in the queue while its own tag's R2T could go.
+    order_mark();
+    held = held_at_s0;
+    start = now;
+    put_r2t(6, 304, 16'h0304, 0, 1000, start + 3);
+    put_r2t(6, 300, 16'h0207, 0, 500, start + 4);
+    put_hdr(data_hdr(6, 300, 16'h0106, 0, 50), start + 6);
+    quiet();
+    if (held_at_s0 == held) begin
+      fail("the header was not held out of S0");
+    end
+    order_check("header two cycles after its R2T, held by the R2T before", 1, 0);
+
+    // R2Ts on tags of lanes 0 and 2, a cycle apart. A header ahead of the first keeps it waiting
+    // until a header on the second tag, behind both, reaches S0. The first R2T goes then, and the
+    // header must still wait for the second.
+    if (r2t_race) begin
+      put_r2t(6, 300, 16'h0108, 0, 1000);
+      put_r2t(6, 302, 16'h0108, 0, 1000);
+      quiet();
+      order_mark();
+      start = now;
+      put_r2t(6, 300, 16'h0208, 0, 500, start + 3);
+      put_r2t(6, 302, 16'h0308, 0, 500, start + 4);
+      put_hdr(data_hdr(6, 300, 16'h0108, 0, 50), start + 5);
+      put_hdr(data_hdr(6, 302, 16'h0308, 0, 50), start + 7);
+      quiet();
+      order_check("header behind two R2Ts, the first in another lane", 2, 0);
+      put_r2t(6, 302, 16'h0109, 0, 1000);
       quiet();
     end
+  endtask
+
+  // Headers alternate between two tags of lane 1, so each reads the macro and the queue fills.
+  // The header of tag 313 on its old entry follows, and the R2T on that tag is driven in a cycle
+  // in which the header waits at the port, so the header must be decided first. With next_new
+  // set, one header of tag 301 and then one on the new entry of tag 313 follow it at once.
+  task automatic r2t_at_port(string label, int round, logic next_new);
+    logic on_offer;
+    int   taken;
+    int   new_offer;
+    put_r2t(6, 313, 16'h0313 + 16'(round), 0, 1000);
+    quiet();
+    order_mark();
+    for (int k = 0; k < 8; k++) begin
+      put_hdr(data_hdr(6, k % 2 == 0 ? 301 : 305, k % 2 == 0 ? 16'h0301 : 16'h0305, offset_a_b[k % 2], 64));
+      offset_a_b[k % 2] += 64;
+    end
+    put_hdr(data_hdr(6, 313, 16'h0313 + 16'(round), 0, 64));
+    if (next_new) begin
+      put_hdr(data_hdr(6, 301, 16'h0301, offset_a_b[0], 64));
+      offset_a_b[0] += 64;
+      put_hdr(data_hdr(6, 313, 16'h0413 + 16'(round), 0, 64));
+    end
+    for (int k = 0; k < 2; k++) begin
+      put_hdr(data_hdr(6, k % 2 == 0 ? 301 : 305, k % 2 == 0 ? 16'h0301 : 16'h0305, offset_a_b[k % 2], 64));
+      offset_a_b[k % 2] += 64;
+    end
+    @(negedge clk);
+    #0.1;
+    while (!(hdr_valid && !hdr_ready && hdr.ttag == 11'd313) && hdr_q.size() != 0) begin
+      @(negedge clk);
+      #0.1;
+    end
+    r2t_conn = 8'd6;
+    r2t_ttag = 10'd313;
+    r2t_cccid = 16'h0413 + 16'(round);
+    r2t_offset = 32'd0;
+    r2t_length = 32'd500;
+    r2t_valid = 1'b1;
+    @(posedge clk);
+    #0.1;
+    on_offer = r2t_taken && hdr_valid && !hdr_taken && hdr.ttag == 11'd313;
+    taken = now;
+    new_offer = 0;
+    while (next_new && new_offer == 0 && hdr_q.size() != 0) begin
+      @(negedge clk);
+      #0.1;
+      if (hdr_valid && hdr.ttag == 11'd313 && hdr.cid != 16'h0313 + 16'(round)) begin
+        new_offer = offer_cycle;
+      end
+    end
+    quiet();
+    if (!on_offer) begin
+      fail({label, ": the R2T was not taken while the header waited at the port"});
+    end
+    if (next_new && new_offer <= taken + 2) begin
+      fail({label, ": the header on the new entry was offered with the R2T"});
+    end
+    order_check(label, next_new ? 13 : 11, 0);
+    put_r2t(6, 313, 16'h0513 + 16'(round), 0, 1000);
+    quiet();
+  endtask
+
+  task automatic test_r2t_behind_port();
+    $display("test: R2T taken while a header waits at the port");
+    put_r2t(6, 301, 16'h0301, 0, 100000);
+    put_r2t(6, 305, 16'h0305, 0, 100000);
+    offset_a_b = '{0, 0};
+    r2t_at_port("header of the R2T's tag at the port", 0, 1'b0);
+    order_mark();
+    put_hdr(data_hdr(6, 313, 16'h0513, 0, 64));
+    quiet();
+    order_check("later header on the new entry", 1, 0);
+    r2t_at_port("header at the port, then one on the new entry", 1, 1'b1);
+  endtask
+
+  // A header offered two cycles after the R2T's take can be kept out of S0 by the sweep and then
+  // waits in the queue, where the R2T must not pass it. Both cycle phases are tried.
+  task automatic test_r2t_behind_sweep();
+    int start;
+    int held;
+    int held_before;
+    $display("test: R2T behind a header held by the sweep");
+    for (int k = 0; k < 4; k++) begin
+      put_r2t(6, 402 + 4 * k, 16'h0500 + 16'(k), 0, 1000);
+    end
+    quiet();
+    teardown(11);
+    cycles(12);
+    held = 0;
+    for (int k = 0; k < 4; k++) begin
+      while (now % 2 != k % 2) begin
+        @(posedge clk);
+      end
+      order_mark();
+      held_before = held_at_s0;
+      start = now;
+      put_r2t(6, 402 + 4 * k, 16'h0600 + 16'(k), 0, 500, start + 3);
+      put_hdr(data_hdr(6, 402 + 4 * k, 16'h0500 + 16'(k), 0, 50), start + 5);
+      cycles(20);
+      if (dut.sweep_phase != dut.SWEEP_RUN) begin
+        fail("the sweep was not running");
+      end
+      held += held_at_s0 != held_before;
+      order_check($sformatf("header offered two cycles after the R2T beside the sweep, phase %0d", k % 2), 1, 0);
+    end
+    $display("headers held at S0 by the sweep: %0d of 4", held);
+    if (held == 0) begin
+      fail("the sweep held no header out of S0");
+    end
+    wait_sweep(700, "sweep beside the order cases");
+    quiet();
   endtask
 
   task automatic test_sweep_race();
@@ -902,9 +1186,10 @@ module rxv_admit_tb;
     quiet();
     teardown(7, 1);
     cycles(2);
-    // R2Ts of connection 2 on the swept tags, landing around the sweep's own position
+    // R2Ts of connection 2 on the swept tags, landing around the sweep's own position. Three
+    // addresses for every two R2Ts keeps pace with the sweep, as the R2Ts share lane 1 with it.
     for (int k = 0; k < 40; k++) begin
-      put_r2t(2, 4 * (3 + 9 * k / 4) + 1, 16'h2000 + 16'(k), 64 * k, 2048);
+      put_r2t(2, 4 * (3 + 3 * k / 2) + 1, 16'h2000 + 16'(k), 64 * k, 2048);
     end
     put_r2t(7, 902, 16'h7999, 0, 1024);
     wait_sweep(600, "idle sweep");
@@ -915,7 +1200,7 @@ module rxv_admit_tb;
     end
     check_table("after the racing sweep");
     for (int k = 0; k < 40; k++) begin
-      put_hdr(data_hdr(2, 4 * (3 + 9 * k / 4) + 1, 16'h2000 + 16'(k), 64 * k, 512));
+      put_hdr(data_hdr(2, 4 * (3 + 3 * k / 2) + 1, 16'h2000 + 16'(k), 64 * k, 512));
     end
     put_hdr(data_hdr(7, 5, 16'h7002, 0, 64));
     put_hdr(data_hdr(7, 902, 16'h7999, 0, 64));
@@ -1074,6 +1359,20 @@ module rxv_admit_tb;
     random_traffic(4000, 70, 30, 1024, -1, 99);
     quiet();
     check_table("after mixed traffic");
+
+    // few tags, so that headers and R2Ts on one tag meet often
+    if (r2t_race) begin
+      r2t_then_hdr = 0;
+      hdr_then_r2t = 0;
+      random_traffic(4000, 90, 40, 12, -1, 99);
+      quiet();
+      check_table("after mixed traffic on 12 tags");
+      $display("headers offered up to four cycles after an R2T on their tag: %0d", r2t_then_hdr);
+      $display("R2Ts taken while a header on their tag was on offer: %0d", hdr_then_r2t);
+      if (r2t_then_hdr < 20 || hdr_then_r2t < 20) begin
+        fail("headers and R2Ts on one tag met too rarely");
+      end
+    end
   endtask
 
   task automatic test_reset_mid_traffic();
@@ -1105,6 +1404,7 @@ module rxv_admit_tb;
     now = 0;
     errors = 0;
     overwrites_checked = 0;
+    held_at_s0 = 0;
     rst = 1'b1;
     rst_seen = 1'b0;
     close_races = 0;
@@ -1125,8 +1425,18 @@ module rxv_admit_tb;
     end
     cfg[4].hdgst_en = 1'b0;
     cfg[5].hdgst_en = 1'b1;
-    for (int k = 0; k < 5; k++) begin
-      r2t_line[k].valid = 1'b0;
+    count_seen = '{2'd0, 2'd0};
+    hdr_r2ts = 2'd0;
+    r2t_takes = 0;
+    number_slot = 1'b0;
+    number_written = 2'b00;
+    r2t_then_hdr = 0;
+    hdr_then_r2t = 0;
+    ingress_wait = 1'b0;
+    r2t_race = $test$plusargs("r2t_race");
+    apart = r2t_race ? 0 : 60;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
     end
 
     reset(4);
@@ -1136,10 +1446,12 @@ module rxv_admit_tb;
     test_wrap();
     test_alternating();
     test_same_cycle();
+    test_r2t_behind_port();
     check_overwrites();
     test_sweep_race();
     test_sweep_fence();
     test_sweep_r2t();
+    test_r2t_behind_sweep();
     // An R2T that passes S2 before the sweep step of its address counts an overwrite, so the
     // count in the race depends on the order while the table does not.
     overwrites_model = 0;
