@@ -187,7 +187,7 @@ the header queue, a write-back leaves its queue only in a slot without a read,
 and the queue is searched at S0 for the header, the R2T and the sweep step
 (cases A1 to A9), was reviewed in the same way, from the interface note, the
 plan and its RTL, and so was the order of R2Ts against the west stream that
-fixes A6 (cases A10 to A14). Where such a case names the
+fixes A6 (cases A10 to A16). Where such a case names the
 probe, a module bound into the ingress or the release output counted the
 state on the bench. Where it names a copy of the RTL, a copy with the fault
 put in showed whether the run sees it. Such a copy was run with the RTL's own
@@ -707,7 +707,7 @@ what fails. Neither is kept in the repository.
        wait at S0, so R2Ts taken in the same cycle or one cycle later pass
        them. It is older than the change.
      - medium
-     - Fixed after run 015 (cases A10 to A14). Every west item and header
+     - Fixed after run 015 (cases A10 to A16). Every west item and header
        record carries the count of R2Ts taken before it, and an R2T enters S0
        only once no item with its own count is ahead of S0, then goes ahead
        of every waiting header.
@@ -811,7 +811,7 @@ what fails. Neither is kept in the repository.
      - Found by the ``config``, ``teardown`` and ``random`` runs, which
        failed on the version without the rule (drops for TAG and OFFSET
        that the reference model admits), and by the admission unit test's
-       case of two headers back to back around an R2T.
+       case ``headers offered two and three cycles after the R2T``.
    * - A14
      - Timing. A first version marked the items with a bit for each slot and
        cleared the bits a cycle after each take, which put an ungated
@@ -828,3 +828,14 @@ what fails. Neither is kept in the repository.
        FF.
      - ``make place`` and ``make final`` on the change. Sign-off timing in
        the run that follows it.
+   * - A16
+     - Two R2Ts wait, the older on another lane. A header behind both
+       reaches S0, the older R2T goes in its own lane, and the header goes
+       into its lane in the same cycle, before the younger R2T on its tag.
+     - high
+     - Fixed before the change was committed. A header behind the oldest
+       waiting R2T is held in every lane, so the younger R2T goes next.
+     - Admission unit test (``make unit-admit``, seeds 1 to 3 with headers
+       and R2Ts on one tag at any distance), case ``header behind two R2Ts,
+       the first in another lane``, which failed on every seed before the fix,
+       and its random traffic on 12 tags, which failed on one seed in five.

@@ -69,7 +69,7 @@ R2Ts from the transmit path
 
 An R2T takes effect only after every header that completed by the cycle of its
 handshake has been decided, so the block holds at most two R2Ts while the west
-stream ahead of them drains. Under full west load an R2T waited at most 28
+stream ahead of them drains. Under full west load an R2T waited at most 23
 cycles for ``r2t_ready`` in the testbench's ``config`` run, against 9 with the
 fixed wait that let late headers see a later R2T. While the east port holds the
 west stream, an R2T behind a waiting header waits too. The transmit path should

@@ -264,16 +264,19 @@ The R2T buffer has two slots and keeps R2Ts in order with the west stream.
 Every item from the west input register to the ingress header queue, and every
 header in the admission queue, carries the number of R2Ts taken before it,
 modulo 4, and each slot keeps that count as it stood at its own take. An item
-taken in the R2T's cycle thus carries the R2T's own count. The R2T enters S0
-once no item with its count is left ahead of S0, which a register sees at the
-earliest three cycles after the take, when the epoch and the limit are in. It
-then goes ahead of every waiting header, since all of them came later. Only the
-two buffered R2Ts can hold items back, and every earlier item has passed S0
-before the older of them enters, so the counts ahead span at most three values
-and modulo 4 cannot alias. A fixed wait cannot give this order, because a header can reach S0 late
-(a lane-60 header in a write slot of the connection-state macros, or headers
-held at S0 by a sweep), and the wait has no bound of its own: it lasts while an
-earlier header waits, under east backpressure for example.
+taken in the R2T's cycle thus carries the R2T's own count. The older R2T enters
+S0 once no item with its count is left ahead of S0. Without a header at S0 a
+registered compare over the ingress and the queue decides, at the earliest
+three cycles after the take, when the epoch and the limit are in. A header
+waiting at S0 with another count shows that every earlier item has passed, and
+the R2T then goes first, while that header is held in every lane, since the
+younger R2T may be on its tag and goes only after the older one. Only the two
+buffered R2Ts can hold items back, and every earlier item has passed S0 before
+the older of them enters, so the counts ahead span at most three values and
+modulo 4 cannot alias. A fixed wait cannot give this order, because a header
+can reach S0 late (a lane-60 header in a write slot of the connection-state
+macros, or headers held at S0 by a sweep). The wait has no bound of its own: it
+lasts while an earlier header waits, under east backpressure for example.
 
 A sweep step is one operation in all four lanes: it reads address ``i`` and
 clears the entry if it is valid, belongs to the torn-down connection and has an
