@@ -197,3 +197,22 @@ unit-admit: $(UNIT_ADMIT_FILES) $(RTL_CELL_MODELS)
 	    tail -20 $$work/sim.log; echo "The admission unit test failed on seed $$seed."; exit 1; \
 	  fi; echo "The admission unit test passed on seed $$seed."; \
 	done
+
+# INGRESS UNIT TEST
+# Run by hand on three seeds of each of its tests, outside the own checks. The kit's cell models
+# serve the clock gates.
+UNIT_INGRESS_FILES := $(shell cat tests/unit/ingress/FILES.f)
+UNIT_INGRESS_TESTS := mixed rate_aligned rate_offset rate_lane12 special commands reset
+UNIT_INGRESS_SEEDS := 1 2 3
+.PHONY: unit-ingress
+unit-ingress: $(UNIT_INGRESS_FILES) $(RTL_CELL_MODELS)
+	@mkdir -p $(CHECKS)
+	@for test in $(UNIT_INGRESS_TESTS); do \
+	  for seed in $(UNIT_INGRESS_SEEDS); do \
+	    work=$(CHECKS)/unit_ingress_$${test}_$$seed; rm -rf $$work && mkdir -p $$work; \
+	    $(call rtl_probe_simulation,$$work,ingress_tb,$(RTL_CELL_MODELS),$(UNIT_INGRESS_FILES),+test=$$test +seed=$$seed,$(CHECK_TIMEOUT)); \
+	    if [ $$? -ne 0 ] || ! grep -q "UNIT PASS" $$work/sim.log; then \
+	      grep -E "error|UNIT FAIL" $$work/sim.log | head -20; echo "The ingress unit test failed: $$test, seed $$seed."; exit 1; \
+	    fi; echo "The ingress unit test passed: $$test, seed $$seed."; \
+	  done; \
+	done

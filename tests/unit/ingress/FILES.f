@@ -11,4 +11,3 @@ rtl/rxv_parse.sv
 rtl/rxv_ingress.sv
 tests/unit/ingress/fakeram_256x128.sv
 tests/unit/ingress/ingress_tb.sv
--v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

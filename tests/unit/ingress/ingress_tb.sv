@@ -34,12 +34,16 @@ module ingress_tb;
   logic              hdr_valid;
   logic              hdr_ready = 1'b1;
   hdr_rec_t          hdr;
+  logic [1:0]        hdr_r2ts;
+  logic [1:0]        r2t_count = '0;
+  logic [1:0][1:0]   r2t_number = {2'd3, 2'd2};
+  logic [1:0]        r2t_held;
   logic              wr_valid;
   logic              wr_ready = 1'b1;
   logic [511:0]      wr_data;
   wr_target_t [1:0]  wr_target;
-  logic [1:0]        pg_avail = '0;
-  logic [1:0][7:0]   pg_page = '0;
+  logic [3:0]        pg_avail = '0;
+  logic [3:0][7:0]   pg_page = '0;
   logic [1:0]        pg_take;
   logic [1:0]        pg_link_valid;
   logic [1:0][7:0]   pg_link_from;
@@ -90,7 +94,8 @@ module ingress_tb;
     byte unsigned b[$];
     int           conn;
     int           start_lane;
-    int           rec_word;   // stream word that completes its header record
+    int           base;       // stream offset of its first byte
+    int           rec_off;    // stream offset of the byte that completes its header record
     bit           good_hdgst;
     bit           good_ddgst;
     hdr_rec_t     hdr;
@@ -250,9 +255,13 @@ module ingress_tb;
     int rec_byte;
     lane = (conns[conn].lane0 + conns[conn].stream.size()) % 64;
     expect_records(p, conn, lane, conn_epoch[conn], conns[conn].cfg);
+    // The record needs bytes up to DATAL, and a PDU that ends first sends it
+    // at its end.
     rec_byte = int'(p.b[2]) + (p.b[1][0] ? 4 : 0) - 1;
     rec_byte = (rec_byte < 19) ? 19 : rec_byte;
-    p.rec_word = (conns[conn].lane0 + conns[conn].stream.size() + rec_byte) / 64;
+    rec_byte = (rec_byte > p.b.size() - 1) ? p.b.size() - 1 : rec_byte;
+    p.base = conns[conn].stream.size();
+    p.rec_off = p.base + rec_byte;
     foreach (p.b[i]) begin
       conns[conn].stream.push_back(p.b[i]);
     end
@@ -267,10 +276,10 @@ module ingress_tb;
     logic [7:0]   conn;
     logic         sos;
     logic         eos;
-    int           word;
+    int           first;    // stream offsets of its kept bytes
+    int           last;
   } beat_t;
 
-  int take_cycle [int];     // cycle a word was taken, by conn * 65536 + word
   int stall_cycles = 0;     // cycles with a beat offered and not taken
   int max_hdr_latency = 0;
 
@@ -300,9 +309,10 @@ module ingress_tb;
     last_word = (conns[conn].lane0 + q - 1) / 64;
     for (int w = first_word; w <= last_word; w++) begin
       bt.conn = 8'(conn);
-      bt.word = w;
       bt.sos = (w == first_word);
       bt.eos = (w == last_word);
+      bt.first = (w == first_word) ? p : w * 64 - conns[conn].lane0;
+      bt.last = (w == last_word) ? q - 1 : w * 64 + 63 - conns[conn].lane0;
       bt.keep = '0;
       for (int lane = 0; lane < 64; lane++) begin
         int off;
@@ -326,7 +336,7 @@ module ingress_tb;
       stall_cycles <= stall_cycles + 1;
     end
     if (tcp_valid && tcp_ready && (beats.size() > 0)) begin
-      take_cycle[beats[0].conn * 65536 + beats[0].word] = cycle;
+      west_took(beats[0]);
       void'(beats.pop_front());
       beats_taken <= beats_taken + 1;
       if (first_take < 0) begin
@@ -348,9 +358,164 @@ module ingress_tb;
     end
   end
 
+  // WEST ITEMS
+  // Every beat and every inserted command is an item of the ingress, and
+  // carries the R2T count that stood at its take. An item counts as inside
+  // from the cycle after its take until its header records have been taken
+  // at the header port, and, for an item without one, until a later header or
+  // completion record shows that its pass is done. Only the first four cycles
+  // after the take, which every item spends in the pipeline, and a header
+  // record still to come make it certainly inside.
+  typedef struct {
+    int         first;
+    int         last;
+    bit         eos;
+    int         taken;
+    logic [1:0] count;
+    int         seq;
+  } taken_beat_t;
+
+  typedef struct {
+    int         seq;
+    int         taken;
+    logic [1:0] count;
+    int         records;    // header records still to come from its pass
+    bit         parsed;
+  } west_item_t;
+
+  taken_beat_t west_beats [256][$];
+  west_item_t  items[$];
+  int          item_seq = 0;
+
+  function automatic int add_item(input int records);
+    west_item_t it;
+    it.seq = item_seq++;
+    it.taken = cycle;
+    it.count = r2t_count;
+    it.records = records;
+    it.parsed = 1'b0;
+    items.push_back(it);
+    return it.seq;
+  endfunction
+
+  function automatic void west_took(input beat_t bt);
+    taken_beat_t tb;
+    int          records;
+    records = 0;
+    foreach (exp_hdr[bt.conn][i]) begin
+      if ((exp_hdr[bt.conn][i].rec_off >= bt.first) && (exp_hdr[bt.conn][i].rec_off <= bt.last)) begin
+        records++;
+      end
+    end
+    tb.first = bt.first;
+    tb.last = bt.last;
+    tb.eos = bt.eos;
+    tb.taken = cycle;
+    tb.count = r2t_count;
+    tb.seq = add_item(records);
+    west_beats[bt.conn].push_back(tb);
+  endfunction
+
+  // The newest taken beat of the connection that holds the stream byte.
+  function automatic int find_beat(input int conn, input int off);
+    for (int k = west_beats[conn].size() - 1; k >= 0; k--) begin
+      if ((off >= west_beats[conn][k].first) && (off <= west_beats[conn][k].last)) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Passes are taken in item order, so an item before one whose record has
+  // been seen has left the parse. The item itself may still be there for a
+  // further pass over the same word.
+  function automatic void passed(input int seq, input bit record);
+    foreach (items[i]) begin
+      if (items[i].seq < seq) begin
+        items[i].parsed = 1'b1;
+      end
+      if (record && (items[i].seq == seq)) begin
+        items[i].records--;
+      end
+    end
+    for (int i = items.size() - 1; i >= 0; i--) begin
+      if (items[i].parsed && (items[i].records <= 0)) begin
+        items.delete(i);
+      end
+    end
+  endfunction
+
+  // ADMISSION'S R2T BUFFER
+  // Two slots, as admission has. The count advances at random while a slot is
+  // free, and the oldest slot is freed at random once the ingress no longer
+  // holds it.
+  int r2t_pct = 20;
+  bit slot_full [2];
+  bit slot_write = 1'b0;
+  bit slot_retire = 1'b0;
+  int r2t_takes = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      r2t_count <= '0;
+      slot_full = '{1'b0, 1'b0};
+      slot_write = 1'b0;
+      slot_retire = 1'b0;
+    end else begin
+      if (slot_full[slot_retire] && (r2t_held[slot_retire] === 1'b0) && ($urandom % 3 == 0)) begin
+        slot_full[slot_retire] = 1'b0;
+        slot_retire = !slot_retire;
+      end
+      if (core_ready && !slot_full[slot_write] && ($urandom % 100 < r2t_pct)) begin
+        r2t_number[slot_write] <= r2t_count;
+        r2t_count <= r2t_count + 2'd1;
+        slot_full[slot_write] = 1'b1;
+        slot_write = !slot_write;
+        r2t_takes++;
+      end
+    end
+  end
+
+  // r2t_held must be set while an item of the slot's count is certainly
+  // inside, and clear while none may be. Items taken at this edge are not
+  // in yet.
+  int held_high_checks = 0;
+  int held_low_checks = 0;
+
+  function automatic void check_held();
+    for (int s = 0; s < 2; s++) begin
+      bit must;
+      bit may;
+      must = 1'b0;
+      may = 1'b0;
+      foreach (items[i]) begin
+        if ((items[i].count == r2t_number[s]) && (cycle > items[i].taken)) begin
+          may = 1'b1;
+          if ((items[i].records > 0) || (cycle - items[i].taken <= 4)) begin
+            must = 1'b1;
+          end
+        end
+      end
+      if (must) begin
+        held_high_checks++;
+        if (r2t_held[s] !== 1'b1) begin
+          fail($sformatf("r2t_held[%0d] is %b while an item taken with count %0d is inside", s, r2t_held[s], r2t_number[s]));
+        end
+      end else if (!may) begin
+        held_low_checks++;
+        if (r2t_held[s] !== 1'b0) begin
+          fail($sformatf("r2t_held[%0d] is %b with no item of count %0d inside", s, r2t_held[s], r2t_number[s]));
+        end
+      end
+    end
+  endfunction
+
   // CONNECTION FLAGS
   // They change in the cycle after a command or teardown is taken.
   always @(posedge clk) begin
+    if ((cmd_valid && cmd_ready && (cmd_kind != CMD_DISABLE)) || (td_valid && td_ready)) begin
+      void'(add_item(0));
+    end
     if (cmd_valid && cmd_ready) begin
       if (cmd_kind == CMD_OPEN) begin
         conn_enable[cmd_conn] <= 1'b1;
@@ -393,10 +558,13 @@ module ingress_tb;
   // PAGE ALLOCATOR MODEL
   // Pages of a completed PDU come back some cycles after its record, as the
   // tracker would return them; while any are on their way, waiting helps.
+  // The front of the free list is the allocator's ready buffer, which offers
+  // up to four pages and takes in one more a cycle.
   int           free_pages[$];
   logic [7:0]   link [256];
   logic [511:0] staged [256][4];
   int           page_limit = 256;
+  int           ready_count = 0;
   typedef struct {
     int when;
     int pages[$];
@@ -409,13 +577,22 @@ module ingress_tb;
     end
   end
 
-  function automatic void show_pages();
+  function automatic void show_pages(input int taken);
+    int kept;
     int n;
-    n = (free_pages.size() < page_limit) ? free_pages.size() : page_limit;
-    pg_avail[0] <= (n >= 1);
-    pg_avail[1] <= (n >= 2);
-    pg_page[0] <= (free_pages.size() >= 1) ? 8'(free_pages[0]) : 8'h0;
-    pg_page[1] <= (free_pages.size() >= 2) ? 8'(free_pages[1]) : 8'h0;
+    kept = ready_count - taken;
+    ready_count = kept + (((ready_count != 4) && (free_pages.size() > kept)) ? 1 : 0);
+    if (rst) begin
+      ready_count = 0;
+    end
+    if (ready_count > free_pages.size()) begin
+      ready_count = free_pages.size();
+    end
+    n = (ready_count < page_limit) ? ready_count : page_limit;
+    for (int k = 0; k < 4; k++) begin
+      pg_avail[k] <= (k < n);
+      pg_page[k] <= (free_pages.size() > k) ? 8'(free_pages[k]) : 8'h0;
+    end
     pg_wait_helps <= (releases.size() > 0);
   endfunction
 
@@ -476,21 +653,51 @@ module ingress_tb;
   endfunction
 
   // Bank rule: a PDU's first word goes to the bank after the last bank
-  // written, a later page of a PDU starts at bank 0.
+  // written, a later page of a PDU starts at bank 0. A PDU that starts in a
+  // beat without the segment's next beat right behind it may also start two
+  // banks on, so the rule is checked once its record names the PDU's beat.
   bit       page_first [256];
   bit       page_linked [256];
+  bit       page_owned [256];     // taken and not yet back on the free list
+  logic [1:0] first_near [256];
   int       tb_last_bank = 3;
+  int       pages_taken = 0;
+
+  function automatic void check_start_bank(pdu_c p, input cpl_rec_t r);
+    int         k;
+    bit         alone;
+    logic [1:0] near;
+    k = find_beat(p.conn, p.base);
+    alone = (k < 0) || west_beats[p.conn][k].eos || (k + 1 >= west_beats[p.conn].size())
+         || (west_beats[p.conn][k + 1].taken != west_beats[p.conn][k].taken + 1);
+    near = first_near[r.first_page];
+    if ((r.start_bank != near) && !(alone && (r.start_bank == near + 2'd1))) begin
+      fail($sformatf("conn %0d: first word of a PDU in bank %0d, the bank after the last written is %0d%s",
+                     p.conn, r.start_bank, near, alone ? " (two on allowed)" : ""));
+    end
+  endfunction
 
   pdu_c     exp_faults[$];
 
   always @(posedge clk) begin
+    // R2T holds, before this edge's records change what is inside.
+    if (!rst) begin
+      check_held();
+    end
+
     // Pages taken and linked. Takes come from a register, in the cycle of
     // the write that uses the page, so they count first.
+    pages_taken = 0;
     for (int t = 0; t < 2; t++) begin
       if (pg_take[t] && !rst) begin
+        pages_taken++;
         if (!pg_avail[t]) begin
           fail("page taken that was not on offer");
         end
+        if (page_owned[pg_page[t]]) begin
+          fail($sformatf("page %0d taken twice", pg_page[t]));
+        end
+        page_owned[pg_page[t]] = 1'b1;
         if (pg_link_valid[t]) begin
           link[pg_link_from[t]] = pg_page[t];
         end
@@ -513,9 +720,16 @@ module ingress_tb;
       wr_count++;
       for (int t = 0; t < 2; t++) begin
         if (wr_target[t].valid) begin
+          if (!page_owned[wr_target[t].page]) begin
+            fail($sformatf("write to page %0d bank %0d, which was never taken or has come back",
+                           wr_target[t].page, wr_target[t].bank));
+          end
+          if ((t == 1) && wr_target[0].valid && (wr_target[0].bank == wr_target[1].bank)) begin
+            fail($sformatf("one write names bank %0d twice", wr_target[1].bank));
+          end
           staged[wr_target[t].page][wr_target[t].bank] = wr_data;
-          if (page_first[wr_target[t].page] && (wr_target[t].bank != 2'((tb_last_bank + 1) % 4))) begin
-            fail($sformatf("first word of a PDU in bank %0d after bank %0d", wr_target[t].bank, tb_last_bank));
+          if (page_first[wr_target[t].page]) begin
+            first_near[wr_target[t].page] = 2'((tb_last_bank + 1) % 4);
           end
           if (page_linked[wr_target[t].page] && (wr_target[t].bank != 2'd0)) begin
             fail($sformatf("linked page %0d first written in bank %0d", wr_target[t].page, wr_target[t].bank));
@@ -530,17 +744,29 @@ module ingress_tb;
     // Header records.
     if (hdr_valid && hdr_ready && !rst) begin
       pdu_c p;
+      int   k;
       hdr_count++;
       if (exp_hdr[hdr.conn].size() == 0) begin
         fail($sformatf("header record of conn %0d not expected: %p", hdr.conn, hdr));
       end else begin
         p = exp_hdr[hdr.conn].pop_front();
-        if (take_cycle.exists(p.conn * 65536 + p.rec_word)
-            && (cycle - take_cycle[p.conn * 65536 + p.rec_word] > max_hdr_latency)) begin
-          max_hdr_latency = cycle - take_cycle[p.conn * 65536 + p.rec_word];
-        end
         if (hdr !== p.hdr) begin
           fail($sformatf("header record of conn %0d\n  got  %p\n  want %p", hdr.conn, hdr, p.hdr));
+        end
+
+        // R2T count of the beat that holds the byte completing the record
+        k = find_beat(p.conn, p.rec_off);
+        if (k < 0) begin
+          fail($sformatf("header record of conn %0d before its byte %0d was taken", p.conn, p.rec_off));
+        end else begin
+          if (cycle - west_beats[p.conn][k].taken > max_hdr_latency) begin
+            max_hdr_latency = cycle - west_beats[p.conn][k].taken;
+          end
+          if (hdr_r2ts !== west_beats[p.conn][k].count) begin
+            fail($sformatf("header record of conn %0d carries R2T count %0d, the count at its beat's take was %0d",
+                           p.conn, hdr_r2ts, west_beats[p.conn][k].count));
+          end
+          passed(west_beats[p.conn][k].seq, 1'b1);
         end
       end
     end
@@ -550,6 +776,7 @@ module ingress_tb;
       cpl_rec_t got;
       cpl_rec_t want;
       pdu_c     p;
+      int       k;
       cpl_count++;
       if (exp_cpl[cpl.conn].size() == 0) begin
         fail($sformatf("completion record of conn %0d not expected: %p", cpl.conn, cpl));
@@ -573,6 +800,15 @@ module ingress_tb;
           fail($sformatf("completion record of conn %0d\n  got  %p\n  want %p", cpl.conn, got, want));
         end else if (p.mode == M_PASS) begin
           check_staged(p, cpl);
+        end
+        if ((p.mode != M_FRAMING) && (cpl.words != 0)) begin
+          check_start_bank(p, cpl);
+        end
+        if (p.mode == M_PASS) begin
+          k = find_beat(p.conn, p.base + p.b.size() - 1);
+          if (k >= 0) begin
+            passed(west_beats[p.conn][k].seq, 1'b0);
+          end
         end
         release_pages(cpl);
       end
@@ -614,11 +850,12 @@ module ingress_tb;
     if (rst) begin
       discarded = 0;
       beats_at_reset = beats_taken;
+      items.delete();
     end
 
     // Control outputs are known whenever the core is out of reset.
     if (!rst && $isunknown({tcp_ready, cmd_ready, td_ready, td_done, hdr_valid, wr_valid, pg_take,
-                            pg_link_valid, cpl_valid, ev_fault_valid, cnt_discarded})) begin
+                            pg_link_valid, cpl_valid, ev_fault_valid, cnt_discarded, r2t_held})) begin
       fail("a control output is unknown");
     end
 
@@ -627,11 +864,12 @@ module ingress_tb;
       if (releases[k].when <= cycle) begin
         foreach (releases[k].pages[i]) begin
           free_pages.push_back(releases[k].pages[i]);
+          page_owned[releases[k].pages[i]] = 1'b0;
         end
         releases.delete(k);
       end
     end
-    show_pages();
+    show_pages(pages_taken);
 
     // Downstream readiness.
     hdr_ready <= ($urandom % 100) < ready_pct;
@@ -655,6 +893,7 @@ module ingress_tb;
     conns[conn].lane0 = lane0;
     conns[conn].sent = 0;
     conns[conn].stream.delete();
+    west_beats[conn].delete();
     command(CMD_OPEN, conn, conns[conn].cfg);
   endtask
 
@@ -859,12 +1098,14 @@ module ingress_tb;
     for (int k = 0; k < 256; k++) begin
       free_pages.push_back(k);
       page_first[k] = 1'b0;
+      page_owned[k] = 1'b0;
       page_linked[k] = 1'b0;
     end
     repeat (4) @(posedge clk);
     tb_last_bank = 3;
     for (int k = 0; k < 256; k++) begin
       page_first[k] = 1'b0;
+      page_owned[k] = 1'b0;
       page_linked[k] = 1'b0;
     end
     rst <= 1'b0;
@@ -1145,10 +1386,10 @@ module ingress_tb;
     send_all(58, 400);
     settle();
     restore_pages();
-    $display("pages taken ahead with few pages: %0d, passes held with a page taken ahead: %0d",
+    $display("pages taken ahead with few pages: %0d, first written 3 or more cycles later: %0d",
              pre_takes - mark, pre_waits - held_from);
     if ((pre_takes == mark) || (pre_waits == held_from)) begin
-      fail("no page taken ahead was held over a wait");
+      fail("no page taken ahead waited for its write");
     end
     ready_pct = 90;
     idle_pct = 5;
@@ -1267,6 +1508,11 @@ module ingress_tb;
       fail($sformatf("%0d framing fault events missing", exp_faults.size()));
     end
     check_pages_home();
+    $display("R2T: %0d taken, r2t_held checked set in %0d and clear in %0d slot cycles",
+             r2t_takes, held_high_checks, held_low_checks);
+    if ((r2t_takes == 0) || (held_high_checks == 0) || (held_low_checks == 0)) begin
+      fail("the R2T ports were not exercised");
+    end
     $display("test %s seed %0d: %0d beats, %0d header records, %0d completion records, %0d writes, %0d events",
              test_name, seed, beats_taken, hdr_count, cpl_count, wr_count, ev_count);
     if (errors == 0) begin
@@ -1306,49 +1552,47 @@ module ingress_tb;
     drain_and_finish(50);
   end
 
-  // COVERAGE OF THE PARSE
-  // Counts of the rarer pass kinds, printed so a run shows what it reached.
-  int dec_a_passes = 0;
-  int dec_b_passes = 0;
-  int split_passes = 0;
-  int resumed_words = 0;
-  int waits = 0;
+  // PORT COUNTS
+  // Printed so that a run shows what it reached. A page taken ahead is a
+  // linked page that no write on offer names in the cycle of its take.
   int two_targets = 0;
   int pre_takes = 0;
   int pre_waits = 0;
+  int ahead_at [256];
 
   always @(posedge clk) begin
-    if (u_ingress.u_parse.commit && u_ingress.u_parse.pass_normal == 1'b0 && u_ingress.u_parse.dec_a
-        && u_ingress.u_parse.active) begin
-      dec_a_passes++;
-    end
-    if (u_ingress.u_parse.commit && u_ingress.u_parse.pass_dec_b) begin
-      dec_b_passes++;
-    end
-    if (u_ingress.u_parse.commit && u_ingress.u_parse.pass_ends_at_s) begin
-      split_passes++;
-    end
-    if (u_ingress.u_parse.commit && u_ingress.u_parse.pass_normal && u_ingress.u_parse.fresh
-        && u_ingress.u_parse.pdu && !u_ingress.u_parse.advance && !u_ingress.u_parse.created_q) begin
-      resumed_words++;
-    end
-    if (u_ingress.u_parse.pin_valid && u_ingress.u_parse.page_wait) begin
-      waits++;
-    end
-    if (wr_valid && wr_ready && wr_target[1].valid) begin
-      two_targets++;
-    end
-    if (u_ingress.u_parse.commit && u_ingress.u_parse.pre_take) begin
-      pre_takes++;
-    end
-    if (u_ingress.u_parse.pre_q && u_ingress.u_parse.pin_valid && !u_ingress.u_parse.commit) begin
-      pre_waits++;
+    if (rst) begin
+      for (int k = 0; k < 256; k++) begin
+        ahead_at[k] = -1;
+      end
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        if (pg_take[t] && pg_link_valid[t]
+            && !(wr_valid && wr_target[0].valid && (wr_target[0].page == pg_page[t]))
+            && !(wr_valid && wr_target[1].valid && (wr_target[1].page == pg_page[t]))) begin
+          pre_takes++;
+          ahead_at[pg_page[t]] = cycle;
+        end
+      end
+      if (wr_valid && wr_ready) begin
+        if (wr_target[1].valid) begin
+          two_targets++;
+        end
+        for (int t = 0; t < 2; t++) begin
+          if (wr_target[t].valid && (ahead_at[wr_target[t].page] >= 0)) begin
+            if (cycle - ahead_at[wr_target[t].page] >= 3) begin
+              pre_waits++;
+            end
+            ahead_at[wr_target[t].page] = -1;
+          end
+        end
+      end
     end
   end
 
   final begin
-    $display("passes: %0d decode of an open PDU, %0d decode of a new PDU, %0d split at a boundary, %0d resumed words, %0d page waits, %0d writes with two targets, %0d pages taken ahead",
-             dec_a_passes, dec_b_passes, split_passes, resumed_words, waits, two_targets, pre_takes);
+    $display("ports: %0d writes with two targets, %0d pages taken ahead, %0d of them first written 3 or more cycles later",
+             two_targets, pre_takes, pre_waits);
   end
 
   // WATCHDOG
