@@ -6,7 +6,7 @@ One row for each run that reached a stage worth recording. Timing is at SS with 
 placement. Routed runs give the sign-off command's own figures, on its extraction, with hold at
 FF. Area is standard-cell area from synthesis, macros excluded. The sign-off command writes the
 figures of a whole run to ``signoff.csv`` (``make signoff-run``, with ``--record``); the file
-holds run 015.
+holds run 016.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +222,17 @@ holds run 015.
      - 149,767
      - 23,135.5 (synthesis total less the 22 macros)
      - ``015-signed-off.rst``
+   * - 016
+     - c704af5 (R2Ts and headers in port order)
+     - ``make signoff`` from a clean checkout; whole sign-off run in both modes
+     - +23.2
+     - 0
+     - +15.3 (FF)
+     - none past the adjustments
+     - 0 router; 0 DRC in the 214 windows drawn
+     - 149,439
+     - 22,552.0 (synthesis total less the 22 macros)
+     - ``016-r2t-order.rst``
 
 Two records measure the block's throughput on the frozen RTL rather than a layout:
 ``capsule-rate.rst`` (command capsules at full rate) and ``lane-rate.rst`` (H2C data at every
