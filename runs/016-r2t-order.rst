@@ -113,5 +113,8 @@ with 30 errors and passes on run 015's RTL (commit 1c4420c) with the same bench:
       epoch 0)
     FATAL: tb/sailor_rxv_tb.sv:698: test random failed
 
-Seeds 3 to 7 pass. The RTL differs between the two commits only in the R2T order (127668e and
+The event is a LENGTH drop (reason 8) of PDU 504 itself (conn 8, TTAG 0x22, DATAO 0xb81, DATAL
+1471), which the model accepts. The design therefore held less remaining length on that tag than
+the model, as it would if an R2T and an earlier header on the tag were decided out of port order.
+This has not been confirmed. Seeds 3 to 7 pass. The RTL differs between the two commits only in the R2T order (127668e and
 d825e1f). The cause has not been found, and the miss stands in ``signoff/pending``.
