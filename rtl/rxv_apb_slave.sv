@@ -64,6 +64,7 @@ module rxv_apb_slave
   logic [31:0] read_value;
   logic answer_error;
   logic write_done;
+  logic [1:0] status_wait;   // cycles a STATUS access has waited
 
   // SYNCHRONIZERS
   rxv_sync u_ack_sync (
@@ -128,6 +129,19 @@ module rxv_apb_slave
     endcase
   end
 
+  // STATUS WAIT
+  // A STATUS access is answered two cycles late. A core reset of a few clk cycles
+  // can begin and end inside one APB period, and core_ready falls at most one clk
+  // cycle after rst_n rises, so the wait lets ready_seen show that fall to the
+  // first access after the reset.
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst || state != IDLE || !apb_psel) begin
+      status_wait <= '0;
+    end else if (status_wait != 2'd2) begin
+      status_wait <= status_wait + 2'd1;
+    end
+  end
+
   // TRANSFER SEQUENCE
   // An access may start in its access phase, because the reset synchronizer can
   // hide the setup phase of an access made just after apb_rst_n rises. A new
@@ -141,7 +155,7 @@ module rxv_apb_slave
       IDLE: begin
         if (apb_psel && is_core && running_seen) begin
           next_state = QUIET;
-        end else if (apb_psel) begin
+        end else if (apb_psel && (apb_paddr != ADDR_STATUS || status_wait == 2'd2)) begin
           next_state = DONE;
         end
       end
@@ -276,7 +290,12 @@ module rxv_apb_slave
   assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0) apb_pslverr |-> apb_pready)
     else $error("pslverr without pready");
 
-  assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0) apb_pready |-> apb_psel && apb_penable)
+  // The master drops an access when apb_rst_n falls, but apb_rst rises two
+  // cycles later, and a pready decided before then is still shown. Outside an
+  // access phase pready is therefore allowed only when apb_rst rises within two
+  // cycles.
+  assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0)
+                   $past(!apb_rst && apb_pready && !(apb_psel && apb_penable), 2) |-> $past(apb_rst))
     else $error("pready outside an access phase");
 
   assert property (@(posedge apb_clk) disable iff (apb_rst !== 1'b0)
