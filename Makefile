@@ -106,6 +106,31 @@ $(eval $(call stage,final,$(FLOW)/eco.odb))
 $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.py
 	$(call run,gds,$(PYTHON_EXE) flow/gds.py $(FLOW)/final.def $@ > $(FLOW)/gds.log 2>&1,$(FLOW)/gds.log)
 
+# HAND-OFF VIEWS
+# The SDC and the abstract LEF come from one session at SS with the constraints as signed off, so
+# that the SDC holds their port budgets as plain values. Each timing model is then written in a
+# session of its own corner, from that SDC.
+VIEW_CORNERS := ss tt ff
+VIEW_STEM := $(FLOW)/$(DESIGN_TOP)
+VIEWS := $(VIEW_STEM).lef $(VIEW_STEM).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).lib)
+
+$(STAMPS)/handoff: $(FLOW)/final.odb flow/handoff.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(VIEW_STEM).sdc $(VIEW_STEM).lef &: $(STAMPS)/handoff
+	$(call run,hand-off SDC and LEF,$(call layout,flow/handoff.tcl,$(FLOW)/final.odb,$(VIEW_STEM)),$(VIEW_STEM).log)
+
+# $(call timing_model,CORNER)
+define timing_model
+$(STAMPS)/model_$(1): $(FLOW)/final.odb $(VIEW_STEM).sdc flow/timing_model.tcl flow/settings.tcl FORCE
+	$$(stamp)
+
+$(VIEW_STEM)_$(1).lib: $(STAMPS)/model_$(1)
+	$$(call run,timing model $(1),$$(call layout,flow/timing_model.tcl,$(FLOW)/final.odb,$(VIEW_STEM)_$(1),,VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_STEM).sdc),$(VIEW_STEM)_$(1).log)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(corner))))
+
 # TIMING AFTER PLACEMENT
 $(STAMPS)/timing_%: $(FLOW)/detail_place.odb flow/report_timing.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -233,10 +258,10 @@ $(FLOW)/cts.png: $(FLOW)/cts.odb scripts/clock_picture.tcl
 # also fail on its planted fault. Every step runs, and the target fails if any of them did.
 include scripts/signoff.mk
 SIGNOFF_CORES ?= 6
-OWN_CHECKS := clock-report slvt-share utilization four-state-simulation scan-shift-simulation decision-latency \
+OWN_CHECKS := views clock-report slvt-share utilization four-state-simulation scan-shift-simulation decision-latency \
   r2t-order
-OWN_FAULTS := clock-report-fails slvt-share-fails utilization-fails four-state-simulation-fails scan-shift-simulation-fails \
-  decision-latency-fails r2t-order-fails
+OWN_FAULTS := views-fails clock-report-fails slvt-share-fails utilization-fails four-state-simulation-fails \
+  scan-shift-simulation-fails decision-latency-fails r2t-order-fails
 .PHONY: signoff signoff-run own-checks layout-picture
 signoff: $(FLOW)/final.gds
 	@failed=""; \

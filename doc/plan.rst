@@ -460,9 +460,10 @@ a buffered trunk on M6 and M7 toward the southwest and matched taps for the
 regions nearer the pin. The SRAM clock pins hang on the register tree and are
 balanced with the flip-flops. The targets are insertion delay at most 350 ps
 from the pin and skew at most 80 ps over flip-flops and SRAM clock pins
-together, at SS without the OCV derate of the timing checks (the design
-review's budget for the trunk is on that basis). ``apb_clk`` enters on the
-south edge and has its own small tree.
+together, on late arrivals at SS with the 5% OCV derate of the timing checks,
+as the requirements set them. The design review budgeted the trunk without the
+derate, which adds 5% to every arrival. ``apb_clk`` enters on the south edge
+and has its own small tree.
 
 As built, the trunk drops from the pin to the middle band and runs west along
 it. The core is cut into strips 50 um wide, and each strip has a tap on either

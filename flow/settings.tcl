@@ -141,5 +141,5 @@ set eco_hold_margin 10              ;# ps at FF on extracted wires, for the gap 
 set port_hold_margin 20             ;# ps at FF on input paths, one corner loaded
 set port_hold_buffer BUFx2_ASAP7_75t_R
 set port_hold_step 12               ;# ps that one such buffer adds at FF
-set hold_cell_pattern {^hold}      ;# names that repair gives its hold cells
+set hold_cell_pattern {^(hold|port_hold_)[0-9]+$}  ;# repair's hold buffers and the ECO's input hold buffers
 set hold_area_limit 10.0           ;# percent of standard cell area

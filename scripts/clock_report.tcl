@@ -41,8 +41,8 @@ proc kind_of {master} {
 
 # INSERTION DELAY AND SKEW
 # Each clock is measured over its flops and its SRAM clock pins, and over both together. The targets
-# hold at SS without the 5% OCV derate, the basis on which the design review budgets the trunk
-# (its clock row); the derated arrivals are reported beside them with the suffix _derated.
+# are judged on late arrivals with the constraints' 5% OCV derate. The arrivals without it are
+# reported beside them with the suffix _no_derate, the basis of the design review's trunk budget.
 foreach cell [all_registers -cells] {
   set register([[sta::sta_to_db_inst $cell] getName]) 1
 }
@@ -84,9 +84,9 @@ proc measure {suffix} {
   }
 }
 
-measure _derated
-unset_timing_derate
 measure ""
+unset_timing_derate
+measure _no_derate
 
 foreach clock [all_clocks] {
   set name [get_name $clock]

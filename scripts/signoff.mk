@@ -16,7 +16,7 @@ NETLIST_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(
 # Seconds for each tool run
 CHECK_TIMEOUT := 600
 
-.PHONY: slvt-share slvt-share-fails utilization utilization-fails four-state-simulation \
+.PHONY: views views-fails slvt-share slvt-share-fails utilization utilization-fails four-state-simulation \
   four-state-simulation-fails scan-shift-simulation scan-shift-simulation-fails decision-latency \
   decision-latency-fails r2t-order r2t-order-fails
 
@@ -36,6 +36,52 @@ slvt-share-fails:
 	  if [ $$status -eq 0 ]; then echo "The SLVT share passed the faulty case."; exit 1; fi; \
 	  grep -q "^FAIL slvt_share_pct is 30.00" $(CHECKS)/slvt_share_faults.log || { echo "The SLVT share missed the 30% case."; exit 1; }; \
 	  echo "The SLVT share caught 3 SLVT cells of 10."
+
+# HAND-OFF VIEWS
+# Every port bit of the RTL top must be a pin of the LEF and of each timing model with its
+# direction, and must have both budgets in the SDC. The LEF must have the die size, each model
+# setup, hold and clock-to-output arcs and its corner's voltage and temperature, and the SDC must
+# read back alone on the routed layout.
+VIEW_CLOCKS := $(shell jq -r '.clocks[].port' $(DESIGN_JSON))
+kit_library = $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(shell echo $(1) | tr a-z A-Z)_nldm_*.lib*))
+
+# $(call check_views,LEF,SDC,MODEL_STEM,OUTPUT_STEM)
+define check_views
+python3 scripts/check_views.py --top $(DESIGN_TOP) --rtl $(DESIGN_FILES) $(foreach clock,$(VIEW_CLOCKS),--clock $(clock)) \
+  --outline $(OUTLINE_LIMITS) --lef $(1) --sdc $(2) \
+  $(foreach corner,$(VIEW_CORNERS),--liberty $(3)_$(corner).lib=$(call kit_library,$(corner))) --out $(4).txt > $(4).log 2>&1; \
+  views=$$?; \
+  timeout $(CHECK_TIMEOUT) env $(call layout,scripts/check_handoff_sdc.tcl,$(FLOW)/final.odb,$(4)_sdc,,HANDOFF_SDC=$(2) HANDOFF_CLOCKS="$(VIEW_CLOCKS)"); \
+  sdc=$$?; \
+  grep -E "^(FAIL|Views)|Error" $(4).log; grep -E "^(FAIL|Hand-off SDC)|Error" $(4)_sdc.log
+endef
+
+views: $(VIEWS) $(FLOW)/final.odb
+	@mkdir -p $(CHECKS)
+	@$(call check_views,$(VIEW_STEM).lef,$(VIEW_STEM).sdc,$(VIEW_STEM),$(CHECKS)/views); \
+	  cat $(CHECKS)/views.txt; [ $$views -eq 0 ] && [ $$sdc -eq 0 ]
+
+# Copies of the views with a fault each: the LEF and the SS model lose tcp_valid, the FF model
+# loses every timing arc, and the SDC misspells tcp_valid, which then also has no budget.
+VIEW_FAULTS := $(CHECKS)/views_faulty
+views-fails: $(VIEWS) $(FLOW)/final.odb tests/cases/views_faults_lef.sed tests/cases/views_faults_liberty.sed \
+  tests/cases/views_faults_arcs.awk tests/cases/views_faults_sdc.sed
+	@rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)
+	@sed -f tests/cases/views_faults_lef.sed $(VIEW_STEM).lef > $(VIEW_FAULTS)/$(DESIGN_TOP).lef
+	@sed -f tests/cases/views_faults_liberty.sed $(VIEW_STEM)_ss.lib > $(VIEW_FAULTS)/$(DESIGN_TOP)_ss.lib
+	@cp $(VIEW_STEM)_tt.lib $(VIEW_FAULTS)/$(DESIGN_TOP)_tt.lib
+	@awk -f tests/cases/views_faults_arcs.awk $(VIEW_STEM)_ff.lib > $(VIEW_FAULTS)/$(DESIGN_TOP)_ff.lib
+	@sed -f tests/cases/views_faults_sdc.sed $(VIEW_STEM).sdc > $(VIEW_FAULTS)/$(DESIGN_TOP).sdc
+	@for view in .lef _ss.lib _ff.lib .sdc; do \
+	  ! cmp -s $(VIEW_STEM)$$view $(VIEW_FAULTS)/$(DESIGN_TOP)$$view || { echo "The fault edit changed nothing in $$view."; exit 1; }; \
+	done
+	@$(call check_views,$(VIEW_FAULTS)/$(DESIGN_TOP).lef,$(VIEW_FAULTS)/$(DESIGN_TOP).sdc,$(VIEW_FAULTS)/$(DESIGN_TOP),$(CHECKS)/views_faults); \
+	  if [ $$views -eq 0 ] || [ $$sdc -eq 0 ]; then echo "The views check passed a faulty view."; exit 1; fi; \
+	  for fault in "lef: no pin tcp_valid" "$(DESIGN_TOP)_ss.lib: no pin tcp_valid" "$(DESIGN_TOP)_ff.lib: no setup arc" \
+	    "sdc: port tcp_valid has no input" "sdc: the SDC matches nothing: get_ports"; do \
+	    grep -qF "FAIL $$fault" $(CHECKS)/views_faults.log $(CHECKS)/views_faults_sdc.log || \
+	      { echo "The views check missed: $$fault"; exit 1; }; \
+	  done; echo "The views check caught the missing pins, the missing arcs and the misspelt port."
 
 # UTILIZATION AND OUTLINE
 utilization: $(FINAL_DEF)

@@ -1,0 +1,1 @@
+/^  PIN tcp_valid$/,/^  END tcp_valid$/d

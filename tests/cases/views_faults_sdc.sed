@@ -1,0 +1,1 @@
+s/\[get_ports {tcp_valid}\]/[get_ports {tcp_vallid}]/
