@@ -26,9 +26,13 @@ check them.
 
 Full rate, one beat per cycle, holds for PDUs of 128 bytes or more at any lane
 alignment, with segments of two beats or more and a connection switch at most
-every second beat. Shorter PDUs and one-beat segments work but may cost a cycle
-each. While a teardown sweep runs, H2C data may be taken at less than full rate
-(see the interface note, West port).
+every second beat. For H2C data the payload must also take no more 64-byte east
+beats than the PDU takes on the west port, because every payload starts a new
+east beat. H2C data of 160 bytes without digests, for example, has 136 payload
+bytes in three east beats for 2.5 west beats and cannot run at full rate.
+Shorter PDUs and one-beat segments work but may cost a cycle each. While a
+teardown sweep runs, H2C data may be taken at less than full rate (see the
+interface note, West port).
 
 The testbench measures full rate for command capsules with in-capsule data of
 160 to 511 bytes, whose start lane moves, and for H2C data PDUs of 128 bytes
@@ -42,10 +46,11 @@ Capacity and what the offload engine should do
 Payload waits in staging until its data digest has passed, and staging holds
 256 pages of four words. An open PDU, one whose first byte has arrived and
 whose last has not, holds its pages until it completes. Complete PDUs hold
-theirs until they are released, and up to 12 of them wait in the tracker, so
-about 12 to 24 pages are taken by complete PDUs at full rate. That leaves about
-240 pages for open PDUs, so about 240 connections can each hold an open PDU of
-up to one page (at most 256 bytes of stream words) at once.
+theirs until they are released. The tracker holds up to 12 of them, and
+releases under way hold theirs too, so with every output held as many as 31
+complete PDUs take about 31 to 62 pages. That leaves about 190 pages for open
+PDUs, so about 190 connections can each hold an open PDU of up to one page (at
+most 256 bytes of stream words) at once.
 
 A PDU larger than a page holds one more page for every four stream words. 64
 connections sending 4 KB PDUs in 1 KB segments take all 256 pages before any
@@ -57,7 +62,7 @@ then fails. The offload engine should therefore:
   segments;
 * when many connections are active, finish a connection's large PDU before
   switching to another connection, or bound the number of connections with a
-  large PDU open at once so that their pages stay under about 240;
+  large PDU open at once so that their pages stay under about 190;
 * watch for events of kind 1 with reason NOSPACE, which mean that this budget
   was exceeded.
 
@@ -69,7 +74,8 @@ R2Ts from the transmit path
 
 An R2T takes effect only after every header that completed by the cycle of its
 handshake has been decided, so the block holds at most two R2Ts while the west
-stream ahead of them drains. Under full west load an R2T waited at most 23
+stream ahead of them drains. A header with HDGSTF set completes with the last
+byte of its header digest. Under full west load an R2T waited at most 23
 cycles for ``r2t_ready`` in the testbench's ``config`` run, against 9 with the
 fixed wait that let late headers see a later R2T. While the east port holds the
 west stream, an R2T behind a waiting header waits too. The transmit path should
@@ -92,8 +98,10 @@ Teardown
 ~~~~~~~~
 
 1. Quiesce the connection's transmit path, so that no further R2T of the
-   connection is issued. An R2T taken after the teardown starts belongs to the
-   new epoch and is not cleared.
+   connection is issued. An R2T taken after the teardown has entered the west
+   stream (step 1 in the interface note) belongs to the new epoch and is not
+   cleared. That can be later than the ``TEARDOWN`` write, and an R2T taken in
+   between belongs to the old epoch and is cleared.
 2. Write the connection's number to ``TEARDOWN``. An ``apb_pslverr`` means a
    teardown is still running: wait for it and write again.
 3. Wait for the event of kind 3 for the connection, or for ``STATUS.td_done``

@@ -70,15 +70,19 @@ The stream rules are part of the integration contract:
 
 Full rate is one beat per cycle. It holds for PDUs of 128 bytes or more at any
 lane alignment, with segments of two beats or more, over any number of
-connections, while staging has room. A beat that holds the ends of two PDUs, a
-PDU shorter than 128 bytes, or a one-beat segment may cost one cycle.
+connections, while staging has room. For H2C data it also needs the payload to
+take no more east beats than the PDU takes west beats (DATAL / 64, rounded up,
+at most PLEN / 64), because every payload starts a new east beat. A beat that
+holds the ends of two PDUs, a PDU shorter than 128 bytes, a PDU whose HLEN
+differs from the table's, an H2C data PDU whose PDO is above 28, or a one-beat
+segment may cost one cycle.
 
 A teardown sweep takes every second slot of each of the four credit table
-macros for about 1,050 cycles. The two low bits of TTAG select the macro, so
-H2C data headers whose tags share those bits then get one slot in two, and
-short H2C data PDUs on one macro can hold ``tcp_ready`` low for part of the
-sweep (about a quarter of its cycles for two-beat PDUs). Full rate is not
-promised while a sweep runs.
+macros until it ends, at most 1,050 cycles after it starts. The two low bits of
+TTAG select the macro, so H2C data headers whose tags share those bits then get
+one slot in two, and short H2C data PDUs on one macro can hold ``tcp_ready``
+low for part of the sweep (about a quarter of its cycles for two-beat PDUs).
+Full rate is not promised while a sweep runs.
 
 East, to host write DMA
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -109,7 +113,8 @@ bits     field       meaning
 35:26    ttag        transfer tag (H2C data), 0 for a capsule
 67:36    offset      DATAO (H2C data), 0 for a capsule
 83:68    length      payload bytes of the PDU
-84       last_pdu    the H2C data PDU's LAST_PDU flag (FLAGS bit 2)
+84       last_pdu    the H2C data PDU's LAST_PDU flag (FLAGS bit 2),
+                     0 for a capsule
 85       abort       the PDU was cut by a teardown; set only on the
                      terminating beat described under `Teardown`_
 89:86    epoch       the connection's epoch when the PDU arrived
@@ -137,9 +142,9 @@ length. An R2T on a tag whose entry is still valid overwrites it and is counted
 in ``R2T_OVERWRITES``. An R2T with ``r2t_length`` of 0 writes an invalid entry.
 
 The block holds two R2Ts that have not yet taken effect. An R2T takes effect
-once every header whose last byte was taken in the R2T's cycle or earlier has
-been decided, so ``r2t_ready`` can stay low for as long as such a header waits,
-for example while the east port is held.
+once every header that completed in the R2T's cycle or earlier (see `Checks`_)
+has been decided, so ``r2t_ready`` can stay low for as long as such a header
+waits, for example while the east port is held.
 
 North, capsules to the command processor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,7 +208,9 @@ South, APB
 ~~~~~~~~~~
 
 Standard APB (AMBA 3) on ``apb_clk``. ``apb_pready`` may be held low while an
-access to a core register crosses to ``clk`` and back. ``apb_pslverr`` is
+access to a core register crosses to ``clk`` and back. An access to ``STATUS``
+takes two wait cycles, so that it shows a core reset that ended before its
+setup phase. ``apb_pslverr`` is
 given with ``apb_pready`` as the register table says. Byte strobes are not
 supported: every write writes the whole register.
 
@@ -260,7 +267,8 @@ gives the drop reason, and the PDU is dropped with one event of kind 1.
 ======  ==========  =========================================================
 reason  name        the check that failed
 ======  ==========  =========================================================
-1       HDGST       header digest (when HDGSTF is set)
+1       HDGST       header digest (when HDGSTF is set); it fails too when
+                    PLEN is below HLEN plus 4 or HLEN is below 8
 2       TYPE        the type is one of the three above
 3       FORMAT      HLEN as in the table; for a capsule or H2C data, HDGSTF
                     equal to the connection's header digest enable, and with
@@ -268,6 +276,8 @@ reason  name        the check that failed
                     least HLEN plus the header digest and at most PLEN minus
                     the data digest; a capsule without data has PDO 0 and
                     DDGSTF 0 and PLEN equal to HLEN plus the header digest;
+                    a capsule with PDO other than 0 is one with data, and
+                    one whose data is empty is released with its SQE alone;
                     H2C data has data, TTAG bits 15:10 zero and DATAL equal
                     to its data length; a termination request has FLAGS 0
                     and PLEN at most 152
@@ -293,14 +303,16 @@ An entry whose remaining length reaches 0 becomes invalid. A later data digest
 failure does not restore the credit. A PDU that fails checks 1 to 8 leaves the
 entry unchanged.
 
-Admission is decided in the order in which the PDUs' headers complete. An R2T
-is ordered by the cycle of its handshake: a header whose last byte was taken in
-that cycle or earlier is decided against the entry as it was before the R2T,
-and a later header against the entry that the R2T wrote.
+Admission is decided in the order in which the PDUs' headers complete. A
+header completes with its last byte, or with the last byte of its header digest
+when HDGSTF is set. An R2T is ordered by the cycle of its handshake: a header
+that completed in that cycle or earlier is decided against the entry as it was
+before the R2T, and a later header against the entry that the R2T wrote.
 
-A termination request that passes checks 1 to 3 raises one event of kind 2 and
-releases nothing. A PDU is a PDU of its connection's epoch at the time its
-first byte arrived.
+A PDU is a PDU of its connection's epoch at the time its first byte arrived. A
+termination request that passes checks 1 to 3 raises one event of kind 2 and
+releases nothing, unless its epoch is no longer the connection's current one
+when its release starts. It is then dropped as FENCED.
 
 Release
 ~~~~~~~
@@ -331,7 +343,9 @@ dropped. When no page is free, a beat waits while any complete PDU still holds
 a page. When every held page belongs to an open PDU, the open PDU that needs
 a page is dropped (NOSPACE), its pages are freed and its later bytes are
 discarded. The tracker holds ``PENDING_ENTRIES`` (12) complete PDUs. When it is
-full, the west port waits.
+full, the west port waits. Releases under way hold their pages as well, so with
+every output held the block takes as many as 31 complete PDUs (36 with
+``PENDING_ENTRIES`` 16) before the west port waits.
 
 Connection commands
 -------------------
@@ -345,19 +359,23 @@ its state-valid flag are set.
 command    effect
 =========  ==============================================================
 open       writes the configuration, ends the connection's open PDU if
-           it has one (the PDU is dropped as FENCED with its event), starts
-           the parse at a PDU boundary (the next taken byte of the
-           connection is the first byte of a PDU), and sets enable and
-           state-valid
+           it has one (the PDU is dropped with its event, as FENCED
+           unless its header has already failed a check, whose reason
+           it keeps), starts the parse at a PDU boundary (the next taken
+           byte of the connection is the first byte of a PDU), and sets
+           enable and state-valid
 configure  writes the configuration and keeps the parse state
 disable    clears enable; beats of the connection are then discarded
 =========  ==============================================================
 
-A command takes effect in order with the west stream: a segment whose first
+A command uses ``CONN_SEL``, ``CONN_ICD``, ``CONN_MAXH2C`` and ``CONN_FLAGS``
+as they were at its ``CONN_CMD`` write, although it enters the west stream
+later. It takes effect in order with the west stream: a segment whose first
 beat was taken before the command is parsed with the old settings, and one
 taken after it with the new ones. A configure command on a connection whose
 segment is in flight therefore applies from the next segment, and the
-write-back of the segment in flight does not undo it.
+write-back of the segment in flight does not undo it. A PDU is checked with the
+settings in force when its header completes (see `Checks`_).
 
 Teardown
 --------
@@ -366,8 +384,10 @@ Firmware quiesces the connection's transmit path, then writes its number to
 ``TEARDOWN``. The block then:
 
 1. advances the connection's epoch (modulo 16) and clears its state-valid
-   flag, in order with the west stream;
-2. ends the connection's open PDU, which is later dropped as FENCED;
+   flag when the teardown enters the west stream at a segment boundary, as a
+   command does;
+2. ends the connection's open PDU, which is later dropped as FENCED unless its
+   header has already failed a check;
 3. clears every credit entry of the connection whose epoch is older than the
    new one;
 4. waits until no beat of an older epoch of the connection is on offer at
@@ -382,23 +402,29 @@ been offered completes both beats. Its in-capsule data is dropped if none
 of it has reached the east port, and is otherwise cut in the same way. Under full
 load, with the ready inputs held high, the event comes at most 2,000 cycles
 after the ``TEARDOWN`` write. A ready input held low holds step 4, and with it
-every later teardown.
+every later teardown. Step 1 waits while a segment on the west port stays open
+or the west port is held, for example inside a segment by a full tracker behind
+a held east port.
 
 A PDU that step 2 ends before its whole header has arrived is dropped as FENCED
 too. Its event carries kind, reason, conn, epoch and type as for any other
 drop, while its cid and ttag fields are undefined and must be ignored.
 
 A PDU that completed before step 1 is decided against its credit as it stood before step 3,
-so it is dropped as FENCED, not TAG. An R2T taken after step 1 carries the new epoch. An R2T on a tag being swept
-is ordered with the sweep: the sweep clears only an entry of the old epoch, so
-an R2T taken after step 1 is never cleared by it.
+so it is dropped as FENCED, not TAG. An R2T taken after step 1 carries the new
+epoch. Step 1 can come after the ``TEARDOWN`` write has completed, and an R2T
+taken between the two carries the old epoch and is cleared. An R2T on a tag
+being swept is ordered with the sweep: the sweep clears only an entry of the
+old epoch, so an R2T taken after step 1 is never cleared by it.
 
 Registers
 ---------
 
 Addresses are byte addresses. Unlisted addresses read 0 and ignore writes
-without an error. Registers marked core are kept in the core domain and cross
-to ``clk`` on every access.
+without an error. Bits outside a register's fields read 0. A write to an RO
+register and a read of a WO register do nothing, and the read returns 0. Such
+an access ends with no error other than those given below. Registers marked
+core are kept in the core domain and cross to ``clk`` on every access.
 
 =======  ================  ======  =====  ===================================
 address  name              access  core   meaning
@@ -420,14 +446,26 @@ address  name              access  core   meaning
 0x01C    CONN_FLAGS        RW      no     bit 0 header digest enable,
                                           bit 1 data digest enable
 0x020    CONN_CMD          WO      yes    bits 1:0 command: 1 open,
-                                          2 configure, 3 disable
+                                          2 configure, 3 disable. 0 is
+                                          ignored without an error.
 0x024    TEARDOWN          WO      yes    bits 7:0 connection
 0x028    CONN_STATE        RO      yes    of CONN_SEL: bit 0 enable,
                                           bit 1 state-valid, bits 7:4 epoch
-0x040    PDUS_RELEASED     RO      yes    count, wraps
-0x044    PDUS_DROPPED      RO      yes    count, wraps
-0x048    BEATS_DISCARDED   RO      yes    count, wraps
-0x04C    R2T_OVERWRITES    RO      yes    count, wraps
+0x040    PDUS_RELEASED     RO      yes    PDUs whose release started (one
+                                          that a teardown later cut, and a
+                                          capsule whose data a teardown
+                                          dropped after its SQE left,
+                                          included) and termination
+                                          requests that raised an event of
+                                          kind 2; wraps
+0x044    PDUS_DROPPED      RO      yes    PDUs dropped with an event of
+                                          kind 1, not one that a framing
+                                          fault ends; wraps
+0x048    BEATS_DISCARDED   RO      yes    beats of connections that are not
+                                          open, not bytes discarded after a
+                                          framing fault or NOSPACE; wraps
+0x04C    R2T_OVERWRITES    RO      yes    R2Ts that overwrote a valid
+                                          entry; wraps
 =======  ================  ======  =====  ===================================
 
 The APB-domain registers reset to 0 with ``apb_rst_n``. ``STATUS.core_ready``
@@ -442,17 +480,31 @@ ends a core access with ``apb_pslverr`` without waiting for the core. One core a
 at a time, so APB orders them. A ``CONN_CMD`` write and a ``TEARDOWN`` write for one
 connection take effect in the order of the APB writes.
 
+While a command or a teardown waits to enter the west stream, a further
+``CONN_CMD`` or ``TEARDOWN`` write or a ``CONN_STATE`` read holds
+``apb_pready`` low until it has entered. That lasts while a segment on the west
+port stays open or the west port is held. Firmware that must not stall the bus
+reads ``STATUS.cmd_busy`` first, and after a ``TEARDOWN`` write
+``STATUS.td_busy``.
+
 Resets
 ------
+
+Each reset acts two to three cycles of its own clock after its pin falls,
+because it passes a two-flop synchronizer. In those cycles ``tcp_ready`` and
+``r2t_ready`` can still take a beat or an R2T, which the core reset then loses,
+and ``apb_pready`` can still rise.
 
 A core reset alone (``rst_n``) clears the pipeline, the tracker, the page
 allocator, the counters, and every connection's enable and state-valid flag.
 Epochs are cleared to 0. After the reset ends, the core clears the 1,024 credit
 entries, which takes 256 cycles. Until then ``tcp_ready`` and ``r2t_ready`` stay
-low, every output valid stays low, and ``STATUS.core_ready`` reads 0. Firmware
-then opens each connection again. A beat or R2T offered in the first cycle after
-the reset ends waits until the clearing is done. A core access during a core
-reset or the clearing ends with ``apb_pslverr``.
+low and every output valid stays low. However short the reset,
+``STATUS.core_ready`` reads 0 from the first APB access after it ends until
+the clearing is done. Firmware then opens each connection again. A beat or R2T
+offered in the first cycle after the reset ends waits until the clearing is
+done. A core access during a core reset or the clearing ends with
+``apb_pslverr``.
 
 An APB reset alone (``apb_rst_n``) clears the APB-domain registers and abandons
 any core access in flight; the core keeps its configuration, connections and

@@ -291,8 +291,10 @@ sweep also waits until every R2T held in the R2T buffer at ``sw_start`` has
 passed S2. Such an R2T may carry the old epoch, and written behind the sweep's
 step on its address it would survive the teardown and match a PDU once the
 epoch wraps. During
-a sweep, every second slot of each macro is reserved for it. The 256 reads and
-up to 256 writes of each lane then take about 1,050 cycles.
+a sweep, every second slot of each macro is reserved for it, and a step also
+takes any other slot that no R2T or header wants. The 256 reads and up to 256
+writes of each lane therefore take at most 1,050 cycles, and far fewer when
+few entries are cleared or the lane has free slots.
 
 Decisions leave in header order: every header goes to the lane of its tag, and
 every lane has the same latency. The header digest result arrives with the
