@@ -330,7 +330,10 @@ banks are not looked at, so that ready comes from staging registers alone.
 
 Every release taken from the tracker holds one of eight places in a release
 table until its last beat has left. It is read as one or two segments (a
-capsule's SQE, then the payload), each a run of consecutive words. In every
+capsule's SQE, then the payload), each a run of consecutive words. A word that
+holds both the end of the SQE and the start of the payload is read once, with
+the payload. The SQE stage copies it and leaves it in its queue for the first
+payload beat. In every
 read slot each bank with room takes the earliest word that it still owes,
 looking at the next four words of the segment being read and of the one behind
 it. A bank in which the first segment still owes a word serves none of the

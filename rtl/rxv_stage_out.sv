@@ -344,6 +344,13 @@ module rxv_stage_out
   logic [3:0] pop_want;       // banks whose head word the current release's next beat takes
   logic [3:0] sqe_want;       // banks that hold a word of the next release's SQE
   logic [3:0] sqe_there;
+  logic [3:0] sqe_keep;       // SQE word that the data's first beat takes too
+  logic       sqe_shared;
+
+  // The word that ends the SQE and starts the data is read once, so the SQE stage copies it and
+  // leaves it in its queue for the data's first beat.
+  assign sqe_shared = next_rel.has_data & (next_rel.cap_words == 2'd2) &
+                      (next_rel.data_bank == next_rel.cap_bank + 2'd1);
 
   // The SQE's words lie behind the words that the current release's last beat takes. They are
   // looked for from registers alone: the take of the next release, which follows the late ready
@@ -354,6 +361,7 @@ module rxv_stage_out
       pop_want[b] = (need_a & (bank_a == 2'(b))) | (need_b & (bank_b == 2'(b)));
       sqe_want[b] = next_rel.capsule & ((next_rel.cap_bank == 2'(b)) |
                                         ((next_rel.cap_words == 2'd2) & (next_rel.cap_bank + 2'd1 == 2'(b))));
+      sqe_keep[b] = sqe_shared & (next_rel.cap_bank + 2'd1 == 2'(b));
       behind = cur_valid & pop_want[b];
       sqe_pick[b] = behind ? read_one[b] : queue_read[b];
       sqe_there[b] = ~sqe_want[b] | (behind ? queue_count[b][1] : queue_count[b][0]);
@@ -361,7 +369,7 @@ module rxv_stage_out
   end
 
   assign pop = ({4{make_now}} & pop_want) | ({4{make_east & dma_ready}} & pop_want);
-  assign pop_sqe = {4{next_take}} & sqe_want;
+  assign pop_sqe = {4{next_take}} & sqe_want & ~sqe_keep;
 
   assign sqe_ok = ~next_rel.capsule | (~s_valid & (&sqe_there));
 

@@ -114,6 +114,15 @@ module rxv_stage_seq
   assign r_leave = s_move & ~(h.cap & h.data);
   assign lookup = write_slot & r_valid[r_head] & ~(h.page1_ok & h.page2_ok);
 
+  // A capsule whose data starts in the SQE's last word reads that word once, with the data, so the
+  // SQE segment stops a word short. A second read takes slots that full rate needs. Equal banks
+  // mean the same word, because the data starts at most three words after the SQE ends.
+  logic       cap_shared;
+  logic [1:0] cap_reads;
+
+  assign cap_shared = plan_data & (cap_words == 2'd2) & (data_bank == cap_bank + 2'd1);
+  assign cap_reads = cap_shared ? 2'd1 : cap_words;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       r_valid <= '0;
@@ -140,7 +149,7 @@ module rxv_stage_seq
         r[e].page2_ok <= ends_page2 | ~((plan_cap & cap_hop) | (plan_data & data_hop));
         r[e].cap_bank <= cap_bank;
         r[e].cap_hop <= cap_hop;
-        r[e].cap_words <= cap_words;
+        r[e].cap_words <= cap_reads;
         r[e].data_bank <= data_bank;
         r[e].data_hop <= data_hop;
         r[e].data_words <= data_words;
