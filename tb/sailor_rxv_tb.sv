@@ -35,6 +35,7 @@ module sailor_rxv_tb;
   real    period_ns;
   real    skew_ns;
   bit     settings_ready = 0;
+  bit     wide_capsules;   // workload capsules of up to three east beats
   logic   clk;
   logic   sample_clk;
   logic   rst_n;
@@ -160,6 +161,7 @@ module sailor_rxv_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
+    wide_capsules = $test$plusargs("wide_capsules");
     skew_ns = period_ns * 0.2;
     settings_ready = 1;
     clk = 0;
@@ -675,6 +677,9 @@ module sailor_rxv_tb;
   longint       data_first[4] = '{default: -1};   // east H2C data beats by ttag[1:0]
   longint       data_last[4] = '{default: 0};
   longint       data_beats[4] = '{default: 0};
+  longint       east_count = 0;
+  longint       east_before[4] = '{default: 0};    // east beats of any kind before data_first
+  longint       east_through[4] = '{default: 0};   // and up to data_last
   longint       last_dma_cycle = 0;
   longint       last_activity = 0;
   int           east_pdus[256] = '{default: 0};    // last beats without the abort bit
@@ -812,11 +817,15 @@ module sailor_rxv_tb;
         if (dma_last === 1'b1 && dma_desc[85] !== 1'b1)
           east_pdus[dma_desc[7:0]]++;
         if (dma_desc[9:8] == 0) begin
-          if (data_first[dma_desc[27:26]] < 0)
+          if (data_first[dma_desc[27:26]] < 0) begin
             data_first[dma_desc[27:26]] = cycle;
+            east_before[dma_desc[27:26]] = east_count;
+          end
           data_last[dma_desc[27:26]] = cycle;
+          east_through[dma_desc[27:26]] = east_count + 1;
           data_beats[dma_desc[27:26]]++;
         end
+        east_count++;
         last_dma_cycle = cycle;
         last_activity = cycle;
       end
@@ -1715,10 +1724,13 @@ module sailor_rxv_tb;
   // WORKLOAD
   // Review R2: the offset part over 64 connections, where no PDU may be
   // dropped. R3: the lane-12 part at 1000 beats per 1,000 cycles, with the
-  // east rate checked. R9: the workload east rate.
+  // east rate checked. R9: the workload east rate. Every part mixes command
+  // capsules into the H2C data.
   task automatic test_workload();
     int conns[$];
     int per_part;
+    int plens[$];
+    longint capsule_words[4];
     longint beats;
     longint span;
     longint rate;
@@ -1750,22 +1762,32 @@ module sailor_rxv_tb;
 
     // part 1: PDUs aligned with two-beat segments
     west_phase = 1;
+    plens = workload_capsules(per_part);
     foreach (conns[i])
-      for (int k = 0; k < per_part; k++)
+      for (int k = 0; k < per_part; k++) begin
         append(conns[i], build_h2c(rng, 16'(conns[i] * 4 + 1), 16'(4 * conns[i] + 1), 32'(96 * k), 96, 1, 1, 0,
                                    k == per_part - 1));
+        if (k % 4 == 1)
+          append(conns[i], build_capsule(rng, next_cid++, plens[k / 4] - 80));
+      end
+    capsule_words[1] = conns.size() * plens.sum() / 64;
     wait_west_idle();
 
     // part 2: segments offset by one beat, after one-beat lead-in segments
     // that the design may take at less than full rate
     repeat (300) @(posedge clk);
     pause_after_plans = 1;
+    plens = workload_capsules(per_part);
     foreach (conns[i]) begin
       mux.streams[conns[i]].plan.push_back(64);
-      for (int k = 0; k < per_part; k++)
+      for (int k = 0; k < per_part; k++) begin
         append(conns[i], build_h2c(rng, 16'(conns[i] * 4 + 2), 16'(4 * conns[i] + 2), 32'(96 * k), 96, 1, 1, 0,
                                    k == per_part - 1));
+        if (k % 4 == 1)
+          append(conns[i], build_capsule(rng, next_cid++, plens[k / 4] - 80));
+      end
     end
+    capsule_words[2] = conns.size() * plens.sum() / 64;
     while (west_run)
       @(posedge clk);
     repeat (300) @(posedge clk);
@@ -1776,12 +1798,17 @@ module sailor_rxv_tb;
     // part 3: a 140-byte PDU moves every connection to lane 12
     repeat (300) @(posedge clk);
     west_phase = 3;
+    plens = workload_capsules(per_part);
     foreach (conns[i]) begin
       append(conns[i], build_h2c(rng, 16'(conns[i] * 4 + 3), 16'(4 * conns[i] + 3), 0, 108));
-      for (int k = 0; k < per_part; k++)
+      for (int k = 0; k < per_part; k++) begin
         append(conns[i], build_h2c(rng, 16'(conns[i] * 4 + 3), 16'(4 * conns[i] + 3), 32'(108 + 96 * k), 96, 1, 1,
                                    0, k == per_part - 1));
+        if (k % 4 == 1)
+          append(conns[i], build_capsule(rng, next_cid++, plens[k / 4] - 80));
+      end
     end
+    capsule_words[3] = conns.size() * plens.sum() / 64;
     wait_west_idle();
     west_phase = 0;
     drain();
@@ -1802,9 +1829,9 @@ module sailor_rxv_tb;
     east_rate = 1000;
     for (int part = 1; part <= 3; part++) begin
       longint part_rate;
-      part_rate = data_beats[part] * 1000 / (data_last[part] - data_first[part] + 1);
-      $display("workload part %0d: %0d east beats in %0d cycles", part, data_beats[part],
-               data_last[part] - data_first[part] + 1);
+      part_rate = (east_through[part] - east_before[part]) * 1000 / (data_last[part] - data_first[part] + 1);
+      $display("workload part %0d: %0d east beats (%0d of H2C data) in %0d cycles", part,
+               east_through[part] - east_before[part], data_beats[part], data_last[part] - data_first[part] + 1);
       if (part_rate < east_rate)
         east_rate = part_rate;
     end
@@ -1815,9 +1842,39 @@ module sailor_rxv_tb;
     if (lag > 300)
       bench_fail($sformatf("east output ends %0d cycles after the last west beat, so it fell behind", lag));
     for (int part = 1; part <= 3; part++)
-      if (phase_beats[part] != 64 * (part == 3 ? 2 * per_part + 2 : part == 2 ? 2 * per_part - 2 : 2 * per_part))
+      if (phase_beats[part] != 64 * (part == 3 ? 2 * per_part + 2 : part == 2 ? 2 * per_part - 2 : 2 * per_part) +
+                               capsule_words[part])
         bench_fail($sformatf("part %0d counted %0d steady beats", part, phase_beats[part]));
   endtask
+
+  // Lengths of the command capsules that follow every fourth H2C data PDU
+  // of a part. They are the same on every connection, so that the streams
+  // end together, and come in pairs of 176 to 208 bytes that add up to 384,
+  // so that the H2C data keeps its segment edges. Their in-capsule data takes
+  // two east beats. With +wide_capsules they are 136 to 264 bytes and the
+  // last one rounds the part up to whole two-beat segments, so that up to 64
+  // capsules of three east beats end together over an east port that the
+  // H2C data already fills. That exceeds what the tracker and release table
+  // hold, and the west rate falls below full rate.
+  typedef int lengths_t[$];
+
+  function automatic lengths_t workload_capsules(int per_part);
+    lengths_t plens;
+    int total;
+    total = 0;
+    for (int k = 1; k < per_part; k += 4) begin
+      if (wide_capsules)
+        plens.push_back(k + 4 >= per_part ? 136 + (128 - (total + 136) % 128) % 128 : 8 * rng.range(17, 33));
+      else if (plens.size() % 2 == 1)
+        plens.push_back(384 - plens[$]);
+      else if (k + 4 >= per_part)
+        plens.push_back(128);
+      else
+        plens.push_back(8 * rng.range(22, 26));
+      total += plens[$];
+    end
+    return plens;
+  endfunction
 
   // TEARDOWN
   task automatic td_status_check(int conn);
@@ -3460,6 +3517,7 @@ module sailor_rxv_tb;
     stop_traffic();
     drain();
     writeback_pressure_after_walk();
+    short_core_resets();
   endtask
 
   // Review P1: R2Ts queued during a core reset are taken as the credit walk
@@ -3540,6 +3598,82 @@ module sailor_rxv_tb;
                            2 * per_tag));
   endtask
 
+  // SHORT CORE RESETS
+  // With the block idle, rst_n is low for three to six cycles, starting at
+  // three points of the APB period, and the first access after it is a
+  // STATUS read whose setup phase meets the next apb_clk edge. core_ready
+  // must read 0 until the credit walk can have ended, then 1, and the
+  // bring-up that follows must open connection 0 without pslverr.
+  task automatic short_core_resets();
+    int single[$];
+    int early;
+    int tries;
+    range_list(single, 0, 1);
+    drain();
+    early = 0;
+    tries = 0;
+    for (int low = 3; low <= 6; low++)
+      for (int shift = 0; shift < 9; shift += 4) begin
+        longint released;
+        bit [31:0] status;
+        bit error;
+        bit aborted;
+        bit at_once;
+
+        // reset
+        @(posedge apb_clk);
+        repeat (1 + shift) @(posedge clk);
+        #(skew_ns);
+        rst_n = 0;
+        hold_checks_off = 1;
+        repeat (low) @(posedge clk);
+        #(skew_ns * 0.5);
+        rst_n = 1;
+        released = cycle;
+        for (int i = 0; i < 1024; i++)
+          credit_taken[i] = -1;
+        model.core_reset();
+        fork
+          begin
+            repeat (3) @(posedge clk);
+            quiet_outputs = 1;
+            while (cycle < released + CLEAR_CYCLES)
+              @(posedge clk);
+            quiet_outputs = 0;
+            hold_checks_off = 0;
+          end
+        join_none
+
+        // firmware waits for core_ready
+        tries++;
+        status = 0;
+        at_once = 1;
+        while (!status[0] && cycle < released + CLEAR_CYCLES + 300) begin
+          apb_access(0, REG_STATUS, 0, status, error, aborted, at_once);
+          at_once = 0;
+          if (error || aborted)
+            bench_fail($sformatf("STATUS read after a core reset of %0d cycles: pslverr %0d, aborted %0d", low, error,
+                                 aborted));
+          if (status[0] && cycle < released + CLEAR_CYCLES) begin
+            early++;
+            bench_fail($sformatf("STATUS.core_ready reads 1 %0d cycles after a core reset of %0d cycles, before the credit walk can end",
+                                 cycle - released, low));
+          end
+        end
+        if (!status[0])
+          bench_fail($sformatf("STATUS.core_ready still 0 %0d cycles after a core reset of %0d cycles", cycle - released,
+                               low));
+
+        // bring-up
+        open_mixed(single, 2048, 4096, 1, 1);
+        check_conn_state(0);
+        apb_check(REG_STATUS, 1, 1);
+        while (cycle < released + CLEAR_CYCLES)
+          @(posedge clk);
+      end
+    $display("short core resets: %0d of %0d first showed core_ready before the credit walk ended", early, tries);
+  endtask
+
   function automatic void discard_queue(int conn);
     conn_stream stream;
     stream = mux.streams[conn];
@@ -3601,6 +3735,87 @@ module sailor_rxv_tb;
       bench_fail($sformatf("connection 3 lost its state over the APB reset: CONN_STATE %08h", value));
     repeat (1000) @(posedge clk);
     stop_traffic();
+    apb_reset_in_access();
+  endtask
+
+  // APB RESET IN AN ACCESS
+  // A master in the same reset drops psel and penable as apb_rst_n falls.
+  // The reset comes in the setup phase of a read, before or just after the
+  // apb_clk edge that samples it, or while a core read waits with pready
+  // low, after one or two cycles of waiting. apb_rst_n stays low for four
+  // cycles. The block's own assertions must hold, and the same read at once
+  // after the reset, then STATUS and ID, must read correctly.
+  task automatic apb_reset_in_access();
+    bit [11:0] addrs[3];
+    string names[4];
+    int cases;
+    addrs = '{REG_PDUS_RELEASED, REG_CONN_STATE, REG_STATUS};
+    names = '{"in the setup phase", "in the setup phase after its edge", "after one cycle of waiting",
+              "after two cycles of waiting"};
+    drain();
+    cases = 0;
+    foreach (addrs[a])
+      for (int point = 0; point < 4; point++) begin
+        bit [31:0] value;
+        bit [31:0] want;
+        bit error;
+        bit aborted;
+        if (addrs[a] == REG_STATUS && point >= 2)
+          continue;
+
+        // read, cut by the reset
+        while (apb_busy)
+          @(posedge apb_clk);
+        apb_busy = 1;
+        @(posedge apb_clk);
+        #1.0;
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_pwrite = 0;
+        apb_paddr = addrs[a];
+        if (point == 0)
+          #4.0;
+        else
+          @(posedge apb_clk);
+        if (point == 1)
+          #0.5;
+        if (point >= 2) begin
+          #1.0;
+          apb_penable = 1;
+          repeat (point - 1) @(posedge apb_clk);
+          #4.0;
+          if (apb_pready !== 1'b0)
+            bench_fail($sformatf("read of %03h ended before the APB reset %s", addrs[a], names[point]));
+        end
+        apb_rst_n = 0;
+        apb_psel = 0;
+        apb_penable = 0;
+        repeat (4) @(posedge apb_clk);
+        #1.0;
+        apb_rst_n = 1;
+        shadow_sel = 0;
+        shadow_icd = 0;
+        shadow_maxh2c = 0;
+        shadow_flags = 0;
+        apb_busy = 0;
+        cases++;
+
+        // reads after it
+        apb_access(0, addrs[a], 0, value, error, aborted, 1);
+        case (addrs[a])
+          REG_PDUS_RELEASED: want = 32'(model.cnt_released);
+          REG_CONN_STATE:    want = {24'h0, model.conns[0].epoch, 2'b00, model.conns[0].valid, model.conns[0].enable};
+          default:           want = 32'h0000_0001;
+        endcase
+        if (addrs[a] == REG_PDUS_RELEASED && value > want && value <= want + 32'(model.cnt_released_maybe))
+          want = value;
+        if (error || aborted || value != want)
+          bench_fail($sformatf("read of %03h at once after an APB reset %s: pslverr %0d, aborted %0d, value %08h, expected %08h",
+                               addrs[a], names[point], error, aborted, value, want));
+        apb_check(REG_STATUS, 32'h0000_0001);
+        apb_check(REG_ID, ID_VALUE);
+      end
+    $display("APB reset in a read: %0d cases, each followed by reads served", cases);
   endtask
 
   // Pulses apb_rst_n for five APB cycles. With access_after set, an access to
@@ -5433,6 +5648,7 @@ module sailor_rxv_tb;
     capsules_without_data();
     event_between_capsules();
     east_beside_waiting_sqe();
+    capsule_sizes();
   endtask
 
   function automatic pdu_spec_t h2c_capsule(int conn, int icd_len, int pad);
@@ -5990,6 +6206,141 @@ module sailor_rxv_tb;
         bench_fail("east beats of an H2C PDU waited behind one SQE held in the capsule port");
       cap_force_low = 0;
       drain();
+    end
+  endtask
+
+  // CAPSULE SIZES
+  // Command capsules of 128 bytes and up, without digests and with in-capsule
+  // data, in two-beat segments with every ready input high. On one
+  // connection, a train from each start lane runs through every size in
+  // turn, each block of one size starting at the lane, with no gap between
+  // blocks, so that a release side slower than the west port fills the
+  // tracker within the train. Two connections then switch every two beats.
+  // After the first four beats of a train, no offered beat may be refused.
+  int     train_last_word[$];   // last stream word of each block of the train
+  int     train_refused[$];     // refused beats of each block
+  longint train_start = 0;      // west_beats when the train started
+  bit     train_watch = 0;
+
+  task automatic capsule_sizes();
+    int lanes[5];
+    int sizes[$];
+    int single[$];
+    int pair[$];
+    int blocks;
+    int failed;
+
+    lanes = '{0, 12, 54, 31, 63};
+    for (int size = 128; size <= 256; size += 8)
+      sizes.push_back(size);
+    sizes = {sizes, 296, 344, 400, 512};
+    range_list(single, 60, 1);
+    range_list(pair, 60, 2);
+    open_mixed(pair, 16'hFFFF, 4096, 0, 0);
+    mux.mode = CUT_BEATS;
+    mux.seg_min = 2;
+    mux.seg_max = 2;
+    dma_mode = READY_ALWAYS;
+    cap_mode = READY_ALWAYS;
+    evt_mode = READY_ALWAYS;
+    blocks = 0;
+    failed = 0;
+
+    // one connection
+    mux.set_active(single);
+    foreach (lanes[l]) begin
+      capsule_train(single, lanes[l], sizes, 4096);
+      foreach (sizes[s]) begin
+        blocks++;
+        if (train_refused[s] != 0) begin
+          failed++;
+          bench_fail($sformatf("capsules of %0d bytes from lane %0d on one connection: %0d offered beats refused",
+                               sizes[s], lanes[l], train_refused[s]));
+        end
+      end
+    end
+
+    // two connections
+    mux.set_active(pair);
+    for (int k = 0; k < 2; k++) begin
+      int lane;
+      int size[$];
+      lane = k == 0 ? 54 : 12;
+      size = '{k == 0 ? 149 : 136};
+      capsule_train(pair, lane, size, 12000);
+      blocks++;
+      if (train_refused[0] != 0) begin
+        failed++;
+        bench_fail($sformatf("capsules of %0d bytes from lane %0d on two connections: %0d offered beats refused", size[0],
+                             lane, train_refused[0]));
+      end
+    end
+    drain();
+    $display("capsule sizes 128 to 512 from lanes 0, 12, 54, 31 and 63: %0d blocks, %0d with refused beats", blocks,
+             failed);
+  endtask
+
+  // Queues a lead-in capsule to the lane, then for each size capsules of
+  // about block_bytes, the last of each block stretched back to the lane and
+  // the last of all to a segment edge, on every listed connection. Block
+  // edges are kept for the first connection, so they hold for one alone.
+  task automatic capsule_train(int conns[$], int lane, int sizes[$], int block_bytes);
+    longint start;
+    train_last_word.delete();
+    train_refused.delete();
+    foreach (conns[i]) begin
+      int conn;
+      longint bytes;
+      conn = conns[i];
+      hold_conn(conn);
+      bytes = 128 + lane;
+      add(conn, h2c_capsule(conn, int'(bytes) - HLEN_CAPSULE, 0));
+      foreach (sizes[s]) begin
+        int count;
+        count = block_bytes / sizes[s];
+        for (int k = 0; k < count; k++) begin
+          int plen;
+          plen = sizes[s];
+          if (k == count - 1 && s == sizes.size() - 1)
+            plen += int'((128 - (bytes + plen) % 128) % 128);
+          else if (k == count - 1)
+            plen += int'((64 + lane - (bytes + plen) % 64) % 64);
+          add(conn, h2c_capsule(conn, plen - HLEN_CAPSULE, 0));
+          bytes += plen;
+        end
+        if (i == 0) begin
+          train_last_word.push_back(int'((bytes - 1) / 64));
+          train_refused.push_back(0);
+        end
+      end
+    end
+
+    // refused beats by block
+    train_start = west_beats;
+    train_watch = 1;
+    fork
+      watch_train();
+    join_none
+    foreach (conns[i])
+      release_conn(conns[i]);
+    wait_west_idle();
+    train_watch = 0;
+    @(posedge clk);
+    start = cycle;
+    while (model.outstanding() != 0 && cycle < start + 2000)
+      @(posedge clk);
+  endtask
+
+  task automatic watch_train();
+    while (train_watch) begin
+      @(posedge sample_clk);
+      if (tcp_valid === 1'b1 && tcp_ready !== 1'b1 && west_beats - train_start >= 4) begin
+        int block;
+        block = 0;
+        while (block < train_last_word.size() - 1 && west_beats - train_start > train_last_word[block])
+          block++;
+        train_refused[block]++;
+      end
     end
   endtask
 
