@@ -29,16 +29,21 @@ alignment, with segments of two beats or more and a connection switch at most
 every second beat. For H2C data the payload must also take no more 64-byte east
 beats than the PDU takes on the west port, because every payload starts a new
 east beat. H2C data of 160 bytes without digests, for example, has 136 payload
-bytes in three east beats for 2.5 west beats and cannot run at full rate.
+bytes in three east beats for 2.5 west beats and cannot run at full rate. The rule holds PDU by PDU: when many connections
+end PDUs with more east beats than west beats at the same moment, over an east
+port that is already full, about 19 complete PDUs can wait and the west port
+then slows (see the interface note, West port).
 Shorter PDUs and one-beat segments work but may cost a cycle each. While a
 teardown sweep runs, H2C data may be taken at less than full rate (see the
 interface note, West port).
 
-The testbench measures full rate for command capsules with in-capsule data of
-160 to 511 bytes, whose start lane moves, and for H2C data PDUs of 128 bytes
-in two-beat segments at start lanes 20, 44 and 60 and in three-beat segments at
-12, 44 and 60, besides the workload's lanes 0 and 12. Other start lanes are not
-measured on the testbench.
+The testbench measures full rate for command capsules of 128 to 256 bytes in
+steps of 8 and of 296 to 512 bytes from lanes 0, 12, 31, 54 and 63 on one
+connection and at two lanes on two, for capsules with in-capsule data of 160
+to 511 bytes whose start lane moves, for H2C data PDUs of 128 bytes in two-beat
+segments at start lanes 20, 44 and 60 and in three-beat segments at 12, 44 and
+60, and for the workload's H2C data at lanes 0 and 12 mixed with capsules of
+128 to 208 bytes. Other start lanes are not measured on the testbench.
 
 Capacity and what the offload engine should do
 ----------------------------------------------

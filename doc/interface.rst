@@ -77,6 +77,14 @@ holds the ends of two PDUs, a PDU shorter than 128 bytes, a PDU whose HLEN
 differs from the table's, an H2C data PDU whose PDO is above 28, or a one-beat
 segment may cost one cycle.
 
+The rule holds PDU by PDU. A PDU's east beats fall due when its last byte is
+taken, and about 19 complete PDUs can wait for the east port (the tracker's 12,
+the release register and the release table). When many connections end PDUs
+together whose east beats exceed the west beats that bring them, over an east
+port that is already full, the west port waits once that is exhausted. For
+example, 64 connections that each end a capsule with three east beats at once,
+over 128-byte H2C data, cost about 42 cycles.
+
 A teardown sweep takes every second slot of each of the four credit table
 macros until it ends, at most 1,050 cycles after it starts. The two low bits of
 TTAG select the macro, so H2C data headers whose tags share those bits then get
