@@ -6,7 +6,7 @@ One row for each run that reached a stage worth recording. Timing is at SS with 
 placement. Routed runs give the sign-off command's own figures, on its extraction, with hold at
 FF. Area is standard-cell area from synthesis, macros excluded. The sign-off command writes the
 figures of a whole run to ``signoff.csv`` (``make signoff-run``, with ``--record``); the file
-holds run 016.
+holds run 017.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +233,17 @@ holds run 016.
      - 149,439
      - 22,552.0 (synthesis total less the 22 macros)
      - ``016-r2t-order.rst``
+   * - 017
+     - 064c1af (capsule shared word, STATUS wait, hand-off views)
+     - ``make signoff`` from a clean checkout; whole sign-off run in both modes
+     - +46.5
+     - 0
+     - +14.6 (FF)
+     - none past the adjustments
+     - 0 router; 0 DRC in the windows drawn
+     - 150,072
+     - 22,626.7 (synthesis total less the 22 macros)
+     - ``017-capsule-rate.rst``
 
 Two records measure the block's throughput on the frozen RTL rather than a layout:
 ``capsule-rate.rst`` (command capsules at full rate) and ``lane-rate.rst`` (H2C data at every
