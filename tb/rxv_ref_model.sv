@@ -115,7 +115,7 @@ package rxv_ref_model;
     longint    done_order;       // place in completion order, -1 while open
     longint    first_cycle;
     longint    complete_cycle;
-    conn_cfg_t cfg;
+    conn_cfg_t cfg;              // settings where the header completed
     int        words;
     longint    last_word;
     bit        ended_early;      // NOSPACE or framing
@@ -615,7 +615,6 @@ package rxv_ref_model;
         p = new(next_id++, conn, c.next_seq++, c.epoch);
         p.generation = c.generation;
         p.first_cycle = cycle;
-        p.cfg = c.seg_cfg;
         if (c.td_window) begin
           p.uncertain = 1;
           p.may_vanish = 1;
@@ -837,7 +836,10 @@ package rxv_ref_model;
       bit [31:0] datal;
       bit short_header;
 
+      // A configure command between two segments of the PDU changes the settings, and the checks
+      // take those of the segment that carries the header's last byte.
       p.decided = 1;
+      p.cfg = conns[p.conn].seg_cfg;
       hlen = table_hlen(p.ptype());
       reason = RSN_PASS;
       short_header = p.plen < hlen + (p.bytes[1][0] ? 4 : 0);

@@ -5340,6 +5340,8 @@ module sailor_rxv_tb;
     bit [31:0] offset;
     bit [31:0] value;
     longint start;
+    int length_before;
+    int released_before;
 
     range_list(conns, 0, 64);
     power_on_reset();
@@ -5418,7 +5420,26 @@ module sailor_rxv_tb;
     set_config(4096, 4096, 1, 1);
     conn_command(10, CMD_CONFIGURE);
     append(10, build_h2c(rng, xfer_cid[10], 40, offset, 96));
+    offset += 96;
     repeat (1000) @(posedge clk);
+
+    // configure between two segments of one PDU
+    length_before = drops_of[10][RSN_LENGTH];
+    released_before = east_pdus[10];
+    split_by_configure(10, build_h2c(rng, xfer_cid[10], 40, offset, 96), 12, 64);
+    split_by_configure(10, build_h2c(rng, xfer_cid[10], 40, offset, 96), 12, 4096);
+    offset += 96;
+    split_by_configure(10, build_h2c(rng, xfer_cid[10], 40, offset, 96), 40, 64);
+    offset += 96;
+    wait_conn_quiet(10);
+    set_config(4096, 4096, 1, 1);
+    conn_command(10, CMD_CONFIGURE);
+    start = cycle;
+    while (east_pdus[10] - released_before < 2 && cycle - start < 2000)
+      @(posedge clk);
+    if (drops_of[10][RSN_LENGTH] - length_before != 1 || east_pdus[10] - released_before != 2)
+      bench_fail($sformatf("configure inside a PDU: %0d LENGTH drops and %0d releases, expected 1 and 2",
+                           drops_of[10][RSN_LENGTH] - length_before, east_pdus[10] - released_before));
     r2t_measure = 0;
     stop_traffic();
 
@@ -5432,6 +5453,25 @@ module sailor_rxv_tb;
     configure_at_full_rate();
     r2t_during_sweep();
     issue_queue_across_teardown(1, 944, 80);
+  endtask
+
+  // The PDU's first bytes go in one segment and the rest in the next, with a
+  // configure command of the given MAXH2CDATA between them. The header is
+  // checked with the new value when it ends in the second segment.
+  task automatic split_by_configure(int conn, octets_t pdu, int first_bytes, int maxh2c);
+    octets_t head;
+    octets_t rest;
+    foreach (pdu[i])
+      if (i < first_bytes)
+        head.push_back(pdu[i]);
+      else
+        rest.push_back(pdu[i]);
+    wait_conn_quiet(conn);
+    append(conn, head);
+    wait_conn_quiet(conn);
+    set_config(4096, maxh2c, 1, 1);
+    conn_command(conn, CMD_CONFIGURE);
+    append(conn, rest);
   endtask
 
   // Review P4: a configure command lowers the in-capsule limit of connection
