@@ -43,7 +43,14 @@ connection and at two lanes on two, for capsules with in-capsule data of 160
 to 511 bytes whose start lane moves, for H2C data PDUs of 128 bytes in two-beat
 segments at start lanes 20, 44 and 60 and in three-beat segments at 12, 44 and
 60, and for the workload's H2C data at lanes 0 and 12 mixed with capsules of
-128 to 208 bytes. Other start lanes are not measured on the testbench.
+128 to 208 bytes. It also measures H2C data of 128, 204, 449 and 1,000 bytes
+with padding before the data, over the PDOs for which the payload fits the
+east beats (every PDO at 128 bytes, 24 to 96 of them at the other sizes),
+from lanes 0, 12, 40, 54, 57, 60 and 63, with each digest setting, in two-
+and four-beat segments on one to four connections, and H2C data of 16,384 to
+16,640 bytes in segments of 2 to 16 beats on one and two connections. Other
+start lanes are measured only where the PDU size moves the lane from PDU to
+PDU.
 
 Capacity and what the offload engine should do
 ----------------------------------------------

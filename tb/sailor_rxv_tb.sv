@@ -5616,7 +5616,8 @@ module sailor_rxv_tb;
   // Command capsules with and without in-capsule data, at and over the limit,
   // termination requests, and framing faults from a PLEN out of range. A
   // faulted or disabled connection discards its bytes until it is opened again.
-  // The run ends with capsules at full rate.
+  // The run ends with capsules at full rate, then H2C data at full rate over
+  // every PDO and the longest PLENs.
   task automatic test_capsule();
     int conns[$];
     int plain[$];
@@ -5689,6 +5690,7 @@ module sailor_rxv_tb;
     event_between_capsules();
     east_beside_waiting_sqe();
     capsule_sizes();
+    h2c_data_rates();
   endtask
 
   function automatic pdu_spec_t h2c_capsule(int conn, int icd_len, int pad);
@@ -6383,6 +6385,346 @@ module sailor_rxv_tb;
       end
     end
   endtask
+
+  // H2C DATA RATES
+  // H2C data PDUs with every PDO from HLEN plus the header digest to the last
+  // that leaves data, and PDUs of 16,384 to 16,640 bytes, back to back with
+  // every ready input high. Connections 64 to 79 are opened in four groups of
+  // four, one for each digest setting, with MAXH2CDATA 0xFFFF, and each has
+  // one tag with 0xFFFFFFFF bytes of credit. A train on each listed
+  // connection is a lead-in PDU to the start lane, the measured blocks and a
+  // tail PDU to a segment edge, cut by an explicit plan so that no segment
+  // has one beat. Every PDO and PLEN used keeps the payload within the east
+  // beats that the PDU brings, so no beat of a measured block may be refused.
+  typedef struct {
+    int plen;
+    int lane;
+    int group;      // bit 0 header digest, bit 1 data digest
+    int beats;      // segment length
+    int conns;
+    int count;      // PDO values at most, spread over the connections
+  } rate_case_t;
+
+  int rate_first_word[$];   // stream words of each block from the train start, a shared word in the first
+  int rate_last_word[$];
+  int rate_offered[$];      // cycles with a beat of the block on offer
+  int rate_refused[$];
+  int rate_word[256] = '{default: 0};
+  bit rate_watch = 0;
+
+  task automatic h2c_data_rates();
+    rate_case_t cases[$];
+    int conns[$];
+    int blocks;
+    int failed;
+    longint refused;
+    longint offered;
+    longint start;
+
+    for (int group = 0; group < 4; group++) begin
+      range_list(conns, 64 + 4 * group, 4);
+      open_mixed(conns, 512, 16'hFFFF, group[0], group[1]);
+    end
+    for (int conn = 64; conn < 80; conn++)
+      start_transfer(conn, 4 * conn + 1, 32'hFFFF_FFFF, 0);
+    wait_r2t_idle();
+    mux.mode = CUT_BEATS;
+    mux.shuffle = 0;
+    dma_mode = READY_ALWAYS;
+    cap_mode = READY_ALWAYS;
+    evt_mode = READY_ALWAYS;
+    repeat (20) @(posedge clk);
+    start = cycle;
+    blocks = 0;
+    failed = 0;
+    refused = 0;
+    offered = 0;
+
+    // padded PDUs
+    cases = '{'{128, 0, 0, 2, 1, 104}, '{128, 12, 1, 4, 2, 104}, '{128, 40, 2, 2, 4, 104},
+              '{128, 63, 3, 4, 1, 104}, '{128, 0, 3, 2, 4, 104}, '{128, 40, 0, 4, 2, 104},
+              '{204, 0, 2, 2, 1, 96}, '{204, 12, 0, 4, 4, 96}, '{204, 40, 3, 2, 2, 96},
+              '{204, 63, 1, 4, 1, 96}, '{449, 40, 0, 4, 1, 48}, '{449, 0, 1, 2, 2, 48},
+              '{449, 63, 2, 2, 4, 48}, '{449, 12, 3, 4, 1, 48}, '{1000, 0, 0, 2, 1, 24},
+              '{1000, 12, 3, 4, 4, 24}, '{1000, 40, 1, 2, 2, 24}, '{1000, 63, 2, 4, 1, 24},
+              '{128, 57, 1, 2, 3, 104}, '{128, 60, 2, 4, 1, 104}, '{449, 54, 0, 2, 3, 48}};
+    foreach (cases[c]) begin
+      int plens[$];
+      int pdos[$];
+      int sizes[$];
+      int per_conn;
+      int low;
+      int high;
+      string labels[$];
+      rate_case_t rc;
+      rc = cases[c];
+      range_list(conns, 64 + 4 * rc.group, rc.conns);
+      pdo_sample(rc.plen, rc.group, rc.count, c, pdos, low, high);
+      per_conn = (pdos.size() + rc.conns - 1) / rc.conns;
+      for (int k = 0; pdos.size() < per_conn * rc.conns; k++)
+        pdos.push_back(pdos[k]);
+      for (int k = 0; k < per_conn; k++)
+        plens.push_back(rc.plen);
+      sizes = '{per_conn};
+      labels = '{$sformatf("PLEN %0d, PDO %0d to %0d, lane %0d, %s, %0d-beat segments, %0d connection%s", rc.plen,
+                           low, high, rc.lane, digest_name(rc.group), rc.beats, rc.conns, rc.conns > 1 ? "s" : "")};
+      rate_train(conns, rc.lane, rc.beats, rc.beats, plens, pdos, sizes);
+      rate_report(labels, blocks, failed, refused, offered);
+    end
+
+    // long PDUs, two of each PLEN in each block, the first with the least
+    // padding that the east beats allow and the second with more
+    for (int t = 0; t < 3; t++) begin
+      int plens[$];
+      int pdos[$];
+      int sizes[$];
+      int lanes[3];
+      int groups[3];
+      int min_beats[3];
+      int max_beats[3];
+      int copies;
+      int long_plens[5];
+      string segments;
+      string labels[$];
+      lanes = '{0, 40, 63};
+      groups = '{0, 3, 1};
+      min_beats = '{2, 16, 2};
+      max_beats = '{2, 16, 16};
+      long_plens = '{16384, 16391, 16500, 16594, 16640};
+      segments = min_beats[t] == max_beats[t] ? $sformatf("%0d-beat", min_beats[t]) :
+                 $sformatf("%0d to %0d-beat", min_beats[t], max_beats[t]);
+      range_list(conns, 64 + 4 * groups[t], t == 2 ? 2 : 1);
+      copies = 2 / conns.size();
+      foreach (long_plens[p]) begin
+        int low;
+        string values;
+        low = lowest_pdo(long_plens[p], groups[t]);
+        values = "";
+        for (int k = 0; k < copies; k++) begin
+          plens.push_back(long_plens[p]);
+          foreach (conns[i]) begin
+            pdos.push_back(pdos.size() % 2 == 0 ? low : rng.range(low + 1, 255));
+            values = {values, values == "" ? "" : ", ", $sformatf("%0d", pdos[$])};
+          end
+        end
+        sizes.push_back(copies);
+        labels.push_back($sformatf("PLEN %0d, PDO %s, lane %0d, %s, %s segments, %0d connection%s", long_plens[p],
+                                   values, lanes[t], digest_name(groups[t]), segments, conns.size(),
+                                   conns.size() > 1 ? "s" : ""));
+      end
+      rate_train(conns, lanes[t], min_beats[t], max_beats[t], plens, pdos, sizes);
+      rate_report(labels, blocks, failed, refused, offered);
+    end
+    $display("H2C data rate: %0d blocks, %0d with refused beats, %0d of %0d offered beats refused, %0d cycles", blocks,
+             failed, refused, offered, cycle - start);
+  endtask
+
+  function automatic string digest_name(int group);
+    case (group)
+      0:       return "no digests";
+      1:       return "header digest";
+      2:       return "data digest";
+      default: return "both digests";
+    endcase
+  endfunction
+
+  // The full-rate rule needs the payload to take no more east beats than
+  // the PDU brings in west beats.
+  function automatic bit east_fits(int plen, int pdo, int group);
+    return 64 * ((plen - pdo - (group[1] ? 4 : 0) + 63) / 64) <= plen;
+  endfunction
+
+  function automatic int lowest_pdo(int plen, int group);
+    int pdo;
+    pdo = HLEN_H2CDATA + (group[0] ? 4 : 0);
+    while (!east_fits(plen, pdo, group))
+      pdo++;
+    return pdo;
+  endfunction
+
+  // All PDO values of the range, or the five lowest, the highest and an even
+  // spread from a start that moves with the case, in random order
+  function automatic void pdo_sample(int plen, int group, int count, int phase, ref int pdos[$], output int low,
+                                     output int high);
+    int span;
+    low = lowest_pdo(plen, group);
+    high = plen - (group[1] ? 4 : 0) - 1;
+    if (high > 255)
+      high = 255;
+    span = high - low + 1;
+    pdos.delete();
+    if (count >= span) begin
+      for (int pdo = low; pdo <= high; pdo++)
+        pdos.push_back(pdo);
+    end else begin
+      for (int k = 0; k < 5; k++)
+        pdos.push_back(low + k);
+      pdos.push_back(high);
+      for (int k = 0; k < count - 6; k++)
+        pdos.push_back(low + 5 + (7 * phase + k * (span - 6) / (count - 6)) % (span - 6));
+    end
+    for (int i = pdos.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = rng.range(0, i);
+      swap = pdos[i];
+      pdos[i] = pdos[j];
+      pdos[j] = swap;
+    end
+  endfunction
+
+  function automatic void append_padded(int conn, int plen, int pdo);
+    int header;
+    header = HLEN_H2CDATA + (conn_hd[conn] ? 4 : 0);
+    append_h2c(conn, plen - pdo - (conn_dd[conn] ? 4 : 0), conn_hd[conn], conn_dd[conn], pdo - header);
+  endfunction
+
+  // Segments of min_beats to max_beats words, none of one word
+  function automatic void plan_cuts(int conn, int words, int min_beats, int max_beats);
+    int left;
+    int size;
+    left = words;
+    while (left > 0) begin
+      size = rng.range(min_beats, max_beats);
+      if (size > left)
+        size = left;
+      if (left - size == 1)
+        size = size < max_beats ? size + 1 : size - 1;
+      mux.streams[conn].plan.push_back(64 * size);
+      left -= size;
+    end
+  endfunction
+
+  // One train on each listed connection. Every connection sends the PLENs
+  // in order, connection i taking PDO i, i + n and so on of pdos, so the
+  // block edges are the same stream words on all of them. sizes gives the
+  // PDUs of each block.
+  task automatic rate_train(int conns[$], int lane, int min_beats, int max_beats, int plens[$], int pdos[$],
+                            int sizes[$]);
+    int group;
+    int lead;
+    int tail;
+    int unit;
+    longint at;
+    longint start;
+    int words;
+    int released_before[$];
+    int dropped_before[$];
+
+    group = (conn_hd[conns[0]] ? 1 : 0) + (conn_dd[conns[0]] ? 2 : 0);
+    lead = 256 + lane;
+    at = lead;
+    rate_first_word.delete();
+    rate_last_word.delete();
+    rate_offered.delete();
+    rate_refused.delete();
+    begin
+      int k;
+      k = 0;
+      foreach (sizes[b]) begin
+        int first;
+        first = int'(at / 64);
+        if (b > 0 && first <= rate_last_word[b - 1])
+          first = rate_last_word[b - 1] + 1;
+        rate_first_word.push_back(first);
+        for (int n = 0; n < sizes[b]; n++)
+          at += plens[k++];
+        rate_last_word.push_back(int'((at - 1) / 64));
+        rate_offered.push_back(0);
+        rate_refused.push_back(0);
+      end
+    end
+    unit = min_beats == max_beats ? 64 * min_beats : 64;
+    tail = 128 + int'((unit - (at + 128) % unit) % unit);
+    words = int'((at + tail) / 64);
+
+    mux.set_active(conns);
+    foreach (conns[i]) begin
+      int conn;
+      int dropped;
+      conn = conns[i];
+      hold_conn(conn);
+      wait_segment_clear(conn, 1);
+      if ((mux.streams[conn].base + mux.streams[conn].bytes.size()) % 64 != 0)
+        bench_fail($sformatf("connection %0d starts a rate train inside a stream word", conn));
+      append_padded(conn, lead, lowest_pdo(lead, group));
+      foreach (plens[k])
+        append_padded(conn, plens[k], pdos[k * conns.size() + i]);
+      append_padded(conn, tail, lowest_pdo(tail, group));
+      plan_cuts(conn, words, min_beats, max_beats);
+      rate_word[conn] = 0;
+      released_before.push_back(east_pdus[conn]);
+      dropped = 0;
+      for (int reason = 0; reason < 16; reason++)
+        dropped += drops_of[conn][reason];
+      dropped_before.push_back(dropped);
+    end
+
+    rate_watch = 1;
+    fork
+      watch_rate();
+    join_none
+    foreach (conns[i])
+      release_conn(conns[i]);
+    wait_west_idle();
+    rate_watch = 0;
+    @(posedge clk);
+    start = cycle;
+    while (model.outstanding() != 0 && cycle < start + 3000)
+      @(posedge clk);
+
+    // every PDU released, every measured word counted
+    foreach (conns[i]) begin
+      int dropped;
+      dropped = -dropped_before[i];
+      for (int reason = 0; reason < 16; reason++)
+        dropped += drops_of[conns[i]][reason];
+      if (dropped != 0 || east_pdus[conns[i]] - released_before[i] != plens.size() + 2)
+        bench_fail($sformatf("connection %0d: %0d PDUs of a rate train released and %0d dropped, expected %0d and 0",
+                             conns[i], east_pdus[conns[i]] - released_before[i], dropped, plens.size() + 2));
+    end
+    foreach (rate_offered[b])
+      if (rate_offered[b] - rate_refused[b] != (rate_last_word[b] - rate_first_word[b] + 1) * conns.size())
+        bench_fail($sformatf("rate block %0d took %0d beats, expected %0d", b, rate_offered[b] - rate_refused[b],
+                             (rate_last_word[b] - rate_first_word[b] + 1) * conns.size()));
+  endtask
+
+  task automatic watch_rate();
+    while (rate_watch) begin
+      @(posedge sample_clk);
+      if (tcp_valid === 1'b1) begin
+        int conn;
+        int block;
+        conn = tcp_conn;
+        block = -1;
+        foreach (rate_first_word[b])
+          if (block < 0 && rate_word[conn] >= rate_first_word[b] && rate_word[conn] <= rate_last_word[b])
+            block = b;
+        if (block >= 0) begin
+          rate_offered[block]++;
+          if (tcp_ready !== 1'b1)
+            rate_refused[block]++;
+        end
+        if (tcp_ready === 1'b1)
+          rate_word[conn]++;
+      end
+    end
+  endtask
+
+  function automatic void rate_report(string labels[$], ref int blocks, ref int failed, ref longint refused,
+                                      ref longint offered);
+    foreach (labels[b]) begin
+      $display("H2C data %s: %0d of %0d offered beats refused", labels[b], rate_refused[b], rate_offered[b]);
+      blocks++;
+      refused += rate_refused[b];
+      offered += rate_offered[b];
+      if (rate_refused[b] != 0) begin
+        failed++;
+        bench_fail($sformatf("H2C data %s: %0d of %0d offered beats refused, below full rate", labels[b],
+                             rate_refused[b], rate_offered[b]));
+      end
+    end
+  endfunction
 
   // RANDOM
   // Mixed traffic with random cuts, readies, errors, commands and a teardown.
