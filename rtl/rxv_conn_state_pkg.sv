@@ -38,16 +38,12 @@ package rxv_conn_state_pkg;
   localparam int STATE_BITS = $bits(conn_state_t);
 
   // Facts of a new PDU at each lane of a word, each already tested against
-  // the word's last kept lane.
+  // the word's last kept lane, and the data start against the word's end.
   typedef struct packed {
-    logic [63:0] plen_in;      // bytes 0 to 7 are in the word
-    logic [63:0] hflag;        // FLAGS is in the word with HDGSTF set
     logic [63:0] odd;          // PLEN or the header needs a decode pass
-    logic [63:0] pdo28;        // PDO is in the word and 28
     logic [63:0] rec;          // HLEN 24, and the header and its digest are in the word
     logic [63:0] hchk;         // as rec, with a header digest to check
-    logic [63:0] dhere;        // DDGSTF with PDO 24 or 28, and the data starts in the word
-    logic [63:0] drun;         // as dhere, with the data run starting clear of a header digest
+    logic [63:0] drun;         // as rec, with DDGSTF and PDO past the header digest, inside the word
   } lane_facts_t;
 
   // ITEMS OF THE INGRESS PIPELINE

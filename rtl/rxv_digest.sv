@@ -22,7 +22,7 @@ module rxv_digest (
   // DATA ENGINES
   input  logic [63:0]  d_end,
   input  logic         d_start_here,  // run starts in this word at v_lane
-  input  logic [63:0]  v_lane,
+  input  logic [5:0]   v_lane,
   input  logic         d_hold,        // keep the data run's values for the check
   output logic         d_match,       // check of the values kept in the cycle before
   input  logic [1:0]   r_pick,        // 0 continuing run, 1 run from s_lane, 2 run from v_lane
@@ -183,7 +183,7 @@ module rxv_digest (
   end
 
   // SELECTS
-  // The lanes come one-hot, so each select is an AND-OR without a decoder.
+  // These lanes come one-hot, so each select is an AND-OR without a decoder.
   logic [31:0] from_s;
   logic [31:0] from_v;
   logic [31:0] h_target;
@@ -191,14 +191,33 @@ module rxv_digest (
 
   always_comb begin
     from_s = '0;
-    from_v = '0;
     h_target = '0;
     d_target = '0;
     for (int k = 0; k < 64; k++) begin
       from_s = from_s | (s_lane[k] ? start_val[k] : 32'h0);
-      from_v = from_v | (v_lane[k] ? start_val[k] : 32'h0);
       h_target = h_target | (h_end[k] ? end_val[k] : 32'h0);
       d_target = d_target | (d_end[k] ? end_val[k] : 32'h0);
+    end
+  end
+
+  // The data run's lane comes from an adder, so its low bits, which settle
+  // first, pick inside each group of eight lanes, and its high bits pick the
+  // group last.
+  logic [7:0]       v_low;
+  logic [7:0]       v_high;
+  logic [7:0][31:0] v_group;
+
+  assign v_low = 8'h1 << v_lane[2:0];
+  assign v_high = 8'h1 << v_lane[5:3];
+
+  always_comb begin
+    from_v = '0;
+    for (int g = 0; g < 8; g++) begin
+      v_group[g] = '0;
+      for (int j = 0; j < 8; j++) begin
+        v_group[g] = v_group[g] | (v_low[j] ? start_val[8 * g + j] : 32'h0);
+      end
+      from_v = from_v | (v_high[g] ? v_group[g] : 32'h0);
     end
   end
 

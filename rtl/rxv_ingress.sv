@@ -265,7 +265,7 @@ module rxv_ingress
   logic [63:0] dg_s_lane;
   logic [63:0] dg_d_end;
   logic        dg_d_start;
-  logic [63:0] dg_v_lane;
+  logic [5:0]  dg_v_lane;
   logic        dg_d_match;
   logic        dg_d_hold;
   logic [1:0]  dg_r_pick;

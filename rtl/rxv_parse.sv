@@ -36,7 +36,7 @@ module rxv_parse
   output logic [63:0]       dg_s_lane,
   output logic [63:0]       dg_d_end,
   output logic              dg_d_start,
-  output logic [63:0]       dg_v_lane,
+  output logic [5:0]        dg_v_lane,
   output logic              dg_d_hold,
   output logic [1:0]        dg_r_pick,
   input  logic [31:0]       dg_r_out,
@@ -433,12 +433,9 @@ module rxv_parse
   logic [5:0] s;
   logic       b_exists;
   logic       b_plen_in;
-  logic       b_hflag;
-  logic       b_pdo28;
   logic       b_odd;
   logic       b_rec;
   logic       b_hchk;
-  logic       b_dhere;
   logic       b_drun;
   logic       b_simple;
 
@@ -461,21 +458,14 @@ module rxv_parse
     return open_pdu ? ((at_lane & at_next) != '0) : ((at_lane & at_lo) != '0);
   endfunction
 
-  function automatic logic [63:0] turn(input logic [63:0] hot, input int by);
-    return (hot << by) | (hot >> (64 - by));
-  endfunction
-
   assign b_exists = (!pdu || a_end) && ((pdu ? rem_q.next_lane : 7'(lo_p)) <= 7'(hi));
-  assign b_plen_in = pick(facts.plen_in, pdu, next_hot, lo_hot);
-  assign b_hflag = pick(facts.hflag, pdu, next_hot, lo_hot);
+  assign b_plen_in = (7'(s) + 7'd7) <= 7'(hi);
   assign b_odd = pick(facts.odd, pdu, next_hot, lo_hot);
-  assign b_pdo28 = pick(facts.pdo28, pdu, next_hot, lo_hot);
   assign b_rec = pick(facts.rec, pdu, next_hot, lo_hot);
   assign b_hchk = pick(facts.hchk, pdu, next_hot, lo_hot);
-  assign b_dhere = pick(facts.dhere, pdu, next_hot, lo_hot);
   assign b_drun = pick(facts.drun, pdu, next_hot, lo_hot);
   assign b_simple = b_exists && !b_odd && !a_cap && !(b_rec && a_rec)
-                 && !(b_hchk && a_hend) && !(b_dhere && a_dstart);
+                 && !(b_hchk && a_hend) && !(b_drun && a_dstart);
 
   // PASS KIND
   // A decode pass only learns a PDU's positions; the lanes are taken by the
@@ -864,17 +854,20 @@ module rxv_parse
   assign pre_take = (pre_a || pre_b) && (avail > (2'(a_uses) + 2'(b_staged)));
 
   // DIGEST CONTROLS
-  // With a 24-byte header and PDO 24 or 28 in the first word, and PLEN of 64
-  // or more, the data run is valid unless a header digest sits under PDO 24.
-  // A decode pass already folds its word into the new PDU's run, so the word
-  // is not fresh for the digest in the full pass that follows.
+  // A new PDU's data lane is taken from the raw PDO pick, since its run is
+  // used only where its lane fact found the PDO in the word. A decode pass
+  // already folds its word into the new PDU's run, so the word is not fresh
+  // for the digest in the full pass that follows.
+  logic [5:0] b_data_lane;
+
+  assign b_data_lane = s + rot_b[3][5:0];
   assign dg_r_in = st.residue;
   assign dg_fresh = fresh && !created_q;
   assign dg_advance = advance;
   assign dg_s_lane = s_hot;
   assign dg_h_end = 64'h1 << dg_hend_lane;
   assign dg_d_start = a_dstart;
-  assign dg_v_lane = a_dstart ? (64'h1 << dg_data_lane) : (b_pdo28 ? turn(s_hot, 28) : turn(s_hot, 24));
+  assign dg_v_lane = a_dstart ? dg_data_lane : b_data_lane;
   assign dg_d_end = end_hot_q;
 
   // The residue is kept only by a pass that opens or decodes a PDU, or goes
@@ -931,7 +924,7 @@ module rxv_parse
   assign a_ddgst_ok = !a_bytes[1][1];
   assign dg_d_hold = commit && a_cpl && !a_drop && a_bytes[1][1] && st.drun_ok;
   assign b_hmatch = pick(dg_h_fits, pdu, next_hot, lo_hot);
-  assign b_hdgst_ok = !b_hflag || b_hmatch;
+  assign b_hdgst_ok = !b_bytes[1][0] || b_hmatch;
 
   // HEADER RECORD
   logic     a_hdr_push;
