@@ -476,8 +476,12 @@ side of the band, 16 taps in all, each with its own tree. The two westmost
 strips, the farthest from the pin, are fed by an express line: a second chain
 of buffers from the corner below the pin that carries no taps on its way. Taps
 nearer the pin get delay cells until their latest arrival meets that of the
-farthest regions. The trunk has double spacing at the layer's own width, since
-the router keeps no wider rule on M2 to M7.
+farthest regions. Every clock gate takes the strongest gate cell, and the SRAM
+clock buffers are hung before the taps are matched, each aimed at the mean
+arrival of its own region's flip-flops. The tree's cells are kept as built
+through timing repair, which would otherwise resize them and move the matched
+arrivals. The trunk has double spacing at the layer's own width, since the
+router keeps no wider rule on M2 to M7.
 
 Floorplan
 ---------

@@ -207,7 +207,8 @@ puts "Clock trunk: [expr {[llength $points] - 1}] buffers, express line: [llengt
 # A gate's registers are grouped by region and cut into groups of at most clock_gate_fanout by
 # location. Each further group gets a copy of the gate on the gate's own inputs, so that no gated
 # branch crosses a region or grows deep. A region with only a few of its registers gives them to
-# the nearest group.
+# the nearest group. Every gate is first given the strongest gate cell, which drives its branch
+# faster than the sizes that placement left.
 set gates {}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
@@ -217,6 +218,7 @@ foreach iterm [$port_net getITerms] {
 }
 set copies 0
 foreach gate $gates {
+  $gate swapMaster [$db findMaster $clock_gate_cell]
   set gated [[output_of $gate] getNet]
   set by_region {}
   foreach load [$gated getITerms] {
@@ -318,13 +320,87 @@ set cts_options [list -buf_list $clock_tree_buffers -max_slew $clock_max_slew -m
 clock_tree_synthesis {*}$cts_options -clk_nets [lmap net $gated_nets {$net getName}]
 clock_tree_synthesis {*}$cts_options -clk_nets [lmap net $roots {$net getName}]
 
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets a buffer of its own beside the pin. The buffer is fed from the ungated
+# part of the register tree, at the point whose arrival, with the wire to the buffer and the
+# buffer's own delay, comes nearest the mean arrival at the flops of that point's region. Each pass
+# corrects the guess for every pin by the error that the last one left. The SRAMs are hung on the
+# tree ahead of tap matching, so that matching also sees the load that their buffers add.
+set region_pins [lmap net $tap_nets {registers_below $net}]
+estimate_parasitics -placement
+set region_means {}
+foreach pins $region_pins {
+  set arrivals [lmap iterm $pins {late_arrival $iterm}]
+  lappend region_means [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
+}
+set macro_buffers {}
+set macro_delays [lrepeat [llength $macro_pins] $clock_cell_delay]
+set macro_targets [lrepeat [llength $macro_pins] 0.0]
+for {set pass 0} {$pass < 3 && [llength $macro_pins]} {incr pass} {
+  set ungated {}
+  foreach tap_net $tap_nets mean $region_means {
+    set nets [list $tap_net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || $inst in $macro_buffers} {
+          continue
+        }
+        lappend ungated [list $net {*}[centre $inst] [late_arrival $load] $mean]
+        if {[get_property [sta::db_to_sta_inst $inst] is_buffer]} {
+          lappend nets [[output_of $inst] getNet]
+        }
+      }
+    }
+  }
+  set guesses {}
+  foreach iterm $macro_pins delay $macro_delays index [lsearch -all $macro_pins *] {
+    lassign [centre $iterm] x y
+    lassign [centre [$iterm getInst]] macro_x macro_y
+    set x [expr {$x + ($x > $macro_x ? 1 : -1) * ($macro_halo + 1.0)}]
+    set best Inf
+    foreach item $ungated {
+      lassign $item net load_x load_y arrival mean
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      set guess [expr {$arrival + $macro_wire_delay * $distance + $delay}]
+      set score [expr {abs($guess - $mean) + $macro_wire_delay * $distance + ($distance > $macro_clock_reach ? 1e6 : 0)}]
+      if {$score < $best} {
+        set best $score
+        set feed $net
+        set chosen $guess
+        lset macro_targets $index $mean
+      }
+    }
+    lappend guesses $chosen
+    if {!$pass} {
+      set net [odb::dbNet_create $block "clk_sram_$index"]
+      $iterm connect $net
+      lappend macro_buffers [add_buffer $clock_macro_buffer "clk_sram_buffer_$index" $feed $net $x $y]
+    } else {
+      set input [[lindex $macro_buffers $index] findITerm A]
+      $input disconnect
+      $input connect $feed
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set macro_delays [lmap iterm $macro_pins delay $macro_delays guess $guesses {expr {$delay + [late_arrival $iterm] - $guess}}]
+}
+if {[llength $macro_pins]} {
+  set errors [lmap iterm $macro_pins target $macro_targets {expr {[late_arrival $iterm] - $target}}]
+  puts [format "SRAM clock pins: %d, %.1f to %.1f ps from the mean of their region's flops" [llength $macro_pins] \
+    [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+}
+
 # TAP MATCHING
 # Taps nearer the pin get delay cells ahead of their buffer until the latest arrival of each region
 # meets that of the regions without delay cells, whose latest arrival sets the insertion delay. A
 # region takes only as many whole cells as its shortfall holds, so that matching raises the
 # insertion delay by no more than the error in one cell's measured delay.
 # The first cell, which the trunk drives, is of the tap buffer's own kind, so that the trunk's load
-# stays as it was. The delay of one cell is learnt region by region.
+# stays as it was. The delay of one delay cell is learnt region by region, from rounds that added
+# delay cells alone, since the first cell does not take a delay cell's time.
 set region_pins [lmap net $tap_nets {registers_below $net}]
 set added [lrepeat $regions 0]
 set unit [lrepeat $regions $clock_cell_delay]
@@ -338,7 +414,9 @@ for {set round 0} {$round < 8} {incr round} {
   set target [tcl::mathfunc::max {*}[lmap value $latest count $added {expr {$count ? 0.0 : $value}}]]
   puts "Tap matching, round $round: [lmap value $latest {format %.1f $value}]"
   foreach {region count old} $before {
-    lset unit $region [expr {max(4.0, ([lindex $latest $region] - $old) / $count)}]
+    if {[lindex $added $region] > $count} {
+      lset unit $region [expr {max(4.0, ([lindex $latest $region] - $old) / $count)}]
+    }
   }
   set before {}
   for {set region 0} {$region < $regions} {incr region} {
@@ -364,70 +442,6 @@ for {set round 0} {$round < 8} {incr round} {
   detailed_placement
 }
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own beside the pin. The buffer is fed from the ungated
-# part of the register tree, at the point whose arrival, with the wire to the buffer and the
-# buffer's own delay, comes nearest the mean arrival at the flops. Each pass corrects the guess for
-# every pin by the error that the last one left.
-estimate_parasitics -placement
-set flop_arrivals [lmap iterm [concat {*}$region_pins] {late_arrival $iterm}]
-set flop_arrival [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-set macro_buffers {}
-set macro_delays [lrepeat [llength $macro_pins] $clock_cell_delay]
-for {set pass 0} {$pass < 3 && [llength $macro_pins]} {incr pass} {
-  set ungated {}
-  set nets $tap_nets
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {![$load isInputSignal] || $inst in $macro_buffers} {
-        continue
-      }
-      lappend ungated [list $net {*}[centre $inst] [late_arrival $load]]
-      if {[get_property [sta::db_to_sta_inst $inst] is_buffer]} {
-        lappend nets [[output_of $inst] getNet]
-      }
-    }
-  }
-  set guesses {}
-  foreach iterm $macro_pins delay $macro_delays index [lsearch -all $macro_pins *] {
-    lassign [centre $iterm] x y
-    lassign [centre [$iterm getInst]] macro_x macro_y
-    set x [expr {$x + ($x > $macro_x ? 1 : -1) * ($macro_halo + 1.0)}]
-    set best Inf
-    foreach item $ungated {
-      lassign $item net load_x load_y arrival
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      set guess [expr {$arrival + $macro_wire_delay * $distance + $delay}]
-      set score [expr {abs($guess - $flop_arrival) + $macro_wire_delay * $distance + ($distance > $macro_clock_reach ? 1e6 : 0)}]
-      if {$score < $best} {
-        set best $score
-        set feed $net
-        set chosen $guess
-      }
-    }
-    lappend guesses $chosen
-    if {!$pass} {
-      set net [odb::dbNet_create $block "clk_sram_$index"]
-      $iterm connect $net
-      lappend macro_buffers [add_buffer $clock_macro_buffer "clk_sram_buffer_$index" $feed $net $x $y]
-    } else {
-      set input [[lindex $macro_buffers $index] findITerm A]
-      $input disconnect
-      $input connect $feed
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set macro_delays [lmap iterm $macro_pins delay $macro_delays guess $guesses {expr {$delay + [late_arrival $iterm] - $guess}}]
-}
-if {[llength $macro_pins]} {
-  set macro_arrivals [lmap iterm $macro_pins {late_arrival $iterm}]
-  puts [format "SRAM clock pins: %d at %.1f to %.1f ps, flops at %.1f ps on average" [llength $macro_pins] \
-    [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals] $flop_arrival]
-}
-
 # TIMING WITH THE TREE
 # The port budgets count from the mean clock arrival, which the constraints find once the tree is built.
 set ::clock_tree_built 1
@@ -443,6 +457,21 @@ puts $report [format "tree_setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $report [format "tree_hold_wns_ps %.1f" [worst_slack -min]]
 
 # REPAIR
+# The clock cells are kept as built. Repair would otherwise resize gates and buffers of the tree
+# for the paths around them and move the matched arrivals.
+set nets [list $port_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    set output [output_of $inst]
+    if {[$load isInputSignal] && ![get_property [sta::db_to_sta_pin $load] is_register_clock] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      $inst setDoNotTouch 1
+      lappend nets [$output getNet]
+    }
+  }
+}
+
 # Hold is repaired at the slow corner only, the one corner that the flow reads.
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

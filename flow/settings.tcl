@@ -111,8 +111,8 @@ set core_clock clk
 set clock_wire_layer M5            ;# clock wires below the trunk are estimated as M5
 set clock_trunk_layers M6-M7
 set clock_trunk_rule {1 2}         ;# width and spacing, times the layer's; the router keeps no wider rule
-set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_root_buffer BUFx12f_ASAP7_75t_SL   ;# faster than the larger sizes on a trunk wire
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
@@ -124,6 +124,7 @@ set clock_max_slew 55              ;# at SS, inside the sign-off limit at typica
 set clock_max_skew 30
 set clock_tap_tolerance 6          ;# taps are matched to within this
 set clock_cell_delay 20.0          ;# first guess of one clock cell's delay, corrected as measured
+set clock_gate_cell ICGx8DC_ASAP7_75t_SL  ;# every clock gate and its copies
 set clock_gate_share 4             ;# least registers for which a clock gate is copied into a region
 set clock_gate_fanout 400          ;# most registers behind one clock gate
 set macro_clock_reach 80.0         ;# an SRAM clock pin is fed from tree nets this close
