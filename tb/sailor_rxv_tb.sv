@@ -6472,6 +6472,35 @@ module sailor_rxv_tb;
       rate_report(labels, blocks, failed, refused, offered);
     end
 
+    // the data of two PDUs starting in one word, the first PDU's in its last word
+    for (int t = 0; t < 2; t++) begin
+      int plens[$];
+      int pdos[$];
+      int sizes[$];
+      int plen;
+      int pdo[2];
+      int lane;
+      int group;
+      int beats;
+      string labels[$];
+      plen = t ? 256 : 160;
+      pdo = t ? '{248, 28} : '{131, 28};
+      lane = t ? 8 : 0;
+      group = t ? 3 : 2;
+      beats = t ? 4 : 2;
+      range_list(conns, 64 + 4 * group, t + 1);
+      for (int k = 0; k < 16; k++) begin
+        plens.push_back(plen);
+        foreach (conns[i])
+          pdos.push_back(pdo[k % 2]);
+      end
+      sizes = '{16};
+      labels = '{$sformatf("PLEN %0d, PDO %0d and %0d in turn, lane %0d, %s, %0d-beat segments, %0d connection%s", plen,
+                           pdo[0], pdo[1], lane, digest_name(group), beats, conns.size(), conns.size() > 1 ? "s" : "")};
+      rate_train(conns, lane, beats, beats, plens, pdos, sizes);
+      rate_report(labels, blocks, failed, refused, offered);
+    end
+
     // long PDUs, two of each PLEN in each block, the first with the least
     // padding that the east beats allow and the second with more
     for (int t = 0; t < 3; t++) begin
