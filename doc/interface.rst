@@ -73,9 +73,8 @@ lane alignment, with segments of two beats or more, over any number of
 connections, while staging has room. For H2C data it also needs the payload to
 take no more east beats than the PDU takes west beats (DATAL / 64, rounded up,
 at most PLEN / 64), because every payload starts a new east beat. A beat that
-holds the ends of two PDUs, a beat in which the data of two PDUs with data
-digests starts, a PDU shorter than 128 bytes, a PDU whose HLEN differs from the
-table's, or a one-beat segment may cost one cycle.
+holds the ends of two PDUs, a PDU shorter than 128 bytes, a PDU whose HLEN
+differs from the table's, or a one-beat segment may cost one cycle.
 
 The rule holds PDU by PDU. A PDU's east beats fall due when its last byte is
 taken, and about 19 complete PDUs can wait for the east port (the tracker's 12,

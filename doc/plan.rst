@@ -205,8 +205,11 @@ equals ``suffix(e + 1)`` plus a constant for the CRC32C residue, so every check
 is a compare of two 32-bit values. The continuing run's residue is advanced by
 64 bytes and added to ``suffix(0)``; only that 32 x 32 matrix sits in the
 one-cycle loop. The runs are those of the header, of a PDU's data ending in
-the word, and of a run starting in it, so a beat can end one PDU's data and
-start the next.
+the word, and of runs starting in it, so a beat can end one PDU's data and
+start the next. The data of two PDUs can start in one word only when the first
+ends there, so its run starts by lane 35 and the next one's past lane 23. One
+select takes starts up to lane 35 and another those from lane 24 on, and the
+open PDU's run uses the second only past lane 35.
 
 Admission
 ---------

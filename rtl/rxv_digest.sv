@@ -21,11 +21,12 @@ module rxv_digest (
 
   // DATA ENGINES
   input  logic [63:0]  d_end,
-  input  logic         d_start_here,  // run starts in this word at v_lane
-  input  logic [5:0]   v_lane,
+  input  logic         d_start_here,  // the open PDU's run starts in this word
+  input  logic [5:0]   a_lane,        // the open PDU's data start
+  input  logic [5:0]   v_lane,        // a new PDU's data start, or a_lane past lane 35
   input  logic         d_hold,        // keep the data run's values for the check
   output logic         d_match,       // check of the values kept in the cycle before
-  input  logic [1:0]   r_pick,        // 0 continuing run, 1 run from s_lane, 2 run from v_lane
+  input  logic [1:0]   r_pick,        // 0 continuing run, 1 run from s_lane, 2 from v_lane, 3 from a_lane
   output logic [31:0]  r_out
 );
 
@@ -185,7 +186,6 @@ module rxv_digest (
   // SELECTS
   // These lanes come one-hot, so each select is an AND-OR without a decoder.
   logic [31:0] from_s;
-  logic [31:0] from_v;
   logic [31:0] h_target;
   logic [31:0] d_target;
 
@@ -200,7 +200,26 @@ module rxv_digest (
     end
   end
 
-  // The data run's lane comes from an adder, so its low bits, which settle
+  // DATA RUN STARTS
+  // The open PDU's data run and a new PDU's start in one word only when the
+  // open PDU ends there, so its run starts by lane 35 and the new PDU's past
+  // lane 23. The low select takes the open PDU's start by lane 35, and the
+  // high select a new PDU's start or the open PDU's past lane 35.
+  localparam int LOW_LANES = 36;
+  localparam int HIGH_FIRST = 24;
+
+  logic [31:0] from_low;
+  logic [31:0] from_high;
+  logic        a_low;
+
+  always_comb begin
+    from_low = '0;
+    for (int k = 0; k < LOW_LANES; k++) begin
+      from_low = from_low | ((a_lane == 6'(k)) ? start_val[k] : 32'h0);
+    end
+  end
+
+  // The new PDU's lane comes from an adder, so its low bits, which settle
   // first, pick inside each group of eight lanes, and its high bits pick the
   // group last.
   logic [7:0]       v_low;
@@ -211,15 +230,17 @@ module rxv_digest (
   assign v_high = 8'h1 << v_lane[5:3];
 
   always_comb begin
-    from_v = '0;
-    for (int g = 0; g < 8; g++) begin
-      v_group[g] = '0;
+    from_high = '0;
+    v_group = '0;
+    for (int g = HIGH_FIRST / 8; g < 8; g++) begin
       for (int j = 0; j < 8; j++) begin
         v_group[g] = v_group[g] | (v_low[j] ? start_val[8 * g + j] : 32'h0);
       end
-      from_v = from_v | (v_high[g] ? v_group[g] : 32'h0);
+      from_high = from_high | (v_high[g] ? v_group[g] : 32'h0);
     end
   end
+
+  assign a_low = a_lane < 6'(LOW_LANES);
 
   // ENGINES
   // The open PDU's header run always began in an earlier pass; its check is
@@ -251,7 +272,13 @@ module rxv_digest (
 
   always_ff @(posedge clk) begin
     if (d_hold) begin
-      d_value_q <= d_start_here ? from_v : cont;
+      if (!d_start_here) begin
+        d_value_q <= cont;
+      end else if (a_low) begin
+        d_value_q <= from_low;
+      end else begin
+        d_value_q <= from_high;
+      end
       d_target_q <= d_target;
     end
   end
@@ -261,7 +288,8 @@ module rxv_digest (
   always_comb begin
     case (r_pick)
       2'd1:    r_out = from_s;
-      2'd2:    r_out = from_v;
+      2'd2:    r_out = from_high;
+      2'd3:    r_out = from_low;
       default: r_out = cont;
     endcase
   end

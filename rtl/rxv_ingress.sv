@@ -265,6 +265,7 @@ module rxv_ingress
   logic [63:0] dg_s_lane;
   logic [63:0] dg_d_end;
   logic        dg_d_start;
+  logic [5:0]  dg_a_lane;
   logic [5:0]  dg_v_lane;
   logic        dg_d_match;
   logic        dg_d_hold;
@@ -286,6 +287,7 @@ module rxv_ingress
     .s_lane       (dg_s_lane),
     .d_end        (dg_d_end),
     .d_start_here (dg_d_start),
+    .a_lane       (dg_a_lane),
     .v_lane       (dg_v_lane),
     .d_hold       (dg_d_hold),
     .d_match      (dg_d_match),
@@ -347,6 +349,7 @@ module rxv_ingress
     .dg_s_lane     (dg_s_lane),
     .dg_d_end      (dg_d_end),
     .dg_d_start    (dg_d_start),
+    .dg_a_lane     (dg_a_lane),
     .dg_v_lane     (dg_v_lane),
     .dg_d_hold     (dg_d_hold),
     .dg_r_pick     (dg_r_pick),

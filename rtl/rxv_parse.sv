@@ -36,6 +36,7 @@ module rxv_parse
   output logic [63:0]       dg_s_lane,
   output logic [63:0]       dg_d_end,
   output logic              dg_d_start,
+  output logic [5:0]        dg_a_lane,
   output logic [5:0]        dg_v_lane,
   output logic              dg_d_hold,
   output logic [1:0]        dg_r_pick,
@@ -465,7 +466,7 @@ module rxv_parse
   assign b_hchk = pick(facts.hchk, pdu, next_hot, lo_hot);
   assign b_drun = pick(facts.drun, pdu, next_hot, lo_hot);
   assign b_simple = b_exists && !b_odd && !a_cap && !(b_rec && a_rec)
-                 && !(b_hchk && a_hend) && !(b_drun && a_dstart);
+                 && !(b_hchk && a_hend);
 
   // PASS KIND
   // A decode pass only learns a PDU's positions; the lanes are taken by the
@@ -855,19 +856,24 @@ module rxv_parse
 
   // DIGEST CONTROLS
   // A new PDU's data lane is taken from the raw PDO pick, since its run is
-  // used only where its lane fact found the PDO in the word. A decode pass
-  // already folds its word into the new PDU's run, so the word is not fresh
-  // for the digest in the full pass that follows.
+  // used only where its lane fact found the PDO in the word. The open PDU's
+  // data lane goes to the digest's high select only past lane 35, where no
+  // new PDU's run can start with it. A decode pass already folds its word
+  // into the new PDU's run, so the word is not fresh for the digest in the
+  // full pass that follows.
   logic [5:0] b_data_lane;
+  logic       a_data_high;
 
   assign b_data_lane = s + rot_b[3][5:0];
+  assign a_data_high = dg_data_lane >= 6'd36;
   assign dg_r_in = st.residue;
   assign dg_fresh = fresh && !created_q;
   assign dg_advance = advance;
   assign dg_s_lane = s_hot;
   assign dg_h_end = 64'h1 << dg_hend_lane;
   assign dg_d_start = a_dstart;
-  assign dg_v_lane = a_dstart ? dg_data_lane : b_data_lane;
+  assign dg_a_lane = dg_data_lane;
+  assign dg_v_lane = (a_dstart && a_data_high) ? dg_data_lane : b_data_lane;
   assign dg_d_end = end_hot_q;
 
   // The residue is kept only by a pass that opens or decodes a PDU, or goes
@@ -878,7 +884,7 @@ module rxv_parse
     if (b_exists) begin
       dg_r_pick = (b_drun && b_simple) ? 2'd2 : 2'd1;
     end else if (a_dstart) begin
-      dg_r_pick = 2'd2;
+      dg_r_pick = a_data_high ? 2'd2 : 2'd3;
     end
   end
 
@@ -1471,6 +1477,11 @@ module rxv_parse
   // The last lane one-hot matches the open PDU's position.
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pin_valid && loaded_q && active && pdu && framed |-> (next_hot == ((64'h1 << rem_q.next_lane[5:0]) & {64{!rem_q.next_lane[6]}})));
+
+  // Two data runs start in one pass only with the open PDU's run in the
+  // digest's low lanes.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    commit && a_dstart && b_simple && b_drun |-> !a_data_high);
 
   // A new PDU is decoded only with its PLEN in the word.
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
