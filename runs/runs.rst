@@ -6,7 +6,7 @@ One row for each run that reached a stage worth recording. Timing is at SS with 
 placement. Routed runs give the sign-off command's own figures, on its extraction, with hold at
 FF. Area is standard-cell area from synthesis, macros excluded. The sign-off command writes the
 figures of a whole run to ``signoff.csv`` (``make signoff-run``, with ``--record``); the file
-holds run 017.
+holds run 018.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +244,17 @@ holds run 017.
      - 150,072
      - 22,626.7 (synthesis total less the 22 macros)
      - ``017-capsule-rate.rst``
+   * - 018
+     - 68744c8 (padded H2C data, PLEN to 16,640, clock tree, reference model)
+     - ``make signoff`` from a clean checkout; whole sign-off run in both modes
+     - +27.3
+     - 0
+     - +12.6 (FF)
+     - none past the adjustments
+     - 0 router; 0 DRC in the windows drawn
+     - 149,236
+     - 22,408.8 (synthesis total less the 22 macros)
+     - ``018-padded-data.rst``
 
 Two records measure the block's throughput on the frozen RTL rather than a layout:
 ``capsule-rate.rst`` (command capsules at full rate) and ``lane-rate.rst`` (H2C data at every
