@@ -8,10 +8,10 @@ netlist_simulation = timeout $(5) poppy sim -nospecify --timescale 1ns/1ps \
   $(foreach model,$(3),-v $(model)) $(4) > $(1)/sim.log 2>&1
 
 # RTL SIMULATION WITH A PROBE
-# $(call rtl_probe_simulation,WORK_DIR,TOP,MODEL_FILES,SOURCE_FILES,PLUSARGS,TIMEOUT_S)
+# $(call rtl_probe_simulation,WORK_DIR,TOP,MODEL_FILES,SOURCE_FILES,PLUSARGS,TIMEOUT_S[,DEFINES])
 # The testbench runs on the RTL in four states, with the probe among the sources, where its bind
 # statement places it. The kit's cell models serve the instantiated clock gates, with their timing
-# checks off.
+# checks off. Each NAME=VALUE of DEFINES is a macro for every source.
 rtl_probe_simulation = timeout $(6) poppy sim -nospecify --timescale 1ns/1ps \
-  --threads $(THREADS) --build-threads $(THREADS) --top $(2) \
+  --threads $(THREADS) --build-threads $(THREADS) --top $(2) $(foreach define,$(7),-D $(define)) \
   $(foreach model,$(3),-v $(model)) $(4) $(5) > $(1)/sim.log 2>&1
