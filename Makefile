@@ -195,8 +195,9 @@ check-floorplan-fails: $(FLOW)/detail_place.odb
 # CONTINUOUS INTEGRATION
 # The sign-off command judges the lock, the design description and the testbench while the flow
 # runs up to placement, and then the placed design's constraints and taps while the flow's own
-# checks and the equivalence proof run. Each part keeps its own log, shown when all have ended,
-# and CI fails if any part failed.
+# checks and the equivalence proof run. The bench's second build, with 16 tracker entries, and its
+# planted fault run with the testbench's part. Each part keeps its own log, shown when all have
+# ended, and CI fails if any part failed.
 SIGNOFF_CONFIG := signoff/sailor_rxv.toml
 .PHONY: ci ci-layout ci-signoff ci-early model
 ci:
@@ -218,7 +219,9 @@ ci-layout: $(FLOW)/detail_place.odb
 	  [ $$status -eq 0 ] && [ $$early_status -eq 0 ]
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci; \
+	  checks=$$?; $(MAKE) --no-print-directory bench-entries bench-entries-fails; entries=$$?; \
+	  [ $$checks -eq 0 ] && [ $$entries -eq 0 ]
 
 ci-early: $(FLOW)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place.def --out $(BUILD)/signoff/early

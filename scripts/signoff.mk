@@ -229,6 +229,45 @@ r2t-order-fails: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL) $(R2T_ORDER_FAULTS
 	  { cat $(CHECKS)/r2t_order_faults.txt; echo "The R2T order check missed the early R2T."; exit 1; }; \
 	  echo "The R2T order check caught the early R2T in the read-slot phase."
 
+# SECOND BENCH BUILD
+# The tracker's entry count is a parameter, accepted from 8 to 20. The sign-off bench and its
+# mutants build the block as the RTL sets it (12), so this runs the bench's backpressure run with
+# the block built with 16 entries, the plan's figure. Its capacity case then expects four complete
+# PDUs more than at 12. The run passes on its last line, BENCH PASS.
+BENCH_ENTRIES := 16
+# $(call bench_entries_run,OUTPUT_STEM,DESIGN_SOURCES)
+define bench_entries_run
+rm -rf $(1) && mkdir -p $(1) && \
+  $(call rtl_probe_simulation,$(1),$(BENCH_TOP),$(RTL_CELL_MODELS),$(2) $(SRAM_MODEL) $(BENCH_FILES),+test=backpressure +period_ns=$(CORE_PERIOD_NS),$(CHECK_TIMEOUT),RXV_TB_PENDING_ENTRIES=$(BENCH_ENTRIES)); \
+  status=$$?; grep -E "^(with every output held|ERROR|BENCH )" $(1)/sim.log > $(1).txt; \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1).txt)" = "BENCH PASS" ]; then \
+    echo "The backpressure run passed with $(BENCH_ENTRIES) tracker entries."; \
+  else \
+    head -n 20 $(1).txt; echo "FAIL the backpressure run with $(BENCH_ENTRIES) tracker entries (exit $$status)"; false; \
+  fi
+endef
+
+.PHONY: bench-entries bench-entries-fails
+bench-entries: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
+	@mkdir -p $(CHECKS)
+	@$(call bench_entries_run,$(CHECKS)/bench_entries,$(DESIGN_FILES))
+
+# A copy of the tracker whose count is one bit short at 16 entries: the tracker then never takes a
+# record, so the bench must end the run with BENCH FAIL. The same RTL passes every run of the
+# sign-off bench, at 12 entries.
+BENCH_ENTRIES_FAULTS := tests/cases/tracker_count_faults.patch
+bench-entries-fails: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL) $(BENCH_ENTRIES_FAULTS)
+	@mkdir -p $(CHECKS)
+	@patch -s -o - rtl/rxv_tracker.sv < $(BENCH_ENTRIES_FAULTS) > $(CHECKS)/rxv_tracker_faulty.sv && \
+	  ! cmp -s rtl/rxv_tracker.sv $(CHECKS)/rxv_tracker_faulty.sv || { echo "The fault edit changed nothing."; exit 1; }
+	@$(call bench_entries_run,$(CHECKS)/bench_entries_faults,$(patsubst rtl/rxv_tracker.sv,$(CHECKS)/rxv_tracker_faulty.sv,$(DESIGN_FILES))) \
+	  > $(CHECKS)/bench_entries_faults.log; \
+	  status=$$?; tail -n 1 $(CHECKS)/bench_entries_faults.log; \
+	  if [ $$status -eq 0 ]; then echo "The second bench build passed the faulty tracker."; exit 1; fi; \
+	  grep -q "^BENCH FAIL" $(CHECKS)/bench_entries_faults.txt || \
+	    { echo "The faulty run ended without the bench's verdict."; exit 1; }; \
+	  echo "The second bench build caught the tracker's short count."
+
 # ADMISSION UNIT TEST
 # Run by hand on three seeds of its random traffic, with headers and R2Ts on one tag at any
 # distance, outside the own checks. The kit's cell models serve the clock gates.

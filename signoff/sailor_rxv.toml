@@ -7,6 +7,21 @@ synth = "build/synth/sailor_rxv.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# FAULTS IN THE TRACKER'S ROOM
+# One entry too few changes the capacity that the backpressure run counts. A count one bit short
+# shows only where the entry count is a power of two: built with 16 entries, the tracker never
+# takes a record. The bench and its mutants run the block as the RTL sets it (12), so the build
+# with 16 runs outside them, as an own check (make bench-entries).
+[[fault]]
+patch = "tests/cases/tracker_room_faults.patch"
+fails = "bench"
+
+[[fault]]
+name = "tracker_count"
+patch = "tests/cases/tracker_count_faults.patch"
+command = "make bench-entries"
+says = "FAIL the backpressure run with 16 tracker entries"
+
 # MODES
 [[mode]]
 name = "func"

@@ -84,7 +84,13 @@ module sailor_rxv_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // The sign-off bench builds the block as the RTL sets it. A second build sets the tracker's
+  // entry count through RXV_TB_PENDING_ENTRIES.
+`ifdef RXV_TB_PENDING_ENTRIES
+  sailor_rxv #(.PENDING_ENTRIES(`RXV_TB_PENDING_ENTRIES)) dut (
+`else
   sailor_rxv dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .apb_clk     (apb_clk),
@@ -3109,6 +3115,81 @@ module sailor_rxv_tb;
     drain();
     r2t_beside_header();
     sweep_interleavings();
+    capacity_all_held();
+  endtask
+
+  // CAPACITY WITH EVERY OUTPUT HELD
+  // The tracker holds PENDING_ENTRIES complete PDUs, and the west port waits when it is full
+  // (interface note, Capacity). With every output held, connection 12 (no digests) sends 60 H2C
+  // data PDUs from lane 0, of 32, 64, 128 and 256 bytes in turn. Once the west port has waited
+  // 100 cycles, the bench counts the complete PDUs that the block has taken, and then checks that
+  // all 60 leave when the outputs are free. The complete PDUs held outside the tracker, in the
+  // stages ahead of it and in release, do not depend on PENDING_ENTRIES. Their counts below were
+  // measured on this RTL with 12 entries; the count must be the tracker's entries plus them, in
+  // any build.
+`ifdef RXV_TB_PENDING_ENTRIES
+  localparam int TRACKER_ENTRIES = `RXV_TB_PENDING_ENTRIES;
+`else
+  localparam int TRACKER_ENTRIES = 12;   // the RTL's setting
+`endif
+
+  task automatic capacity_all_held();
+    int sizes[4] = '{8, 40, 104, 232};   // data bytes: PDUs of 32, 64, 128 and 256 bytes
+    int outside[4] = '{22, 17, 13, 11};  // complete PDUs held outside the tracker
+    for (int s = 0; s < 4; s++)
+      capacity_case(12, 900 + s, sizes[s], TRACKER_ENTRIES + outside[s]);
+  endtask
+
+  task automatic capacity_case(int conn, int ttag, int data_len, int expected);
+    int single[$];
+    int taken;
+    int waited;
+    int released_before;
+    bit [31:0] offset;
+    range_list(single, conn, 1);
+    issue_r2t(conn, ttag, 16'(ttag), 0, 32'(data_len * 60));
+    wait_r2t_idle();
+    mux.set_active(single);
+    align_conn(conn, 0);
+    wait_west_idle();
+    drain();
+    released_before = east_pdus[conn];
+    dma_force_low = 1;
+    cap_force_low = 1;
+    evt_force_low = 1;
+    offset = 0;
+    for (int k = 0; k < 60; k++) begin
+      append(conn, build_h2c(rng, 16'(ttag), 16'(ttag), offset, data_len, conn_hd[conn], conn_dd[conn],
+                             0, k == 59));
+      offset += data_len;
+    end
+    waited = 0;
+    for (int spent = 0; spent < 5000 && waited < 100; spent++) begin
+      @(posedge clk);
+      waited = (tcp_valid === 1'b1 && tcp_ready !== 1'b1) ? waited + 1 : 0;
+    end
+    taken = 0;
+    foreach (model.all[i])
+      if (model.all[i].conn == conn && model.all[i].ttag() == 10'(ttag) && model.all[i].complete &&
+          !model.all[i].resolved())
+        taken++;
+    $display("with every output held the block takes %0d complete %0d-byte PDUs (%0d tracker entries)",
+             taken, 24 + data_len, TRACKER_ENTRIES);
+    if (waited < 100)
+      bench_fail($sformatf("with every output held the west port still takes %0d-byte PDUs after 5,000 cycles",
+                           24 + data_len));
+    if (taken != expected)
+      bench_fail($sformatf("with every output held the block took %0d complete %0d-byte PDUs, expected %0d",
+                           taken, 24 + data_len, expected));
+    dma_force_low = 0;
+    cap_force_low = 0;
+    evt_force_low = 0;
+    wait_conn_quiet(conn);
+    wait_west_idle();
+    drain();
+    if (east_pdus[conn] - released_before != 60)
+      bench_fail($sformatf("%0d of 60 %0d-byte PDUs released after the outputs were freed",
+                           east_pdus[conn] - released_before, 24 + data_len));
   endtask
 
   // CREDIT LANE INTERLEAVINGS
