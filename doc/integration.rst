@@ -59,10 +59,11 @@ Payload waits in staging until its data digest has passed, and staging holds
 256 pages of four words. An open PDU, one whose first byte has arrived and
 whose last has not, holds its pages until it completes. Complete PDUs hold
 theirs until they are released. The tracker holds up to 12 of them, and
-releases under way hold theirs too, so with every output held as many as 31
-complete PDUs take about 31 to 62 pages. That leaves about 190 pages for open
-PDUs, so about 190 connections can each hold an open PDU of up to one page (at
-most 256 bytes of stream words) at once.
+releases under way and the stages ahead of the tracker hold theirs too. With
+every output held the block takes 34 complete PDUs of 32 bytes, or 23 of 256
+bytes (interface note, Capacity), which hold up to 68 pages. That leaves about
+190 pages for open PDUs, so about 190 connections can each hold an open PDU of
+up to one page (at most 256 bytes of stream words) at once.
 
 A PDU larger than a page holds one more page for every four stream words. 64
 connections sending 4 KB PDUs in 1 KB segments take all 256 pages before any

@@ -350,9 +350,11 @@ dropped. When no page is free, a beat waits while any complete PDU still holds
 a page. When every held page belongs to an open PDU, the open PDU that needs
 a page is dropped (NOSPACE), its pages are freed and its later bytes are
 discarded. The tracker holds ``PENDING_ENTRIES`` (12) complete PDUs. When it is
-full, the west port waits. Releases under way hold their pages as well, so with
-every output held the block takes as many as 31 complete PDUs (36 with
-``PENDING_ENTRIES`` 16) before the west port waits.
+full, the west port waits. Releases under way hold their pages as well, and so
+do complete PDUs in the stages ahead of the tracker. With every output held,
+the block takes ``PENDING_ENTRIES`` plus 22 complete H2C data PDUs of 32 bytes
+from lane 0 before the west port waits (34 with 12 entries), and
+``PENDING_ENTRIES`` plus 17, 13 and 11 of 64, 128 and 256 bytes.
 
 Connection commands
 -------------------
