@@ -262,9 +262,9 @@ $(FLOW)/cts.png: $(FLOW)/cts.odb scripts/clock_picture.tcl
 include scripts/signoff.mk
 SIGNOFF_CORES ?= 6
 OWN_CHECKS := views clock-report slvt-share utilization four-state-simulation scan-shift-simulation decision-latency \
-  r2t-order
+  r2t-order bench-entries
 OWN_FAULTS := views-fails clock-report-fails slvt-share-fails utilization-fails four-state-simulation-fails \
-  scan-shift-simulation-fails decision-latency-fails r2t-order-fails
+  scan-shift-simulation-fails decision-latency-fails r2t-order-fails bench-entries-fails
 .PHONY: signoff signoff-run own-checks layout-picture
 signoff: $(FLOW)/final.gds
 	@failed=""; \

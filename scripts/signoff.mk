@@ -18,7 +18,7 @@ CHECK_TIMEOUT := 600
 
 .PHONY: views views-fails slvt-share slvt-share-fails utilization utilization-fails four-state-simulation \
   four-state-simulation-fails scan-shift-simulation scan-shift-simulation-fails decision-latency \
-  decision-latency-fails r2t-order r2t-order-fails
+  decision-latency-fails r2t-order r2t-order-fails bench-entries bench-entries-fails
 
 # SLVT SHARE
 slvt-share: $(FINAL_NETLIST)
@@ -247,7 +247,6 @@ rm -rf $(1) && mkdir -p $(1) && \
   fi
 endef
 
-.PHONY: bench-entries bench-entries-fails
 bench-entries: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
 	@mkdir -p $(CHECKS)
 	@$(call bench_entries_run,$(CHECKS)/bench_entries,$(DESIGN_FILES))
