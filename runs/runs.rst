@@ -6,7 +6,7 @@ One row for each run that reached a stage worth recording. Timing is at SS with 
 placement. Routed runs give the sign-off command's own figures, on its extraction, with hold at
 FF. Area is standard-cell area from synthesis, macros excluded. The sign-off command writes the
 figures of a whole run to ``signoff.csv`` (``make signoff-run``, with ``--record``); the file
-holds run 018.
+holds run 019.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +255,17 @@ holds run 018.
      - 149,236
      - 22,408.8 (synthesis total less the 22 macros)
      - ``018-padded-data.rst``
+   * - 019
+     - 7fc587b (run 018's RTL and layout; bench with 16 tracker entries)
+     - ``make signoff`` from a clean checkout; whole sign-off run in both modes
+     - +27.3
+     - 0
+     - +12.6 (FF)
+     - none past the adjustments
+     - 0 router; 0 DRC in the windows drawn
+     - 149,236
+     - 22,408.8 (synthesis total less the 22 macros)
+     - ``019-tracker-entries.rst``
 
 Two records measure the block's throughput on the frozen RTL rather than a layout:
 ``capsule-rate.rst`` (command capsules at full rate) and ``lane-rate.rst`` (H2C data at every
