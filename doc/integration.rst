@@ -29,10 +29,11 @@ alignment, with segments of two beats or more and a connection switch at most
 every second beat. For H2C data the payload must also take no more 64-byte east
 beats than the PDU takes on the west port, because every payload starts a new
 east beat. H2C data of 160 bytes without digests, for example, has 136 payload
-bytes in three east beats for 2.5 west beats and cannot run at full rate. The rule holds PDU by PDU: when many connections
-end PDUs with more east beats than west beats at the same moment, over an east
-port that is already full, about 19 complete PDUs can wait and the west port
-then slows (see the interface note, West port).
+bytes in three east beats for 2.5 west beats and cannot run at full rate. The
+rule holds PDU by PDU: when many connections end PDUs with more east beats than
+west beats at the same moment, over an east port that is already full, the
+complete PDUs that the block can hold wait (interface note, Capacity) and the
+west port then slows (see the interface note, West port).
 Shorter PDUs and one-beat segments work but may cost a cycle each. While a
 teardown sweep runs, H2C data may be taken at less than full rate (see the
 interface note, West port).
@@ -60,10 +61,13 @@ Payload waits in staging until its data digest has passed, and staging holds
 whose last has not, holds its pages until it completes. Complete PDUs hold
 theirs until they are released. The tracker holds up to 12 of them, and
 releases under way and the stages ahead of the tracker hold theirs too. With
-every output held the block takes 34 complete PDUs of 32 bytes, or 23 of 256
-bytes (interface note, Capacity), which hold up to 68 pages. That leaves about
-190 pages for open PDUs, so about 190 connections can each hold an open PDU of
-up to one page (at most 256 bytes of stream words) at once.
+every output held, one connection that sends H2C data PDUs from lane 0 in
+segments of two whole beats or more fills the block after 34 complete PDUs of
+32 bytes, or 23 of 256 bytes; other segmenting and several connections change
+these counts by a few PDUs (interface note, Capacity). A complete PDU of up to
+256 bytes holds at most two pages, so 34 of them hold up to 68 pages. That
+leaves about 190 pages for open PDUs, so about 190 connections can each hold an
+open PDU of up to one page (at most 256 bytes of stream words) at once.
 
 A PDU larger than a page holds one more page for every four stream words. 64
 connections sending 4 KB PDUs in 1 KB segments take all 256 pages before any

@@ -77,12 +77,11 @@ holds the ends of two PDUs, a PDU shorter than 128 bytes, a PDU whose HLEN
 differs from the table's, or a one-beat segment may cost one cycle.
 
 The rule holds PDU by PDU. A PDU's east beats fall due when its last byte is
-taken, and about 19 complete PDUs can wait for the east port (the tracker's 12,
-the release register and the release table). When many connections end PDUs
-together whose east beats exceed the west beats that bring them, over an east
-port that is already full, the west port waits once that is exhausted. For
-example, 64 connections that each end a capsule with three east beats at once,
-over 128-byte H2C data, cost about 42 cycles.
+taken, and the complete PDUs that Capacity counts can wait for the east port.
+When many connections end PDUs together whose east beats exceed the west beats
+that bring them, over an east port that is already full, the west port waits
+once that is exhausted. For example, 64 connections that each end a capsule
+with three east beats at once, over 128-byte H2C data, cost about 42 cycles.
 
 A teardown sweep takes every second slot of each of the four credit table
 macros until it ends, at most 1,050 cycles after it starts. The two low bits of
@@ -352,9 +351,12 @@ a page is dropped (NOSPACE), its pages are freed and its later bytes are
 discarded. The tracker holds ``PENDING_ENTRIES`` (12) complete PDUs. When it is
 full, the west port waits. Releases under way hold their pages as well, and so
 do complete PDUs in the stages ahead of the tracker. With every output held,
-the block takes ``PENDING_ENTRIES`` plus 22 complete H2C data PDUs of 32 bytes
-from lane 0 before the west port waits (34 with 12 entries), and
-``PENDING_ENTRIES`` plus 17, 13 and 11 of 64, 128 and 256 bytes.
+one connection that sends H2C data PDUs from lane 0 in segments of two whole
+beats or more fills the block after ``PENDING_ENTRIES`` plus 22 complete PDUs
+of 32 bytes (34 with 12 entries), and ``PENDING_ENTRIES`` plus 17, 13 and 11
+of 64, 128 and 256 bytes; the west port then waits. The count depends on how
+many PDU ends the taken beats carry, so other segmenting and several
+connections change it by a few PDUs.
 
 Connection commands
 -------------------

@@ -24,8 +24,9 @@ Capacity with every output held
 -------------------------------
 
 With ``dma_ready``, ``cap_ready`` and ``evt_ready`` low, connection 12 (no digests) sends 60 H2C
-data PDUs from lane 0, and the bench counts the complete PDUs that the block has taken once the
-west port has waited 100 cycles. All 60 must leave once the outputs are free.
+data PDUs from lane 0 in segments of 2 to 6 beats, and the bench counts the complete PDUs that the
+block has taken once the west port has waited 100 cycles. All 60 must leave once the outputs are
+free.
 
 ==========  ==========  ==========  ==========  ==========  ===================
 PDU bytes   8 entries   12 entries  16 entries  20 entries  outside the tracker
